@@ -1,0 +1,116 @@
+Homespun-CAL implementation plan
+================================
+
+Homespun-CAL keeps the eight broad beams of a 64-branch massive-MIMO radio unit in shape as the gain and phase of each transmit branch drift. Every branch sends its own 128-chip orthogonal code. Two coupler-path receivers, each shared by 32 branches, return the summed signal to the block, which captures 128 samples in each of 8 calibration subbands on both ports, correlates every subband against the 32 codes, fits a phase offset and a delay for each branch across the subbands, smooths the result into a per-branch correction, and sends 512 corrected and renormalized weights (8 beams of 64 branches) to the beamformer.
+
+The block is implemented flat, as one level ``homespun_cal``, in IHP SG13G2 with the kit's single-port SRAMs, at 120 MHz in ``clk_core``. Ports, registers and the behaviour seen at them are given in the Homespun-CAL interface document.
+
+Units
+-----
+
+=====================  ==================================  ==============================  =============================================
+unit                   modules                             memories                        function
+=====================  ==================================  ==============================  =============================================
+capture writer         ``cal_capture``                     4 x 512x32 capture banks        input buffers, block alignment, framing check, bank writes
+sequencer              ``cal_sequencer``                                                   pass control, correlation schedule
+correlator bank        ``cal_correlator``, ``cal_xbar``,   8 x 512x16 reference banks      sample broadcast, bank crossbar, complex multiply-accumulate
+                       ``cal_lane`` x LANES
+estimate memory        ``cal_estimate``                    1 x 512x64                      post-reset fill, lane result writes, solver reads
+least-squares solver   ``cal_solver``, ``cal_cordic``      1 x 64x64 correction memory     magnitude and phase, fit, gain, smoothing
+weight renormalizer    ``cal_renorm``                      1 x 512x32 nominal weights      correction, beam peak, rescale, weight port
+register port          ``cal_reg_bridge``, ``cal_regs``                                    ``clk_reg`` front end, crossing, configuration and status
+wrappers               ``cal_sram_*``, ``cal_clock_gate``,                                 kit SRAMs, clock gate cell, synchronizers,
+                       ``cal_sync``, ``cal_reset_sync``,                                   scan output gates
+                       ``cal_scan_out``
+=====================  ==================================  ==============================  =============================================
+
+Memories
+--------
+
+================================  =====================================  ==================================================
+memory                            address                                word
+================================  =====================================  ==================================================
+capture bank {port, subband[2]}   {subband[1:0], sample[6:0]}            sample, I in [31:16], Q in [15:0]
+reference bank code[2:0]          {code[4:3], chip[6:0]}                 chip, I in [15:8], Q in [7:0]
+estimate                          {branch[5:0], subband[2:0]}            correlation, I in [63:32], Q in [31:0]
+correction                        branch[5:0]                            factor I [63:48], factor Q [47:32], phase [31:16], delay [15:0]
+nominal weights                   {beam[2:0], branch[5:0]}               weight, I in [31:16], Q in [15:0]
+================================  =====================================  ==================================================
+
+Branch b of port p uses code c, where b = 32 p + c. Because a code's reference bank is its three low bits, any LANES consecutive codes lie in different banks, so the crossbar never meets a bank conflict.
+
+Arithmetic
+----------
+
+All quantities are two's complement integers unless called unsigned. ``>>>`` is an arithmetic shift right (rounding toward minus infinity), ``sat16`` clamps to -32,768 .. 32,767, and ``wrap16`` reduces modulo 65,536 into -32,768 .. 32,767. An angle is a binary angle: 65,536 units to a turn at 16 bits, 1,048,576 at 20 bits. The reference model (``model/``) follows this section exactly, and the RTL must match it bit for bit.
+
+Correlation
+~~~~~~~~~~~
+
+For port p, subband s and code c, with samples x_k = (xI, xQ) and chips c_k = (cI, cQ), k = 0 .. 127, the estimate is the sum of the sample times the conjugate chip:
+
+- I = sum over k of (xI cI + xQ cQ)
+- Q = sum over k of (xQ cI - xI cQ)
+
+Each product term is at most 2^22 in magnitude, so a term pair fits 25 bits and a sum of 128 lies within +/- 2^30. The estimate of branch 32 p + c and subband s is written as 32-bit I and Q. The value I = Q = 0x80000000 (-2^31) cannot be produced by a lane and marks an entry that holds no estimate.
+
+Magnitude and phase
+~~~~~~~~~~~~~~~~~~~
+
+Each estimate (I, Q) is converted by a CORDIC in vectoring mode with 16 iterations, on 34-bit x and y and a 20-bit angle z:
+
+1. If I < 0, then x = -I, y = -Q and z = 524,288 (half a turn). Otherwise x = I, y = Q and z = 0.
+2. For i = 0 to 15: if y >= 0, then x, y, z = x + (y >>> i), y - (x >>> i), z + A_i; otherwise x, y, z = x - (y >>> i), y + (x >>> i), z - A_i. z is taken modulo 2^20.
+3. The magnitude m is the final x (it carries the CORDIC gain of about 1.64676), and the phase is theta = ((z + 8) >> 4) modulo 65,536.
+
+The angle table A_i (20-bit units, the rounded value of atan(2^-i) x 2^20 / 2 pi):
+
+== ======= == ====== == ===== == ===
+i  A_i     i  A_i    i  A_i   i  A_i
+== ======= == ====== == ===== == ===
+0  131,072 4  10,417 8  652   12 41
+1  77,376  5  5,213  9  326   13 20
+2  40,884  6  2,607  10 163   14 10
+3  20,753  7  1,304  11 81    15 5
+== ======= == ====== == ===== == ===
+
+Fit
+~~~
+
+The eight phases theta_0 .. theta_7 of a branch are unwrapped across the subbands: phi_0 is theta_0 read as a signed 16-bit value, and phi_s = phi_(s-1) + wrap16(theta_s - theta_(s-1)) for s = 1 .. 7. The fixed pseudo-inverse of the straight-line fit over the subband centres s - 3.5 then gives:
+
+- S0 = sum of phi_s, and the phase offset theta_fit = (S0 >>> 3) modulo 65,536
+- S1 = sum of (2 s - 7) phi_s, and the delay tau_fit = sat16((780 S1 + 32,768) >>> 16), in 16-bit angle units per subband (780 / 65,536 stands for 1 / 84)
+
+The mean magnitude is M = (sum of m_s) >> 3, unsigned. The branch is skipped (its correction is kept, and SKIP_COUNT counts it) when any of its eight estimates has I or Q equal to 0x80000000, or when M is zero or below MIN_MAG.
+
+Correction factor
+~~~~~~~~~~~~~~~~~
+
+The gain is g = min(32,767, floor(TARGET x 2^14 / M)), with TARGET unsigned. The factor is g rotated by -theta_fit, formed by the same CORDIC in rotation mode:
+
+1. a = (-theta_fit) modulo 65,536. If bits 15 and 14 of a are equal, then x = g, y = 0 and z = 16 a; otherwise x = -g, y = 0 and z = 16 ((a + 32,768) modulo 65,536). z is a 20-bit angle read as signed.
+2. For i = 0 to 15: if z >= 0, then x, y, z = x - (y >>> i), y + (x >>> i), z - A_i; otherwise x, y, z = x + (y >>> i), y - (x >>> i), z + A_i.
+3. The fitted factor is c_fit = (sat16(x), sat16(y)), in Q2.14 (16,384 is 1.0).
+
+Because M carries the CORDIC gain and the rotation applies it again, the gain cancels: the factor's magnitude is TARGET / |h| in Q2.14, where |h| is the branch's mean correlation magnitude. TARGET is therefore the correlation magnitude at which a branch needs no gain correction.
+
+Smoothing
+~~~~~~~~~
+
+With k = SMOOTH[2:0], and the old correction word (cI, cQ, theta, tau) read from the correction memory:
+
+- If k = 0, or the branch has not been solved since the core reset, the new word is (c_fit, theta_fit, tau_fit).
+- Otherwise the factor is smoothed in Cartesian form, cI + ((cI_fit - cI) >>> k) and likewise for Q, so that it moves the short way along the chord. The phase is smoothed by the wrapped difference, (theta + (wrap16(theta_fit - theta) >>> k)) modulo 65,536, and the delay linearly, tau + ((tau_fit - tau) >>> k).
+
+The differences are formed on 17 bits, so no intermediate value overflows. After a core reset the correction memory holds (16,384, 0, 0, 0) for every branch.
+
+Renormalization
+~~~~~~~~~~~~~~~
+
+For beam m, each nominal weight w = (wI, wQ) of branch b is multiplied by the branch's factor c = (cI, cQ):
+
+- pI = (wI cI - wQ cQ) >>> 14
+- pQ = (wI cQ + wQ cI) >>> 14
+
+Each lies within +/- 2^17. The beam peak is P = the largest of |pI| and |pQ| over the 64 branches of the beam. The scale is s = 0 if P = 0, and otherwise s = min(2^24 - 1, floor(32,767 x 2^16 / P)), unsigned. The weight sent is (sat16((pI s + 32,768) >>> 16), sat16((pQ s + 32,768) >>> 16)). The largest component of the beam then lies within one of full scale (32,767), unless P < 128, and every weight of the beam is scaled by the same real factor, which preserves the beam pattern.
