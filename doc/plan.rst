@@ -114,3 +114,63 @@ For beam m, each nominal weight w = (wI, wQ) of branch b is multiplied by the br
 - pQ = (wI cQ + wQ cI) >>> 14
 
 Each lies within +/- 2^17. The beam peak is P = the largest of |pI| and |pQ| over the 64 branches of the beam. The scale is s = 0 if P = 0, and otherwise s = min(2^24 - 1, floor(32,767 x 2^16 / P)), unsigned. The weight sent is (sat16((pI s + 32,768) >>> 16), sat16((pQ s + 32,768) >>> 16)). The largest component of the beam then lies within one of full scale (32,767), unless P < 128, and every weight of the beam is scaled by the same real factor, which preserves the beam pattern.
+
+Pass and update time
+--------------------
+
+A pass captures one block on each port, correlates port 0 and then port 1, subband by subband, in ceil(32 / LANES) code groups of 128 cycles each, back to back, solves each branch once its subband-7 estimate is written, and renormalizes the 512 weights when all 64 branches are solved. Every sample is broadcast once per code group, so correlation takes 2,048 x ceil(32 / LANES) cycles.
+
+The update time runs from the last capture sample accepted to the last weight accepted with ``wgt_ready`` high. The part outside correlation is bounded by 2,116 cycles at every lane count (the specification's 18,500 cycles at four lanes less 16,384 of correlation). It is made of the pipeline fill (about 8 cycles), the tail of the solver after the last code group, and the renormalization of 8 beams of about 64 + 24 + 64 + 8 cycles each (about 1,300).
+
+The solver must complete a branch every 40 cycles when branches are queued: eight vectoring conversions and one rotation of the folded CORDIC take 36 cycles, and the estimate reads, the divider and the correction read-modify-write overlap them. Port 0 branches are solved during port 1 correlation. The branches of port 1 become ready during its subband 7, LANES of them at the end of each code group, so at more than two lanes the solver falls behind the correlator and its tail grows with LANES. With 40 cycles a branch:
+
+=====  ===========  ===========  ===========  =============  ============  ==============
+LANES  code groups  correlation  solver tail  renormalizing  outside       bound
+=====  ===========  ===========  ===========  =============  ============  ==============
+2      16           32,768       90           1,296          1,386         2,116
+3      11           22,528       91           1,296          1,387         2,116
+4      8            16,384       396          1,296          1,692         2,116
+5      7            14,336       525          1,296          1,821         2,116
+6      6            12,288       654          1,296          1,950         2,116
+=====  ===========  ===========  ===========  =============  ============  ==============
+
+The testbench measures the figure in its sustained workload, and a regression runs it at every lane count.
+
+Lane pipeline
+-------------
+
+The sequencer issues one correlation step a cycle (port, subband, code group and chip index, cycle S). Each memory wrapper registers its request at the macro's pins and its read data at the macro's pin edge, so a request gives data three cycles later.
+
+=====  =====  =================================================================================
+stage  cycle  work
+=====  =====  =================================================================================
+R-1    S+1    capture address register at the capture bank's pins
+R0     S+2    shared chip index and per-bank row registers at the reference banks' pins
+R1     S+3    capture sample in its pin-edge register, bank select
+R2     S+4    reference chips in their pin-edge registers, sample in the first broadcast register
+R3     S+5    crossbar output in the lane's chip register, sample in the second broadcast register, multiply
+R4     S+6    final adds, 25 bits
+R5     S+7    32-bit accumulate, loaded instead of added on chip 0
+=====  =====  =================================================================================
+
+A reference read reaches the accumulator in 5 cycles and a capture read in 6, inside the 6 that the architecture allows, and each accumulate completes in one cycle. At the end of a code group each lane's sum moves to a result register, and the estimate memory writes the LANES results in the next LANES cycles. Lanes whose code is 32 or more run but are not written. The broadcast and crossbar registers are duplicated per lane and kept through synthesis, so each lane's inputs are driven locally.
+
+Because the reference bank is the code's three low bits, bank b serves lane l = (b - g x LANES) mod 8 in code group g, when l < LANES and g x LANES + l < 32. Each bank has its own 2-bit row register, loaded with the row (code bits 4 and 3) of the code that it serves, so a group that straddles a multiple of 8 codes (at 3, 5 and 6 lanes) reads the right codes.
+
+SRAM timing
+-----------
+
+At the slow corner the kit's SRAMs take 5.2 ns (64x64) to 6.6 ns (512x64) from clock to read data, against 8.33 ns less 0.25 ns of uncertainty and 5% derate. Every read data bit therefore goes straight into a flip-flop at the macro's pin edge, with no logic ahead of it. The macros' hold requirement on address, data and enables is large (about 0.95 ns on the address at the slow corner, 0.37 ns at the fast one) against a scan flip-flop's clock-to-output of about 0.3 ns. The clock tree therefore delivers every SRAM clock pin 0.6 to 0.8 ns ahead of the registers that drive its inputs and capture its outputs, measured at the slow corner. That gains read setup and input hold at once, and costs input setup, where address, data and enables have about 5 ns to spare. Hold padding that remains is counted per pin channel.
+
+The pin registers have no reset. They change only on clock edges, so an asynchronous reset never moves a macro pin inside its hold window, and the code and nominal-weight memories keep their contents through a core reset.
+
+Clocks, resets and test
+-----------------------
+
+``clk_core`` clocks every datapath register and every SRAM. ``clk_reg`` clocks only the register front end. The two clocks are asynchronous. The front end holds address, data and direction in registers without reset and raises a level request, which a two-flop synchronizer brings into ``clk_core``. The core performs the access, holds the read data in a register without reset, and raises a level acknowledge that returns the same way. ``reg_irq`` is a synchronized copy of a core status level. The synchronizers and the ``reg_ack`` and ``reg_irq`` output registers run on the ungated ``clk_reg``, and only the held registers are gated. Every crossing path is bounded by a maximum delay of one core period, with its hold check removed (Homespun-CAL constraints).
+
+Each reset is asserted asynchronously and released through a two-flop synchronizer of its own clock. The minimum reset length of 4 cycles of the own clock lets every control register clear, lets every SRAM pin register load its reset-state request on at least one clock edge, and, for ``rst_reg_n``, lets the core see the request fall and drop an acknowledge that was high (three core cycles, well inside one register cycle). After ``rst_core_n`` the estimate memory is filled with the no-estimate value in 512 cycles and the correction memory with unity corrections in 64 cycles. The capture ports stay closed until the fill ends, which is why a start can be accepted in the first cycle after reset.
+
+Clock gates (``cal_clock_gate`` on the kit's ``sg13g2_slgcp_1``) sit at unit level: each capture port, each lane, the CORDIC, the solver, the renormalizer and the register front end's held registers. Their test enable is ``scan_en`` or ``test_mode``. ``test_mode`` also bypasses the reset synchronizers, so that scan controls every flip-flop. Scan is full, with 16 chains stitched by placement: 15 in ``clk_core`` and one in ``clk_reg``, so that no chain needs a lockup latch. No chain ends on a synchronizer's first stage. ``scan_out`` is the AND of ``test_mode`` and the chain tail, which is tied low in the RTL, so functional outputs match the RTL exactly.
+
+Clock tree targets, measured at the slow corner: insertion delay at most 2.0 ns, skew among registers at most 0.3 ns, SRAM clock pins 0.6 to 0.8 ns early against the registers around them, and at most 8 sinks on every clock net (the kit's fanout limit). The clock leaves near the capture writer and the estimate write enable are built with at most 6 sinks, so that the clip-handling revision finds at least 16 free leaf slots within about 50 um of its flags.

@@ -1,0 +1,150 @@
+Homespun-CAL design review
+==========================
+
+The plan was reviewed against the requirements before design work started, by working concrete cases through it. A second round of cases came from reading the plan and the requirements again. Each case below held for the plan as it then stood, and the plan was fixed for it. The last column names the test or run that covers the fix, and its state.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - At 3, 5 and 6 lanes a code group straddles a multiple of 8 codes. One shared reference address made banks 0 to 3 return codes 0 to 3 in group 1 at 6 lanes, so branches 8 to 11 and 40 to 43 were fitted on other branches' channels.
+     - serious
+     - Shared chip index and a 2-bit row register per bank, loaded at each group boundary.
+     - LANES regression of the testbench at 2 to 6 lanes, every weight against the model
+   * - R2
+     - A core reset at port-0 sample 300 with the DFE still streaming misaligned every later pass, and a framing fault only set a sticky bit while all weights were still sent.
+     - serious
+     - ``tuser`` marks the first sample of a block, the writer discards beats until it, and a misplaced ``tlast`` or ``tuser`` ends the pass with FRAME_ERROR and nothing written or sent.
+     - testbench: DFE streaming across a core reset at sample 300, a dropped beat, misplaced ``tuser`` and ``tlast``
+   * - R3
+     - Zero or missing estimates were fitted as data: a clipped subband after reset gave +1.16 dB on 32 branches and a divide by zero when all clipped, and a noise-only port saturated 32 gains.
+     - serious
+     - The reset fills estimates with a no-estimate value that no lane can produce. A branch with that value, or with a mean magnitude of zero or below MIN_MAG, keeps its correction and is counted in SKIP_COUNT.
+     - testbench: all-zero port, magnitude below MIN_MAG; clip revision: clipped subband after reset
+   * - R4
+     - A stalled pass could only be ended by a reset, which also restarted smoothing from unity.
+     - serious
+     - An abort bit writable at any time, control and status always accessible, and the first solve after reset loads the fit without smoothing.
+     - testbench: DFE stopping at beat 700 then abort and restart, abort with a weight offered, CONTINUOUS cleared mid-pass, first weights after reset
+   * - R5
+     - The register front end's clock gate stopped the ``reg_irq`` synchronizer, so ``reg_irq`` never rose without a register access.
+     - serious
+     - The synchronizers and the ``reg_ack`` and ``reg_irq`` flip-flops run on the ungated ``clk_reg``.
+     - testbench: no access between start and ``reg_irq``
+   * - R6
+     - A start decoded during the 512-cycle post-reset fill was acknowledged and dropped.
+     - serious
+     - A start is accepted at once. The capture ports stay closed until the fill ends.
+     - testbench: start in the first ``clk_reg`` cycle after reset, alone and with ``rst_reg_n``
+   * - R7
+     - A registered ``wgt_ready`` resent or dropped a weight, and a safe bubble halved the rate.
+     - serious
+     - ``wgt_ready`` drives the weight register's load enable directly, with a two-entry skid buffer behind it.
+     - testbench: ``wgt_ready`` dropped at every offset and in bursts, 64 weights in 64 cycles with ready high
+   * - R8
+     - In the clip revision a clipped subband 7 kept 32 branches out of the solver, since the ready queue waited for the suppressed write.
+     - serious
+     - The ready count comes from the sequencer's write slots, and the revision gates only the macro's write-enable pin.
+     - clip revision testbench: subband 7 clipped on each port
+   * - R9
+     - The correction memory had no legal place in the east band, and a macro turned a quarter could not be powered.
+     - serious
+     - Every macro R0 or MX, the correction memory in R0 under the keep-out, the reference rows lowered.
+     - floorplan check in CI (orientations, keep-out, channels) and the supply check on the placed database
+   * - R10
+     - The macro grid reached only VDD! near the pin edge and missed VDDARRAY!.
+     - serious
+     - A macro grid per orientation with Metal5 straps across both bands.
+     - supply check on the placed database; LVS
+   * - R11
+     - A fully pipelined CORDIC put the block near 40,000 cells.
+     - serious
+     - The CORDIC is folded (4 stages iterated 4 times) and serves rotation too, and the renormalizer shares its multipliers.
+     - trial synthesis report by module; workload run within the update-time bound
+   * - R12
+     - The clip revision's flip-flops found no free clock leaf slots, and a new leaf buffer would change the frozen tree.
+     - serious
+     - Leaves near the capture writer and the estimate write enable are built with at most 6 sinks.
+     - clock tree report of the base layout; the revision's clock fanout and tree difference
+   * - m1
+     - Sample and chip met one cycle apart.
+     - minor
+     - The capture read is issued one cycle ahead of the reference read.
+     - testbench: single active branch, bit-exact
+   * - m2
+     - Correlation does not scale exactly inversely with the lane count.
+     - minor
+     - The figure per lane count is given in the plan, and the bound counts code groups.
+     - workload run at the chosen LANES; LANES regression
+   * - m3
+     - The drop limit was quoted at 1.2 V.
+     - minor
+     - The grid is designed to 32 mV, 3% of 1.08 V.
+     - sign-off drop figure
+   * - m4
+     - Linear phase smoothing turned +175 then -175 degrees toward 0.
+     - minor
+     - The phase is smoothed by the wrapped difference, the factor in Cartesian form.
+     - model test; testbench: offset sweeping through 180 degrees
+   * - m5
+     - SRAM input hold padding was not counted.
+     - minor
+     - SRAM clock pins 0.6 to 0.8 ns early against the registers around them, padding counted per channel.
+     - hold reports by SRAM pin at both corners
+   * - m6
+     - Tied-low scan outputs against a stitched netlist.
+     - minor
+     - ``scan_out`` is gated by ``test_mode``, so functional outputs match the RTL.
+     - equivalence with every functional output compared
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - S1
+     - In the clip revision, a sample at full scale during the post-reset fill set a flag that also gated the fill's writes, so the solver later fitted uninitialized entries.
+     - serious
+     - Both ``tready`` stay low until the fill has ended, so no sample can set a flag during the fill.
+     - testbench: ``tready`` low during the fill after a start in the first cycle
+   * - S2
+     - A register reset cleared the held address and data under a live request, so the core could perform a stray access, and a core reset could clear read data already acknowledged.
+     - serious
+     - The held address, data, direction and read-data registers have no reset and change only for a new access. The front end takes a new request only once the core's acknowledge is low.
+     - testbench: each reset at every cycle of a register transfer
+   * - S3
+     - An asynchronous core reset during correlation could move SRAM address and enable pins inside their hold window and damage stored codes.
+     - serious
+     - The SRAM pin registers have no reset and change only on clock edges, so the code and nominal-weight memories keep their contents through a core reset.
+     - testbench: a pass after a core reset in mid-correlation with the codes loaded before it
+   * - S4
+     - An asynchronous clock group cancels the maximum-delay bounds on the register crossing.
+     - serious
+     - No clock group. Every crossing path is bounded by ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``.
+     - sign-off checks constrained and exceptions; the timing report lists each crossing path
+   * - S5
+     - The fate of a beat accepted as ``tready`` falls after the 1,024th was open, and a source sending one block per pass could wait forever.
+     - minor
+     - Beats accepted after the 1,024th stay in the input buffer in order and are the first beats of the next pass.
+     - testbench: sustained workload with blocks back to back
+   * - S6
+     - An abort with a weight offered either withdrew the transfer or sent a weight after the abort, and the rule on corrections already written was contradictory.
+     - serious
+     - An offered weight stays valid until accepted and nothing follows it. Corrections already written stay.
+     - testbench: abort with ``wgt_ready`` low and a weight offered; correction window read after an abort
