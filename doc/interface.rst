@@ -6,45 +6,45 @@ Homespun-CAL is seen from outside through four interfaces: two AXI4-Stream captu
 Parameters
 ----------
 
-=========  =======  ========================================================
+=========  =======  ==============================================================================
 name       default  meaning
-=========  =======  ========================================================
+=========  =======  ==============================================================================
 ``LANES``  4        correlator lanes, 2 to 6; codes are correlated in ceil(32 / LANES) code groups
-=========  =======  ========================================================
+=========  =======  ==============================================================================
 
 Ports
 -----
 
 All outputs come from flip-flops. Every input is registered in the first flip-flop behind its pin, except ``wgt_ready``, which drives the load enable of the weight output register.
 
-=================  ===  =====  ========  ==============================================================
-port               dir  width  clock     function
-=================  ===  =====  ========  ==============================================================
-``clk_core``       in   1               core clock, 120 MHz
-``rst_core_n``     in   1      async     core reset, active low
-``clk_reg``        in   1               register clock, 30 MHz, asynchronous to ``clk_core``
-``rst_reg_n``      in   1      async     register reset, active low
-``capN_tdata``     in   32     clk_core  sample of port N (0 or 1), I in [31:16], Q in [15:0], two's complement
-``capN_tvalid``    in   1      clk_core  AXI4-Stream valid
-``capN_tlast``     in   1      clk_core  last sample of a subband
-``capN_tuser``     in   1      clk_core  first sample of a capture block (subband 0, sample 0)
-``capN_tready``    out  1      clk_core  AXI4-Stream ready
-``wgt_data``       out  32     clk_core  weight, I in [31:16], Q in [15:0], two's complement
-``wgt_index``      out  9      clk_core  beam in [8:6], branch in [5:0]
-``wgt_valid``      out  1      clk_core  weight valid
-``wgt_ready``      in   1      clk_core  weight ready
-``reg_req``        in   1      clk_reg   request, level
-``reg_write``      in   1      clk_reg   1 for a write, 0 for a read
-``reg_addr``       in   12     clk_reg   word address
-``reg_wdata``      in   32     clk_reg   write data
-``reg_ack``        out  1      clk_reg   acknowledge, level
-``reg_rdata``      out  32     clk_reg   read data, valid while ``reg_ack`` is high after a read
-``reg_irq``        out  1      clk_reg   interrupt, level
-``scan_en``        in   1               scan shift enable, 0 in functional operation
-``test_mode``      in   1               test mode, 0 in functional operation
-``scan_in``        in   16              scan chain inputs
-``scan_out``       out  16              scan chain outputs, low unless ``test_mode`` is high
-=================  ===  =====  ========  ==============================================================
+===============  ===  =====  ========  ======================================================================
+port             dir  width  clock     function
+===============  ===  =====  ========  ======================================================================
+``clk_core``     in   1                core clock, 120 MHz
+``rst_core_n``   in   1      async     core reset, active low
+``clk_reg``      in   1                register clock, 30 MHz, asynchronous to ``clk_core``
+``rst_reg_n``    in   1      async     register reset, active low
+``capN_tdata``   in   32     clk_core  sample of port N (0 or 1), I in [31:16], Q in [15:0], two's complement
+``capN_tvalid``  in   1      clk_core  AXI4-Stream valid
+``capN_tlast``   in   1      clk_core  last sample of a subband
+``capN_tuser``   in   1      clk_core  first sample of a capture block (subband 0, sample 0)
+``capN_tready``  out  1      clk_core  AXI4-Stream ready
+``wgt_data``     out  32     clk_core  weight, I in [31:16], Q in [15:0], two's complement
+``wgt_index``    out  9      clk_core  beam in [8:6], branch in [5:0]
+``wgt_valid``    out  1      clk_core  weight valid
+``wgt_ready``    in   1      clk_core  weight ready
+``reg_req``      in   1      clk_reg   request, level
+``reg_write``    in   1      clk_reg   1 for a write, 0 for a read
+``reg_addr``     in   12     clk_reg   word address
+``reg_wdata``    in   32     clk_reg   write data
+``reg_ack``      out  1      clk_reg   acknowledge, level
+``reg_rdata``    out  32     clk_reg   read data, valid while ``reg_ack`` is high after a read
+``reg_irq``      out  1      clk_reg   interrupt, level
+``scan_en``      in   1                scan shift enable, 0 in functional operation
+``test_mode``    in   1                test mode, 0 in functional operation
+``scan_in``      in   16               scan chain inputs
+``scan_out``     out  16               scan chain outputs, low unless ``test_mode`` is high
+===============  ===  =====  ========  ======================================================================
 
 Capture inputs
 --------------
@@ -83,56 +83,56 @@ Register map
 
 Addresses are word addresses. Fields not listed read zero and ignore writes.
 
-==============  ===========  ======  ====================================================================
-address         name         access  function
-==============  ===========  ======  ====================================================================
-0x000           CTRL         RW      control, see below
-0x001           COMMAND      W       start and abort, reads zero
-0x002           STATUS       R/W1C   status, see below
-0x003           TARGET       RW      target magnitude, 32 bits unsigned, reset 0
-0x004           MIN_MAG      RW      minimum mean magnitude, 32 bits unsigned, reset 0
-0x005           SMOOTH       RW      [2:0] smoothing shift k, reset 0
-0x006           PASS_COUNT   R       [15:0] passes done since the core reset, wraps
-0x007           SKIP_COUNT   R       [6:0] branches whose correction was kept in the current or last pass
-0x008           INFO         R       [3:0] LANES, [12:8] code groups per subband
-0x100 - 0x17F   CORRECTION   R       correction memory, two words per branch (window)
-0x400 - 0x5FF   NOMINAL      RW      nominal weights, one word per weight (window)
-0x800 - 0xFFF   CODE         RW      reference codes, two chips per word (window)
-==============  ===========  ======  ====================================================================
+=============  ==========  ======  ====================================================================
+address        name        access  function
+=============  ==========  ======  ====================================================================
+0x000          CTRL        RW      control, see below
+0x001          COMMAND     W       start and abort, reads zero
+0x002          STATUS      R/W1C   status, see below
+0x003          TARGET      RW      target magnitude, 32 bits unsigned, reset 0
+0x004          MIN_MAG     RW      minimum mean magnitude, 32 bits unsigned, reset 0
+0x005          SMOOTH      RW      [2:0] smoothing shift k, reset 0
+0x006          PASS_COUNT  R       [15:0] passes done since the core reset, wraps
+0x007          SKIP_COUNT  R       [6:0] branches whose correction was kept in the current or last pass
+0x008          INFO        R       [3:0] LANES, [12:8] code groups per subband
+0x100 - 0x17F  CORRECTION  R       correction memory, two words per branch (window)
+0x400 - 0x5FF  NOMINAL     RW      nominal weights, one word per weight (window)
+0x800 - 0xFFF  CODE        RW      reference codes, two chips per word (window)
+=============  ==========  ======  ====================================================================
 
 CTRL
 
-===  ==============  =====  ======================================================
-bit  name            reset  function
-===  ==============  =====  ======================================================
-0    CONTINUOUS      0      start the next pass as soon as a pass is done
-1    IRQ_DONE_EN     0      ``reg_irq`` follows STATUS.DONE
-2    IRQ_ERROR_EN    0      ``reg_irq`` follows STATUS.FRAME_ERROR
-===  ==============  =====  ======================================================
+===  ============  =====  =============================================
+bit  name          reset  function
+===  ============  =====  =============================================
+0    CONTINUOUS    0      start the next pass as soon as a pass is done
+1    IRQ_DONE_EN   0      ``reg_irq`` follows STATUS.DONE
+2    IRQ_ERROR_EN  0      ``reg_irq`` follows STATUS.FRAME_ERROR
+===  ============  =====  =============================================
 
 COMMAND
 
-===  =====  ======================================================================
+===  =====  ==========================================================================
 bit  name   function
-===  =====  ======================================================================
+===  =====  ==========================================================================
 0    START  starts a pass when none runs; ignored and sets ACCESS_ERROR while one runs
 1    ABORT  ends a running pass; no effect when none runs
-===  =====  ======================================================================
+===  =====  ==========================================================================
 
 A write with both bits set while a pass runs aborts it and sets no access error. While no pass runs, the same write starts a pass.
 
 STATUS
 
-===  =============  ======  =================================================================
-bit  name           access  function
-===  =============  ======  =================================================================
-0    BUSY           R       a pass runs
-1    DONE           W1C     a pass has ended with all 512 weights sent
-2    FRAME_ERROR    W1C     a pass has ended on a framing error
-3    ACCESS_ERROR   W1C     a start was refused, or a closed window was accessed
-4    ABORTED        W1C     a pass has ended on an abort
-5    FILLING        R       the post-reset fill of the estimate and correction memories runs
-===  =============  ======  =================================================================
+===  ============  ======  ================================================================
+bit  name          access  function
+===  ============  ======  ================================================================
+0    BUSY          R       a pass runs
+1    DONE          W1C     a pass has ended with all 512 weights sent
+2    FRAME_ERROR   W1C     a pass has ended on a framing error
+3    ACCESS_ERROR  W1C     a start was refused, or a closed window was accessed
+4    ABORTED       W1C     a pass has ended on an abort
+5    FILLING       R       the post-reset fill of the estimate and correction memories runs
+===  ============  ======  ================================================================
 
 ``reg_irq`` is high while (DONE and IRQ_DONE_EN) or (FRAME_ERROR and IRQ_ERROR_EN). It follows the core's level through a two-flop synchronizer in ``clk_reg``, so it rises within 3 ``clk_reg`` cycles of the status bit.
 

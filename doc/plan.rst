@@ -8,34 +8,34 @@ The block is implemented flat, as one level ``homespun_cal``, in IHP SG13G2 with
 Units
 -----
 
-=====================  ==================================  ==============================  =============================================
-unit                   modules                             memories                        function
-=====================  ==================================  ==============================  =============================================
-capture writer         ``cal_capture``                     4 x 512x32 capture banks        input buffers, block alignment, framing check, bank writes
-sequencer              ``cal_sequencer``                                                   pass control, correlation schedule
-correlator bank        ``cal_correlator``, ``cal_xbar``,   8 x 512x16 reference banks      sample broadcast, bank crossbar, complex multiply-accumulate
-                       ``cal_lane`` x LANES
-estimate memory        ``cal_estimate``                    1 x 512x64                      post-reset fill, lane result writes, solver reads
-least-squares solver   ``cal_solver``, ``cal_cordic``      1 x 64x64 correction memory     magnitude and phase, fit, gain, smoothing
-weight renormalizer    ``cal_renorm``                      1 x 512x32 nominal weights      correction, beam peak, rescale, weight port
-register port          ``cal_reg_bridge``, ``cal_regs``                                    ``clk_reg`` front end, crossing, configuration and status
-wrappers               ``cal_sram_*``, ``cal_clock_gate``,                                 kit SRAMs, clock gate cell, synchronizers,
-                       ``cal_sync``, ``cal_reset_sync``,                                   scan output gates
-                       ``cal_scan_out``
-=====================  ==================================  ==============================  =============================================
+====================  ===================================  ===========================  ============================================================
+unit                  modules                              memories                     function
+====================  ===================================  ===========================  ============================================================
+capture writer        ``cal_capture``                      4 x 512x32 capture banks     input buffers, block alignment, framing check, bank writes
+sequencer             ``cal_sequencer``                                                 pass control, correlation schedule
+correlator bank       ``cal_correlator``, ``cal_xbar``,    8 x 512x16 reference banks   sample broadcast, bank crossbar, complex multiply-accumulate
+                      ``cal_lane`` x LANES
+estimate memory       ``cal_estimate``                     1 x 512x64                   post-reset fill, lane result writes, solver reads
+least-squares solver  ``cal_solver``, ``cal_cordic``       1 x 64x64 correction memory  magnitude and phase, fit, gain, smoothing
+weight renormalizer   ``cal_renorm``                       1 x 512x32 nominal weights   correction, beam peak, rescale, weight port
+register port         ``cal_reg_bridge``, ``cal_regs``                                  ``clk_reg`` front end, crossing, configuration and status
+wrappers              ``cal_sram_*``, ``cal_clock_gate``,                               kit SRAMs, clock gate cell, synchronizers,
+                      ``cal_sync``, ``cal_reset_sync``,                                 scan output gates
+                      ``cal_scan_out``
+====================  ===================================  ===========================  ============================================================
 
 Memories
 --------
 
-================================  =====================================  ==================================================
-memory                            address                                word
-================================  =====================================  ==================================================
-capture bank {port, subband[2]}   {subband[1:0], sample[6:0]}            sample, I in [31:16], Q in [15:0]
-reference bank code[2:0]          {code[4:3], chip[6:0]}                 chip, I in [15:8], Q in [7:0]
-estimate                          {branch[5:0], subband[2:0]}            correlation, I in [63:32], Q in [31:0]
-correction                        branch[5:0]                            factor I [63:48], factor Q [47:32], phase [31:16], delay [15:0]
-nominal weights                   {beam[2:0], branch[5:0]}               weight, I in [31:16], Q in [15:0]
-================================  =====================================  ==================================================
+===============================  ===========================  ===============================================================
+memory                           address                      word
+===============================  ===========================  ===============================================================
+capture bank {port, subband[2]}  {subband[1:0], sample[6:0]}  sample, I in [31:16], Q in [15:0]
+reference bank code[2:0]         {code[4:3], chip[6:0]}       chip, I in [15:8], Q in [7:0]
+estimate                         {branch[5:0], subband[2:0]}  correlation, I in [63:32], Q in [31:0]
+correction                       branch[5:0]                  factor I [63:48], factor Q [47:32], phase [31:16], delay [15:0]
+nominal weights                  {beam[2:0], branch[5:0]}     weight, I in [31:16], Q in [15:0]
+===============================  ===========================  ===============================================================
 
 Branch b of port p uses code c, where b = 32 p + c. Because a code's reference bank is its three low bits, any LANES consecutive codes lie in different banks, so the crossbar never meets a bank conflict.
 
@@ -93,7 +93,7 @@ The gain is g = min(32,767, floor(TARGET x 2^14 / M)), with TARGET unsigned. The
 2. For i = 0 to 15: if z >= 0, then x, y, z = x - (y >>> i), y + (x >>> i), z - A_i; otherwise x, y, z = x + (y >>> i), y - (x >>> i), z + A_i.
 3. The fitted factor is c_fit = (sat16(x), sat16(y)), in Q2.14 (16,384 is 1.0).
 
-Because M carries the CORDIC gain and the rotation applies it again, the gain cancels: the factor's magnitude is TARGET / |h| in Q2.14, where |h| is the branch's mean correlation magnitude. TARGET is therefore the correlation magnitude at which a branch needs no gain correction.
+Because M carries the CORDIC gain and the rotation applies it again, the gain cancels: the factor's magnitude is TARGET / abs(h) in Q2.14, where abs(h) is the branch's mean correlation magnitude. TARGET is therefore the correlation magnitude at which a branch needs no gain correction.
 
 Smoothing
 ~~~~~~~~~
@@ -113,7 +113,7 @@ For beam m, each nominal weight w = (wI, wQ) of branch b is multiplied by the br
 - pI = (wI cI - wQ cQ) >>> 14
 - pQ = (wI cQ + wQ cI) >>> 14
 
-Each lies within +/- 2^17. The beam peak is P = the largest of |pI| and |pQ| over the 64 branches of the beam. The scale is s = 0 if P = 0, and otherwise s = min(2^24 - 1, floor(32,767 x 2^16 / P)), unsigned. The weight sent is (sat16((pI s + 32,768) >>> 16), sat16((pQ s + 32,768) >>> 16)). The largest component of the beam then lies within one of full scale (32,767), unless P < 128, and every weight of the beam is scaled by the same real factor, which preserves the beam pattern.
+Each lies within +/- 2^17. The beam peak is P = the largest of abs(pI) and abs(pQ) over the 64 branches of the beam. The scale is s = 0 if P = 0, and otherwise s = min(2^24 - 1, floor(32,767 x 2^16 / P)), unsigned. The weight sent is (sat16((pI s + 32,768) >>> 16), sat16((pQ s + 32,768) >>> 16)). The largest component of the beam then lies within one of full scale (32,767), unless P < 128, and every weight of the beam is scaled by the same real factor, which preserves the beam pattern.
 
 Pass and update time
 --------------------
@@ -124,15 +124,15 @@ The update time runs from the last capture sample accepted to the last weight ac
 
 The solver must complete a branch every 40 cycles when branches are queued: eight vectoring conversions and one rotation of the folded CORDIC take 36 cycles, and the estimate reads, the divider and the correction read-modify-write overlap them. Port 0 branches are solved during port 1 correlation. The branches of port 1 become ready during its subband 7, LANES of them at the end of each code group, so at more than two lanes the solver falls behind the correlator and its tail grows with LANES. With 40 cycles a branch:
 
-=====  ===========  ===========  ===========  =============  ============  ==============
-LANES  code groups  correlation  solver tail  renormalizing  outside       bound
-=====  ===========  ===========  ===========  =============  ============  ==============
-2      16           32,768       90           1,296          1,386         2,116
-3      11           22,528       91           1,296          1,387         2,116
-4      8            16,384       396          1,296          1,692         2,116
-5      7            14,336       525          1,296          1,821         2,116
-6      6            12,288       654          1,296          1,950         2,116
-=====  ===========  ===========  ===========  =============  ============  ==============
+=====  ===========  ===========  ===========  =============  =======  =====
+LANES  code groups  correlation  solver tail  renormalizing  outside  bound
+=====  ===========  ===========  ===========  =============  =======  =====
+2      16           32,768       90           1,296          1,386    2,116
+3      11           22,528       91           1,296          1,387    2,116
+4      8            16,384       396          1,296          1,692    2,116
+5      7            14,336       525          1,296          1,821    2,116
+6      6            12,288       654          1,296          1,950    2,116
+=====  ===========  ===========  ===========  =============  =======  =====
 
 The testbench measures the figure in its sustained workload, and a regression runs it at every lane count.
 
@@ -141,9 +141,9 @@ Lane pipeline
 
 The sequencer issues one correlation step a cycle (port, subband, code group and chip index, cycle S). Each memory wrapper registers its request at the macro's pins and its read data at the macro's pin edge, so a request gives data three cycles later.
 
-=====  =====  =================================================================================
+=====  =====  ==============================================================================================
 stage  cycle  work
-=====  =====  =================================================================================
+=====  =====  ==============================================================================================
 R-1    S+1    capture address register at the capture bank's pins
 R0     S+2    shared chip index and per-bank row registers at the reference banks' pins
 R1     S+3    capture sample in its pin-edge register, bank select
@@ -151,7 +151,7 @@ R2     S+4    reference chips in their pin-edge registers, sample in the first b
 R3     S+5    crossbar output in the lane's chip register, sample in the second broadcast register, multiply
 R4     S+6    final adds, 25 bits
 R5     S+7    32-bit accumulate, loaded instead of added on chip 0
-=====  =====  =================================================================================
+=====  =====  ==============================================================================================
 
 A reference read reaches the accumulator in 5 cycles and a capture read in 6, inside the 6 that the architecture allows, and each accumulate completes in one cycle. At the end of a code group each lane's sum moves to a result register, and the estimate memory writes the LANES results in the next LANES cycles. Lanes whose code is 32 or more run but are not written. The broadcast and crossbar registers are duplicated per lane and kept through synthesis, so each lane's inputs are driven locally.
 
