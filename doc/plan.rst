@@ -113,7 +113,7 @@ For beam m, each nominal weight w = (wI, wQ) of branch b is multiplied by the br
 - pI = (wI cI - wQ cQ) >>> 14
 - pQ = (wI cQ + wQ cI) >>> 14
 
-Each lies within +/- 2^17. The beam peak is P = the largest of abs(pI) and abs(pQ) over the 64 branches of the beam. The scale is s = 0 if P = 0, and otherwise s = min(2^24 - 1, floor(32,767 x 2^16 / P)), unsigned. The weight sent is (sat16((pI s + 32,768) >>> 16), sat16((pQ s + 32,768) >>> 16)). The largest component of the beam then lies within one of full scale (32,767), unless P < 128, and every weight of the beam is scaled by the same real factor, which preserves the beam pattern.
+Each lies within +/- 2^17. The beam peak is P = the largest of abs(pI) and abs(pQ) over the 64 branches of the beam. The scale is s = 0 if P = 0, and otherwise s = min(2^24 - 1, floor(32,767 x 2^16 / P)), unsigned. The weight sent is (sat16((pI s + 32,768) >>> 16), sat16((pQ s + 32,768) >>> 16)). The largest component of the beam then lies within two of full scale (32,767), unless P < 128, and every weight of the beam is scaled by the same real factor, which preserves the beam pattern.
 
 Pass and update time
 --------------------
