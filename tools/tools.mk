@@ -1,0 +1,49 @@
+# synthesis gatesyn, layout laypnr, simulation poppy, equivalence eqcheck
+GATESYN := gatesyn
+LAYPNR := laypnr
+POPPY := poppy
+EQCHECK := eqcheck
+
+# every tool runs on exactly this many threads, so that runs repeat
+TOOL_THREADS := 6
+
+LAYPNR_RUN = FLOW_DIR=$(abspath flow) FLOW_BLOCK=$(BLOCK) FLOW_RESULTS=$(abspath $(RESULTS)) \
+  FLOW_NETLIST=$(abspath $(RESULTS)/1_synth.v) FLOW_SDC=$(abspath $(SDC_FUNC)) \
+  $(LAYPNR) -threads $(TOOL_THREADS) -no_splash -exit
+
+$(RESULTS)/1_synth.v: $(STAMPS)/synth
+	@mkdir -p $(LOGS)
+	rm -rf $(RESULTS)/synth
+	FLOW_DIR=$(abspath flow) FLOW_BLOCK=$(BLOCK) SYNTH_FILES="$(abspath $(RTL))" SYNTH_SDC=$(abspath $(SDC_FUNC)) \
+	  SYNTH_OUT=$(abspath $(RESULTS))/synth SYNTH_THREADS=$(TOOL_THREADS) \
+	  $(GATESYN) tools/synth.tcl > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
+	cp $(RESULTS)/synth/$(BLOCK).v $@
+	cat $(RESULTS)/synth/cell_counts.rpt
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
+	@mkdir -p $(LOGS)
+	$(LAYPNR_RUN) flow/floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 || { tail -20 $(LOGS)/2_floorplan.log; exit 1; }
+
+$(RESULTS)/3_1_global_place.odb: $(STAMPS)/global_place
+	$(LAYPNR_RUN) flow/global_place.tcl > $(LOGS)/3_1_global_place.log 2>&1 || { tail -20 $(LOGS)/3_1_global_place.log; exit 1; }
+
+$(RESULTS)/3_2_detail_place.odb: $(STAMPS)/detail_place
+	$(LAYPNR_RUN) flow/detail_place.tcl > $(LOGS)/3_2_detail_place.log 2>&1 || { tail -20 $(LOGS)/3_2_detail_place.log; exit 1; }
+
+# constraints, supplies and unconstrained ends of the placed design
+$(RESULTS)/reports/design_checks.rpt: $(RESULTS)/3_1_global_place.odb flow/checks.tcl
+	$(LAYPNR_RUN) flow/checks.tcl > $(LOGS)/design_checks.log 2>&1 || { tail -20 $(LOGS)/design_checks.log; exit 1; }
+	python3 tools/hooks/layout_log.py $(LOGS)/design_checks.log > $@.tmp
+	mv $@.tmp $@
+
+# equivalence of the last netlist of the CI flow with the RTL, run in a real
+# folder with its inputs one level below
+EQ_DIR = $(realpath $(BUILD))/$(BLOCK)/eqcheck
+$(RESULTS)/eqcheck.rpt: $(RESULTS)/3_1_global_place.odb $(RTL) tools/hooks/eqcheck_job.py
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	FLOW_BLOCK=$(BLOCK) FLOW_DIR=$(abspath flow) GATESYN=$(GATESYN) EQ_DIR=$(EQ_DIR) \
+	  NETLIST=$(abspath $(RESULTS))/3_1_global_place.v STAGES=$(abspath $(RESULTS))/synth/stages \
+	  THREADS=$(TOOL_THREADS) python3 tools/hooks/eqcheck_job.py $(abspath $(RTL))
+	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; \
+	  test $$status -eq 0
+	cp $(EQ_DIR)/eqcheck.log $@
