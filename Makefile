@@ -1,0 +1,66 @@
+BLOCK := homespun_cal
+BUILD := build
+RESULTS := $(BUILD)/$(BLOCK)
+LOGS := $(RESULTS)/logs
+STAMPS := $(RESULTS)/stamps
+
+RTL := $(sort $(wildcard rtl/*.sv))
+SDC_FUNC := constraints/func.sdc
+SDC_SHIFT := constraints/shift.sdc
+SDC_ALL := $(SDC_FUNC) $(SDC_SHIFT) $(wildcard constraints/common.sdc)
+SETTINGS := flow/$(BLOCK)/settings.tcl
+LAYOUT_SETUP := flow/setup.tcl flow/parasitics.tcl $(SETTINGS)
+
+.PHONY: all synth floorplan place picture ci-flow eqcheck check-floorplan clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+include tools/tools.mk
+
+# A stage is redone when the content of its inputs changes: each stamp holds a
+# hash of the input files and is rewritten only when that hash moves.
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ echo "$(TOOL_THREADS)"; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(STAMPS)/synth: FORCE
+	$(call stamp,$(RTL) $(SDC_ALL) tools/synth.tcl tools/tools.mk $(SETTINGS))
+
+$(STAMPS)/floorplan: $(RESULTS)/1_synth.v FORCE
+	$(call stamp,$< $(SDC_ALL) $(LAYOUT_SETUP) flow/floorplan.tcl flow/$(BLOCK)/floorplan.tcl \
+	  flow/scan.tcl flow/pins.tcl flow/pdn.tcl)
+
+$(STAMPS)/global_place: $(RESULTS)/2_floorplan.odb FORCE
+	$(call stamp,$< $(SDC_ALL) $(LAYOUT_SETUP) flow/global_place.tcl flow/scan.tcl)
+
+$(STAMPS)/detail_place: $(RESULTS)/3_1_global_place.odb FORCE
+	$(call stamp,$< $(SDC_ALL) $(LAYOUT_SETUP) flow/detail_place.tcl flow/timing.tcl)
+
+synth: $(RESULTS)/1_synth.v
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(RESULTS)/3_2_detail_place.odb
+
+# picture of the placed design
+doc/layout_placed.png: $(RESULTS)/3_2_detail_place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(RESULTS))/3_2_detail_place.def \
+	  PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=800 \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
+picture: doc/layout_placed.png
+
+# floorplan and scan targets on the placed design
+check-floorplan: $(RESULTS)/3_2_detail_place.odb
+	python3 scripts/check_floorplan.py --placed $(RESULTS)/3_2_detail_place.def \
+	  --synthesized $(RESULTS)/1_synth.v --settings $(SETTINGS)
+
+eqcheck: $(RESULTS)/eqcheck.rpt
+
+ci-flow: $(RESULTS)/reports/design_checks.rpt check-floorplan
+	cat $(RESULTS)/reports/design_checks.rpt
+
+clean:
+	rm -rf $(RESULTS)
+
+FORCE:

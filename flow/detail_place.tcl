@@ -1,0 +1,14 @@
+source $env(FLOW_DIR)/setup.tcl
+read_stage 3_1_global_place
+set_dont_use $place_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+source $env(FLOW_DIR)/timing.tcl
+write_stage 3_2_detail_place

@@ -1,0 +1,23 @@
+source $env(FLOW_DIR)/setup.tcl
+read_stage 2_floorplan
+set_dont_use $place_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# first placement, then chains stitched by the places it found
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+source $env(FLOW_DIR)/scan.tcl
+stitch_scan_chains $chain_count $chain_clock $register_chain_clock $synchronizer_first_stages $scan_output_gates \
+  $reports/scan_chains.rpt
+
+# again with the chains, then buffer trees for scan_en and long nets
+global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed
+estimate_parasitics -placement
+repair_design
+
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
+  -corner slow > $reports/global_place_setup.rpt
+report_tns -digits 3 > $reports/global_place_summary.rpt
+report_wns -digits 3 >> $reports/global_place_summary.rpt
+report_worst_slack -min -digits 3 >> $reports/global_place_summary.rpt
+write_verilog $results/3_1_global_place.v
+write_stage 3_1_global_place

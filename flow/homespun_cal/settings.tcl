@@ -1,0 +1,84 @@
+# synthesis
+set synth_params {LANES=4}
+set synth_units {cal_capture cal_correlator cal_estimate cal_solver cal_renorm cal_sequencer cal_regs cal_reg_bridge}
+set macro_masters {
+  RM_IHPSG13_1P_512x32_c2_bm_bist
+  RM_IHPSG13_1P_512x16_c2_bm_bist
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+  RM_IHPSG13_1P_64x64_c2_bm_bist
+}
+
+# the kit bars these in logic; scan flops come in after the floorplan and the
+# clock gate only by instance
+set dont_use {
+  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_sdfbbp_1 sg13g2_dfrbp_2
+  sg13g2_sdfrbp_* sg13g2_dlygate* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dlh* sg13g2_dll*
+}
+
+# outline
+# Measured synthesized cell area (standard cells, no macros).
+set cell_area 640000.0
+set macro_area 961660.0
+set utilization 0.53
+set aspect 1.4
+set keepout_share 0.10
+set margin_x 7.68
+set margin_y 7.56
+# The core outside the keep-out holds cells and macros at the starting
+# utilization. With die height h, width a h, a keep-out of share k at the die's
+# aspect and margins m, that core is a (1 - k) h^2 - (a + 1) (2 - sqrt k) m h + 3 m^2,
+# which is solved for h.
+set needed [expr {($cell_area + $macro_area) / $utilization}]
+set margin [expr {($margin_x + $margin_y) / 2}]
+set quadratic [expr {$aspect * (1 - $keepout_share)}]
+set linear [expr {($aspect + 1) * (2 - sqrt($keepout_share)) * $margin}]
+set constant [expr {3 * $margin * $margin - $needed}]
+set die_height [expr {($linear + sqrt($linear * $linear - 4 * $quadratic * $constant)) / (2 * $quadratic)}]
+set die_height [expr {ceil(($die_height - 2 * $margin_y) / 3.78) * 3.78 + 2 * $margin_y}]
+set die_width [expr {ceil(($aspect * $die_height - 2 * $margin_x) / 0.48) * 0.48 + 2 * $margin_x}]
+set keepout_width [expr {round(sqrt($keepout_share) * $die_width / 0.48) * 0.48}]
+set keepout_height [expr {round(sqrt($keepout_share) * $die_height / 3.78) * 3.78}]
+
+# macros
+# Channels between facing pin edges carry the pin-edge registers and the
+# hold buffers of a whole macro edge, backs only need room for the grid.
+set pin_channel 60.0
+set back_channel 20.0
+set west_strip 100.0
+set broadcast_channel 80.0
+set south_strip 200.0
+set macro_halo_x 4.0
+set macro_halo_y 8.0
+
+# pins
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+
+# power grid
+# Metal1 rails meet every TopMetal1 strap through a via stack. Over a macro,
+# sets of a VDD and a VSS strap on Metal5 repeat every 38 um from 12 um above
+# the pin edge (R0) or 14 um above the back (MX), which puts one set into the
+# 38.8 um periphery band and every other set into the VDDARRAY! band, also on
+# the 64.36 um tall correction memory.
+set rail_width 0.44
+set strap_width 4.0
+set strap_pitch 100.0
+set macro_strap_width 2.0
+set macro_strap_spacing 2.0
+set macro_strap_pitch 38.0
+set macro_strap_offset_r0 12.0
+set macro_strap_offset_mx 14.0
+
+# placement
+set place_density 0.60
+set place_seed 1
+set signal_layers Metal2-Metal5
+set clock_layers Metal3-Metal5
+set place_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_sdfbbp_1 sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dlh* sg13g2_dll*}
+
+# scan
+set chain_count 15
+set chain_clock clk_core
+set register_chain_clock clk_reg
+set synchronizer_first_stages {*sync*.stage1* *sync*.s1*}
+set scan_output_gates *u_scan_out*
