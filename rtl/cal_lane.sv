@@ -1,0 +1,78 @@
+module cal_lane (
+  input  logic        clk,
+  input  logic [31:0] sample,
+  input  logic [15:0] chip,
+  input  logic        accumulate,
+  input  logic        first,
+  input  logic        last,
+  output logic [31:0] result_i,
+  output logic [31:0] result_q
+);
+
+  // broadcast stages, one copy per lane
+  (* keep *) logic [31:0] sample_near;
+  (* keep *) logic [31:0] sample_lane;
+  logic [15:0] chip_lane;
+
+  always_ff @(posedge clk) begin
+    sample_near <= sample;
+    sample_lane <= sample_near;
+    chip_lane <= chip;
+  end
+
+  // products
+  logic signed [15:0] sample_i;
+  logic signed [15:0] sample_q;
+  logic signed [7:0] chip_i;
+  logic signed [7:0] chip_q;
+  logic signed [23:0] product_ii;
+  logic signed [23:0] product_qq;
+  logic signed [23:0] product_qi;
+  logic signed [23:0] product_iq;
+
+  assign sample_i = sample_lane[31:16];
+  assign sample_q = sample_lane[15:0];
+  assign chip_i = chip_lane[15:8];
+  assign chip_q = chip_lane[7:0];
+
+  always_ff @(posedge clk) begin
+    product_ii <= sample_i * chip_i;
+    product_qq <= sample_q * chip_q;
+    product_qi <= sample_q * chip_i;
+    product_iq <= sample_i * chip_q;
+  end
+
+  // sample times conjugate chip
+  logic signed [24:0] term_i;
+  logic signed [24:0] term_q;
+
+  always_ff @(posedge clk) begin
+    term_i <= product_ii + product_qq;
+    term_q <= product_qi - product_iq;
+  end
+
+  // accumulate, loaded on chip 0
+  logic signed [31:0] total_i;
+  logic signed [31:0] total_q;
+  logic signed [31:0] base_i;
+  logic signed [31:0] base_q;
+  logic signed [31:0] sum_i;
+  logic signed [31:0] sum_q;
+
+  assign base_i = first ? 32'sd0 : total_i;
+  assign base_q = first ? 32'sd0 : total_q;
+  assign sum_i = base_i + 32'(term_i);
+  assign sum_q = base_q + 32'(term_q);
+
+  always_ff @(posedge clk) begin
+    if (accumulate) begin
+      total_i <= sum_i;
+      total_q <= sum_q;
+    end
+    if (accumulate && last) begin
+      result_i <= sum_i;
+      result_q <= sum_q;
+    end
+  end
+
+endmodule
