@@ -65,7 +65,7 @@ module cal_estimate #(
 
   assign next_write = next_active && next_code < 7'd32;
 
-  // the write enable is one register straight to the wrapper, so that the macro pin can be gated alone
+  // keep the write enable one register from the wrapper, because the clip revision gates only the macro's write pin
   logic memory_write;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -246,7 +246,7 @@ module cal_correlator_tb;
   end
 
   initial begin
-    #5ms;
+    repeat (400000) @(posedge clk);
     $fatal(1, "time-out");
   end
 

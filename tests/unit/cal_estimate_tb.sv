@@ -230,7 +230,7 @@ module cal_estimate_tb;
   end
 
   initial begin
-    #2ms;
+    repeat (100000) @(posedge clk);
     $fatal(1, "time-out");
   end
 
