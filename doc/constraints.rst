@@ -1,0 +1,123 @@
+Timing constraints
+==================
+
+``homespun_cal`` is timed in two modes, each with its own SDC: ``constraints/func.sdc`` for functional operation and ``constraints/shift.sdc`` for scan shift. Both source ``constraints/common.sdc``, which holds the derates, the port drivers and loads, and the bounds on the register crossing. The same files serve synthesis, every layout stage and sign-off.
+
+Modes
+-----
+
+=======  ============  ============  ===========  ===========
+mode     ``clk_core``  ``clk_reg``   ``scan_en``  ``test_mode``
+=======  ============  ============  ===========  ===========
+func     8.333 ns      33.333 ns     0            0
+shift    40 ns         40 ns         1            1
+=======  ============  ============  ===========  ===========
+
+In ``func`` the scan inputs are also held at 0. The scan flip-flops' setup checks on their scan data pins do not depend on the scan enable, so without that constant every ``scan_in`` bit would start a timed path into its chain's first flip-flop in functional mode.
+
+Clocks
+------
+
+Both clocks are created on their ports, with their SDC names equal to the port names. Setup uncertainty is 0.25 ns on ``clk_core`` and 1.0 ns on ``clk_reg`` and in ``shift``. Hold uncertainty is 0.05 ns on every clock. Cell and net delays are derated by 5% early and late. Every SRAM master has slow, typical and fast Liberty views, so no instance needs the 10% derate for a typical-only view.
+
+The two clocks are asynchronous but are deliberately not placed in an asynchronous clock group. Such a group removes every path between them, and a ``set_max_delay`` on those paths does not bring them back, so the crossing would be left without any bound. Each crossing path is bounded instead (see Register crossing).
+
+The flow reads the SDC again between clock tree synthesis and timing repair with ``::clock_tree_built`` set to 1. The clocks are then propagated, and each port delay is given against a reference pin whose clock arrival is nearest the mean of its clock's registers. Before the tree the same lines give plain ``-clock`` delays against ideal clocks.
+
+Port budgets
+------------
+
+A port delay counts from the mean clock arrival at the registers, so the clock tree's insertion delay is not charged to the port path. The time left inside the block is the period less the outside delay and the setup uncertainty. Minimum delays are 0 on every port, so an input may change at the clock edge and an output must hold until it. Every input, clocks included, is driven by ``sg13g2_buf_4``.
+
+=================  ==================================================  ==========  =========  ==========  ====
+interface          ports                                               clock       outside    inside      load
+=================  ==================================================  ==========  =========  ==========  ====
+capture inputs     ``capN_tdata``, ``capN_tvalid``, ``capN_tlast``,    clk_core    3.3 ns     4.783 ns
+                   ``capN_tuser``
+capture ready      ``capN_tready``                                     clk_core    3.3 ns     4.783 ns    10 fF
+weight outputs     ``wgt_data``, ``wgt_index``, ``wgt_valid``          clk_core    4.2 ns     3.883 ns    20 fF
+weight ready       ``wgt_ready``                                       clk_core    4.2 ns     3.883 ns
+register inputs    ``reg_req``, ``reg_write``, ``reg_addr``,           clk_reg     15 ns      17.333 ns
+                   ``reg_wdata``
+register outputs   ``reg_ack``, ``reg_rdata``, ``reg_irq``             clk_reg     15 ns      17.333 ns   10 fF
+scan shift         every port but the clocks, ``scan_en`` and          chain       10 ns      29 ns       10 fF
+                   ``test_mode``                                       clock
+=================  ==================================================  ==========  =========  ==========  ====
+
+``wgt_ready`` has the tightest inside budget. It is the one input that is not registered first, because it drives the load enable of the weight output register, so its 3.883 ns must cover the buffer tree to every enable pin of that register and of the skid buffer behind it.
+
+In ``shift`` the budget is a quarter of the 40 ns period on every port. Chains 0 to 14 and all capture and weight ports take ``clk_core``, while chain 15 and the register port take ``clk_reg``. The raw resets are among these ports, because ``test_mode`` routes them through the reset synchronizers' bypass to every flip-flop of their clock. They are therefore timed in shift as tester inputs, with recovery and removal checked against their own clock.
+
+Register crossing
+-----------------
+
+The register port crosses from ``clk_reg`` into ``clk_core`` and back by a four-phase level handshake. The front end holds direction, address and write data in registers that load at the edge at which an access is taken, and raises the request at the same edge. A two-flop synchronizer brings the request into ``clk_core``. The core performs the access, loads the held read-data register and raises the acknowledge at one edge, and a second two-flop synchronizer returns it to ``clk_reg``. ``reg_irq`` is a two-flop synchronized copy of a core status level.
+
+Every path between the clocks gets ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``. Hold across unrelated clocks means nothing, and the bound replaces the setup check, which has no fixed edge to refer to. Ignoring the clock latency makes the bound a pure data-path figure, independent of how the two trees are balanced against each other.
+
+===================  =========================================  ===========================  =========
+path                 from                                       to                           bound
+===================  =========================================  ===========================  =========
+request              ``clk_reg``                                request synchronizer         8.333 ns
+held fields          ``held_write``, ``held_addr``,             ``clk_core``                 8.333 ns
+                     ``held_wdata``
+acknowledge          ``clk_core``                               acknowledge synchronizer     8.333 ns
+held read data       ``held_rdata``                             ``clk_reg``                  8.333 ns
+interrupt            ``clk_core``                               interrupt synchronizer       8.333 ns
+===================  =========================================  ===========================  =========
+
+The held fields are launched at the same ``clk_reg`` edge as the request. The request's first stage captures it at the first core edge after it arrives, at the earliest in zero time, and nothing in the core uses a held field before the second core edge after that. A held field therefore has at least two core periods, 16.67 ns, between launch and capture. Bounding it to one core period leaves the other period to cover the first stage missing an edge, the latency difference between the two trees (each within its 2 ns insertion target) and the derates.
+
+The held read data and the acknowledge are launched at the same core edge. ``reg_rdata`` loads the held read data two ``clk_reg`` edges after the acknowledge's first stage has captured it, so the read data has at least 66.67 ns. One core period is far inside this. It is used so that a single figure covers every crossing and the crossing nets are built as short as core nets.
+
+The request, acknowledge and interrupt levels need no bound for correctness, since each is sampled only by a synchronizer. Their bound of one core period keeps the handshake latency within one core cycle of the figures that the Interface specification gives for ``reg_ack`` and ``reg_irq`` (section Register port).
+
+The same bounds apply in ``shift``. The scan flip-flops' setup checks on their functional data pins do not depend on the scan enable, so the crossing paths are still in the timer, and without the bounds they would be timed between two 40 ns clocks whose phase the tester does not fix. No scan chain crosses between the clocks.
+
+Resets
+------
+
+In ``func``, ``rst_core_n`` and ``rst_reg_n`` reach only the two flip-flops of their own reset synchronizer, since ``test_mode`` at 0 disables the bypass. Their assertion clears both flip-flops asynchronously, and their release is resampled by the synchronizer, so it has no timing relation to the clock. Each raw reset gets a bound of one core period (8.333 ns) with ``set_max_delay -ignore_clock_latency``, which stands in for the recovery check, and ``set_false_path -hold``, which removes the removal check. The synchronized reset that leaves each synchronizer is an ordinary path of its clock, with recovery and removal checked at every flip-flop.
+
+Exceptions
+----------
+
+Each exception has its reason in a comment directly above it in the SDC. None is a multicycle path, no timing arc is disabled, and no clock group is used.
+
+=======================  =====  ====================================================================
+exception                mode   reason
+=======================  =====  ====================================================================
+case ``scan_en``,        func   scan shift and the test bypasses are off in functional operation
+``test_mode`` at 0
+case ``scan_in`` at 0    func   the scan data checks of the scan flip-flops are live whatever the scan enable
+case ``scan_en``,        shift  chains shift, and the reset synchronizers and clock gates are bypassed
+``test_mode`` at 1
+crossing bounds          both   see Register crossing
+raw reset bounds         func   see Resets
+=======================  =====  ====================================================================
+
+Names the constraints rely on
+-----------------------------
+
+The crossing bounds name the bridge's registers. The synthesis view keeps ``u_bridge`` as a module, so a register in it is ``u_bridge/held_addr[0]``, while the flat layout calls it ``u_bridge.held_addr[0]``. The constraints therefore search at any depth with patterns that only these registers match. Renaming any of them leaves the crossing unbounded, and sign-off then fails the SDC on a name that matches nothing.
+
+==============================  ===============================================
+pattern                         object
+==============================  ===============================================
+``*u_req_sync.stage1*/D``       request synchronizer, first stage (``cal_sync``)
+``*u_ack_sync.stage1*/D``       acknowledge synchronizer, first stage
+``*u_irq_sync.stage1*/D``       interrupt synchronizer, first stage
+``*held_write*``                held direction
+``*held_addr*``                 held address (12 bits)
+``*held_wdata*``                held write data (32 bits)
+``*held_rdata*``                held read data (32 bits)
+==============================  ===============================================
+
+The sign-off configuration names the crossing sources by their register outputs: ``u_bridge.request``, ``u_bridge.ack_level``, ``u_regs.irq_level``, the four held registers, and the reset synchronizers ``u_core_reset`` and ``u_reg_reset``.
+
+Note that the timer finds no common period for 8.333 ns and 33.333 ns and times a path between the clocks against an arbitrary pair of edges about 8 ns apart. A crossing path that the bounds miss would therefore pass timing unnoticed. Such a path has a new source register, which the sign-off crossing search reports as an unlisted crossing.
+
+Verification
+------------
+
+The constraints were read on a synthesized netlist of the design in both modes. ``check_setup`` reports no unconstrained endpoint, no unclocked register and no loop, every path between the clocks falls under one of the bounds, and each bound matches the paths in the table above. The early sign-off run on that netlist passes its SDC, constraint and exception checks in both modes, and the crossing search finds no unlisted crossing. Slack, clock latencies and the reference pins after the tree are only judged on a routed layout.
