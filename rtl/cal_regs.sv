@@ -262,7 +262,10 @@ module cal_regs #(
     end
   end
 
-  // window requests, held until the unit acknowledges
+  // window requests, a one-cycle pulse with the fields held until the acknowledge
+  logic        code_pending;
+  logic        nominal_pending;
+  logic        correction_pending;
   logic        correction_wait;
   logic        window_write;
   logic [10:0] window_addr;
@@ -275,29 +278,37 @@ module cal_regs #(
       code_req <= 1'b0;
       nominal_req <= 1'b0;
       correction_req <= 1'b0;
+      code_pending <= 1'b0;
+      nominal_pending <= 1'b0;
+      correction_pending <= 1'b0;
       correction_wait <= 1'b0;
     end else begin
+      code_req <= window_open & select_code;
       if (window_open && select_code) begin
-        code_req <= 1'b1;
+        code_pending <= 1'b1;
       end else if (code_ack) begin
-        code_req <= 1'b0;
+        code_pending <= 1'b0;
       end
 
+      nominal_req <= window_open & select_nominal;
       if (window_open && select_nominal) begin
-        nominal_req <= 1'b1;
+        nominal_pending <= 1'b1;
       end else if (nominal_ack) begin
-        nominal_req <= 1'b0;
+        nominal_pending <= 1'b0;
       end
 
       // a correction read during the post-reset fill waits for the fill to end
+      correction_req <= ((window_open & select_correction) | correction_wait) & ~filling;
       if (window_open && select_correction) begin
         correction_wait <= filling;
-        correction_req <= ~filling;
-      end else if (correction_wait && !filling) begin
-        correction_wait <= 1'b0;
-        correction_req <= 1'b1;
-      end else if (correction_ack) begin
-        correction_req <= 1'b0;
+        correction_pending <= 1'b1;
+      end else begin
+        if (!filling) begin
+          correction_wait <= 1'b0;
+        end
+        if (correction_ack) begin
+          correction_pending <= 1'b0;
+        end
       end
     end
   end
@@ -319,14 +330,14 @@ module cal_regs #(
   assign nominal_wdata = window_wdata;
   assign correction_addr = window_addr[6:0];
 
-  assign window_ack = (code_req & code_ack) | (nominal_req & nominal_ack) | (correction_req & correction_ack);
+  assign window_ack = (code_pending & code_ack) | (nominal_pending & nominal_ack) | (correction_pending & correction_ack);
 
   always_comb begin
     window_rdata = correction_rdata;
-    if (code_req) begin
+    if (code_pending) begin
       window_rdata = code_rdata;
     end
-    if (nominal_req) begin
+    if (nominal_pending) begin
       window_rdata = nominal_rdata;
     end
   end

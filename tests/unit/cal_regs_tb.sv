@@ -93,7 +93,7 @@ module cal_regs_tb;
     .correction_rdata(correction_rdata)
   );
 
-  // window memories, each acknowledging a held request once after a random wait
+  // window memories, each acknowledging a request pulse once after a random wait, with the fields held
   logic [31:0] code_memory [2048];
   logic [31:0] nominal_memory [512];
   logic [31:0] correction_memory [128];
@@ -103,6 +103,9 @@ module cal_regs_tb;
   int          code_wait = 0;
   int          nominal_wait = 0;
   int          correction_wait = 0;
+  logic [43:0] code_fields;
+  logic [41:0] nominal_fields;
+  logic [6:0]  correction_fields;
 
   initial begin
     foreach (code_memory[index]) begin
@@ -116,17 +119,26 @@ module cal_regs_tb;
     end
   end
 
+  logic stray_acks = 1'b0;
+
   always @(posedge clk) begin
-    code_ack <= 1'b0;
-    nominal_ack <= 1'b0;
-    correction_ack <= 1'b0;
+    code_ack <= stray_acks;
+    nominal_ack <= stray_acks;
+    correction_ack <= stray_acks;
     code_rdata <= $urandom;
     nominal_rdata <= $urandom;
     correction_rdata <= $urandom;
 
-    if (code_req && !code_ack) begin
-      if (code_wait == 0) begin
-        code_wait = $urandom_range(1, 6);
+    if (code_req) begin
+      if (code_wait != 0) begin
+        $error("code request while one is pending");
+      end
+      code_wait = $urandom_range(1, 6);
+      code_fields = {code_write, code_addr, code_wdata};
+    end
+    if (code_wait != 0) begin
+      if ({code_write, code_addr, code_wdata} !== code_fields) begin
+        $error("code fields changed before the acknowledge");
       end
       code_wait--;
       if (code_wait == 0) begin
@@ -139,9 +151,16 @@ module cal_regs_tb;
       end
     end
 
-    if (nominal_req && !nominal_ack) begin
-      if (nominal_wait == 0) begin
-        nominal_wait = $urandom_range(1, 6);
+    if (nominal_req) begin
+      if (nominal_wait != 0) begin
+        $error("nominal request while one is pending");
+      end
+      nominal_wait = $urandom_range(1, 6);
+      nominal_fields = {nominal_write, nominal_addr, nominal_wdata};
+    end
+    if (nominal_wait != 0) begin
+      if ({nominal_write, nominal_addr, nominal_wdata} !== nominal_fields) begin
+        $error("nominal fields changed before the acknowledge");
       end
       nominal_wait--;
       if (nominal_wait == 0) begin
@@ -154,12 +173,19 @@ module cal_regs_tb;
       end
     end
 
-    if (correction_req && !correction_ack) begin
+    if (correction_req) begin
       if (filling) begin
         $error("correction window read during the fill");
       end
-      if (correction_wait == 0) begin
-        correction_wait = $urandom_range(1, 6);
+      if (correction_wait != 0) begin
+        $error("correction request while one is pending");
+      end
+      correction_wait = $urandom_range(1, 6);
+      correction_fields = correction_addr;
+    end
+    if (correction_wait != 0) begin
+      if (correction_addr !== correction_fields) begin
+        $error("correction fields changed before the acknowledge");
       end
       correction_wait--;
       if (correction_wait == 0) begin
@@ -458,6 +484,21 @@ module cal_regs_tb;
       read_expect(address, value);
     end
     read_expect(STATUS, 32'd0);
+
+    // acknowledges with no request pending
+    @(negedge clk);
+    stray_acks = 1'b1;
+    repeat (3) begin
+      @(negedge clk);
+      if (access_done) begin
+        $error("done from an acknowledge with no request");
+      end
+    end
+    stray_acks = 1'b0;
+    @(negedge clk);
+    if (access_done) begin
+      $error("done from an acknowledge with no request");
+    end
 
     // closed windows
     busy = 1'b1;
