@@ -70,6 +70,14 @@ module tb_register_master (
       end
     end while (!reg_ack);
     read_data = reg_rdata;
+
+    // every fourth requester holds reg_req two cycles past the acknowledge
+    if (accesses % 4 == 0) begin
+      repeat (2) begin
+        @(posedge clk_reg);
+        #(DRIVE_DELAY);
+      end
+    end
     reg_req = 1'b0;
 
     cycles = 0;

@@ -121,13 +121,13 @@ def write_image(path, words):
 # scenarios
 
 def workload():
-    # the common phase offset sweeps through 180 degrees over the smoothed passes
+    # the common phase offset sweeps through 180 degrees on port 0 and through 0 degrees on port 1
     scenario = Scenario("workload")
     channels = model.make_channels(10, 3.0, 30.0, 6.0)
     for number, sweep in enumerate((150, 170, 190, 210)):
-        moved = rotated(channels, sweep)
-        scenario.add(COMPLETE, block(moved[0], 100 + 2 * number), block(moved[1], 101 + 2 * number),
-                     smooth=2)
+        port0 = rotated(channels, sweep)[0]
+        port1 = rotated(channels, sweep + 180)[1]
+        scenario.add(COMPLETE, block(port0, 100 + 2 * number), block(port1, 101 + 2 * number), smooth=2)
     return scenario
 
 
