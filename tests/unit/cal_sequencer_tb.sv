@@ -9,7 +9,7 @@ module cal_sequencer_tb;
   localparam int CAPTURE_CYCLES = 1100;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic cmd_start = 1'b0;
   logic cmd_abort = 1'b0;
   logic cfg_continuous = 1'b0;
@@ -38,6 +38,12 @@ module cal_sequencer_tb;
   logic renorm_done;
 
   always #4.1665 clk = ~clk;
+
+  // reset asserted before the first edge, from a random register state
+  initial begin
+    #1;
+    rst_n = 1'b0;
+  end
 
   cal_sequencer #(.LANES(LANES)) dut (.*);
 
