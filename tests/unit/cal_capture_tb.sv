@@ -6,6 +6,7 @@ module cal_capture_tb;
     logic [31:0] data;
     logic user;
     logic last;
+    logic [31:0] cycle;
   } beat_t;
 
   typedef enum int {
@@ -102,7 +103,10 @@ module cal_capture_tb;
         tvalid[port] <= 1'b0;
       end else begin
         if (tvalid[port] && tready[port]) begin
-          accepted[port].push_back(pending[port].pop_front());
+          beat_t beat;
+          beat = pending[port].pop_front();
+          beat.cycle = cycle;
+          accepted[port].push_back(beat);
           accepted_count[port]++;
         end
         if (!tvalid[port] || tready[port]) begin
@@ -244,6 +248,8 @@ module cal_capture_tb;
     logic seen_done;
     logic seen_error;
     int start_count [2];
+    int end_cycle;
+    int last_accept;
 
     start_count = accepted_count;
     arm_only();
@@ -275,6 +281,7 @@ module cal_capture_tb;
       next_cycle();
       seen_done = capture_done;
       seen_error = frame_error;
+      end_cycle = cycle;
       timeout++;
     end
     armed_model = 1'b0;
@@ -290,6 +297,7 @@ module cal_capture_tb;
 
     if (expected == COMPLETE) begin
       check(seen_done && !seen_error, {name, ": capture_done"});
+      last_accept = 0;
       read_back();
       for (int port = 0; port < 2; port++) begin
         int start;
@@ -303,6 +311,9 @@ module cal_capture_tb;
         end
         check(outcome[port] == COMPLETE, $sformatf("%s: port %0d holds a complete block", name, port));
         if (outcome[port] == COMPLETE) begin
+          if (accepted[port][first[port] + 1023].cycle > last_accept) begin
+            last_accept = accepted[port][first[port] + 1023].cycle;
+          end
           for (int index = 0; index < 1024; index++) begin
             check(stored[port][index] == accepted[port][first[port] + index].data, $sformatf("%s: port %0d sample %0d", name, port, index));
           end
@@ -313,6 +324,7 @@ module cal_capture_tb;
           end
         end
       end
+      check(end_cycle == last_accept + 4, $sformatf("%s: capture_done %0d cycles after the last sample was accepted", name, end_cycle - last_accept));
     end else begin
       check(seen_error && !seen_done, {name, ": frame_error"});
       for (int port = 0; port < 2; port++) begin
