@@ -51,13 +51,13 @@ Capture inputs
 
 Each capture port is an AXI4-Stream sink. A beat transfers on a rising edge of ``clk_core`` where ``capN_tvalid`` and ``capN_tready`` are both high. A capture block is 1,024 beats: 8 subbands of 128 samples, subband 0 first. ``capN_tuser`` is high on the first beat of a block and low on every other beat. ``capN_tlast`` is high on sample 127 of each subband and low on every other beat. The two ports are independent and need not be aligned to each other.
 
-``capN_tready`` is low while no pass is capturing. When a pass starts, the port's writer is armed and ``capN_tready`` rises, unless the port's input buffer is full. The writer takes beats from that buffer in order:
+``capN_tready`` is low while no pass is capturing. When a pass starts, the port's writer is armed and ``capN_tready`` rises in the next cycle. The writer takes beats from the port's two-entry input buffer in order, one in every cycle in which the buffer holds one:
 
 1. Until it is aligned, it discards every beat with ``capN_tuser`` low. The first beat with ``capN_tuser`` high aligns it and is stored as sample 0 of subband 0.
 2. It then stores beats 1 to 1,023 of the block in order. A stored beat whose ``capN_tuser`` is high, or whose ``capN_tlast`` differs from (sample index equal to 127), is a framing error.
-3. After 1,024 stored beats the port is complete. ``capN_tready`` falls within two cycles, and beats accepted after the last stored one (at most two) stay in the input buffer in order. They are the first beats that the next pass considers.
+3. After 1,024 stored beats the port is complete. ``capN_tready`` falls within two cycles, and beats accepted after the last stored one (at most two) stay in the input buffer in order. They are the first beats that the next pass considers. Both ports are complete 4 cycles after the later port's last beat is accepted, and correlation starts in the next cycle.
 
-A framing error on either port ends the pass (see Pass control). Beats already accepted stay in the input buffer, and the next pass realigns on ``capN_tuser``. A core reset empties the input buffers.
+A framing error on either port ends the pass (see Pass control). The beats up to and including the offending one are consumed, later beats already accepted stay in the input buffer, and the next pass realigns on ``capN_tuser``. An abort consumes at most the beat at the head of the buffer. A core reset empties the input buffers.
 
 ``capN_tready`` is held low after a core reset until the estimate and correction memories have been filled (512 cycles), even when a start has been accepted.
 
@@ -166,7 +166,9 @@ A branch keeps its correction unchanged, and is counted in SKIP_COUNT, when any 
 
 A framing error ends the pass within a few cycles of the offending beat, before any estimate is written. STATUS.BUSY falls, FRAME_ERROR is set, and no estimate, correction or weight is written or sent. CONTINUOUS does not restart the block after a framing error.
 
-An abort ends the pass as follows. Both ``capN_tready`` fall. Correlation stops, and estimates already written stay. Corrections already written stay, and no further correction is written. A weight already offered on the weight port stays valid until it transfers, and the weights that would have followed it are not sent. The pass then ends, STATUS.BUSY falls and ABORTED is set. No DONE is set, and CONTINUOUS does not start another pass.
+An abort ends the pass as follows. Both ``capN_tready`` fall. Correlation stops, estimates already written stay, and the results of one code group already in the lanes may still be written. Corrections already written stay, and no further correction is written. A weight already offered on the weight port stays valid until it transfers, and the weights that would have followed it are not sent. The pass then ends, STATUS.BUSY falls and ABORTED is set. No DONE is set, and CONTINUOUS does not start another pass.
+
+When two events meet in one cycle, a framing error takes precedence over an abort, and the acceptance of the last weight (DONE) takes precedence over an abort. An abort that arrives while no pass runs has no effect, and this includes the one cycle between a DONE and the start of the next pass in continuous operation. Continuous operation is therefore stopped by clearing CONTINUOUS, and a pass that then still runs can be aborted.
 
 Update time. From the rising edge on which the last capture sample of a pass is accepted to the rising edge on which its last weight is accepted with ``wgt_ready`` held high, a pass takes at most 2,048 x ceil(32 / LANES) + 2,116 cycles. The figure for each value of LANES is derived in the plan.
 
