@@ -122,6 +122,7 @@ module tb_homespun_cal;
   logic [3:0]  sink_restart_record;
   logic        sink_check_values;
   logic        sink_check_beams;
+  logic        sink_limited;
   logic [9:0]  sink_allowed;
   logic [31:0] sink_address;
   logic [3:0]  sink_record;
@@ -254,6 +255,7 @@ module tb_homespun_cal;
     .restart_record(sink_restart_record),
     .check_values(sink_check_values),
     .check_beams(sink_check_beams),
+    .limited(sink_limited),
     .allowed(sink_allowed),
     .word_address(sink_address),
     .word(case_words[sink_address[15:0]]),
@@ -467,6 +469,12 @@ module tb_homespun_cal;
     end
   endtask
 
+  // a negative count lifts the limit
+  task automatic limit_weights(input int count);
+    sink_limited = count >= 0;
+    sink_allowed = count >= 0 ? 10'(count) : 10'd0;
+  endtask
+
   task automatic arm_sink(input int record, input logic [2:0] mode);
     @(negedge clk_core);
     sink_mode = mode;
@@ -512,6 +520,19 @@ module tb_homespun_cal;
     write_register(COMMAND, START);
     wait_pass_end(record, what);
     check_done(record, passes, corrections, 1'b1, what);
+  endtask
+
+  // returns just after the edge on which the count is reached
+  task automatic wait_weights(input int count, input string what);
+    int cycles = 0;
+    while (sink_count != 10'(count) && cycles < PASS_TIMEOUT) begin
+      @(posedge clk_core);
+      #0.5;
+      cycles++;
+    end
+    if (sink_count != 10'(count)) begin
+      fail($sformatf("%s: %0d weights sent, %0d expected", what, sink_count, count));
+    end
   endtask
 
   task automatic wait_tready(input int limit, input string what);
@@ -599,6 +620,7 @@ module tb_homespun_cal;
     logic [31:0] unused;
     logic done;
     logic acknowledged;
+    string when;
     realtime asserted;
     string kinds [3] = '{"core", "register", "both"};
 
@@ -615,16 +637,29 @@ module tb_homespun_cal;
             asserted = $realtime;
             if (kind != 1) rst_core_n = 1'b0;
             if (kind != 0) rst_reg_n = 1'b0;
-            #(kind == 0 ? CORE_RESET_MIN : REG_RESET_MIN);
+
+            // together, the core reset ends first at even offsets and last at odd ones
+            if (kind == 2 && offset % 2 == 0) begin
+              #(CORE_RESET_MIN);
+              rst_core_n = 1'b1;
+              #(REG_RESET_MIN - CORE_RESET_MIN);
+            end else begin
+              #(kind == 0 ? CORE_RESET_MIN : REG_RESET_MIN);
+            end
 
             // release just after a clk_reg edge, so that the read below starts in the next cycle
             @(posedge clk_reg);
             #0.5;
-            rst_core_n = 1'b1;
             rst_reg_n = 1'b1;
+            if (kind == 2 && offset % 2 == 1) begin
+              #(2.0 * REG_PERIOD + 3.3);
+            end
+            rst_core_n = 1'b1;
           end
         join
         acknowledged = ack_rise_time > 0.0 && ack_rise_time < asserted;
+        when = "after";
+        if (acknowledged) when = "before";
         if (kind == 0 && !done) begin
           fail($sformatf("reset sweep %s at %0d: the write was not acknowledged", kinds[kind], offset));
         end
@@ -632,8 +667,8 @@ module tb_homespun_cal;
         case (kind)
           0: begin
             if (data !== (acknowledged ? 32'd0 : written)) begin
-              fail($sformatf("reset sweep core at %0d: TARGET %h after a write of %h acknowledged %s the reset",
-                             offset, data, written, acknowledged ? "before" : "after"));
+              fail($sformatf("reset sweep core at %0d: TARGET %h after a write of %h, acknowledged %s the reset",
+                             offset, data, written, when));
             end
           end
           1: begin
@@ -657,6 +692,7 @@ module tb_homespun_cal;
 
   task automatic run_resets;
     logic [31:0] data;
+    realtime released;
 
     load_memories();
     reset_sweep();
@@ -696,7 +732,7 @@ module tb_homespun_cal;
     expect_kind(1, KIND_COMPLETE);
     source_last_record = 4'd1;
     write_register(COMMAND, START);
-    wait (sink_count == 10'd200);
+    wait_weights(200, "register reset while weights go out");
     #1;
     rst_reg_n = 1'b0;
     #(REG_RESET_MIN);
@@ -713,11 +749,16 @@ module tb_homespun_cal;
     expect_kind(2, KIND_COMPLETE);
     source_last_record = 4'd2;
     write_register(COMMAND, START);
-    wait (sink_count == 10'd300);
+    wait_weights(300, "core reset while weights go out");
     #0.5;
-    sink_allowed = 10'd300;
+    limit_weights(300);
     pulse_core_reset(CORE_RESET_MIN);
+    released = $realtime;
     expect_reg(CORRECTION_BASE + 12'd6, UNITY_FACTOR, 32'hFFFF_FFFF, "CORRECTION read after a core reset");
+    if (ack_rise_time - released < 512.0 * core_period) begin
+      fail($sformatf("CORRECTION read acknowledged %0.1f ns after a core reset, inside the fill of 512 cycles",
+                     ack_rise_time - released));
+    end
     expect_status(32'd0, "core reset while weights go out");
     expect_reg(CTRL, 32'd0, 32'hFFFF_FFFF, "core reset while weights go out");
     expect_reg(TARGET, 32'd0, 32'hFFFF_FFFF, "core reset while weights go out");
@@ -726,7 +767,7 @@ module tb_homespun_cal;
     if (sink_count != 10'd300) begin
       fail($sformatf("core reset while weights go out: %0d weights sent, 300 expected", sink_count));
     end
-    sink_allowed = 10'd0;
+    limit_weights(-1);
 
     // start in the first clk_reg cycle after a core reset; its solves ignore SMOOTH
     arm_sink(3, READY_HIGH);
@@ -800,7 +841,8 @@ module tb_homespun_cal;
     check_done(1, 1, 1'b0, 1'b1, "pass after a core reset at sample 300");
 
     // framing errors end the pass with nothing sent
-    sink_allowed = 10'd0;
+    arm_sink(2, READY_HIGH);
+    limit_weights(0);
     framing_pass(2, 0, FAULT_TUSER, 500, 500, IRQ_ERROR_EN, "tuser at beat 500");
     framing_pass(3, 1, FAULT_NO_TLAST, 383, 383, 32'd0, "tlast missing at beat 383");
     framing_pass(4, 0, FAULT_EXTRA_TLAST, 640, 640, CONTINUOUS | IRQ_ERROR_EN, "tlast at beat 640");
@@ -813,6 +855,7 @@ module tb_homespun_cal;
 
     // a clean pass realigns on tuser
     write_register(CTRL, 32'd0);
+    limit_weights(-1);
     arm_sink(6, READY_HIGH);
     run_pass(6, 2, 1'b1, "clean pass after framing errors");
   endtask
@@ -832,7 +875,7 @@ module tb_homespun_cal;
     source_last_record = 4'd0;
     source_enable = 1'b1;
     arm_sink(0, READY_HIGH);
-    sink_allowed = 10'd0;
+    limit_weights(0);
     write_register(COMMAND, START);
     while (!(source_record[0] == 4'd0 && source_beat[0] == 10'd700) && cycles < PASS_TIMEOUT) begin
       @(negedge clk_core);
@@ -850,13 +893,14 @@ module tb_homespun_cal;
 
     // restart; the rest of the stalled block is discarded
     source_stop_beat[0] = NO_STOP;
+    limit_weights(-1);
     arm_sink(1, READY_HIGH);
     run_pass(1, 1, 1'b0, "restart after an abort");
 
     // abort while weight 0 waits for wgt_ready
     expect_kind(2, KIND_ABORTED_AT_WEIGHT);
     arm_sink(2, READY_LOW);
-    sink_allowed = 10'd1;
+    limit_weights(1);
     source_last_record = 4'd2;
     write_register(COMMAND, START);
     cycles = 0;
@@ -884,11 +928,43 @@ module tb_homespun_cal;
     expect_idle_ports("abort with a weight waiting");
     check_corrections(2, "abort with a weight waiting");
     write_register(STATUS, ABORTED);
-    sink_allowed = 10'd0;
+    limit_weights(-1);
 
     // the next pass smooths on the corrections that the aborted pass wrote
     arm_sink(3, READY_HIGH);
     run_pass(3, 2, 1'b1, "pass after an abort at the weight port");
+
+    // abort in correlation with CONTINUOUS set: no weights and no further pass
+    expect_kind(4, KIND_CONSUMED);
+    write_register(CTRL, CONTINUOUS);
+    arm_sink(4, READY_HIGH);
+    limit_weights(0);
+    source_last_record = 4'd4;
+    write_register(COMMAND, START);
+    cycles = 0;
+    while (!(source_record[0] == 4'd5 && source_record[1] == 4'd5) && cycles < PASS_TIMEOUT) begin
+      @(negedge clk_core);
+      cycles++;
+    end
+    core_cycles(6000);
+    write_register(COMMAND, ABORT);
+    core_cycles(100);
+    expect_status(ABORTED, "abort in correlation");
+    expect_idle_ports("abort in correlation");
+    expect_reg(PASS_COUNT, 32'd2, 32'hFFFF_FFFF, "abort in correlation");
+    core_cycles(2000);
+    expect_status(ABORTED, "abort in correlation, later");
+    expect_idle_ports("abort in correlation, later");
+    if (sink_count != 10'd0) begin
+      fail($sformatf("abort in correlation: %0d weights sent", sink_count));
+    end
+    write_register(CTRL, 32'd0);
+    write_register(STATUS, ABORTED);
+    limit_weights(-1);
+
+    set_parameters(5);
+    arm_sink(5, READY_HIGH);
+    run_pass(5, 3, 1'b1, "pass after an abort in correlation");
   endtask
 
   task automatic irq_pass(input int record, input logic [2:0] mode, input int passes, input bit clear,
@@ -1099,6 +1175,8 @@ module tb_homespun_cal;
     lanes = 0;
     code_groups = 0;
     last_weight_time = 0.0;
+    ack_rise_time = 0.0;
+    irq_rise_time = 0.0;
     init = 1'b1;
     checks_on = 1'b0;
     rst_core_n = 1'b0;
@@ -1111,6 +1189,7 @@ module tb_homespun_cal;
     sink_restart_record = 4'd0;
     sink_check_values = 1'b1;
     sink_check_beams = 1'b0;
+    sink_limited = 1'b0;
     sink_allowed = 10'd0;
     for (int port = 0; port < 2; port++) begin
       source_stop_record[port] = 4'd0;

@@ -12,6 +12,7 @@ module tb_weight_sink #(
   input  logic [3:0]  restart_record,
   input  logic        check_values,
   input  logic        check_beams,
+  input  logic        limited,
   input  logic [9:0]  allowed,
 
   // expected weight in the case image
@@ -78,7 +79,7 @@ module tb_weight_sink #(
 
       // transfer checks
       if (transfer) begin
-        if (allowed != 10'd0 && count >= allowed) begin
+        if (limited && count >= allowed) begin
           $error("weight sink: weight %0d transferred after the last one allowed in this pass", wgt_index);
           errors <= errors + 1;
         end
@@ -102,7 +103,7 @@ module tb_weight_sink #(
         end else begin
           count <= count + 10'd1;
         end
-      end else if (allowed != 10'd0 && count >= allowed && wgt_valid) begin
+      end else if (limited && count >= allowed && wgt_valid) begin
         $error("weight sink: weight %0d offered after the last one allowed in this pass", wgt_index);
         errors <= errors + 1;
       end

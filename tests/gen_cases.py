@@ -182,6 +182,11 @@ def abort():
     # aborted while weight 0 waits on wgt_ready, after every correction is written
     scenario.add(ABORTED_AT_WEIGHT, *blocks(2), smooth=2)
     scenario.add(COMPLETE, *blocks(3), smooth=2)
+
+    # aborted in correlation, which leaves some corrections written; without
+    # smoothing the next pass does not depend on which
+    scenario.add(CONSUMED, *blocks(4), smooth=2)
+    scenario.add(COMPLETE, *blocks(5), smooth=0)
     return scenario
 
 
