@@ -130,9 +130,21 @@ module cal_reg_bridge (
   end
 
   // acknowledge back to the register port
+  logic ack_rst_n;
+
+  // The core reset also clears the acknowledge synchronizer, through a reset synchronizer of its own in clk_reg.
+  // An acknowledge still crossing when the core is reset then never reaches reg_ack, and the held request makes
+  // the core perform the access again after the reset.
+  cal_reset_sync u_ack_reset (
+    .clk(clk_reg),
+    .rst_in_n(core_rst_n & reg_rst_n),
+    .test_mode(test_enable),
+    .rst_out_n(ack_rst_n)
+  );
+
   cal_sync u_ack_sync (
     .clk(clk_reg),
-    .rst_n(reg_rst_n),
+    .rst_n(ack_rst_n),
     .d(ack_level),
     .q(ack_sync)
   );

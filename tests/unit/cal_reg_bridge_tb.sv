@@ -73,6 +73,7 @@ module cal_reg_bridge_tb;
   // core responder: every access carries a unique token in its write data, reads too
   bit          issued [logic [44:0]];
   int          performed [logic [31:0]];
+  realtime     performed_time [logic [31:0]];
   logic [31:0] returned [logic [31:0]][$];
   logic [31:0] memory [logic [11:0]];
   bit          responder_busy = 1'b0;
@@ -114,6 +115,7 @@ module cal_reg_bridge_tb;
             returned[pending_token].push_back(value);
           end
           performed[pending_token] = performed.exists(pending_token) ? performed[pending_token] + 1 : 1;
+          performed_time[pending_token] = $realtime;
           access_done <= 1'b1;
           access_rdata <= value;
           responder_busy = 1'b0;
@@ -123,6 +125,8 @@ module cal_reg_bridge_tb;
   end
 
   // requester
+  logic [31:0] last_token;
+  realtime     ack_rise = 0.0;
   int accesses = 0;
   int resets = 0;
   int shortest = 1000;
@@ -158,6 +162,7 @@ module cal_reg_bridge_tb;
     int cycles;
 
     token = new_token();
+    last_token = token;
     issued[{write, addr, token}] = 1'b1;
     completed = 1'b0;
 
@@ -231,6 +236,7 @@ module cal_reg_bridge_tb;
 
   // spurious acknowledge
   always @(posedge reg_ack) begin
+    ack_rise = $realtime;
     if (!reg_req) begin
       $error("reg_ack rose with no request");
     end
@@ -300,6 +306,7 @@ module cal_reg_bridge_tb;
 
   // sequence
   bit completed;
+  realtime core_asserted;
   int slow_delays[3] = '{1, 40, 150};
 
   initial begin
@@ -337,7 +344,8 @@ module cal_reg_bridge_tb;
       end
     end
 
-    // core reset alone at every core cycle of a transfer, the requester waits it out
+    // core reset alone at every core cycle of a transfer, the requester waits it out; an access not
+    // acknowledged at the port when the reset is asserted must be performed again after it
     for (int offset = 0; offset < 80; offset++) begin
       response_delay = offset % 3;
       fork
@@ -350,9 +358,16 @@ module cal_reg_bridge_tb;
         begin
           repeat (offset) @(posedge clk_core);
           #($urandom_range(0, 8));
+          core_asserted = $realtime;
           core_reset();
         end
       join
+      if (ack_rise > core_asserted && performed_time[last_token] < core_asserted) begin
+        $error("core reset at offset %0d: acknowledged after the reset, but performed only before it", offset);
+      end
+      if (ack_rise < core_asserted && performed_time[last_token] > core_asserted) begin
+        $error("core reset at offset %0d: acknowledged before the reset, but performed again", offset);
+      end
       checked_accesses(3);
     end
 
