@@ -49,7 +49,7 @@ module cal_reg_bridge (
 
   assign take = req_in & ~request & ~ack_sync & ~reg_ack;
 
-  // the request falls as soon as the acknowledge arrives, so a core reset after that point cannot repeat the access
+  // the request falls as soon as the acknowledge arrives, so a later core reset cannot repeat the access
   always_ff @(posedge clk_reg or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       request <= 1'b0;
@@ -97,7 +97,7 @@ module cal_reg_bridge (
     .q(request_sync)
   );
 
-  // an access left pending by a register reset completes before the next one starts, and its done is not acknowledged
+  // an access left pending by a register reset completes before the next one starts, unacknowledged
   assign start = request_sync & ~issued & ~pending;
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
@@ -132,9 +132,9 @@ module cal_reg_bridge (
   // acknowledge back to the register port
   logic ack_rst_n;
 
-  // The core reset also clears the acknowledge synchronizer, through a reset synchronizer of its own in clk_reg.
-  // An acknowledge still crossing when the core is reset then never reaches reg_ack, and the held request makes
-  // the core perform the access again after the reset.
+  // the core reset also clears the acknowledge synchronizer, through a reset synchronizer of its own,
+  // so that an acknowledge still crossing at a core reset never reaches reg_ack and the held request
+  // makes the core perform the access again
   cal_reset_sync u_ack_reset (
     .clk(clk_reg),
     .rst_in_n(core_rst_n & reg_rst_n),

@@ -103,7 +103,8 @@ module cal_regs #(
     end
   end
 
-  // STATUS.BUSY reads busy_q, so that it falls in the cycle that DONE is set; a start or window access is refused on either copy
+  // STATUS.BUSY reads busy_q so that it falls in the cycle in which DONE is set, and
+  // starts and window accesses are refused while either copy is high
   assign running = busy | busy_q;
 
   // access kinds
@@ -177,6 +178,7 @@ module cal_regs #(
 
   // status, set wins over a clear in the same cycle
   logic status_clear;
+  logic [4:1] clear_bits;
   logic status_done;
   logic status_frame_error;
   logic status_access_error;
@@ -187,12 +189,13 @@ module cal_regs #(
   logic status_aborted_next;
 
   assign status_clear = register_write & select_status;
+  assign clear_bits = {4{status_clear}} & access_wdata[4:1];
 
   always_comb begin
-    status_done_next = done_pulse | (status_done & ~(status_clear & access_wdata[1]));
-    status_frame_error_next = error_pulse | (status_frame_error & ~(status_clear & access_wdata[2]));
-    status_access_error_next = start_refused | window_closed | (status_access_error & ~(status_clear & access_wdata[3]));
-    status_aborted_next = aborted_pulse | (status_aborted & ~(status_clear & access_wdata[4]));
+    status_done_next = done_pulse | (status_done & ~clear_bits[1]);
+    status_frame_error_next = error_pulse | (status_frame_error & ~clear_bits[2]);
+    status_access_error_next = start_refused | window_closed | (status_access_error & ~clear_bits[3]);
+    status_aborted_next = aborted_pulse | (status_aborted & ~clear_bits[4]);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -330,7 +333,9 @@ module cal_regs #(
   assign nominal_wdata = window_wdata;
   assign correction_addr = window_addr[6:0];
 
-  assign window_ack = (code_pending & code_ack) | (nominal_pending & nominal_ack) | (correction_pending & correction_ack);
+  assign window_ack = (code_pending & code_ack)
+                    | (nominal_pending & nominal_ack)
+                    | (correction_pending & correction_ack);
 
   always_comb begin
     window_rdata = correction_rdata;

@@ -96,7 +96,8 @@ module cal_reg_bridge_tb;
           $error("access_req while an access is pending");
         end
         if (!issued.exists({access_write, access_addr, access_wdata})) begin
-          $error("access with fields never requested: write %b addr %h data %h", access_write, access_addr, access_wdata);
+          $error("access with fields never requested: write %b addr %h data %h", access_write, access_addr,
+                 access_wdata);
         end
         responder_busy = 1'b1;
         responder_wait = response_delay;
@@ -282,8 +283,8 @@ module cal_reg_bridge_tb;
     resets++;
   endtask
 
-  // interrupt level checked against reg_irq after three register cycles
-  // sampled just after the edge, so that a reset asserted on the edge has reached the flops
+  // reg_irq against the interrupt level three register cycles on, sampled just after the edge so
+  // that a reset asserted on the edge has reached the flops
   always @(negedge clk_reg) begin
     #0.01;
     if (!rst_reg_n && (reg_irq || reg_ack)) begin

@@ -71,6 +71,11 @@ module homespun_cal_smoke_tb;
 
   // DFE source, streaming blocks of 8 subbands of 128 samples on each port, out of step with each other
   int sample [2] = '{0, 300};
+  logic [1:0] cap_tready_seen = '0;
+
+  always @(posedge clk_core) begin
+    cap_tready_seen <= cap_tready;
+  end
 
   always @(negedge clk_core) begin
     for (int port = 0; port < 2; port++) begin
@@ -83,12 +88,6 @@ module homespun_cal_smoke_tb;
       cap_tuser[port] = sample[port] == 0;
       cap_tlast[port] = sample[port] % 128 == 127;
     end
-  end
-
-  logic [1:0] cap_tready_seen = '0;
-
-  always @(posedge clk_core) begin
-    cap_tready_seen <= cap_tready;
   end
 
   // weight sink with a random ready
