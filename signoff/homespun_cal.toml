@@ -6,6 +6,10 @@ synth = "build/homespun_cal/1_synth.v"
 def = "build/homespun_cal/6_final.def"
 gds = "build/homespun_cal/6_final.gds"
 
+# the layout is built on the kit's own LEF views, whose via rules its DEF names
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
