@@ -10,11 +10,17 @@ set_load 0.010 [get_ports {cap?_tready reg_ack reg_rdata* reg_irq scan_out*}]
 set_load 0.020 [get_ports {wgt_data* wgt_index* wgt_valid}]
 set_max_fanout 8 [current_design]
 
+# raw resets only clear their own synchronizers in func, which resynchronize the release,
+# and reach every flip-flop through the bypass in shift, where the tester holds them released
+set_max_delay 8.333 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
+
 # register crossing
 # the bridge is a kept module in synthesis and flat in the layout, so its registers are found at any depth
 set request_sync [get_pins -hierarchical *u_req_sync.stage1*/D]
 set acknowledge_sync [get_pins -hierarchical *u_ack_sync.stage1*/D]
 set interrupt_sync [get_pins -hierarchical *u_irq_sync.stage1*/D]
+set acknowledge_reset [get_pins -hierarchical *u_ack_reset.stage*/RESET_B]
 set held_request [get_cells -hierarchical {*held_write* *held_addr* *held_wdata*}]
 set held_response [get_cells -hierarchical *held_rdata*]
 
@@ -29,6 +35,11 @@ set_false_path -hold -from $held_request -to [get_clocks clk_core]
 # the acknowledge level returns through a two-flop synchronizer in the register clock
 set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_core] -to $acknowledge_sync
 set_false_path -hold -from [get_clocks clk_core] -to $acknowledge_sync
+
+# the synchronized core reset also clears the acknowledge synchronizer, through a reset
+# synchronizer in the register clock that resynchronizes the release
+set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_core] -to $acknowledge_reset
+set_false_path -hold -from [get_clocks clk_core] -to $acknowledge_reset
 
 # held read data is sampled two register cycles after the acknowledge is synchronized
 set_max_delay 8.333 -ignore_clock_latency -from $held_response -to [get_clocks clk_reg]

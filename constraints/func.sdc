@@ -43,7 +43,3 @@ set_input_delay {*}$reg_edge -max 15.0 $register_inputs
 set_input_delay {*}$reg_edge -min 0.0 $register_inputs
 set_output_delay {*}$reg_edge -max 15.0 $register_outputs
 set_output_delay {*}$reg_edge -min 0.0 $register_outputs
-
-# raw resets only clear their own synchronizers, which resynchronize the release
-set_max_delay 8.333 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
-set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]

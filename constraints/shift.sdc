@@ -13,7 +13,7 @@ set_case_analysis 1 [get_ports test_mode]
 
 source [file join [file dirname [info script]] common.sdc]
 
-# tester budget, a quarter of the shift period on every port
+# tester budget, a quarter of the shift period on every synchronous port
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk_core]
 set reg_edge [at_mean_arrival clk_reg]
@@ -23,9 +23,9 @@ for {set chain 0} {$chain < 15} {incr chain} {
     lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
     lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
 }
-set core_inputs [concat [get_ports {cap?_tdata* cap?_tvalid cap?_tlast cap?_tuser wgt_ready rst_core_n}] $core_scan_inputs]
+set core_inputs [concat [get_ports {cap?_tdata* cap?_tvalid cap?_tlast cap?_tuser wgt_ready}] $core_scan_inputs]
 set core_outputs [concat [get_ports {cap?_tready wgt_data* wgt_index* wgt_valid}] $core_scan_outputs]
-set reg_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata* rst_reg_n scan_in[15]}]
+set reg_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata* scan_in[15]}]
 set reg_outputs [get_ports {reg_ack reg_rdata* reg_irq scan_out[15]}]
 
 set_input_delay {*}$core_edge -max 10.0 $core_inputs
