@@ -50,6 +50,13 @@ modes = ["func"]
 reason = "asserted asynchronously and released through its own two-flop synchronizer in clk_reg"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage2"]
+to = ["u_bridge.u_ack_reset.*"]
+modes = ["func"]
+reason = "a core reset also clears the acknowledge synchronizer, through a reset synchronizer of its own in clk_reg"
+
+[[crossing]]
 scheme = "other"
 from = ["rst_core_n", "rst_reg_n"]
 modes = ["shift"]
