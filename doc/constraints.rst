@@ -1,7 +1,7 @@
 Timing constraints
 ==================
 
-``homespun_cal`` is timed in two modes, each with its own SDC: ``constraints/func.sdc`` for functional operation and ``constraints/shift.sdc`` for scan shift. Both source ``constraints/common.sdc``, which holds the derates, the port drivers and loads, and the bounds on the register crossing. The same files serve synthesis, every layout stage and sign-off.
+``homespun_cal`` is timed in two modes, each with its own SDC: ``constraints/func.sdc`` for functional operation and ``constraints/shift.sdc`` for scan shift. Both source ``constraints/common.sdc``, which holds the derates, the port drivers and loads, and the bounds on the raw resets and the register crossing. The same files serve synthesis, every layout stage and sign-off.
 
 Modes
 -----
@@ -40,13 +40,13 @@ weight ready       ``wgt_ready``                                       clk_core 
 register inputs    ``reg_req``, ``reg_write``, ``reg_addr``,           clk_reg     15 ns      17.333 ns
                    ``reg_wdata``
 register outputs   ``reg_ack``, ``reg_rdata``, ``reg_irq``             clk_reg     15 ns      17.333 ns   10 fF
-scan shift         every port but the clocks, ``scan_en`` and          chain       10 ns      29 ns       10 fF
-                   ``test_mode``                                       clock
+scan shift         every port but the clocks, the resets, ``scan_en``  chain       10 ns      29 ns       10 fF
+                   and ``test_mode``                                   clock
 =================  ==================================================  ==========  =========  ==========  ====
 
 ``wgt_ready`` has the tightest inside budget. It is the one input that is not registered first, because it drives the load enable of the weight output register, so its 3.883 ns must cover the buffer tree to every enable pin of that register and of the skid buffer behind it.
 
-In ``shift`` the budget is a quarter of the 40 ns period on every port. Chains 0 to 14 and all capture and weight ports take ``clk_core``, while chain 15 and the register port take ``clk_reg``. The raw resets are among these ports, because ``test_mode`` routes them through the reset synchronizers' bypass to every flip-flop of their clock. They are therefore timed in shift as tester inputs, with recovery and removal checked against their own clock.
+In ``shift`` the budget is a quarter of the 40 ns period on every synchronous port. Chains 0 to 14 and all capture and weight ports take ``clk_core``, while chain 15 and the register port take ``clk_reg``. The raw resets keep the bound of functional mode (see Resets).
 
 Register crossing
 -----------------
@@ -64,6 +64,8 @@ held fields          ``held_write``, ``held_addr``,             ``clk_core``    
 acknowledge          ``clk_core``                               acknowledge synchronizer     8.333 ns
 held read data       ``held_rdata``                             ``clk_reg``                  8.333 ns
 interrupt            ``clk_core``                               interrupt synchronizer       8.333 ns
+acknowledge reset    ``clk_core``                               acknowledge reset            8.333 ns
+                                                                synchronizer (clear pins)
 ===================  =========================================  ===========================  =========
 
 The held fields are launched at the same ``clk_reg`` edge as the request. The request's first stage captures it at the first core edge after it arrives, at the earliest in zero time, and nothing in the core uses a held field before the second core edge after that. A held field therefore has at least two core periods, 16.67 ns, between launch and capture. Bounding it to one core period leaves the other period to cover the first stage missing an edge, the latency difference between the two trees (each within its 2 ns insertion target) and the derates.
@@ -72,12 +74,16 @@ The held read data and the acknowledge are launched at the same core edge. ``reg
 
 The request, acknowledge and interrupt levels need no bound for correctness, since each is sampled only by a synchronizer. Their bound of one core period keeps the handshake latency within one core cycle of the figures that the Interface specification gives for ``reg_ack`` and ``reg_irq`` (section Register port).
 
+A core reset also clears the acknowledge synchronizer, so that an acknowledge still crossing when the core is reset never reaches ``reg_ack``. The synchronized core reset, combined with the register reset, clears a reset synchronizer of its own in ``clk_reg``, whose output clears the acknowledge synchronizer. Its assertion is asynchronous and its release is resampled in ``clk_reg``, so it is bounded like a raw reset, without a removal check.
+
 The same bounds apply in ``shift``. The scan flip-flops' setup checks on their functional data pins do not depend on the scan enable, so the crossing paths are still in the timer, and without the bounds they would be timed between two 40 ns clocks whose phase the tester does not fix. No scan chain crosses between the clocks.
 
 Resets
 ------
 
 In ``func``, ``rst_core_n`` and ``rst_reg_n`` reach only the two flip-flops of their own reset synchronizer, since ``test_mode`` at 0 disables the bypass. Their assertion clears both flip-flops asynchronously, and their release is resampled by the synchronizer, so it has no timing relation to the clock. Each raw reset gets a bound of one core period (8.333 ns) with ``set_max_delay -ignore_clock_latency``, which stands in for the recovery check, and ``set_false_path -hold``, which removes the removal check. The synchronized reset that leaves each synchronizer is an ordinary path of its clock, with recovery and removal checked at every flip-flop.
+
+In ``shift``, ``test_mode`` routes each raw reset through its synchronizer's bypass to every flip-flop of its clock. The tester holds both resets released while the chains shift, so the same bound and the same absence of a removal check apply. The bound then covers the whole reset buffer tree, which the functional recovery checks already hold to less than one core period.
 
 Exceptions
 ----------
@@ -93,7 +99,7 @@ case ``scan_in`` at 0    func   the scan data checks of the scan flip-flops are 
 case ``scan_en``,        shift  chains shift, and the reset synchronizers and clock gates are bypassed
 ``test_mode`` at 1
 crossing bounds          both   see Register crossing
-raw reset bounds         func   see Resets
+raw reset bounds         both   see Resets
 =======================  =====  ====================================================================
 
 Names the constraints rely on
@@ -101,19 +107,20 @@ Names the constraints rely on
 
 The crossing bounds name the bridge's registers. The synthesis view keeps ``u_bridge`` as a module, so a register in it is ``u_bridge/held_addr[0]``, while the flat layout calls it ``u_bridge.held_addr[0]``. The constraints therefore search at any depth with patterns that only these registers match. Renaming any of them leaves the crossing unbounded, and sign-off then fails the SDC on a name that matches nothing.
 
-==============================  ===============================================
-pattern                         object
-==============================  ===============================================
-``*u_req_sync.stage1*/D``       request synchronizer, first stage (``cal_sync``)
-``*u_ack_sync.stage1*/D``       acknowledge synchronizer, first stage
-``*u_irq_sync.stage1*/D``       interrupt synchronizer, first stage
-``*held_write*``                held direction
-``*held_addr*``                 held address (12 bits)
-``*held_wdata*``                held write data (32 bits)
-``*held_rdata*``                held read data (32 bits)
-==============================  ===============================================
+===============================  =====================================================================
+pattern                          object
+===============================  =====================================================================
+``*u_req_sync.stage1*/D``        request synchronizer, first stage (``cal_sync``)
+``*u_ack_sync.stage1*/D``        acknowledge synchronizer, first stage
+``*u_irq_sync.stage1*/D``        interrupt synchronizer, first stage
+``*u_ack_reset.stage*/RESET_B``  clear pins of the acknowledge reset synchronizer (``cal_reset_sync``)
+``*held_write*``                 held direction
+``*held_addr*``                  held address (12 bits)
+``*held_wdata*``                 held write data (32 bits)
+``*held_rdata*``                 held read data (32 bits)
+===============================  =====================================================================
 
-The sign-off configuration names the crossing sources by their register outputs: ``u_bridge.request``, ``u_bridge.ack_level``, ``u_regs.irq_level``, the four held registers, and the reset synchronizers ``u_core_reset`` and ``u_reg_reset``.
+The sign-off configuration names the crossing sources by their register outputs: ``u_bridge.request``, ``u_bridge.ack_level``, ``u_regs.irq_level``, the four held registers, the reset synchronizers ``u_core_reset`` and ``u_reg_reset``, and the synchronized core reset ``u_core_reset.stage2``, which also clears ``u_bridge.u_ack_reset``.
 
 Note that the timer finds no common period for 8.333 ns and 33.333 ns and times a path between the clocks against an arbitrary pair of edges about 8 ns apart. A crossing path that the bounds miss would therefore pass timing unnoticed. Such a path has a new source register, which the sign-off crossing search reports as an unlisted crossing.
 
