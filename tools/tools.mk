@@ -39,10 +39,10 @@ $(RESULTS)/reports/design_checks.rpt: $(RESULTS)/3_1_global_place.odb flow/check
 # equivalence of the last netlist of the CI flow with the RTL, run in a real
 # folder with its inputs one level below
 EQ_DIR = $(realpath $(BUILD))/$(BLOCK)/eqcheck
-$(RESULTS)/eqcheck.rpt: $(RESULTS)/3_1_global_place.odb $(RTL) tools/hooks/eqcheck_job.py
+$(RESULTS)/eqcheck.rpt: $(RESULTS)/3_2_detail_place.odb $(RTL) tools/hooks/eqcheck_job.py
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	FLOW_BLOCK=$(BLOCK) FLOW_DIR=$(abspath flow) GATESYN=$(GATESYN) EQ_DIR=$(EQ_DIR) \
-	  NETLIST=$(abspath $(RESULTS))/3_1_global_place.v STAGES=$(abspath $(RESULTS))/synth/stages \
+	  NETLIST=$(abspath $(RESULTS))/3_2_detail_place.v STAGES=$(abspath $(RESULTS))/synth/stages \
 	  THREADS=$(TOOL_THREADS) python3 tools/hooks/eqcheck_job.py $(abspath $(RTL))
 	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; \
 	  test $$status -eq 0

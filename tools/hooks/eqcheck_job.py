@@ -51,7 +51,9 @@ def main():
 
     quoted = ", ".join(f"'{lib}'" for lib in libs)
     with open(f"{job_dir}/job.yaml", "w") as job:
-        job.write(f"""input_paths: [['in/ref.v', 'in/ref.v.boxes'], ['in/net.v', 'in/ref.v.boxes']]
+        job.write(f"""input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: {block}
 verilog_design2_top: {block}
 liberty_files: [{quoted}]
