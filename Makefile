@@ -11,7 +11,7 @@ SDC_ALL := $(SDC_FUNC) $(SDC_SHIFT) $(wildcard constraints/common.sdc)
 SETTINGS := flow/$(BLOCK)/settings.tcl
 LAYOUT_SETUP := flow/setup.tcl flow/parasitics.tcl $(SETTINGS)
 
-.PHONY: all synth floorplan place picture ci-flow eqcheck check-floorplan clean FORCE
+.PHONY: all synth floorplan place picture ci-flow eqcheck check-floorplan check-floorplan-bad clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -47,7 +47,7 @@ place: $(RESULTS)/3_2_detail_place.odb
 doc/layout_placed.png: $(RESULTS)/3_2_detail_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(RESULTS))/3_2_detail_place.def \
 	  PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=800 \
-	  openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
+	  timeout 300 openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
 picture: doc/layout_placed.png
 
 # floorplan and scan targets on the placed design
@@ -55,9 +55,13 @@ check-floorplan: $(RESULTS)/3_2_detail_place.odb
 	python3 scripts/check_floorplan.py --placed $(RESULTS)/3_2_detail_place.def \
 	  --synthesized $(RESULTS)/1_synth.v --settings $(SETTINGS)
 
+# the same check on a doctored copy has to fail
+check-floorplan-bad: $(RESULTS)/3_2_detail_place.odb
+	python3 tests/flow/doctored_def.py --placed $(RESULTS)/3_2_detail_place.def --settings $(SETTINGS)
+
 eqcheck: $(RESULTS)/eqcheck.rpt
 
-ci-flow: $(RESULTS)/reports/design_checks.rpt check-floorplan
+ci-flow: $(RESULTS)/reports/design_checks.rpt check-floorplan check-floorplan-bad
 	cat $(RESULTS)/reports/design_checks.rpt
 
 clean:

@@ -11,4 +11,5 @@ check_placement -verbose
 
 estimate_parasitics -placement
 source $env(FLOW_DIR)/timing.tcl
+write_verilog $results/3_2_detail_place.v
 write_stage 3_2_detail_place

@@ -6,8 +6,9 @@ foreach lef [glob $kit/sg13g2_sram/lef/RM_IHPSG13_1P_*_c2_bm_bist.lef] {
 }
 read_def $env(PICTURE_DEF)
 
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Nets/Signal" visible false
-gui::set_display_controls "Nets/Clock" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-save_image -width $env(PICTURE_WIDTH) $env(PICTURE_PNG)
+# cells, macros and the grid, without tracks or signal wires
+set hidden {}
+foreach control {"Tracks/Pref" "Tracks/Non Pref" Nets/Signal Nets/Clock Layers/Metal1 Layers/Metal2 Layers/Metal3 Layers/Metal4} {
+  lappend hidden -display_option [list $control false]
+}
+save_image -width $env(PICTURE_WIDTH) {*}$hidden $env(PICTURE_PNG)
