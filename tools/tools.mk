@@ -31,7 +31,7 @@ $(RESULTS)/3_2_detail_place.odb: $(STAMPS)/detail_place
 	$(LAYPNR_RUN) flow/detail_place.tcl > $(LOGS)/3_2_detail_place.log 2>&1 || { tail -20 $(LOGS)/3_2_detail_place.log; exit 1; }
 
 # constraints, supplies and unconstrained ends of the placed design
-$(RESULTS)/reports/design_checks.rpt: $(RESULTS)/3_1_global_place.odb flow/checks.tcl
+$(RESULTS)/reports/design_checks.rpt: $(RESULTS)/3_2_detail_place.odb flow/checks.tcl
 	$(LAYPNR_RUN) flow/checks.tcl > $(LOGS)/design_checks.log 2>&1 || { tail -20 $(LOGS)/design_checks.log; exit 1; }
 	python3 tools/hooks/layout_log.py $(LOGS)/design_checks.log > $@.tmp
 	mv $@.tmp $@
