@@ -1,5 +1,5 @@
 source $env(FLOW_DIR)/setup.tcl
-read_stage 3_1_global_place
+read_stage 3_2_detail_place
 
 check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
 

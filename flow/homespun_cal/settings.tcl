@@ -80,5 +80,5 @@ set place_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_sdfbbp_1 
 set chain_count 15
 set chain_clock clk_core
 set register_chain_clock clk_reg
-set synchronizer_first_stages {*sync*.stage1* *sync*.s1*}
+set synchronizer_first_stages {*.stage1*}
 set scan_output_gates *u_scan_out*
