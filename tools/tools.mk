@@ -30,6 +30,10 @@ $(RESULTS)/3_1_global_place.odb: $(STAMPS)/global_place
 $(RESULTS)/3_2_detail_place.odb: $(STAMPS)/detail_place
 	$(LAYPNR_RUN) flow/detail_place.tcl > $(LOGS)/3_2_detail_place.log 2>&1 || { tail -20 $(LOGS)/3_2_detail_place.log; exit 1; }
 
+# congestion and timing on global routes of the placed design
+$(RESULTS)/reports/groute_timing.rpt: $(RESULTS)/3_2_detail_place.odb flow/global_route.tcl flow/timing.tcl
+	$(LAYPNR_RUN) flow/global_route.tcl > $(LOGS)/3_3_global_route.log 2>&1 || { tail -20 $(LOGS)/3_3_global_route.log; exit 1; }
+
 # constraints, supplies and unconstrained ends of the placed design
 $(RESULTS)/reports/design_checks.rpt: $(RESULTS)/3_2_detail_place.odb flow/checks.tcl
 	$(LAYPNR_RUN) flow/checks.tcl > $(LOGS)/design_checks.log 2>&1 || { tail -20 $(LOGS)/design_checks.log; exit 1; }
