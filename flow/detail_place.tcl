@@ -10,6 +10,7 @@ detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
+set timing_tag place
 source $env(FLOW_DIR)/timing.tcl
 write_verilog $results/3_2_detail_place.v
 write_stage 3_2_detail_place

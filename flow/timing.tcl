@@ -1,8 +1,8 @@
 # setup at the slow corner, hold at the fast one
 report_checks -path_delay max -corner slow -group_path_count 20 -fields {slew cap fanout} \
-  -digits 3 > $reports/setup_slow.rpt
-report_checks -path_delay min -corner fast -group_path_count 20 -digits 3 > $reports/hold_fast.rpt
-set summary [open $reports/timing_summary.rpt w]
+  -digits 3 > $reports/${timing_tag}_setup_slow.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -digits 3 > $reports/${timing_tag}_hold_fast.rpt
+set summary [open $reports/${timing_tag}_timing.rpt w]
 puts $summary "setup_wns_slow [format %.3f [worst_slack -max -corner slow]]"
 puts $summary "setup_tns_slow [format %.3f [total_negative_slack -max -corner slow]]"
 puts $summary "hold_wns_fast [format %.3f [worst_slack -min -corner fast]]"
@@ -11,9 +11,9 @@ close $summary
 
 # worst setup ends by unit, with the worst path of each
 report_checks -path_delay max -corner slow -format end -group_path_count 100000 \
-  -endpoint_path_count 1 -digits 3 > $reports/setup_ends_slow.rpt
+  -endpoint_path_count 1 -digits 3 > $reports/${timing_tag}_setup_ends_slow.rpt
 set units [dict create]
-set ends [open $reports/setup_ends_slow.rpt]
+set ends [open $reports/${timing_tag}_setup_ends_slow.rpt]
 while {[gets $ends line] >= 0} {
   if {![regexp {^(\S+)\s+(?:\(\S+\)\s+)?(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)} $line -> end required arrival slack]} {
     continue
@@ -33,7 +33,7 @@ while {[gets $ends line] >= 0} {
   }
 }
 close $ends
-set by_unit [open $reports/setup_by_unit.rpt w]
+set by_unit [open $reports/${timing_tag}_setup_by_unit.rpt w]
 puts $by_unit [format "%-14s %8s %8s %6s  %s" unit wns tns ends worst_end]
 foreach unit [lsort [dict keys $units]] {
   set row [dict get $units $unit]
@@ -41,8 +41,9 @@ foreach unit [lsort [dict keys $units]] {
     [dict get $row failing] [dict get $row end]]
 }
 close $by_unit
+file delete $reports/${timing_tag}_setup_paths_by_unit.rpt
 foreach unit [lsort [dict keys $units]] {
   report_checks -path_delay max -corner slow -to [dict get $units $unit end] -fields {fanout} \
-    -digits 3 >> $reports/setup_paths_by_unit.rpt
+    -digits 3 >> $reports/${timing_tag}_setup_paths_by_unit.rpt
 }
-report_design_area > $reports/area.rpt
+report_design_area > $reports/${timing_tag}_area.rpt
