@@ -59,7 +59,7 @@ xcheck-bad:
 	python3 tests/xcheck/doctor_rtl.py --rtl rtl --out $(CHECKS_DIR)/xcheck-bad/rtl
 	@log=$(CHECKS_DIR)/xcheck-bad/rtl.log; \
 	timeout $(CHECKS_TIMEOUT) $(CHECKS_POPPY) --top xcheck_tb tests/xcheck/xcheck_tb.sv \
-	  $(sort $(wildcard $(CHECKS_DIR)/xcheck-bad/rtl/*.sv)) $(CHECKS_CELLS) $(CHECKS_SRAM) > $$log 2>&1; status=$$?; \
+	  $(CHECKS_DIR)/xcheck-bad/rtl/*.sv $(CHECKS_CELLS) $(CHECKS_SRAM) > $$log 2>&1; status=$$?; \
 	if [ $$status -ne 0 ] && grep -q 'cap0_tready is unknown' $$log; then \
 	  echo "pass  xcheck fails on the doctored RTL: $$(grep -m 1 'cap0_tready is unknown' $$log)"; \
 	else \
