@@ -30,6 +30,9 @@ $(RESULTS)/3_1_global_place.odb: $(STAMPS)/global_place
 $(RESULTS)/3_2_detail_place.odb: $(STAMPS)/detail_place
 	$(LAYPNR_RUN) flow/detail_place.tcl > $(LOGS)/3_2_detail_place.log 2>&1 || { tail -20 $(LOGS)/3_2_detail_place.log; exit 1; }
 
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts
+	$(LAYPNR_RUN) flow/cts.tcl > $(LOGS)/4_cts.log 2>&1 || { tail -20 $(LOGS)/4_cts.log; exit 1; }
+
 # congestion and timing on global routes of the placed design
 $(RESULTS)/reports/groute_timing.rpt: $(RESULTS)/3_2_detail_place.odb flow/global_route.tcl flow/timing.tcl
 	$(LAYPNR_RUN) flow/global_route.tcl > $(LOGS)/3_3_global_route.log 2>&1 || { tail -20 $(LOGS)/3_3_global_route.log; exit 1; }
