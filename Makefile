@@ -11,7 +11,7 @@ SDC_ALL := $(SDC_FUNC) $(SDC_SHIFT) $(wildcard constraints/common.sdc)
 SETTINGS := flow/$(BLOCK)/settings.tcl
 LAYOUT_SETUP := flow/setup.tcl flow/parasitics.tcl $(SETTINGS)
 
-.PHONY: all synth floorplan place global-route picture ci-flow eqcheck check-floorplan check-floorplan-bad clean FORCE
+.PHONY: all synth floorplan place global-route cts picture ci-flow eqcheck check-floorplan check-floorplan-bad clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -39,10 +39,14 @@ $(STAMPS)/global_place: $(RESULTS)/2_floorplan.odb FORCE
 $(STAMPS)/detail_place: $(RESULTS)/3_1_global_place.odb FORCE
 	$(call stamp,$< $(SDC_ALL) $(LAYOUT_SETUP) flow/detail_place.tcl flow/timing.tcl)
 
+$(STAMPS)/cts: $(RESULTS)/3_2_detail_place.odb FORCE
+	$(call stamp,$< $(SDC_ALL) $(LAYOUT_SETUP) flow/cts.tcl flow/clock.tcl flow/timing.tcl)
+
 synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_2_detail_place.odb
 global-route: $(RESULTS)/reports/groute_timing.rpt
+cts: $(RESULTS)/4_cts.odb
 
 # picture of the placed design
 doc/layout_placed.png: $(RESULTS)/3_2_detail_place.odb flow/picture.tcl

@@ -82,3 +82,16 @@ set chain_clock clk_core
 set register_chain_clock clk_reg
 set synchronizer_first_stages {*.stage1*}
 set scan_output_gates *u_scan_out*
+
+# clock tree
+set clock_leaf_sinks 6
+set clock_max_skew 0.3
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_root_buffer sg13g2_buf_16
+set clock_max_fanout 8
+# SRAM clock pins lead the registers at their pins, which gains read setup and
+# the macros' large input hold at the cost of input setup
+set sram_clock_lead 0.7
+set sram_clock_window {0.6 0.8}
+set clock_lead_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
+set hold_margin 0.1

@@ -1,0 +1,29 @@
+source $env(FLOW_DIR)/setup.tcl
+read_stage 3_2_detail_place
+set_dont_use $place_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# leaves of at most six sinks everywhere, which also leaves free slots beside
+# the capture writer and the estimate write enable for later flags
+clock_tree_synthesis -sink_clustering_size $clock_leaf_sinks -max_skew $clock_max_skew \
+  -buf_list $clock_buffers -root_buf $clock_root_buffer
+set ::clock_tree_built 1
+read_sdc $env(FLOW_SDC)
+estimate_parasitics -placement
+report_cts > $reports/cts.rpt
+
+source $env(FLOW_DIR)/clock.tcl
+lead_sram_clocks $sram_clock_lead $sram_clock_window $clock_max_fanout $clock_lead_buffers \
+  $reports/sram_clock_lead.rpt
+clock_net_fanouts {clk_core clk_reg} $reports/clock_fanout.rpt $clock_max_fanout
+
+detailed_placement
+estimate_parasitics -placement
+
+# hold, with margin on the macro inputs
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+estimate_parasitics -placement
+set timing_tag cts
+source $env(FLOW_DIR)/timing.tcl
+write_stage 4_cts
