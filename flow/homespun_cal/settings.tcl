@@ -16,8 +16,10 @@ set dont_use {
 }
 
 # outline
-# Measured synthesized cell area (standard cells, no macros).
-set cell_area 640000.0
+# Standard-cell area of the synthesized netlist at four lanes, buffers
+# included (38,635 cells, 555,614 um2; synthesis/cell_counts.rpt less the
+# macros), which the outline keeps at 53% together with the macros.
+set cell_area 555614.0
 set macro_area 961660.0
 set utilization 0.53
 set aspect 1.4
@@ -95,3 +97,8 @@ set sram_clock_lead 0.7
 set sram_clock_window {0.6 0.8}
 set clock_lead_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
 set hold_margin 0.1
+
+# routing
+set route_iterations 64
+set antenna_margin 30
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
