@@ -33,6 +33,12 @@ $(RESULTS)/3_2_detail_place.odb: $(STAMPS)/detail_place
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 	$(LAYPNR_RUN) flow/cts.tcl > $(LOGS)/4_cts.log 2>&1 || { tail -20 $(LOGS)/4_cts.log; exit 1; }
 
+$(RESULTS)/5_route.odb: $(STAMPS)/route
+	$(LAYPNR_RUN) flow/route.tcl > $(LOGS)/5_route.log 2>&1 || { tail -20 $(LOGS)/5_route.log; exit 1; }
+
+$(RESULTS)/6_final.odb: $(STAMPS)/finish
+	$(LAYPNR_RUN) flow/finish.tcl > $(LOGS)/6_finish.log 2>&1 || { tail -20 $(LOGS)/6_finish.log; exit 1; }
+
 # congestion and timing on global routes of the placed design
 $(RESULTS)/reports/groute_timing.rpt: $(RESULTS)/3_2_detail_place.odb flow/global_route.tcl flow/timing.tcl
 	$(LAYPNR_RUN) flow/global_route.tcl > $(LOGS)/3_3_global_route.log 2>&1 || { tail -20 $(LOGS)/3_3_global_route.log; exit 1; }
