@@ -11,7 +11,7 @@ SDC_ALL := $(SDC_FUNC) $(SDC_SHIFT) $(wildcard constraints/common.sdc)
 SETTINGS := flow/$(BLOCK)/settings.tcl
 LAYOUT_SETUP := flow/setup.tcl flow/parasitics.tcl $(SETTINGS)
 
-.PHONY: all synth floorplan place global-route cts picture ci-flow eqcheck check-floorplan check-floorplan-bad clean FORCE
+.PHONY: all synth floorplan place global-route cts route finish gds signoff signoff-early picture ci-flow eqcheck check-floorplan check-floorplan-bad clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -42,11 +42,32 @@ $(STAMPS)/detail_place: $(RESULTS)/3_1_global_place.odb FORCE
 $(STAMPS)/cts: $(RESULTS)/3_2_detail_place.odb FORCE
 	$(call stamp,$< $(SDC_ALL) $(LAYOUT_SETUP) flow/cts.tcl flow/clock.tcl flow/timing.tcl)
 
+$(STAMPS)/route: $(RESULTS)/4_cts.odb FORCE
+	$(call stamp,$< $(SDC_ALL) $(LAYOUT_SETUP) flow/route.tcl)
+
+$(STAMPS)/finish: $(RESULTS)/5_route.odb FORCE
+	$(call stamp,$< $(SDC_ALL) $(LAYOUT_SETUP) flow/finish.tcl flow/timing.tcl)
+
 synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_2_detail_place.odb
 global-route: $(RESULTS)/reports/groute_timing.rpt
 cts: $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_route.odb
+finish: $(RESULTS)/6_final.odb
+gds: $(RESULTS)/6_final.gds
+
+# the routed DEF merged with the kit's cell and SRAM layouts
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb flow/gds.py
+	timeout 1800 klayout -zz -rd def_file=$(abspath $(RESULTS))/6_final.def -rd gds_file=$(abspath $@) \
+	  -rd top_cell=$(BLOCK) -r flow/gds.py > $(LOGS)/6_gds.log 2>&1 || { tail -20 $(LOGS)/6_gds.log; exit 1; }
+
+# sign-off of the whole layout, and the early run on the placed design
+signoff: $(RESULTS)/6_final.gds
+	signoff run signoff/$(BLOCK).toml
+
+signoff-early: $(RESULTS)/3_2_detail_place.odb
+	signoff run signoff/$(BLOCK).toml --early $(RESULTS)/3_2_detail_place.def
 
 # picture of the placed design
 doc/layout_placed.png: $(RESULTS)/3_2_detail_place.odb flow/picture.tcl

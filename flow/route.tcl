@@ -1,0 +1,24 @@
+source $env(FLOW_DIR)/setup.tcl
+set ::clock_tree_built 1
+read_stage 4_cts
+set_dont_use $place_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# global routes, then setup and hold on their parasitics
+global_route -verbose -allow_congestion -congestion_report_file $reports/route_congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -verbose -allow_congestion
+
+# detailed routes, antenna diodes where the router could not jump
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer Metal2 \
+  -top_routing_layer Metal5 -droute_end_iter $route_iterations
+repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
+check_antennas -report_file $reports/route_antennas.rpt
+
+# fill, no decaps because they break Metal1 spacing
+filler_placement $fill_cells
+check_placement
+write_stage 5_route
