@@ -375,10 +375,12 @@ module cal_solver (
     if (fit_state == FIT_IDLE && accumulated) begin
       fit_theta <= phase_sum[18:3];
       fit_mean <= magnitude_sum[36:3];
-      fit_delay <= {{9{weighted_sum[25]}}, weighted_sum};
+      fit_delay <= {{9{weighted_sum[25]}}, weighted_sum} * 35'd3;
     end
+
+    // 780 S1 + 32768 = 3 S1 (256 + 4) + 32768
     if (fit_state == FIT_SCALE) begin
-      fit_delay <= fit_delay * 35'd780 + 35'd32768;
+      fit_delay <= (fit_delay << 8) + (fit_delay << 2) + 35'd32768;
     end
     if (fit_state == FIT_CHECK) begin
       fit_smooth <= cfg_smooth;
