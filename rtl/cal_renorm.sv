@@ -21,11 +21,11 @@ module cal_renorm (
   output logic [31:0] win_rdata
 );
 
-  localparam int STAGES = 7;
+  localparam int STAGES = 8;
   localparam int SCALE_BITS = 24;
   // sweep 2 starts this many cycles into the division, so that its first
   // product meets the scale as the division ends
-  localparam logic [4:0] DIVIDE_LEAD = 5'(SCALE_BITS - 5);
+  localparam logic [4:0] DIVIDE_LEAD = 5'(SCALE_BITS - 6);
 
   typedef enum logic [2:0] {
     IDLE,
@@ -121,6 +121,16 @@ module cal_renorm (
     end
   end
 
+  // The memories' read registers sit at their macros, so the weight and the
+  // factor are registered again here before the products.
+  logic [31:0] weight;
+  logic [31:0] factor;
+
+  always_ff @(posedge datapath_clk) begin
+    weight <= nominal_data;
+    factor <= corr_read_data;
+  end
+
   // complex product, each factor split into a signed high and an unsigned low byte
   logic [24:0] high_i;
   logic [24:0] low_i;
@@ -137,12 +147,12 @@ module cal_renorm (
     logic [8:0]  factor_q_high;
     logic [8:0]  factor_q_low;
 
-    weight_i = nominal_data[31:16];
-    weight_q = nominal_data[15:0];
-    factor_i_high = {corr_read_data[31], corr_read_data[31:24]};
-    factor_i_low = {1'b0, corr_read_data[23:16]};
-    factor_q_high = {corr_read_data[15], corr_read_data[15:8]};
-    factor_q_low = {1'b0, corr_read_data[7:0]};
+    weight_i = weight[31:16];
+    weight_q = weight[15:0];
+    factor_i_high = {factor[31], factor[31:24]};
+    factor_i_low = {1'b0, factor[23:16]};
+    factor_q_high = {factor[15], factor[15:8]};
+    factor_q_low = {1'b0, factor[7:0]};
     high_i <= product(weight_i, factor_i_high) - product(weight_q, factor_q_high);
     low_i <= product(weight_i, factor_i_low) - product(weight_q, factor_q_low);
     high_q <= product(weight_i, factor_q_high) + product(weight_q, factor_i_high);
@@ -164,7 +174,7 @@ module cal_renorm (
     magnitude_i = magnitude(product_i);
     magnitude_q = magnitude(product_q);
     largest <= magnitude_i > magnitude_q ? magnitude_i : magnitude_q;
-    if (tag_valid[6] && !tag_send[6] && (tag_first[6] || largest > peak)) begin
+    if (tag_valid[7] && !tag_send[7] && (tag_first[7] || largest > peak)) begin
       peak <= largest;
     end
   end
@@ -174,7 +184,7 @@ module cal_renorm (
       peak_ready <= 1'b0;
     end else if (drop_all || state != PEAK_WAIT) begin
       peak_ready <= 1'b0;
-    end else if (tag_valid[6] && !tag_send[6] && tag_last[6]) begin
+    end else if (tag_valid[7] && !tag_send[7] && tag_last[7]) begin
       peak_ready <= 1'b1;
     end
   end
@@ -216,7 +226,7 @@ module cal_renorm (
       scale_pending <= 1'b0;
     end else begin
       // the first product of sweep 2 must meet a finished scale
-      assert (!(tag_valid[5] && tag_send[5] && scale_pending));
+      assert (!(tag_valid[6] && tag_send[6] && scale_pending));
       if (drop_all) begin
         scale_pending <= 1'b0;
       end else if (divider_start) begin
