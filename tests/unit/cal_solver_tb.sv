@@ -43,6 +43,8 @@ module cal_solver_tb;
   int          last_completion = 0;
   int          longest_gap = 0;
   int          abort_cycle = -1;
+  int          done_cycle = 0;
+  logic        done_before = 1'b0;
   bit          deny_random = 1'b0;
 
   always #5 clk = !clk;
@@ -102,6 +104,10 @@ module cal_solver_tb;
     end
     if (rst_n && skip_pulse) begin
       skips++;
+    end
+    done_before <= all_done;
+    if (all_done && !done_before) begin
+      done_cycle = cycle;
     end
 
     // a branch ends with its write or its skip
@@ -188,9 +194,12 @@ module cal_solver_tb;
     end
   endtask
 
-  task automatic run_pass(int pass, bit paced);
+  // lanes 0 queues all 64 branches at once; otherwise each port's branches come
+  // in groups of that many every 128 cycles, as its subband-7 results are written
+  task automatic run_pass(int pass, int lanes);
     int start;
     int finish;
+    int last_group;
 
     load_pass(pass);
     skips = 0;
@@ -201,10 +210,16 @@ module cal_solver_tb;
     pulse_start();
     repeat (20) @(negedge clk);
     start = cycle;
-    if (paced) begin
-      for (int group = 0; group < 16; group++) begin
-        queue_branches(4 * group, 4);
-        repeat (124) @(negedge clk);
+    if (lanes != 0) begin
+      for (int port = 0; port < 2; port++) begin
+        for (int first = 32 * port; first < 32 * port + 32; first += lanes) begin
+          last_group = cycle;
+          queue_branches(first, first + lanes > 32 * port + 32 ? 32 * port + 32 - first : lanes);
+          repeat (128 - lanes) @(negedge clk);
+        end
+        if (port == 0) begin
+          repeat (1500) @(negedge clk);
+        end
       end
     end else begin
       queue_branches(0, 64);
@@ -222,7 +237,10 @@ module cal_solver_tb;
       $error("pass %0d: %0d skipped, expected %0d", pass, skips, vectors[pass * PASS_WORDS + 1][31:0]);
       errors++;
     end
-    if (!paced) begin
+    if (lanes != 0) begin
+      $display("cal_solver: pass %2d, groups of %0d branches every 128 cycles, the last group done %0d cycles after its first branch_ready",
+               pass, lanes, done_cycle - last_group);
+    end else begin
       $display("cal_solver: pass %2d, 64 queued branches in %0d cycles, %0d written, %0.2f cycles a branch, longest gap %0d",
                pass, finish - start, writes, real'(last_completion - first_completion) / 63.0, longest_gap);
       if (last_completion - first_completion > 63 * 40) begin
@@ -296,7 +314,7 @@ module cal_solver_tb;
     // every pass, queued and paced
     for (int pass = 0; pass < PASSES; pass++) begin
       deny_random = pass % 2 == 1;
-      run_pass(pass, pass == 5 || pass == 11);
+      run_pass(pass, pass == 5 ? 4 : pass == 11 ? 6 : pass == 13 ? 2 : 0);
     end
 
     if (errors != 0) begin
