@@ -115,6 +115,11 @@ For beam m, each nominal weight w = (wI, wQ) of branch b is multiplied by the br
 
 Each lies within +/- 2^17. The beam peak is P = the largest of abs(pI) and abs(pQ) over the 64 branches of the beam. The scale is s = 0 if P = 0, and otherwise s = min(2^24 - 1, floor(32,767 x 2^16 / P)), unsigned. The weight sent is (sat16((pI s + 32,768) >>> 16), sat16((pQ s + 32,768) >>> 16)). The largest component of the beam then lies within two of full scale (32,767), unless P < 128, and every weight of the beam is scaled by the same real factor, which preserves the beam pattern.
 
+Size
+----
+
+``LANES`` is the size parameter. Trial synthesis at every lane count from 2 to 6 gave 26,658 to 38,321 logic cells (buffers and inverters apart), about 2,900 a lane. Four lanes give 32,632 logic cells, the count nearest the planned 32,000, so ``LANES`` is 4. By unit at four lanes: correlator 11,945, renormalizer 9,407, solver 8,667, capture writer 1,111, registers and bridge 879, estimate memory 460, sequencer 138. The synthesis run record gives the full table.
+
 Pass and update time
 --------------------
 
