@@ -611,8 +611,7 @@ module tb_homespun_cal;
     end
   endtask
 
-  // Assert a reset at each clk_reg cycle of a write to TARGET, then read TARGET
-  // in the first cycle after the reset ends.
+  // a reset at each clk_reg cycle of a write to TARGET, then a read of TARGET in the first cycle after it
   task automatic reset_sweep;
     logic [31:0] known = 32'd0;
     logic [31:0] written;

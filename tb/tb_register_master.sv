@@ -71,7 +71,7 @@ module tb_register_master (
     end while (!reg_ack);
     read_data = reg_rdata;
 
-    // every fourth requester holds reg_req two cycles past the acknowledge
+    // every fourth access holds reg_req two cycles past the acknowledge
     if (accesses % 4 == 0) begin
       repeat (2) begin
         @(posedge clk_reg);
