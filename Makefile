@@ -72,7 +72,7 @@ signoff-early: $(RESULTS)/3_2_detail_place.odb
 # picture of the placed design
 doc/layout_placed.png: $(RESULTS)/3_2_detail_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(RESULTS))/3_2_detail_place.def \
-	  PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=800 \
+	  PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=600 \
 	  timeout 300 openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
 picture: doc/layout_placed.png
 

@@ -17,9 +17,9 @@ set dont_use {
 
 # outline
 # Standard-cell area of the synthesized netlist at four lanes, buffers
-# included (38,635 cells, 555,614 um2; synthesis/cell_counts.rpt less the
+# included (38,745 cells, 559,962 um2; synth/cell_counts.rpt less the
 # macros), which the outline keeps at 53% together with the macros.
-set cell_area 555614.0
+set cell_area 559962.0
 set macro_area 961660.0
 set utilization 0.53
 set aspect 1.4

@@ -1,0 +1,24 @@
+Runs
+====
+
+Each run is a complete ``make`` from a clean build folder. Setup figures are at
+the slow corner (1.08 V, 125 C) with 5% derates and 250 ps uncertainty, hold
+figures at the fast corner. Placement and global-route figures use ideal
+clocks, the others propagated clocks. Overflow is the global router's total
+after its extra iterations, and the DRC count is the detailed router's.
+
+===  ==========  =============  ===========  ======  ========  ===  ==============  ============================
+Run  Reached     Stage          WNS / TNS    Hold    Overflow  DRC  Area (um2)      Record
+===  ==========  =============  ===========  ======  ========  ===  ==============  ============================
+01   GDS         placement      +0.790 / 0   -0.284                 1,614,895
+01               global route   +0.318 / 0   -0.291  8
+01               clock tree     +0.227 / 0   +0.100
+01               final          +0.202 / 0   +0.057  0         0    1,642,169       `01_first_layout.rst`_
+02   GDS         placement      +0.876 / 0   -0.289                 1,615,693
+02               global route   +0.110 / 0   -0.288  0
+02               clock tree     +0.718 / 0   +0.100
+02               final          +0.593 / 0   +0.068  0         0    1,647,111       `02_outline.rst`_
+===  ==========  =============  ===========  ======  ========  ===  ==============  ============================
+
+.. _01_first_layout.rst: 01_first_layout.rst
+.. _02_outline.rst: 02_outline.rst
