@@ -964,6 +964,32 @@ module tb_homespun_cal;
     set_parameters(5);
     arm_sink(5, READY_HIGH);
     run_pass(5, 3, 1'b1, "pass after an abort in correlation");
+
+    // abort about 60 cycles after correlation ends, before the first weight
+    read_info();
+    set_parameters(6);
+    expect_kind(6, KIND_CONSUMED);
+    arm_sink(6, READY_HIGH);
+    limit_weights(0);
+    source_last_record = 4'd6;
+    write_register(COMMAND, START);
+    cycles = 0;
+    while (!(source_record[0] == 4'd7 && source_record[1] == 4'd7) && cycles < PASS_TIMEOUT) begin
+      @(negedge clk_core);
+      cycles++;
+    end
+    core_cycles(2048 * code_groups + 30);
+    write_register(COMMAND, ABORT);
+    core_cycles(300);
+    expect_status(ABORTED, "abort after correlation");
+    expect_idle_ports("abort after correlation");
+    expect_reg(PASS_COUNT, 32'd3, 32'hFFFF_FFFF, "abort after correlation");
+    write_register(STATUS, ABORTED);
+    limit_weights(-1);
+
+    set_parameters(7);
+    arm_sink(7, READY_HIGH);
+    run_pass(7, 4, 1'b1, "pass after an abort after correlation");
   endtask
 
   task automatic irq_pass(input int record, input logic [2:0] mode, input int passes, input bit clear,
@@ -1021,7 +1047,7 @@ module tb_homespun_cal;
   task automatic run_skips;
     load_memories();
     source_gaps = 1'b1;
-    for (int record = 0; record < 3; record++) begin
+    for (int record = 0; record < 4; record++) begin
       set_parameters(record);
       arm_sink(record, READY_HIGH);
       run_pass(record, record + 1, 1'b1, $sformatf("skips record %0d", record));

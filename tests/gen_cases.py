@@ -187,6 +187,10 @@ def abort():
     # smoothing the next pass does not depend on which
     scenario.add(CONSUMED, *blocks(4), smooth=2)
     scenario.add(COMPLETE, *blocks(5), smooth=0)
+
+    # aborted in the solver's tail after correlation, likewise
+    scenario.add(CONSUMED, *blocks(6), smooth=2)
+    scenario.add(COMPLETE, *blocks(7), smooth=0)
     return scenario
 
 
@@ -234,6 +238,11 @@ def skips():
     record = scenario.add(COMPLETE, block0, zero_block(), min_mag=min_mag, smooth=0)
     if record["skip_count"] != 63:
         raise ValueError(f"skips: expected 63 skipped branches, the model gives {record['skip_count']}")
+
+    # TARGET 0 gives zero factors, so every beam peak is zero and so is every weight
+    record = scenario.add(COMPLETE, block(channels[0], 606), block(channels[1], 607), target=0, smooth=0)
+    if any(record["weights"]):
+        raise ValueError("skips: TARGET 0 gives weights that are not zero")
     return scenario
 
 
