@@ -185,7 +185,7 @@ proc clock_net_fanouts {ports report max_fanout} {
       }
       incr loads
       set inst [$iterm getInst]
-      if {[regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} [[$inst getMaster] getName]] && \
+      if {[regexp {^sg13g2_(buf|inv|dlygate\w*|slgcp|lgcp)_} [[$inst getMaster] getName]] && \
           [[$iterm getMTerm] getName] in {A CLK}} {
         set next [[output_of $inst] getNet]
         if {$next ne "NULL"} {

@@ -18,7 +18,10 @@ Run  Reached     Stage          WNS / TNS    Hold    Overflow  DRC  Area (um2)  
 02               global route   +0.110 / 0   -0.288  0
 02               clock tree     +0.718 / 0   +0.100
 02               final          +0.593 / 0   +0.068  0         0    1,647,111       `02_outline.rst`_
+03   GDS         clock tree     +0.190 / 0   +0.100
+03               final          +0.425 / 0   +0.013  0         0    1,647,336       `03_sram_clock_lead.rst`_
 ===  ==========  =============  ===========  ======  ========  ===  ==============  ============================
 
 .. _01_first_layout.rst: 01_first_layout.rst
 .. _02_outline.rst: 02_outline.rst
+.. _03_sram_clock_lead.rst: 03_sram_clock_lead.rst

@@ -95,7 +95,7 @@ set clock_max_fanout 8
 # the macros' large input hold at the cost of input setup
 set sram_clock_lead 0.7
 set sram_clock_window {0.6 0.8}
-set clock_lead_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
+set clock_lead_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
 set hold_margin 0.1
 
 # routing
