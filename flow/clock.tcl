@@ -1,13 +1,6 @@
-# SRAM clock pins run ahead of the registers around them: each macro clock
-# pin moves up its tree to the net whose arrival comes closest to the lead
-
 proc pin_arrival {iterm} {
-  set inst [$iterm getInst]
-  return [get_property [get_pins "[get_name_of $inst]/[[$iterm getMTerm] getName]"] arrival_max]
-}
-
-proc get_name_of {inst} {
-  return [$inst getName]
+  set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  return [get_property [get_pins $pin] arrival_max]
 }
 
 proc output_of {inst} {
@@ -90,8 +83,9 @@ proc lead_of {macro registers} {
   return [expr {$registers - [pin_arrival [$macro findITerm A_CLK]]}]
 }
 
-# each macro takes the tree net, straight or through one new buffer at its
-# clock pin, that brings its lead nearest the aim
+# each macro clock pin moves up its tree to the net, taken straight or through
+# one new cell at the pin, that brings its lead over the registers at its pins
+# nearest the aim; the tree builder balances macros with registers otherwise
 proc lead_sram_clocks {lead window max_fanout buffers report} {
   set db_block [ord::get_db_block]
   set out [open $report w]

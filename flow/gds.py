@@ -1,5 +1,3 @@
-# merges the routed DEF with the kit's cell and SRAM layouts into one GDS;
-# KLayout runs it with -rd def_file=, -rd gds_file= and -rd top_cell=
 import glob
 import os
 

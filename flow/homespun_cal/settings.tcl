@@ -16,9 +16,9 @@ set dont_use {
 }
 
 # outline
-# Standard-cell area of the synthesized netlist at four lanes, buffers
-# included (38,745 cells, 559,962 um2; synth/cell_counts.rpt less the
-# macros), which the outline keeps at 53% together with the macros.
+# standard-cell area of the synthesized netlist at four lanes, buffers
+# included (38,745 cells, 559,962 um2 in synth/cell_counts.rpt less the
+# macros), which the outline keeps at 53% together with the macros
 set cell_area 559962.0
 set macro_area 961660.0
 set utilization 0.53
@@ -26,10 +26,9 @@ set aspect 1.4
 set keepout_share 0.10
 set margin_x 7.68
 set margin_y 7.56
-# The core outside the keep-out holds cells and macros at the starting
-# utilization. With die height h, width a h, a keep-out of share k at the die's
-# aspect and margins m, that core is a (1 - k) h^2 - (a + 1) (2 - sqrt k) m h + 3 m^2,
-# which is solved for h.
+# with die height h, width a h, a keep-out of share k at the die's aspect and
+# margins m, the core outside the keep-out is
+# a (1 - k) h^2 - (a + 1) (2 - sqrt k) m h + 3 m^2, which is solved for h
 set needed [expr {($cell_area + $macro_area) / $utilization}]
 set margin [expr {($margin_x + $margin_y) / 2}]
 set quadratic [expr {$aspect * (1 - $keepout_share)}]
@@ -42,8 +41,8 @@ set keepout_width [expr {round(sqrt($keepout_share) * $die_width / 0.48) * 0.48}
 set keepout_height [expr {round(sqrt($keepout_share) * $die_height / 3.78) * 3.78}]
 
 # macros
-# Channels between facing pin edges carry the pin-edge registers and the
-# hold buffers of a whole macro edge, backs only need room for the grid.
+# channels between facing pin edges carry the pin-edge registers and the hold
+# buffers of a whole macro edge, backs only need room for the grid
 set pin_channel 60.0
 set back_channel 20.0
 set west_strip 100.0
@@ -57,11 +56,16 @@ set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 
 # power grid
-# Metal1 rails meet every TopMetal1 strap through a via stack. Over a macro,
-# sets of a VDD and a VSS strap on Metal5 repeat every 38 um from 12 um above
-# the pin edge (R0) or 14 um above the back (MX), which puts one set into the
-# 38.8 um periphery band and every other set into the VDDARRAY! band, also on
-# the 64.36 um tall correction memory.
+# the drop budget is 32 mV (3% of 1.08 V). At 171 mW without activity figures
+# (typical corner, 143 mA) over about 690,000 um2 of placed cells, a Metal1
+# rail (0.31 ohm/um) takes 0.79 uA/um, so a 100 um span between two straps of
+# its net drops i r L^2 / 8 = 0.3 mV, and the via stack that feeds it about
+# 0.5 mV; three times the mean density still stays under 3 mV
+#
+# over a macro, sets of a VDD and a VSS strap on Metal5 repeat every 38 um from
+# 12 um above the pin edge (R0) or 14 um above the back (MX), which puts one
+# set into the 38.8 um periphery band and every other set into the VDDARRAY!
+# band, also on the 64.36 um tall correction memory
 set rail_width 0.44
 set strap_width 4.0
 set strap_pitch 100.0
