@@ -9,7 +9,7 @@ SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 SDC_ALL := $(SDC_FUNC) $(SDC_SHIFT) $(wildcard constraints/common.sdc)
 SETTINGS := flow/$(BLOCK)/settings.tcl
-LAYOUT_SETUP := flow/setup.tcl flow/parasitics.tcl $(SETTINGS)
+LAYOUT_SETUP := flow/setup.tcl flow/parasitics.tcl $(SETTINGS) tools/tools.mk
 
 .PHONY: all synth floorplan place global-route cts route finish gds signoff signoff-early picture ci-flow eqcheck check-floorplan check-floorplan-bad clean FORCE
 .DELETE_ON_ERROR:
@@ -18,8 +18,8 @@ all: place
 
 include tools/tools.mk
 
-# A stage is redone when the content of its inputs changes: each stamp holds a
-# hash of the input files and is rewritten only when that hash moves.
+# a stage is redone when the content of its inputs changes, so each stamp holds
+# a hash of the input files and is rewritten only when that hash moves
 define stamp
 	@mkdir -p $(STAMPS)
 	@{ echo "$(TOOL_THREADS)"; sha256sum $(1); } | sha256sum > $@.new
