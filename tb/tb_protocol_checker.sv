@@ -93,6 +93,35 @@ module tb_protocol_checker (
     end
   end
 
+  // outputs come from flip-flops, so they move only on an edge of their clock or at a reset
+  realtime core_edge;
+  realtime reg_edge;
+  realtime reset_edge;
+
+  initial begin
+    core_edge = 0.0;
+    reg_edge = 0.0;
+    reset_edge = 0.0;
+  end
+
+  always @(posedge clk_core) core_edge = $realtime;
+  always @(posedge clk_reg) reg_edge = $realtime;
+  always @(negedge rst_core_n or negedge rst_reg_n) reset_edge = $realtime;
+
+  always @(cap0_tready or cap1_tready or wgt_valid or wgt_data or wgt_index) begin
+    if (enable && $realtime != core_edge && $realtime != reset_edge) begin
+      $error("checker: a clk_core output moved between clock edges");
+      errors++;
+    end
+  end
+
+  always @(reg_ack or reg_rdata or reg_irq) begin
+    if (enable && $realtime != reg_edge && $realtime != reset_edge) begin
+      $error("checker: a clk_reg output moved between clock edges");
+      errors++;
+    end
+  end
+
   // register side
   always @(posedge clk_reg) begin
     if (enable) begin
