@@ -8,7 +8,7 @@ EQCHECK := eqcheck
 TOOL_THREADS := 6
 
 LAYPNR_RUN = FLOW_DIR=$(abspath flow) FLOW_BLOCK=$(BLOCK) FLOW_RESULTS=$(abspath $(RESULTS)) \
-  FLOW_NETLIST=$(abspath $(RESULTS)/1_synth.v) FLOW_SDC=$(abspath $(SDC_FUNC)) \
+  FLOW_NETLIST=$(abspath $(RESULTS)/1_synth.v) FLOW_SDC=$(abspath $(SDC_FUNC)) FLOW_SDC_SHIFT=$(abspath $(SDC_SHIFT)) \
   $(LAYPNR) -threads $(TOOL_THREADS) -no_splash -exit
 
 $(RESULTS)/1_synth.v: $(STAMPS)/synth
