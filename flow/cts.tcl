@@ -7,8 +7,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # the capture writer and the estimate write enable for later flags
 clock_tree_synthesis -sink_clustering_size $clock_leaf_sinks -max_skew $clock_max_skew \
   -buf_list $clock_buffers -root_buf $clock_root_buffer
-set ::clock_tree_built 1
-read_sdc $env(FLOW_SDC)
+foreach mode {shift func} {
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
 estimate_parasitics -placement
 report_cts > $reports/cts.rpt
 

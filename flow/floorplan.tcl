@@ -2,8 +2,7 @@ source $env(FLOW_DIR)/setup.tcl
 
 read_verilog $env(FLOW_NETLIST)
 link_design $block
-read_sdc $env(FLOW_SDC)
-source $env(FLOW_DIR)/parasitics.tcl
+read_modes
 
 # die, core and rows
 set core_right [expr {$die_width - $margin_x}]

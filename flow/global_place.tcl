@@ -9,6 +9,9 @@ source $env(FLOW_DIR)/scan.tcl
 stitch_scan_chains $chain_count $chain_clock $register_chain_clock $synchronizer_first_stages $scan_output_gates \
   $reports/scan_chains.rpt
 
+# a buffer at every port, which sign-off asks for between pin and logic
+buffer_ports -inputs -outputs
+
 # again with the chains, then buffer trees for scan_en and long nets
 global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed
 estimate_parasitics -placement

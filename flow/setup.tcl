@@ -29,10 +29,30 @@ foreach {corner cell_corner sram_corner} {
   }
 }
 
-proc read_stage {name} {
-  read_db $::results/$name.odb
+# functional mode on the three corners, scan shift on the slow and fast ones
+proc read_modes {} {
+  set_mode func
   read_sdc $::env(FLOW_SDC)
   source $::env(FLOW_DIR)/parasitics.tcl
+  set_mode shift
+  read_sdc $::env(FLOW_SDC_SHIFT)
+  source $::env(FLOW_DIR)/parasitics.tcl
+  foreach {scene cell_corner sram_corner} {
+    shift_slow slow_1p08V_125C slow_1p08V_125C
+    shift_fast fast_1p32V_m40C fast_1p32V_m55C
+  } {
+    set libraries [list $::cells/lib/sg13g2_stdcell_$cell_corner.lib]
+    foreach macro $::macro_masters {
+      lappend libraries $::srams/lib/${macro}_$sram_corner.lib
+    }
+    define_scene $scene -mode shift -liberty $libraries
+  }
+  set_mode func
+}
+
+proc read_stage {name} {
+  read_db $::results/$name.odb
+  read_modes
 }
 
 proc write_stage {name} {

@@ -7,6 +7,8 @@ puts $summary "setup_wns_slow [format %.3f [worst_slack -max -corner slow]]"
 puts $summary "setup_tns_slow [format %.3f [total_negative_slack -max -corner slow]]"
 puts $summary "hold_wns_fast [format %.3f [worst_slack -min -corner fast]]"
 puts $summary "hold_tns_fast [format %.3f [total_negative_slack -min -corner fast]]"
+puts $summary "shift_hold_wns_fast [format %.3f [worst_slack -min -scene shift_fast]]"
+puts $summary "shift_setup_wns_slow [format %.3f [worst_slack -max -scene shift_slow]]"
 close $summary
 
 # worst setup ends by unit, with the worst path of each
