@@ -15,6 +15,14 @@ buffer_ports -inputs -outputs
 # again with the chains, then buffer trees for scan_en and long nets
 global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed
 estimate_parasitics -placement
+
+# the test controls are constants in both modes, and repair leaves constant
+# nets alone, so their slew is only repaired with the constants lifted; the
+# next stage reads them back with the constraints
+foreach mode {shift func} {
+  set_mode $mode
+  unset_case_analysis [get_ports $test_controls]
+}
 repair_design
 
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \

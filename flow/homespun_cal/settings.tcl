@@ -88,6 +88,7 @@ set chain_clock clk_core
 set register_chain_clock clk_reg
 set synchronizer_first_stages {*.stage1*}
 set scan_output_gates *u_scan_out*
+set test_controls {scan_en test_mode}
 
 # clock tree
 set clock_leaf_sinks 6
