@@ -4,7 +4,10 @@ set_dont_use $place_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # leaves of at most six sinks everywhere, which also leaves free slots beside
-# the capture writer and the estimate write enable for later flags
+# the capture writer and the estimate write enable for later flags; the tree
+# is built one load under the fanout limit so that every net has room for a
+# macro clock pin moved up to it
+set_max_fanout [expr {$clock_max_fanout - 1}] [current_design]
 clock_tree_synthesis -sink_clustering_size $clock_leaf_sinks -max_skew $clock_max_skew \
   -buf_list $clock_buffers -root_buf $clock_root_buffer
 foreach mode {shift func} {
@@ -18,6 +21,7 @@ source $env(FLOW_DIR)/clock.tcl
 lead_sram_clocks $sram_clock_lead $sram_clock_window $clock_max_fanout $clock_lead_buffers \
   $reports/sram_clock_lead.rpt
 clock_net_fanouts {clk_core clk_reg} $reports/clock_fanout.rpt $clock_max_fanout
+set_max_fanout $clock_max_fanout [current_design]
 
 detailed_placement
 estimate_parasitics -placement
