@@ -3,8 +3,8 @@ Runs
 
 Each run is a complete ``make`` from a clean build folder. Setup figures are at
 the slow corner (1.08 V, 125 C) with 5% derates and 250 ps uncertainty, hold
-figures at the fast corner. Placement and global-route figures use ideal
-clocks, the others propagated clocks. Overflow is the global router's total
+figures at the fast corner, over both modes from run 04 on. Placement and
+global-route figures use ideal clocks, the others propagated clocks. Overflow is the global router's total
 after its extra iterations, and the DRC count is the detailed router's.
 
 ===  ==========  =============  ===========  ======  ========  ===  ==============  ============================
@@ -20,8 +20,13 @@ Run  Reached     Stage          WNS / TNS    Hold    Overflow  DRC  Area (um2)  
 02               final          +0.593 / 0   +0.068  0         0    1,647,111       `02_outline.rst`_
 03   GDS         clock tree     +0.190 / 0   +0.100
 03               final          +0.425 / 0   +0.013  0         0    1,647,336       `03_sram_clock_lead.rst`_
+04   GDS         placement      +0.797 / 0   -0.291                 1,616,009
+04               global route   +0.155 / 0   -0.293  0
+04               clock tree     +0.490 / 0   +0.100
+04               final          +0.475 / 0   +0.050  0         0    1,652,005       `04_modes_and_ports.rst`_
 ===  ==========  =============  ===========  ======  ========  ===  ==============  ============================
 
 .. _01_first_layout.rst: 01_first_layout.rst
 .. _02_outline.rst: 02_outline.rst
 .. _03_sram_clock_lead.rst: 03_sram_clock_lead.rst
+.. _04_modes_and_ports.rst: 04_modes_and_ports.rst
