@@ -51,7 +51,7 @@ $(RESULTS)/reports/design_checks.rpt: $(RESULTS)/3_2_detail_place.odb flow/check
 
 # equivalence of the last netlist of the CI flow with the RTL, run in a real
 # folder with its inputs one level below
-EQ_DIR = $(realpath $(BUILD))/$(BLOCK)/eqcheck
+EQ_DIR = $(realpath $(RESULTS))/eqcheck
 $(RESULTS)/eqcheck.rpt: $(RESULTS)/3_2_detail_place.odb $(RTL) tools/hooks/eqcheck_job.py
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	FLOW_BLOCK=$(BLOCK) FLOW_DIR=$(abspath flow) GATESYN=$(GATESYN) EQ_DIR=$(EQ_DIR) \
