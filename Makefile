@@ -11,7 +11,7 @@ SDC_ALL := $(SDC_FUNC) $(SDC_SHIFT) $(wildcard constraints/common.sdc)
 SETTINGS := flow/$(BLOCK)/settings.tcl
 LAYOUT_SETUP := flow/setup.tcl flow/parasitics.tcl $(SETTINGS) tools/tools.mk
 
-.PHONY: all synth floorplan place global-route cts route finish gds signoff signoff-early picture ci-flow eqcheck check-floorplan check-floorplan-bad clean FORCE
+.PHONY: all synth floorplan place global-route cts route finish gds signoff signoff-early picture ci ci-flow eqcheck check-floorplan check-floorplan-bad clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -90,6 +90,9 @@ eqcheck: $(RESULTS)/eqcheck.rpt
 
 ci-flow: $(RESULTS)/reports/design_checks.rpt check-floorplan check-floorplan-bad
 	cat $(RESULTS)/reports/design_checks.rpt
+
+# the layout's part of continuous integration
+ci: ci-flow eqcheck signoff-early
 
 clean:
 	rm -rf $(RESULTS)
