@@ -197,3 +197,50 @@ proc clock_net_fanouts {ports report max_fanout} {
   close $out
   return $over
 }
+
+# clock leaves within reach of the places where later flip-flops will go, with
+# the sinks each can still take under the fanout limit
+proc record_free_leaves {sites radius max_fanout report} {
+  set db_block [ord::get_db_block]
+  set dbu [$db_block getDefUnits]
+  set points [dict create]
+  foreach inst [$db_block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    foreach {site pattern} $sites {
+      if {[string match $pattern $name] && [string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+        dict lappend points $site [$inst getLocation]
+      }
+    }
+  }
+  set out [open $report w]
+  puts $out [format "%-10s %-34s %9s %9s %6s %5s" site leaf x y sinks free]
+  foreach {site pattern} $sites {
+    if {![dict exists $points $site]} {
+      error "no flip-flops at $pattern"
+    }
+    set free 0
+    set leaves 0
+    foreach inst [$db_block getInsts] {
+      if {![string match clkbuf_leaf* [$inst getName]] && ![string match clkload* [$inst getName]]} {
+        continue
+      }
+      set net [[output_of $inst] getNet]
+      lassign [$inst getLocation] x y
+      set nearest 1e12
+      foreach point [dict get $points $site] {
+        lassign $point px py
+        set nearest [expr {min($nearest, hypot($px - $x, $py - $y) / $dbu)}]
+      }
+      if {$nearest > $radius} {
+        continue
+      }
+      set sinks [expr {[llength [$net getITerms]] - 1}]
+      puts $out [format "%-10s %-34s %9.1f %9.1f %6d %5d" $site [$net getName] \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $sinks [expr {$max_fanout - $sinks}]]
+      incr free [expr {$max_fanout - $sinks}]
+      incr leaves
+    }
+    puts $out "$site: $leaves leaves within $radius um, $free free sinks"
+  }
+  close $out
+}

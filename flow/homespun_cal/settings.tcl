@@ -102,6 +102,10 @@ set sram_clock_lead 0.7
 set sram_clock_window {0.6 0.8}
 set clock_lead_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
 set hold_margin 0.1
+# leaves with room for the clip flags beside the capture writer and the
+# estimate write enable, recorded for the change script
+set spare_leaf_sites {capture u_capture.* estimate u_estimate.u_mem.write_q*}
+set spare_leaf_radius 50
 
 # routing
 set route_iterations 64
