@@ -11,12 +11,14 @@ SDC_ALL := $(SDC_FUNC) $(SDC_SHIFT) $(wildcard constraints/common.sdc)
 SETTINGS := flow/$(BLOCK)/settings.tcl
 LAYOUT_SETUP := flow/setup.tcl flow/parasitics.tcl $(SETTINGS) tools/tools.mk
 
-.PHONY: all synth floorplan place global-route cts route finish gds signoff signoff-early picture ci ci-flow eqcheck check-floorplan check-floorplan-bad clean FORCE
+.PHONY: model-test signoff-function all synth floorplan place global-route cts route finish gds signoff signoff-early picture ci ci-layout ci-flow eqcheck check-floorplan check-floorplan-bad clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
 
 include tools/tools.mk
+include tools/sim.mk
+include tools/checks.mk
 
 # a stage is redone when the content of its inputs changes, so each stamp holds
 # a hash of the input files and is rewritten only when that hash moves
@@ -92,9 +94,20 @@ ci-flow: $(RESULTS)/reports/design_checks.rpt check-floorplan check-floorplan-ba
 	cat $(RESULTS)/reports/design_checks.rpt
 
 # the layout's part of continuous integration
-ci: ci-flow eqcheck signoff-early
+ci-layout: ci-flow eqcheck signoff-early
 
 clean:
 	rm -rf $(RESULTS)
 
 FORCE:
+
+# continuous integration: every step runs, and the last line tallies them
+CI_STEPS := model-test unit signoff-function ci-flow eqcheck signoff-early xcheck xcheck-bad scan-sim scan-sim-bad
+ci:
+	CI_STEPS="$(CI_STEPS)" scripts/ci.sh
+
+model-test:
+	python3 -m pytest -q -p no:cacheprovider model
+
+signoff-function:
+	signoff run signoff/$(BLOCK).toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/function
