@@ -97,9 +97,13 @@ class Netlist:
 
 def trace(netlist, chain):
     port_out = f"scan_out[{chain}]"
-    gate = netlist.driver.get(netlist.source(port_out))
+
+    # the port buffer stands between the output gate and the pin
+    _, port_inverted, gate = netlist.follow(port_out, FOLLOWED)
     if gate is None:
         raise ValueError(f"{port_out} has no driver")
+    if port_inverted:
+        raise ValueError(f"{port_out} is inverted behind its output gate")
     cell, connections = netlist.cells[gate[0]]
     if not cell.startswith("sg13g2_and2") or "B" not in connections:
         raise ValueError(f"{port_out} is driven by {cell} {gate[0]}, not by an AND gate")
