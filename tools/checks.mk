@@ -1,9 +1,8 @@
-# unit testbenches in Verilator, reset and scan checks in poppy
+# unit testbenches, reset and scan checks in poppy
 CHECKS_DIR := build/checks
 CHECKS_RESULTS ?= build/homespun_cal
 CHECKS_THREADS := 3
 CHECKS_TIMEOUT := 600
-CHECKS_VERILATOR ?= verilator
 CHECKS_YOSYS ?= yosys
 CHECKS_POPPY := poppy sim --seed 1 --threads 1 --build-threads $(CHECKS_THREADS) --timescale 1ns/1ps -DFUNCTIONAL
 
@@ -21,7 +20,8 @@ CHECKS_CHAIN_REPORT = $(CHECKS_RESULTS)/reports/scan_chains.rpt
 .PHONY: unit xcheck xcheck-bad scan-sim scan-sim-bad
 
 unit:
-	python3 scripts/run_unit.py --jobs $(CHECKS_THREADS) --verilator "$(CHECKS_VERILATOR)" --build $(CHECKS_DIR)/unit
+	python3 scripts/run_unit.py --jobs $(CHECKS_THREADS) --build $(CHECKS_DIR)/unit \
+	  --simulator "poppy sim --seed 1 --threads 1 --timescale 1ns/1ps -DFUNCTIONAL"
 
 # Gate-level cells come from the kit's Liberty, less the two that kit_cells.v
 # models. The clock gates have no function there and are left out.
