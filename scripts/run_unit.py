@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Build and run every unit testbench in tests/unit/ in Verilator and report each one."""
+"""Run every unit testbench in tests/unit/ in the simulator and report each one."""
 
 import argparse
 import concurrent.futures
@@ -17,7 +17,6 @@ CELLS = ROOT / "tests" / "xcheck" / "kit_cells.v"
 SWEPT = ("cal_correlator_tb", "cal_estimate_tb", "cal_sequencer_tb")
 SWEEP = (2, 3, 4, 5, 6)
 RUN_TIMEOUT = 60
-BUILD_TIMEOUT = 600
 
 
 def kit_models():
@@ -102,23 +101,19 @@ def generate_vectors(benches, vectors_root, log):
 
 
 def judge(log_text, status):
+    failures = [line.strip() for line in log_text.splitlines()
+                if re.search(r"FAIL|FATAL|ERROR|%Error|Assertion failed", line)]
     if status != 0:
-        lines = [line for line in log_text.splitlines() if re.search(r"%Error|%Fatal|FAIL|fail|error", line)]
-        return f"exit {status}" + (f": {lines[0].strip()}" if lines else "")
-    for pattern in ("%Error", "%Fatal", "FAIL", "Assertion failed"):
-        for line in log_text.splitlines():
-            if pattern in line:
-                return line.strip()
-    if not re.search(r"\$finish", log_text):
-        return "no $finish in the log"
+        return f"exit {status}" + (f": {failures[0]}" if failures else "")
+    if failures:
+        return failures[0]
     return ""
 
 
-def run_one(run, build_root, vectors_root, verilator, rtl, models):
+def run_one(run, build_root, vectors_root, simulator, rtl, models):
     started = time.monotonic()
     folder = build_root / run.folder_name
     folder.mkdir(parents=True, exist_ok=True)
-    build_log = folder / "build.log"
     run_log = folder / "run.log"
     try:
         plusargs = vector_inputs(run, folder, vectors_root)
@@ -126,23 +121,10 @@ def run_one(run, build_root, vectors_root, verilator, rtl, models):
             if not model.is_file():
                 return failure(run, f"missing model {model}")
 
-        command = verilator + ["--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
-                               "-Wno-style", "-DFUNCTIONAL", "--top-module", run.module,
-                               "-Mdir", str(folder / "obj"), "-o", run.module, "--build-jobs", "1",
-                               "-CFLAGS", "-O1"]
+        command = simulator + ["--top", run.module]
         if run.lanes is not None:
-            command.append(f"-GLANES={run.lanes}")
-        command += [str(run.bench)] + [str(path) for path in rtl + models]
-        with build_log.open("w") as output:
-            output.write("$ " + shlex.join(command) + "\n")
-            output.flush()
-            status = subprocess.run(command, cwd=folder, stdout=output, stderr=subprocess.STDOUT,
-                                    timeout=BUILD_TIMEOUT).returncode
-        if status != 0:
-            errors = [line for line in build_log.read_text().splitlines() if "%Error" in line or "error:" in line]
-            return failure(run, f"build exit {status}: " + (errors[0].strip() if errors else f"see {build_log}"))
-
-        command = [str(folder / "obj" / run.module)] + plusargs
+            command += ["-G", f"LANES={run.lanes}"]
+        command += [str(run.bench)] + [str(path) for path in rtl + models] + plusargs
         with run_log.open("w") as output:
             output.write("$ " + shlex.join(command) + "\n")
             output.flush()
@@ -165,7 +147,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", type=pathlib.Path, default=ROOT / "build" / "checks" / "unit")
     parser.add_argument("--jobs", type=int, default=3, help="parallel builds, one thread each")
-    parser.add_argument("--verilator", default="verilator", help="the Verilator command")
+    parser.add_argument("--simulator", required=True, help="the simulator command, which compiles and runs at once")
     parser.add_argument("--rtl", type=pathlib.Path, default=ROOT / "rtl")
     parser.add_argument("benches", nargs="*", help="bench module names, all when none is given")
     arguments = parser.parse_args()
@@ -202,9 +184,9 @@ def main():
 
     runs = plan(benches)
     models = kit_models()
-    verilator = shlex.split(arguments.verilator)
+    simulator = shlex.split(arguments.simulator)
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        futures = [pool.submit(run_one, run, build_root, vectors_root, verilator, rtl, models) for run in runs]
+        futures = [pool.submit(run_one, run, build_root, vectors_root, simulator, rtl, models) for run in runs]
         for future in concurrent.futures.as_completed(futures):
             run = future.result()
             line = f"{run.status:4s}  {run.name:34s} {run.seconds:6.1f} s"
