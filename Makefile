@@ -11,7 +11,7 @@ SDC_ALL := $(SDC_FUNC) $(SDC_SHIFT) $(wildcard constraints/common.sdc)
 SETTINGS := flow/$(BLOCK)/settings.tcl
 LAYOUT_SETUP := flow/setup.tcl flow/parasitics.tcl $(SETTINGS) tools/tools.mk
 
-.PHONY: model-test signoff-function all synth floorplan place global-route cts route finish gds signoff signoff-early picture ci ci-layout ci-flow eqcheck check-floorplan check-floorplan-bad clean FORCE
+.PHONY: model-test signoff-function sram-pins sram-pins-bad all synth floorplan place global-route cts route finish gds signoff signoff-early picture ci ci-layout ci-flow eqcheck check-floorplan check-floorplan-bad clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -102,7 +102,8 @@ clean:
 FORCE:
 
 # continuous integration: every step runs, and the last line tallies them
-CI_STEPS := model-test unit signoff-function ci-flow eqcheck signoff-early xcheck xcheck-bad scan-sim scan-sim-bad
+CI_STEPS := model-test unit signoff-function ci-flow eqcheck signoff-early xcheck xcheck-bad scan-sim scan-sim-bad \
+  sram-pins sram-pins-bad
 ci:
 	CI_STEPS="$(CI_STEPS)" scripts/ci.sh
 
@@ -111,3 +112,11 @@ model-test:
 
 signoff-function:
 	signoff run signoff/$(BLOCK).toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/function
+
+# every SRAM input pin comes from a flip-flop without reset, on the newest netlist
+SRAM_PIN_NETLIST = $(lastword $(sort $(wildcard $(RESULTS)/[1-9]_*.v)))
+sram-pins: $(RESULTS)/1_synth.v
+	python3 tests/structure/sram_pin_registers.py $(SRAM_PIN_NETLIST)
+
+sram-pins-bad: $(RESULTS)/1_synth.v
+	python3 tests/structure/sram_pin_registers.py --break-one $(SRAM_PIN_NETLIST)
