@@ -132,7 +132,7 @@ Second round
      - An asynchronous core reset during correlation could move SRAM address and enable pins inside their hold window and damage stored codes.
      - serious
      - The SRAM pin registers have no reset and change only on clock edges, so the code and nominal-weight memories keep their contents through a core reset.
-     - testbench: a pass after a core reset in mid-correlation with the codes loaded before it
+     - structural check on every netlist: all 593 address, data and enable pins of the 15 macros come from flip-flops without reset; testbench: passes after core resets use the codes and weights loaded before them
    * - S4
      - An asynchronous clock group cancels the maximum-delay bounds on the register crossing.
      - serious
