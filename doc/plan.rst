@@ -179,3 +179,37 @@ Each reset is asserted asynchronously and released through a two-flop synchroniz
 Clock gates (``cal_clock_gate`` on the kit's ``sg13g2_slgcp_1``) sit at unit level: each capture port, each lane, the CORDIC, the solver, the renormalizer and the register front end's held registers. Their test enable is ``scan_en`` or ``test_mode``. ``test_mode`` also bypasses the reset synchronizers, so that scan controls every flip-flop. Scan is full, with 16 chains stitched by placement: 15 in ``clk_core`` and one in ``clk_reg``, so that no chain needs a lockup latch. No chain ends on a synchronizer's first stage. ``scan_out`` is the AND of ``test_mode`` and the chain tail, which is tied low in the RTL, so functional outputs match the RTL exactly.
 
 Clock tree targets, measured at the slow corner: insertion delay at most 2.0 ns, skew among registers at most 0.3 ns, SRAM clock pins 0.6 to 0.8 ns early against the registers around them, and at most 8 sinks on every clock net (the kit's fanout limit). The clock leaves near the capture writer and the estimate write enable are built with at most 6 sinks, so that the clip-handling revision finds at least 16 free leaf slots within about 50 um of its flags.
+
+Floorplan
+---------
+
+The outline is derived from the synthesized standard-cell area (559,962 um2 at four lanes, buffers included) and the 961,660 um2 of the 15 macros, which together take 53% of the core outside the keep-out, so that core must be 2,870,985 um2. The die is 1.4 times as wide as tall, the keep-out takes a tenth of the die at its northeast corner, and the core is inset by 7.68 um at the sides and 7.56 um at the top and bottom. Solving for the height and rounding to the placement grid gives:
+
+==========================  ======================
+figure                      value
+==========================  ======================
+die                         2133.12 x 1523.34 um
+keep-out, northeast         674.40 x 480.06 um
+core outside the keep-out   2,870,296 um2
+starting utilization        53.0% (52.4% placed)
+==========================  ======================
+
+The outline is derived again by the flow from each synthesis, until it is fixed at RTL freeze. The keep-out holds no cell, wire or strap on any layer that the block uses.
+
+Macros follow the data flow from west to east, and every pin edge faces the logic that it serves. The kit's SRAMs have their pins on the bottom edge in R0, so MX faces them north. Every macro is R0 or MX, because a quarter turn would run the macro's Metal4 supply stripes parallel to the Metal5 straps.
+
+- West column, behind a 100 um strip for the capture ingress: the four capture banks in two facing pairs, port 0 (banks 0 and 1) above port 1 (banks 2 and 3). Each pair shares a 60 um pin channel, and the ``cap0_`` and ``cap1_`` pins sit on the west edge at the height of their pair's channel.
+- North over the capture column: the estimate memory, R0, pins south, so that its write enable and the capture writer lie close together.
+- Centre, 80 um east of the capture column: reference banks 0 to 3 in a row, R0, pins south, over banks 4 to 7, MX, pins north. The lanes and the crossbar fill the channel between the rows, and the broadcast enters it from the capture column.
+- Under the keep-out, flush with the east edge: the correction memory, R0, pins south toward the solver and the renormalizer, with a 60 um pin channel below it.
+- Southeast corner: the nominal-weight memory, MX, pins north, with the renormalizer between it, the correction memory and the ``wgt_`` pins on the east edge.
+- South strip of 200 um: register front end, crossing, sequencer, and the pins of the register port, clocks, resets and scan.
+
+Channels between facing pin edges are 60 um, between macro backs 20 um, and each macro has a halo of 4 um at the sides and 8 um at its top and bottom.
+
+Power grid
+----------
+
+Metal1 follow-pin rails (0.44 um), Metal5 horizontal straps and TopMetal1 vertical straps (4 um every 100 um), which are the block's supply pins. Nothing is drawn on TopMetal2. The drop budget is 32 mV, 3% of 1.08 V. At 171 mW before activity figures (143 mA at the typical corner) over about 690,000 um2 of placed cells, a Metal1 rail carries 0.79 uA/um, so a 100 um span between two straps of its net drops i r L^2 / 8 = 0.3 mV, and the via stack that feeds it about 0.5 mV. Three times the mean current density still stays under 3 mV, well inside the budget.
+
+Each SRAM's supply pins are vertical Metal4 stripes: VSS! and some VDD! run the full height, the other VDD! stripes cover the 38.8 um next to the pin edge, and VDDARRAY! covers the rest from 45.5 um (an 18.9 um band on the 64x64 macro). A macro grid for each orientation places a VDD and a VSS strap on Metal5, 2 um wide, every 38 um from 12 um above the pin edge (R0) or 14 um above the back (MX). One set then falls into the periphery band and every other set into the VDDARRAY! band, also on the 64.36 um tall correction memory, and VDDARRAY! joins VDD. The strap pitch leaves Metal5 signal tracks over the macros.
