@@ -36,8 +36,23 @@ Macros outside 0.6 to 0.8 ns    0            0
 Final setup WNS, slow           +0.425 ns    +0.475 ns
 ==============================  ===========  ===========
 
-The sign-off figures of run 04 were taken before the tree was built one load
-under the limit, the last change of this run.
+The sign-off figures in the table were taken before the tree was built one
+load under the limit, the last change of this run. The finished layout then
+passed every sign-off check of the layout, deck and timing groups (17 checks,
+40 minutes on six cores)::
+
+  PASS  slack        39 of 39 items passed
+  PASS  electrical   19 of 19 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  routing      6 of 6 items passed
+  PASS  lvs          13 of 13 items passed
+  PASS  drc          3 of 3 items passed
+  figures: ... power_mw=22.08 period_ns=8.333 setup_slack_ns=0.50811 hold_slack_ns=0.032133
+
+The static drop is 1.1 mV (0.09% of 1.08 V) at the workload's 22 mW, far under
+the 32 mV budget. Within 50 um of the capture writer 148 clock leaves have 418
+free sinks, and within 50 um of the estimate write enable 6 leaves have 21, so
+the clip flags find room without a new leaf.
 
 Worst paths by unit
 -------------------
@@ -56,4 +71,7 @@ Between layouts the solver also showed a path from ``fit_theta`` to
 Not checked
 -----------
 
-The lead of the macro clock pins is measured at the slow corner only.
+The lead of the macro clock pins is measured at the slow corner only. Sign-off
+left the macros' insides to their own views (black boxes in DRC and LVS) and
+did not check metal density. The function, logic and project groups of
+sign-off were not run with this layout.
