@@ -2,9 +2,9 @@
 
 Homespun-CAL is the closed-loop broad-beam calibration corrector of a 64-branch massive-MIMO radio unit. It measures every transmit branch through two coupler-path receivers, correlates 8 calibration subbands against each branch's 128-chip code, fits a phase offset and a delay per branch, smooths them into a correction, and sends 512 corrected and renormalized beam weights to the beamformer. It is implemented flat, as one level `homespun_cal`, in IHP SG13G2 at 120 MHz with four correlator lanes and 15 single-port SRAMs.
 
-<img src="doc/layout_placed.png" alt="placed layout" width="420">
+<img src="doc/layout_final.png" alt="routed layout" width="420">
 
-The picture shows the placed design of layout run 04 (`make picture`).
+The picture shows the routed design of layout run 04 (macros and the wiring on Metal2 to Metal4; the keep-out is the empty northeast corner), drawn by `make picture`.
 
 ## Targets and results
 
