@@ -90,7 +90,7 @@ stage = "layout"
 reason = "scan flip-flops are swapped in and stitched after the floorplan, and the chain tails reach scan_out only then"
 
 [power]
-workload = "+test=workload +cases=build/eco/src/tests/cases"
+workload = "test=workload,cases=cases"
 
 # routed base database
 [frozen]
