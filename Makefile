@@ -19,6 +19,7 @@ all: place
 include tools/tools.mk
 include tools/sim.mk
 include tools/checks.mk
+include tools/eco.mk
 
 # a stage is redone when the content of its inputs changes, so each stamp holds
 # a hash of the input files and is rewritten only when that hash moves
