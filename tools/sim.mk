@@ -14,7 +14,7 @@ SIM_RTL ?= $(sort $(wildcard rtl/*.sv))
 SIM_BENCH := $(sort $(wildcard tb/*.sv))
 SIM_BINARY := $(SIM_DIR)/verilator/tb_homespun_cal
 
-.PHONY: sim sim-build sim-cases sim-poppy sim-random sim-lanes
+.PHONY: sim sim-build sim-cases sim-four-state sim-random sim-lanes
 
 sim-cases:
 	python3 tests/gen_cases.py
@@ -50,7 +50,7 @@ sim: $(SIM_BINARY)
 SIM_POPPY := $(POPPY) sim --top tb_homespun_cal --seed 1 --threads 1 --cache $(SIM_DIR)/poppy_cache -DFUNCTIONAL \
   $(SIM_BENCH) $(SIM_RTL) $(SIM_MODELS)
 
-sim-poppy:
+sim-four-state:
 	@mkdir -p $(SIM_DIR)/logs; failed=0; \
 	for test in $(SIM_TESTS); do \
 	  begin=$$(date +%s.%N); \

@@ -52,7 +52,7 @@ $(RESULTS)/reports/design_checks.rpt: $(RESULTS)/3_2_detail_place.odb flow/check
 # equivalence of the last netlist of the CI flow with the RTL, run in a real
 # folder with its inputs one level below
 EQ_DIR = $(realpath $(RESULTS))/eqcheck
-$(RESULTS)/eqcheck.rpt: $(RESULTS)/3_2_detail_place.odb $(RTL) tools/hooks/eqcheck_job.py
+$(RESULTS)/equivalence.rpt: $(RESULTS)/3_2_detail_place.odb $(RTL) tools/hooks/eqcheck_job.py
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	FLOW_BLOCK=$(BLOCK) FLOW_DIR=$(abspath flow) GATESYN=$(GATESYN) EQ_DIR=$(EQ_DIR) \
 	  NETLIST=$(abspath $(RESULTS))/3_2_detail_place.v STAGES=$(abspath $(RESULTS))/synth/stages \
@@ -60,3 +60,5 @@ $(RESULTS)/eqcheck.rpt: $(RESULTS)/3_2_detail_place.odb $(RTL) tools/hooks/eqche
 	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; \
 	  test $$status -eq 0
 	cp $(EQ_DIR)/eqcheck.log $@
+
+equivalence: $(RESULTS)/equivalence.rpt
