@@ -45,7 +45,7 @@ The test command, which CI runs, is:
 
 It runs the model's tests, the unit testbenches, the sign-off's function checks (lock, design, bench, coverage, mutants), the flow through placement with its floorplan checks, the equivalence check, the early sign-off run, the four-state reset check and the scan shift simulation, and ends with a line `N passed, N failed`. It takes about 10 minutes.
 
-Other targets: `make synth`, `place`, `cts`, `route`, `gds` (each stage is redone when the content of its inputs changes), `make sim` and `make sim-poppy` (the testbench), `make signoff` (the whole sign-off on the routed layout), `make picture`.
+Other targets: `make equivalence`, `make synth`, `place`, `cts`, `route`, `gds` (each stage is redone when the content of its inputs changes), `make sim` and `make sim-four-state` (the testbench), `make signoff` (the whole sign-off on the routed layout), `make picture`.
 
 The project needs the installed `signoff` command, which is its sign-off, the four tools named in `tools/README.rst`, Verilator, OpenROAD, KLayout, Yosys, and Python 3 with NumPy and pytest. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 
