@@ -7,8 +7,8 @@ SIGNOFF_SUMMARY := $(RESULTS)/reports/signoff_checks.rpt
 .PHONY: signoff-checks signoff-checks-bad check-clock check-gds check-floorplan-final
 
 # One session a scene, because a session reports the worst over all the
-# corners that it has read. The thread count is kept from the layout stages
-# by private, so that their stamps do not move.
+# corners that it has read. The thread count is private, so that it does not
+# reach the layout stages, whose stamps hold their own count.
 $(LAYOUT_CHECKS)/clock.rpt: private TOOL_THREADS := 4
 $(LAYOUT_CHECKS)/clock.rpt: $(RESULTS)/6_final.odb flow/clock_report.tcl $(SDC_ALL) $(LAYOUT_SETUP)
 	@mkdir -p $(LAYOUT_CHECKS)/clock
