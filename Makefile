@@ -19,6 +19,7 @@ all: place
 include tools/tools.mk
 include tools/sim.mk
 include tools/checks.mk
+include flow/signoff.mk
 include tools/eco.mk
 
 # a stage is redone when the content of its inputs changes, so each stamp holds
@@ -67,7 +68,10 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb flow/gds.py
 
 # sign-off of the whole layout, and the early run on the placed design
 signoff: $(RESULTS)/6_final.gds
-	signoff run signoff/$(BLOCK).toml
+	status=0; \
+	$(MAKE) signoff-checks || status=1; \
+	signoff run signoff/$(BLOCK).toml || status=1; \
+	exit $$status
 
 signoff-early: $(RESULTS)/3_2_detail_place.odb
 	signoff run signoff/$(BLOCK).toml --early $(RESULTS)/3_2_detail_place.def
