@@ -1,5 +1,5 @@
 module homespun_cal #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,
