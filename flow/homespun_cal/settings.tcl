@@ -1,5 +1,5 @@
 # synthesis
-set synth_params {LANES=4}
+set synth_params {LANES=3}
 set synth_units {cal_capture cal_correlator cal_estimate cal_solver cal_renorm cal_sequencer cal_regs cal_reg_bridge}
 set macro_masters {
   RM_IHPSG13_1P_512x32_c2_bm_bist
@@ -16,10 +16,10 @@ set dont_use {
 }
 
 # outline
-# standard-cell area of the synthesized netlist at four lanes, buffers
-# included (38,745 cells, 559,962 um2 in synth/cell_counts.rpt less the
+# standard-cell area of the synthesized netlist at three lanes, buffers
+# included (35,212 cells, 510,392 um2 in synth/cell_counts.rpt less the
 # macros), which the outline keeps at 53% together with the macros
-set cell_area 559962.0
+set cell_area 510392.0
 set macro_area 961660.0
 set utilization 0.53
 set aspect 1.4
@@ -92,14 +92,23 @@ set test_controls {scan_en test_mode}
 
 # clock tree
 set clock_leaf_sinks 6
-set clock_max_skew 0.3
+# the builder's skew bound is a third under the 0.3 ns target, because the
+# target is timed with the 5% late derate on extracted wires; at 0.3 ns the
+# builder spent the bound and also built a deeper tree
+set clock_max_skew 0.2
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_root_buffer sg13g2_buf_16
 set clock_max_fanout 8
 # SRAM clock pins lead the registers at their pins, which gains read setup and
-# the macros' large input hold at the cost of input setup
-set sram_clock_lead 0.7
+# the macros' large input hold at the cost of input setup. The aim is 0.05 ns
+# under the middle of the window, because leads read on placement estimates
+# came out about that much shorter than on the extracted layout.
+set sram_clock_lead 0.65
 set sram_clock_window {0.6 0.8}
+# the late derate of the constraints, which the lead step applies itself
+set clock_late_derate 1.05
+set clock_lead_driver sg13g2_buf_8
+set clock_lead_offset 40
 set clock_lead_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
 set hold_margin 0.1
 # leaves with room for the clip flags beside the capture writer and the
