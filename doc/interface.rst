@@ -9,7 +9,7 @@ Parameters
 =========  =======  ==============================================================================
 name       default  meaning
 =========  =======  ==============================================================================
-``LANES``  4        correlator lanes, 2 to 6; codes are correlated in ceil(32 / LANES) code groups
+``LANES``  3        correlator lanes, 2 to 6; codes are correlated in ceil(32 / LANES) code groups
 =========  =======  ==============================================================================
 
 Ports

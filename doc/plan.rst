@@ -118,7 +118,7 @@ Each lies within +/- 2^17. The beam peak is P = the largest of abs(pI) and abs(p
 Size
 ----
 
-``LANES`` is the size parameter. Trial synthesis at every lane count from 2 to 6 gave 26,658 to 38,321 logic cells (buffers and inverters apart), about 2,900 a lane. Four lanes give 32,632 logic cells, the count nearest the planned 32,000, so ``LANES`` is 4. By unit at four lanes: correlator 11,945, renormalizer 9,407, solver 8,667, capture writer 1,111, registers and bridge 879, estimate memory 460, sequencer 138. The synthesis run record gives the full table.
+``LANES`` is the size parameter. Trial synthesis at every lane count from 2 to 6 gave 30,098 to 43,041 logic cells (the sign-off's count, buffers and tie cells apart), about 3,300 a lane. Three lanes give 33,404 logic cells, the count nearest the planned 32,000, so ``LANES`` is 3. By unit at three lanes, with inverters also set apart: correlator 9,171, renormalizer 9,421, solver 8,387, capture writer 1,110, registers and bridge 849, estimate memory 406, sequencer 141. The synthesis run record gives the full table.
 
 Pass and update time
 --------------------
@@ -183,15 +183,15 @@ Clock tree targets, measured at the slow corner: insertion delay at most 2.0 ns,
 Floorplan
 ---------
 
-The outline is derived from the synthesized standard-cell area (559,962 um2 at four lanes, buffers included) and the 961,660 um2 of the 15 macros, which together take 53% of the core outside the keep-out, so that core must be 2,870,985 um2. The die is 1.4 times as wide as tall, the keep-out takes a tenth of the die at its northeast corner, and the core is inset by 7.68 um at the sides and 7.56 um at the top and bottom. Solving for the height and rounding to the placement grid gives:
+The outline is derived from the synthesized standard-cell area (510,392 um2 at three lanes, buffers included) and the 961,660 um2 of the 15 macros, which together take 53% of the core outside the keep-out, so that core must be 2,777,457 um2. The die is 1.4 times as wide as tall, the keep-out takes a tenth of the die at its northeast corner, and the core is inset by 7.68 um at the sides and 7.56 um at the top and bottom. Solving for the height and rounding to the placement grid gives:
 
 ==========================  ======================
 figure                      value
 ==========================  ======================
-die                         2133.12 x 1523.34 um
-keep-out, northeast         674.40 x 480.06 um
-core outside the keep-out   2,870,296 um2
-starting utilization        53.0% (52.4% placed)
+die                         2100.96 x 1500.66 um
+keep-out, northeast         664.32 x 476.28 um
+core outside the keep-out   2,781,840 um2
+starting utilization        52.9%
 ==========================  ======================
 
 The outline is derived again by the flow from each synthesis, until it is fixed at RTL freeze. The keep-out holds no cell, wire or strap on any layer that the block uses.
