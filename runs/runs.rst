@@ -24,9 +24,12 @@ Run  Reached     Stage          WNS / TNS    Hold    Overflow  DRC  Area (um2)  
 04               global route   +0.155 / 0   -0.293  0
 04               clock tree     +0.490 / 0   +0.100
 04               final          +0.475 / 0   +0.050  0         0    1,652,005       `04_modes_and_ports.rst`_
+06   routed      clock tree     +0.508 / 0   +0.100
+06               final          +0.303 / 0   +0.064  0         0    1,653,563       `06_clock_targets.rst`_
 ===  ==========  =============  ===========  ======  ========  ===  ==============  ============================
 
 .. _01_first_layout.rst: 01_first_layout.rst
 .. _02_outline.rst: 02_outline.rst
 .. _03_sram_clock_lead.rst: 03_sram_clock_lead.rst
 .. _04_modes_and_ports.rst: 04_modes_and_ports.rst
+.. _06_clock_targets.rst: 06_clock_targets.rst
