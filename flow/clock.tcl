@@ -12,35 +12,72 @@ proc output_of {inst} {
   return ""
 }
 
-# flip-flops that drive or take the macro's signal pins, through buffers
-proc neighbour_flops {macro} {
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# registers behind the macro's address, data and enable pins and those that
+# take its read data, through buffers, inverters and delay cells, the same
+# set that the clock report of the routed design measures the lead against
+proc is_register {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return 0
+  }
+  set cell [lindex [get_lib_cells */[$master getName]] 0]
+  return [expr {![get_property $cell is_clock_gate] && [get_property $cell is_sequential]}]
+}
+
+proc is_repeater {inst} {
+  return [regexp {^sg13g2_(buf|inv|dlygate)\w*_} [[$inst getMaster] getName]]
+}
+
+proc pin_registers {macro} {
   set flops {}
   foreach iterm [$macro getITerms] {
-    set name [[$iterm getMTerm] getName]
-    if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL" || [string match *CLK $name]} {
+    if {[$iterm getNet] eq "NULL"} {
       continue
     }
-    set nets [list [$iterm getNet]]
-    for {set depth 0} {$depth < 3 && [llength $nets]} {incr depth} {
-      set next {}
-      foreach net $nets {
-        foreach other [$net getITerms] {
-          set inst [$other getInst]
-          if {$inst eq $macro} {
+    set base [lindex [split [[$iterm getMTerm] getName] {[}] 0]
+    if {$base eq "A_DOUT"} {
+      set nets [list [$iterm getNet]]
+      while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        foreach load [$net getITerms] {
+          if {[$load isOutputSignal]} {
             continue
           }
-          set master [[$inst getMaster] getName]
-          if {[string match sg13g2_sdfrbp* $master]} {
+          set inst [$load getInst]
+          if {[is_register $inst]} {
             lappend flops $inst
-          } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
-            set out [output_of $inst]
-            if {$out ne "" && [$out getNet] ne "NULL" && [$out getNet] ne $net} {
-              lappend next [$out getNet]
-            }
+          } elseif {[is_repeater $inst]} {
+            lappend nets [[output_of $inst] getNet]
           }
         }
       }
-      set nets $next
+    } elseif {$base in {A_ADDR A_DIN A_MEN A_WEN A_REN}} {
+      set net [$iterm getNet]
+      for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+          break
+        }
+        set inst [$driver getInst]
+        if {[is_register $inst]} {
+          lappend flops $inst
+          break
+        }
+        if {![is_repeater $inst]} {
+          break
+        }
+        set net [[$inst findITerm A] getNet]
+      }
     }
   }
   return [lsort -unique $flops]
@@ -61,95 +98,156 @@ proc tree_nets {clock_pin max_fanout} {
       break
     }
     set net [[[$driver getInst] findITerm A] getNet]
-    if {[llength [$net getITerms]] - 1 < $max_fanout} {
+    if {[driver_of $net] ne "" && [llength [$net getITerms]] - 1 < $max_fanout} {
       lappend nets $net
     }
   }
   return $nets
 }
 
-proc insert_lead_buffer {macro buffer} {
+# a new cell between the net at a macro clock pin and the pin, placed at the
+# given point
+proc insert_lead_cell {macro cell prefix x y} {
   set name [string map {. _ / _ \\ {} [ {} ] {}} [$macro getName]]
-  lassign [[$macro findITerm A_CLK] getAvgXY] found x y
-  set dbu [[ord::get_db_block] getDefUnits]
-  set created [insert_buffer -buffer_cell $buffer -load_pins [list "[$macro getName]/A_CLK"] \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name lead_$name -net_name lead_${name}_clk]
+  set created [insert_buffer -buffer_cell $cell -load_pins [list "[$macro getName]/A_CLK"] \
+    -location [list $x $y] -buffer_name ${prefix}_$name -net_name ${prefix}_${name}_clk]
   return [[ord::get_db_block] findInst [get_full_name $created]]
 }
 
-proc lead_of {macro registers} {
-  estimate_parasitics -placement
-  return [expr {$registers - [pin_arrival [$macro findITerm A_CLK]]}]
+proc remove_lead_cell {macro cell} {
+  set clock_pin [$macro findITerm A_CLK]
+  set net [[$cell findITerm A] getNet]
+  set new_net [$clock_pin getNet]
+  odb::dbInst_destroy $cell
+  $clock_pin disconnect
+  odb::dbNet_destroy $new_net
+  $clock_pin connect $net
 }
 
-# each macro clock pin moves up its tree to the net, taken straight or through
-# one new cell at the pin, that brings its lead over the registers at its pins
-# nearest the aim; the tree builder balances macros with registers otherwise
-proc lead_sram_clocks {lead window max_fanout buffers report} {
+# A tapped net only gains the input of a strong cell, which drives the long
+# wire to the macro, and a trim cell at the pin sets the lead. A macro pin
+# wired straight to an upper net slowed every register below it, and a weak
+# cell on a long wire left the pin over its slew limit. The strong cells of
+# one net are set off from its driver towards their macros, because a stack of
+# them at the driver made the router detour the signal nets nearby.
+proc tap_net {macro net driver_cell trim_cell offset} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set clock_pin [$macro findITerm A_CLK]
+  $clock_pin disconnect
+  $clock_pin connect $net
+  lassign [[[driver_of $net] getInst] getLocation] x y
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set length [expr {max(hypot($pin_x - $x, $pin_y - $y), 1.0)}]
+  set step [expr {min($offset * $dbu, $length) / $length}]
+  set x [expr {($x + $step * ($pin_x - $x)) / double($dbu)}]
+  set y [expr {($y + $step * ($pin_y - $y)) / double($dbu)}]
+  set cells [list [insert_lead_cell $macro $driver_cell lead_tap $x $y]]
+  if {$trim_cell ne ""} {
+    lappend cells [insert_lead_cell $macro $trim_cell lead [expr {$pin_x / double($dbu)}] \
+      [expr {$pin_y / double($dbu)}]]
+  }
+  return $cells
+}
+
+proc untap_net {macro cells home} {
+  set clock_pin [$macro findITerm A_CLK]
+  foreach cell [lreverse $cells] {
+    remove_lead_cell $macro $cell
+  }
+  $clock_pin disconnect
+  $clock_pin connect $home
+}
+
+# the timer here gives arrivals without derates, so the lead is scaled by the
+# late derate to compare with the window as sign-off times it
+proc lead_of {macro flops derate} {
+  estimate_parasitics -placement
+  set sum 0.0
+  foreach flop $flops {
+    set sum [expr {$sum + [pin_arrival [$flop findITerm CLK]]}]
+  }
+  set mean [expr {$sum / [llength $flops]}]
+  return [expr {$derate * ($mean - [pin_arrival [$macro findITerm A_CLK]])}]
+}
+
+# distance from a pin to the driver of a net, in microns
+proc pin_distance {iterm net} {
+  lassign [$iterm getAvgXY] found x y
+  lassign [[[driver_of $net] getInst] getLocation] driver_x driver_y
+  return [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double([[ord::get_db_block] getDefUnits])}]
+}
+
+# Each macro clock pin stays on its leaf when its lead is in the window, and
+# otherwise taps a tree net above it through the strong cell and a trim cell.
+# Nets are tried nearest first and the search stops at the first that brings
+# the lead within a quarter window of the aim, because the placement estimate
+# misjudges the delay of long wires.
+proc lead_sram_clocks {lead window derate max_fanout driver_cell offset trim_cells report} {
   set db_block [ord::get_db_block]
   set out [open $report w]
   puts $out [format "%-40s %6s %8s %8s  %s" macro flops before after way]
   set misses 0
+  lassign $window low high
+  set tolerance [expr {($high - $low) / 4}]
   foreach macro [$db_block getInsts] {
     if {![[$macro getMaster] isBlock]} {
       continue
     }
     set clock_pin [$macro findITerm A_CLK]
-    set flops [neighbour_flops $macro]
+    set flops [pin_registers $macro]
     if {![llength $flops]} {
-      error "no registers beside [$macro getName]"
+      error "no registers at the pins of [$macro getName]"
     }
-    set sum 0.0
-    foreach flop $flops {
-      set sum [expr {$sum + [pin_arrival [$flop findITerm CLK]]}]
-    }
-    set registers [expr {$sum / [llength $flops]}]
     set home [$clock_pin getNet]
-    set before [lead_of $macro $registers]
-    set best [list $before $home ""]
-
-    foreach net [tree_nets $clock_pin $max_fanout] {
-      $clock_pin disconnect
-      $clock_pin connect $net
-      set achieved [lead_of $macro $registers]
-      if {abs($achieved - $lead) < abs([lindex $best 0] - $lead)} {
-        set best [list $achieved $net ""]
+    set before [lead_of $macro $flops $derate]
+    set best [list $before "" ""]
+    set nets {}
+    if {$before < $low || $before > $high} {
+      foreach net [tree_nets $clock_pin $max_fanout] {
+        lappend nets [list [pin_distance $clock_pin $net] $net]
       }
-      if {$achieved < [lindex $window 0]} {
-        continue
-      }
+    }
 
-      # one buffer at the pin delays a lead that came out too large
-      foreach buffer $buffers {
-        set new_buffer [insert_lead_buffer $macro $buffer]
-        set buffered [lead_of $macro $registers]
-        if {abs($buffered - $lead) < abs([lindex $best 0] - $lead)} {
-          set best [list $buffered $net $buffer]
+    foreach candidate [lsort -real -index 0 $nets] {
+      set net [lindex $candidate 1]
+      foreach trim_cell [concat {{}} $trim_cells] {
+        set cells [tap_net $macro $net $driver_cell $trim_cell $offset]
+        set achieved [lead_of $macro $flops $derate]
+        untap_net $macro $cells $home
+        if {abs($achieved - $lead) < abs([lindex $best 0] - $lead)} {
+          set best [list $achieved $net $trim_cell]
         }
-        set new_net [[$new_buffer findITerm X] getNet]
-        odb::dbInst_destroy $new_buffer
-        $clock_pin disconnect
-        odb::dbNet_destroy $new_net
-        $clock_pin connect $net
+        if {$trim_cell eq "" && $achieved < $low} {
+          break
+        }
+      }
+      if {abs([lindex $best 0] - $lead) <= $tolerance} {
+        break
       }
     }
 
-    lassign $best achieved net buffer
-    $clock_pin disconnect
-    $clock_pin connect $net
-    set way "[expr {$net eq $home ? "leaf" : "[$net getName]"}]"
-    if {$buffer ne ""} {
-      insert_lead_buffer $macro $buffer
-      append way " through $buffer"
+    lassign $best achieved net trim_cell
+    set way leaf
+    if {$net ne ""} {
+      tap_net $macro $net $driver_cell $trim_cell $offset
+      set way "[$net getName] through $driver_cell [expr {$trim_cell eq "" ? "" : "and $trim_cell"}]"
     }
-    set achieved [lead_of $macro $registers]
+    set achieved [lead_of $macro $flops $derate]
     puts $out [format "%-40s %6d %8.3f %8.3f  %s" [$macro getName] [llength $flops] $before $achieved $way]
-    if {$achieved < [lindex $window 0] || $achieved > [lindex $window 1]} {
+  }
+
+  # later taps shift the registers of earlier macros, so every lead is read again
+  foreach macro [$db_block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+      continue
+    }
+    set achieved [lead_of $macro [pin_registers $macro] $derate]
+    if {$achieved < $low || $achieved > $high} {
+      puts $out [format "outside %-40s %8.3f" [$macro getName] $achieved]
       incr misses
     }
   }
-  puts $out "macros outside [lindex $window 0] to [lindex $window 1] ns: $misses"
+  puts $out "macros outside $low to $high ns: $misses"
   close $out
 }
 

@@ -12,7 +12,8 @@ initialize_floorplan -site CoreSite \
   -core_area [list $margin_x $margin_y $core_right $core_top]
 make_tracks
 
-# keep-out for the chip's monitor: no row, cell, wire or strap
+# keep-out for the chip's monitor: no row, cell, wire or strap; the rows
+# beside it stop short, because a cell's well reaches past its outline
 set keepout_left [expr {$die_width - $keepout_width}]
 set keepout_bottom [expr {$die_height - $keepout_height}]
 set db_block [ord::get_db_block]
@@ -21,7 +22,7 @@ foreach row [$db_block getRows] {
   set box [$row getBBox]
   if {[$box yMax] > $keepout_bottom * $dbu} {
     set site [$row getSite]
-    set sites [expr {int(($keepout_left * $dbu - [$box xMin]) / [$site getWidth])}]
+    set sites [expr {int((($keepout_left - $keepout_well_margin) * $dbu - [$box xMin]) / [$site getWidth])}]
     odb::dbRow_create $db_block [$row getName]_cut $site [$box xMin] [$box yMin] \
       [$row getOrient] HORIZONTAL $sites [$site getWidth]
     odb::dbRow_destroy $row

@@ -24,6 +24,7 @@ set macro_area 961660.0
 set utilization 0.53
 set aspect 1.4
 set keepout_share 0.10
+set keepout_well_margin 1.0
 set margin_x 7.68
 set margin_y 7.56
 # with die height h, width a h, a keep-out of share k at the die's aspect and
@@ -92,14 +93,23 @@ set test_controls {scan_en test_mode}
 
 # clock tree
 set clock_leaf_sinks 6
-set clock_max_skew 0.3
+# the builder's skew bound is a third under the 0.3 ns target, because the
+# target is timed with the 5% late derate on extracted wires; at 0.3 ns the
+# builder spent the bound and also built a deeper tree
+set clock_max_skew 0.2
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_root_buffer sg13g2_buf_16
 set clock_max_fanout 8
 # SRAM clock pins lead the registers at their pins, which gains read setup and
-# the macros' large input hold at the cost of input setup
-set sram_clock_lead 0.7
+# the macros' large input hold at the cost of input setup. The aim is 0.05 ns
+# under the middle of the window, because leads read on placement estimates
+# came out about that much shorter than on the extracted layout.
+set sram_clock_lead 0.65
 set sram_clock_window {0.6 0.8}
+# the late derate of the constraints, which the lead step applies itself
+set clock_late_derate 1.05
+set clock_lead_driver sg13g2_buf_8
+set clock_lead_offset 40
 set clock_lead_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
 set hold_margin 0.1
 # leaves with room for the clip flags beside the capture writer and the
