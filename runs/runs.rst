@@ -26,6 +26,7 @@ Run  Reached     Stage          WNS / TNS    Hold    Overflow  DRC  Area (um2)  
 04               final          +0.475 / 0   +0.050  0         0    1,652,005       `04_modes_and_ports.rst`_
 06   routed      clock tree     +0.508 / 0   +0.100
 06               final          +0.303 / 0   +0.064  0         0    1,653,563       `06_clock_targets.rst`_
+07   sign-off    sign-off       +0.508 / 0   +0.032  0         0    1,652,005       `07_first_signoff.rst`_
 08   GDS         placement      +0.766 / 0   -0.294                 1,560,359
 08               clock tree     +0.560 / 0   +0.100
 08               final          +0.193 / 0   +0.074  0         0    1,590,128       `08_three_lanes.rst`_
@@ -36,4 +37,5 @@ Run  Reached     Stage          WNS / TNS    Hold    Overflow  DRC  Area (um2)  
 .. _03_sram_clock_lead.rst: 03_sram_clock_lead.rst
 .. _04_modes_and_ports.rst: 04_modes_and_ports.rst
 .. _06_clock_targets.rst: 06_clock_targets.rst
+.. _07_first_signoff.rst: 07_first_signoff.rst
 .. _08_three_lanes.rst: 08_three_lanes.rst
