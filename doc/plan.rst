@@ -194,7 +194,7 @@ core outside the keep-out   2,781,840 um2
 starting utilization        52.9%
 ==========================  ======================
 
-The outline is derived again by the flow from each synthesis, until it is fixed at RTL freeze. The keep-out holds no cell, wire or strap on any layer that the block uses.
+The RTL is frozen at three lanes, and with it the outline: the die is 2100.96 x 1500.66 um (aspect 1.400), and the keep-out covers x from 1436.64 to 2100.96 um and y from 1024.38 to 1500.66 um. A later RTL change needs a reason from a report, a review or a failing test, written in its commit. The keep-out holds no cell, wire or strap on any layer that the block uses, and the rows beside it stop 1 um short of it, because a cell's well layers reach past its outline.
 
 Macros follow the data flow from west to east, and every pin edge faces the logic that it serves. The kit's SRAMs have their pins on the bottom edge in R0, so MX faces them north. Every macro is R0 or MX, because a quarter turn would run the macro's Metal4 supply stripes parallel to the Metal5 straps.
 
