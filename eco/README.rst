@@ -1,7 +1,7 @@
 Clip-handling revision
 ======================
 
-The clip-handling revision suppresses the estimate writes of a capture port and subband in which a stored sample reached full scale, so that the solver fits the last good estimate. It is specified in ``doc/clip_revision.rst``.
+The clip-handling revision suppresses the estimate writes of a capture port and subband in which a stored sample reached full scale, so that the solver fits the last good estimate. It is specified in the Homespun-CAL clip-handling revision document.
 
 The base revision is frozen: its RTL, testbench and scripts are not edited, so that make rebuilds its database. The revision's RTL and test changes are kept here as one patch against the base, ``clip.patch``, in the format of ``git diff`` with paths from the repository root.
 

@@ -7,35 +7,35 @@ figures at the fast corner, over both modes from run 04 on. Placement and
 global-route figures use ideal clocks, the others propagated clocks. Overflow is the global router's total
 after its extra iterations, and the DRC count is the detailed router's.
 
-===  ==========  =============  ===========  ======  ========  ===  ==============  ============================
-Run  Reached     Stage          WNS / TNS    Hold    Overflow  DRC  Area (um2)      Record
-===  ==========  =============  ===========  ======  ========  ===  ==============  ============================
-01   GDS         placement      +0.790 / 0   -0.284                 1,614,895
-01               global route   +0.318 / 0   -0.291  8
-01               clock tree     +0.227 / 0   +0.100
-01               final          +0.202 / 0   +0.057  0         0    1,642,169       `01_first_layout.rst`_
-02   GDS         placement      +0.876 / 0   -0.289                 1,615,693
-02               global route   +0.110 / 0   -0.288  0
-02               clock tree     +0.718 / 0   +0.100
-02               final          +0.593 / 0   +0.068  0         0    1,647,111       `02_outline.rst`_
-03   GDS         clock tree     +0.190 / 0   +0.100
-03               final          +0.425 / 0   +0.013  0         0    1,647,336       `03_sram_clock_lead.rst`_
-04   GDS         placement      +0.797 / 0   -0.291                 1,616,009
-04               global route   +0.155 / 0   -0.293  0
-04               clock tree     +0.490 / 0   +0.100
-04               final          +0.475 / 0   +0.050  0         0    1,652,005       `04_modes_and_ports.rst`_
-06   routed      clock tree     +0.508 / 0   +0.100
-06               final          +0.303 / 0   +0.064  0         0    1,653,563       `06_clock_targets.rst`_
-07   sign-off    sign-off       +0.508 / 0   +0.032  0         0    1,652,005       `07_first_signoff.rst`_
-08   GDS         placement      +0.766 / 0   -0.294                 1,560,359
-08               clock tree     +0.560 / 0   +0.100
-08               final          +0.193 / 0   +0.074  0         0    1,590,128       `08_three_lanes.rst`_
-===  ==========  =============  ===========  ======  ========  ===  ==============  ============================
+===  ========  ============  ==========  ======  ========  ===  ==========  ================
+Run  Reached   Stage         WNS / TNS   Hold    Overflow  DRC  Area (um2)  Record
+===  ========  ============  ==========  ======  ========  ===  ==========  ================
+01   GDS       placement     +0.790 / 0  -0.284                 1,614,895
+01             global route  +0.318 / 0  -0.291  8
+01             clock tree    +0.227 / 0  +0.100
+01             final         +0.202 / 0  +0.057  0         0    1,642,169   `run 01 record`_
+02   GDS       placement     +0.876 / 0  -0.289                 1,615,693
+02             global route  +0.110 / 0  -0.288  0
+02             clock tree    +0.718 / 0  +0.100
+02             final         +0.593 / 0  +0.068  0         0    1,647,111   `run 02 record`_
+03   GDS       clock tree    +0.190 / 0  +0.100
+03             final         +0.425 / 0  +0.013  0         0    1,647,336   `run 03 record`_
+04   GDS       placement     +0.797 / 0  -0.291                 1,616,009
+04             global route  +0.155 / 0  -0.293  0
+04             clock tree    +0.490 / 0  +0.100
+04             final         +0.475 / 0  +0.050  0         0    1,652,005   `run 04 record`_
+06   routed    clock tree    +0.508 / 0  +0.100
+06             final         +0.303 / 0  +0.064  0         0    1,653,563   `run 06 record`_
+07   sign-off  sign-off      +0.508 / 0  +0.032  0         0    1,652,005   `run 07 record`_
+08   GDS       placement     +0.766 / 0  -0.294                 1,560,359
+08             clock tree    +0.560 / 0  +0.100
+08             final         +0.193 / 0  +0.074  0         0    1,590,128   `run 08 record`_
+===  ========  ============  ==========  ======  ========  ===  ==========  ================
 
-.. _01_first_layout.rst: 01_first_layout.rst
-.. _02_outline.rst: 02_outline.rst
-.. _03_sram_clock_lead.rst: 03_sram_clock_lead.rst
-.. _04_modes_and_ports.rst: 04_modes_and_ports.rst
-.. _06_clock_targets.rst: 06_clock_targets.rst
-.. _07_first_signoff.rst: 07_first_signoff.rst
-.. _08_three_lanes.rst: 08_three_lanes.rst
+.. _run 01 record: 01_first_layout.rst
+.. _run 02 record: 02_outline.rst
+.. _run 03 record: 03_sram_clock_lead.rst
+.. _run 04 record: 04_modes_and_ports.rst
+.. _run 06 record: 06_clock_targets.rst
+.. _run 07 record: 07_first_signoff.rst
+.. _run 08 record: 08_three_lanes.rst
