@@ -1,11 +1,14 @@
 Runs
 ====
 
-Each run is a complete ``make`` from a clean build folder. Setup figures are at
-the slow corner (1.08 V, 125 C) with 5% derates and 250 ps uncertainty, hold
-figures at the fast corner, over both modes from run 04 on. Placement and
-global-route figures use ideal clocks, the others propagated clocks. Overflow is the global router's total
-after its extra iterations, and the DRC count is the detailed router's.
+Each run is a ``make`` of the layout, with the stages whose inputs did not change
+taken from the run before. Setup figures are the flow's own reports at the slow
+corner (1.08 V, 125 C) with 250 ps uncertainty, hold figures at the fast corner,
+over both modes from run 04 on. The flow's 5% derate settings were found not to
+act on the arrivals that its reports read (run 06 record), so these figures are
+underated; the sign-off row is derated. Placement and global-route figures use
+ideal clocks, the others propagated clocks. Overflow is the global router's
+total after its extra iterations, and the DRC count is the detailed router's.
 
 ===  ========  ============  ==========  ======  ========  ===  ==========  ================
 Run  Reached   Stage         WNS / TNS   Hold    Overflow  DRC  Area (um2)  Record
