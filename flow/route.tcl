@@ -4,9 +4,10 @@ read_stage 4_cts
 set_dont_use $place_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# global routes, then setup and hold on their parasitics
+# global routes, then slew, capacitance, setup and hold on their parasitics
 global_route -verbose -allow_congestion -congestion_report_file $reports/route_congestion.rpt
 estimate_parasitics -global_routing
+repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
