@@ -14,7 +14,7 @@ The rows beside the keep-out ended exactly at its west edge, and a cell's NWell 
 figure                          run 04 (4 lanes)  run 08 (3 lanes)
 ==============================  ================  ================
 placed setup WNS, slow          +0.797 ns         +0.766 ns
-final setup WNS, slow           +0.475 ns         +0.193 ns
+final setup WNS, slow           +0.475 ns         +0.260 ns
 final hold WNS, fast            +0.050 ns         +0.074 ns
 shift setup WNS, slow           +2.069 ns         +2.391 ns
 clock insertion, slow, derated  2.065 ns          1.725 ns
@@ -26,3 +26,9 @@ free clock sinks near flags     418 and 21        482 and 47
 ==============================  ================  ================
 
 The insertion and skew targets are met. Three SRAM clock pins still fall outside the 0.6 to 0.8 ns window at the slow corner: reference bank 6 (0.843 ns), reference bank 7 (0.596 ns) and the correction memory (0.585 ns). The lead step aims the leads with placement-stage wire estimates, which differ from the extracted ones by up to 0.1 ns on the longest macro clock wires. This miss stands in the sign-off's pending list. The final setup slack fell by 0.28 ns, like run 06, on single data nets that the router detoured; the cause was not established. The global-route stage was not rerun for this layout, so no global-route figures are given.
+
+A whole sign-off of this layout then failed its electrical check on one net::
+
+  fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_correlator.g_lane[1].u_lane.term_q[24]$_DFF_P_/Q 347 fF (at most 300)
+
+The route stage repaired only timing on the global-route parasitics. It now runs ``repair_design`` there first, so slew, capacitance and fanout are repaired before detailed routing. The electrical and slack checks then passed, and the final setup slack of the flow rose from +0.193 to +0.260 ns. That sign-off run was stopped once the fault was found, and the whole run was made again on the repaired layout.

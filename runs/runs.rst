@@ -32,7 +32,7 @@ Run  Reached   Stage         WNS / TNS   Hold    Overflow  DRC  Area (um2)  Reco
 07   sign-off  sign-off      +0.508 / 0  +0.032  0         0    1,652,005   `run 07 record`_
 08   GDS       placement     +0.766 / 0  -0.294                 1,560,359
 08             clock tree    +0.560 / 0  +0.100
-08             final         +0.193 / 0  +0.074  0         0    1,590,128   `run 08 record`_
+08             final         +0.260 / 0  +0.074  0         0    1,592,797   `run 08 record`_
 ===  ========  ============  ==========  ======  ========  ===  ==========  ================
 
 .. _run 01 record: 01_first_layout.rst
