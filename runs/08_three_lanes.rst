@@ -32,3 +32,5 @@ A whole sign-off of this layout then failed its electrical check on one net::
   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_correlator.g_lane[1].u_lane.term_q[24]$_DFF_P_/Q 347 fF (at most 300)
 
 The route stage repaired only timing on the global-route parasitics. It now runs ``repair_design`` there first, so slew, capacitance and fanout are repaired before detailed routing. The electrical and slack checks then passed, and the final setup slack of the flow rose from +0.193 to +0.260 ns. That sign-off run was stopped once the fault was found, and the whole run was made again on the repaired layout.
+
+On the repaired layout the clock check gives an insertion delay of 1.721 ns and a register skew of 0.203 ns at the slow corner, and the three SRAM clock pins outside the window lead by 0.826 ns (reference bank 6), 0.591 ns (reference bank 7) and 0.587 ns (correction memory).
