@@ -33,6 +33,7 @@ Run  Reached   Stage         WNS / TNS   Hold    Overflow  DRC  Area (um2)  Reco
 08   GDS       placement     +0.766 / 0  -0.294                 1,560,359
 08             clock tree    +0.560 / 0  +0.100
 08             final         +0.260 / 0  +0.074  0         0    1,592,797   `run 08 record`_
+09   sign-off  sign-off      +0.383 / 0  +0.062  0         0    1,592,797   `run 09 record`_
 ===  ========  ============  ==========  ======  ========  ===  ==========  ================
 
 .. _run 01 record: 01_first_layout.rst
@@ -42,3 +43,4 @@ Run  Reached   Stage         WNS / TNS   Hold    Overflow  DRC  Area (um2)  Reco
 .. _run 06 record: 06_clock_targets.rst
 .. _run 07 record: 07_first_signoff.rst
 .. _run 08 record: 08_three_lanes.rst
+.. _run 09 record: 09_signoff_three_lanes.rst

@@ -1,0 +1,18 @@
+name,figure,value
+homespun_cal,bench_code_groups,11
+homespun_cal,bench_lanes,3
+homespun_cal,bench_update_cycles,23914
+homespun_cal,cell_area_um2,631132
+homespun_cal,core_area_um2,3.09824e+06
+homespun_cal,die_area_um2,3.15283e+06
+homespun_cal,excepted_endpoints,1808
+homespun_cal,exceptions,19
+homespun_cal,hold_slack_ns,0.062292
+homespun_cal,max_delays_ns,8.333
+homespun_cal,period_ns,8.333
+homespun_cal,power_mw,21.776
+homespun_cal,setup_slack_ns,0.382757
+homespun_cal,synth_cells,35197
+homespun_cal,timed_endpoints,20450
+homespun_cal,update_overhead_cycles,1386
+homespun_cal,wire_length_um,2.32732e+06
