@@ -11,6 +11,9 @@ LAYPNR_RUN = FLOW_DIR=$(abspath flow) FLOW_BLOCK=$(BLOCK) FLOW_RESULTS=$(abspath
   FLOW_NETLIST=$(abspath $(RESULTS)/1_synth.v) FLOW_SDC=$(abspath $(SDC_FUNC)) FLOW_SDC_SHIFT=$(abspath $(SDC_SHIFT)) \
   $(LAYPNR) -threads $(TOOL_THREADS) -no_splash -exit
 
+# the same command under a neutral name, for rules outside tools/
+LAYOUT_RUN = $(LAYPNR_RUN)
+
 $(RESULTS)/1_synth.v: $(STAMPS)/synth
 	@mkdir -p $(LOGS)
 	rm -rf $(RESULTS)/synth
