@@ -15,7 +15,7 @@ $(LAYOUT_CHECKS)/clock.rpt: $(RESULTS)/6_final.odb flow/clock_report.tcl $(SDC_A
 	@for scene in $(CLOCK_SCENES); do \
 	  mode=$${scene%/*}; corner=$${scene#*/}; \
 	  CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_REPORT=$(abspath $(LAYOUT_CHECKS))/clock/$$mode.$$corner.rpt \
-	    timeout 900 env $(LAYPNR_RUN) flow/clock_report.tcl > $(LAYOUT_CHECKS)/clock/$$mode.$$corner.log 2>&1 \
+	    timeout 900 env $(LAYOUT_RUN) flow/clock_report.tcl > $(LAYOUT_CHECKS)/clock/$$mode.$$corner.log 2>&1 \
 	    || { tail -20 $(LAYOUT_CHECKS)/clock/$$mode.$$corner.log; exit 1; }; \
 	  echo "clock report $$mode $$corner"; \
 	done
