@@ -213,3 +213,8 @@ Power grid
 Metal1 follow-pin rails (0.44 um), Metal5 horizontal straps and TopMetal1 vertical straps (4 um every 100 um), which are the block's supply pins. Nothing is drawn on TopMetal2. The drop budget is 32 mV, 3% of 1.08 V. At 171 mW before activity figures (143 mA at the typical corner) over about 690,000 um2 of placed cells, a Metal1 rail carries 0.79 uA/um, so a 100 um span between two straps of its net drops i r L^2 / 8 = 0.3 mV, and the via stack that feeds it about 0.5 mV. Three times the mean current density still stays under 3 mV, well inside the budget.
 
 Each SRAM's supply pins are vertical Metal4 stripes: VSS! and some VDD! run the full height, the other VDD! stripes cover the 38.8 um next to the pin edge, and VDDARRAY! covers the rest from 45.5 um (an 18.9 um band on the 64x64 macro). A macro grid for each orientation places a VDD and a VSS strap on Metal5, 2 um wide, every 38 um from 12 um above the pin edge (R0) or 14 um above the back (MX). One set then falls into the periphery band and every other set into the VDDARRAY! band, also on the 64.36 um tall correction memory, and VDDARRAY! joins VDD. The strap pitch leaves Metal5 signal tracks over the macros.
+
+Metal fill and density
+----------------------
+
+The block is delivered without metal fill. Fill and the density rules depend on what surrounds the block, so they are done at chip integration, where the chip's fill is drawn over the whole die and its density check is run. The block's design-rule check therefore runs the kit's rules without the density rules, and the density rules are not run on the block.

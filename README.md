@@ -26,7 +26,7 @@ Figures are from commit d14c319: the layout of run 08 and the whole sign-off of 
 | scan | full scan and clock gating | 16 chains, shifted end to end | scan shift simulation |
 | clock tree | insertion 2.0 ns, skew 0.3 ns, SRAM lead 0.6 to 0.8 ns | 1.721 ns, 0.203 ns, 12 of 15 leads inside | clock check, run 08 |
 | static IR drop | 3% per rail | 0.78 mV (0.06%) at 21.8 mW | sign-off, ir |
-| DRC and LVS | no violation | DRC 0 (without the density rules), LVS clean, router 0 | sign-off, drc and lvs |
+| DRC and LVS | no violation | DRC 0 (density rules not run, see below), LVS clean, router 0 | sign-off, drc and lvs |
 
 ## Status
 
@@ -38,6 +38,8 @@ Open items, each listed with its figure in `tb/pending` or `signoff/pending`:
 - The SRAM clock lead of three macros lies outside 0.6 to 0.8 ns at the slow corner (0.587 to 0.826 ns).
 - The clip-handling revision exists as an RTL and testbench patch that passes its function checks (`eco/`); its layout change is not made yet.
 - The hand-off views (LEF, Liberty, SPEF, SDC) are not built yet.
+
+Not run: the kit's density rules. The block is delivered without metal fill, and the chip's fill and density check are done at chip integration (implementation plan, Metal fill and density).
 
 The RTL is frozen at three lanes, with the outline given above.
 
