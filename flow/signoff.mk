@@ -4,7 +4,17 @@ CLOCK_SCENES := func/slow func/typical func/fast shift/slow shift/typical shift/
 SIGNOFF_CHECKS := check-clock check-gds check-floorplan-final scan-sim xcheck sram-pins
 SIGNOFF_SUMMARY := $(RESULTS)/reports/signoff_checks.rpt
 
-.PHONY: signoff-checks signoff-checks-bad check-clock check-gds check-floorplan-final
+.PHONY: signoff-checks signoff-checks-bad check-clock check-gds check-floorplan-final late-change
+
+# slack at the estimate write enables, free spare-leaf sinks and the solver's
+# long chain on the routed base, before the clip-handling change is made
+$(RESULTS)/reports/late_change.rpt: private TOOL_THREADS := 4
+$(RESULTS)/reports/late_change.rpt: $(RESULTS)/6_final.odb flow/late_change.tcl
+	timeout 900 env $(LAYOUT_RUN) flow/late_change.tcl > $(LOGS)/late_change.log 2>&1 \
+	  || { tail -20 $(LOGS)/late_change.log; exit 1; }
+
+late-change: $(RESULTS)/reports/late_change.rpt
+	cat $<
 
 # One session a scene, because a session reports the worst over all the
 # corners that it has read. The thread count is private, so that it does not
