@@ -10,8 +10,13 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
+
+# only the nets that legalization moves are routed again, because a full
+# second route redraws the detours across the reference rows on other nets
+# than those the repairs were timed on
+global_route -start_incremental
 detailed_placement
-global_route -verbose -allow_congestion
+global_route -end_incremental -verbose
 
 # detailed routes, antenna diodes where the router could not jump
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer Metal2 \
