@@ -34,6 +34,7 @@ Run  Reached   Stage         WNS / TNS   Hold    Overflow  DRC  Area (um2)  Reco
 08             clock tree    +0.560 / 0  +0.100
 08             final         +0.260 / 0  +0.074  0         0    1,592,797   `run 08 record`_
 09   sign-off  sign-off      +0.383 / 0  +0.062  0         0    1,592,797   `run 09 record`_
+11   GDS       final         +0.544 / 0  +0.077  0         0    1,592,792   `run 11 record`_
 ===  ========  ============  ==========  ======  ========  ===  ==========  ================
 
 .. _run 01 record: 01_first_layout.rst
@@ -44,3 +45,4 @@ Run  Reached   Stage         WNS / TNS   Hold    Overflow  DRC  Area (um2)  Reco
 .. _run 07 record: 07_first_signoff.rst
 .. _run 08 record: 08_three_lanes.rst
 .. _run 09 record: 09_signoff_three_lanes.rst
+.. _run 11 record: 11_route_detours.rst
