@@ -213,3 +213,10 @@ Power grid
 Metal1 follow-pin rails (0.44 um), Metal5 horizontal straps and TopMetal1 vertical straps (4 um every 100 um), which are the block's supply pins. Nothing is drawn on TopMetal2. The drop budget is 32 mV, 3% of 1.08 V. At 171 mW before activity figures (143 mA at the typical corner) over about 690,000 um2 of placed cells, a Metal1 rail carries 0.79 uA/um, so a 100 um span between two straps of its net drops i r L^2 / 8 = 0.3 mV, and the via stack that feeds it about 0.5 mV. Three times the mean current density still stays under 3 mV, well inside the budget.
 
 Each SRAM's supply pins are vertical Metal4 stripes: VSS! and some VDD! run the full height, the other VDD! stripes cover the 38.8 um next to the pin edge, and VDDARRAY! covers the rest from 45.5 um (an 18.9 um band on the 64x64 macro). A macro grid for each orientation places a VDD and a VSS strap on Metal5, 2 um wide, every 38 um from 12 um above the pin edge (R0) or 14 um above the back (MX). One set then falls into the periphery band and every other set into the VDDARRAY! band, also on the 64.36 um tall correction memory, and VDDARRAY! joins VDD. The strap pitch leaves Metal5 signal tracks over the macros.
+
+Routing
+-------
+
+Signals are routed on Metal2 to Metal5 and clock nets on Metal3 to Metal5. The route stage routes the clock-tree database globally once and repairs slew, capacitance, setup and hold on the parasitics of those routes. Legalization then moves only what the repairs added, and only the nets it touches are routed again, so that the detailed router follows the routes that were timed. A second full global route puts the detours described below on other nets, and in run 08 that cost 0.27 ns of setup on the worst path.
+
+The reference banks block Metal1 to Metal4, so a net that crosses a row of them passes through one of the 20 um channels between the banks' backs or goes round an end of the row. The grid generator adds a VDD and a VSS strap on TopMetal1 in each of these channels to feed the short rails there, with a 4 um via stack on every rail, which takes about half of the channel's width on Metal2 and Metal4. About 270 nets therefore run round a row end at more than twice their half-perimeter. The global router picks them by slack, and in run 11 each of them had at least 0.52 ns of setup slack.
