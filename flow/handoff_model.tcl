@@ -1,0 +1,22 @@
+source $env(FLOW_DIR)/$env(FLOW_BLOCK)/settings.tcl
+
+# One corner a session, because with several corners read the model of the
+# fast corner takes the slow clock-to-output times and hides hold misses.
+set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set views {
+  slow    {slow_1p08V_125C slow_1p08V_125C}
+  typical {typ_1p20V_25C typ_1p20V_25C}
+  fast    {fast_1p32V_m40C fast_1p32V_m55C}
+}
+lassign [dict get $views $env(HANDOFF_CORNER)] cell_view sram_view
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_view.lib
+foreach macro $macro_masters {
+  read_liberty $kit/sg13g2_sram/lib/${macro}_$sram_view.lib
+}
+
+read_db $env(HANDOFF_DB)
+read_spef $env(HANDOFF_SPEF)
+set ::clock_tree_built 1
+read_sdc $env(HANDOFF_MODEL_SDC)
+
+write_timing_model -library_name $env(HANDOFF_LIBRARY) -cell_name $env(FLOW_BLOCK) $env(HANDOFF_LIBERTY)
