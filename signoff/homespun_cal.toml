@@ -91,3 +91,12 @@ reason = "scan flip-flops are swapped in and stitched after the floorplan, and t
 
 [power]
 workload = "test=workload"
+
+# the chip's abstract and timing models, committed and built by make handoff
+[[rebuilt]]
+committed = "handoff/homespun_cal/*.lef"
+built = "build/handoff/homespun_cal/*.lef"
+
+[[rebuilt]]
+committed = "handoff/homespun_cal/*.lib"
+built = "build/handoff/homespun_cal/*.lib"

@@ -104,3 +104,12 @@ reason = "the 16 clip flags and the write-clipped register are new sinks on exis
 figure = "eco_instances"
 value = "cells_added + cells_moved"
 max = 300
+
+# the chip's abstract and timing models, committed and built by make handoff REVISION=homespun_cal_eco
+[[rebuilt]]
+committed = "handoff/homespun_cal_eco/*.lef"
+built = "build/handoff/homespun_cal_eco/*.lef"
+
+[[rebuilt]]
+committed = "handoff/homespun_cal_eco/*.lib"
+built = "build/handoff/homespun_cal_eco/*.lib"
