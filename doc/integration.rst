@@ -1,0 +1,219 @@
+Homespun-CAL integration
+========================
+
+Homespun-CAL is delivered to the chip as a hard block, ``homespun_cal``, laid out flat in IHP SG13G2 with 15 of the kit's single-port SRAMs and about 33,400 logic cells. It runs ``clk_core`` at 120 MHz and the register port on ``clk_reg`` at 30 MHz, asynchronous to each other. Its ports and their behaviour are given in the Homespun-CAL interface document. This document gives what the chip needs to place, supply, clock, time and test the block, for the base revision and the clip-handling revision.
+
+Figures are taken from layout run 08 (the routed layout and the hand-off views built from it) and sign-off run 09, as named in each table. They will be replaced by those of the final run.
+
+Outline and keep-out
+--------------------
+
+The block is a rectangle with its origin at the lower left corner. A keep-out at the northeast corner holds no cell, wire or strap on any layer, and is free for the chip.
+
+===============================  ==========================================
+item                             value
+===============================  ==========================================
+die                              2100.96 x 1500.66 um
+keep-out, northeast              x 1436.64 to 2100.96 um, y 1024.38 to 1500.66 um (664.32 x 476.28 um)
+core inset                       7.68 um at the sides, 7.56 um at the top and bottom
+layers used                      Metal1 to Metal5, TopMetal1
+layers left to the chip          TopMetal2, and every layer inside the keep-out
+===============================  ==========================================
+
+The abstract (LEF) gives the whole rectangle as the macro's size. Its obstructions cover Metal1 to Metal5 and TopMetal1 over the die less the keep-out, and it has no obstruction on TopMetal2. The chip can therefore route across the keep-out on any layer and over the block on TopMetal2. A placer sees the keep-out as part of the macro, so the chip cannot place cells there without a placement region of its own.
+
+Nothing is drawn on TopMetal2 or its via, which the GDS check of the hand-off confirms for each revision.
+
+Pins
+----
+
+Signal pins are 0.2 um wide and reach 0.72 um into the block from its edge: horizontal Metal3 on the west and east edges, vertical Metal2 on the south edge. The north edge has no pin. The capture ports lie on the west edge, the weight port on the east edge, and the register port, clocks, resets and scan on the south edge. Every pin carries the antenna figures of the block's side of its net (gate area of the input buffer, diffusion area of the output driver, metal areas) in the LEF.
+
+The tables below are generated from the committed abstract of the base revision by ``make pin-table``. Pin positions are the centres along the edge.
+
+.. include:: integration_pins.rst
+
+Power
+-----
+
+The block has one supply, ``VDD`` at 1.2 V nominal (1.08 V at the slow corner), and ground ``VSS``. Its supply pins are its TopMetal1 straps, listed above: 4 um wide, vertical, with a ``VDD`` strap every 100 um from x = 32.68 um and a ``VSS`` strap 50 um east of each. The straps under the keep-out stop at y = 1022.74 um, and short straps stand in the channels between the reference banks. The SRAMs' array supply (``VDDARRAY!``) is joined to ``VDD`` inside the block.
+
+The chip's grid must connect to every strap from TopMetal2, with TopVia2 arrays where its straps cross them. The drop inside the block was computed with every strap held at the supply, so a strap left unconnected or fed from one end only is not covered by it. Crossings at most 200 um apart along each strap keep the drop along TopMetal1 itself under 0.2 mV. At 171 mW (the upper figure of the Homespun-CAL implementation plan, section Power grid) the 15 full-height ``VDD`` straps alone would carry about 10 mA each, or 6.7 uA/um, and a 4 um strap of 5.3 mohm/um drops i r L^2 / 8 = 0.18 mV between crossings 200 um apart.
+
+===================================  ==============================  ===============
+figure                               value                           source
+===================================  ==============================  ===============
+static drop, ``VDD``                 0.778 mV (0.065% of 1.2 V)      sign-off run 09
+static drop, ``VSS``                 0.576 mV (0.048%)               sign-off run 09
+limit, each rail                     3%                              specification
+power on the workload run            21.8 mW at the typical corner   sign-off run 09
+===================================  ==============================  ===============
+
+The chip's own drop to the block's straps adds to the block's, and both must stay within the chip's 3% budget.
+
+Clocks
+------
+
+Both clock pins are on the south edge. The block's clock trees start at its pins, so the chip's tree must treat each clock pin as a sink with the insertion delay below. The port budgets count from the mean arrival at the block's registers (see Port timing), so that is the figure to balance against the chip's registers. The SRAM clock pins lead the registers by 0.6 to 0.8 ns (Homespun-CAL implementation plan, section SRAM timing), which is inside the block and needs nothing from the chip.
+
+==========  =======  ====================  ==================  ==================
+clock       corner   mean arrival at the   earliest sink (ns)  latest sink (ns)
+                     registers (ns)
+==========  =======  ====================  ==================  ==================
+clk_core    slow     1.569                 0.603               1.550
+clk_core    typical  0.975                 0.379               0.966
+clk_core    fast     0.628                 0.255               0.636
+clk_reg     slow     0.683                 0.585               0.632
+clk_reg     typical  0.430                 0.369               0.406
+clk_reg     fast     0.288                 0.252               0.275
+==========  =======  ====================  ==================  ==================
+
+The mean arrival is that of sign-off run 09, with the 5% late and early derates and an ``sg13g2_buf_4`` driving the pin. The earliest and latest sinks are the minimum and maximum clock tree paths of the timing models of layout run 08, at a 0 ns transition on the pin and without derates, and count clock gates and SRAM clock pins as sinks. The register skew is 0.210 ns (sign-off run 09).
+
+``clk_core`` has a pin capacitance of 79 fF and ``clk_reg`` 29 fF, most of it the wire from the pin to the root buffer.
+
+Port timing
+-----------
+
+The block was signed off with the following budgets and environment. An input budget is the time that the outside path takes after the clock edge, and an output budget the time that it needs before the next edge. Every budget counts from the mean clock arrival at the block's registers, so the chip must add the mean arrival of the table above to have them at the clock pin. For example, a capture input may arrive up to 3.3 + 1.569 = 4.869 ns after the ``clk_core`` edge at the block's pin at the slow corner.
+
+Functional mode (``scan_en`` and ``test_mode`` low):
+
+==================================================================  ==========  =====================  ======================
+ports                                                               clock       input, max / min (ns)  output, max / min (ns)
+==================================================================  ==========  =====================  ======================
+``capN_tdata``, ``capN_tvalid``, ``capN_tlast``, ``capN_tuser``     clk_core    3.3 / 0.0
+``capN_tready``                                                     clk_core                           3.3 / 0.0
+``wgt_ready``                                                       clk_core    4.2 / 0.0
+``wgt_data``, ``wgt_index``, ``wgt_valid``                          clk_core                           4.2 / 0.0
+``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``             clk_reg     15.0 / 0.0
+``reg_ack``, ``reg_rdata``, ``reg_irq``                             clk_reg                            15.0 / 0.0
+==================================================================  ==========  =====================  ======================
+
+The resets have no budget. Each is bounded to 8.333 ns from its pin to the flip-flops that it clears inside the block, with no hold check.
+
+Scan shift (``scan_en`` and ``test_mode`` high, both clocks at 25 MHz): every synchronous port, the scan ports included, has 10.0 ns in and out and a minimum of 0.0 ns. ``scan_in[14:0]`` and ``scan_out[14:0]`` belong to ``clk_core``, ``scan_in[15]`` and ``scan_out[15]`` to ``clk_reg``.
+
+=================================  ==============================================================
+environment                        value
+=================================  ==============================================================
+driver of every input, clocks too  ``sg13g2_buf_4``
+load, weight port                  20 fF on ``wgt_data``, ``wgt_index``, ``wgt_valid``
+load, other outputs                10 fF
+fanout limit                       8
+uncertainty, setup                 0.25 ns on ``clk_core``, 1.0 ns on ``clk_reg`` (1.0 ns on both in scan shift)
+uncertainty, hold                  0.05 ns
+on-chip variation                  5% late and early derates on cells and nets
+=================================  ==============================================================
+
+``wgt_ready`` drives the load enable of the weight output register directly, so its hold requirement is the largest of the inputs: counted from the block's clock pin, it must hold 0.51 ns after the ``clk_core`` edge at the slow corner and 0.23 ns at the fast one (flat block of layout run 08, no driver).
+
+Timing models
+~~~~~~~~~~~~~
+
+Each revision has a Liberty model for the slow, typical and fast corners, each written in a session that read only that corner, for the functional mode and from the block's SDC without its driving cell. The models were generated with the kit's cell libraries, as the layout flow reads them. Sign-off reads other copies of the same libraries, in which the block's port paths are up to 0.13 ns faster in setup and 0.04 ns in hold at the slow corner (layout run 08), so the models are pessimistic by that much against sign-off.
+
+The model's setup and hold checks include the block's 5% derates, and its delays (clock to output, clock tree paths) do not. The chip must derate the model's delays as it derates its own cells. The reset pins carry only the 8.333 ns bound, which the model holds as a setup check against ``clk_core``, and the scan and test pins have no arcs in the functional model.
+
+The models were checked against the flat block in OpenSTA, with the netlist and SPEF of the same revision: the model in a top of its own and the flat block, the same port budgets counted from the clock pins, and the worst slack compared port by port at each corner, with no input driver and with ``sg13g2_buf_4`` on every input. A difference is the model's slack less the block's, over the 195 ports that are timed in the functional mode (resets apart).
+
+=======  ================  ================  ================  ================
+corner   setup, no driver  hold, no driver   setup, driven     hold, driven
+=======  ================  ================  ================  ================
+slow     -0.003 to +0.000  -0.036 to +0.001  -0.013 to +0.008  -0.045 to +0.008
+typical  -0.002 to +0.000  -0.021 to +0.000  -0.010 to +0.007  -0.029 to +0.007
+fast     -0.001 to +0.000  -0.015 to +0.000  -0.009 to +0.007  -0.023 to +0.007
+=======  ================  ================  ================  ================
+
+Differences are in ns, for layout run 08. The largest pessimism is on ``wgt_ready`` hold. Behind a driver the model reads up to 8 ps optimistic on input setup and output hold, because the driver sees the clock pin's wire as one capacitance and is slower there than on the distributed wire. The chip must keep 10 ps of margin on these checks at the block's ports. The check accepts a model that is at most 5 ps optimistic without a driver, 15 ps with one, and 50 ps pessimistic.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a two-flop synchronizer in their own clock, inside the block. The chip needs no timing on them beyond their minimum length, and must hold both released during scan shift.
+
+==============  ============  ==============================
+reset           clock         minimum length
+==============  ============  ==============================
+``rst_core_n``  ``clk_core``  4 cycles (33.4 ns at 120 MHz)
+``rst_reg_n``   ``clk_reg``   4 cycles (133.4 ns at 30 MHz)
+==============  ============  ==============================
+
+Scan
+----
+
+Scan is full, with 16 chains of the block's flip-flops stitched by placement. Chains 0 to 14 hold ``clk_core`` flip-flops and chain 15 the ``clk_reg`` flip-flops, so no chain crosses a clock. ``test_mode`` high bypasses the reset synchronizers and opens the clock gates, and ``scan_en`` high shifts every chain by one flip-flop on each rising edge of its clock. The tester shifts at 25 MHz on both clocks. ``scan_out[k]`` is low while ``test_mode`` is low, and both must be low in functional operation.
+
+==================  ====================  ======================================================
+revision            chains                length (flip-flops)
+==================  ====================  ======================================================
+base                15 in ``clk_core``    292 (chains 0, 1, 3, 5, 7, 9, 11, 13), 293 (2, 4, 6, 8, 10, 12, 14)
+base                1 in ``clk_reg``      134 (chain 15)
+base                total                 4,521
+clip-handling       16                    the base's, with 17 more flip-flops in the nearest chains, lengths from the revision's layout
+==================  ====================  ======================================================
+
+The base lengths are those of layout run 08, shifted end to end in simulation on its netlist.
+
+The SRAMs' test inputs are tied inside the block, so their built-in test interface cannot be reached from the ports. The memories are written and read only through the functional paths.
+
+=================================================================================  ===========
+SRAM pin                                                                           tied to
+=================================================================================  ===========
+``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``       0
+``A_BIST_ADDR``, ``A_BIST_DIN``, ``A_BIST_BM``                                     all 0
+``A_BM`` (bit mask)                                                                all 1
+``A_DLY``                                                                          1, as the kit's datasheet asks
+=================================================================================  ===========
+
+What the chip must do
+---------------------
+
+- Metal fill. The block has no fill, and its density was not checked at sign-off (sign-off run 09, DRC without the density rules). The chip's fill must cover the block and its keep-out on every layer, and the chip's density check covers them.
+- Antennas at the boundary. The block's own nets pass the antenna rules (sign-off run 09, 0 nets), which covers the wiring inside the block only. A chip net into a block input ends on the gate of that input's buffer, whose area the LEF gives, so the chip's antenna repair must read the LEF's antenna figures and the chip's antenna check must be run on the merged GDS.
+- Supplies. Connect every TopMetal1 strap from TopMetal2 as described under Power.
+- Clocks. Balance each clock pin with the mean arrival of the table under Clocks.
+- Derates. Apply the chip's cell derates to the timing model's delays.
+- Test. Hold ``scan_en`` and ``test_mode`` low in functional operation, and both resets released during shift.
+
+Revisions
+---------
+
+The clip-handling revision is made by a layout change on the routed base. Its outline, pins, power grid and clock tree are those of the base, so the abstract is expected to be the same. Its netlist, parasitics, timing models and scan chains change, and the chip must take all of its views from the revision's own set.
+
+=====================  ============================  ================================================================
+item                   base                          clip-handling revision
+=====================  ============================  ================================================================
+function               as specified                  estimates of a clipped capture subband are not written (Homespun-CAL clip-handling revision)
+ports and registers    as specified                  unchanged
+outline, pins, grid    as above                      unchanged, frozen by its sign-off
+clock tree             as above                      unchanged, with 17 more flip-flops on existing leaves
+flip-flops             4,521                         4,538
+scan chains            16                            16, longer by 17 flip-flops in all
+hand-off views         built (layout run 08)         not built until its layout change exists
+=====================  ============================  ================================================================
+
+Hand-off files
+--------------
+
+``make handoff`` writes the views of the base into ``build/handoff/homespun_cal/``, and ``make handoff REVISION=homespun_cal_eco`` those of the clip-handling revision into ``build/handoff/homespun_cal_eco/``, from the final database of each. The abstract and the timing models are also committed in ``handoff/homespun_cal/`` (and ``handoff/homespun_cal_eco/``), where sign-off holds them equal to the ones built from the layout.
+
+============================  ==============================================================================
+file                          content
+============================  ==============================================================================
+``homespun_cal.gds``          layout merged with the kit's cell and SRAM layouts, nothing on TopMetal2
+``homespun_cal.lef``          abstract: outline, pins with layers and antenna figures, obstructions on Metal1 to TopMetal1 outside the keep-out, supply straps as pins
+``homespun_cal_slow.lib``     timing model, slow corner (1.08 V, 125 C), functional mode
+``homespun_cal_typical.lib``  timing model, typical corner (1.2 V, 25 C)
+``homespun_cal_fast.lib``     timing model, fast corner (1.32 V, -40 C)
+``homespun_cal.v``            gate-level netlist without fill cells
+``homespun_cal.pg.v``         the same with supply connections, for LVS
+``homespun_cal.rcmax.spef``   parasitics with maximum RC, for the slow corner
+``homespun_cal.rcnom.spef``   nominal parasitics, for the typical corner
+``homespun_cal.rcmin.spef``   parasitics with minimum RC, for the fast corner
+``homespun_cal.func.sdc``     functional mode, standalone
+``homespun_cal.shift.sdc``    scan shift, standalone
+``model_check.rpt``           the comparison of the timing models with the flat block
+============================  ==============================================================================
+
+The parasitics are extracted with the kit's nominal rules and the via resistances of its technology LEF, as sign-off extracts them, and the maximum and minimum sets scale every capacitance by 1.12 and 0.88. Each SDC is complete in itself: it sources no file, and every budget is a number. Its port budgets count from a named reference pin, the register whose clock arrival lies nearest the mean at all three corners, so it must be read with the block's netlist and parasitics. The netlist, GDS and parasitics are not committed.
