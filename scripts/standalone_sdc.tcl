@@ -33,7 +33,8 @@ close $file
 
 # The SDC runs in an interpreter of its own, in which object queries return
 # tokens that lists of them keep whole, and the constraint commands are only
-# recorded. The clock arrival helper gives way to the measured reference pins.
+# recorded. Sign-off's mean clock arrival procedures give way to the measured
+# reference pins.
 set queries {
   get_ports ports get_pins pins get_cells cells get_clocks clocks get_nets nets
   get_lib_cells lib_cells
