@@ -87,3 +87,11 @@ load_ff = 10
 figure = "update_overhead_cycles"
 value = "bench_update_cycles - 2048 * bench_code_groups"
 max = 2116
+
+# outline fixed at RTL freeze: 2100.96 x 1500.66 um, 1.4 : 1, sized for 53% starting utilization
+# with the northeast keep-out taken out; a change of one placement row or site moves it by
+# over 700 um2, so the window holds the outline exactly
+[[goal]]
+figure = "die_area_um2"
+min = 3152800
+max = 3152850
