@@ -18,12 +18,14 @@ set views {
   fast    {fast_1p32V_m40C fast_1p32V_m55C}
 }
 lassign [dict get $views $corner] cell_view sram_view
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_view.lib
+# cells by the platform's Liberty, as the flow and the sign-off read them
+read_liberty $env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_view.lib
 foreach macro $macro_masters {
   read_liberty $kit/sg13g2_sram/lib/${macro}_$sram_view.lib
 }
 
 # routed design, mode constraints with propagated clocks, extracted wires
+# scaled for the corner
 read_db $results/6_final.odb
 set ::clock_tree_built 1
 if {$mode eq "func"} {
@@ -31,7 +33,7 @@ if {$mode eq "func"} {
 } else {
   read_sdc $env(FLOW_SDC_SHIFT)
 }
-read_spef $results/6_final.spef
+read_spef $results/6_final_$corner.spef
 
 set db_block [ord::get_db_block]
 set out [open $env(CLOCK_REPORT) w]

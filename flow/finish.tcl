@@ -10,7 +10,7 @@ write_verilog $results/6_final.v
 # max rule files for this extractor gave gate delays several times too long
 extract_parasitics -ext_model_file $env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 write_spef $results/6_final.spef
-read_spef $results/6_final.spef
+read_extraction $results/6_final.spef
 
 set timing_tag final
 source $env(FLOW_DIR)/timing.tcl

@@ -1,10 +1,10 @@
-# wire values of the kit, one set for every corner
-foreach corner {slow typical fast} {
-  set_layer_rc -corner $corner -layer Metal1 -resistance 8.54576e-03 -capacitance 1e-10
-  set_layer_rc -corner $corner -layer Metal2 -resistance 2.53519e-03 -capacitance 1.69121e-04
-  set_layer_rc -corner $corner -layer Metal3 -resistance 1.54329e-03 -capacitance 1.82832e-04
-  set_layer_rc -corner $corner -layer Metal4 -resistance 6.31424e-04 -capacitance 1.66454e-04
-  set_layer_rc -corner $corner -layer Metal5 -resistance 6.84051e-04 -capacitance 8.57431e-05
+# wire values of the kit, capacitance scaled by corner
+foreach {corner scale} $::wire_scale {
+  set_layer_rc -corner $corner -layer Metal1 -resistance 8.54576e-03 -capacitance [expr {1e-10 * $scale}]
+  set_layer_rc -corner $corner -layer Metal2 -resistance 2.53519e-03 -capacitance [expr {1.69121e-04 * $scale}]
+  set_layer_rc -corner $corner -layer Metal3 -resistance 1.54329e-03 -capacitance [expr {1.82832e-04 * $scale}]
+  set_layer_rc -corner $corner -layer Metal4 -resistance 6.31424e-04 -capacitance [expr {1.66454e-04 * $scale}]
+  set_layer_rc -corner $corner -layer Metal5 -resistance 6.84051e-04 -capacitance [expr {8.57431e-05 * $scale}]
   foreach via {Via1 Via2 Via3 Via4} {
     set_layer_rc -corner $corner -via $via -resistance 2.0e-03
   }
@@ -12,7 +12,3 @@ foreach corner {slow typical fast} {
   set_wire_rc -corner $corner -signal -layers {Metal2 Metal3 Metal4 Metal5}
   set_wire_rc -corner $corner -clock -layers {Metal3 Metal4 Metal5}
 }
-
-# on-chip variation
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
