@@ -1,6 +1,9 @@
+# Pin properties give the worst over every scene of the session, so a clock
+# pin is read on its rising edge alone; the falling edge of the 40 ns shift
+# clock would otherwise come last at every pin.
 proc pin_arrival {iterm} {
   set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  return [get_property [get_pins $pin] arrival_max]
+  return [get_property [get_pins $pin] arrival_max_rise]
 }
 
 proc output_of {inst} {
@@ -158,16 +161,19 @@ proc untap_net {macro cells home} {
   $clock_pin connect $home
 }
 
-# the timer here gives arrivals without derates, so the lead is scaled by the
-# late derate to compare with the window as sign-off times it
-proc lead_of {macro flops derate} {
+proc lead_of {macro flops} {
   estimate_parasitics -placement
+  return [lead_now $macro $flops]
+}
+
+# lead on the parasitics at hand, with the late derate of the constraints
+proc lead_now {macro flops} {
   set sum 0.0
   foreach flop $flops {
     set sum [expr {$sum + [pin_arrival [$flop findITerm CLK]]}]
   }
   set mean [expr {$sum / [llength $flops]}]
-  return [expr {$derate * ($mean - [pin_arrival [$macro findITerm A_CLK]])}]
+  return [expr {$mean - [pin_arrival [$macro findITerm A_CLK]]}]
 }
 
 # distance from a pin to the driver of a net, in microns
@@ -182,7 +188,7 @@ proc pin_distance {iterm net} {
 # Nets are tried nearest first and the search stops at the first that brings
 # the lead within a quarter window of the aim, because the placement estimate
 # misjudges the delay of long wires.
-proc lead_sram_clocks {lead window derate max_fanout driver_cell offset trim_cells report} {
+proc lead_sram_clocks {lead window max_fanout driver_cell offset trim_cells report} {
   set db_block [ord::get_db_block]
   set out [open $report w]
   puts $out [format "%-40s %6s %8s %8s  %s" macro flops before after way]
@@ -199,7 +205,7 @@ proc lead_sram_clocks {lead window derate max_fanout driver_cell offset trim_cel
       error "no registers at the pins of [$macro getName]"
     }
     set home [$clock_pin getNet]
-    set before [lead_of $macro $flops $derate]
+    set before [lead_of $macro $flops]
     set best [list $before "" ""]
     set nets {}
     if {$before < $low || $before > $high} {
@@ -212,7 +218,7 @@ proc lead_sram_clocks {lead window derate max_fanout driver_cell offset trim_cel
       set net [lindex $candidate 1]
       foreach trim_cell [concat {{}} $trim_cells] {
         set cells [tap_net $macro $net $driver_cell $trim_cell $offset]
-        set achieved [lead_of $macro $flops $derate]
+        set achieved [lead_of $macro $flops]
         untap_net $macro $cells $home
         if {abs($achieved - $lead) < abs([lindex $best 0] - $lead)} {
           set best [list $achieved $net $trim_cell]
@@ -232,7 +238,7 @@ proc lead_sram_clocks {lead window derate max_fanout driver_cell offset trim_cel
       tap_net $macro $net $driver_cell $trim_cell $offset
       set way "[$net getName] through $driver_cell [expr {$trim_cell eq "" ? "" : "and $trim_cell"}]"
     }
-    set achieved [lead_of $macro $flops $derate]
+    set achieved [lead_of $macro $flops]
     puts $out [format "%-40s %6d %8.3f %8.3f  %s" [$macro getName] [llength $flops] $before $achieved $way]
   }
 
@@ -241,7 +247,7 @@ proc lead_sram_clocks {lead window derate max_fanout driver_cell offset trim_cel
     if {![[$macro getMaster] isBlock]} {
       continue
     }
-    set achieved [lead_of $macro [pin_registers $macro] $derate]
+    set achieved [lead_of $macro [pin_registers $macro]]
     if {$achieved < $low || $achieved > $high} {
       puts $out [format "outside %-40s %8.3f" [$macro getName] $achieved]
       incr misses

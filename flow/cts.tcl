@@ -18,7 +18,7 @@ estimate_parasitics -placement
 report_cts > $reports/cts.rpt
 
 source $env(FLOW_DIR)/clock.tcl
-lead_sram_clocks $sram_clock_lead $sram_clock_window $clock_late_derate $clock_max_fanout $clock_lead_driver \
+lead_sram_clocks $sram_clock_lead $sram_clock_window $clock_max_fanout $clock_lead_driver \
   $clock_lead_offset $clock_lead_buffers $reports/sram_clock_lead.rpt
 clock_net_fanouts {clk_core clk_reg} $reports/clock_fanout.rpt $clock_max_fanout
 set_max_fanout $clock_max_fanout [current_design]

@@ -106,8 +106,6 @@ set clock_max_fanout 8
 # came out about that much shorter than on the extracted layout.
 set sram_clock_lead 0.65
 set sram_clock_window {0.6 0.8}
-# the late derate of the constraints, which the lead step applies itself
-set clock_late_derate 1.05
 set clock_lead_driver sg13g2_buf_8
 set clock_lead_offset 40
 set clock_lead_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
