@@ -47,7 +47,7 @@ $(STAMPS)/cts: $(RESULTS)/3_2_detail_place.odb FORCE
 	$(call stamp,$< $(SDC_ALL) $(LAYOUT_SETUP) flow/cts.tcl flow/clock.tcl flow/timing.tcl)
 
 $(STAMPS)/route: $(RESULTS)/4_cts.odb FORCE
-	$(call stamp,$< $(SDC_ALL) $(LAYOUT_SETUP) flow/route.tcl)
+	$(call stamp,$< $(SDC_ALL) $(LAYOUT_SETUP) flow/route.tcl flow/clock_trim.tcl flow/clock.tcl)
 
 $(STAMPS)/finish: $(RESULTS)/5_route.odb FORCE
 	$(call stamp,$< $(SDC_ALL) $(LAYOUT_SETUP) flow/finish.tcl flow/timing.tcl)

@@ -7,6 +7,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # global routes, then slew, capacitance, setup and hold on their parasitics
 global_route -verbose -allow_congestion -congestion_report_file $reports/route_congestion.rpt
 estimate_parasitics -global_routing
+
+# SRAM clock leads on the global routes
+source $env(FLOW_DIR)/clock_trim.tcl
+trim_sram_clocks $sram_clock_trim_aim $sram_clock_trim_tolerance $clock_max_fanout $clock_lead_driver \
+  $clock_lead_offset $clock_lead_buffers $reports/sram_clock_trim.rpt
+
 repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin

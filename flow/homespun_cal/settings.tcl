@@ -116,6 +116,12 @@ set spare_leaf_sites {capture u_capture.* estimate u_estimate.u_mem.write_q*}
 set spare_leaf_radius 50
 
 # routing
+# SRAM clock leads are trimmed again on the first global routes, whose
+# parasitics made the clock delays of run 08 1.09 to 1.21 times (1.15 on
+# average) as long as the extraction did at the 15 macros. The aim is the
+# middle of the window scaled by 1.15, and a lead within 0.06 ns of it stays.
+set sram_clock_trim_aim 0.80
+set sram_clock_trim_tolerance 0.06
 set route_iterations 64
 set antenna_margin 30
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
