@@ -50,7 +50,7 @@ $(STAMPS)/route: $(RESULTS)/4_cts.odb FORCE
 	$(call stamp,$< $(SDC_ALL) $(LAYOUT_SETUP) flow/route.tcl flow/clock_trim.tcl flow/clock.tcl)
 
 $(STAMPS)/finish: $(RESULTS)/5_route.odb FORCE
-	$(call stamp,$< $(SDC_ALL) $(LAYOUT_SETUP) flow/finish.tcl flow/timing.tcl)
+	$(call stamp,$< $(SDC_ALL) $(LAYOUT_SETUP) flow/finish.tcl flow/extract.tcl flow/timing.tcl)
 
 synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_floorplan.odb

@@ -6,10 +6,11 @@ read_stage 5_route
 write_stage 6_final
 write_verilog $results/6_final.v
 
-# parasitics by the kit's pattern rules for every corner; the kit's min and
-# max rule files for this extractor gave gate delays several times too long
-extract_parasitics -ext_model_file $env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-write_spef $results/6_final.spef
+# The wires are extracted by OpenROAD from the DEF, as the sign-off extracts
+# them. The layout tool's own extractor read 0.07 fF more on every pin, which
+# took 0.10 ns from the worst setup path of run 08.
+file delete $results/6_final.spef
+exec openroad -no_splash -no_init -exit $env(FLOW_DIR)/extract.tcl > $results/logs/6_extract.log 2>@1
 read_extraction $results/6_final.spef
 
 set timing_tag final
