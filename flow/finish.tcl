@@ -13,6 +13,12 @@ file delete $results/6_final.spef
 exec openroad -no_splash -no_init -exit $env(FLOW_DIR)/extract.tcl > $results/logs/6_extract.log 2>@1
 read_extraction $results/6_final.spef
 
+# port budgets count from the mean clock arrival, so the constraints are read
+# again on the extracted wires, and the wires once more after them
+read_sdc -mode func $env(FLOW_SDC)
+read_sdc -mode shift $env(FLOW_SDC_SHIFT)
+read_extraction $results/6_final.spef
+
 set timing_tag final
 source $env(FLOW_DIR)/timing.tcl
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_limits.rpt
