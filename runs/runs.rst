@@ -4,9 +4,11 @@ Runs
 Each run is a ``make`` of the layout, with the stages whose inputs did not change
 taken from the run before. Setup figures are the flow's own reports at the slow
 corner (1.08 V, 125 C) with 250 ps uncertainty, hold figures at the fast corner,
-over both modes from run 04 on. The flow's 5% derate settings were found not to
-act on the arrivals that its reports read (run 06 record), so these figures are
-underated; the sign-off row is derated. Placement and global-route figures use
+over both modes from run 04 on, all with the 5% derates. Up to run 08 the flow
+timed the cells with the kit's Liberty and the wires with its own extraction,
+one set for every corner, so its final figures do not track the sign-off
+rows; from run 10 on it times them as the sign-off does (run 10 record).
+Placement and global-route figures use
 ideal clocks, the others propagated clocks. Overflow is the global router's
 total after its extra iterations, and the DRC count is the detailed router's.
 
@@ -34,6 +36,12 @@ Run  Reached   Stage         WNS / TNS   Hold    Overflow  DRC  Area (um2)  Reco
 08             clock tree    +0.560 / 0  +0.100
 08             final         +0.260 / 0  +0.074  0         0    1,592,797   `run 08 record`_
 09   sign-off  sign-off      +0.383 / 0  +0.062  0         0    1,592,797   `run 09 record`_
+10a  routed    clock tree    +0.523 / 0  +0.100
+10a            final         +0.807 / 0  +0.035            0                `run 10 record`_
+10a  sign-off  slack only    +0.808 / 0  +0.078
+10b  routed    placement     +0.815 / 0  -0.289
+10b            clock tree    +0.620 / 0  +0.100
+10b            final         +0.891 / 0  +0.073  2         0    1,605,863   `run 10 record`_
 ===  ========  ============  ==========  ======  ========  ===  ==========  ================
 
 .. _run 01 record: 01_first_layout.rst
@@ -44,3 +52,4 @@ Run  Reached   Stage         WNS / TNS   Hold    Overflow  DRC  Area (um2)  Reco
 .. _run 07 record: 07_first_signoff.rst
 .. _run 08 record: 08_three_lanes.rst
 .. _run 09 record: 09_signoff_three_lanes.rst
+.. _run 10 record: 10_flow_correlation.rst
