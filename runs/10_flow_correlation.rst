@@ -110,11 +110,11 @@ Results
 Figure                          Run 08        Run 10a       Run 10b
 ==============================  ============  ============  ============
 flow setup, slow, func          +0.260        +0.807        +0.891
-sign-off setup, slow, func      +0.383        +0.808
+sign-off setup, slow, func      +0.383        +0.808        +0.892
 flow hold, fast                 +0.074        +0.035        +0.073
-sign-off hold, fast             +0.062        +0.078
+sign-off hold, fast             +0.062        +0.078        +0.073
 flow setup, slow, shift         +2.434        +2.139        +2.162
-sign-off setup, slow, shift     +2.171        +2.139
+sign-off setup, slow, shift     +2.171        +2.139        +2.165
 clock insertion, slow           1.721         1.892         2.027
 register skew, slow             0.203         0.243         0.212
 worst SRAM pin hold, fast       +0.074        +0.088        +0.073
@@ -122,11 +122,14 @@ worst SRAM pin hold, slow                     +0.297        +0.252
 router violations               0             0             0
 ==============================  ============  ============  ============
 
-The sign-off figures of run 10a come from ``signoff run ... --only slack`` on
-its DEF (39 of 39 items passed)::
+The sign-off figures come from ``signoff run ... --only slack`` on each DEF,
+which passed 39 of 39 items both times::
 
-  PASS  slack        39 of 39 items passed, 163 s
-  figures: period_ns=8.333 setup_slack_ns=0.80797 hold_slack_ns=0.077654
+  run 10a  figures: period_ns=8.333 setup_slack_ns=0.80797 hold_slack_ns=0.077654
+  run 10b  figures: period_ns=8.333 setup_slack_ns=0.89197 hold_slack_ns=0.072681
+
+Run 10b, whose final stage reads the constraints again, is within 1 ps of the
+sign-off in setup at slow and hold at fast, and within 3 ps in shift setup.
 
 Run 10a's final stage did not yet read the constraints again. Its worst hold
 path at fast is the output port ``wgt_data[30]``, whose budget counts from the
@@ -134,7 +137,7 @@ mean clock arrival. With the constraints read again, as the flow now does, the
 same layout reads +0.807 ns setup and +0.048 ns hold at the fast corner, 30 ps
 under the sign-off's. The rest is the port budget itself, which the flow
 takes in one session over every corner and the sign-off in one session for
-each. Setup is within 1 ps at slow and 2 ps at typical.
+each; on run 10b the worst hold path is not a port, and the two agree.
 
 Failed or not checked
 ---------------------
@@ -144,8 +147,7 @@ implementation plan: the insertion delay at the slow corner is 2.027 ns (at
 most 2.0) and the estimate memory leads by 0.803 ns. Its lead on the global
 routes was 0.793 ns, where the others came out 1.12 to 1.21 times their
 extracted lead; why this macro did not was not established, nor how much of
-the insertion the taps of 14 trims added. The sign-off's slack of run 10b was
-not in at the time of writing, and only run 10a's is given. The SRAM lead row
+the insertion the taps of 14 trims added. The SRAM lead row
 stays in the sign-off's pending list with the figures of run 10b.
 
 Run 10a was judged by a copy of the clock report that reads its DEF and the

@@ -42,6 +42,7 @@ Run  Reached   Stage         WNS / TNS   Hold    Overflow  DRC  Area (um2)  Reco
 10b  routed    placement     +0.815 / 0  -0.289
 10b            clock tree    +0.620 / 0  +0.100
 10b            final         +0.891 / 0  +0.073  2         0    1,605,863   `run 10 record`_
+10b  sign-off  slack only    +0.892 / 0  +0.073
 ===  ========  ============  ==========  ======  ========  ===  ==========  ================
 
 .. _run 01 record: 01_first_layout.rst
