@@ -72,7 +72,7 @@ Register port
 The register port uses a four-phase handshake on ``clk_reg``:
 
 1. The requester sets ``reg_write``, ``reg_addr`` and, for a write, ``reg_wdata``, and then raises ``reg_req``. These must hold while ``reg_req`` is high.
-2. The block performs the access in the core and raises ``reg_ack``. For a read, ``reg_rdata`` is valid from the cycle in which ``reg_ack`` rises until ``reg_ack`` falls.
+2. The block performs the access in the core and raises ``reg_ack``. For a read, ``reg_rdata`` holds the read word in every ``clk_reg`` cycle from the one in which ``reg_ack`` rises until ``reg_ack`` falls.
 3. The requester lowers ``reg_req``.
 4. The block lowers ``reg_ack``. A new request may be raised in the cycle after ``reg_ack`` is seen low.
 

@@ -371,7 +371,7 @@ module tb_homespun_cal;
   task automatic expect_reg(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask,
                             input string what);
     logic [31:0] data;
-    read_register(address, data);
+    u_master.read_expect(address, expected, mask, data);
     if ((data & mask) !== (expected & mask)) begin
       fail($sformatf("%s: register 0x%03h reads %h, expected %h under mask %h", what, address, data, expected, mask));
     end
@@ -442,14 +442,16 @@ module tb_homespun_cal;
   endtask
 
   task automatic check_corrections(input int record, input string what);
+    logic [31:0] expected;
     logic [31:0] data;
     int mismatches = 0;
     for (int index = 0; index < 128; index++) begin
-      read_register(CORRECTION_BASE + 12'(index), data);
-      if (data !== case_words[base(record) + 'hA00 + index]) begin
+      expected = case_words[base(record) + 'hA00 + index];
+      u_master.read_expect(CORRECTION_BASE + 12'(index), expected, 32'hFFFF_FFFF, data);
+      if (data !== expected) begin
         if (mismatches < 8) begin
           fail($sformatf("%s: CORRECTION word %0d (branch %0d) reads %h, the model gives %h", what, index,
-                         index / 2, data, case_words[base(record) + 'hA00 + index]));
+                         index / 2, data, expected));
         end
         mismatches++;
       end
@@ -460,10 +462,12 @@ module tb_homespun_cal;
   endtask
 
   task automatic check_unity_corrections(input string what);
+    logic [31:0] expected;
     logic [31:0] data;
     for (int index = 0; index < 128; index++) begin
-      read_register(CORRECTION_BASE + 12'(index), data);
-      if (data !== (index % 2 == 0 ? UNITY_FACTOR : 32'd0)) begin
+      expected = index % 2 == 0 ? UNITY_FACTOR : 32'd0;
+      u_master.read_expect(CORRECTION_BASE + 12'(index), expected, 32'hFFFF_FFFF, data);
+      if (data !== expected) begin
         fail($sformatf("%s: CORRECTION word %0d reads %h after reset", what, index, data));
       end
     end

@@ -19,7 +19,16 @@ module tb_register_master (
   // drive and sample away from the clock edge, so that no simulator sees a race with the design's flops
   localparam realtime DRIVE_DELAY = 1.0;
 
+  // the expected word is checked this long after each edge, before any driver moves
+  localparam realtime SAMPLE_DELAY = 0.1;
+
   int accesses;
+
+  logic        expecting;
+  logic [31:0] expected_word;
+  logic [31:0] expected_mask;
+  int          expected_cycles;
+  logic        expected_failed;
 
   initial begin
     reg_req = 1'b0;
@@ -28,6 +37,25 @@ module tb_register_master (
     reg_wdata = 32'd0;
     errors = 0;
     accesses = 0;
+    expecting = 1'b0;
+    expected_word = 32'd0;
+    expected_mask = 32'd0;
+    expected_cycles = 0;
+    expected_failed = 1'b0;
+  end
+
+  // read data in every cycle of the acknowledge
+  always @(posedge clk_reg) begin
+    #(SAMPLE_DELAY);
+    if (expecting && rst_reg_n && reg_ack) begin
+      expected_cycles++;
+      if (!expected_failed && (reg_rdata & expected_mask) !== (expected_word & expected_mask)) begin
+        $error("register master: read of 0x%03h gives %h in cycle %0d of reg_ack, expected %h under mask %h",
+               reg_addr, reg_rdata, expected_cycles, expected_word, expected_mask);
+        errors++;
+        expected_failed = 1'b1;
+      end
+    end
   end
 
   // the requester shares rst_reg_n, so a register reset drops the request
@@ -107,6 +135,23 @@ module tb_register_master (
   task automatic read(input logic [11:0] address, output logic [31:0] data);
     logic done;
     transfer(1'b0, address, 32'd0, data, done);
+  endtask
+
+  // a read whose word is compared with the expected one in each cycle while reg_ack is high
+  task automatic read_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                             output logic [31:0] data);
+    logic done;
+    expected_word = expected;
+    expected_mask = mask;
+    expected_cycles = 0;
+    expected_failed = 1'b0;
+    expecting = 1'b1;
+    transfer(1'b0, address, 32'd0, data, done);
+    expecting = 1'b0;
+    if (done && expected_cycles == 0) begin
+      $error("register master: read of 0x%03h completed with no cycle of reg_ack checked", address);
+      errors++;
+    end
   endtask
 
 endmodule
