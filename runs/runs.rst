@@ -36,6 +36,8 @@ Run  Reached   Stage         WNS / TNS   Hold    Overflow  DRC  Area (um2)  Reco
 09   sign-off  sign-off      +0.383 / 0  +0.062  0         0    1,592,797   `run 09 record`_
 ===  ========  ============  ==========  ======  ========  ===  ==========  ================
 
+Run 10 ran only the function checks, on the RTL of run 09 with a stronger testbench (`run 10 record`_).
+
 .. _run 01 record: 01_first_layout.rst
 .. _run 02 record: 02_outline.rst
 .. _run 03 record: 03_sram_clock_lead.rst
@@ -44,3 +46,4 @@ Run  Reached   Stage         WNS / TNS   Hold    Overflow  DRC  Area (um2)  Reco
 .. _run 07 record: 07_first_signoff.rst
 .. _run 08 record: 08_three_lanes.rst
 .. _run 09 record: 09_signoff_three_lanes.rst
+.. _run 10 record: 10_mutant_survivors.rst
