@@ -46,6 +46,8 @@ Run  Reached   Stage         WNS / TNS   Hold    Overflow  DRC  Area (um2)  Reco
 11   GDS       final         +0.544 / 0  +0.077  0         0    1,592,792   `run 11 record`_
 ===  ========  ============  ==========  ======  ========  ===  ==========  ================
 
+Run 13 ran only the function checks, on the RTL of run 09 with a stronger testbench (`run 13 record`_).
+
 .. _run 01 record: 01_first_layout.rst
 .. _run 02 record: 02_outline.rst
 .. _run 03 record: 03_sram_clock_lead.rst
@@ -56,3 +58,4 @@ Run  Reached   Stage         WNS / TNS   Hold    Overflow  DRC  Area (um2)  Reco
 .. _run 09 record: 09_signoff_three_lanes.rst
 .. _run 10 record: 10_flow_correlation.rst
 .. _run 11 record: 11_route_detours.rst
+.. _run 13 record: 13_mutant_survivors.rst
