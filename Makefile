@@ -11,7 +11,7 @@ SDC_ALL := $(SDC_FUNC) $(SDC_SHIFT) $(wildcard constraints/common.sdc)
 SETTINGS := flow/$(BLOCK)/settings.tcl
 LAYOUT_SETUP := flow/setup.tcl flow/parasitics.tcl $(SETTINGS) tools/tools.mk
 
-.PHONY: model-test signoff-function sram-pins sram-pins-bad pin-table all synth floorplan place global-route cts route finish gds signoff signoff-early picture ci ci-layout ci-flow equivalence check-floorplan check-floorplan-bad clean FORCE
+.PHONY: model-test signoff-function sram-pins sram-pins-bad pin-table all synth floorplan place global-route cts route routed-clock finish gds signoff signoff-early picture ci ci-layout ci-flow equivalence check-floorplan check-floorplan-bad clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -50,7 +50,10 @@ $(STAMPS)/cts: $(RESULTS)/3_2_detail_place.odb FORCE
 $(STAMPS)/route: $(RESULTS)/4_cts.odb FORCE
 	$(call stamp,$< $(SDC_ALL) $(LAYOUT_SETUP) flow/route.tcl flow/clock_trim.tcl flow/clock.tcl)
 
-$(STAMPS)/finish: $(RESULTS)/5_route.odb FORCE
+$(STAMPS)/routed_clock: $(RESULTS)/5_route.odb FORCE
+	$(call stamp,$< $(SDC_ALL) $(LAYOUT_SETUP) flow/routed_clock.tcl flow/clock.tcl flow/extract.tcl)
+
+$(STAMPS)/finish: $(RESULTS)/5_1_clock.odb FORCE
 	$(call stamp,$< $(SDC_ALL) $(LAYOUT_SETUP) flow/finish.tcl flow/extract.tcl flow/timing.tcl)
 
 synth: $(RESULTS)/1_synth.v
@@ -59,6 +62,7 @@ place: $(RESULTS)/3_2_detail_place.odb
 global-route: $(RESULTS)/reports/groute_timing.rpt
 cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
+routed-clock: $(RESULTS)/5_1_clock.odb
 finish: $(RESULTS)/6_final.odb
 gds: $(RESULTS)/6_final.gds
 

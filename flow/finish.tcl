@@ -1,6 +1,6 @@
 source $env(FLOW_DIR)/setup.tcl
 set ::clock_tree_built 1
-read_stage 5_route
+read_stage 5_1_clock
 
 # the final database and netlist are written before extraction
 write_stage 6_final
@@ -10,7 +10,8 @@ write_verilog $results/6_final.v
 # them. The layout tool's own extractor read 0.07 fF more on every pin, which
 # took 0.10 ns from the worst setup path of run 08.
 file delete $results/6_final.spef
-exec openroad -no_splash -no_init -exit $env(FLOW_DIR)/extract.tcl > $results/logs/6_extract.log 2>@1
+exec env EXTRACT_DEF=$results/6_final.def EXTRACT_SPEF=$results/6_final.spef \
+  openroad -no_splash -no_init -exit $env(FLOW_DIR)/extract.tcl > $results/logs/6_extract.log 2>@1
 read_extraction $results/6_final.spef
 
 # port budgets count from the mean clock arrival, so the constraints are read

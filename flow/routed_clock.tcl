@@ -1,0 +1,247 @@
+source $env(FLOW_DIR)/setup.tcl
+set ::clock_tree_built 1
+read_stage 5_route
+set_routing_layers -signal $signal_layers -clock $clock_layers
+source $env(FLOW_DIR)/clock.tcl
+
+# targets of the plan, at the slow corner
+set max_insertion 2.0
+lassign $sram_clock_window lead_low lead_high
+set lead_aim [expr {($lead_low + $lead_high) / 2}]
+set tap_drivers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# wires extracted from the DEF as the finish stage does, scaled by corner
+proc extract_routes {name} {
+  exec env EXTRACT_DEF=$::results/$name.def EXTRACT_SPEF=$::results/$name.spef \
+    openroad -no_splash -no_init -exit $::env(FLOW_DIR)/extract.tcl > $::results/logs/${name}_extract.log 2>@1
+  read_extraction $::results/$name.spef
+}
+
+proc macros {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc is_gate {inst} {
+  set cell [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
+  return [get_property $cell is_clock_gate]
+}
+
+# register clock pins later than the limit, the SRAM clock pins apart
+proc late_registers {limit} {
+  set late {}
+  foreach clock {clk_core clk_reg} {
+    foreach pin [all_registers -clock_pins -clock $clock] {
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival > $limit} {
+        lappend late [list $arrival $inst]
+      }
+    }
+  }
+  return [lsort -real -decreasing -index 0 $late]
+}
+
+# the clock gate nearest above a register, through buffers and inverters
+proc gate_above {register} {
+  set net [[$register findITerm CLK] getNet]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[is_gate $inst]} {
+      return $inst
+    }
+    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# Lead cells are found by their place, not their names: the trim cell drives
+# the macro clock pin alone, and the strong cell drives the trim cell alone.
+proc sole_driver {iterm} {
+  set net [$iterm getNet]
+  set driver [driver_of $net]
+  if {$driver eq "" || [llength [$net getITerms]] != 2 || ![is_repeater [$driver getInst]]} {
+    return ""
+  }
+  return [$driver getInst]
+}
+
+proc sram_leads {} {
+  set leads {}
+  foreach macro [macros] {
+    lappend leads [list $macro [lead_now $macro [pin_registers $macro]]]
+  }
+  return $leads
+}
+
+proc record {out label} {
+  puts $out [format "%-8s latest register %.3f" $label [lindex [late_registers 0] 0 0]]
+  foreach pair [sram_leads] {
+    lassign $pair macro lead
+    puts $out [format "%-8s lead %-40s %.3f" $label [string map {\\ {}} [$macro getName]] $lead]
+  }
+}
+
+# Each trim cell and strong cell pair is timed in place on the extracted wires
+# of the nets around it, and the pair nearest the aim is kept.
+proc retrim {macro trim tap trim_cells tap_cells aim} {
+  set flops [pin_registers $macro]
+  set best {}
+  foreach tap_cell $tap_cells {
+    replace_cell [$tap getName] $tap_cell
+    foreach trim_cell $trim_cells {
+      replace_cell [$trim getName] $trim_cell
+      set lead [lead_now $macro $flops]
+      if {![llength $best] || abs($lead - $aim) < abs([lindex $best 0] - $aim)} {
+        set best [list $lead $tap_cell $trim_cell]
+      }
+    }
+  }
+  lassign $best lead tap_cell trim_cell
+  replace_cell [$tap getName] $tap_cell
+  replace_cell [$trim getName] $trim_cell
+  return $best
+}
+
+# Only the cells that move or change size are legalized, with every other
+# cell locked, and the fill is drawn again around them.
+proc legalize {cells fill_cells} {
+  if {![llength $cells]} {
+    return
+  }
+  remove_fillers
+  set statuses [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set statuses $inst [$inst getPlacementStatus]
+    if {$inst ni $cells && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  dict for {inst status} $statuses {
+    $inst setPlacementStatus $status
+  }
+  filler_placement $fill_cells
+  check_placement
+}
+
+# Registers over the insertion limit take their clock gate one level up the
+# tree, onto the net that feeds the gate's own buffer, which must have room
+# for one more load.
+proc raise_gates {registers max_fanout out} {
+  set gates {}
+  foreach pair $registers {
+    lassign $pair arrival register
+    set gate [gate_above $register]
+    if {$gate eq ""} {
+      puts $out [format "late %s %.3f: no clock gate above it" [$register getName] $arrival]
+    } elseif {$gate ni $gates} {
+      lappend gates $gate
+    }
+  }
+  set nets {}
+  foreach gate $gates {
+    set clock_pin [$gate findITerm CLK]
+    set home [$clock_pin getNet]
+    set driver [driver_of $home]
+    set upper [expr {$driver eq "" ? "NULL" : [[[$driver getInst] findITerm A] getNet]}]
+    if {$upper eq "NULL" || [llength [$upper getITerms]] - 1 >= $max_fanout} {
+      puts $out "gate [$gate getName]: no room above [$home getName]"
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $upper
+    puts $out "gate [$gate getName]: from [$home getName] to [$upper getName]"
+    lappend nets $home $upper
+  }
+  return $nets
+}
+
+# Each pass measures the extracted routes and changes only what lies outside
+# the targets. A second pass takes what the reroute of the first pushed out.
+set out [open $reports/routed_clock.rpt w]
+set stage 5_route
+for {set pass 0} {$pass <= 2} {incr pass} {
+  extract_routes $stage
+  record $out "pass $pass"
+  set leads {}
+  foreach pair [sram_leads] {
+    lassign $pair macro lead
+    if {$lead < $lead_low || $lead > $lead_high} {
+      lappend leads $pair
+    }
+  }
+  set late [late_registers $max_insertion]
+  if {$pass == 2 || (![llength $leads] && ![llength $late])} {
+    break
+  }
+
+  set cells {}
+  set nets {}
+  global_route -start_incremental
+
+  # lead cells of the macros outside the window
+  foreach pair $leads {
+    lassign $pair macro lead
+    set trim [sole_driver [$macro findITerm A_CLK]]
+    set tap [expr {$trim eq "" ? "" : [sole_driver [$trim findITerm A]]}]
+    if {$tap eq ""} {
+      puts $out [format "lead %s %.3f: no lead cells to resize" [$macro getName] $lead]
+      continue
+    }
+    set was "[[$tap getMaster] getName] [[$trim getMaster] getName]"
+    lassign [retrim $macro $trim $tap $clock_lead_buffers $tap_drivers $lead_aim] achieved tap_cell trim_cell
+    puts $out [format "lead %s %.3f: %s to %s %s, %.3f on the old wires" [$macro getName] $lead $was \
+      $tap_cell $trim_cell $achieved]
+    lappend cells $tap $trim
+    foreach inst [list $tap $trim] {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+          lappend nets [$iterm getNet]
+        }
+      }
+    }
+  }
+
+  lappend nets {*}[raise_gates $late $clock_max_fanout $out]
+  if {![llength $nets]} {
+    global_route -end_incremental
+    break
+  }
+
+  # new routes for the touched nets alone
+  legalize $cells $fill_cells
+  foreach net [lsort -unique $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -verbose
+  detailed_route -output_drc $reports/routed_clock_drc.rpt -bottom_routing_layer Metal2 \
+    -top_routing_layer Metal5 -droute_end_iter $route_iterations
+  check_antennas -report_file $reports/routed_clock_antennas.rpt
+  set stage 5_1_clock
+  write_stage $stage
+}
+puts $out [format "leads outside %s to %s ns: %d, registers over %s ns: %d" $lead_low $lead_high \
+  [llength $leads] $max_insertion [llength $late]]
+close $out
+if {$stage eq "5_route"} {
+  write_stage 5_1_clock
+}
