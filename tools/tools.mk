@@ -39,6 +39,9 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 $(RESULTS)/5_route.odb: $(STAMPS)/route
 	$(LAYPNR_RUN) flow/route.tcl > $(LOGS)/5_route.log 2>&1 || { tail -20 $(LOGS)/5_route.log; exit 1; }
 
+$(RESULTS)/5_1_clock.odb: $(STAMPS)/routed_clock
+	$(LAYPNR_RUN) flow/routed_clock.tcl > $(LOGS)/5_1_clock.log 2>&1 || { tail -20 $(LOGS)/5_1_clock.log; exit 1; }
+
 $(RESULTS)/6_final.odb: $(STAMPS)/finish
 	$(LAYPNR_RUN) flow/finish.tcl > $(LOGS)/6_finish.log 2>&1 || { tail -20 $(LOGS)/6_finish.log; exit 1; }
 
