@@ -7,8 +7,12 @@ source $env(FLOW_DIR)/clock.tcl
 # targets of the plan, at the slow corner
 set max_insertion 2.0
 lassign $sram_clock_window lead_low lead_high
-set lead_aim [expr {($lead_low + $lead_high) / 2}]
 set tap_drivers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# A lead outside the window is brought 0.05 ns inside its nearer edge and no
+# further, because the lead also sets the macro's input hold. Aimed at the
+# middle, the estimate memory of run 14 lost 0.056 ns of data hold at fast.
+set lead_margin 0.05
 
 # wires extracted from the DEF as the finish stage does, scaled by corner
 proc extract_routes {name} {
@@ -204,8 +208,9 @@ for {set pass 0} {$pass <= 2} {incr pass} {
       puts $out [format "lead %s %.3f: no lead cells to resize" [$macro getName] $lead]
       continue
     }
+    set aim [expr {$lead > $lead_high ? $lead_high - $lead_margin : $lead_low + $lead_margin}]
     set was "[[$tap getMaster] getName] [[$trim getMaster] getName]"
-    lassign [retrim $macro $trim $tap $clock_lead_buffers $tap_drivers $lead_aim] achieved tap_cell trim_cell
+    lassign [retrim $macro $trim $tap $clock_lead_buffers $tap_drivers $aim] achieved tap_cell trim_cell
     puts $out [format "lead %s %.3f: %s to %s %s, %.3f on the old wires" [$macro getName] $lead $was \
       $tap_cell $trim_cell $achieved]
     lappend cells $tap $trim
