@@ -11,6 +11,8 @@ rows; from run 10 on it times them as the sign-off does (run 10 record).
 Placement and global-route figures use
 ideal clocks, the others propagated clocks. Overflow is the global router's
 total after its extra iterations, and the DRC count is the detailed router's.
+The routed clock row of run 15 is the stage between route and finish, which
+routes only the nets that it changes.
 
 ===  ========  ============  ==========  ======  ========  ===  ==========  ================
 Run  Reached   Stage         WNS / TNS   Hold    Overflow  DRC  Area (um2)  Record
@@ -44,6 +46,10 @@ Run  Reached   Stage         WNS / TNS   Hold    Overflow  DRC  Area (um2)  Reco
 10b            final         +0.891 / 0  +0.073  2         0    1,605,863   `run 10 record`_
 10b  sign-off  slack only    +0.892 / 0  +0.073
 11   GDS       final         +0.544 / 0  +0.077  0         0    1,592,792   `run 11 record`_
+14   GDS       clock tree    +0.620 / 0  +0.100
+14             final         +0.890 / 0  +0.075  0         0    1,605,863   `run 15 record`_
+15   GDS       routed clock                      1         0
+15             final         +0.890 / 0  +0.075  0         0    1,605,854   `run 15 record`_
 ===  ========  ============  ==========  ======  ========  ===  ==========  ================
 
 Run 13 ran only the function checks, on the RTL of run 09 with a stronger testbench (`run 13 record`_).
@@ -59,3 +65,4 @@ Run 13 ran only the function checks, on the RTL of run 09 with a stronger testbe
 .. _run 10 record: 10_flow_correlation.rst
 .. _run 11 record: 11_route_detours.rst
 .. _run 13 record: 13_mutant_survivors.rst
+.. _run 15 record: 15_clock_closure.rst
