@@ -132,6 +132,10 @@ design area (um2)               1,605,863  1,605,854
 The bridge's worst setup end is now the enable of the moved gate, which has
 its clock 0.2 ns earlier.
 
+The sign-off's slack check on the DEF of run 15 passed 39 of 39 items::
+
+  figures: period_ns=8.333 setup_slack_ns=0.89037 hold_slack_ns=0.075605
+
 Failed or not checked
 ---------------------
 
@@ -146,5 +150,6 @@ stage left one gcell edge one track over its adjusted capacity, which the
 detailed router resolved. Why the estimate memory's global-route lead was not
 longer than its extracted one, as for the other macros, was not established,
 nor was the route stage's aim changed. The tree builder's balance of gated
-branches was not changed either. No whole sign-off was run, and the kit's DRC
-deck was not run on this layout.
+branches was not changed either. Of the sign-off only the slack check was
+run, so the kit's DRC deck, the antenna and electrical checks and the rest
+were not run on this layout.
