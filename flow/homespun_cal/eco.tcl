@@ -1,0 +1,698 @@
+source $env(FLOW_DIR)/setup.tcl
+source $env(FLOW_DIR)/scan.tcl
+set base $env(FLOW_BASE)
+set ::clock_tree_built 1
+read_db $base/6_final.odb
+read_modes
+set_dont_use $place_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+read_spef $base/6_final.spef
+
+global_route -start_incremental -allow_congestion
+
+set db_block [ord::get_db_block]
+set dbu [$db_block getDefUnits]
+set memory u_estimate.u_mem.u_sram
+set output_pins {X Y Q Q_N L_HI L_LO GCLK}
+
+proc enable_slacks {report} {
+  set out [open $report w]
+  puts $out [format "%-8s %-8s %8s %8s" pin corner setup hold]
+  foreach pin {A_WEN A_MEN} {
+    foreach corner {slow typical fast} {
+      set slacks {}
+      foreach delay {max min} {
+        set path [lindex [find_timing_paths -to [get_pins $::memory/$pin] -path_delay $delay -corner $corner] 0]
+        lappend slacks [get_property $path slack]
+      }
+      puts $out [format "%-8s %-8s %8.3f %8.3f" $pin $corner {*}$slacks]
+    }
+  }
+  close $out
+}
+
+proc register_name {name} {
+  return [lindex [split [string map {\\ {}} $name] $] 0]
+}
+
+proc location {inst} {
+  lassign [$inst getLocation] x y
+  return [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+}
+
+proc median {values} {
+  set values [lsort -real $values]
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+enable_slacks $reports/eco_enable_slack_before.rpt
+
+# base connectivity, to find the nets that the change touches
+set base_insts [dict create]
+foreach inst [$db_block getInsts] {
+  dict set base_insts [$inst getName] [$inst getLocation]
+}
+set base_pins [dict create]
+foreach net [$db_block getNets] {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  dict set base_pins [$net getName] [lsort $pins]
+}
+
+# The base cells stay locked until the routes are done, because placement,
+# repair and the router otherwise shift neighbours of new cells by a site.
+foreach inst [$db_block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+# base registers by name, without the synthesis suffix
+set registers [dict create]
+foreach inst [$db_block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    dict set registers [register_name [$inst getName]] $inst
+  }
+}
+
+# cells of the patched netlist, and the driver of each of its nets
+set cells [dict create]
+set drivers [dict create]
+set loads [dict create]
+set file [open $env(FLOW_ECO_NETLIST)]
+set text [read $file]
+close $file
+foreach {whole master name pins} [regexp -all -inline {\n\s*(sg13g2_\w+|RM_\w+)\s+(\\\S+|\w+)\s*\(([^;]*)\);} $text] {
+  set name [string trimleft $name \\]
+  set connections {}
+  foreach {whole pin net} [regexp -all -inline {\.(\w+)\(\s*([^()\s]+)\s*\)} $pins] {
+    set net [string trimleft $net \\]
+    lappend connections $pin $net
+    if {$pin in $output_pins} {
+      dict set drivers $net [list $name $pin]
+    } else {
+      dict lappend loads $net $name
+    }
+  }
+  dict set cells $name [list $master $connections]
+}
+unset text
+
+# registers that the base lacks
+set new_registers {}
+dict for {name cell} $cells {
+  if {[string match sg13g2_df* [lindex $cell 0]] && ![dict exists $registers [register_name $name]]} {
+    lappend new_registers $name
+  }
+}
+if {![llength $new_registers]} {
+  error "the patched netlist has no register that the base lacks"
+}
+puts "new registers: [llength $new_registers]"
+
+# gates back to registers from a net of the patched netlist, and the
+# registers where they stop
+proc fanin_cone {net} {
+  set gates {}
+  set leaves {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {![dict exists $::drivers $net]} {
+      continue
+    }
+    set cell [lindex [dict get $::drivers $net] 0]
+    lassign [dict get $::cells $cell] master connections
+    if {[string match sg13g2_df* $master]} {
+      lappend leaves $cell
+      continue
+    }
+    if {$cell in $gates} {
+      continue
+    }
+    lappend gates $cell
+    foreach {pin input} $connections {
+      if {$pin ni $::output_pins} {
+        lappend nets $input
+      }
+    }
+  }
+  return [list $gates [lsort -unique $leaves]]
+}
+
+# registers that a net of the patched netlist reaches through gates
+proc fanout_registers {net} {
+  set found {}
+  set seen {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {![dict exists $::loads $net]} {
+      continue
+    }
+    foreach cell [dict get $::loads $net] {
+      lassign [dict get $::cells $cell] master connections
+      if {[string match sg13g2_df* $master]} {
+        lappend found $cell
+      } elseif {$cell ni $seen} {
+        lappend seen $cell
+        foreach {pin output} $connections {
+          if {$pin in $::output_pins} {
+            lappend nets $output
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# A new register sits at the median of the base registers that it feeds, or
+# of those in its fan-in cone where it feeds none, and its gates go with it.
+# The synthesis buffers are left to repair.
+set anchors [dict create]
+set copies [dict create]
+foreach name $new_registers {
+  set connections [lindex [dict get $cells $name] 1]
+  lassign [fanin_cone [dict get $connections D]] gates leaves
+  set neighbours {}
+  foreach register [fanout_registers [dict get $connections Q]] {
+    if {[dict exists $registers [register_name $register]]} {
+      lappend neighbours [dict get $registers [register_name $register]]
+    }
+  }
+  if {![llength $neighbours]} {
+    foreach leaf $leaves {
+      if {[dict exists $registers [register_name $leaf]]} {
+        lappend neighbours [dict get $registers [register_name $leaf]]
+      }
+    }
+  }
+  set xs {}
+  set ys {}
+  foreach register $neighbours {
+    lassign [location $register] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  dict set anchors $name [list [median $xs] [median $ys]]
+  foreach gate $gates {
+    if {![dict exists $copies $gate] && ![string match sg13g2_buf_* [lindex [dict get $cells $gate] 0]]} {
+      dict set copies $gate $name
+    }
+  }
+}
+puts "gates copied: [dict size $copies]"
+
+# new instances, named after the synthesis cells, and their output nets
+set made [dict create]
+set new_insts {}
+proc new_name {name kind} {
+  regexp {^(.*)\.(_?)(\w+?)_?$} $name -> unit - number
+  return $unit.clip_$kind$number
+}
+foreach name $new_registers {
+  set master [dict get $cells $name]
+  set scan_master [regsub {^sg13g2_} [lindex $master 0] sg13g2_s]
+  set inst [odb::dbInst_create $db_block [[ord::get_db] findMaster $scan_master] \
+    [string map {[ \\[ ] \\]} $name]]
+  set net [odb::dbNet_create $db_block [string map {[ \\[ ] \\]} [register_name $name]]]
+  [$inst findITerm Q] connect $net
+  dict set made [dict get [lindex [dict get $cells $name] 1] Q] $net
+  lassign [dict get $anchors $name] x y
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  lappend new_insts $inst
+}
+dict for {gate owner} $copies {
+  lassign [dict get $cells $gate] master connections
+  set inst [odb::dbInst_create $db_block [[ord::get_db] findMaster $master] [new_name $gate g]]
+  foreach {pin net} $connections {
+    if {$pin in $output_pins} {
+      set copy [odb::dbNet_create $db_block [new_name $net n]]
+      [$inst findITerm $pin] connect $copy
+      dict set made $net $copy
+    }
+  }
+  lassign [dict get $anchors $owner] x y
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  lappend new_insts $inst
+}
+
+# the copy of a register's output nearest a point, through buffers, that
+# can take one more load under the kit's fanout limit
+set fanout_limit $clock_max_fanout
+proc nearest_copy {net x y} {
+  set copies {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    lassign [location [[driver_of $net] getInst]] driver_x driver_y
+    set full [expr {[llength [$net getITerms]] - 1 >= $::fanout_limit}]
+    lappend copies [list $full [expr {abs($driver_x - $x) + abs($driver_y - $y)}] $net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return [lindex [lsort -integer -index 0 [lsort -real -index 1 $copies]] 0 2]
+}
+
+# the database net of a net of the patched netlist, seen from a point
+proc database_net {net x y} {
+  while {1} {
+    if {[dict exists $::made $net]} {
+      return [dict get $::made $net]
+    }
+    if {![dict exists $::drivers $net]} {
+      error "no driver of $net in the patched netlist"
+    }
+    lassign [dict get $::drivers $net] cell pin
+    lassign [dict get $::cells $cell] master connections
+    if {[string match sg13g2_buf_* $master]} {
+      set net [dict get $connections A]
+      continue
+    }
+    if {![dict exists $::registers [register_name $cell]]} {
+      error "$net comes from $cell, which is neither new nor in the base"
+    }
+    set register [dict get $::registers [register_name $cell]]
+    return [nearest_copy [[$register findITerm $pin] getNet] $x $y]
+  }
+}
+
+# inputs of the copied gates and the data of the new registers
+dict for {gate owner} $copies {
+  lassign [dict get $cells $gate] master connections
+  set inst [$db_block findInst [new_name $gate g]]
+  lassign [dict get $anchors $owner] x y
+  foreach {pin net} $connections {
+    if {$pin ni $output_pins} {
+      [$inst findITerm $pin] connect [database_net $net $x $y]
+    }
+  }
+}
+foreach name $new_registers {
+  set inst [$db_block findInst [string map {[ \\[ ] \\]} $name]]
+  lassign [dict get $anchors $name] x y
+  [$inst findITerm D] connect [database_net [dict get [lindex [dict get $cells $name] 1] D] $x $y]
+}
+
+# A new register takes the reset net of the nearest base register that has
+# the same reset in the patched netlist, because the base buffers its resets.
+foreach name $new_registers {
+  set reset [dict get [lindex [dict get $cells $name] 1] RESET_B]
+  set inst [$db_block findInst [string map {[ \\[ ] \\]} $name]]
+  lassign [dict get $anchors $name] x y
+  set best ""
+  set distance 1e12
+  dict for {cell connections} $cells {
+    lassign $connections master pins
+    if {![string match sg13g2_df* $master] || ![dict exists $registers [register_name $cell]]} {
+      continue
+    }
+    if {![dict exists $pins RESET_B] || [dict get $pins RESET_B] ne $reset} {
+      continue
+    }
+    set register [dict get $registers [register_name $cell]]
+    lassign [location $register] register_x register_y
+    if {abs($register_x - $x) + abs($register_y - $y) < $distance} {
+      set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
+      set best $register
+    }
+  }
+  if {$best eq ""} {
+    error "no base register shares the reset of $name"
+  }
+  [$inst findITerm RESET_B] connect [[$best findITerm RESET_B] getNet]
+}
+
+# gate on the write pin of the estimate memory: a clipped slot writes
+# nothing and reads instead, as the wrapper's select and write give
+set write_clipped [[$db_block findInst [string map {[ \\[ ] \\]} [lsearch -inline $new_registers u_estimate.write_clipped*]]] findITerm Q]
+set write_register [dict get $registers u_estimate.u_mem.write_q]
+set read_register [dict get $registers u_estimate.u_mem.read_q]
+set select_register [dict get $registers u_estimate.u_mem.select_q]
+
+set write_gate [odb::dbInst_create $db_block [[ord::get_db] findMaster sg13g2_nor2b_1] u_estimate.u_mem.clip_write]
+set write_data [[$write_register findITerm D] getNet]
+[$write_register findITerm D] disconnect
+[$write_gate findITerm A] connect [$write_clipped getNet]
+[$write_gate findITerm B_N] connect $write_data
+[$write_gate findITerm Y] connect [odb::dbNet_create $db_block u_estimate.u_mem.clip_write]
+[$write_register findITerm D] connect [[$write_gate findITerm Y] getNet]
+
+set read_gate [odb::dbInst_create $db_block [[ord::get_db] findMaster sg13g2_a21o_1] u_estimate.u_mem.clip_read]
+set read_data [[$read_register findITerm D] getNet]
+[$read_register findITerm D] disconnect
+[$read_gate findITerm A1] connect [$write_clipped getNet]
+[$read_gate findITerm A2] connect [[$select_register findITerm D] getNet]
+[$read_gate findITerm B1] connect $read_data
+[$read_gate findITerm X] connect [odb::dbNet_create $db_block u_estimate.u_mem.clip_read]
+[$read_register findITerm D] connect [[$read_gate findITerm X] getNet]
+
+foreach {gate register} [list $write_gate $write_register $read_gate $read_register] {
+  $gate setLocation {*}[$register getLocation]
+  $gate setPlacementStatus PLACED
+  lappend new_insts $gate
+}
+global_connect
+
+# Fill is taken out within a reach of the new cells, and the new cells are
+# legalized into the free sites. Fill that does not overlap a new cell goes
+# back under its own name, and the gaps are filled at the end.
+set fill_reach 50.0
+proc legalize {insts} {
+  set db_block [ord::get_db_block]
+  set reach [expr {round($::fill_reach * $::dbu)}]
+  set points {}
+  foreach inst $insts {
+    lappend points [$inst getLocation]
+  }
+  set points [lsort -unique $points]
+  set removed {}
+  foreach fill [$db_block getInsts] {
+    if {![string match sg13g2_fill* [[$fill getMaster] getName]]} {
+      continue
+    }
+    set box [$fill getBBox]
+    foreach point $points {
+      lassign $point x y
+      if {[$box xMax] > $x - $reach && [$box xMin] < $x + $reach && [$box yMax] > $y - $reach && [$box yMin] < $y + $reach} {
+        lappend removed [list [$fill getName] [[$fill getMaster] getName] {*}[$fill getLocation] [$fill getOrient]]
+        odb::dbInst_destroy $fill
+        break
+      }
+    }
+  }
+
+  set held {}
+  foreach inst [$db_block getInsts] {
+    if {$inst ni $insts && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+
+  set restored 0
+  foreach fill $removed {
+    lassign $fill name master x y orient
+    set width [[[ord::get_db] findMaster $master] getWidth]
+    set height [[[ord::get_db] findMaster $master] getHeight]
+    set free 1
+    foreach inst $insts {
+      set box [$inst getBBox]
+      if {[$box xMax] > $x && [$box xMin] < $x + $width && [$box yMax] > $y && [$box yMin] < $y + $height} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      set inst [odb::dbInst_create $db_block [[ord::get_db] findMaster $master] $name]
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus LOCKED
+      incr restored
+    }
+  }
+  puts "legalized [llength $insts] cells, [expr {[llength $removed] - $restored}] of [llength $removed] fill cells out"
+}
+
+legalize $new_insts
+
+# clock leaves with free slots near the new registers, and fed from the
+# clock port through buffers alone
+set leaves {}
+set file [open $base/reports/spare_leaves.rpt]
+while {[gets $file line] >= 0} {
+  if {[regexp {^(capture|estimate)\s+(\S+)\s} $line -> site leaf]} {
+    lappend leaves $leaf
+  }
+}
+close $file
+
+proc from_port {net port} {
+  for {set depth 0} {$depth < 20} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] eq $port}]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+set leaf_report [open $reports/eco_clock_leaves.rpt w]
+puts $leaf_report [format "%-44s %-34s %6s %6s" register leaf sinks um]
+foreach name $new_registers {
+  set inst [$db_block findInst [string map {[ \\[ ] \\]} $name]]
+  set clock [dict get [lindex [dict get $cells $name] 1] CLK]
+  lassign [location $inst] x y
+  set best ""
+  set distance 1e12
+  foreach leaf [lsort -unique $leaves] {
+    set net [$db_block findNet $leaf]
+    if {$net eq "NULL" || [llength [$net getITerms]] - 1 >= $clock_max_fanout || ![from_port $net $clock]} {
+      continue
+    }
+    lassign [location [[driver_of $net] getInst]] leaf_x leaf_y
+    if {abs($leaf_x - $x) + abs($leaf_y - $y) < $distance} {
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      set best $net
+    }
+  }
+  if {$best eq ""} {
+    error "no free clock leaf for $name"
+  }
+  [$inst findITerm CLK] connect $best
+  puts $leaf_report [format "%-44s %-34s %6d %6.1f" $name [$best getName] [expr {[llength [$best getITerms]] - 1}] $distance]
+}
+close $leaf_report
+
+# the SCD pin that a scan net reaches through buffers, inverters and delay cells, or ""
+# where it reaches a scan output gate
+proc next_scan_pin {net} {
+  set nets [list $net]
+  set found ""
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD"} {
+        set found $iterm
+      } elseif {$pin eq "A" && [regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+        lappend nets [[output_of [$iterm getInst]] getNet]
+      } elseif {$pin eq "B" && [string match $::scan_output_gates [[$iterm getInst] getName]]} {
+        return ""
+      }
+    }
+  }
+  return $found
+}
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# each new register goes into the chain of the nearest base register, after it
+set scan_report [open $reports/eco_scan.rpt w]
+puts $scan_report [format "%-44s %-50s %6s" register after um]
+foreach name $new_registers {
+  set inst [$db_block findInst [string map {[ \\[ ] \\]} $name]]
+  lassign [location $inst] x y
+  set candidates {}
+  foreach register [dict values $registers] {
+    lassign [location $register] register_x register_y
+    lappend candidates [list [expr {abs($register_x - $x) + abs($register_y - $y)}] $register]
+  }
+  foreach candidate [lsort -real -index 0 $candidates] {
+    lassign $candidate distance previous
+    if {[clock_source [$previous findITerm CLK]] eq $chain_clock} {
+      set next [next_scan_pin [[$previous findITerm Q] getNet]]
+      if {$next ne ""} {
+        break
+      }
+    }
+  }
+  set data [$next getNet]
+  $next disconnect
+  [$inst findITerm SCD] connect $data
+  $next connect [[$inst findITerm Q] getNet]
+  [$inst findITerm SCE] connect [[$previous findITerm SCE] getNet]
+  puts $scan_report [format "%-44s %-50s %6.1f" $name [string map {\\ {}} [$previous getName]] $distance]
+}
+close $scan_report
+
+# unchanged instances and nets are kept out of repair
+foreach inst [$db_block getInsts] {
+  if {$inst ni $new_insts && ![string match sg13g2_fill* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [$db_block getNets] {
+  if {[dict exists $base_pins [$net getName]] && ![$net isSpecial]} {
+    $net setDoNotTouch 1
+  }
+}
+
+# base nets that the new loads put over the fanout limit are repaired too
+foreach net [$db_block getNets] {
+  if {[$net isDoNotTouch] && [llength [$net getITerms]] - 1 > $fanout_limit && [from_port $net clk_core] == 0} {
+    $net setDoNotTouch 0
+    puts "over the fanout limit: [$net getName]"
+  }
+}
+
+# repair of the new nets alone, because the base is dont_touch
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin
+set repairs {}
+foreach inst [$db_block getInsts] {
+  if {![dict exists $base_insts [$inst getName]] && $inst ni $new_insts} {
+    lappend repairs $inst
+  }
+}
+lappend new_insts {*}$repairs
+legalize $new_insts
+foreach inst [$db_block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$db_block getNets] {
+  $net setDoNotTouch 0
+}
+
+# chains of the revision, traced from their scan inputs
+set chains [open $base/reports/scan_chains.rpt]
+gets $chains
+set out [open $reports/scan_chains.rpt w]
+puts $out [format "%-6s %-10s %7s  %s" chain clock length last]
+while {[gets $chains line] >= 0} {
+  lassign $line chain clock
+  set net [[$db_block findBTerm scan_in\[$chain\]] getNet]
+  set length 0
+  while {[set pin [next_scan_pin $net]] ne "" && $length < 100000} {
+    incr length
+    set last [$pin getInst]
+    set net [[$last findITerm Q] getNet]
+  }
+  puts $out [format "%-6d %-10s %7d  %s" $chain $clock $length [$last getName]]
+}
+close $out
+close $chains
+
+# new routes for the nets whose pins changed
+set touched 0
+foreach net [$db_block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  if {[dict exists $base_pins [$net getName]] && [dict get $base_pins [$net getName]] eq [lsort $pins]} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr touched
+}
+puts "nets to route: $touched"
+global_route -end_incremental
+
+detailed_route -output_drc $reports/eco_route_drc.rpt -bottom_routing_layer Metal2 \
+  -top_routing_layer Metal5 -droute_end_iter $route_iterations
+check_antennas -report_file $reports/eco_antennas.rpt
+
+foreach inst [$db_block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# fill in the gaps that the new cells left
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+write_stage 6_final
+write_verilog $results/6_final.v
+extract_parasitics -ext_model_file $env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+write_spef $results/6_final.spef
+read_spef $results/6_final.spef
+
+set timing_tag eco
+source $env(FLOW_DIR)/timing.tcl
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_limits.rpt
+enable_slacks $reports/eco_enable_slack_after.rpt
+
+# instances added and moved against the base
+set added [dict create]
+set moved 0
+set fill_added 0
+foreach inst [$db_block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[dict exists $base_insts $name]} {
+    if {[dict get $base_insts $name] ne [$inst getLocation]} {
+      incr moved
+    }
+  } elseif {[string match sg13g2_fill* $master]} {
+    incr fill_added
+  } else {
+    dict incr added $master
+  }
+}
+set removed 0
+set fill_removed 0
+dict for {name place} $base_insts {
+  if {[$db_block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+set out [open $reports/eco_changes.rpt w]
+set total 0
+dict for {master count} $added {
+  puts $out [format "added %-24s %4d" $master $count]
+  incr total $count
+}
+puts $out "added cells $total"
+puts $out "moved cells $moved"
+puts $out "removed cells $removed"
+puts $out "new fill cells $fill_added"
+puts $out "rerouted nets $touched"
+close $out
