@@ -207,7 +207,7 @@ def check(args):
             faults.append(f"supply {net} on {layer}")
 
     # scan chains traced through the nets
-    faults += check_chains(design, settings)
+    faults += check_chains(design, settings, args.chains)
 
     for fault in faults:
         print(f"FAIL {fault}")
@@ -215,8 +215,13 @@ def check(args):
     return 1 if faults else 0
 
 
-def check_chains(design, settings):
+def check_chains(design, settings, report=None):
     faults = []
+    reported = {}
+    if report:
+        for line in open(report).read().splitlines()[1:]:
+            chain, _, length = line.split()[:3]
+            reported[int(chain)] = int(length)
     pins_of = {}
     for net, connections in design["nets"].items():
         for inst, pin in connections:
@@ -262,8 +267,14 @@ def check_chains(design, settings):
             faults.append(f"chain {chain} does not reach its scan output gate")
         if length == 0 or clocks != {wanted}:
             faults.append(f"chain {chain} is not all in {wanted}")
+    # A revision adds its flops to the nearest chains, which are then held to
+    # the lengths of the flow's report instead of the stitcher's balance.
     core_lengths = [lengths[chain] for chain in range(count - 1)]
-    if max(core_lengths) - min(core_lengths) > 1:
+    if report:
+        for chain, length in lengths.items():
+            if reported.get(chain) != length:
+                faults.append(f"chain {chain} holds {length} flops, the report {report} gives {reported.get(chain)}")
+    elif max(core_lengths) - min(core_lengths) > 1:
         faults.append(f"core chains unbalanced, {min(core_lengths)} to {max(core_lengths)} flops")
     flops = sum(1 for c in design["components"].values() if re.match(r"sg13g2_s?dfrbp", c["master"]))
     if sum(lengths.values()) != flops:
@@ -290,6 +301,7 @@ def main():
     parser.add_argument("--placed", required=True, help="placed DEF")
     parser.add_argument("--synthesized", help="synthesized netlist, whose cells give the starting utilization")
     parser.add_argument("--settings", required=True, help="block settings of the flow")
+    parser.add_argument("--chains", help="scan chain report of a revision, whose lengths replace the balance rule")
     args = parser.parse_args()
     return check(args)
 

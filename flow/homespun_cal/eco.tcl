@@ -356,7 +356,7 @@ set write_data [[$write_register findITerm D] getNet]
 [$write_register findITerm D] disconnect
 [$write_gate findITerm A] connect [$write_clipped getNet]
 [$write_gate findITerm B_N] connect $write_data
-[$write_gate findITerm Y] connect [odb::dbNet_create $db_block u_estimate.u_mem.clip_write]
+[$write_gate findITerm Y] connect [odb::dbNet_create $db_block u_estimate.u_mem.write_gated]
 [$write_register findITerm D] connect [[$write_gate findITerm Y] getNet]
 
 set read_gate [odb::dbInst_create $db_block [[ord::get_db] findMaster sg13g2_a21o_1] u_estimate.u_mem.clip_read]
@@ -365,7 +365,7 @@ set read_data [[$read_register findITerm D] getNet]
 [$read_gate findITerm A1] connect [$write_clipped getNet]
 [$read_gate findITerm A2] connect [[$select_register findITerm D] getNet]
 [$read_gate findITerm B1] connect $read_data
-[$read_gate findITerm X] connect [odb::dbNet_create $db_block u_estimate.u_mem.clip_read]
+[$read_gate findITerm X] connect [odb::dbNet_create $db_block u_estimate.u_mem.read_gated]
 [$read_register findITerm D] connect [[$read_gate findITerm X] getNet]
 
 foreach {gate register} [list $write_gate $write_register $read_gate $read_register] {
