@@ -60,3 +60,104 @@ eco-synth: eco-rtl
 	  SYNTH_SDC=$(abspath constraints/func.sdc) SYNTH_OUT=$(abspath $(ECO_DIR))/synth SYNTH_THREADS=$(ECO_THREADS) \
 	  $(GATESYN) tools/synth.tcl > $(ECO_DIR)/synth.log 2>&1 || { tail -20 $(ECO_DIR)/synth.log; exit 1; }
 	cat $(ECO_DIR)/synth/cell_counts.rpt
+
+# layout of the revision, changed from the routed base database
+ECO_RESULTS := build/$(BLOCK)_eco
+ECO_LOGS := $(ECO_RESULTS)/logs
+ECO_CHECKS := $(BUILD)/layout_checks_eco
+ECO_SUMMARY := $(ECO_RESULTS)/reports/signoff_checks.rpt
+ECO_LAYOUT_CHECKS := eco-check-clock eco-check-gds eco-check-floorplan eco-scan-sim eco-xcheck eco-sram-pins
+
+ECO_LAYPNR_RUN = FLOW_DIR=$(abspath flow) FLOW_BLOCK=$(BLOCK) FLOW_RESULTS=$(abspath $(ECO_RESULTS)) \
+  FLOW_BASE=$(abspath $(RESULTS)) FLOW_ECO_NETLIST=$(abspath $(ECO_RESULTS))/1_synth.v \
+  FLOW_NETLIST=$(abspath $(ECO_RESULTS))/1_synth.v FLOW_SDC=$(abspath $(SDC_FUNC)) FLOW_SDC_SHIFT=$(abspath $(SDC_SHIFT)) \
+  $(LAYPNR) -threads $(ECO_THREADS) -no_splash -exit
+
+.PHONY: eco-layout eco-equivalence eco-check-clock eco-check-gds eco-check-floorplan eco-scan-sim eco-xcheck \
+  eco-sram-pins eco-signoff-checks eco-checks-bad eco-signoff
+
+# patched copy, its synthesis, the change script on the base database, GDS
+eco-layout: eco-synth $(RESULTS)/6_final.odb
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_LOGS)
+	cp $(ECO_DIR)/synth/$(BLOCK).v $(ECO_RESULTS)/1_synth.v
+	$(ECO_LAYPNR_RUN) flow/$(BLOCK)/eco.tcl > $(ECO_LOGS)/6_eco.log 2>&1 || { tail -20 $(ECO_LOGS)/6_eco.log; exit 1; }
+	timeout 1800 klayout -zz -rd def_file=$(abspath $(ECO_RESULTS))/6_final.def -rd gds_file=$(abspath $(ECO_RESULTS))/6_final.gds \
+	  -rd top_cell=$(BLOCK) -r flow/gds.py > $(ECO_LOGS)/6_gds.log 2>&1 || { tail -20 $(ECO_LOGS)/6_gds.log; exit 1; }
+	cat $(ECO_RESULTS)/reports/eco_changes.rpt
+
+# the revision's final netlist against the patched RTL, scan_en held at 0
+ECO_EQ_DIR = $(abspath $(ECO_RESULTS))/eqcheck
+eco-equivalence: eco-rtl
+	@test -f $(ECO_RESULTS)/6_final.v || { echo "FAIL  eco-equivalence: no $(ECO_RESULTS)/6_final.v, run make eco-layout"; exit 1; }
+	rm -rf $(ECO_EQ_DIR) && mkdir -p $(ECO_EQ_DIR)/in
+	FLOW_BLOCK=$(BLOCK) FLOW_DIR=$(abspath flow) GATESYN=$(GATESYN) EQ_DIR=$(ECO_EQ_DIR) \
+	  NETLIST=$(abspath $(ECO_RESULTS))/6_final.v STAGES=$(abspath $(ECO_DIR))/synth/stages \
+	  THREADS=$(ECO_THREADS) python3 tools/hooks/eqcheck_job.py $(sort $(abspath $(wildcard $(ECO_SRC)/rtl/*.sv)))
+	cd $(ECO_EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; \
+	  test $$status -eq 0
+	cp $(ECO_EQ_DIR)/eqcheck.log $(ECO_RESULTS)/equivalence.rpt
+
+# clock report of every scene on the revision, the targets of the base, and
+# the tree of the base with the new flops as the only new sinks
+$(ECO_CHECKS)/clock.rpt: $(ECO_RESULTS)/6_final.odb flow/clock_report.tcl $(SDC_ALL)
+	@mkdir -p $(ECO_CHECKS)/clock
+	@for scene in $(CLOCK_SCENES); do \
+	  mode=$${scene%/*}; corner=$${scene#*/}; \
+	  CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_REPORT=$(abspath $(ECO_CHECKS))/clock/$$mode.$$corner.rpt \
+	    timeout 900 env $(ECO_LAYPNR_RUN) flow/clock_report.tcl > $(ECO_CHECKS)/clock/$$mode.$$corner.log 2>&1 \
+	    || { tail -20 $(ECO_CHECKS)/clock/$$mode.$$corner.log; exit 1; }; \
+	  echo "clock report $$mode $$corner"; \
+	done
+	cat $(foreach scene,$(CLOCK_SCENES),$(ECO_CHECKS)/clock/$(subst /,.,$(scene)).rpt) > $@.tmp
+	mv $@.tmp $@
+
+eco-check-clock: $(ECO_CHECKS)/clock.rpt
+	python3 scripts/check_clock.py $< --sdc $(SDC_ALL)
+	python3 scripts/check_clock_change.py --base $(RESULTS)/6_final.def --revised $(ECO_RESULTS)/6_final.def \
+	  --new-sinks 'u_capture.g_port*.clipped*' 'u_estimate.write_clipped*'
+
+eco-check-gds:
+	python3 scripts/check_gds.py $(ECO_RESULTS)/6_final.gds --def $(ECO_RESULTS)/6_final.def --top $(BLOCK)
+
+eco-check-floorplan:
+	python3 scripts/check_floorplan.py --placed $(ECO_RESULTS)/6_final.def --synthesized $(ECO_RESULTS)/1_synth.v \
+	  --settings $(SETTINGS) --chains $(ECO_RESULTS)/reports/scan_chains.rpt
+
+eco-scan-sim:
+	$(MAKE) --no-print-directory scan-sim CHECKS_RESULTS=$(ECO_RESULTS) CHECKS_DIR=$(BUILD)/checks_eco
+
+eco-xcheck: eco-rtl
+	$(MAKE) --no-print-directory xcheck CHECKS_RESULTS=$(ECO_RESULTS) CHECKS_DIR=$(BUILD)/checks_eco \
+	  CHECKS_RTL="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))"
+
+eco-sram-pins:
+	python3 tests/structure/sram_pin_registers.py $(ECO_RESULTS)/6_final.v
+
+# every check of the revision runs, its log is kept, and the summary ends with the tally
+eco-signoff-checks:
+	@mkdir -p $(ECO_CHECKS)/logs $(dir $(ECO_SUMMARY))
+	@failed=0; \
+	{ echo "layout checks of $(ECO_RESULTS)/6_final, commit $$(git rev-parse --short HEAD)"; echo; } > $(ECO_SUMMARY).tmp; \
+	for check in $(ECO_LAYOUT_CHECKS); do \
+	  log=$(ECO_CHECKS)/logs/$$check.log; begin=$$(date +%s); \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check > $$log 2>&1; then status=PASS; else status=FAIL; failed=$$((failed + 1)); fi; \
+	  echo "$$status  $$check  $$(($$(date +%s) - begin)) s  $$(grep -v "^make" $$log | tail -n 1)" | tee -a $(ECO_SUMMARY).tmp; \
+	done; \
+	{ echo; echo "$$failed of $(words $(ECO_LAYOUT_CHECKS)) checks failed"; } >> $(ECO_SUMMARY).tmp; \
+	mv $(ECO_SUMMARY).tmp $(ECO_SUMMARY); \
+	echo "summary in $(ECO_SUMMARY)"; \
+	test $$failed -eq 0
+
+# the revision's own checks on doctored copies have to fail
+eco-checks-bad:
+	python3 tests/layout/bad_clock_change.py --base $(RESULTS)/6_final.def --revised $(ECO_RESULTS)/6_final.def \
+	  --new-sinks 'u_capture.g_port*.clipped*' 'u_estimate.write_clipped*' --out $(ECO_CHECKS)/bad_clock_change
+	python3 tests/layout/bad_chain_report.py --placed $(ECO_RESULTS)/6_final.def --synthesized $(ECO_RESULTS)/1_synth.v \
+	  --settings $(SETTINGS) --chains $(ECO_RESULTS)/reports/scan_chains.rpt --out $(ECO_CHECKS)/bad_chains
+
+eco-signoff: eco-layout
+	status=0; \
+	$(MAKE) eco-signoff-checks || status=1; \
+	signoff run $(ECO_CONFIG) --out $(BUILD)/so_eco -j $(ECO_THREADS) || status=1; \
+	exit $$status
