@@ -66,14 +66,14 @@ ECO_RESULTS := build/$(BLOCK)_eco
 ECO_LOGS := $(ECO_RESULTS)/logs
 ECO_CHECKS := $(BUILD)/layout_checks_eco
 ECO_SUMMARY := $(ECO_RESULTS)/reports/signoff_checks.rpt
-ECO_LAYOUT_CHECKS := eco-check-clock eco-check-gds eco-check-floorplan eco-scan-sim eco-xcheck eco-sram-pins
+ECO_LAYOUT_CHECKS := eco-check-clock eco-check-clock-tree eco-check-gds eco-check-floorplan eco-scan-sim eco-xcheck eco-sram-pins
 
 ECO_LAYPNR_RUN = FLOW_DIR=$(abspath flow) FLOW_BLOCK=$(BLOCK) FLOW_RESULTS=$(abspath $(ECO_RESULTS)) \
   FLOW_BASE=$(abspath $(RESULTS)) FLOW_ECO_NETLIST=$(abspath $(ECO_RESULTS))/1_synth.v \
   FLOW_NETLIST=$(abspath $(ECO_RESULTS))/1_synth.v FLOW_SDC=$(abspath $(SDC_FUNC)) FLOW_SDC_SHIFT=$(abspath $(SDC_SHIFT)) \
   $(LAYPNR) -threads $(ECO_THREADS) -no_splash -exit
 
-.PHONY: eco-layout eco-equivalence eco-check-clock eco-check-gds eco-check-floorplan eco-scan-sim eco-xcheck \
+.PHONY: eco-layout eco-equivalence eco-check-clock eco-check-clock-tree eco-check-gds eco-check-floorplan eco-scan-sim eco-xcheck \
   eco-sram-pins eco-signoff-checks eco-checks-bad eco-signoff
 
 # patched copy, its synthesis, the change script on the base database, GDS
@@ -98,8 +98,8 @@ eco-equivalence: eco-rtl
 	  test $$status -eq 0
 	cp $(ECO_EQ_DIR)/eqcheck.log $(ECO_RESULTS)/equivalence.rpt
 
-# clock report of every scene on the revision, the targets of the base, and
-# the tree of the base with the new flops as the only new sinks
+# clock report of every scene on the revision against the targets of the
+# base, and the tree of the base with the new flops as its only new sinks
 $(ECO_CHECKS)/clock.rpt: $(ECO_RESULTS)/6_final.odb flow/clock_report.tcl $(SDC_ALL)
 	@mkdir -p $(ECO_CHECKS)/clock
 	@for scene in $(CLOCK_SCENES); do \
@@ -114,6 +114,8 @@ $(ECO_CHECKS)/clock.rpt: $(ECO_RESULTS)/6_final.odb flow/clock_report.tcl $(SDC_
 
 eco-check-clock: $(ECO_CHECKS)/clock.rpt
 	python3 scripts/check_clock.py $< --sdc $(SDC_ALL)
+
+eco-check-clock-tree:
 	python3 scripts/check_clock_change.py --base $(RESULTS)/6_final.def --revised $(ECO_RESULTS)/6_final.def \
 	  --new-sinks 'u_capture.g_port*.clipped*' 'u_estimate.write_clipped*'
 
