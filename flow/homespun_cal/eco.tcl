@@ -58,8 +58,12 @@ enable_slacks $reports/eco_enable_slack_before.rpt
 
 # base connectivity, to find the nets that the change touches
 set base_insts [dict create]
+set base_fill [dict create]
 foreach inst [$db_block getInsts] {
   dict set base_insts [$inst getName] [$inst getLocation]
+  if {[string match sg13g2_fill* [[$inst getMaster] getName]]} {
+    dict set base_fill [$inst getName] 1
+  }
 }
 set base_pins [dict create]
 foreach net [$db_block getNets] {
@@ -680,7 +684,12 @@ foreach inst [$db_block getInsts] {
 set removed 0
 set fill_removed 0
 dict for {name place} $base_insts {
-  if {[$db_block findInst $name] eq "NULL"} {
+  if {[$db_block findInst $name] ne "NULL"} {
+    continue
+  }
+  if {[dict exists $base_fill $name]} {
+    incr fill_removed
+  } else {
     incr removed
   }
 }
@@ -693,6 +702,6 @@ dict for {master count} $added {
 puts $out "added cells $total"
 puts $out "moved cells $moved"
 puts $out "removed cells $removed"
-puts $out "new fill cells $fill_added"
+puts $out "fill cells removed $fill_removed, added $fill_added"
 puts $out "rerouted nets $touched"
 close $out
