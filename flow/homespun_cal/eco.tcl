@@ -229,8 +229,7 @@ proc new_name {name kind} {
   return $unit.clip_$kind$number
 }
 foreach name $new_registers {
-  set master [dict get $cells $name]
-  set scan_master [regsub {^sg13g2_} [lindex $master 0] sg13g2_s]
+  set scan_master [regsub {^sg13g2_} [lindex [dict get $cells $name] 0] sg13g2_s]
   set inst [odb::dbInst_create $db_block [[ord::get_db] findMaster $scan_master] \
     [string map {[ \\[ ] \\]} $name]]
   set net [odb::dbNet_create $db_block [string map {[ \\[ ] \\]} [register_name $name]]]
@@ -348,8 +347,10 @@ foreach name $new_registers {
   [$inst findITerm RESET_B] connect [[$best findITerm RESET_B] getNet]
 }
 
-# gate on the write pin of the estimate memory: a clipped slot writes
-# nothing and reads instead, as the wrapper's select and write give
+# The wrapper registers select & write and select & ~write at the estimate
+# memory's pins. With its write input gated by ~write_clipped, the write
+# register takes its old data and ~write_clipped, and the read register its
+# old data or write_clipped and select, so two gates are written by hand.
 set write_clipped [[$db_block findInst [string map {[ \\[ ] \\]} [lsearch -inline $new_registers u_estimate.write_clipped*]]] findITerm Q]
 set write_register [dict get $registers u_estimate.u_mem.write_q]
 set read_register [dict get $registers u_estimate.u_mem.read_q]
@@ -497,8 +498,8 @@ foreach name $new_registers {
 }
 close $leaf_report
 
-# the SCD pin that a scan net reaches through buffers, inverters and delay cells, or ""
-# where it reaches a scan output gate
+# the SCD pin that a scan net reaches through buffers, inverters and delay
+# cells, or "" where it reaches a scan output gate
 proc next_scan_pin {net} {
   set nets [list $net]
   set found ""
