@@ -10,15 +10,21 @@ Applying the patch
 
 ``make eco-rtl`` copies ``rtl/``, ``tb/``, ``tests/`` and ``model/`` of the checkout to ``build/eco/src/`` and applies the patch there. It fails when a hunk does not apply exactly, with an offset or fuzz too, because that means the base has moved under the patch. The other targets start from a fresh copy:
 
-================  ======================================================================================
-target            result
-================  ======================================================================================
-``eco-rtl``       the patched copy in ``build/eco/src/``
-``eco-cases``     the patched case generator run again, and its cases compared with the patched copy's
-``eco-sim``       the eight testbench runs of the revision in the simulator, logs in ``build/eco/logs/``
-``eco-synth``     a quick synthesis of the copy with the base's script, counts in ``build/eco/synth/``
-``eco-function``  the function checks of the revision's sign-off configuration
-================  ======================================================================================
+======================  ================================================================================
+target                  result
+======================  ================================================================================
+``eco-rtl``             the patched copy in ``build/eco/src/``
+``eco-cases``           the patched case generator run again, and its cases compared with the patched copy's
+``eco-sim``             the eight testbench runs of the revision in the simulator, logs in ``build/eco/logs/``
+``eco-synth``           a quick synthesis of the copy with the base's script, counts in ``build/eco/synth/``
+``eco-function``        the function checks of the revision's sign-off configuration
+``eco-layout``          the synthesis of the copy, the layout change on the base and the revision's GDS,
+                        in ``build/homespun_cal_eco/``
+``eco-equivalence``     the revision's final netlist proved against the patched RTL, with ``scan_en`` at 0
+``eco-signoff-checks``  the revision's layout checks, with a summary in its ``reports/signoff_checks.rpt``
+``eco-checks-bad``      the clock tree change and chain length checks, seen to fail on doctored copies
+``eco-signoff``         ``eco-layout``, the layout checks and the whole sign-off of the revision
+======================  ================================================================================
 
 The revision's design description, ``designs/homespun_cal_eco.json``, and its sign-off configuration, ``signoff/homespun_cal_eco.toml``, name the files of the patched copy. Every bench run gets ``+cases=build/eco/src/tests/cases``, so that the testbench reads its cases from the copy.
 
@@ -36,6 +42,20 @@ file                        change
 ``tests/gen_cases.py``      the ``clip`` scenario, from the model with clip handling
 ``tests/cases/clip.hex``    the case that the generator writes for it
 ==========================  ==========================================================================
+
+Layout change
+-------------
+
+The revision's layout is made by ``flow/homespun_cal/eco.tcl`` from the base's routed database, ``build/homespun_cal/6_final.odb``, which make rebuilds from the frozen scripts. It finds every object by instance, net or pin name, so it runs again unchanged on a later base database. Its steps are:
+
+1. Registers of the patched netlist that the base lacks are the new ones (16 clip flags and ``write_clipped``). Their fan-in cones are copied from that netlist, without its buffers, and each cone input is taken from the nearest buffered copy of the base register's output that has room under the fanout limit of 8.
+2. Two gates are written by hand at the wrapper's pin registers: ``write_q`` takes its old data and not ``write_clipped``, and ``read_q`` its old data or ``write_clipped`` and ``select``.
+3. Base cells are locked. A new register is placed beside the base registers that it feeds (``write_clipped`` beside the write enable), or beside those that feed it (the flags beside the capture writer), and fill within 50 um is taken out for the legalizer. Fill that the new cells do not overlap goes back under its own name.
+4. Each new flop joins the nearest leaf of ``reports/spare_leaves.rpt`` that is fed from ``clk_core`` through buffers alone and has fewer than 8 loads, and the chain of the nearest base flop, after that flop. The chain report of the revision is traced again from the scan inputs.
+5. Repair runs with every base cell and net held, except nets that the new loads put over the fanout limit.
+6. The wires of every net whose pins changed are removed inside an incremental global route, and the router completes them. Gaps left by the new cells are filled.
+
+The equivalence check compares the final netlist with the patched RTL, and the frozen table of the sign-off configuration with the base's routed DEF. ``check_clock_change.py`` requires the base's clock tree cells to be unchanged and every new sink to be a listed register on a leaf of the base. The floorplan check holds the chains to the lengths of the revision's report in place of the stitcher's balance, because the new flops join the nearest chains.
 
 Changing the revision
 ---------------------

@@ -9,6 +9,7 @@ act on the arrivals that its reports read (run 06 record), so these figures are
 underated; the sign-off row is derated. Placement and global-route figures use
 ideal clocks, the others propagated clocks. Overflow is the global router's
 total after its extra iterations, and the DRC count is the detailed router's.
+Run 12 is the clip-handling revision, a change on the final layout of run 08.
 
 ===  ========  ============  ==========  ======  ========  ===  ==========  ================
 Run  Reached   Stage         WNS / TNS   Hold    Overflow  DRC  Area (um2)  Record
@@ -34,6 +35,7 @@ Run  Reached   Stage         WNS / TNS   Hold    Overflow  DRC  Area (um2)  Reco
 08             clock tree    +0.560 / 0  +0.100
 08             final         +0.260 / 0  +0.074  0         0    1,592,797   `run 08 record`_
 09   sign-off  sign-off      +0.383 / 0  +0.062  0         0    1,592,797   `run 09 record`_
+12   GDS       revision      +0.252 / 0  +0.052            0    1,595,902   `run 12 record`_
 ===  ========  ============  ==========  ======  ========  ===  ==========  ================
 
 .. _run 01 record: 01_first_layout.rst
@@ -44,3 +46,4 @@ Run  Reached   Stage         WNS / TNS   Hold    Overflow  DRC  Area (um2)  Reco
 .. _run 07 record: 07_first_signoff.rst
 .. _run 08 record: 08_three_lanes.rst
 .. _run 09 record: 09_signoff_three_lanes.rst
+.. _run 12 record: 12_clip_eco.rst

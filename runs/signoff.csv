@@ -16,3 +16,21 @@ homespun_cal,synth_cells,35197
 homespun_cal,timed_endpoints,20450
 homespun_cal,update_overhead_cycles,1386
 homespun_cal,wire_length_um,2.32732e+06
+homespun_cal_eco,bench_code_groups,11
+homespun_cal_eco,bench_lanes,3
+homespun_cal_eco,bench_update_cycles,23914
+homespun_cal_eco,cell_area_um2,634236
+homespun_cal_eco,core_area_um2,3.09824e+06
+homespun_cal_eco,die_area_um2,3.15283e+06
+homespun_cal_eco,eco_instances,224
+homespun_cal_eco,excepted_endpoints,1842
+homespun_cal_eco,exceptions,19
+homespun_cal_eco,hold_slack_ns,0.062293
+homespun_cal_eco,max_delays_ns,8.333
+homespun_cal_eco,period_ns,8.333
+homespun_cal_eco,power_mw,21.8962
+homespun_cal_eco,setup_slack_ns,0.372013
+homespun_cal_eco,synth_cells,35361
+homespun_cal_eco,timed_endpoints,20552
+homespun_cal_eco,update_overhead_cycles,1386
+homespun_cal_eco,wire_length_um,2.3756e+06

@@ -36,7 +36,7 @@ Open items, each listed with its figure in `tb/pending` or `signoff/pending`:
 
 - Mutants: 25 of 30 drawn mutants are caught, one short of the bar. None of the five survivors changes an output that any input sequence reaches.
 - The SRAM clock lead of three macros lies outside 0.6 to 0.8 ns at the slow corner (0.587 to 0.826 ns).
-- The clip-handling revision exists as an RTL and testbench patch that passes its function checks (`eco/`); its layout change is not made yet.
+- The clip-handling revision exists as an RTL and testbench patch that passes its function checks (`eco/`), and as a layout change of 224 added cells on the routed base (run 12), whose final netlist is proved equal to the patched RTL. Its own layout checks pass except the SRAM clock lead of the base.
 - The hand-off views (LEF, Liberty, SPEF, SDC) are not built yet.
 
 The RTL is frozen at three lanes, with the outline given above.
@@ -49,7 +49,7 @@ The test command, which CI runs, is:
 
 It runs the model's tests, the unit testbenches, the sign-off's function checks (lock, design, bench, coverage, mutants), the flow through placement with its floorplan checks, the equivalence check, the early sign-off run, the four-state reset check, the scan shift simulation and the SRAM pin register check, and ends with a line `N passed, N failed`. It takes about 10 minutes.
 
-`make signoff` builds the layout to GDS, runs the project's own layout checks (clock tree, GDS layers, floorplan, scan shift, reset states, SRAM pin registers) and then the whole sign-off, which takes about 45 minutes. Other targets: `make synth`, `place`, `cts`, `route`, `gds` (each stage is redone when the content of its inputs changes), `make equivalence`, `make sim` and `make sim-four-state` (the testbench), `make unit`, `make picture`, and the revision's `make eco-rtl` and `make eco-function`.
+`make signoff` builds the layout to GDS, runs the project's own layout checks (clock tree, GDS layers, floorplan, scan shift, reset states, SRAM pin registers) and then the whole sign-off, which takes about 45 minutes. Other targets: `make synth`, `place`, `cts`, `route`, `gds` (each stage is redone when the content of its inputs changes), `make equivalence`, `make sim` and `make sim-four-state` (the testbench), `make unit`, `make picture`, and the revision's `make eco-rtl`, `make eco-function`, `make eco-layout` (the revision's layout, changed from the base's routed database), `make eco-equivalence`, `make eco-signoff-checks` and `make eco-signoff`.
 
 The project needs the installed `signoff` command, which is its sign-off, the four tools listed in `tools/`, Verilator, OpenROAD, KLayout, Yosys, and Python 3 with NumPy and pytest. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 
