@@ -19,7 +19,7 @@ The sign-off's frozen check agrees (``cells_added=224 cells_removed=0 cells_resi
 Placement and repair
 --------------------
 
-The flags of each port were placed at the median of the base registers of their cones, beside the port's ``sample_data`` registers, and ``write_clipped`` beside the ``write_q`` and ``read_q`` registers that it feeds. The legalizer moved the flip-flops up to 64.7 um, because free rows wide enough for a scan flop lie about that far from the capture column. A first version of the change script moved 14 base cells by a site or two, two clock buffers among them, because repair and its own legalization shift neighbours of new cells unless these are locked. The base cells are therefore locked from the start of the script until the routes are done.
+The flags of each port were placed at the median of the base registers of their cones, beside the port's ``sample_data`` registers, and ``write_clipped`` beside the ``write_q`` and ``read_q`` registers that it feeds. The legalizer moved the flip-flops up to 64.7 um, because free rows wide enough for a scan flop lie about that far from the capture column. A first version of the change script moved 9 base cells by a site or two, two clock buffers among them, because repair and its own legalization shift neighbours of new cells unless these are locked. The base cells are therefore locked from the start of the script until the routes are done.
 
 The copied cones took inputs from registers such as ``u_correlator.result_valid``, whose nets then exceeded the fanout limit of 8. Repair was allowed on those 13 base nets and on the new nets alone. It inserted 24 buffers on 7 nets, and the last step of setup repair one more. Hold repair added nothing and could not reach its 0.1 ns margin on five scan endpoints, the SCD pins of new flags, whose chain data comes on base nets that were held.
 
