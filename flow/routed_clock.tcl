@@ -246,6 +246,55 @@ for {set pass 0} {$pass <= 2} {incr pass} {
 }
 puts $out [format "leads outside %s to %s ns: %d, registers over %s ns: %d" $lead_low $lead_high \
   [llength $leads] $max_insertion [llength $late]]
+
+# The test controls are constants in both modes, so no repair has timed the
+# test-enable net that spans the die to the clock gates. Its slew is repaired
+# here on the extracted wires, with the constants lifted; the finish stage
+# reads the constraints again.
+extract_routes $stage
+foreach mode {shift func} {
+  set_mode $mode
+  unset_case_analysis [get_ports $test_controls]
+}
+set_mode func
+set masters [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set masters $inst [[$inst getMaster] getName]
+}
+global_route -start_incremental
+repair_design
+set cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![dict exists $masters $inst] || [dict get $masters $inst] ne [[$inst getMaster] getName]} {
+    lappend cells $inst
+  }
+}
+puts $out "test-control repair: [llength $cells] cells added or resized"
+if {[llength $cells]} {
+  legalize $cells $fill_cells
+  set nets {}
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  foreach net [lsort -unique $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -verbose
+  detailed_route -output_drc $reports/routed_clock_drc.rpt -bottom_routing_layer Metal2 \
+    -top_routing_layer Metal5 -droute_end_iter $route_iterations
+  check_antennas -report_file $reports/routed_clock_antennas.rpt
+  set stage 5_1_clock
+  write_stage $stage
+} else {
+  global_route -end_incremental
+}
 close $out
 if {$stage eq "5_route"} {
   write_stage 5_1_clock
