@@ -6,7 +6,7 @@ read_db $base/6_final.odb
 read_modes
 set_dont_use $place_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
-read_spef $base/6_final.spef
+read_extraction $base/6_final.spef
 
 global_route -start_incremental -allow_congestion
 
@@ -471,6 +471,21 @@ proc from_port {net port} {
   return 0
 }
 
+# The lead steps after the tree can hang a lead cell on a recorded leaf, and
+# such a net is no longer a leaf.
+proc registers_only {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set cell [lindex [get_lib_cells */[[[$iterm getInst] getMaster] getName]] 0]
+    if {$cell eq "" || ![get_property $cell is_sequential] || [get_property $cell is_clock_gate]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set leaf_report [open $reports/eco_clock_leaves.rpt w]
 puts $leaf_report [format "%-44s %-34s %6s %6s" register leaf sinks um]
 foreach name $new_registers {
@@ -481,7 +496,8 @@ foreach name $new_registers {
   set distance 1e12
   foreach leaf [lsort -unique $leaves] {
     set net [$db_block findNet $leaf]
-    if {$net eq "NULL" || [llength [$net getITerms]] - 1 >= $clock_max_fanout || ![from_port $net $clock]} {
+    if {$net eq "NULL" || [llength [$net getITerms]] - 1 >= $clock_max_fanout || ![from_port $net $clock]
+        || ![registers_only $net]} {
       continue
     }
     lassign [location [[driver_of $net] getInst]] leaf_x leaf_y
@@ -579,18 +595,18 @@ foreach net [$db_block getNets] {
   }
 }
 
-# repair of the new nets alone, because the base is dont_touch
+# repair of the new nets alone, because the base is dont_touch; a resized
+# cell can come back as a new object, so the new cells are found again by name
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
-set repairs {}
+set new_insts {}
 foreach inst [$db_block getInsts] {
-  if {![dict exists $base_insts [$inst getName]] && $inst ni $new_insts} {
-    lappend repairs $inst
+  if {![dict exists $base_insts [$inst getName]]} {
+    lappend new_insts $inst
   }
 }
-lappend new_insts {*}$repairs
 legalize $new_insts
 foreach inst [$db_block getInsts] {
   $inst setDoNotTouch 0
@@ -656,9 +672,12 @@ check_placement -verbose
 
 write_stage 6_final
 write_verilog $results/6_final.v
-extract_parasitics -ext_model_file $env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-write_spef $results/6_final.spef
-read_spef $results/6_final.spef
+
+# extracted from the DEF and scaled by corner, as the base's finish stage does
+file delete $results/6_final.spef
+exec env EXTRACT_DEF=$results/6_final.def EXTRACT_SPEF=$results/6_final.spef \
+  openroad -no_splash -no_init -exit $env(FLOW_DIR)/extract.tcl > $results/logs/6_extract.log 2>@1
+read_extraction $results/6_final.spef
 
 set timing_tag eco
 source $env(FLOW_DIR)/timing.tcl
