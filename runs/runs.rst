@@ -52,6 +52,9 @@ Run  Reached   Stage         WNS / TNS   Hold    Overflow  DRC  Area (um2)  Reco
 14             final         +0.890 / 0  +0.075  0         0    1,605,863   `run 15 record`_
 15   GDS       routed clock                      1         0
 15             final         +0.890 / 0  +0.075  0         0    1,605,854   `run 15 record`_
+16   routed    final         +0.571 / 0  -0.072            0                `run 16 record`_
+17   GDS       routed clock                      0         0
+17             final         +0.890 / 0  +0.075  0         0    1,605,856   `run 16 record`_
 ===  ========  ============  ==========  ======  ========  ===  ==========  ================
 
 Run 13 ran only the function checks, on the RTL of run 09 with a stronger testbench (`run 13 record`_).
@@ -69,3 +72,4 @@ Run 13 ran only the function checks, on the RTL of run 09 with a stronger testbe
 .. _run 12 record: 12_clip_eco.rst
 .. _run 13 record: 13_mutant_survivors.rst
 .. _run 15 record: 15_clock_closure.rst
+.. _run 16 record: 16_test_enable_slew.rst
