@@ -1,7 +1,7 @@
 source $env(FLOW_DIR)/setup.tcl
 set ::clock_tree_built 1
 read_stage 6_final
-read_spef $results/6_final.spef
+read_extraction $results/6_final.spef
 set report [open $reports/late_change.rpt w]
 
 proc path_slack {delay corner args} {
@@ -27,7 +27,7 @@ puts $report ""
 
 # free sinks on the leaves recorded for the new flags
 puts $report "free sinks on the recorded spare leaves"
-puts $report [format "%-8s %-32s %6s %5s" site leaf sinks free]
+puts $report [format "%-8s %-32s %6s %5s  %s" site leaf sinks free kind]
 set leaves [open $reports/spare_leaves.rpt]
 gets $leaves
 set total_free 0
@@ -44,11 +44,20 @@ while {[gets $leaves line] >= 0} {
   set sinks [llength [$net getITerms]]
   incr sinks -1
   set free [expr {$clock_max_fanout - $sinks}]
-  incr total_free $free
-  puts $report [format "%-8s %-32s %6d %5d" $site $leaf $sinks $free]
+  set kind leaf
+  foreach iterm [$net getITerms] {
+    set cell [lindex [get_lib_cells */[[[$iterm getInst] getMaster] getName]] 0]
+    if {![$iterm isOutputSignal] && ($cell eq "" || ![get_property $cell is_sequential] || [get_property $cell is_clock_gate])} {
+      set kind tree
+    }
+  }
+  if {$kind eq "leaf"} {
+    incr total_free $free
+  }
+  puts $report [format "%-8s %-32s %6d %5d  %s" $site $leaf $sinks $free $kind]
 }
 close $leaves
-puts $report "free sinks in total $total_free"
+puts $report "free sinks on leaves that drive registers alone $total_free"
 puts $report ""
 
 # the solver's long angle-to-address chain
