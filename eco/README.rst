@@ -23,7 +23,8 @@ target                  result
 ``eco-equivalence``     the revision's final netlist proved against the patched RTL, with ``scan_en`` at 0
 ``eco-signoff-checks``  the revision's layout checks, with a summary in its ``reports/signoff_checks.rpt``
 ``eco-checks-bad``      the clock tree change and chain length checks, seen to fail on doctored copies
-``eco-signoff``         ``eco-layout``, the layout checks and the whole sign-off of the revision
+``eco-signoff``         ``eco-layout``, the revision's hand-off views in ``build/handoff/homespun_cal_eco/``,
+                        its layout checks and its whole sign-off in ``build/so_eco/``
 ======================  ================================================================================
 
 The revision's design description, ``designs/homespun_cal_eco.json``, and its sign-off configuration, ``signoff/homespun_cal_eco.toml``, name the files of the patched copy. Every bench run gets ``+cases=build/eco/src/tests/cases``, so that the testbench reads its cases from the copy.
@@ -46,14 +47,18 @@ file                        change
 Layout change
 -------------
 
-The revision's layout is made by ``flow/homespun_cal/eco.tcl`` from the base's routed database, ``build/homespun_cal/6_final.odb``, which make rebuilds from the frozen scripts. It finds every object by instance, net or pin name, so it runs again unchanged on a later base database. Its steps are:
+The revision's layout is made by ``flow/homespun_cal/eco.tcl`` from the base's routed database, ``build/homespun_cal/6_final.odb``, which make rebuilds from the frozen scripts, and from the base's wires of each corner. The script finds every object by instance, net or pin name, so a later base needs a change to it only where that base is built differently. The base of run 17 needed two (Run 12: layout change of the clip-handling revision, section Changes for the base of run 17). Its steps are:
 
-1. Registers of the patched netlist that the base lacks are the new ones (16 clip flags and ``write_clipped``). Their fan-in cones are copied from that netlist, without its buffers, and each cone input is taken from the nearest buffered copy of the base register's output that has room under the fanout limit of 8.
-2. Two gates are written by hand at the wrapper's pin registers: ``write_q`` takes its old data and not ``write_clipped``, and ``read_q`` its old data or ``write_clipped`` and ``select``.
-3. Base cells are locked. A new register is placed beside the base registers that it feeds (``write_clipped`` beside the write enable), or beside those that feed it (the flags beside the capture writer), and fill within 50 um is taken out for the legalizer. Fill that the new cells do not overlap goes back under its own name.
-4. Each new flop joins the nearest leaf of ``reports/spare_leaves.rpt`` that is fed from ``clk_core`` through buffers alone and has fewer than 8 loads, and the chain of the nearest base flop, after that flop. The chain report of the revision is traced again from the scan inputs.
-5. Repair runs with every base cell and net held, except nets that the new loads put over the fanout limit.
-6. The wires of every net whose pins changed are removed inside an incremental global route, and the router completes them. Gaps left by the new cells are filled.
+1. The slack at the estimate memory's ``A_WEN`` and ``A_MEN`` pins is reported on the base.
+2. Registers of the patched netlist that the base lacks are the new ones (16 clip flags and ``write_clipped``). Their fan-in cones are copied from that netlist without its buffers. Each cone input is taken from the nearest buffered copy of the base register's output that has room under the fanout limit of 8, and each new register takes the reset net of the nearest base register with the same reset.
+3. Two gates are written by hand at the wrapper's pin registers: ``write_q`` takes its old data and not ``write_clipped``, and ``read_q`` its old data or ``write_clipped`` and ``select``.
+4. Base cells are locked until the routes are done. A new register is placed at the median of the base registers that it feeds, or of those in its fan-in cone where it feeds none, with its gates. Fill within 50 um is taken out for the legalizer, and fill that the new cells do not overlap goes back under its own name.
+5. Each new flop joins the nearest leaf of ``reports/spare_leaves.rpt`` that is fed from ``clk_core`` through buffers alone, has fewer than 8 loads and drives only registers. A leaf that drives a clock gate or a lead cell added after the tree is part of the tree and is passed over. The flop is stitched into the chain of the nearest ``clk_core`` base flop, after that flop.
+6. Repair runs with every base cell and net held, except the base nets that the new loads put over the fanout limit. A cell that repair resizes can come back as a new object, so the new cells are collected again by name and legalized once more. The chain report of the revision is then traced again from the scan inputs.
+7. The wires of every net whose pins changed are removed inside an incremental global route, and the router completes them. Gaps left by the new cells are filled.
+8. The revision's wires are extracted from its DEF and scaled by corner, as the base's finish stage does, and the flow's timing reports are written with the slack at the two enable pins.
+
+Besides the timing reports, the script writes ``eco_changes.rpt`` (cells added, moved and removed, fill, rerouted nets), ``eco_clock_leaves.rpt``, ``eco_scan.rpt``, ``eco_enable_slack_before.rpt``, ``eco_enable_slack_after.rpt`` and ``scan_chains.rpt`` into the revision's ``reports/``.
 
 The equivalence check compares the final netlist with the patched RTL, and the frozen table of the sign-off configuration with the base's routed DEF. ``check_clock_change.py`` requires the base's clock tree cells to be unchanged and every new sink to be a listed register on a leaf of the base. The floorplan check holds the chains to the lengths of the revision's report in place of the stitcher's balance, because the new flops join the nearest chains.
 
