@@ -1,9 +1,9 @@
 Homespun-CAL integration
 ========================
 
-Homespun-CAL is delivered to the chip as a hard block, ``homespun_cal``, laid out flat in IHP SG13G2 with 15 of the kit's single-port SRAMs and about 33,400 logic cells. It runs ``clk_core`` at 120 MHz and the register port on ``clk_reg`` at 30 MHz, asynchronous to each other. Its ports and their behaviour are given in the Homespun-CAL interface document. This document gives what the chip needs to place, supply, clock, time and test the block, for the base revision and the clip-handling revision.
+Homespun-CAL is delivered to the chip as a hard block, ``homespun_cal``, laid out flat in IHP SG13G2 with 15 of the kit's single-port SRAMs and 41,660 standard cells, 1,479 of them tie cells. It runs ``clk_core`` at 120 MHz and the register port on ``clk_reg`` at 30 MHz, asynchronous to each other. Its ports and their behaviour are given in the Homespun-CAL interface document. This document gives what the chip needs to place, supply, clock, time and test the block, for the base revision and the clip-handling revision.
 
-Figures are taken from layout run 08 (the routed layout and the hand-off views built from it) and sign-off run 09, as named in each table. They will be replaced by those of the final run.
+Figures are taken from layout run 17 (the routed base and the hand-off views built from it), from the clip-handling revision laid out on that base, and from sign-off run 18 where it has reported, as named in each table.
 
 Outline and keep-out
 --------------------
@@ -54,28 +54,28 @@ The chip's own drop to the block's straps adds to the block's, and both must sta
 Clocks
 ------
 
-Both clock pins are on the south edge. The block's clock trees start at its pins, so the chip's tree must treat each clock pin as a sink with the insertion delay below. The port budgets count from the mean arrival at the block's registers (see Port timing), so that is the figure to balance against the chip's registers. The SRAM clock pins lead the registers by 0.6 to 0.8 ns (Homespun-CAL implementation plan, section SRAM timing), which is inside the block and needs nothing from the chip.
+Both clock pins are on the south edge. The block's clock trees start at its pins, so the chip's tree must treat each clock pin as a sink with the insertion delay below. The port budgets count from the mean arrival at the block's registers (see Port timing), so that is the figure to balance against the chip's registers. The SRAM clock pins lead the registers at their address, data and enable pins by 0.636 to 0.747 ns at the slow corner, within the window of the Homespun-CAL implementation plan (section SRAM timing). This is inside the block and needs nothing from the chip.
 
-==========  =======  ====================  ==================  ==================
-clock       corner   mean arrival at the   earliest sink (ns)  latest sink (ns)
-                     registers (ns)
-==========  =======  ====================  ==================  ==================
-clk_core    slow     1.569                 0.603               1.550
-clk_core    typical  0.975                 0.379               0.966
-clk_core    fast     0.628                 0.255               0.636
-clk_reg     slow     0.683                 0.585               0.632
-clk_reg     typical  0.430                 0.369               0.406
-clk_reg     fast     0.288                 0.252               0.275
-==========  =======  ====================  ==================  ==================
+==========  =======  ============  ===============  ===========  =============
+clock       corner   mean arrival  latest register  latest SRAM  register skew
+                     (ns)          (ns)             pin (ns)     (ns)
+==========  =======  ============  ===============  ===========  =============
+clk_core    slow     1.803         1.990            1.255        0.191
+clk_core    typical  1.131         1.252            0.789        0.131
+clk_core    fast     0.745         0.828            0.521        0.096
+clk_reg     slow     0.728         0.778                         0.020
+clk_reg     typical  0.457         0.496                         0.023
+clk_reg     fast     0.307         0.335                         0.019
+==========  =======  ============  ===============  ===========  =============
 
-The mean arrival is that of sign-off run 09, with the 5% late and early derates and an ``sg13g2_buf_4`` driving the pin. The earliest and latest sinks are the minimum and maximum clock tree paths of the timing models of layout run 08, at a 0 ns transition on the pin and without derates, and count clock gates and SRAM clock pins as sinks. The register skew is 0.210 ns (sign-off run 09).
+The figures are those of the base, layout run 17, with the 5% derates and an ``sg13g2_buf_4`` driving the pin. The mean arrival was computed for the hand-off views on their parasitics, and the other columns come from the clock reports of the layout checks, which met every target in all six scenes. In the clip-handling revision ``clk_core`` arrives up to 5 ps later. Its mean arrival is 1.806, 1.133 and 0.746 ns, its latest register 1.995, 1.255 and 0.829 ns and its register skew 0.195, 0.134 and 0.097 ns at the slow, typical and fast corners. Its SRAM pins and ``clk_reg`` are as in the base.
 
-``clk_core`` has a pin capacitance of 79 fF and ``clk_reg`` 29 fF, most of it the wire from the pin to the root buffer.
+The timing models give the clock tree paths without derates. At the slow corner, with a 0 ns transition on the pin, they run from 0.999 to 1.836 ns on ``clk_core`` and from 0.639 to 0.679 ns on ``clk_reg`` (rising edge, base), and count clock gates and SRAM clock pins as sinks. In the slow model ``clk_core`` has a pin capacitance of 33.8 fF and ``clk_reg`` 29.9 fF.
 
 Port timing
 -----------
 
-The block was signed off with the following budgets and environment. An input budget is the time that the outside path takes after the clock edge, and an output budget the time that it needs before the next edge. Every budget counts from the mean clock arrival at the block's registers, so the chip must add the mean arrival of the table above to have them at the clock pin. For example, a capture input may arrive up to 3.3 + 1.569 = 4.869 ns after the ``clk_core`` edge at the block's pin at the slow corner.
+The block was signed off with the following budgets and environment. An input budget is the time that the outside path takes after the clock edge, and an output budget the time that it needs before the next edge. Every budget counts from the mean clock arrival at the block's registers, so the chip must add the mean arrival of the table above to have them at the clock pin. For example, a capture input may arrive up to 3.3 + 1.803 = 5.103 ns after the ``clk_core`` edge at the block's pin at the slow corner.
 
 Functional mode (``scan_en`` and ``test_mode`` low):
 
@@ -106,12 +106,12 @@ uncertainty, hold                  0.05 ns
 on-chip variation                  5% late and early derates on cells and nets
 =================================  ==============================================================
 
-``wgt_ready`` drives the load enable of the weight output register directly, so its hold requirement is the largest of the inputs: counted from the block's clock pin, it must hold 0.51 ns after the ``clk_core`` edge at the slow corner and 0.23 ns at the fast one (flat block of layout run 08, no driver).
+``wgt_ready`` drives the load enable of the weight output register directly, so its hold requirement is the largest of the inputs: counted from the block's clock pin, it must hold 1.16 ns after the ``clk_core`` edge at the slow corner, 0.75 ns at the typical and 0.51 ns at the fast one. These figures are from the flat block of layout run 17 without a driver, and the revision's are the same. Behind an ``sg13g2_buf_4`` they become 1.22, 0.79 and 0.54 ns.
 
 Timing models
 ~~~~~~~~~~~~~
 
-Each revision has a Liberty model for the slow, typical and fast corners, each written in a session that read only that corner, for the functional mode and from the block's SDC without its driving cell. The models were generated with the kit's cell libraries, as the layout flow reads them. Sign-off reads other copies of the same libraries, in which the block's port paths are up to 0.13 ns faster in setup and 0.04 ns in hold at the slow corner (layout run 08), so the models are pessimistic by that much against sign-off.
+Each revision has a Liberty model for the slow, typical and fast corners, each written in a session that read only that corner, for the functional mode and from the block's SDC without its driving cell. The models were generated with the kit's cell libraries, as the layout flow reads them. Sign-off reads other copies of the same libraries, in which the block's port paths were up to 0.13 ns faster in setup and 0.04 ns in hold at the slow corner, so the models are pessimistic by that much against sign-off. This was measured on layout run 08 and has not been measured again on run 17.
 
 The model's setup and hold checks include the block's 5% derates, and its delays (clock to output, clock tree paths) do not. The chip must derate the model's delays as it derates its own cells. The reset pins carry only the 8.333 ns bound, which the model holds as a setup check against ``clk_core``, and the scan and test pins have no arcs in the functional model.
 
@@ -120,12 +120,12 @@ The models were checked against the flat block in OpenSTA, with the netlist and 
 =======  ================  ================  ================  ================
 corner   setup, no driver  hold, no driver   setup, driven     hold, driven
 =======  ================  ================  ================  ================
-slow     -0.003 to +0.000  -0.036 to +0.001  -0.013 to +0.008  -0.045 to +0.008
-typical  -0.002 to +0.000  -0.021 to +0.000  -0.010 to +0.007  -0.029 to +0.007
-fast     -0.001 to +0.000  -0.015 to +0.000  -0.009 to +0.007  -0.023 to +0.007
+slow     -0.001 to +0.000  -0.000 to +0.000  -0.006 to +0.004  -0.005 to +0.004
+typical  -0.001 to +0.000  -0.001 to +0.000  -0.005 to +0.003  -0.004 to +0.003
+fast     -0.001 to +0.000  -0.000 to +0.000  -0.004 to +0.002  -0.003 to +0.002
 =======  ================  ================  ================  ================
 
-Differences are in ns, for layout run 08. The largest pessimism is on ``wgt_ready`` hold. Behind a driver the model reads up to 8 ps optimistic on input setup and output hold, because the driver sees the clock pin's wire as one capacitance and is slower there than on the distributed wire. The chip must keep 10 ps of margin on these checks at the block's ports. The check accepts a model that is at most 5 ps optimistic without a driver, 15 ps with one, and 50 ps pessimistic.
+Differences are in ns, for the base of layout run 17. Those of the clip-handling revision agree with them within 1 ps. Behind a driver the model reads up to 4 ps optimistic on input setup and output hold, because the driver sees the clock pin's wire as one capacitance and is slower there than on the distributed wire. The chip must keep 10 ps of margin on these checks at the block's ports. The check accepts a model that is at most 5 ps optimistic without a driver, 15 ps with one, and 50 ps pessimistic, and the models of both revisions passed all 2,340 comparisons.
 
 Resets
 ------
@@ -144,16 +144,19 @@ Scan
 
 Scan is full, with 16 chains of the block's flip-flops stitched by placement. Chains 0 to 14 hold ``clk_core`` flip-flops and chain 15 the ``clk_reg`` flip-flops, so no chain crosses a clock. ``test_mode`` high bypasses the reset synchronizers and opens the clock gates, and ``scan_en`` high shifts every chain by one flip-flop on each rising edge of its clock. The tester shifts at 25 MHz on both clocks. ``scan_out[k]`` is low while ``test_mode`` is low, and both must be low in functional operation.
 
-==================  ====================  ======================================================
-revision            chains                length (flip-flops)
-==================  ====================  ======================================================
-base                15 in ``clk_core``    292 (chains 0, 1, 3, 5, 7, 9, 11, 13), 293 (2, 4, 6, 8, 10, 12, 14)
-base                1 in ``clk_reg``      134 (chain 15)
-base                total                 4,521
-clip-handling       16                    the base's, with 17 more flip-flops in the nearest chains, lengths from the revision's layout
-==================  ====================  ======================================================
+====================  ========  =====  =============
+chains                clock     base   clip-handling
+====================  ========  =====  =============
+0                     clk_core  292    300
+1                     clk_core  292    300
+2                     clk_core  293    294
+3, 5, 7, 9, 11, 13    clk_core  292    292
+4, 6, 8, 10, 12, 14   clk_core  293    293
+15                    clk_reg   134    134
+all 16                          4,521  4,538
+====================  ========  =====  =============
 
-The base lengths are those of layout run 08, shifted end to end in simulation on its netlist.
+Lengths are in flip-flops, from the base of layout run 17 and the revision laid out on it, and every chain of each was shifted end to end in simulation on its final netlist. The revision's 17 new flip-flops join chains 0 to 2 (Run 12: layout change of the clip-handling revision, section Clock leaves and scan chains), so its test patterns must be generated from its own netlist.
 
 The SRAMs' test inputs are tied inside the block, so their built-in test interface cannot be reached from the ports. The memories are written and read only through the functional paths.
 
@@ -179,7 +182,7 @@ What the chip must do
 Revisions
 ---------
 
-The clip-handling revision is made by a layout change on the routed base. Its outline, pins, power grid and clock tree are those of the base, so the abstract is expected to be the same. Its netlist, parasitics, timing models and scan chains change, and the chip must take all of its views from the revision's own set.
+The clip-handling revision is made by a layout change on the routed base of layout run 17. Its outline, pins, power grid and clock tree are those of the base, and its abstract is the same as the base's apart from the note on its first line. Its netlist, parasitics, timing models and scan chains change, and the chip must take all of its views from the revision's own set.
 
 =====================  ============================  ================================================================
 item                   base                          clip-handling revision
@@ -187,16 +190,18 @@ item                   base                          clip-handling revision
 function               as specified                  estimates of a clipped capture subband are not written (Homespun-CAL clip-handling revision)
 ports and registers    as specified                  unchanged
 outline, pins, grid    as above                      unchanged, frozen by its sign-off
-clock tree             as above                      unchanged, with 17 more flip-flops on existing leaves
+clock tree             as above                      unchanged, with 17 more flip-flops on nine existing ``clk_core`` leaves
+standard cells         41,660                        41,907 (247 added, none moved or removed)
 flip-flops             4,521                         4,538
-scan chains            16                            16, longer by 17 flip-flops in all
-hand-off views         built (layout run 08)         not built until its layout change exists
+scan chains            16                            16, chains 0 and 1 longer by 8 and chain 2 by 1
+clock insertion        1.990 ns (slow)               1.995 ns (slow)
+hand-off views         built (layout run 17)         built (revision on layout run 17)
 =====================  ============================  ================================================================
 
 Hand-off files
 --------------
 
-``make handoff`` writes the views of the base into ``build/handoff/homespun_cal/``, and ``make handoff REVISION=homespun_cal_eco`` those of the clip-handling revision into ``build/handoff/homespun_cal_eco/``, from the final database of each. The abstract and the timing models are also committed in ``handoff/homespun_cal/`` (and ``handoff/homespun_cal_eco/``), where sign-off holds them equal to the ones built from the layout.
+``make handoff`` writes the views of the base into ``build/handoff/homespun_cal/``, and ``make handoff REVISION=homespun_cal_eco`` those of the clip-handling revision into ``build/handoff/homespun_cal_eco/``, from the final database of each. ``make eco-signoff`` builds the revision's set before its sign-off. Both sets have been built from the layouts named above. The abstract and the timing models are also committed in ``handoff/homespun_cal/`` (and ``handoff/homespun_cal_eco/``), where sign-off holds them equal to the ones built from the layout.
 
 ============================  ==============================================================================
 file                          content
