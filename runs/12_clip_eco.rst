@@ -21,7 +21,7 @@ The change report gives these counts (``added cells 247``, ``moved cells 0``, ``
 Changes for the base of run 17
 ------------------------------
 
-The change script of run 08 failed twice on the database of run 17.
+The change script that made the first revision failed twice on the database of run 17.
 
 Hold repair resized a new cell, and the database returned the resized cell as a new object. The script still held the old object in its list of new cells when it legalized them a second time, and it stopped there. The list is now built again after repair from every instance whose name the base lacks.
 
@@ -39,10 +39,10 @@ The copied cones put 12 base nets over the fanout limit of 8, among them ``_0578
 Timing
 ------
 
-Timing from the flow's reports on extracted wires, base and revision:
+Figures from the flow's reports on extracted wires, base and revision:
 
 ==========================  =============  ==============
-figure                      run 17 (base)  run 12 (final)
+figure                      run 17 (base)  revision
 ==========================  =============  ==============
 setup WNS, slow             +0.890 ns      +0.871 ns
 hold WNS, fast              +0.075 ns      +0.078 ns
@@ -54,7 +54,7 @@ design area                 1,605,856 um2  1,608,991 um2
 signal wire                 2,268,401 um   2,319,647 um
 ==========================  =============  ==============
 
-The worst setup path now starts at ``u_sequencer.pass_start`` and ends at ``u_solver.word_state[0]`` (+0.871 ns). It runs through the new buffers on ``_0578_``, whose driver sees 0.157 pF at a slew of 0.82 ns. The base's worst path into ``u_solver`` had +0.975 ns. The worst hold path in both modes is a base path (``u_correlator.first_pipe[2]`` to ``u_correlator.g_lane[2].u_lane.term_i[13]``, +0.078 ns), as in the base. The flow reports the shift mode as a summary only, so the path behind the lower shift setup slack is not recorded here.
+The worst setup path now starts at ``u_sequencer.pass_start`` and ends at ``u_solver.word_state[0]`` (+0.871 ns). It runs through the new buffers on ``_0578_``, whose driver sees 0.157 pF at a slew of 0.82 ns. The base's worst path into ``u_solver`` had +0.975 ns. The worst functional hold path is a base path too (``u_correlator.first_pipe[2]`` to ``u_correlator.g_lane[2].u_lane.term_i[13]``, +0.078 ns). The flow reports the shift mode as a summary only, so the paths behind its figures, the lower shift setup slack among them, are not recorded here.
 
 The paths into the new registers are short. ``write_clipped`` has +2.052 ns of setup slack at the slow corner and the flags +3.622 to +4.350 ns. The gated input of ``read_q`` fell from +4.614 to +4.409 ns and that of ``write_q`` from +6.914 to +6.676 ns.
 
@@ -114,7 +114,7 @@ clknet_leaf_99_clk_core      ``write_clipped``        7
 Each new flop was stitched after the nearest base flop of a ``clk_core`` chain, 3.8 to 11.9 um away, and the revision's chain report was traced again from the scan inputs:
 
 =====  =============  ==============  ===================================================
-chain  run 17 (base)  run 12 (final)  new flops
+chain  run 17 (base)  revision        new flops
 =====  =============  ==============  ===================================================
 0      292            300             port 0 flags 0, 3, 4, 5, 7 and port 1 flags 3, 4, 7
 1      292            300             port 0 flags 1, 2, 6 and port 1 flags 0, 1, 2, 5, 6
@@ -169,4 +169,4 @@ Its power on the workload was 21.90 mW (run 09: 21.78 mW), and DRC without the d
 Open items
 ----------
 
-The worst hold slack of the revision (+0.078 ns) is under the flow's 0.1 ns margin, as the base's is. It lies on base paths, which the change script holds. The sign-off figures of the final revision wait for run 18, and the frozen check there is the only count of resized base cells.
+The worst hold slack of the revision (+0.078 ns in both modes) is under the flow's 0.1 ns margin, as the base's is. The worst functional hold path is a base path, which the change script holds, and the shift mode's worst path was not looked at. The sign-off figures of the final revision wait for run 18, and the frozen check there is the only count of resized base cells.
