@@ -54,7 +54,7 @@ The chip's own drop to the block's straps adds to the block's, and both must sta
 Clocks
 ------
 
-Both clock pins are on the south edge. The block's clock trees start at its pins, so the chip's tree must treat each clock pin as a sink with the insertion delay below. The port budgets count from the mean arrival at the block's registers (see Port timing), so that is the figure to balance against the chip's registers. The SRAM clock pins lead the registers at their address, data and enable pins by 0.636 to 0.747 ns at the slow corner, within the window of the Homespun-CAL implementation plan (section SRAM timing). This is inside the block and needs nothing from the chip.
+Both clock pins are on the south edge. The block's clock trees start at its pins, so the chip's tree must treat each clock pin as a sink with the insertion delay below. The port budgets count from the mean arrival at the block's registers (see Port timing), so that is the figure to balance against the chip's registers. Each SRAM clock pin leads the mean arrival of the registers that drive and capture its data by 0.636 to 0.747 ns at the slow corner, within the window of the Homespun-CAL implementation plan (section SRAM timing). This is inside the block and needs nothing from the chip.
 
 ==========  =======  ============  ===============  ===========  =============
 clock       corner   mean arrival  latest register  latest SRAM  register skew
