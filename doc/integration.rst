@@ -1,7 +1,7 @@
 Homespun-CAL integration
 ========================
 
-Homespun-CAL is delivered to the chip as a hard block, ``homespun_cal``, laid out flat in IHP SG13G2 with 15 of the kit's single-port SRAMs and 41,660 standard cells, 1,479 of them tie cells. It runs ``clk_core`` at 120 MHz and the register port on ``clk_reg`` at 30 MHz, asynchronous to each other. Its ports and their behaviour are given in the Homespun-CAL interface document. This document gives what the chip needs to place, supply, clock, time and test the block, for the base revision and the clip-handling revision.
+Homespun-CAL is delivered to the chip as a hard block, ``homespun_cal``, laid out flat in IHP SG13G2 with 15 of the kit's single-port SRAMs and 33,404 logic cells (41,660 cells as placed, with buffers, clock cells and tie cells). It runs ``clk_core`` at 120 MHz and the register port on ``clk_reg`` at 30 MHz, asynchronous to each other. Its ports and their behaviour are given in the Homespun-CAL interface document. This document gives what the chip needs to place, supply, clock, time and test the block, for the base revision and the clip-handling revision.
 
 Figures are taken from layout run 17 (the routed base and the hand-off views built from it), from the clip-handling revision laid out on that base, and from sign-off run 18 where it has reported, as named in each table.
 
@@ -40,14 +40,14 @@ The block has one supply, ``VDD`` at 1.2 V nominal (1.08 V at the slow corner), 
 
 The chip's grid must connect to every strap from TopMetal2, with TopVia2 arrays where its straps cross them. The drop inside the block was computed with every strap held at the supply, so a strap left unconnected or fed from one end only is not covered by it. Crossings at most 200 um apart along each strap keep the drop along TopMetal1 itself under 0.2 mV. At 171 mW (the upper figure of the Homespun-CAL implementation plan, section Power grid) the 15 full-height ``VDD`` straps alone would carry about 10 mA each, or 6.7 uA/um, and a 4 um strap of 5.3 mohm/um drops i r L^2 / 8 = 0.18 mV between crossings 200 um apart.
 
-===================================  ==============================  ===============
+===================================  ==============================  ====================
 figure                               value                           source
-===================================  ==============================  ===============
-static drop, ``VDD``                 0.778 mV (0.065% of 1.2 V)      sign-off run 09
-static drop, ``VSS``                 0.576 mV (0.048%)               sign-off run 09
+===================================  ==============================  ====================
+static drop, ``VDD``                 1.09 mV (0.091% of 1.2 V)       sign-off run 18, base
+static drop, ``VSS``                 0.52 mV (0.044%)                sign-off run 18, base
 limit, each rail                     3%                              specification
-power on the workload run            21.8 mW at the typical corner   sign-off run 09
-===================================  ==============================  ===============
+power on the workload run            22.4 mW at the typical corner   sign-off run 18, base
+===================================  ==============================  ====================
 
 The chip's own drop to the block's straps adds to the block's, and both must stay within the chip's 3% budget.
 
@@ -60,22 +60,22 @@ Both clock pins are on the south edge. The block's clock trees start at its pins
 clock       corner   mean arrival  latest register  latest SRAM  register skew
                      (ns)          (ns)             pin (ns)     (ns)
 ==========  =======  ============  ===============  ===========  =============
-clk_core    slow     1.803         1.990            1.255        0.191
-clk_core    typical  1.131         1.252            0.789        0.131
-clk_core    fast     0.745         0.828            0.521        0.096
+clk_core    slow     1.806         1.990            1.255        0.191
+clk_core    typical  1.134         1.252            0.789        0.131
+clk_core    fast     0.746         0.828            0.521        0.096
 clk_reg     slow     0.728         0.778                         0.020
-clk_reg     typical  0.457         0.496                         0.023
+clk_reg     typical  0.458         0.496                         0.023
 clk_reg     fast     0.307         0.335                         0.019
 ==========  =======  ============  ===============  ===========  =============
 
-The figures are those of the base, layout run 17, with the 5% derates and an ``sg13g2_buf_4`` driving the pin. The mean arrival was computed for the hand-off views on their parasitics, and the other columns come from the clock reports of the layout checks, which met every target in all six scenes. In the clip-handling revision ``clk_core`` arrives up to 5 ps later. Its mean arrival is 1.806, 1.133 and 0.746 ns, its latest register 1.995, 1.255 and 0.829 ns and its register skew 0.195, 0.134 and 0.097 ns at the slow, typical and fast corners. Its SRAM pins and ``clk_reg`` are as in the base.
+The figures are those of the base, layout run 17, with the 5% derates and an ``sg13g2_buf_4`` driving the pin. The mean arrival is that of sign-off run 18, and the other columns come from the clock reports of the layout checks, which met every target in all six scenes. Sign-off reports a clock skew of 0.182 ns. In the clip-handling revision ``clk_core`` arrives up to 5 ps later. Its mean arrival, as computed for its hand-off views, is 1.806, 1.133 and 0.746 ns, its latest register 1.995, 1.255 and 0.829 ns and its register skew 0.195, 0.134 and 0.097 ns at the slow, typical and fast corners. Its SRAM pins and ``clk_reg`` are as in the base.
 
 The timing models give the clock tree paths without derates. At the slow corner, with a 0 ns transition on the pin, they run from 0.999 to 1.836 ns on ``clk_core`` and from 0.639 to 0.679 ns on ``clk_reg`` (rising edge, base), and count clock gates and SRAM clock pins as sinks. In the slow model ``clk_core`` has a pin capacitance of 33.8 fF and ``clk_reg`` 29.9 fF.
 
 Port timing
 -----------
 
-The block was signed off with the following budgets and environment. An input budget is the time that the outside path takes after the clock edge, and an output budget the time that it needs before the next edge. Every budget counts from the mean clock arrival at the block's registers, so the chip must add the mean arrival of the table above to have them at the clock pin. For example, a capture input may arrive up to 3.3 + 1.803 = 5.103 ns after the ``clk_core`` edge at the block's pin at the slow corner.
+The block was signed off with the following budgets and environment. An input budget is the time that the outside path takes after the clock edge, and an output budget the time that it needs before the next edge. Every budget counts from the mean clock arrival at the block's registers, so the chip must add the mean arrival of the table above to have them at the clock pin. For example, a capture input may arrive up to 3.3 + 1.806 = 5.106 ns after the ``clk_core`` edge at the block's pin at the slow corner.
 
 Functional mode (``scan_en`` and ``test_mode`` low):
 
@@ -172,8 +172,8 @@ SRAM pin                                                                        
 What the chip must do
 ---------------------
 
-- Metal fill. The block has no fill, and its density was not checked at sign-off (sign-off run 09, DRC without the density rules). The chip's fill must cover the block and its keep-out on every layer, and the chip's density check covers them.
-- Antennas at the boundary. The block's own nets pass the antenna rules (sign-off run 09, 0 nets), which covers the wiring inside the block only. A chip net into a block input ends on the gate of that input's buffer, whose area the LEF gives, so the chip's antenna repair must read the LEF's antenna figures and the chip's antenna check must be run on the merged GDS.
+- Metal fill. The block has no fill, and its density was not checked at sign-off (sign-off run 18, DRC without the density rules). The chip's fill must cover the block and its keep-out on every layer, and the chip's density check covers them.
+- Antennas at the boundary. The block's own nets pass the antenna rules (sign-off run 18, 0 nets), which covers the wiring inside the block only. A chip net into a block input ends on the gate of that input's buffer, whose area the LEF gives, so the chip's antenna repair must read the LEF's antenna figures and the chip's antenna check must be run on the merged GDS.
 - Supplies. Connect every TopMetal1 strap from TopMetal2 as described under Power.
 - Clocks. Balance each clock pin with the mean arrival of the table under Clocks.
 - Derates. Apply the chip's cell derates to the timing model's delays.
