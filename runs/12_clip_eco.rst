@@ -1,7 +1,7 @@
 Run 12: layout change of the clip-handling revision
 ===================================================
 
-The clip-handling revision is laid out as a change on the routed base database (``make eco-layout``). It was first made on the base of run 08, where it added 224 cells and rerouted 360 nets. The figures below are those of the final revision, made on the routed database of run 17. The change script ran with the two fixes described under Changes for the base of run 17. They were committed after the run, in 074636d, so the summary of the revision's layout checks names f156467, the commit of the checkout at the time.
+The clip-handling revision is laid out as a change on the routed base database (``make eco-layout``). It was first made on the base of run 08, where it added 224 cells, rerouted 360 nets and was signed off with +0.372 ns setup and +0.062 ns hold. The figures below are those of the final revision, made on the routed database of run 17. The change script ran with the two fixes described under Changes for the base of run 17. They were committed after the run, in 074636d, so the summary of the revision's layout checks names f156467, the commit of the checkout at the time.
 
 The patched copy was synthesized with the base's script, and the change script found the 17 registers that the base lacks, the 16 clip flags of ``u_capture`` and ``u_estimate.write_clipped``. Their fan-in cones gave 180 gates to copy, with the synthesis buffers left to repair. The gate on the estimate memory's write pin became two gates at the wrapper's ``write_q`` and ``read_q`` registers, because the wrapper registers ``select & write`` and ``select & ~write`` there.
 
@@ -16,7 +16,7 @@ added                                      247
 moved or removed base cells                0
 =========================================  =====
 
-The change report gives these counts (``added cells 247``, ``moved cells 0``, ``removed cells 0``), which is within the bound of 300 on the eco_instances goal. Fill is counted apart. 294 fill cells were taken out where the new cells went, and 56 were placed in the gaps that they left. The change report does not count resized base cells. Repair could reach only the new cells and the nets named below, and the frozen check of the revision's sign-off (run 18) compares every cell with the base.
+The change report gives these counts (``added cells 247``, ``moved cells 0``, ``removed cells 0``), which is within the bound of 300 on the eco_instances goal. Fill is counted apart. 294 fill cells were taken out where the new cells went, and 56 were placed in the gaps that they left. The frozen check of sign-off run 18 agrees, with 247 cells added and none removed, resized or moved.
 
 Changes for the base of run 17
 ------------------------------
@@ -54,7 +54,7 @@ design area                 1,605,856 um2  1,608,991 um2
 signal wire                 2,268,401 um   2,319,647 um
 ==========================  =============  ==============
 
-The worst setup path now starts at ``u_sequencer.pass_start`` and ends at ``u_solver.word_state[0]`` (+0.871 ns). It runs through the new buffers on ``_0578_``, whose driver sees 0.157 pF at a slew of 0.82 ns. The base's worst path into ``u_solver`` had +0.975 ns. The worst functional hold path is a base path too (``u_correlator.first_pipe[2]`` to ``u_correlator.g_lane[2].u_lane.term_i[13]``, +0.078 ns). The flow reports the shift mode as a summary only, so the paths behind its figures, the lower shift setup slack among them, are not recorded here.
+The worst setup path now starts at ``u_sequencer.pass_start`` and ends at ``u_solver.word_state[0]`` (+0.871 ns). It runs through the new buffers on ``_0578_``, whose driver sees 0.157 pF at a slew of 0.82 ns. The base's worst path into ``u_solver`` had +0.975 ns. The worst functional hold path is a base path too (``u_correlator.first_pipe[2]`` to ``u_correlator.g_lane[2].u_lane.term_i[13]``, +0.078 ns). The lower shift figure is a recovery check. In scan shift ``rst_core_n`` reaches every flip-flop through the reset bypass, and the new flags take the reset net of a nearby base register. Sign-off run 18 finds the worst of these paths at ``u_capture.g_port[0].clipped[6]`` (+1.714 ns), where the base's ends at ``u_capture.g_port[1].count[0]`` (+2.172 ns). The functional recovery check of the same flag has +1.147 ns (base +1.577 ns).
 
 The paths into the new registers are short. ``write_clipped`` has +2.052 ns of setup slack at the slow corner and the flags +3.622 to +4.350 ns. The gated input of ``read_q`` fell from +4.614 to +4.409 ns and that of ``write_q`` from +6.914 to +6.676 ns.
 
@@ -77,7 +77,7 @@ A_MEN   fast      +7.388        +7.383        +0.172        +0.177
 Routing
 -------
 
-The wires of the 382 nets whose pins changed were removed inside an incremental global route. It left an overflow of 20, and the global router routed those nets again together with the nets around the congestion. The detailed router's violations then fell as follows:
+The wires of the 382 nets whose pins changed were removed inside an incremental global route (the sign-off counts 522 rerouted nets, since the router also moved wires of neighbours). It left an overflow of 20, and the global router routed those nets again together with the nets around the congestion. The detailed router's violations then fell as follows:
 
 =========  ==========
 iteration  violations
@@ -149,24 +149,40 @@ The SRAM clock leads of the revision lie between 0.639 and 0.759 ns at the slow 
 Sign-off
 --------
 
-The whole sign-off of the final revision is part of run 18, which also builds the revision's hand-off views. Its figures are not yet recorded here. The revision's timing models were checked against its flat block at three corners, with and without a driver on the inputs, and passed 2,340 of 2,340 comparisons.
+The whole sign-off of the revision ran in run 18, after its hand-off views were built, and passed every check that applies. Its timing models were checked against its flat block at three corners, with and without a driver on the inputs, and passed 2,340 of 2,340 comparisons::
 
-The first revision, on the base of run 08, was signed off with the following slack in ns (extracted wires, 5% derates), against the base's sign-off of run 09:
+  frozen     placement 0 changes, clock_tree 0 changes (17 new sinks allowed)
+  goals      eco_instances 247 (at most 300)
+  mutants    86.667 % (at least 85), 26 of 30 caught
+  equiv      4538 of 4538 registers' next states proved equal to the synthesised netlist
 
-=====  ========  ==============  ==============  ==============  ==============
-mode   corner    setup, run 09   setup, run 12   hold, run 09    hold, run 12
-=====  ========  ==============  ==============  ==============  ==============
-func   slow      +0.383          +0.372          +0.250          +0.247
-func   typical   +2.097          +2.095          +0.139          +0.139
-func   fast      +2.705          +2.704          +0.062          +0.062
-shift  slow      +2.171          +2.173
-shift  typical   +4.720          +4.718
-shift  fast      +6.097          +6.098
-=====  ========  ==============  ==============  ==============  ==============
+The record check was not applied. The run wrote the revision's figures into the sign-off table instead of comparing them, and that table is not part of this record. Mutants pass on the revision, 26 of 30 caught, because the clip run reaches the solver's no-estimate flag, which the base's testbench never does. The base's sign-off in the same run catches 25 of 30 and is left open on that check.
 
-Its power on the workload was 21.90 mW (run 09: 21.78 mW), and DRC without the density rules, LVS and the router's checker found nothing.
+Slack in ns from sign-off run 18, with extracted wires and 5% derates. The setup columns include the recovery checks, which set the shift figures.
+
+=====  ========  ============  ============  ============  ============
+mode   corner    setup, base   setup, rev.   hold, base    hold, rev.
+=====  ========  ============  ============  ============  ============
+func   slow      +0.890        +0.872        +0.254        +0.279
+func   typical   +2.385        +2.383        +0.142        +0.154
+func   fast      +2.913        +2.912        +0.076        +0.078
+shift  slow      +2.172        +1.714        +0.254        +0.279
+shift  typical   +4.546        +4.285        +0.142        +0.154
+shift  fast      +5.902        +5.740        +0.076        +0.078
+=====  ========  ============  ============  ============  ============
+
+=============================  =====================  =====================
+figure                         base                   revision
+=============================  =====================  =====================
+power on the workload          22.42 mW               22.56 mW
+static drop, ``VDD``           1.09 mV (0.091%)       1.10 mV (0.091%)
+static drop, ``VSS``           0.52 mV (0.044%)       0.52 mV (0.044%)
+signal wire                    2,268,444 um           2,319,648 um
+=============================  =====================  =====================
+
+DRC (without the density rules, as for the base), LVS, the antenna check and the router's checker find nothing on the revision. The SRAMs are black boxes to DRC and LVS.
 
 Open items
 ----------
 
-The worst hold slack of the revision (+0.078 ns in both modes) is under the flow's 0.1 ns margin, as the base's is. The worst functional hold path is a base path, which the change script holds, and the shift mode's worst path was not looked at. The sign-off figures of the final revision wait for run 18, and the frozen check there is the only count of resized base cells.
+The worst hold slack of the revision in the flow's reports (+0.078 ns in both modes) is under the flow's 0.1 ns margin, as the base's is. It lies on a base path, which the change script holds.
