@@ -3,7 +3,7 @@ Homespun-CAL integration
 
 Homespun-CAL is delivered to the chip as a hard block, ``homespun_cal``, laid out flat in IHP SG13G2 with 15 of the kit's single-port SRAMs and 33,404 logic cells (41,660 cells as placed, with buffers, clock cells and tie cells). It runs ``clk_core`` at 120 MHz and the register port on ``clk_reg`` at 30 MHz, asynchronous to each other. Its ports and their behaviour are given in the Homespun-CAL interface document. This document gives what the chip needs to place, supply, clock, time and test the block, for the base revision and the clip-handling revision.
 
-Figures are taken from layout run 17 (the routed base and the hand-off views built from it), from the clip-handling revision laid out on that base, and from sign-off run 18 where it has reported, as named in each table.
+Figures are taken from layout run 17 (the routed base and the hand-off views built from it), from the clip-handling revision laid out on that base, and from sign-off run 18 of both revisions, as named in each table.
 
 Outline and keep-out
 --------------------
@@ -40,14 +40,16 @@ The block has one supply, ``VDD`` at 1.2 V nominal (1.08 V at the slow corner), 
 
 The chip's grid must connect to every strap from TopMetal2, with TopVia2 arrays where its straps cross them. The drop inside the block was computed with every strap held at the supply, so a strap left unconnected or fed from one end only is not covered by it. Crossings at most 200 um apart along each strap keep the drop along TopMetal1 itself under 0.2 mV. At 171 mW (the upper figure of the Homespun-CAL implementation plan, section Power grid) the 15 full-height ``VDD`` straps alone would carry about 10 mA each, or 6.7 uA/um, and a 4 um strap of 5.3 mohm/um drops i r L^2 / 8 = 0.18 mV between crossings 200 um apart.
 
-===================================  ==============================  ====================
-figure                               value                           source
-===================================  ==============================  ====================
-static drop, ``VDD``                 1.09 mV (0.091% of 1.2 V)       sign-off run 18, base
-static drop, ``VSS``                 0.52 mV (0.044%)                sign-off run 18, base
-limit, each rail                     3%                              specification
-power on the workload run            22.4 mW at the typical corner   sign-off run 18, base
-===================================  ==============================  ====================
+===================================  ==========================  ========================
+figure                               base                        clip-handling revision
+===================================  ==========================  ========================
+static drop, ``VDD``                 1.09 mV (0.091% of 1.2 V)   1.10 mV (0.091%)
+static drop, ``VSS``                 0.52 mV (0.044%)            0.52 mV (0.044%)
+limit, each rail                     3%                          3%
+power on the workload run            22.4 mW                     22.6 mW
+===================================  ==========================  ========================
+
+The drop and the power are those of sign-off run 18, the power at the typical corner. The limit is that of the specification.
 
 The chip's own drop to the block's straps adds to the block's, and both must stay within the chip's 3% budget.
 
@@ -68,7 +70,7 @@ clk_reg     typical  0.458         0.496                         0.023
 clk_reg     fast     0.307         0.335                         0.019
 ==========  =======  ============  ===============  ===========  =============
 
-The figures are those of the base, layout run 17, with the 5% derates and an ``sg13g2_buf_4`` driving the pin. The mean arrival is that of sign-off run 18, and the other columns come from the clock reports of the layout checks, which met every target in all six scenes. Sign-off reports a clock skew of 0.182 ns. In the clip-handling revision ``clk_core`` arrives up to 5 ps later. Its mean arrival, as computed for its hand-off views, is 1.806, 1.133 and 0.746 ns, its latest register 1.995, 1.255 and 0.829 ns and its register skew 0.195, 0.134 and 0.097 ns at the slow, typical and fast corners. Its SRAM pins and ``clk_reg`` are as in the base.
+The figures are those of the base, layout run 17, with the 5% derates and an ``sg13g2_buf_4`` driving the pin. The mean arrival is that of sign-off run 18, and the other columns come from the clock reports of the layout checks, which met every target in all six scenes. Sign-off reports a clock skew of 0.182 ns for the base and 0.186 ns for the revision. In the clip-handling revision ``clk_core`` arrives up to 5 ps later. Its mean arrival is 1.810, 1.136 and 0.747 ns, its latest register 1.995, 1.255 and 0.829 ns and its register skew 0.195, 0.134 and 0.097 ns at the slow, typical and fast corners. Its SRAM pins and ``clk_reg`` are as in the base.
 
 The timing models give the clock tree paths without derates. At the slow corner, with a 0 ns transition on the pin, they run from 0.999 to 1.836 ns on ``clk_core`` and from 0.639 to 0.679 ns on ``clk_reg`` (rising edge, base), and count clock gates and SRAM clock pins as sinks. In the slow model ``clk_core`` has a pin capacitance of 33.8 fF and ``clk_reg`` 29.9 fF.
 
@@ -196,6 +198,7 @@ flip-flops             4,521                         4,538
 scan chains            16                            16, chains 0 and 1 longer by 8 and chain 2 by 1
 clock insertion        1.990 ns (slow)               1.995 ns (slow)
 hand-off views         built (layout run 17)         built (revision on layout run 17)
+sign-off, run 18       open on its mutant check      passed
 =====================  ============================  ================================================================
 
 Hand-off files
