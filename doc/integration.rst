@@ -193,7 +193,7 @@ function               as specified                  estimates of a clipped capt
 ports and registers    as specified                  unchanged
 outline, pins, grid    as above                      unchanged, frozen by its sign-off
 clock tree             as above                      unchanged, with 17 more flip-flops on nine existing ``clk_core`` leaves
-standard cells         41,660                        41,907 (247 added, none moved or removed)
+cells as placed        41,660                        41,907 (247 added, none removed, resized or moved)
 flip-flops             4,521                         4,538
 scan chains            16                            16, chains 0 and 1 longer by 8 and chain 2 by 1
 clock insertion        1.990 ns (slow)               1.995 ns (slow)
