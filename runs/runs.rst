@@ -55,6 +55,8 @@ Run  Reached   Stage         WNS / TNS   Hold    Overflow  DRC  Area (um2)  Reco
 16   routed    final         +0.571 / 0  -0.072            0                `run 16 record`_
 17   GDS       routed clock                      0         0
 17             final         +0.890 / 0  +0.075  0         0    1,605,856   `run 16 record`_
+18   sign-off  base          +0.890 / 0  +0.076  0         0    1,605,856   `run 18 record`_
+18   sign-off  revision      +0.872 / 0  +0.078  0         0                `run 18 record`_
 ===  ========  ============  ==========  ======  ========  ===  ==========  ================
 
 Run 13 ran only the function checks, on the RTL of run 09 with a stronger testbench (`run 13 record`_).
@@ -73,3 +75,4 @@ Run 13 ran only the function checks, on the RTL of run 09 with a stronger testbe
 .. _run 13 record: 13_mutant_survivors.rst
 .. _run 15 record: 15_clock_closure.rst
 .. _run 16 record: 16_test_enable_slew.rst
+.. _run 18 record: 18_signoff_both_revisions.rst
