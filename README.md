@@ -1,43 +1,46 @@
 # Homespun-CAL
 
-Homespun-CAL is the closed-loop broad-beam calibration corrector of a 64-branch massive-MIMO radio unit. It measures every transmit branch through two coupler-path receivers, correlates 8 calibration subbands against each branch's 128-chip code, fits a phase offset and a delay per branch, smooths them into a correction, and sends 512 corrected and renormalized beam weights to the beamformer. It is implemented flat, as one level `homespun_cal`, in IHP SG13G2 at 120 MHz with three correlator lanes and 15 single-port SRAMs.
+Homespun-CAL is the closed-loop broad-beam calibration corrector of a 64-branch massive-MIMO radio unit. It measures every transmit branch through two coupler-path receivers, correlates 8 calibration subbands against each branch's 128-chip code, fits a phase offset and a delay per branch, smooths them into a correction, and sends 512 corrected and renormalized beam weights to the beamformer. It is implemented flat, as one level `homespun_cal`, in IHP SG13G2 at 120 MHz with three correlator lanes and 15 single-port SRAMs. It is delivered in two revisions: the base, and a clip-handling revision made by a layout change script on the routed base.
 
 <img src="doc/layout_final.png" alt="routed layout" width="420">
 
-The picture shows the routed design of run 08 (macros and the wiring on Metal2 to Metal4; the keep-out is the empty northeast corner), drawn by `make picture`.
+The picture shows the routed base of run 17 (macros and the wiring on Metal2 to Metal4; the keep-out is the empty northeast corner), drawn by `make picture`.
+
+## Release
+
+Release 1.0 is the commit that carries this README, with the figures below from commit a59d863: the base laid out in run 17, the clip-handling revision laid out on it, and the whole sign-off of both (run 18 in `runs/`).
+
+The clip-handling revision is signed off: its whole sign-off ends SIGNOFF PASS (31 checks), and its release run (`signoff run --release`) passes too. The base is not signed off. Its whole sign-off ends SIGNOFF OPEN with 29 checks passing and the mutants check open, and its release run fails on that check alone. Both revisions were built, checked and handed off from these final routed databases.
 
 ## Targets and results
 
-Figures are from commit d14c319: the layout of run 08 and the whole sign-off of run 09 (`runs/`), the testbench's workload run and the trial synthesis.
-
-| target | specification | measured | source |
-|---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C), 5% OCV, 250 ps | 8.333 ns, setup slack >= 0 | +0.383 ns (func); +2.171 ns (shift) | sign-off, slack |
-| hold, fast corner, 50 ps | >= 0 | +0.062 ns in both modes | sign-off, slack |
-| register clock | 33.333 ns, asynchronous | crossings bounded by one core period | sign-off, constrained and crossings |
-| modes | functional and scan shift (25 MHz) | both timed at the slow, typical and fast corners | sign-off, slack |
-| update time | 2,048 x 11 + 2,116 cycles at three lanes (18,500 at four) | 23,914 cycles | testbench, workload run |
-| cycles outside correlation | at most 2,116 | 1,386 (1,378 to 1,822 at 2 to 6 lanes) | testbench, LANES regression |
-| cells | about 32,000 | 33,404 logic cells (buffers and ties apart) at LANES = 3 | trial synthesis |
-| outline | about 1.4 : 1, 53% starting utilization | 2100.96 x 1500.66 um, 52.9% | plan, Floorplan |
-| keep-out, northeast | about a tenth of the outline | 664.32 x 476.28 um, empty on every layer | GDS check |
-| pins | capture west, weights east, register port south | as specified | floorplan check |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified, nothing on TopMetal2 | floorplan and GDS checks |
-| scan | full scan and clock gating | 16 chains, shifted end to end | scan shift simulation |
-| clock tree | insertion 2.0 ns, skew 0.3 ns, SRAM lead 0.6 to 0.8 ns | 1.721 ns, 0.203 ns, 12 of 15 leads inside | clock check, run 08 |
-| static IR drop | 3% per rail | 0.78 mV (0.06%) at 21.8 mW | sign-off, ir |
-| DRC and LVS | no violation | DRC 0 (density rules not run, see below), LVS clean, router 0 | sign-off, drc and lvs |
+| target | specification | base | clip-handling revision | source |
+|---|---|---|---|---|
+| core clock, slow corner (1.08 V, 125 C), 5% OCV, 250 ps | 8.333 ns, setup slack >= 0 | +0.890 ns (func), +2.172 ns (shift) | +0.872 ns (func), +1.714 ns (shift) | sign-off, slack |
+| hold, fast corner, 50 ps | >= 0 | +0.076 ns in both modes | +0.078 ns in both modes | sign-off, slack |
+| register clock | 33.333 ns, asynchronous | crossings bounded by one core period | the same | sign-off, constrained and crossings |
+| modes | functional and scan shift (25 MHz) | both timed at slow, typical and fast, TNS 0 | the same | sign-off, slack |
+| update time | 2,048 x 11 + 2,116 cycles at three lanes (18,500 at four) | 23,914 cycles | 23,914 cycles | testbench, workload run |
+| cycles outside correlation | at most 2,116 | 1,386 (1,378 to 1,822 at 2 to 6 lanes) | 1,386 | testbench |
+| cells | about 32,000 | 33,404 logic cells at LANES = 3 | 33,564 | sign-off, size |
+| outline | about 1.4 : 1, 53% starting utilization, fixed at RTL freeze | 2100.96 x 1500.66 um (3,152,827 um2), 52.9% | the same outline | sign-off, goals |
+| keep-out, northeast | about a tenth of the outline | 664.32 x 476.28 um, empty on every layer | the same | GDS check |
+| pins | capture west, weights east, register port south | as specified | unchanged | floorplan check |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified, nothing on TopMetal2 | the same | floorplan and GDS checks |
+| scan | full scan and clock gating | 16 chains, shifted end to end | 16 chains, the 17 new flops in chains 0 to 2 | scan shift simulation |
+| clock tree | insertion 2.0 ns, skew 0.3 ns, SRAM lead 0.6 to 0.8 ns | 1.990 ns, 0.191 ns, leads 0.636 to 0.747 ns | every target met, no new tree cell | clock check |
+| static IR drop | 3% per rail | 1.09 mV (0.09%) at 22.4 mW | 1.10 mV (0.09%) at 22.6 mW | sign-off, ir |
+| DRC and LVS | no violation | DRC 0 (density rules not run, see below), LVS clean, router 0 | the same | sign-off, drc and lvs |
+| late change | at most 300 instances added or moved | | 247 added, 0 moved, proved equal to the patched RTL | sign-off, frozen and equiv |
+| mutants | 26 of 30, 14 of 20 in control logic | 25 of 30 (open), 19 of 20 | 26 of 30, 19 of 20 | sign-off, mutants |
 
 ## Status
 
-The design is not signed off. The whole sign-off of run 09 ends SIGNOFF OPEN: 28 checks pass, and mutants is open on its pending row. The project's own layout checks pass except the SRAM clock lead.
+Closed: every timing, electrical, clock, power, layout and function check of both revisions, the project's own layout checks of both (clock tree, GDS layers, floorplan, scan shift, four-state reset, SRAM pin registers), the late change within its budget, and the hand-off views of both revisions (`make handoff`, integration notes in `doc/integration.rst`).
 
-Open items, each listed with its figure in `tb/pending` or `signoff/pending`:
+Open, listed with its figure in `signoff/pending`:
 
-- Mutants: 25 of 30 drawn mutants are caught, one short of the bar. None of the five survivors changes an output that any input sequence reaches.
-- The SRAM clock lead of three macros lies outside 0.6 to 0.8 ns at the slow corner (0.587 to 0.826 ns).
-- The clip-handling revision exists as an RTL and testbench patch that passes its function checks (`eco/`), and as a layout change of 224 added cells on the routed base (run 12), whose final netlist is proved equal to the patched RTL. Its own layout checks pass except the SRAM clock lead of the base.
-- The hand-off views of the base are built by `make handoff`. Those of the clip-handling revision wait for its layout change.
+- Mutants of the base: 25 of 30 caught, 26 needed. The row starts with `tool:` because two of the five survivors are left by the check's own analysis. One is a test-enable mutant that its set-aside rule covers (the configuration holds `scan_en` at 0), which it reports as spreading. The other sits on a kit cell whose second input is tied low, which its proof cuts out. The other three change no output in functional operation. No own check stands in for these two, because each is decided by its RTL line alone: an AND input tied low, and an OR input that both modes hold at 0. The clip-handling revision reaches one of the three and passes.
 
 Not run: the kit's density rules. The block is delivered without metal fill, and the chip's fill and density check are done at chip integration (implementation plan, Metal fill and density).
 
@@ -49,9 +52,9 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model's tests, the unit testbenches, the sign-off's function checks (lock, design, bench, coverage, mutants), the flow through placement with its floorplan checks, the equivalence check, the early sign-off run, the four-state reset check, the scan shift simulation and the SRAM pin register check, and ends with a line `N passed, N failed`. It takes about 10 minutes.
+It runs the model's tests, the unit testbenches, the sign-off's function checks (lock, design, bench, coverage, mutants), the flow through placement with its floorplan checks, the equivalence check, the early sign-off run, the four-state reset check, the scan shift simulation and the SRAM pin register check, and the clip-handling revision's function checks, and ends with a line `N passed, N failed`. It took 12 minutes on a clean clone.
 
-`make signoff` builds the layout to GDS and the hand-off views, runs the project's own layout checks (clock tree, GDS layers, floorplan, scan shift, reset states, SRAM pin registers) and then the whole sign-off, which takes about 45 minutes. Other targets: `make synth`, `place`, `cts`, `route`, `gds` (each stage is redone when the content of its inputs changes), `make handoff` (the chip's views of a revision, about two minutes on the routed layout), `make equivalence`, `make sim` and `make sim-four-state` (the testbench), `make unit`, `make picture`, and the revision's `make eco-rtl`, `make eco-function`, `make eco-layout` (the revision's layout, changed from the base's routed database), `make eco-equivalence`, `make eco-signoff-checks` and `make eco-signoff`.
+`make signoff` builds the base to GDS and its hand-off views, runs the project's own layout checks (clock tree, GDS layers, floorplan, scan shift, reset states, SRAM pin registers) and the whole sign-off, then does the same for the clip-handling revision, and fails if either fails. It takes about 100 minutes. Other targets: `make synth`, `place`, `cts`, `route`, `gds` (each stage is redone when the content of its inputs changes), `make handoff` (the chip's views of a revision, about two minutes on the routed layout), `make equivalence`, `make sim` and `make sim-four-state` (the testbench), `make unit`, `make picture`, and the revision's `make eco-rtl`, `make eco-function`, `make eco-layout` (the revision's layout, changed from the base's routed database), `make eco-equivalence`, `make eco-signoff-checks` and `make eco-signoff`.
 
 The project needs the installed `signoff` command, which is its sign-off, the four tools listed in `tools/`, Verilator, OpenROAD, KLayout, Yosys, and Python 3 with NumPy and pytest. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 
