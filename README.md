@@ -40,9 +40,9 @@ Closed: every timing, electrical, clock, power, layout and function check of bot
 
 Open, listed with its figure in `signoff/pending`:
 
-- Mutants of the base: 25 of 30 caught, 26 needed. The row starts with `tool:` because two of the five survivors are left by the check's own analysis. One is a test-enable mutant that its set-aside rule covers (the configuration holds `scan_en` at 0), which it reports as spreading. The other sits on a kit cell whose second input is tied low, which its proof cuts out. The other three change no output in functional operation. No own check stands in for these two, because each is decided by its RTL line alone: an AND input tied low, and an OR input that both modes hold at 0. The clip-handling revision reaches one of the three and passes.
+- Mutants of the base: 25 of 30 caught, 26 needed. The row starts with `tool:` because two of the five survivors are left by the check's own analysis. One is a test-enable mutant that its set-aside rule covers (the configuration holds `scan_en` at 0), which it reports as spreading. The other sits on a kit cell whose second input is tied low, which its proof cuts out. The other three change no output in functional operation. No own check stands in for these two, because each is decided by its RTL line alone: an AND input tied low, and an OR input that the sign-off configuration holds at 0. The clip-handling revision reaches one of the three and passes.
 
-Known weaknesses: 13 clock buffers of the base drive no load, left when the clock tree stage moved the SRAM clock pins they fed up the tree. The clock steps are sensitive to placement, so a change ahead of the clock tree must be judged again on the clock check (run 16 record). The worst hold slack of both revisions (+0.076 and +0.078 ns at fast) lies under the flow's 0.1 ns repair margin.
+Known weaknesses: 13 clock buffers of the base drive no load, left when the lead steps moved the SRAM clock pins that they fed to other tree nets. The clock steps are sensitive to placement, so a change ahead of the clock tree must be judged again on the clock check (run 16 record). The worst hold slack of both revisions (+0.076 and +0.078 ns at fast) lies under the flow's 0.1 ns repair margin.
 
 Not run: the kit's density rules. The block is delivered without metal fill, and the chip's fill and density check are done at chip integration (implementation plan, Metal fill and density).
 
