@@ -9,7 +9,7 @@ CHECKS_POPPY := poppy sim --seed 1 --threads 1 --build-threads $(CHECKS_THREADS)
 CHECKS_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECKS_SRAM := $(foreach size,512x32 512x16 512x64 64x64,$(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(size)_c2_bm_bist.v) \
   $(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-CHECKS_LIBERTY := $(CHECKS_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CHECKS_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 CHECKS_CELLS := tests/xcheck/kit_cells.v
 CHECKS_GATE_CELLS := $(CHECKS_DIR)/cells/liberty_cells.v
 CHECKS_RTL = $(sort $(wildcard rtl/*.sv))
@@ -23,7 +23,7 @@ unit:
 	python3 scripts/run_unit.py --jobs $(CHECKS_THREADS) --build $(CHECKS_DIR)/unit \
 	  --simulator "poppy sim --seed 1 --threads 1 --timescale 1ns/1ps -DFUNCTIONAL"
 
-# Gate-level cells come from the kit's Liberty, less the two that kit_cells.v
+# Gate-level cells come from the platform's Liberty, less the two that kit_cells.v
 # models. The clock gates have no function there and are left out.
 $(CHECKS_GATE_CELLS): $(CHECKS_LIBERTY)
 	@mkdir -p $(@D)

@@ -7,7 +7,8 @@ source $env(FLOW_DIR)/$top/settings.tcl
 set_thread_count $env(SYNTH_THREADS)
 
 # libraries, slow corner, macros last
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# cells by the platform's Liberty, which layout and sign-off read
+read_liberty $env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro $macro_masters {
   read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }

@@ -8,6 +8,7 @@ import subprocess
 import sys
 
 KIT = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
+CELL_VIEWS = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lib")
 
 
 def settings(flow_dir, block, names):
@@ -33,7 +34,7 @@ def main():
     rtl = sys.argv[1:]
     params, masters = settings(flow_dir, block, ["synth_params", "macro_masters"])
 
-    libs = [f"{KIT}/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"]
+    libs = [f"{CELL_VIEWS}/sg13g2_stdcell_slow_1p08V_125C.lib"]
     libs += [f"{KIT}/sg13g2_sram/lib/{master}_slow_1p08V_125C.lib" for master in masters]
 
     command = [os.environ["GATESYN"], "ref", "--top", block, "-o", f"{inputs}/ref.v",
