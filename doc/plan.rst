@@ -162,6 +162,11 @@ A reference read reaches the accumulator in 5 cycles and a capture read in 6, in
 
 Because the reference bank is the code's three low bits, bank b serves lane l = (b - g x LANES) mod 8 in code group g, when l < LANES and g x LANES + l < 32. Each bank has its own 2-bit row register, loaded with the row (code bits 4 and 3) of the code that it serves, so a group that straddles a multiple of 8 codes (at 3, 5 and 6 lanes) reads the right codes.
 
+Timing views
+------------
+
+Every step, from synthesis through layout to the hand-off timing models, reads the timing views that the sign-off reads. The standard cells are timed with the flow installation's IHP platform Liberty, revision 0.1.3 of ``sg13g2_stdcell``, at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). The SRAMs are timed with the kit's Liberty at the same slow and typical corners and at 1.32 V, -55 C, the kit's nearest to the fast one. The kit's revision 0.1.4 cell views are read by no step.
+
 SRAM timing
 -----------
 

@@ -9,7 +9,8 @@ set views {
   fast    {fast_1p32V_m40C fast_1p32V_m55C}
 }
 lassign [dict get $views $env(HANDOFF_CORNER)] cell_view sram_view
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_view.lib
+# cells by the platform's Liberty, as the sign-off reads them
+read_liberty $env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_view.lib
 foreach macro $macro_masters {
   read_liberty $kit/sg13g2_sram/lib/${macro}_$sram_view.lib
 }

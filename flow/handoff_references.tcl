@@ -7,7 +7,7 @@ foreach {corner cell_view sram_view} {
   typical typ_1p20V_25C   typ_1p20V_25C
   fast    fast_1p32V_m40C fast_1p32V_m55C
 } {
-  read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_view.lib
+  read_liberty -corner $corner $env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_view.lib
   foreach macro $macro_masters {
     read_liberty -corner $corner $kit/sg13g2_sram/lib/${macro}_$sram_view.lib
   }
