@@ -253,6 +253,7 @@ foreach port {clk_core clk_reg} {
 }
 set largest 0
 set largest_net ""
+set unloaded {}
 while {[llength $nets]} {
   set net [lindex $nets 0]
   set nets [lrange $nets 1 end]
@@ -274,7 +275,15 @@ while {[llength $nets]} {
       set next [[output_of $inst] getNet]
       if {$next ne "NULL"} {
         lappend nets $next
+      } else {
+        lappend unloaded $inst
       }
+    }
+  }
+  if {$loads == 0} {
+    set driver [driver_of $net]
+    if {$driver ne ""} {
+      lappend unloaded [$driver getInst]
     }
   }
   if {$loads > $largest} {
@@ -283,6 +292,13 @@ while {[llength $nets]} {
   }
 }
 puts $out "fanout [llength $tree_nets] $largest $largest_net"
+
+# tree cells that drive no sink
+set unloaded [lsort -unique $unloaded]
+foreach inst $unloaded {
+  puts $out "unloaded_cell [string map {\\ {}} [$inst getName]] [[$inst getMaster] getName]"
+}
+puts $out "unloaded [llength $unloaded]"
 
 # slew at every pin of those nets against its limit, Liberty's and the SDC's
 set rows $env(CLOCK_REPORT).slew

@@ -19,6 +19,8 @@ LINES = {
     "lead": rf"lead (\S+) (\d+) ({NUMBER}) ({NUMBER}) ({NUMBER})",
     "hold": rf"hold (\S+) (address|data|enable) (\d+) ({NUMBER}) (\d+) (\d+) (\S+)",
     "fanout": r"fanout (\d+) (\d+) (\S+)",
+    "unloaded_cell": r"unloaded_cell (\S+) (\S+)",
+    "unloaded": r"unloaded (\d+)",
     "slew": rf"slew (\d+) ({NUMBER}) ({NUMBER}) (\S+)",
     "slew_over": rf"slew_over (\S+) ({NUMBER}) ({NUMBER})",
     "end": r"end (\S+) (\S+)",
@@ -37,7 +39,8 @@ def read_report(path, problems):
             continue
         fields = match.groups()
         if key == "scene":
-            scene = {"insertion": {}, "skew": {}, "sinks": {}, "lead": {}, "hold": {}, "slew_over": []}
+            scene = {"insertion": {}, "skew": {}, "sinks": {}, "lead": {}, "hold": {}, "slew_over": [],
+                     "unloaded_cells": []}
             scenes[fields] = scene
             continue
         if scene is None:
@@ -58,6 +61,10 @@ def read_report(path, problems):
                                                      int(fields[5]), fields[6])
         elif key == "fanout":
             scene["fanout"] = (int(fields[0]), int(fields[1]), fields[2])
+        elif key == "unloaded_cell":
+            scene["unloaded_cells"].append(fields)
+        elif key == "unloaded":
+            scene["unloaded"] = int(fields[0])
         elif key == "slew":
             scene["slew"] = (int(fields[0]), float(fields[1]), float(fields[2]), fields[3])
         elif key == "slew_over":
@@ -81,7 +88,7 @@ def sdc_clock_transition(sdc_files):
 
 
 def check_scene(name, scene, args, failures):
-    missing = [part for part in ("macros", "fanout", "slew", "ended") if part not in scene]
+    missing = [part for part in ("macros", "fanout", "unloaded", "slew", "ended") if part not in scene]
     missing += [f"insertion {clock}" for clock in CLOCKS if (clock, "registers") not in scene["insertion"]]
     missing += [f"skew {clock}" for clock in CLOCKS if clock not in scene["skew"]]
     if ("clk_core", "srams") not in scene["insertion"]:
@@ -96,10 +103,16 @@ def check_scene(name, scene, args, failures):
         failures.append(f"{name}: report section missing: {', '.join(missing)}")
         return
 
-    # every corner: fanout and slew
+    # every corner: fanout, cells without load and slew
     nets, largest, net = scene["fanout"]
     if largest > args.max_fanout:
         failures.append(f"{name}: clock net {net} has {largest} loads (at most {args.max_fanout})")
+    if scene["unloaded"] != len(scene["unloaded_cells"]):
+        failures.append(f"{name}: {scene['unloaded']} tree cells without load counted, "
+                        f"{len(scene['unloaded_cells'])} listed")
+    if scene["unloaded_cells"]:
+        cells = ", ".join(f"{cell} ({master})" for cell, master in scene["unloaded_cells"])
+        failures.append(f"{name}: {len(scene['unloaded_cells'])} clock tree cells drive no sink: {cells}")
     for pin, slew, limit in scene["slew_over"]:
         failures.append(f"{name}: clock slew {slew:.3f} ns at {pin} (at most {limit:.3f})")
     pins, slew, limit, pin = scene["slew"]
@@ -127,11 +140,11 @@ def check_scene(name, scene, args, failures):
 
 
 def print_figures(scenes):
-    print("scene          clock     insertion  sram ins.  skew    leads           fanout  slew (limit)")
+    print("scene          clock     insertion  sram ins.  skew    leads           fanout  no load  slew (limit)")
     for mode in MODES:
         for corner in CORNERS:
             scene = scenes.get((mode, corner), {})
-            if "ended" not in scene or "fanout" not in scene or "slew" not in scene:
+            if any(part not in scene for part in ("ended", "fanout", "unloaded", "slew")):
                 continue
             leads = [lead for _, _, _, lead in scene["lead"].values()]
             lead_range = f"{min(leads):.3f}-{max(leads):.3f}" if leads else "none"
@@ -140,7 +153,7 @@ def print_figures(scenes):
                 sram = scene["insertion"].get((clock, "srams"))
                 skew = scene["skew"].get(clock, (float("nan"),))[0]
                 print(f"{mode + '/' + corner:14s} {clock:9s} {insertion:9.3f}  {(f'{sram[0]:.3f}' if sram else '-'):>9s}  "
-                      f"{skew:6.3f}  {(lead_range if clock == 'clk_core' else '-'):14s}  {scene['fanout'][1]:6d}  "
+                      f"{skew:6.3f}  {(lead_range if clock == 'clk_core' else '-'):14s}  {scene['fanout'][1]:6d}  {scene['unloaded']:7d}  "
                       f"{scene['slew'][1]:.3f} ({scene['slew'][2]:.3f})")
     print()
     print("hold slack (ns) and padding cells (buffers/delay cells) by SRAM pin group")

@@ -10,13 +10,18 @@ CHECK = os.path.join(os.path.dirname(__file__), "..", "..", "scripts", "check_cl
 
 
 def clean(lines):
-    """The report with every slow-corner figure moved inside its target."""
+    """The report with every slow-corner figure moved inside its target and no
+    tree cell without load."""
     result = []
     slow = False
     for line in lines:
         if line.startswith("scene "):
             slow = line.split()[2] == "slow"
         fields = line.split()
+        if fields[0] == "unloaded_cell":
+            continue
+        if fields[0] == "unloaded":
+            fields[1] = "0"
         if slow and fields[0] == "insertion":
             fields[3] = f"{min(float(fields[3]), 1.9):.3f}"
         elif slow and fields[0] == "skew":
@@ -70,6 +75,11 @@ def doctored(lines):
         "fanout": (replace(lines, r"fanout ", field(2, "9"), "shift fast"), "has 9 loads"),
         "slew": (replace(lines, r"slew ", lambda line: [line, "slew_over u_sram/A_CLK 0.701 0.595"], "func typical"),
                  "clock slew 0.701 ns at u_sram/A_CLK"),
+        "unloaded": (replace(lines, r"unloaded 0", lambda line: ["unloaded_cell clkbuf_leaf_9_clk_core sg13g2_buf_2",
+                                                                 "unloaded 1"], "shift slow"),
+                     "1 clock tree cells drive no sink: clkbuf_leaf_9_clk_core"),
+        "unloaded count": (replace(lines, r"unloaded 0", field(1, "2"), "func typical"),
+                           "2 tree cells without load counted, 0 listed"),
         "corner": (without_scene(lines, "shift typical"), "shift/typical: no section"),
         "section": ([line for line in lines if not (line.startswith("hold ") and " enable " in line)],
                     "report section missing"),
