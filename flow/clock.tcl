@@ -348,3 +348,65 @@ proc record_free_leaves {sites radius max_fanout report} {
   }
   close $out
 }
+
+# Tree cells that a moved pin left without a sink come out, and so does every
+# cell above them whose net that empties. A leaf that fed only a macro clock
+# pin would otherwise stay in the tree and toggle for nothing.
+proc remove_idle_tree_cells {ports report} {
+  set db_block [ord::get_db_block]
+  set out [open $report w]
+  set removed 0
+  while {1} {
+    set idle {}
+    set nets {}
+    foreach port $ports {
+      lappend nets [[$db_block findBTerm $port] getNet]
+    }
+    set seen [dict create]
+    while {[llength $nets]} {
+      set net [lindex $nets end]
+      set nets [lrange $nets 0 end-1]
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        incr loads
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        set master [[$inst getMaster] getName]
+        if {([is_repeater $inst] && $pin eq "A") || ([regexp {^sg13g2_s?lgcp_} $master] && $pin eq "CLK")} {
+          set next [[output_of $inst] getNet]
+          if {$next ne "NULL"} {
+            lappend nets $next
+          } elseif {[is_repeater $inst]} {
+            lappend idle $inst
+          }
+        }
+      }
+      set driver [driver_of $net]
+      if {$loads == 0 && $driver ne "" && [is_repeater [$driver getInst]]} {
+        lappend idle [$driver getInst]
+      }
+    }
+    if {![llength $idle]} {
+      break
+    }
+    foreach inst [lsort -unique $idle] {
+      set net [[output_of $inst] getNet]
+      puts $out "removed [$inst getName] [[$inst getMaster] getName] [expr {$net eq "NULL" ? "-" : [$net getName]}]"
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+    }
+  }
+  puts $out "tree cells removed: $removed"
+  close $out
+  return $removed
+}

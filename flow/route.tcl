@@ -12,6 +12,9 @@ estimate_parasitics -global_routing
 source $env(FLOW_DIR)/clock_trim.tcl
 trim_sram_clocks $sram_clock_trim_aim $sram_clock_trim_tolerance $clock_max_fanout $clock_lead_driver \
   $clock_lead_offset $clock_lead_buffers $reports/sram_clock_trim.rpt
+if {[remove_idle_tree_cells {clk_core clk_reg} $reports/clock_trim_idle_cells.rpt]} {
+  route_again
+}
 
 repair_design
 repair_timing -setup -setup_margin 0
