@@ -157,3 +157,24 @@ handoff-check: $(HANDOFF)/model_check.rpt
 handoff-commit: $(HANDOFF)/$(BLOCK).lef $(HANDOFF_LIBERTY)
 	@mkdir -p $(HANDOFF_COMMITTED)
 	cp $^ $(HANDOFF_COMMITTED)/
+
+# The check's port slacks against the sign-off's own, from the sign-off's
+# timing folder of the same revision. The check files are read as they stand,
+# so that this never starts the hand-off.
+SIGNOFF_TIMING_$(BLOCK) := $(BUILD)/signoff/$(BLOCK)/timing
+SIGNOFF_TIMING_$(BLOCK)_eco := $(BUILD)/so_eco/timing
+SIGNOFF_TIMING ?= $(SIGNOFF_TIMING_$(REVISION))
+
+.PHONY: handoff-signoff-compare handoff-signoff-compare-bad
+
+handoff-signoff-compare:
+	$(if $(SIGNOFF_TIMING),,$(error no sign-off timing folder for $(REVISION), give SIGNOFF_TIMING))
+	@mkdir -p $(HANDOFF)
+	python3 scripts/compare_signoff.py --check $(HANDOFF_CHECK) --signoff $(SIGNOFF_TIMING) \
+	  --corners $(HANDOFF_CORNERS) --revision $(REVISION) > $(HANDOFF)/signoff_compare.rpt; \
+	  status=$$?; cat $(HANDOFF)/signoff_compare.rpt; exit $$status
+
+handoff-signoff-compare-bad:
+	$(if $(SIGNOFF_TIMING),,$(error no sign-off timing folder for $(REVISION), give SIGNOFF_TIMING))
+	python3 tests/flow/bad_signoff_slack.py --check $(HANDOFF_CHECK) --signoff $(SIGNOFF_TIMING) \
+	  --out $(HANDOFF_WORK)/signoff_bad
