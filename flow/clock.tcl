@@ -242,6 +242,10 @@ proc lead_sram_clocks {lead window max_fanout driver_cell offset trim_cells repo
     puts $out [format "%-40s %6d %8.3f %8.3f  %s" [$macro getName] [llength $flops] $before $achieved $way]
   }
 
+  foreach line [strengthen_tapped_drivers $driver_cell] {
+    puts $out $line
+  }
+
   # later taps shift the registers of earlier macros, so every lead is read again
   foreach macro [$db_block getInsts] {
     if {![[$macro getMaster] isBlock]} {
@@ -255,6 +259,34 @@ proc lead_sram_clocks {lead window max_fanout driver_cell offset trim_cells repo
   }
   puts $out "macros outside $low to $high ns: $misses"
   close $out
+}
+
+# A tapped net carries the long wires to its macros, so a tree buffer that
+# drives one is raised to the strong cell. The tree builder sized it for its
+# own loads alone, and a weak driver high in the tree delays every register
+# below it.
+proc strengthen_tapped_drivers {driver_cell} {
+  set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set strong [lsearch $sizes $driver_cell]
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match lead_tap_* [$inst getName]]} {
+      continue
+    }
+    set driver [driver_of [[$inst findITerm A] getNet]]
+    if {$driver eq ""} {
+      continue
+    }
+    set tree_cell [$driver getInst]
+    set master [[$tree_cell getMaster] getName]
+    if {![string match clkbuf_* [$tree_cell getName]] || [lsearch $sizes $master] < 0 || \
+        [lsearch $sizes $master] >= $strong} {
+      continue
+    }
+    replace_cell [$tree_cell getName] $driver_cell
+    lappend changed "driver [$tree_cell getName] from $master to $driver_cell"
+  }
+  return $changed
 }
 
 # every net of the clock trees, from the clock ports through buffers,

@@ -161,6 +161,10 @@ proc trim_sram_clocks {aim tolerance max_fanout driver_cell offset trim_cells re
     }
   }
 
+  foreach line [strengthen_tapped_drivers $driver_cell] {
+    puts $out $line
+  }
+
   set misses 0
   route_again
   foreach macro $macros {

@@ -168,6 +168,10 @@ proc raise_gates {registers max_fanout out} {
       puts $out "gate [$gate getName]: no room above [$home getName]"
       continue
     }
+    if {[llength [$home getITerms]] <= 2} {
+      puts $out "gate [$gate getName]: sole sink of [$home getName], which it would leave without load"
+      continue
+    }
     $clock_pin disconnect
     $clock_pin connect $upper
     puts $out "gate [$gate getName]: from [$home getName] to [$upper getName]"
