@@ -122,6 +122,22 @@ proc retrim {macro trim tap trim_cells tap_cells aim} {
   return $best
 }
 
+# A macro that the lead trim left on a strong cell alone has that one cell
+# resized, among the strong cells and the trim cells.
+proc retrim_single {macro cell cells aim} {
+  set flops [pin_registers $macro]
+  set best {}
+  foreach master $cells {
+    replace_cell [$cell getName] $master
+    set lead [lead_now $macro $flops]
+    if {![llength $best] || abs($lead - $aim) < abs([lindex $best 0] - $aim)} {
+      set best [list $lead $master]
+    }
+  }
+  replace_cell [$cell getName] [lindex $best 1]
+  return $best
+}
+
 # Only the cells that move or change size are legalized, with every other
 # cell locked, and the fill is drawn again around them.
 proc legalize {cells fill_cells} {
@@ -208,11 +224,24 @@ for {set pass 0} {$pass <= 2} {incr pass} {
     lassign $pair macro lead
     set trim [sole_driver [$macro findITerm A_CLK]]
     set tap [expr {$trim eq "" ? "" : [sole_driver [$trim findITerm A]]}]
+    set aim [expr {$lead > $lead_high ? $lead_high - $lead_margin : $lead_low + $lead_margin}]
+    if {$trim ne "" && $tap eq "" && [string match lead* [$trim getName]]} {
+      set was [[$trim getMaster] getName]
+      lassign [retrim_single $macro $trim [concat $tap_drivers $clock_lead_buffers] $aim] achieved master
+      puts $out [format "lead %s %.3f: %s to %s, %.3f on the old wires" [$macro getName] $lead $was $master \
+        $achieved]
+      lappend cells $trim
+      foreach iterm [$trim getITerms] {
+        if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+          lappend nets [$iterm getNet]
+        }
+      }
+      continue
+    }
     if {$tap eq ""} {
       puts $out [format "lead %s %.3f: no lead cells to resize" [$macro getName] $lead]
       continue
     }
-    set aim [expr {$lead > $lead_high ? $lead_high - $lead_margin : $lead_low + $lead_margin}]
     set was "[[$tap getMaster] getName] [[$trim getMaster] getName]"
     lassign [retrim $macro $trim $tap $clock_lead_buffers $tap_drivers $aim] achieved tap_cell trim_cell
     puts $out [format "lead %s %.3f: %s to %s %s, %.3f on the old wires" [$macro getName] $lead $was \
