@@ -1,7 +1,7 @@
 # layout measurements of the routed design that sign-off does not make
 LAYOUT_CHECKS := $(BUILD)/layout_checks
 CLOCK_SCENES := func/slow func/typical func/fast shift/slow shift/typical shift/fast
-SIGNOFF_CHECKS := check-clock check-gds check-floorplan-final scan-sim xcheck sram-pins
+SIGNOFF_CHECKS := check-clock check-gds check-floorplan-final scan-sim xcheck sram-pins mutant-proof
 SIGNOFF_SUMMARY := $(RESULTS)/reports/signoff_checks.rpt
 
 .PHONY: signoff-checks signoff-checks-bad check-clock check-gds check-floorplan-final late-change
