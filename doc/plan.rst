@@ -185,7 +185,7 @@ Clock gates (``cal_clock_gate`` on the kit's ``sg13g2_slgcp_1``) sit at unit lev
 
 Clock tree targets, measured at the slow corner: insertion delay at most 2.0 ns, skew among registers at most 0.3 ns, SRAM clock pins 0.6 to 0.8 ns early against the registers around them, and at most 8 sinks on every clock net (the kit's fanout limit). The clock leaves near the capture writer and the estimate write enable are built with at most 6 sinks, so that the clip-handling revision finds at least 16 free leaf slots within about 50 um of its flags.
 
-The SRAM clock leads are set when the tree is built and trimmed again on the first global routes. After detailed routing the tree is extracted as for the final timing and measured against the targets at the slow corner. Only what lies outside is changed: a macro whose lead is outside the window has its strong and trim cells resized in place to the pair whose lead on the extracted wires is nearest 0.05 ns inside the edge that it crossed (no further, because the lead also sets the macro's input hold), and registers over the insertion limit take their clock gate one level up the tree. The changed cells are legalized with every other cell locked, only the nets they touch are routed again, and the tree is measured once more.
+The SRAM clock leads are set when the tree is built and trimmed again on the first global routes. A macro clock pin that leaves its leaf for a net higher in the tree takes a strong cell (``sg13g2_buf_8``) there, which drives the long wire to the macro, and a trim cell at the pin. Both steps then raise every tree buffer that drives such a cell to the strong cell, because the tree builder sized it for its own loads and a weak buffer high in the tree delays every register below it. Both also remove every tree cell that the moves left without a sink, and every cell above that this empties, so that no clock cell of the delivered tree drives nothing. After detailed routing the tree is extracted as for the final timing and measured against the targets at the slow corner. Only what lies outside is changed: a macro whose lead is outside the window has its strong and trim cells (or its strong cell alone, where the trim left no trim cell) resized in place to those whose lead on the extracted wires is nearest 0.05 ns inside the edge that it crossed (no further, because the lead also sets the macro's input hold), and registers over the insertion limit take their clock gate one level up the tree, unless the gate is the only sink of its leaf. The changed cells are legalized with every other cell locked, only the nets they touch are routed again, and the tree is measured once more.
 
 Floorplan
 ---------
