@@ -57,6 +57,12 @@ Run  Reached   Stage         WNS / TNS   Hold    Overflow  DRC  Area (um2)  Reco
 17             final         +0.890 / 0  +0.075  0         0    1,605,856   `run 16 record`_
 18   sign-off  base          +0.890 / 0  +0.076  0         0    1,605,856   `run 18 record`_
 18   sign-off  revision      +0.872 / 0  +0.078  0         0                `run 18 record`_
+19a  GDS       clock tree    +0.809 / 0  +0.100
+19a            final         +0.864 / 0  +0.057  0         0                `run 19 record`_
+19b  GDS       final         +0.948 / 0  +0.080  0         0                `run 19 record`_
+19c  GDS       placement     +0.991 / 0  -0.290                 1,564,389
+19c            clock tree    +0.809 / 0  +0.100                 1,596,283
+19c            final         +0.952 / 0  +0.080  0         0    1,602,677   `run 19 record`_
 ===  ========  ============  ==========  ======  ========  ===  ==========  ================
 
 Run 13 ran only the function checks, on the RTL of run 09 with a stronger testbench (`run 13 record`_).
@@ -76,3 +82,4 @@ Run 13 ran only the function checks, on the RTL of run 09 with a stronger testbe
 .. _run 15 record: 15_clock_closure.rst
 .. _run 16 record: 16_test_enable_slew.rst
 .. _run 18 record: 18_signoff_both_revisions.rst
+.. _run 19 record: 19_clean_clock_tree.rst
