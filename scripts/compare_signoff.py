@@ -5,7 +5,7 @@ import argparse
 import sys
 from pathlib import Path
 
-from compare_model import GROUPS, SHOWN_ONLY, group_of
+from compare_model import GROUPS, OPTIMISM_NS, SHOWN_ONLY, group_of
 
 SIGNOFF_CORNERS = {"slow": "slow_1p08V_125C", "typical": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 SIDES = ("model", "block")
@@ -138,7 +138,10 @@ def main():
     parser.add_argument("--signoff", type=Path, required=True, help="sign-off timing folder")
     parser.add_argument("--corners", nargs="+", default=list(SIGNOFF_CORNERS), choices=list(SIGNOFF_CORNERS))
     parser.add_argument("--revision", required=True)
-    parser.add_argument("--optimism", type=float, default=0.005, help="ns the check may read above sign-off")
+    # The sign-off drives every input, so the model may read as optimistic as
+    # the model check allows behind a driver.
+    parser.add_argument("--optimism", type=float, default=OPTIMISM_NS["driven"],
+                        help="ns the check may read above sign-off")
     parser.add_argument("--pessimism", type=float, default=0.050, help="ns the check may read below sign-off")
     args = parser.parse_args()
 
