@@ -2,35 +2,35 @@ name,figure,value
 homespun_cal,bench_code_groups,11
 homespun_cal,bench_lanes,3
 homespun_cal,bench_update_cycles,23914
-homespun_cal,cell_area_um2,644190
+homespun_cal,cell_area_um2,641011
 homespun_cal,core_area_um2,3.09824e+06
 homespun_cal,die_area_um2,3.15283e+06
 homespun_cal,excepted_endpoints,1808
 homespun_cal,exceptions,19
-homespun_cal,hold_slack_ns,0.075605
+homespun_cal,hold_slack_ns,0.079903
 homespun_cal,max_delays_ns,8.333
 homespun_cal,period_ns,8.333
-homespun_cal,power_mw,22.4243
-homespun_cal,setup_slack_ns,0.890368
-homespun_cal,synth_cells,35197
+homespun_cal,power_mw,22.0303
+homespun_cal,setup_slack_ns,0.952419
+homespun_cal,synth_cells,35655
 homespun_cal,timed_endpoints,20450
 homespun_cal,update_overhead_cycles,1386
-homespun_cal,wire_length_um,2.26844e+06
+homespun_cal,wire_length_um,2.28584e+06
 homespun_cal_eco,bench_code_groups,11
 homespun_cal_eco,bench_lanes,3
 homespun_cal_eco,bench_update_cycles,23914
-homespun_cal_eco,cell_area_um2,647325
+homespun_cal_eco,cell_area_um2,644228
 homespun_cal_eco,core_area_um2,3.09824e+06
 homespun_cal_eco,die_area_um2,3.15283e+06
-homespun_cal_eco,eco_instances,247
+homespun_cal_eco,eco_instances,250
 homespun_cal_eco,excepted_endpoints,1842
 homespun_cal_eco,exceptions,19
-homespun_cal_eco,hold_slack_ns,0.077651
+homespun_cal_eco,hold_slack_ns,0.075411
 homespun_cal_eco,max_delays_ns,8.333
 homespun_cal_eco,period_ns,8.333
-homespun_cal_eco,power_mw,22.5555
-homespun_cal_eco,setup_slack_ns,0.8724
-homespun_cal_eco,synth_cells,35361
+homespun_cal_eco,power_mw,22.1649
+homespun_cal_eco,setup_slack_ns,0.952497
+homespun_cal_eco,synth_cells,35740
 homespun_cal_eco,timed_endpoints,20552
 homespun_cal_eco,update_overhead_cycles,1386
-homespun_cal_eco,wire_length_um,2.31965e+06
+homespun_cal_eco,wire_length_um,2.35568e+06
