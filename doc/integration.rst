@@ -1,9 +1,9 @@
 Homespun-CAL integration
 ========================
 
-Homespun-CAL is delivered to the chip as a hard block, ``homespun_cal``, laid out flat in IHP SG13G2 with 15 of the kit's single-port SRAMs and 33,404 logic cells (41,660 cells as placed, with buffers, clock cells and tie cells). It runs ``clk_core`` at 120 MHz and the register port on ``clk_reg`` at 30 MHz, asynchronous to each other. Its ports and their behaviour are given in the Homespun-CAL interface document. This document gives what the chip needs to place, supply, clock, time and test the block, for the base revision and the clip-handling revision.
+Homespun-CAL is delivered to the chip as a hard block, ``homespun_cal``, laid out flat in IHP SG13G2 with 15 of the kit's single-port SRAMs and 33,837 logic cells (41,953 cells as placed, with buffers, clock cells and tie cells). It runs ``clk_core`` at 120 MHz and the register port on ``clk_reg`` at 30 MHz, asynchronous to each other. Its ports and their behaviour are given in the Homespun-CAL interface document. This document gives what the chip needs to place, supply, clock, time and test the block, for the base revision and the clip-handling revision.
 
-Figures are taken from layout run 17 (the routed base and the hand-off views built from it), from the clip-handling revision laid out on that base, and from sign-off run 18 of both revisions, as named in each table.
+Figures are taken from layout run 19 (the routed base and the hand-off views built from it), from the clip-handling revision laid out on that base, and from sign-off run 20 of both revisions, as named in each table.
 
 Outline and keep-out
 --------------------
@@ -29,7 +29,7 @@ Pins
 
 Signal pins are 0.2 um wide and reach 0.72 um into the block from its edge: horizontal Metal3 on the west and east edges, vertical Metal2 on the south edge. The north edge has no pin. The capture ports lie on the west edge, the weight port on the east edge, and the register port, clocks, resets and scan on the south edge. Every pin carries the antenna figures of the block's side of its net (gate area of the input buffer, diffusion area of the output driver, metal areas) in the LEF.
 
-The tables below are generated from the committed abstract of the base revision by ``make pin-table``. Pin positions are the centres along the edge.
+The tables below are generated from the committed abstract of the base revision by ``make pin-table``. Pin positions are the centres along the edge. They differ from those of release 1.0, because the pins are placed by the netlist, while the edges, layers and pin widths are unchanged.
 
 .. include:: integration_pins.rst
 
@@ -43,41 +43,41 @@ The chip's grid must connect to every strap from TopMetal2, with TopVia2 arrays 
 ===================================  ==========================  ========================
 figure                               base                        clip-handling revision
 ===================================  ==========================  ========================
-static drop, ``VDD``                 1.09 mV (0.091% of 1.2 V)   1.10 mV (0.091%)
-static drop, ``VSS``                 0.52 mV (0.044%)            0.52 mV (0.044%)
+static drop, ``VDD``                 1.19 mV (0.099% of 1.2 V)   1.22 mV (0.102%)
+static drop, ``VSS``                 0.89 mV (0.074%)            0.89 mV (0.074%)
 limit, each rail                     3%                          3%
-power on the workload run            22.4 mW                     22.6 mW
+power on the workload run            22.0 mW                     22.2 mW
 ===================================  ==========================  ========================
 
-The drop and the power are those of sign-off run 18, the power at the typical corner. The limit is that of the specification.
+The drop and the power are those of sign-off run 20, the power at the typical corner. The limit is that of the specification.
 
 The chip's own drop to the block's straps adds to the block's, and both must stay within the chip's 3% budget.
 
 Clocks
 ------
 
-Both clock pins are on the south edge. The block's clock trees start at its pins, so the chip's tree must treat each clock pin as a sink with the insertion delay below. The port budgets count from the mean arrival at the block's registers (see Port timing), so that is the figure to balance against the chip's registers. Each SRAM clock pin leads the mean arrival of the registers that drive and capture its data by 0.636 to 0.747 ns at the slow corner, within the window of the Homespun-CAL implementation plan (section SRAM timing). This is inside the block and needs nothing from the chip.
+Both clock pins are on the south edge. The block's clock trees start at its pins, so the chip's tree must treat each clock pin as a sink with the insertion delay below. The port budgets count from the mean arrival at the block's registers (see Port timing), so that is the figure to balance against the chip's registers. Each SRAM clock pin leads the mean arrival of the registers that drive and capture its data by 0.654 to 0.783 ns at the slow corner, within the window of the Homespun-CAL implementation plan (section SRAM timing). This is inside the block and needs nothing from the chip.
 
 ==========  =======  ============  ===============  ===========  =============
 clock       corner   mean arrival  latest register  latest SRAM  register skew
                      (ns)          (ns)             pin (ns)     (ns)
 ==========  =======  ============  ===============  ===========  =============
-clk_core    slow     1.806         1.990            1.255        0.191
-clk_core    typical  1.134         1.252            0.789        0.131
-clk_core    fast     0.746         0.828            0.521        0.096
-clk_reg     slow     0.728         0.778                         0.020
-clk_reg     typical  0.458         0.496                         0.023
-clk_reg     fast     0.307         0.335                         0.019
+clk_core    slow     1.730         1.909            1.131        0.184
+clk_core    typical  1.104         1.234            0.725        0.141
+clk_core    fast     0.736         0.838            0.485        0.119
+clk_reg     slow     0.706         0.748                         0.014
+clk_reg     typical  0.445         0.471                         0.008
+clk_reg     fast     0.295         0.314                         0.007
 ==========  =======  ============  ===============  ===========  =============
 
-The figures are those of the base, layout run 17, with the 5% derates and an ``sg13g2_buf_4`` driving the pin. The mean arrival is that of sign-off run 18, and the other columns come from the clock reports of the layout checks, which met every target in all six scenes. Sign-off reports a clock skew of 0.182 ns for the base and 0.186 ns for the revision. In the clip-handling revision ``clk_core`` arrives up to 5 ps later. Its mean arrival is 1.810, 1.136 and 0.747 ns, its latest register 1.995, 1.255 and 0.829 ns and its register skew 0.195, 0.134 and 0.097 ns at the slow, typical and fast corners. Its SRAM pins and ``clk_reg`` are as in the base.
+The figures are those of the base, layout run 19, with the 5% derates and an ``sg13g2_buf_4`` driving the pin. The mean arrival is that of sign-off run 20, and the other columns come from the clock reports of the layout checks, which met every target in all six scenes and found no tree cell without load. Sign-off reports a clock skew of 0.176 ns for the base and 0.175 ns for the revision. In the clip-handling revision the mean arrival of ``clk_core`` is 1.734, 1.106 and 0.738 ns at the slow, typical and fast corners, up to 4 ps later than in the base. Its latest register is 1.909, 1.235 and 0.838 ns and its register skew 0.184, 0.141 and 0.114 ns. Its SRAM pins arrive up to 2 ps later than the base's, and ``clk_reg`` is as in the base.
 
-The timing models give the clock tree paths without derates. At the slow corner, with a 0 ns transition on the pin, they run from 0.999 to 1.836 ns on ``clk_core`` and from 0.639 to 0.679 ns on ``clk_reg`` (rising edge, base), and count clock gates and SRAM clock pins as sinks. In the slow model ``clk_core`` has a pin capacitance of 33.8 fF and ``clk_reg`` 29.9 fF.
+The timing models give the clock tree paths without derates. At the slow corner, with a 0 ns transition on the pin, they run from 0.908 to 1.763 ns on ``clk_core`` and from 0.622 to 0.635 ns on ``clk_reg`` (rising edge, base), and count clock gates and SRAM clock pins as sinks. In the slow model ``clk_core`` has a pin capacitance of 19.6 fF and ``clk_reg`` 31.4 fF.
 
 Port timing
 -----------
 
-The block was signed off with the following budgets and environment. An input budget is the time that the outside path takes after the clock edge, and an output budget the time that it needs before the next edge. Every budget counts from the mean clock arrival at the block's registers, so the chip must add the mean arrival of the table above to have them at the clock pin. For example, a capture input may arrive up to 3.3 + 1.806 = 5.106 ns after the ``clk_core`` edge at the block's pin at the slow corner.
+The block was signed off with the following budgets and environment. An input budget is the time that the outside path takes after the clock edge, and an output budget the time that it needs before the next edge. Every budget counts from the mean clock arrival at the block's registers, so the chip must add the mean arrival of the table above to have them at the clock pin. For example, a capture input may arrive up to 3.3 + 1.730 = 5.030 ns after the ``clk_core`` edge at the block's pin at the slow corner.
 
 Functional mode (``scan_en`` and ``test_mode`` low):
 
@@ -108,12 +108,12 @@ uncertainty, hold                  0.05 ns
 on-chip variation                  5% late and early derates on cells and nets
 =================================  ==============================================================
 
-``wgt_ready`` drives the load enable of the weight output register directly, so its hold requirement is the largest of the inputs: counted from the block's clock pin, it must hold 1.16 ns after the ``clk_core`` edge at the slow corner, 0.75 ns at the typical and 0.51 ns at the fast one. These figures are from the flat block of layout run 17 without a driver, and the revision's are the same. Behind an ``sg13g2_buf_4`` they become 1.22, 0.79 and 0.54 ns.
+``wgt_ready`` drives the load enable of the weight output register directly, so its hold requirement is the largest of the inputs: counted from the block's clock pin, it must hold 0.90 ns after the ``clk_core`` edge at the slow corner, 0.62 ns at the typical and 0.45 ns at the fast one. These figures are from the flat block of layout run 19 without a driver, and the revision's are the same. Behind an ``sg13g2_buf_4`` they become 0.94, 0.64 and 0.47 ns.
 
 Timing models
 ~~~~~~~~~~~~~
 
-Each revision has a Liberty model for the slow, typical and fast corners, each written in a session that read only that corner, for the functional mode and from the block's SDC without its driving cell. The models were generated with the kit's cell libraries, as the layout flow reads them. Sign-off reads other copies of the same libraries, in which the block's port paths were up to 0.13 ns faster in setup and 0.04 ns in hold at the slow corner, so the models are pessimistic by that much against sign-off. This was measured on layout run 08 and has not been measured again on run 17.
+Each revision has a Liberty model for the slow, typical and fast corners, each written in a session that read only that corner, for the functional mode and from the block's SDC without its driving cell. The models were generated with the cell and SRAM Liberty that the sign-off reads (Homespun-CAL implementation plan, section Timing views). Measured against the sign-off's own port slacks on the final layouts of both revisions, with an ``sg13g2_buf_4`` on every input, the models read from 7 ps pessimistic to 5 ps optimistic at the slow corner and within 5 ps at the typical and fast ones, and the flat block read by the check equals the sign-off on every port (run 20 record, ``make handoff-signoff-compare``). The models of release 1.0, written with the kit's other cell Liberty, read up to 86 ps pessimistic.
 
 The model's setup and hold checks include the block's 5% derates, and its delays (clock to output, clock tree paths) do not. The chip must derate the model's delays as it derates its own cells. The reset pins carry only the 8.333 ns bound, which the model holds as a setup check against ``clk_core``, and the scan and test pins have no arcs in the functional model.
 
@@ -122,12 +122,12 @@ The models were checked against the flat block in OpenSTA, with the netlist and 
 =======  ================  ================  ================  ================
 corner   setup, no driver  hold, no driver   setup, driven     hold, driven
 =======  ================  ================  ================  ================
-slow     -0.001 to +0.000  -0.000 to +0.000  -0.006 to +0.004  -0.005 to +0.004
-typical  -0.001 to +0.000  -0.001 to +0.000  -0.005 to +0.003  -0.004 to +0.003
-fast     -0.001 to +0.000  -0.000 to +0.000  -0.004 to +0.002  -0.003 to +0.002
+slow     -0.003 to +0.001  +0.000 to +0.001  -0.007 to +0.005  -0.006 to +0.005
+typical  -0.001 to +0.000  -0.001 to +0.001  -0.005 to +0.004  -0.005 to +0.004
+fast     -0.001 to -0.000  -0.000 to -0.000  -0.004 to +0.003  -0.004 to +0.003
 =======  ================  ================  ================  ================
 
-Differences are in ns, for the base of layout run 17. Those of the clip-handling revision agree with them within 1 ps. Behind a driver the model reads up to 4 ps optimistic on input setup and output hold, because the driver sees the clock pin's wire as one capacitance and is slower there than on the distributed wire. The chip must keep 10 ps of margin on these checks at the block's ports. The check accepts a model that is at most 5 ps optimistic without a driver, 15 ps with one, and 50 ps pessimistic, and the models of both revisions passed all 2,340 comparisons.
+Differences are in ns, for the base of layout run 19. Those of the clip-handling revision agree with them within 1 ps. Behind a driver the model reads up to 5 ps optimistic on input setup and output hold, because the driver sees the clock pin's wire as one capacitance and is slower there than on the distributed wire. The chip must keep 10 ps of margin on these checks at the block's ports. The check accepts a model that is at most 5 ps optimistic without a driver, 15 ps with one, and 50 ps pessimistic, and the models of both revisions passed all 2,340 comparisons.
 
 Resets
 ------
@@ -149,16 +149,16 @@ Scan is full, with 16 chains of the block's flip-flops stitched by placement. Ch
 ====================  ========  =====  =============
 chains                clock     base   clip-handling
 ====================  ========  =====  =============
-0                     clk_core  292    300
-1                     clk_core  292    300
-2                     clk_core  293    294
+0                     clk_core  292    303
+1                     clk_core  292    296
+2                     clk_core  293    295
 3, 5, 7, 9, 11, 13    clk_core  292    292
 4, 6, 8, 10, 12, 14   clk_core  293    293
 15                    clk_reg   134    134
 all 16                          4,521  4,538
 ====================  ========  =====  =============
 
-Lengths are in flip-flops, from the base of layout run 17 and the revision laid out on it, and every chain of each was shifted end to end in simulation on its final netlist. The revision's 17 new flip-flops join chains 0 to 2 (Run 12: layout change of the clip-handling revision, section Clock leaves and scan chains), so its test patterns must be generated from its own netlist.
+Lengths are in flip-flops, from the base of layout run 19 and the revision laid out on it, and every chain of each was shifted end to end in simulation on its final netlist. The revision's 17 new flip-flops join chains 0 to 2 (Run 12: layout change of the clip-handling revision, section Clock leaves and scan chains), so its test patterns must be generated from its own netlist.
 
 The SRAMs' test inputs are tied inside the block, so their built-in test interface cannot be reached from the ports. The memories are written and read only through the functional paths.
 
@@ -174,8 +174,8 @@ SRAM pin                                                                        
 What the chip must do
 ---------------------
 
-- Metal fill. The block has no fill, and its density was not checked at sign-off (sign-off run 18, DRC without the density rules). The chip's fill must cover the block and its keep-out on every layer, and the chip's density check covers them.
-- Antennas at the boundary. The block's own nets pass the antenna rules (sign-off run 18, 0 nets), which covers the wiring inside the block only. A chip net into a block input ends on the gate of that input's buffer, whose area the LEF gives, so the chip's antenna repair must read the LEF's antenna figures and the chip's antenna check must be run on the merged GDS.
+- Metal fill. The block has no fill, and its density was not checked at sign-off (sign-off run 20, DRC without the density rules). The chip's fill must cover the block and its keep-out on every layer, and the chip's density check covers them.
+- Antennas at the boundary. The block's own nets pass the antenna rules (sign-off run 20, 0 nets), which covers the wiring inside the block only. A chip net into a block input ends on the gate of that input's buffer, whose area the LEF gives, so the chip's antenna repair must read the LEF's antenna figures and the chip's antenna check must be run on the merged GDS.
 - Supplies. Connect every TopMetal1 strap from TopMetal2 as described under Power.
 - Clocks. Balance each clock pin with the mean arrival of the table under Clocks.
 - Derates. Apply the chip's cell derates to the timing model's delays.
@@ -184,7 +184,7 @@ What the chip must do
 Revisions
 ---------
 
-The clip-handling revision is made by a layout change on the routed base of layout run 17. Its outline, pins, power grid and clock tree are those of the base, and its abstract is the same as the base's apart from the note on its first line. Its netlist, parasitics, timing models and scan chains change, and the chip must take all of its views from the revision's own set.
+The clip-handling revision is made by a layout change on the routed base of layout run 19. Its outline, pins, power grid and clock tree are those of the base, and its abstract is the same as the base's apart from the note on its first line. Its netlist, parasitics, timing models and scan chains change, and the chip must take all of its views from the revision's own set.
 
 =====================  ============================  ================================================================
 item                   base                          clip-handling revision
@@ -192,13 +192,13 @@ item                   base                          clip-handling revision
 function               as specified                  estimates of a clipped capture subband are not written (Homespun-CAL clip-handling revision)
 ports and registers    as specified                  unchanged
 outline, pins, grid    as above                      unchanged, frozen by its sign-off
-clock tree             as above                      unchanged, with 17 more flip-flops on nine existing ``clk_core`` leaves
-cells as placed        41,660                        41,907 (247 added, none removed, resized or moved)
+clock tree             as above                      unchanged, with 17 more flip-flops on ten existing ``clk_core`` leaves
+cells as placed        41,953                        42,203 (250 added, none removed, resized or moved)
 flip-flops             4,521                         4,538
-scan chains            16                            16, chains 0 and 1 longer by 8 and chain 2 by 1
-clock insertion        1.990 ns (slow)               1.995 ns (slow)
-hand-off views         built (layout run 17)         built (revision on layout run 17)
-sign-off, run 18       open on its mutant check      passed
+scan chains            16                            16, chain 0 longer by 11, chain 1 by 4 and chain 2 by 2
+clock insertion        1.909 ns (slow)               1.909 ns (slow)
+hand-off views         built (layout run 19)         built (revision on layout run 19)
+sign-off, run 20       open on its mutant check      passed
 =====================  ============================  ================================================================
 
 Hand-off files

@@ -118,7 +118,7 @@ Each lies within +/- 2^17. The beam peak is P = the largest of abs(pI) and abs(p
 Size
 ----
 
-``LANES`` is the size parameter. Trial synthesis at every lane count from 2 to 6 gave 30,098 to 43,041 logic cells (the sign-off's count, buffers and tie cells apart), about 3,300 a lane. Three lanes give 33,404 logic cells, the count nearest the planned 32,000, so ``LANES`` is 3. By unit at three lanes, with inverters also set apart: correlator 9,171, renormalizer 9,421, solver 8,387, capture writer 1,110, registers and bridge 849, estimate memory 406, sequencer 141. The synthesis run record gives the full table.
+``LANES`` is the size parameter. Trial synthesis at every lane count from 2 to 6 gave 30,098 to 43,041 logic cells (the sign-off's count, buffers and tie cells apart), about 3,300 a lane. Three lanes give 33,404 logic cells, the count nearest the planned 32,000, so ``LANES`` is 3. These counts were made with the kit's revision 0.1.4 cell Liberty. On the 0.1.3 views that every step now reads, the same RTL gives 33,837 logic cells at sign-off. By unit at three lanes, with inverters also set apart: correlator 9,171, renormalizer 9,421, solver 8,387, capture writer 1,110, registers and bridge 849, estimate memory 406, sequencer 141. The synthesis run record gives the full table.
 
 Pass and update time
 --------------------

@@ -63,6 +63,8 @@ Run  Reached   Stage         WNS / TNS   Hold    Overflow  DRC  Area (um2)  Reco
 19c  GDS       placement     +0.991 / 0  -0.290                 1,564,389
 19c            clock tree    +0.809 / 0  +0.100                 1,596,283
 19c            final         +0.952 / 0  +0.080  0         0    1,602,677   `run 19 record`_
+20   sign-off  base          +0.952 / 0  +0.080  0         0    1,602,677   `run 20 record`_
+20   sign-off  revision      +0.952 / 0  +0.075  0         0                `run 20 record`_
 ===  ========  ============  ==========  ======  ========  ===  ==========  ================
 
 Run 13 ran only the function checks, on the RTL of run 09 with a stronger testbench (`run 13 record`_).
@@ -83,3 +85,4 @@ Run 13 ran only the function checks, on the RTL of run 09 with a stronger testbe
 .. _run 16 record: 16_test_enable_slew.rst
 .. _run 18 record: 18_signoff_both_revisions.rst
 .. _run 19 record: 19_clean_clock_tree.rst
+.. _run 20 record: 20_signoff_release_1_1.rst
