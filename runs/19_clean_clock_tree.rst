@@ -91,5 +91,9 @@ free leaf sinks near capture / estimate    316 / 20               325 / 18
 
 The library change and the clock change were made in the same run, so their
 effects on the final slack were not measured apart. The placed figure has the
-library change alone. Shift setup fell by 0.17 ns, still 2.0 ns clear of its
-limit. The worst hold slack is still under the flow's 0.1 ns repair margin.
+library change alone. Shift setup fell by 0.17 ns. Its worst path, in both
+releases, is the bound of one core period on ``rst_core_n``, which runs through
+the test-mode bypass of the reset synchronizer and a chain of about 30 buffers
+that repair built to spread the reset over the die. That chain differs with
+the placement, and the path keeps 2.0 ns of its 8.333 ns bound, so it was left
+as it is. The worst hold slack is still under the flow's 0.1 ns repair margin.

@@ -78,7 +78,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model's tests, the unit testbenches, the sign-off's function checks (lock, design, bench, coverage, mutants), the flow through placement with its floorplan checks, the equivalence check, the early sign-off run, the four-state reset check, the scan shift simulation and the SRAM pin register check, and the clip-handling revision's function checks, and ends with a line `N passed, N failed`. It took 12 minutes on a clean clone.
+It runs the model's tests, the unit testbenches, the sign-off's function checks (lock, design, bench, coverage, mutants), the flow through placement with its floorplan checks, the equivalence check, the early sign-off run, the four-state reset check, the scan shift simulation and the SRAM pin register check, and the clip-handling revision's function checks, and ends with a line `N passed, N failed`. It took 8 minutes on a clean clone with an empty HOME (release 1.1).
 
 `make signoff` builds the base to GDS and its hand-off views, runs the project's own layout checks (clock tree, GDS layers, floorplan, scan shift, reset states, SRAM pin registers, mutant stand-in proofs) and the whole sign-off, then does the same for the clip-handling revision, and fails if either fails. It takes about two hours. Other targets: `make synth`, `place`, `cts`, `route`, `gds` (each stage is redone when the content of its inputs changes), `make handoff` (the chip's views of a revision, about two minutes on the routed layout), `make handoff-signoff-compare` (the models against the sign-off's port slacks), `make equivalence`, `make mutant-proof`, `make sim` and `make sim-four-state` (the testbench), `make unit`, `make picture`, and the revision's `make eco-rtl`, `make eco-function`, `make eco-layout` (the revision's layout, changed from the base's routed database), `make eco-equivalence`, `make eco-signoff-checks` and `make eco-signoff`.
 
