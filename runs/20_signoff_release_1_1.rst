@@ -145,11 +145,34 @@ The recorded spare leaves that still drive registers alone had 341 free sinks.
 The solver's ``fit_theta`` to ``word_start_x`` chain has +2.507 ns of setup
 slack at slow, against a worst of +0.952 ns.
 
+From a clean checkout
+---------------------
+
+``make signoff`` on a fresh clone of commit 026da89, with the locked limits
+beside it, rebuilt the base from synthesis and the revision from the base's
+routed database. Both final DEFs are byte for byte those of run 19 and of the
+revision above. Every own check of both passed (7 of 7 each), and make exited
+0 after 4,751 s::
+
+  SIGNOFF OPEN homespun_cal (not signed off): 30 passed; open: mutants; not applicable: frozen, levels, faults
+  SIGNOFF PASS homespun_cal_eco: 32 passed; not applicable: levels, faults
+
+The record check, which holds the figures to those written above, passed on
+both.
+
 Not run or open
 ---------------
 
 - The kit's density rules were not run (implementation plan, Metal fill and
   density).
+- The sign-off's RTL-to-netlist check passes with a note that 444 of 15,719
+  compare points of the base (443 of 15,770 of the revision), the lanes'
+  multiplier products among them, rest on 20,000 random cycles and not on a
+  proof, as in run 18 (457). The revision's final netlist was proved equal to
+  the patched RTL in full by ``make eco-equivalence``. The base's final
+  netlist has no such proof of its own. CI proves its placed netlist.
 - Mutants of the base: 25 of 30, on the pending row, with the stand-in proofs
   above for the two that the check misjudges.
-- The release bars (``--release``) were not run on either configuration.
+- The release bars (``signoff run --release``) were run on the revision after
+  this run and passed (32 checks). They were not run on the base, whose
+  mutants check is open.

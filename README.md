@@ -10,7 +10,7 @@ The picture shows the routed base of run 19 (macros and the wiring on Metal2 to 
 
 Release 1.1 is the commit that carries this README. Its figures come from commit 026da89: the base laid out in run 19 (layout scripts as of aed6908), the clip-handling revision laid out on it by the same change script, and the whole sign-off of both (run 20 in `runs/`).
 
-The clip-handling revision is signed off: its whole sign-off ends SIGNOFF PASS (31 checks). The base is not signed off. Its whole sign-off ends SIGNOFF OPEN with 29 checks passing and the mutants check open on its pending row, as in release 1.0. Both revisions were built, checked and handed off from these final routed databases.
+The clip-handling revision is signed off: its whole sign-off ends SIGNOFF PASS (31 checks), and its release run (`signoff run --release`) passes too. The base is not signed off. Its whole sign-off ends SIGNOFF OPEN with 29 checks passing and the mutants check open on its pending row, as in release 1.0. Both revisions were built, checked and handed off from these final routed databases.
 
 Changes from release 1.0:
 
@@ -68,7 +68,7 @@ Open, listed with its figure in `signoff/pending`:
 
 Known weaknesses: the clock steps are sensitive to placement, so a change ahead of the clock tree must be judged again on the clock check. Run 19 met it only at its third pass (run 19 record). The worst hold slack of both revisions (+0.080 and +0.075 ns at fast) lies under the flow's 0.1 ns repair margin.
 
-Not run: the kit's density rules. The block is delivered without metal fill, and the chip's fill and density check are done at chip integration (implementation plan, Metal fill and density). The release bars (`signoff run --release`) were not run on release 1.1.
+Not run: the kit's density rules. The block is delivered without metal fill, and the chip's fill and density check are done at chip integration (implementation plan, Metal fill and density). The base's release run (`signoff run --release`) was not made, because its mutants check is open. The revision's release run passes (32 checks).
 
 The RTL is frozen at three lanes, with the outline given above.
 
@@ -80,7 +80,7 @@ The test command, which CI runs, is:
 
 It runs the model's tests, the unit testbenches, the sign-off's function checks (lock, design, bench, coverage, mutants), the flow through placement with its floorplan checks, the equivalence check, the early sign-off run, the four-state reset check, the scan shift simulation and the SRAM pin register check, and the clip-handling revision's function checks, and ends with a line `N passed, N failed`. It took 8 minutes on a clean clone with an empty HOME (release 1.1).
 
-`make signoff` builds the base to GDS and its hand-off views, runs the project's own layout checks (clock tree, GDS layers, floorplan, scan shift, reset states, SRAM pin registers, mutant stand-in proofs) and the whole sign-off, then does the same for the clip-handling revision, and fails if either fails. It takes about two hours. Other targets: `make synth`, `place`, `cts`, `route`, `gds` (each stage is redone when the content of its inputs changes), `make handoff` (the chip's views of a revision, about two minutes on the routed layout), `make handoff-signoff-compare` (the models against the sign-off's port slacks), `make equivalence`, `make mutant-proof`, `make sim` and `make sim-four-state` (the testbench), `make unit`, `make picture`, and the revision's `make eco-rtl`, `make eco-function`, `make eco-layout` (the revision's layout, changed from the base's routed database), `make eco-equivalence`, `make eco-signoff-checks` and `make eco-signoff`.
+`make signoff` builds the base to GDS and its hand-off views, runs the project's own layout checks (clock tree, GDS layers, floorplan, scan shift, reset states, SRAM pin registers, mutant stand-in proofs) and the whole sign-off, then does the same for the clip-handling revision, and fails if either fails. On a clean clone of 026da89 it took 79 minutes and rebuilt both final layouts byte for byte, with the verdicts above (the base's with 30 checks passing and the revision's with 32, the record of run 20 among them). Other targets: `make synth`, `place`, `cts`, `route`, `gds` (each stage is redone when the content of its inputs changes), `make handoff` (the chip's views of a revision, about two minutes on the routed layout), `make handoff-signoff-compare` (the models against the sign-off's port slacks), `make equivalence`, `make mutant-proof`, `make sim` and `make sim-four-state` (the testbench), `make unit`, `make picture`, and the revision's `make eco-rtl`, `make eco-function`, `make eco-layout` (the revision's layout, changed from the base's routed database), `make eco-equivalence`, `make eco-signoff-checks` and `make eco-signoff`.
 
 The project needs the installed `signoff` command, which is its sign-off, the four tools listed in `tools/`, Verilator, OpenROAD, KLayout, Yosys, and Python 3 with NumPy and pytest. The IHP SG13G2 kit is read from `$PDK_ROOT`, and the platform's cell Liberty from `$FLOW_HOME`.
 
