@@ -68,3 +68,42 @@ $(RESULTS)/equivalence.rpt: $(RESULTS)/3_2_detail_place.odb $(RTL) tools/hooks/e
 	cp $(EQ_DIR)/eqcheck.log $@
 
 equivalence: $(RESULTS)/equivalence.rpt
+
+# The base's final netlist against the RTL in full, scan_en held at 0. The job
+# folder is resolved in the shell, because make's realpath is empty for a
+# folder that does not exist yet.
+FINAL_EQ_THREADS := 4
+FINAL_EQ_BUDGET := 600
+FINAL_EQ_BAD := $(RESULTS)/final_equivalence_bad
+
+define final_inputs
+	@test -f $(RESULTS)/6_final.v || { echo "FAIL  $@: no $(RESULTS)/6_final.v, run make finish"; exit 1; }
+	@test -d $(RESULTS)/synth/stages || { echo "FAIL  $@: no $(RESULTS)/synth/stages, run make synth"; exit 1; }
+endef
+
+define final_proof
+	job=$$(realpath -m $(RESULTS))/$(2); rm -rf $$job && mkdir -p $$job/in && \
+	FLOW_BLOCK=$(BLOCK) FLOW_DIR=$(abspath flow) GATESYN=$(GATESYN) EQ_DIR=$$job NETLIST=$(abspath $(1)) \
+	  STAGES=$(abspath $(RESULTS))/synth/stages THREADS=$(FINAL_EQ_THREADS) BUDGET=$(FINAL_EQ_BUDGET) \
+	  python3 tools/hooks/eqcheck_job.py $(abspath $(RTL)) > $$job/job.log 2>&1 || { tail -20 $$job/job.log; exit 1; }; \
+	python3 tools/hooks/final_proof.py --eqcheck $(EQCHECK) --job $$job --budget $(FINAL_EQ_BUDGET) --hold scan_en=0 \
+	  --expect $(3) --report $(4) $(5)
+endef
+
+.PHONY: final-equivalence final-equivalence-bad
+
+final-equivalence:
+	$(final_inputs)
+	$(call final_proof,$(RESULTS)/6_final.v,final_eqcheck,equivalent,$(RESULTS)/final_equivalence.rpt,--name "final netlist")
+
+# One gate of the estimate fill's address counter is given another function,
+# and the proof has to name that gate. Gates of the lanes' products and sums
+# lie too many cycles before a compared pin for the search to reach a difference.
+final-equivalence-bad:
+	$(final_inputs)
+	@mkdir -p $(FINAL_EQ_BAD)
+	python3 tests/layout/swap_gate.py $(RESULTS)/6_final.v --out $(FINAL_EQ_BAD)/6_final.v \
+	  --cone u_estimate.fill_address u_estimate.fill_busy > $(FINAL_EQ_BAD)/change.txt || { cat $(FINAL_EQ_BAD)/change.txt; exit 1; }
+	$(call final_proof,$(FINAL_EQ_BAD)/6_final.v,final_eqcheck_bad,difference,$(RESULTS)/final_equivalence_bad.rpt,\
+	  --name "final netlist with one gate changed" --change $(FINAL_EQ_BAD)/change.txt \
+	  --suspect $$(cut -d : -f 1 $(FINAL_EQ_BAD)/change.txt))

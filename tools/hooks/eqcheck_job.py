@@ -66,7 +66,7 @@ control_rule: off
 constants: {{scan_en: 0}}
 hints: ['in/stages']
 threads: {os.environ["THREADS"]}
-budget_wall_s: 1800
+budget_wall_s: {os.environ.get("BUDGET", "1800")}
 report_json: report.json
 """)
 
