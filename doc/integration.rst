@@ -201,6 +201,8 @@ hand-off views         built (layout run 19)         built (revision on layout r
 sign-off, run 20       open on its mutant check      passed
 =====================  ============================  ================================================================
 
+The final netlist of each revision is proved equal to its own RTL by the equivalence check, ``make final-equivalence`` for the base (one of the layout checks of ``make signoff-checks``) and ``make eco-equivalence`` for the revision. The proof holds ``scan_en`` at 0 and leaves ``scan_out`` out, compares every other output and every SRAM pin, and assumes no reset. Glitches on clocks and resets and the clock crossings are not covered by it.
+
 Hand-off files
 --------------
 
