@@ -23,6 +23,7 @@ include flow/signoff.mk
 include tools/eco.mk
 include tools/handoff.mk
 include tools/mutant_proof.mk
+include tools/power.mk
 
 # a stage is redone when the content of its inputs changes, so each stamp holds
 # a hash of the input files and is rewritten only when that hash moves
