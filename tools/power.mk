@@ -18,6 +18,8 @@ POWER_BINARY = $(POWER_DIR)/verilator/power_tb
 POWER_SAIFS = $(foreach window,$(POWER_WINDOWS),$(POWER_DIR)/activity/$(window).saif)
 POWER_REPORTS = $(POWER_DIR)/reports
 POWER_BENCH := tests/power/power_tb.sv $(sort $(wildcard tb/*.sv))
+POWER_SRAM_LIBERTY := $(foreach size,512x32 512x16 512x64 64x64,\
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_typ_1p20V_25C.lib)
 
 POWER_LAYPNR = FLOW_DIR=$(abspath flow) FLOW_BLOCK=$(BLOCK) POWER_DB=$(abspath $(POWER_DB)) \
   POWER_SDC=$(abspath $(SDC_FUNC)) POWER_SPEF=$(abspath $(POWER_SPEF)) POWER_SCOPE=$(POWER_SCOPE) \
@@ -30,8 +32,8 @@ power-report:
 	$(MAKE) -j $(POWER_JOBS) $(POWER_REPORTS)/whole.cells.json $(POWER_DIR)/crosscheck/whole.cells.json
 	python3 scripts/power_tables.py --netlist $(POWER_NETLIST) --reports $(POWER_REPORTS) \
 	  --activity $(POWER_DIR)/activity --scope $(POWER_SCOPE) --windows $(POWER_WINDOWS) \
-	  --crosscheck $(POWER_DIR)/crosscheck $(if $(POWER_REFERENCE),--reference $(POWER_REFERENCE)) \
-	  --out $(POWER_DIR)/tables.rst
+	  --crosscheck $(POWER_DIR)/crosscheck --sram-liberty $(POWER_SRAM_LIBERTY) \
+	  $(if $(POWER_REFERENCE),--reference $(POWER_REFERENCE)) --out $(POWER_DIR)/tables.rst
 	@echo "tables in $(POWER_DIR)/tables.rst"
 
 # The stage's inputs are hashed rather than named as prerequisites, so that the
