@@ -152,6 +152,58 @@ def share(part, whole):
     return f"{100.0 * part / whole:.1f}" if whole else "0.0"
 
 
+def liberty_group(text, header):
+    start = text.index(header)
+    depth = 0
+    for position in range(text.index("{", start), len(text)):
+        depth += {"{": 1, "}": -1}.get(text[position], 0)
+        if depth == 0:
+            return text[start:position + 1]
+    fail(f"unclosed Liberty group {header}")
+
+
+def read_sram_clock_energy(paths):
+    """Energy (pJ) of a rise and a fall of each SRAM's clock pin, by the state of its enables."""
+    energy = {}
+    for path in paths:
+        text = Path(path).read_text()
+        master = re.search(r"^\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", text, re.M)[1]
+        clock = liberty_group(text, "pin(A_CLK)")
+        tables = re.findall(r'internal_power\(\)\s*\{\s*when\s*:\s*"([^"]+)";\s*rise_power\("scalar"\)\{\s*'
+                            r'values \(([\d.]+)\);\s*\}\s*fall_power\("scalar"\)\{\s*values \(([\d.]+)\);', clock)
+        if not tables or len(tables) != clock.count("internal_power"):
+            fail(f"{path}: unread internal power of A_CLK")
+        energy[master] = {tuple(term.strip() for term in when.split("&")): float(rise) + float(fall)
+                          for when, rise, fall in tables}
+    return energy
+
+
+def sram_clock_power(energy, pins, duration):
+    """Clock pin power of one SRAM in one window, read two ways.
+
+    A power report takes the chance of a state as the product of each enable's
+    share of time high. The wrappers of the RTL drive A_MEN exactly when A_WEN
+    or A_REN is high and never both, so the accesses can also be counted from
+    the time A_WEN and A_REN are high, one for each clock cycle.
+    """
+    high = {pin: pins[pin][0] / duration for pin in ("A_MEN", "A_WEN", "A_REN")}
+    cycles = pins["A_CLK"][1] / 2
+    period = duration / cycles if cycles else float("inf")
+    if abs(pins["A_MEN"][0] - pins["A_WEN"][0] - pins["A_REN"][0]) > 4 * period:
+        fail(f"A_MEN is high for {pins['A_MEN'][0]} ps, A_WEN and A_REN for "
+             f"{pins['A_WEN'][0]} and {pins['A_REN'][0]} ps")
+    independent = 0.0
+    for state, picojoules in energy.items():
+        chance = 1.0
+        for term in state:
+            chance *= 1.0 - high[term[1:]] if term.startswith("!") else high[term]
+        independent += chance * picojoules * cycles
+    writes = pins["A_WEN"][0] / period
+    reads = pins["A_REN"][0] / period
+    counted = writes * energy[("A_MEN", "A_WEN", "!A_REN")] + reads * energy[("A_MEN", "!A_WEN", "A_REN")]
+    return reads, writes, independent / duration, counted / duration
+
+
 def register_name(name):
     return re.sub(r"(\[\d+\])?\$_[A-Z0-9_]+$", "", name)
 
@@ -197,6 +249,7 @@ def main():
     parser.add_argument("--windows", nargs="+", required=True)
     parser.add_argument("--reference", type=float, help="total in mW to compare the whole run with")
     parser.add_argument("--crosscheck", help="reports of the whole run from another power tool")
+    parser.add_argument("--sram-liberty", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     reports = Path(args.reports)
@@ -228,7 +281,8 @@ def main():
     times = {}
     for window in args.windows:
         window_groups[window], cell_power[window] = read_reports(reports, window, cells)
-        saifs[window] = read_saif(activity_dir / f"{window}.saif", args.scope, {"GATE", "CLK", "Q"})
+        saifs[window] = read_saif(activity_dir / f"{window}.saif", args.scope,
+                                  {"GATE", "CLK", "Q", "A_CLK", "A_MEN", "A_WEN", "A_REN"})
         times[window] = window_times(activity_dir, window, saifs[window][0])
     whole = window_groups["whole"]
     power = cell_power["whole"]
@@ -237,6 +291,21 @@ def main():
     clock_cycles = {port: whole_activity[""][port][1] / 2 for port in CLOCK_PORTS}
     lengths = {window: closed - opened for window, (opened, closed) in times.items()}
     covered = sum(lengths[window] for window in parts)
+
+    # SRAM clock pins counted by access, against the report's reading
+    sram_energy = read_sram_clock_energy(args.sram_liberty)
+    srams = sorted(name for name in cells if cells[name][0].startswith("RM_"))
+    sram_reading = {}
+    correction = collections.defaultdict(dict)
+    for window in args.windows:
+        for name in srams:
+            reading = sram_clock_power(sram_energy[cells[name][0]], saifs[window][1][name], saifs[window][0])
+            if reading[2] > cell_power[window][name]["internal"] * 1.001 + 1e-9:
+                fail(f"{window}: the clock pin of {name} alone comes to {mw(reading[2])} mW, more than the "
+                     f"report gives the whole macro")
+            correction[window][name] = reading[3] - reading[2]
+            if window == "whole":
+                sram_reading[name] = reading
 
     sums = collections.Counter()
     for name in cells:
@@ -266,10 +335,28 @@ def main():
                      mw(values["total"]), share(values["total"], total)])
     emit("Power by group, whole run (mW)",
          table(["group", "internal", "switching", "leakage", "total", "share %"], rows))
+    counted_total = total + sum(correction["whole"].values())
+    out += [f"With the SRAM clock pins counted by access: macro "
+            f"{mw(whole['Macro']['total'] + sum(correction['whole'].values()))} mW, total {mw(counted_total)} mW.", ""]
     if args.reference:
-        gap = total * 1e3 - args.reference
-        out += [f"Against the reference {args.reference:.2f} mW: {gap:+.2f} mW "
-                f"({100.0 * gap / args.reference:+.1f}%).", ""]
+        for label, value in (("the report", total), ("the counted SRAM accesses", counted_total)):
+            gap = value * 1e3 - args.reference
+            out += [f"Against the reference {args.reference:.2f} mW, with {label}: {gap:+.2f} mW "
+                    f"({100.0 * gap / args.reference:+.1f}%).", ""]
+
+    # SRAM accesses
+    rows = []
+    for number, name in enumerate(srams, 1):
+        reads, writes, independent, counted = sram_reading[name]
+        energy = sram_energy[cells[name][0]]
+        rows.append([number, name.removesuffix(".u_sram"), cells[name][0].split("_")[3], round(reads), round(writes),
+                     f"{energy[('A_MEN', '!A_WEN', 'A_REN')]:.1f}", f"{energy[('A_MEN', 'A_WEN', '!A_REN')]:.1f}",
+                     mw(power[name]["total"]), mw(independent), mw(counted)])
+    rows.append(["", "total", "", "", "", "", "", mw(sum(power[name]["total"] for name in srams)),
+                 mw(sum(sram_reading[name][2] for name in srams)), mw(sum(sram_reading[name][3] for name in srams))])
+    emit("SRAMs in the whole run: accesses, energy of a read and a write (pJ), the report's power of the macro "
+         "and of its clock pin alone (mW), and the clock pin's power from the counted accesses (mW)",
+         table(["#", "SRAM", "size", "reads", "writes", "read", "write", "macro", "clock pin", "counted"], rows))
 
     # the same run in another tool, by group and by kind of register
     if args.crosscheck:
@@ -301,6 +388,7 @@ def main():
         by_unit[unit]["flops"] += name in flops
         by_unit[unit][group_of(name)] += power[name]["total"]
         by_unit[unit]["windows"] += from_parts(name)
+        by_unit[unit]["counted"] += power[name]["total"] + correction["whole"].get(name, 0.0)
     order = ["u_capture", "u_correlator"]
     order += sorted(unit for unit in by_unit if unit.startswith("u_correlator.g_lane"))
     order += sorted(unit for unit in by_unit if unit.startswith("u_correlator.g_bank"))
@@ -321,16 +409,16 @@ def main():
         if unit == "u_correlator" or not unit.startswith("u_correlator"):
             grand.update(counts)
         rows.append([number, unit, counts["cells"], counts["flops"], *(mw(counts[group]) for group in GROUPS),
-                     mw(unit_total), share(unit_total, total), mw(counts["windows"])])
+                     mw(unit_total), share(unit_total, total), mw(counts["windows"]), mw(counts["counted"])])
     grand_total = sum(grand[group] for group in GROUPS)
     rows.append(["", "total", grand["cells"], grand["flops"], *(mw(grand[group]) for group in GROUPS),
-                 mw(grand_total), share(grand_total, total), mw(grand["windows"])])
+                 mw(grand_total), share(grand_total, total), mw(grand["windows"]), mw(grand["counted"])])
     if abs(grand_total - total) > 1e-4 * total:
         fail(f"the units add up to {mw(grand_total)} mW against {mw(total)} mW")
-    emit("Power by unit, whole run (mW), and the mean of the windows weighted by their length; "
-         "the u_correlator row is the sum of the rows below it",
+    emit("Power by unit, whole run (mW), the mean of the windows weighted by their length, and the total with "
+         "the SRAM clock pins counted by access; the u_correlator row is the sum of the rows below it",
          table(["#", "unit", "cells", "flops", "clock", "sequential", "combinational", "macro", "total", "share %",
-                "windows"], rows))
+                "windows", "counted"], rows))
 
     # clock gates and the flops behind them
     rows = []
@@ -372,19 +460,23 @@ def main():
     for number, window in enumerate(args.windows, 1):
         groups = window_groups[window]
         opened, closed = times[window]
+        counted = groups["Total"]["total"] + sum(correction[window].values())
         if window != "whole":
             for group in GROUPS + ["Total"]:
                 energy[group] += groups[group]["total"] * lengths[window]
+            energy["counted"] += counted * lengths[window]
         rows.append([number, window, f"{opened:.3f}", f"{closed:.3f}", f"{lengths[window]:.3f}",
                      *(mw(groups[group]["total"]) for group in GROUPS), mw(groups["Total"]["total"]),
-                     f"{groups['Total']['total'] * lengths[window]:.3f}"])
+                     f"{groups['Total']['total'] * lengths[window]:.3f}", mw(counted), f"{counted * lengths[window]:.3f}"])
     if parts:
         rows.append(["", "windows", "", "", f"{covered:.3f}", *(mw(energy[group] / covered) for group in GROUPS),
-                     mw(energy["Total"] / covered), f"{energy['Total']:.3f}"])
-    emit(f"Windows: times (us), mean power (mW) and energy (uJ); the windows row adds them up, and they leave "
-         f"{lengths['whole'] - covered:.3f} us of the whole run uncovered",
+                     mw(energy["Total"] / covered), f"{energy['Total']:.3f}", mw(energy["counted"] / covered),
+                     f"{energy['counted']:.3f}"])
+    emit(f"Windows: times (us), mean power (mW) and energy (uJ), as reported and with the SRAM clock pins counted "
+         f"by access; the windows row adds them up, and they leave {lengths['whole'] - covered:.3f} us of the whole "
+         "run uncovered",
          table(["#", "window", "opens", "closes", "length", "clock", "sequential", "combinational", "macro",
-                "total", "energy"], rows))
+                "total", "energy", "counted", "energy"], rows))
 
     # clock tree by level
     clock_total = whole["Clock"]["total"]
