@@ -476,7 +476,7 @@ def main():
          f"by access; the windows row adds them up, and they leave {lengths['whole'] - covered:.3f} us of the whole "
          "run uncovered",
          table(["#", "window", "opens", "closes", "length", "clock", "sequential", "combinational", "macro",
-                "total", "energy", "counted", "energy"], rows))
+                "total", "energy", "total, counted", "energy, counted"], rows))
 
     # clock tree by level
     clock_total = whole["Clock"]["total"]
