@@ -352,7 +352,7 @@ def main():
         rows.append([number, name.removesuffix(".u_sram"), cells[name][0].split("_")[3], round(reads), round(writes),
                      f"{energy[('A_MEN', '!A_WEN', 'A_REN')]:.1f}", f"{energy[('A_MEN', 'A_WEN', '!A_REN')]:.1f}",
                      mw(power[name]["total"]), mw(independent), mw(counted)])
-    rows.append(["", "total", "", "", "", "", "", mw(sum(power[name]["total"] for name in srams)),
+    rows.append(["-", "total", "", "", "", "", "", mw(sum(power[name]["total"] for name in srams)),
                  mw(sum(sram_reading[name][2] for name in srams)), mw(sum(sram_reading[name][3] for name in srams))])
     emit("SRAMs in the whole run: accesses, energy of a read and a write (pJ), the report's power of the macro "
          "and of its clock pin alone (mW), and the clock pin's power from the counted accesses (mW)",
@@ -411,7 +411,7 @@ def main():
         rows.append([number, unit, counts["cells"], counts["flops"], *(mw(counts[group]) for group in GROUPS),
                      mw(unit_total), share(unit_total, total), mw(counts["windows"]), mw(counts["counted"])])
     grand_total = sum(grand[group] for group in GROUPS)
-    rows.append(["", "total", grand["cells"], grand["flops"], *(mw(grand[group]) for group in GROUPS),
+    rows.append(["-", "total", grand["cells"], grand["flops"], *(mw(grand[group]) for group in GROUPS),
                  mw(grand_total), share(grand_total, total), mw(grand["windows"]), mw(grand["counted"])])
     if abs(grand_total - total) > 1e-4 * total:
         fail(f"the units add up to {mw(grand_total)} mW against {mw(total)} mW")
@@ -431,7 +431,7 @@ def main():
                      *(f"{100.0 * gate_share(gate, [window]):.1f}" for window in parts if window not in passes),
                      f"{100.0 * gate_share(gate, passes):.1f}" if passes else "-"])
     ungated = [name for name, cell in flops.items() if cell["gate"] is None]
-    rows.append(["", "ungated", "both", "-", len(ungated), mw(sum(power[name]["total"] for name in ungated)),
+    rows.append(["-", "ungated", "both", "-", len(ungated), mw(sum(power[name]["total"] for name in ungated)),
                  *(["100.0"] * (len(parts) - len(passes) + 2))])
     emit("Clock gates: flip-flops behind each, their power (mW), and the share of time the gate is enabled in the "
          "whole run and in the windows (%), the four passes together",
@@ -450,7 +450,7 @@ def main():
     for number, (key, counts) in enumerate(sorted(per_unit.items(), key=lambda item: -item[1]["power"]), 1):
         rows.append([number, key[0], key[1], counts["flops"], mw(counts["power"]),
                      f"{100.0 * counts['changes'] / counts['flops']:.2f}"])
-    rows.append(["", "total", "", len(ungated), mw(sum(counts["power"] for counts in per_unit.values())), ""])
+    rows.append(["-", "total", "", len(ungated), mw(sum(counts["power"] for counts in per_unit.values())), ""])
     emit("Ungated flip-flops by unit: power (mW) and mean changes of Q per clock cycle (%)",
          table(["#", "unit", "clock", "flops", "power", "changes %"], rows))
 
@@ -469,7 +469,7 @@ def main():
                      *(mw(groups[group]["total"]) for group in GROUPS), mw(groups["Total"]["total"]),
                      f"{groups['Total']['total'] * lengths[window]:.3f}", mw(counted), f"{counted * lengths[window]:.3f}"])
     if parts:
-        rows.append(["", "windows", "", "", f"{covered:.3f}", *(mw(energy[group] / covered) for group in GROUPS),
+        rows.append(["-", "windows", "", "", f"{covered:.3f}", *(mw(energy[group] / covered) for group in GROUPS),
                      mw(energy["Total"] / covered), f"{energy['Total']:.3f}", mw(energy["counted"] / covered),
                      f"{energy['counted']:.3f}"])
     emit(f"Windows: times (us), mean power (mW) and energy (uJ), as reported and with the SRAM clock pins counted "
