@@ -65,9 +65,11 @@ Run  Reached   Stage         WNS / TNS   Hold    Overflow  DRC  Area (um2)  Reco
 19c            final         +0.952 / 0  +0.080  0         0    1,602,677   `run 19 record`_
 20   sign-off  base          +0.952 / 0  +0.080  0         0    1,602,677   `run 20 record`_
 20   sign-off  revision      +0.952 / 0  +0.075  0         0                `run 20 record`_
+21   power     final                                                        `run 21 record`_
 ===  ========  ============  ==========  ======  ========  ===  ==========  ================
 
 Run 13 ran only the function checks, on the RTL of run 09 with a stronger testbench (`run 13 record`_).
+Run 21 ran no layout stage and measured the workload's power on the final base of run 19c (`run 21 record`_).
 
 .. _run 01 record: 01_first_layout.rst
 .. _run 02 record: 02_outline.rst
@@ -86,3 +88,4 @@ Run 13 ran only the function checks, on the RTL of run 09 with a stronger testbe
 .. _run 18 record: 18_signoff_both_revisions.rst
 .. _run 19 record: 19_clean_clock_tree.rst
 .. _run 20 record: 20_signoff_release_1_1.rst
+.. _run 21 record: 21_power_analysis.rst
