@@ -223,6 +223,7 @@ module cal_capture (
   // capture banks
   cal_sram_512x32 u_bank0 (
     .clk(clk),
+    .test_enable(test_enable),
     .select(bank_select[0]),
     .write(bank_write[0]),
     .address(port_address[0]),
@@ -232,6 +233,7 @@ module cal_capture (
 
   cal_sram_512x32 u_bank1 (
     .clk(clk),
+    .test_enable(test_enable),
     .select(bank_select[1]),
     .write(bank_write[1]),
     .address(port_address[0]),
@@ -241,6 +243,7 @@ module cal_capture (
 
   cal_sram_512x32 u_bank2 (
     .clk(clk),
+    .test_enable(test_enable),
     .select(bank_select[2]),
     .write(bank_write[2]),
     .address(port_address[1]),
@@ -250,6 +253,7 @@ module cal_capture (
 
   cal_sram_512x32 u_bank3 (
     .clk(clk),
+    .test_enable(test_enable),
     .select(bank_select[3]),
     .write(bank_write[3]),
     .address(port_address[1]),

@@ -84,11 +84,18 @@ module cal_correlator #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (code_req) begin
-      window_address <= code_addr;
-      window_data <= code_wdata;
-    end
+  logic window_clk;
+
+  cal_clock_gate u_window_gate (
+    .clk(clk),
+    .enable(code_req),
+    .test_enable(test_enable),
+    .gated_clk(window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    window_address <= code_addr;
+    window_data <= code_wdata;
   end
 
   assign window_access = window_step[0] | window_step[1];
@@ -131,6 +138,7 @@ module cal_correlator #(
 
     cal_sram_512x16 u_ref (
       .clk(clk),
+      .test_enable(test_enable),
       .select(select),
       .write(window_write & window_access),
       .address(address),
@@ -139,7 +147,16 @@ module cal_correlator #(
     );
   end
 
-  always_ff @(posedge clk) begin
+  logic rdata_clk;
+
+  cal_clock_gate u_rdata_gate (
+    .clk(clk),
+    .enable(window_step[3] | window_step[4]),
+    .test_enable(test_enable),
+    .gated_clk(rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
     if (window_step[3]) begin
       code_rdata[15:0] <= bank_data[16*window_bank +: 16];
     end
@@ -173,6 +190,7 @@ module cal_correlator #(
 
     cal_lane u_lane (
       .clk(lane_clk),
+      .test_enable(test_enable),
       .sample(sample_data),
       .chip(lane_chip[16*lane +: 16]),
       .accumulate(valid_pipe[7]),

@@ -3,6 +3,7 @@ module cal_estimate #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_enable,
   input  logic                 result_valid,
   input  logic                 result_port,
   input  logic [2:0]           result_subband,
@@ -127,6 +128,7 @@ module cal_estimate #(
 
   cal_sram_512x64 u_mem (
     .clk(clk),
+    .test_enable(test_enable),
     .select(memory_write | read_req),
     .write(memory_write),
     .address(memory_write ? write_address : read_addr),

@@ -1,5 +1,6 @@
 module cal_lane (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic [31:0] sample,
   input  logic [15:0] chip,
   input  logic        accumulate,
@@ -69,10 +70,21 @@ module cal_lane (
       total_i <= sum_i;
       total_q <= sum_q;
     end
-    if (accumulate && last) begin
-      result_i <= sum_i;
-      result_q <= sum_q;
-    end
+  end
+
+  // result, clocked once a code group
+  logic result_clk;
+
+  cal_clock_gate u_result_gate (
+    .clk(clk),
+    .enable(accumulate & last),
+    .test_enable(test_enable),
+    .gated_clk(result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result_i <= sum_i;
+    result_q <= sum_q;
   end
 
 endmodule

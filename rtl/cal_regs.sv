@@ -3,6 +3,7 @@ module cal_regs #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   input  logic        access_req,
   input  logic        access_write,
@@ -144,13 +145,32 @@ module cal_regs #(
       ctrl_continuous <= 1'b0;
       ctrl_irq_done <= 1'b0;
       ctrl_irq_error <= 1'b0;
-      cfg_target <= '0;
-      cfg_min_mag <= '0;
-      cfg_smooth <= '0;
     end else begin
       ctrl_continuous <= ctrl_continuous_next;
       ctrl_irq_done <= ctrl_irq_done_next;
       ctrl_irq_error <= ctrl_irq_error_next;
+    end
+  end
+
+  // target, minimum magnitude and smoothing, clocked only on their writes
+  logic config_load;
+  logic config_clk;
+
+  assign config_load = register_write & (select_target | select_min_mag | select_smooth);
+
+  cal_clock_gate u_config_gate (
+    .clk(clk),
+    .enable(config_load),
+    .test_enable(test_enable),
+    .gated_clk(config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_target <= '0;
+      cfg_min_mag <= '0;
+      cfg_smooth <= '0;
+    end else begin
       if (register_write && select_target) begin
         cfg_target <= access_wdata;
       end
@@ -217,8 +237,16 @@ module cal_regs #(
   // counters
   logic [15:0] pass_count;
   logic [6:0]  skip_count;
+  logic        count_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  cal_clock_gate u_count_gate (
+    .clk(clk),
+    .enable(done_pulse | pass_start | skip_pulse),
+    .test_enable(test_enable),
+    .gated_clk(count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_count <= '0;
       skip_count <= '0;
@@ -317,7 +345,16 @@ module cal_regs #(
   end
 
   // the fields are copied, so that a new access taken after a register reset cannot change a pending one
-  always_ff @(posedge clk) begin
+  logic access_clk;
+
+  cal_clock_gate u_access_gate (
+    .clk(clk),
+    .enable(access_req),
+    .test_enable(test_enable),
+    .gated_clk(access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
     if (access_req) begin
       window_write <= access_write;
       window_addr <= access_addr[10:0];
@@ -356,7 +393,16 @@ module cal_regs #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic rdata_clk;
+
+  cal_clock_gate u_rdata_gate (
+    .clk(clk),
+    .enable(window_ack | access_req),
+    .test_enable(test_enable),
+    .gated_clk(rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
     if (window_ack) begin
       access_rdata <= window_rdata;
     end else if (access_req) begin

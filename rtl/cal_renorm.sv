@@ -91,6 +91,7 @@ module cal_renorm (
 
   cal_sram_512x32 u_nominal_mem (
     .clk(clk),
+    .test_enable(test_enable),
     .select(issue || window_take),
     .write(!issue && win_write),
     .address(issue ? {beam, branch} : win_addr),

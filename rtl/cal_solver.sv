@@ -583,6 +583,7 @@ module cal_solver (
 
   cal_sram_64x64 u_corr_mem (
     .clk(clk),
+    .test_enable(test_enable),
     .select(memory_select),
     .write(memory_write),
     .address(memory_address),

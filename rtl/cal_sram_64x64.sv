@@ -1,5 +1,6 @@
 module cal_sram_64x64 (
   input  logic clk,
+  input  logic test_enable,
   input  logic select,
   input  logic write,
   input  logic [5:0] address,
@@ -19,9 +20,46 @@ module cal_sram_64x64 (
     select_q <= select;
     write_q <= select & write;
     read_q <= select & ~write;
+  end
+
+  // Address and write data are clocked only in a cycle in which either changes, so the
+  // macro pins follow their sources exactly as they would with a free clock.
+  logic pins_change;
+  logic pins_clk;
+
+  assign pins_change = |{address ^ address_q, write_data ^ write_data_q};
+
+  cal_clock_gate u_pins_gate (
+    .clk(clk),
+    .enable(pins_change),
+    .test_enable(test_enable),
+    .gated_clk(pins_clk)
+  );
+
+  always_ff @(posedge pins_clk) begin
     address_q <= address;
     write_data_q <= write_data;
-    read_data <= macro_out;
+  end
+
+  // Read data is clocked in words of 16 bits, each only when the macro output differs from
+  // it. The short compare keeps the enable within the macro's late read data, and the words
+  // are written by plain always blocks because each takes a slice of one register.
+  for (genvar word = 0; word < 4; word++) begin : g_read
+    logic change;
+    logic word_clk;
+
+    assign change = |(macro_out[16*word +: 16] ^ read_data[16*word +: 16]);
+
+    cal_clock_gate u_gate (
+      .clk(clk),
+      .enable(change),
+      .test_enable(test_enable),
+      .gated_clk(word_clk)
+    );
+
+    always @(posedge word_clk) begin
+      read_data[16*word +: 16] <= macro_out[16*word +: 16];
+    end
   end
 
   RM_IHPSG13_1P_64x64_c2_bm_bist u_sram (

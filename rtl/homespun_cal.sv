@@ -204,6 +204,7 @@ module homespun_cal #(
   ) u_estimate (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .test_enable(test_enable),
     .result_valid(result_valid),
     .result_port(result_port),
     .result_subband(result_subband),
@@ -305,6 +306,7 @@ module homespun_cal #(
   ) u_regs (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .test_enable(test_enable),
     .access_req(access_req),
     .access_write(access_write),
     .access_addr(access_addr),

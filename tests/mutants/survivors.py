@@ -6,33 +6,60 @@ import pathlib
 import shutil
 import sys
 
-# The OR of scan_en and test_mode drives every clock gate, so capture port 0 gets
-# its own copy of the OR, with scan_en at 0, through an extra port. The other
-# gates keep the original net.
+# The OR of scan_en and test_mode drives every clock gate, so the gate of the
+# first read word of reference bank 0 gets its own copy of the OR, with
+# scan_en at 0, through an extra port on the correlator and on that bank's
+# wrapper. The other gates keep the original net.
 SURVIVORS = {
-    "18": {
+    "20": {
         "change": "rtl/homespun_cal.sv:62: scan_en stuck at 0 in 'scan_en | test_mode', "
-                  "in the logic of u_capture.g_port[0].u_gate.test_enable",
+                  "in the logic of u_correlator.g_bank[0].u_ref.g_read[0].u_gate.test_enable",
         "edits": [
             ("homespun_cal.sv",
-             "    .test_enable(test_enable),\n    .cap0_tdata(cap0_tdata),\n",
-             "    .test_enable(test_enable),\n    .test_enable_first(1'b0 | test_mode),\n"
-             "    .cap0_tdata(cap0_tdata),\n"),
-            ("cal_capture.sv",
-             "  input  logic        test_enable,\n",
-             "  input  logic        test_enable,\n  input  logic        test_enable_first,\n"),
-            ("cal_capture.sv",
-             "      .test_enable(test_enable),\n",
-             "      .test_enable(port == 0 ? test_enable_first : test_enable),\n"),
+             "  ) u_correlator (\n    .clk(clk_core),\n    .rst_n(core_rst_n),\n    .test_enable(test_enable),\n",
+             "  ) u_correlator (\n    .clk(clk_core),\n    .rst_n(core_rst_n),\n    .test_enable(test_enable),\n"
+             "    .test_enable_first(1'b0 | test_mode),\n"),
+            ("cal_correlator.sv",
+             "  input  logic               test_enable,\n",
+             "  input  logic               test_enable,\n  input  logic               test_enable_first,\n"),
+            ("cal_correlator.sv",
+             "    cal_sram_512x16 u_ref (\n      .clk(clk),\n      .test_enable(test_enable),\n",
+             "    cal_sram_512x16 u_ref (\n      .clk(clk),\n      .test_enable(test_enable),\n"
+             "      .test_enable_first(bank == 0 ? test_enable_first : test_enable),\n"),
+            ("cal_sram_512x16.sv",
+             "  input  logic test_enable,\n",
+             "  input  logic test_enable,\n  input  logic test_enable_first,\n"),
+            ("cal_sram_512x16.sv",
+             "      .enable(change),\n      .test_enable(test_enable),\n",
+             "      .enable(change),\n      .test_enable(word == 0 ? test_enable_first : test_enable),\n"),
         ],
     },
-    "20": {
+    "19": {
         "change": "rtl/cal_scan_out.sv:10: u_core_reset.test_mode stuck at 1 "
                   "at pin A of u_scan_out.g_chain[7].u_gate",
         "edits": [
             ("cal_scan_out.sv",
              "      .A(test_mode),\n",
              "      .A(chain == 7 ? 1'b1 : test_mode),\n"),
+        ],
+    },
+    # The same change on the gate of the correlator's code window registers,
+    # which load in every cycle in which the gate is open, so that scan_en,
+    # once free, changes them in the frozen RTL alone.
+    "window": {
+        "change": "rtl/homespun_cal.sv:62: scan_en stuck at 0 in 'scan_en | test_mode', "
+                  "in the logic of u_correlator.u_window_gate.test_enable",
+        "edits": [
+            ("homespun_cal.sv",
+             "  ) u_correlator (\n    .clk(clk_core),\n    .rst_n(core_rst_n),\n    .test_enable(test_enable),\n",
+             "  ) u_correlator (\n    .clk(clk_core),\n    .rst_n(core_rst_n),\n    .test_enable(test_enable),\n"
+             "    .test_enable_first(1'b0 | test_mode),\n"),
+            ("cal_correlator.sv",
+             "  input  logic               test_enable,\n",
+             "  input  logic               test_enable,\n  input  logic               test_enable_first,\n"),
+            ("cal_correlator.sv",
+             "    .enable(code_req),\n    .test_enable(test_enable),\n",
+             "    .enable(code_req),\n    .test_enable(test_enable_first),\n"),
         ],
     },
 }
