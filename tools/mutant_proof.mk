@@ -13,14 +13,42 @@ MUTANT_PROOF = FLOW_DIR=$(abspath flow) FLOW_BLOCK=$(BLOCK) python3 tools/hooks/
 .PHONY: mutant-proof mutant-proof-bad
 
 mutant-proof:
-	python3 tests/mutants/survivors.py --rtl rtl --out $(MUTANT_PROOF_DIR)/src 18 20
+	python3 tests/mutants/survivors.py --rtl rtl --out $(MUTANT_PROOF_DIR)/src 20 19
 	$(MUTANT_PROOF) --work $(MUTANT_PROOF_DIR)/proof --report $(RESULTS)/reports/mutant_proof.rpt --expect equivalent \
-	  --case 18 $(MUTANT_PROOF_DIR)/src/18 scan_en=0,test_mode=0 \
-	  --case 20 $(MUTANT_PROOF_DIR)/src/20 scan_en=0,test_mode=0
+	  --case 20 $(MUTANT_PROOF_DIR)/src/20 scan_en=0,test_mode=0 \
+	  --case 19 $(MUTANT_PROOF_DIR)/src/19 scan_en=0,test_mode=0
 
-# with scan_en free, survivor 18 opens capture port 0's clock gate in the frozen
+# With scan_en free, the change of survivor 20 on the code window gate opens it in the frozen
 # RTL alone, and the proof has to find that difference
 mutant-proof-bad:
-	python3 tests/mutants/survivors.py --rtl rtl --out $(MUTANT_PROOF_DIR)/src-bad 18
+	python3 tests/mutants/survivors.py --rtl rtl --out $(MUTANT_PROOF_DIR)/src-bad window
 	$(MUTANT_PROOF) --work $(MUTANT_PROOF_DIR)/bad --report $(RESULTS)/reports/mutant_proof_bad.rpt --expect difference \
-	  --case 18 $(MUTANT_PROOF_DIR)/src-bad/18 test_mode=0
+	  --case window $(MUTANT_PROOF_DIR)/src-bad/window test_mode=0
+
+# The clock-gated RTL against the RTL of release 1.1, which the committed
+# reverse patch rebuilds from a copy of rtl/. Every output and macro pin is
+# compared, with scan_en and test_mode held at 0.
+GATING_PROOF_DIR := $(BUILD)/gating_proof
+GATING_REFERENCE := tests/power/release_1_1_rtl.patch
+GATING_PROOF = FLOW_DIR=$(abspath flow) FLOW_BLOCK=$(BLOCK) python3 tools/hooks/mutant_proof.py \
+  --gatesyn $(GATESYN) --eqcheck $(EQCHECK) --threads $(MUTANT_PROOF_THREADS) --budget $(MUTANT_PROOF_BUDGET) \
+  --cells $(MUTANT_PROOF_CELLS) --srams $(MUTANT_PROOF_SRAMS) --golden $(GATING_PROOF_DIR)/release_1_1/rtl --label rtl
+
+.PHONY: gating-proof gating-proof-bad gating-release-rtl
+
+gating-release-rtl:
+	rm -rf $(GATING_PROOF_DIR)/release_1_1
+	mkdir -p $(GATING_PROOF_DIR)/release_1_1
+	cp -R rtl $(GATING_PROOF_DIR)/release_1_1/
+	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(GATING_PROOF_DIR)/release_1_1 \
+	  < $(GATING_REFERENCE) > $(GATING_PROOF_DIR)/patch.log 2>&1 || { cat $(GATING_PROOF_DIR)/patch.log; exit 1; }
+
+gating-proof: gating-release-rtl
+	$(GATING_PROOF) --work $(GATING_PROOF_DIR)/proof --report $(RESULTS)/reports/gating_proof.rpt --expect equivalent \
+	  --case gated rtl scan_en=0,test_mode=0
+
+# the configuration gate's enable without the SMOOTH write has to be found
+gating-proof-bad: gating-release-rtl
+	python3 tests/power/missed_load.py --rtl rtl --out $(GATING_PROOF_DIR)/missed_load
+	$(GATING_PROOF) --work $(GATING_PROOF_DIR)/bad --report $(RESULTS)/reports/gating_proof_bad.rpt --expect difference \
+	  --case missed_load $(GATING_PROOF_DIR)/missed_load scan_en=0,test_mode=0

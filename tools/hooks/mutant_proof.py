@@ -163,6 +163,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--expect", choices=sorted(EXPECTED), required=True)
+    parser.add_argument("--label", default="survivor")
     parser.add_argument("--case", nargs=3, action="append", required=True,
                         metavar=("NAME", "RTL", "HOLD"))
     options = parser.parse_args()
@@ -183,7 +184,7 @@ def main():
     try:
         golden_reference(options, block, libs, params, golden)
     except Refused as error:
-        print(f"FAIL  frozen RTL: {error}")
+        print(f"FAIL  golden RTL: {error}")
         return 1
     golden_text = (golden / "ref.v").read_text()
     outputs = output_bits(golden_text)
@@ -215,7 +216,7 @@ def main():
             verdict, passed, detail = "UNREAD", False, f"report or log not as expected: {error!r}"
             proof_seconds = time.monotonic() - begin
         failed |= not passed
-        summary = f"{'PASS' if passed else 'FAIL'}  survivor {name}  {verdict}  {proof_seconds:.1f} s  held {hold_text}"
+        summary = f"{'PASS' if passed else 'FAIL'}  {options.label} {name}  {verdict}  {proof_seconds:.1f} s  held {hold_text}"
         print(summary)
         lines += [summary, f"  change: {change}", f"  {detail}", f"  job: {folder / 'job.yaml'}", ""]
 
