@@ -336,6 +336,22 @@ proc clock_net_fanouts {ports report max_fanout} {
 
 # clock leaves within reach of the places where later flip-flops will go, with
 # the sinks each can still take under the fanout limit
+# a clock net that the clock port reaches through buffers alone, with no
+# clock gate on the way, where a flop of the ungated clock may join
+proc ungated_net {net} {
+  for {set depth 0} {$depth < 30} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
 proc record_free_leaves {sites radius max_fanout report} {
   set db_block [ord::get_db_block]
   set dbu [$db_block getDefUnits]
@@ -361,6 +377,9 @@ proc record_free_leaves {sites radius max_fanout report} {
         continue
       }
       set net [[output_of $inst] getNet]
+      if {![ungated_net $net]} {
+        continue
+      }
       lassign [$inst getLocation] x y
       set nearest 1e12
       foreach point [dict get $points $site] {

@@ -9,7 +9,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # macro clock pin moved up to it
 set_max_fanout [expr {$clock_max_fanout - 1}] [current_design]
 clock_tree_synthesis -sink_clustering_size $clock_leaf_sinks -max_skew $clock_max_skew \
-  -buf_list $clock_buffers -root_buf $clock_root_buffer
+  -max_slew $clock_leaf_slew -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -tree_buf $clock_trunk_buffers -sink_clustering_buffer $clock_leaf_buffers
 foreach mode {shift func} {
   set_mode $mode
   set_propagated_clock [all_clocks]

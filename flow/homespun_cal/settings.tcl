@@ -92,13 +92,24 @@ set scan_output_gates *u_scan_out*
 set test_controls {scan_en test_mode}
 
 # clock tree
+# Leaves aim at a slew of 0.15 ns at the registers, half the skew target,
+# against the 0.084 ns that the tree builder takes from the library. That
+# adds about 0.03 ns to a flop's clock-to-output at the slow corner and lets
+# a buf_2 drive a leaf of six sinks. Six sinks keep room for the clip flags
+# beside the capture writer and the estimate write enable; seven gave 1% less
+# clock power on the same placement. The trunk takes the strong cells, so
+# that insertion stays within its target, and every root, which behind a
+# clock gate drives a handful of leaves, a buf_8.
 set clock_leaf_sinks 6
+set clock_leaf_slew 0.15
+set clock_leaf_buffers {sg13g2_buf_2 sg13g2_buf_4}
+set clock_trunk_buffers {sg13g2_buf_8 sg13g2_buf_16}
 # the builder's skew bound is a third under the 0.3 ns target, because the
 # target is timed with the 5% late derate on extracted wires; at 0.3 ns the
 # builder spent the bound and also built a deeper tree
 set clock_max_skew 0.2
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-set clock_root_buffer sg13g2_buf_16
+set clock_root_buffer sg13g2_buf_8
 set clock_max_fanout 8
 # SRAM clock pins lead the registers at their pins, which gains read setup and
 # the macros' large input hold at the cost of input setup. The aim is 0.05 ns
