@@ -127,8 +127,8 @@ clean:
 FORCE:
 
 # continuous integration: every step runs, and the last line tallies them
-CI_STEPS := model-test unit signoff-function eco-function ci-flow equivalence signoff-early xcheck xcheck-bad scan-sim scan-sim-bad \
-  sram-pins sram-pins-bad
+CI_STEPS := model-test unit signoff-function eco-function gating-proof gating-proof-bad ci-flow equivalence signoff-early xcheck xcheck-bad \
+  scan-sim scan-sim-bad sram-pins sram-pins-bad
 ci:
 	CI_STEPS="$(CI_STEPS)" scripts/ci.sh
 
