@@ -148,3 +148,48 @@ Second round
      - serious
      - An offered weight stays valid until accepted and nothing follows it. Corrections already written stay.
      - testbench: abort with ``wgt_ready`` low and a weight offered; correction window read after an abort
+
+Clock gating of release 1.2
+---------------------------
+
+Release 1.2 put most registers that hold their value behind gates of their own and changed the clock tree's leaves, trunk and roots (implementation plan, Clocks, resets and test). The cases below were worked through that change before its layout was signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - G1
+     - SRAM address and write-data registers gated by the macro's select hold stale values between accesses, so the macro pins differ from those of the free-clock RTL in idle cycles, and no proof at the macro pins can hold.
+     - serious
+     - The enable compares the registers with their inputs, so they load exactly the values of a free clock.
+     - ``make gating-proof``: the RTL against release 1.1 at every output and macro pin, EQUIVALENT
+   * - G2
+     - Read data gated by a registered copy of the read enable loads the same words in simulation, but the window reads take the read data some cycles after the read, so the RTL of release 1.1 relied on the macro holding its output. With the macro as a box, the proof found a difference at ``reg_rdata[11]`` in frame 34.
+     - serious
+     - The enable compares the macro output with the read word.
+     - ``make gating-proof``, EQUIVALENT
+   * - G3
+     - A compare of all 64 read bits put six levels of logic after the estimate memory's 6.8 ns read, and the gate's clock arrives 0.2 ns before the macro's. Setup missed by 0.142 ns at the clock tree stage, and synthesis missed its own estimate by 0.37 ns.
+     - serious
+     - Read data is compared and gated in words of 16 bits.
+     - run 22: setup +0.106 ns at the clock tree stage, sign-off run 23
+   * - G4
+     - A gate's enable that misses one load loses a write, which the testbench may not reach.
+     - serious
+     - The gating proof compares every output and macro pin against release 1.1, and must find a configuration gate that misses the SMOOTH write.
+     - ``make gating-proof-bad``, NOT-EQUIVALENT in 85 s
+   * - G5
+     - The free leaf slots recorded for the clip flags counted leaves below clock gates, where a flop of the free clock would be clocked only while the gate is open.
+     - serious
+     - The count takes only leaves that the clock port reaches through buffers, as the change script does.
+     - run 22: spare-leaf report; the revision's clock check
+   * - G6
+     - A compare with one bit inverted loses the load of a read word that differs from the last one in that bit alone. The workload never reads two such words in a row, so mutant 11 of the draw survives, and the testbench is locked for this release.
+     - minor
+     - None in this release. Listed in ``signoff/pending`` with the mutants of both revisions.
+     - sign-off mutants, open

@@ -170,7 +170,7 @@ Every step, from synthesis through layout to the hand-off timing models, reads t
 SRAM timing
 -----------
 
-At the slow corner the kit's SRAMs take 5.2 ns (64x64) to 6.6 ns (512x64) from clock to read data, against 8.33 ns less 0.25 ns of uncertainty and 5% derate. Every read data bit therefore goes straight into a flip-flop at the macro's pin edge, with no logic ahead of it. The macros' hold requirement on address, data and enables is large (about 0.95 ns on the address at the slow corner, 0.37 ns at the fast one) against a scan flip-flop's clock-to-output of about 0.3 ns. The clock tree therefore delivers every SRAM clock pin 0.6 to 0.8 ns ahead of the registers that drive its inputs and capture its outputs, measured at the slow corner. That gains read setup and input hold at once, and costs input setup, where address, data and enables have about 5 ns to spare. Hold padding that remains is counted per pin channel.
+At the slow corner the kit's SRAMs take 5.2 ns (64x64) to 6.6 ns (512x64) from clock to read data, against 8.33 ns less 0.25 ns of uncertainty and 5% derate. Every read data bit therefore goes straight into a flip-flop at the macro's pin edge, with no logic ahead of it. The compare that gates each 16-bit read word reads the same bits beside it, and its three levels of logic must reach the word's clock gate, whose clock arrives before the macro's. The macros' hold requirement on address, data and enables is large (about 0.95 ns on the address at the slow corner, 0.37 ns at the fast one) against a scan flip-flop's clock-to-output of about 0.3 ns. The clock tree therefore delivers every SRAM clock pin 0.6 to 0.8 ns ahead of the registers that drive its inputs and capture its outputs, measured at the slow corner. That gains read setup and input hold at once, and costs input setup, where address, data and enables have about 5 ns to spare. Hold padding that remains is counted per pin channel.
 
 The pin registers have no reset. They change only on clock edges, so an asynchronous reset never moves a macro pin inside its hold window, and the code and nominal-weight memories keep their contents through a core reset.
 
@@ -181,9 +181,28 @@ Clocks, resets and test
 
 Each reset is asserted asynchronously and released through a two-flop synchronizer of its own clock. The minimum reset length of 4 cycles of the own clock lets every control register clear, lets every SRAM pin register load its reset-state request on at least one clock edge, and, for ``rst_reg_n``, lets the core see the request fall and drop an acknowledge that was high (three core cycles, well inside one register cycle). After ``rst_core_n`` the estimate memory is filled with the no-estimate value in 512 cycles and the correction memory with unity corrections in 64 cycles. The capture ports stay closed until the fill ends, which is why a start can be accepted in the first cycle after reset.
 
-Clock gates (``cal_clock_gate`` on the kit's ``sg13g2_slgcp_1``) sit at unit level: each capture port, each lane, the CORDIC, the solver, the renormalizer and the register front end's held registers. Their test enable is ``scan_en`` or ``test_mode``. ``test_mode`` also bypasses the reset synchronizers, so that scan controls every flip-flop. Scan is full, with 16 chains stitched by placement: 15 in ``clk_core`` and one in ``clk_reg``, so that no chain needs a lockup latch. No chain ends on a synchronizer's first stage. ``scan_out`` is the AND of ``test_mode`` and the chain tail, which is tied low in the RTL, so functional outputs match the RTL exactly.
+Clock gates (``cal_clock_gate`` on the kit's ``sg13g2_slgcp_1``) sit at two levels. Each capture port, each lane, the CORDIC, the solver, the renormalizer and the register front end's held registers have a gate of the unit. Below those, every group of registers that holds its value for most of the workload has a gate whose enable is true exactly when the group loads, so that the group takes the same values as on a free clock. Where a group has no load condition of its own, the enable compares the registers with what they would load. The SRAM read data is compared in words of 16 bits, because a compare of 64 bits after the estimate memory's read (6.8 ns at the slow corner) missed the clock by 0.14 ns at the clock tree stage (run 22 record). The test enable of every gate is ``scan_en`` or ``test_mode``. The block holds 60 gates:
+
+===========================================================================================  ==========  =========================================
+registers                                                                                    flip-flops  enable
+===========================================================================================  ==========  =========================================
+each capture port, lane, CORDIC, solver and renormalizer, and the held register-port fields  32 to 548   the unit has work (as in release 1.1)
+SRAM address and write data, each macro                                                      25 to 73    either differs from its register
+SRAM read data, each 16-bit word                                                             16          the macro output differs from the word
+``TARGET``, ``MIN_MAG`` and ``SMOOTH``                                                       67          a write to one of them
+pass and skip counts                                                                         23          done, pass start or a skipped branch
+window fields of the register file                                                           44          an access request
+register read data in the core                                                               32          an access request or a window acknowledge
+code window fields of the correlator                                                         43          ``code_req``
+code read data of the correlator                                                             32          the two cycles that capture its halves
+lane results                                                                                 64 a lane   the last chip of a code group
+===========================================================================================  ==========  =========================================
+
+The select, write and read enable registers of each SRAM stay on the free clock, so the clip-handling revision's change to the estimate memory's write enable touches no gate's enable. ``test_mode`` also bypasses the reset synchronizers, so that scan controls every flip-flop. Scan is full, with 16 chains stitched by placement: 15 in ``clk_core`` and one in ``clk_reg``, so that no chain needs a lockup latch. No chain ends on a synchronizer's first stage. ``scan_out`` is the AND of ``test_mode`` and the chain tail, which is tied low in the RTL, so functional outputs match the RTL exactly.
 
 Clock tree targets, measured at the slow corner: insertion delay at most 2.0 ns, skew among registers at most 0.3 ns, SRAM clock pins 0.6 to 0.8 ns early against the registers around them, and at most 8 sinks on every clock net (the kit's fanout limit). The clock leaves near the capture writer and the estimate write enable are built with at most 6 sinks, so that the clip-handling revision finds at least 16 free leaf slots within about 50 um of its flags.
+
+The tree is built for a leaf slew of 0.15 ns at the registers, half the skew target. The tree builder takes 0.084 ns from the library, and its leaves then held three or four sinks on a ``sg13g2_buf_4`` or ``sg13g2_buf_8``. At 0.15 ns a ``sg13g2_buf_2`` drives a leaf of six sinks, and a flip-flop's clock-to-output grows by about 0.03 ns at the slow corner (``sg13g2_sdfrbpq_1``, from 0.097 to 0.174 ns of input slew). Leaves keep six sinks, because seven gave 1% less clock power and left too few free slots beside the estimate write enable. The trunk takes ``sg13g2_buf_8`` and ``sg13g2_buf_16`` so that the insertion delay stays inside its target, and every root a ``sg13g2_buf_8``, because behind a clock gate the root drives a handful of leaves. Each gate's subtree is its own, so a closed gate stops every tree cell below it. The free leaf slots for the clip-handling revision are counted on leaves of the free clock alone, since its flags and its write-enable register are on the free clock.
 
 The SRAM clock leads are set when the tree is built and trimmed again on the first global routes. A macro clock pin that leaves its leaf for a net higher in the tree takes a strong cell (``sg13g2_buf_8``) there, which drives the long wire to the macro, and a trim cell at the pin. Both steps then raise every tree buffer that drives such a cell to the strong cell, because the tree builder sized it for its own loads and a weak buffer high in the tree delays every register below it. Both also remove every tree cell that the moves left without a sink, and every cell above that this empties, so that no clock cell of the delivered tree drives nothing. After detailed routing the tree is extracted as for the final timing and measured against the targets at the slow corner. Only what lies outside is changed: a macro whose lead is outside the window has its strong and trim cells (or its strong cell alone, where the trim left no trim cell) resized in place to those whose lead on the extracted wires is nearest 0.05 ns inside the edge that it crossed (no further, because the lead also sets the macro's input hold), and registers over the insertion limit take their clock gate one level up the tree, unless the gate is the only sink of its leaf. The changed cells are legalized with every other cell locked, only the nets they touch are routed again, and the tree is measured once more.
 
