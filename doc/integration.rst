@@ -1,9 +1,9 @@
 Homespun-CAL integration
 ========================
 
-Homespun-CAL is delivered to the chip as a hard block, ``homespun_cal``, laid out flat in IHP SG13G2 with 15 of the kit's single-port SRAMs and 33,837 logic cells (41,953 cells as placed, with buffers, clock cells and tie cells). It runs ``clk_core`` at 120 MHz and the register port on ``clk_reg`` at 30 MHz, asynchronous to each other. Its ports and their behaviour are given in the Homespun-CAL interface document. This document gives what the chip needs to place, supply, clock, time and test the block, for the base revision and the clip-handling revision.
+Homespun-CAL is delivered to the chip as a hard block, ``homespun_cal``, laid out flat in IHP SG13G2 with 15 of the kit's single-port SRAMs and 34,486 logic cells (42,994 cells as placed, with buffers, clock cells and tie cells). It runs ``clk_core`` at 120 MHz and the register port on ``clk_reg`` at 30 MHz, asynchronous to each other. Its ports and their behaviour are given in the Homespun-CAL interface document. This document gives what the chip needs to place, supply, clock, time and test the block, for the base revision and the clip-handling revision.
 
-Figures are taken from layout run 19 (the routed base and the hand-off views built from it), from the clip-handling revision laid out on that base, and from sign-off run 20 of both revisions, as named in each table.
+Figures are taken from layout run 22c (the routed base of release 1.2 and the hand-off views built from it), from the clip-handling revision laid out on that base, and from sign-off run 23 of both revisions, as named in each table.
 
 Outline and keep-out
 --------------------
@@ -43,36 +43,36 @@ The chip's grid must connect to every strap from TopMetal2, with TopVia2 arrays 
 ===================================  ==========================  ========================
 figure                               base                        clip-handling revision
 ===================================  ==========================  ========================
-static drop, ``VDD``                 1.19 mV (0.099% of 1.2 V)   1.22 mV (0.102%)
-static drop, ``VSS``                 0.89 mV (0.074%)            0.89 mV (0.074%)
+static drop, ``VDD``                 1.31 mV (0.109% of 1.2 V)   1.31 mV (0.109%)
+static drop, ``VSS``                 0.78 mV (0.065%)            0.79 mV (0.066%)
 limit, each rail                     3%                          3%
-power on the workload run            22.0 mW                     22.2 mW
+power on the workload run            15.5 mW                     15.6 mW
 ===================================  ==========================  ========================
 
-The drop and the power are those of sign-off run 20, the power at the typical corner. The limit is that of the specification.
+The drop and the power are those of sign-off run 23, the power at the typical corner (22.0 and 22.2 mW in release 1.1). Of the 15.5 mW of the base, the clock tree takes 4.30, the flip-flops 8.01, the logic 2.42 and the SRAMs 0.77 mW. The SRAM figure reads each access from the separate duties of the macro's enables and is low (run 21 record, Power by group): counted access by access, the SRAM clock pins take about 5.2 mW more. The limit is that of the specification.
 
 The chip's own drop to the block's straps adds to the block's, and both must stay within the chip's 3% budget.
 
 Clocks
 ------
 
-Both clock pins are on the south edge. The block's clock trees start at its pins, so the chip's tree must treat each clock pin as a sink with the insertion delay below. The port budgets count from the mean arrival at the block's registers (see Port timing), so that is the figure to balance against the chip's registers. Each SRAM clock pin leads the mean arrival of the registers that drive and capture its data by 0.654 to 0.783 ns at the slow corner, within the window of the Homespun-CAL implementation plan (section SRAM timing). This is inside the block and needs nothing from the chip.
+Both clock pins are on the south edge. The block's clock trees start at its pins, so the chip's tree must treat each clock pin as a sink with the insertion delay below. The port budgets count from the mean arrival at the block's registers (see Port timing), so that is the figure to balance against the chip's registers. Each SRAM clock pin leads the mean arrival of the registers that drive and capture its data by 0.619 to 0.777 ns at the slow corner, within the window of the Homespun-CAL implementation plan (section SRAM timing). This is inside the block and needs nothing from the chip.
 
 ==========  =======  ============  ===============  ===========  =============
 clock       corner   mean arrival  latest register  latest SRAM  register skew
                      (ns)          (ns)             pin (ns)     (ns)
 ==========  =======  ============  ===============  ===========  =============
-clk_core    slow     1.730         1.909            1.131        0.184
-clk_core    typical  1.104         1.234            0.725        0.141
-clk_core    fast     0.736         0.838            0.485        0.119
-clk_reg     slow     0.706         0.748                         0.014
-clk_reg     typical  0.445         0.471                         0.008
-clk_reg     fast     0.295         0.314                         0.007
+clk_core    slow     1.627         1.858            1.148        0.255
+clk_core    typical  1.040         1.203            0.753        0.179
+clk_core    fast     0.705         0.825            0.522        0.145
+clk_reg     slow     0.661         0.733                         0.051
+clk_reg     typical  0.413         0.462                         0.035
+clk_reg     fast     0.279         0.311                         0.022
 ==========  =======  ============  ===============  ===========  =============
 
-The figures are those of the base, layout run 19, with the 5% derates and an ``sg13g2_buf_4`` driving the pin. The mean arrival is that of sign-off run 20, and the other columns come from the clock reports of the layout checks, which met every target in all six scenes and found no tree cell without load. Sign-off reports a clock skew of 0.176 ns for the base and 0.175 ns for the revision. In the clip-handling revision the mean arrival of ``clk_core`` is 1.734, 1.106 and 0.738 ns at the slow, typical and fast corners, up to 4 ps later than in the base. Its latest register is 1.909, 1.235 and 0.838 ns and its register skew 0.184, 0.141 and 0.114 ns. Its SRAM pins arrive up to 2 ps later than the base's, and ``clk_reg`` is as in the base.
+The figures are those of the base, layout run 22c, with the 5% derates and an ``sg13g2_buf_4`` driving the pin. The mean arrival is that of sign-off run 23, and the other columns come from the clock reports of the layout checks, which met every target in all six scenes and found no tree cell without load. Sign-off reports a clock skew of 0.243 ns for the base and 0.238 ns for the revision. In the clip-handling revision the mean arrival of ``clk_core`` is 1.630, 1.042 and 0.706 ns at the slow, typical and fast corners, up to 3 ps later than in the base. Its latest register is 1.860, 1.203 and 0.825 ns and its register skew 0.250, 0.178 and 0.143 ns. Its SRAM pins arrive up to 1 ps later than the base's, and ``clk_reg`` is as in the base.
 
-The timing models give the clock tree paths without derates. At the slow corner, with a 0 ns transition on the pin, they run from 0.908 to 1.763 ns on ``clk_core`` and from 0.622 to 0.635 ns on ``clk_reg`` (rising edge, base), and count clock gates and SRAM clock pins as sinks. In the slow model ``clk_core`` has a pin capacitance of 19.6 fF and ``clk_reg`` 31.4 fF.
+The timing models give the clock tree paths without derates. At the slow corner, with a 0 ns transition on the pin, they run from 0.868 to 1.733 ns on ``clk_core`` and from 0.592 to 0.641 ns on ``clk_reg`` (rising edge, base), and count clock gates and SRAM clock pins as sinks. In the slow model ``clk_core`` has a pin capacitance of 10.0 fF and ``clk_reg`` 20.7 fF.
 
 Port timing
 -----------
@@ -108,12 +108,12 @@ uncertainty, hold                  0.05 ns
 on-chip variation                  5% late and early derates on cells and nets
 =================================  ==============================================================
 
-``wgt_ready`` drives the load enable of the weight output register directly, so its hold requirement is the largest of the inputs: counted from the block's clock pin, it must hold 0.90 ns after the ``clk_core`` edge at the slow corner, 0.62 ns at the typical and 0.45 ns at the fast one. These figures are from the flat block of layout run 19 without a driver, and the revision's are the same. Behind an ``sg13g2_buf_4`` they become 0.94, 0.64 and 0.47 ns.
+``wgt_ready`` drives the load enable of the weight output register directly, so its hold requirement is the largest of the inputs: counted from the block's clock pin, it must hold 0.86 ns after the ``clk_core`` edge at the slow corner, 0.58 ns at the typical and 0.43 ns at the fast one. These figures are from the flat block of layout run 22c without a driver, and the revision's are the same. Behind an ``sg13g2_buf_4`` they become 0.84, 0.58 and 0.43 ns.
 
 Timing models
 ~~~~~~~~~~~~~
 
-Each revision has a Liberty model for the slow, typical and fast corners, each written in a session that read only that corner, for the functional mode and from the block's SDC without its driving cell. The models were generated with the cell and SRAM Liberty that the sign-off reads (Homespun-CAL implementation plan, section Timing views). Measured against the sign-off's own port slacks on the final layouts of both revisions, with an ``sg13g2_buf_4`` on every input, the models read from 7 ps pessimistic to 5 ps optimistic at the slow corner and within 5 ps at the typical and fast ones, and the flat block read by the check equals the sign-off on every port (run 20 record, ``make handoff-signoff-compare``). The models of release 1.0, written with the kit's other cell Liberty, read up to 86 ps pessimistic.
+Each revision has a Liberty model for the slow, typical and fast corners, each written in a session that read only that corner, for the functional mode and from the block's SDC without its driving cell. The models were generated with the cell and SRAM Liberty that the sign-off reads (Homespun-CAL implementation plan, section Timing views). Measured against the sign-off's own port slacks on the final layouts of both revisions, with an ``sg13g2_buf_4`` on every input, the models read from 4 ps pessimistic to 4 ps optimistic at every corner, and the flat block read by the check equals the sign-off on every port (run 23 record, ``make handoff-signoff-compare``). The models of release 1.0, written with the kit's other cell Liberty, read up to 86 ps pessimistic.
 
 The model's setup and hold checks include the block's 5% derates, and its delays (clock to output, clock tree paths) do not. The chip must derate the model's delays as it derates its own cells. The reset pins carry only the 8.333 ns bound, which the model holds as a setup check against ``clk_core``, and the scan and test pins have no arcs in the functional model.
 
@@ -122,12 +122,12 @@ The models were checked against the flat block in OpenSTA, with the netlist and 
 =======  ================  ================  ================  ================
 corner   setup, no driver  hold, no driver   setup, driven     hold, driven
 =======  ================  ================  ================  ================
-slow     -0.003 to +0.001  +0.000 to +0.001  -0.007 to +0.005  -0.006 to +0.005
-typical  -0.001 to +0.000  -0.001 to +0.001  -0.005 to +0.004  -0.005 to +0.004
-fast     -0.001 to -0.000  -0.000 to -0.000  -0.004 to +0.003  -0.004 to +0.003
+slow     -0.002 to +0.001  -0.001 to +0.001  -0.004 to +0.003  -0.003 to +0.004
+typical  -0.001 to +0.000  +0.000 to +0.000  -0.004 to +0.002  -0.003 to +0.004
+fast     -0.001 to +0.000  -0.000 to -0.000  -0.003 to +0.002  -0.002 to +0.002
 =======  ================  ================  ================  ================
 
-Differences are in ns, for the base of layout run 19. Those of the clip-handling revision agree with them within 1 ps. Behind a driver the model reads up to 5 ps optimistic on input setup and output hold, because the driver sees the clock pin's wire as one capacitance and is slower there than on the distributed wire. The chip must keep 10 ps of margin on these checks at the block's ports. The check accepts a model that is at most 5 ps optimistic without a driver, 15 ps with one, and 50 ps pessimistic, and the models of both revisions passed all 2,340 comparisons.
+Differences are in ns, for the base of layout run 22c. Those of the clip-handling revision agree with them within 1 ps. Behind a driver the model reads up to 4 ps optimistic, because the driver sees the clock pin's wire as one capacitance and is slower there than on the distributed wire. The chip must keep 10 ps of margin on these checks at the block's ports. The check accepts a model that is at most 5 ps optimistic without a driver, 15 ps with one, and 50 ps pessimistic, and the models of both revisions passed all 2,340 comparisons.
 
 Resets
 ------
@@ -149,16 +149,16 @@ Scan is full, with 16 chains of the block's flip-flops stitched by placement. Ch
 ====================  ========  =====  =============
 chains                clock     base   clip-handling
 ====================  ========  =====  =============
-0                     clk_core  292    303
-1                     clk_core  292    296
-2                     clk_core  293    295
+0                     clk_core  292    298
+1                     clk_core  292    302
+2                     clk_core  293    294
 3, 5, 7, 9, 11, 13    clk_core  292    292
 4, 6, 8, 10, 12, 14   clk_core  293    293
 15                    clk_reg   134    134
 all 16                          4,521  4,538
 ====================  ========  =====  =============
 
-Lengths are in flip-flops, from the base of layout run 19 and the revision laid out on it, and every chain of each was shifted end to end in simulation on its final netlist. The revision's 17 new flip-flops join chains 0 to 2 (Run 12: layout change of the clip-handling revision, section Clock leaves and scan chains), so its test patterns must be generated from its own netlist.
+Lengths are in flip-flops, from the base of layout run 22c and the revision laid out on it, and every chain of each was shifted end to end in simulation on its final netlist. The revision's 17 new flip-flops join chains 0 to 2 (Run 12: layout change of the clip-handling revision, section Clock leaves and scan chains), so its test patterns must be generated from its own netlist.
 
 The SRAMs' test inputs are tied inside the block, so their built-in test interface cannot be reached from the ports. The memories are written and read only through the functional paths.
 
@@ -174,8 +174,8 @@ SRAM pin                                                                        
 What the chip must do
 ---------------------
 
-- Metal fill. The block has no fill, and its density was not checked at sign-off (sign-off run 20, DRC without the density rules). The chip's fill must cover the block and its keep-out on every layer, and the chip's density check covers them.
-- Antennas at the boundary. The block's own nets pass the antenna rules (sign-off run 20, 0 nets), which covers the wiring inside the block only. A chip net into a block input ends on the gate of that input's buffer, whose area the LEF gives, so the chip's antenna repair must read the LEF's antenna figures and the chip's antenna check must be run on the merged GDS.
+- Metal fill. The block has no fill, and its density was not checked at sign-off (sign-off run 23, DRC without the density rules). The chip's fill must cover the block and its keep-out on every layer, and the chip's density check covers them.
+- Antennas at the boundary. The block's own nets pass the antenna rules (sign-off run 23, 0 nets), which covers the wiring inside the block only. A chip net into a block input ends on the gate of that input's buffer, whose area the LEF gives, so the chip's antenna repair must read the LEF's antenna figures and the chip's antenna check must be run on the merged GDS.
 - Supplies. Connect every TopMetal1 strap from TopMetal2 as described under Power.
 - Clocks. Balance each clock pin with the mean arrival of the table under Clocks.
 - Derates. Apply the chip's cell derates to the timing model's delays.
@@ -184,7 +184,7 @@ What the chip must do
 Revisions
 ---------
 
-The clip-handling revision is made by a layout change on the routed base of layout run 19. Its outline, pins, power grid and clock tree are those of the base, and its abstract is the same as the base's apart from the note on its first line. Its netlist, parasitics, timing models and scan chains change, and the chip must take all of its views from the revision's own set.
+The clip-handling revision is made by a layout change on the routed base of layout run 22c. Its outline, pins, power grid and clock tree are those of the base, and its abstract is the same as the base's apart from the note on its first line. Its netlist, parasitics, timing models and scan chains change, and the chip must take all of its views from the revision's own set.
 
 =====================  ============================  ================================================================
 item                   base                          clip-handling revision
@@ -192,13 +192,13 @@ item                   base                          clip-handling revision
 function               as specified                  estimates of a clipped capture subband are not written (Homespun-CAL clip-handling revision)
 ports and registers    as specified                  unchanged
 outline, pins, grid    as above                      unchanged, frozen by its sign-off
-clock tree             as above                      unchanged, with 17 more flip-flops on ten existing ``clk_core`` leaves
-cells as placed        41,953                        42,203 (250 added, none removed, resized or moved)
+clock tree             as above                      unchanged, with 17 more flip-flops on seven existing ``clk_core`` leaves
+cells as placed        42,994                        43,240 (246 added, none removed, resized or moved)
 flip-flops             4,521                         4,538
-scan chains            16                            16, chain 0 longer by 11, chain 1 by 4 and chain 2 by 2
-clock insertion        1.909 ns (slow)               1.909 ns (slow)
-hand-off views         built (layout run 19)         built (revision on layout run 19)
-sign-off, run 20       open on its mutant check      passed
+scan chains            16                            16, chain 0 longer by 6, chain 1 by 10 and chain 2 by 1
+clock insertion        1.858 ns (slow)               1.860 ns (slow)
+hand-off views         built (layout run 22c)        built (revision on layout run 22c)
+sign-off, run 23       open on its mutant check      open on its mutant check
 =====================  ============================  ================================================================
 
 The final netlist of each revision is proved equal to its own RTL by the equivalence check, ``make final-equivalence`` for the base (one of the layout checks of ``make signoff-checks``) and ``make eco-equivalence`` for the revision. The proof holds ``scan_en`` at 0 and leaves ``scan_out`` out, compares every other output and every SRAM pin, and assumes no reset. Glitches on clocks and resets and the clock crossings are not covered by it.

@@ -15,58 +15,65 @@ Run 12 is the clip-handling revision, a change on the final layout of run 08.
 The routed clock row of run 15 is the stage between route and finish, which
 routes only the nets that it changes.
 
-===  ========  ============  ==========  ======  ========  ===  ==========  ================
-Run  Reached   Stage         WNS / TNS   Hold    Overflow  DRC  Area (um2)  Record
-===  ========  ============  ==========  ======  ========  ===  ==========  ================
-01   GDS       placement     +0.790 / 0  -0.284                 1,614,895
-01             global route  +0.318 / 0  -0.291  8
-01             clock tree    +0.227 / 0  +0.100
-01             final         +0.202 / 0  +0.057  0         0    1,642,169   `run 01 record`_
-02   GDS       placement     +0.876 / 0  -0.289                 1,615,693
-02             global route  +0.110 / 0  -0.288  0
-02             clock tree    +0.718 / 0  +0.100
-02             final         +0.593 / 0  +0.068  0         0    1,647,111   `run 02 record`_
-03   GDS       clock tree    +0.190 / 0  +0.100
-03             final         +0.425 / 0  +0.013  0         0    1,647,336   `run 03 record`_
-04   GDS       placement     +0.797 / 0  -0.291                 1,616,009
-04             global route  +0.155 / 0  -0.293  0
-04             clock tree    +0.490 / 0  +0.100
-04             final         +0.475 / 0  +0.050  0         0    1,652,005   `run 04 record`_
-06   routed    clock tree    +0.508 / 0  +0.100
-06             final         +0.303 / 0  +0.064  0         0    1,653,563   `run 06 record`_
-07   sign-off  sign-off      +0.508 / 0  +0.032  0         0    1,652,005   `run 07 record`_
-08   GDS       placement     +0.766 / 0  -0.294                 1,560,359
-08             clock tree    +0.560 / 0  +0.100
-08             final         +0.260 / 0  +0.074  0         0    1,592,797   `run 08 record`_
-09   sign-off  sign-off      +0.383 / 0  +0.062  0         0    1,592,797   `run 09 record`_
-10a  routed    clock tree    +0.523 / 0  +0.100
-10a            final         +0.807 / 0  +0.035            0                `run 10 record`_
-10a  sign-off  slack only    +0.808 / 0  +0.078
-10b  routed    placement     +0.815 / 0  -0.289
-10b            clock tree    +0.620 / 0  +0.100
-10b            final         +0.891 / 0  +0.073  2         0    1,605,863   `run 10 record`_
-10b  sign-off  slack only    +0.892 / 0  +0.073
-11   GDS       final         +0.544 / 0  +0.077  0         0    1,592,792   `run 11 record`_
-12   GDS       revision      +0.252 / 0  +0.052            0    1,595,902   `run 12 record`_
-14   GDS       clock tree    +0.620 / 0  +0.100
-14             final         +0.890 / 0  +0.075  0         0    1,605,863   `run 15 record`_
-15   GDS       routed clock                      1         0
-15             final         +0.890 / 0  +0.075  0         0    1,605,854   `run 15 record`_
-16   routed    final         +0.571 / 0  -0.072            0                `run 16 record`_
-17   GDS       routed clock                      0         0
-17             final         +0.890 / 0  +0.075  0         0    1,605,856   `run 16 record`_
-18   sign-off  base          +0.890 / 0  +0.076  0         0    1,605,856   `run 18 record`_
-18   sign-off  revision      +0.872 / 0  +0.078  0         0                `run 18 record`_
-19a  GDS       clock tree    +0.809 / 0  +0.100
-19a            final         +0.864 / 0  +0.057  0         0                `run 19 record`_
-19b  GDS       final         +0.948 / 0  +0.080  0         0                `run 19 record`_
-19c  GDS       placement     +0.991 / 0  -0.290                 1,564,389
-19c            clock tree    +0.809 / 0  +0.100                 1,596,283
-19c            final         +0.952 / 0  +0.080  0         0    1,602,677   `run 19 record`_
-20   sign-off  base          +0.952 / 0  +0.080  0         0    1,602,677   `run 20 record`_
-20   sign-off  revision      +0.952 / 0  +0.075  0         0                `run 20 record`_
-21   power     final                                                        `run 21 record`_
-===  ========  ============  ==========  ======  ========  ===  ==========  ================
+===  ========  ============  ===============  ======  ========  ===  ==========  ================
+Run  Reached   Stage         WNS / TNS        Hold    Overflow  DRC  Area (um2)  Record
+===  ========  ============  ===============  ======  ========  ===  ==========  ================
+01   GDS       placement     +0.790 / 0       -0.284                 1,614,895
+01             global route  +0.318 / 0       -0.291  8
+01             clock tree    +0.227 / 0       +0.100
+01             final         +0.202 / 0       +0.057  0         0    1,642,169   `run 01 record`_
+02   GDS       placement     +0.876 / 0       -0.289                 1,615,693
+02             global route  +0.110 / 0       -0.288  0
+02             clock tree    +0.718 / 0       +0.100
+02             final         +0.593 / 0       +0.068  0         0    1,647,111   `run 02 record`_
+03   GDS       clock tree    +0.190 / 0       +0.100
+03             final         +0.425 / 0       +0.013  0         0    1,647,336   `run 03 record`_
+04   GDS       placement     +0.797 / 0       -0.291                 1,616,009
+04             global route  +0.155 / 0       -0.293  0
+04             clock tree    +0.490 / 0       +0.100
+04             final         +0.475 / 0       +0.050  0         0    1,652,005   `run 04 record`_
+06   routed    clock tree    +0.508 / 0       +0.100
+06             final         +0.303 / 0       +0.064  0         0    1,653,563   `run 06 record`_
+07   sign-off  sign-off      +0.508 / 0       +0.032  0         0    1,652,005   `run 07 record`_
+08   GDS       placement     +0.766 / 0       -0.294                 1,560,359
+08             clock tree    +0.560 / 0       +0.100
+08             final         +0.260 / 0       +0.074  0         0    1,592,797   `run 08 record`_
+09   sign-off  sign-off      +0.383 / 0       +0.062  0         0    1,592,797   `run 09 record`_
+10a  routed    clock tree    +0.523 / 0       +0.100
+10a            final         +0.807 / 0       +0.035            0                `run 10 record`_
+10a  sign-off  slack only    +0.808 / 0       +0.078
+10b  routed    placement     +0.815 / 0       -0.289
+10b            clock tree    +0.620 / 0       +0.100
+10b            final         +0.891 / 0       +0.073  2         0    1,605,863   `run 10 record`_
+10b  sign-off  slack only    +0.892 / 0       +0.073
+11   GDS       final         +0.544 / 0       +0.077  0         0    1,592,792   `run 11 record`_
+12   GDS       revision      +0.252 / 0       +0.052            0    1,595,902   `run 12 record`_
+14   GDS       clock tree    +0.620 / 0       +0.100
+14             final         +0.890 / 0       +0.075  0         0    1,605,863   `run 15 record`_
+15   GDS       routed clock                           1         0
+15             final         +0.890 / 0       +0.075  0         0    1,605,854   `run 15 record`_
+16   routed    final         +0.571 / 0       -0.072            0                `run 16 record`_
+17   GDS       routed clock                           0         0
+17             final         +0.890 / 0       +0.075  0         0    1,605,856   `run 16 record`_
+18   sign-off  base          +0.890 / 0       +0.076  0         0    1,605,856   `run 18 record`_
+18   sign-off  revision      +0.872 / 0       +0.078  0         0                `run 18 record`_
+19a  GDS       clock tree    +0.809 / 0       +0.100
+19a            final         +0.864 / 0       +0.057  0         0                `run 19 record`_
+19b  GDS       final         +0.948 / 0       +0.080  0         0                `run 19 record`_
+19c  GDS       placement     +0.991 / 0       -0.290                 1,564,389
+19c            clock tree    +0.809 / 0       +0.100                 1,596,283
+19c            final         +0.952 / 0       +0.080  0         0    1,602,677   `run 19 record`_
+20   sign-off  base          +0.952 / 0       +0.080  0         0    1,602,677   `run 20 record`_
+20   sign-off  revision      +0.952 / 0       +0.075  0         0                `run 20 record`_
+21   power     final                                                             `run 21 record`_
+22a  tree      clock tree    -0.142 / -0.142  +0.100                             `run 22 record`_
+22b  tree      clock tree    +0.106 / 0       +0.100                             `run 22 record`_
+22c  GDS       placement     +0.140 / 0       -0.282
+22c            clock tree    +0.074 / 0       +0.100
+22c            final         +0.369 / 0       +0.045  0         0    1,618,916   `run 22 record`_
+23   sign-off  base          +0.366 / 0       +0.045  0         0    1,618,916   `run 23 record`_
+23   sign-off  revision      +0.363 / 0       +0.047  0         0                `run 23 record`_
+===  ========  ============  ===============  ======  ========  ===  ==========  ================
 
 Run 13 ran only the function checks, on the RTL of run 09 with a stronger testbench (`run 13 record`_).
 Run 21 ran no layout stage and measured the workload's power on the final base of run 19c (`run 21 record`_).
@@ -89,3 +96,5 @@ Run 21 ran no layout stage and measured the workload's power on the final base o
 .. _run 19 record: 19_clean_clock_tree.rst
 .. _run 20 record: 20_signoff_release_1_1.rst
 .. _run 21 record: 21_power_analysis.rst
+.. _run 22 record: 22_clock_gating.rst
+.. _run 23 record: 23_signoff_release_1_2.rst
