@@ -140,6 +140,22 @@ included). The change script hung the 17 new flip-flops on seven leaves, 39
 to 205 um from them (20 to 134 um in release 1.1), and the clock slew at a
 clip flag is 124 ps at the typical corner, under the sign-off's 150 ps.
 
+From a clean checkout
+---------------------
+
+``make signoff`` on a fresh clone of commit a12168c, with the locked limits
+beside it, rebuilt the base from synthesis and the revision from the base's
+routed database. Both final DEFs are byte for byte those of run 22c and of
+the revision above. Every own check of both passed (8 of 8 on the base, 7 of
+7 on the revision), and make exited 0 after 4,807 s::
+
+  SIGNOFF OPEN homespun_cal (not signed off): 30 passed; open: mutants; not applicable: frozen, levels, faults
+  SIGNOFF OPEN homespun_cal_eco (not signed off): 31 passed; open: mutants; not applicable: levels, faults
+
+The record check, which holds the figures to those written above, passed on
+both. ``make ci`` passed 15 of 15 steps on another clean clone with an empty
+HOME in 706 s, while this run went on beside it.
+
 Not run or open
 ---------------
 

@@ -89,7 +89,7 @@ The test command, which CI runs, is:
 
 It runs the model's tests, the unit testbenches, the sign-off's function checks (lock, design, bench, coverage, mutants), the clip-handling revision's function checks, the gating proof against release 1.1 and its bad case, the flow through placement with its floorplan checks, the equivalence check, the early sign-off run, the four-state reset check, the scan shift simulation and the SRAM pin register check, and ends with a line `N passed, N failed`. It took 12 minutes on a clean clone with an empty HOME, beside a whole `make signoff` (release 1.2).
 
-`make signoff` builds the base to GDS and its hand-off views, runs the project's own layout checks (clock tree, GDS layers, floorplan, scan shift, reset states, SRAM pin registers, mutant stand-in proofs, the full proof of the final netlist) and the whole sign-off, then does the same for the clip-handling revision, and fails if either fails. On the checkout of run 23 the two sign-off runs took 30 and 38 minutes side by side. Other targets: `make synth`, `place`, `cts`, `route`, `gds` (each stage is redone when the content of its inputs changes), `make handoff` (the chip's views of a revision, about two minutes on the routed layout), `make handoff-signoff-compare` (the models against the sign-off's port slacks), `make equivalence`, `make final-equivalence`, `make mutant-proof`, `make gating-proof`, `make power-report POWER_STAGE=6_final` (the workload's power by unit, gate, phase and tree level, about six minutes), `make sim` and `make sim-four-state` (the testbench), `make unit`, `make picture`, and the revision's `make eco-rtl`, `make eco-function`, `make eco-layout` (the revision's layout, changed from the base's routed database), `make eco-equivalence`, `make eco-signoff-checks` and `make eco-signoff`.
+`make signoff` builds the base to GDS and its hand-off views, runs the project's own layout checks (clock tree, GDS layers, floorplan, scan shift, reset states, SRAM pin registers, mutant stand-in proofs, the full proof of the final netlist) and the whole sign-off, then does the same for the clip-handling revision, and fails if either fails. On a clean clone of a12168c it took 80 minutes, exited 0 and rebuilt both final layouts byte for byte, with the verdicts above (the base's with 30 checks passing and the revision's with 31, the record of run 23 among them). Other targets: `make synth`, `place`, `cts`, `route`, `gds` (each stage is redone when the content of its inputs changes), `make handoff` (the chip's views of a revision, about two minutes on the routed layout), `make handoff-signoff-compare` (the models against the sign-off's port slacks), `make equivalence`, `make final-equivalence`, `make mutant-proof`, `make gating-proof`, `make power-report POWER_STAGE=6_final` (the workload's power by unit, gate, phase and tree level, about six minutes), `make sim` and `make sim-four-state` (the testbench), `make unit`, `make picture`, and the revision's `make eco-rtl`, `make eco-function`, `make eco-layout` (the revision's layout, changed from the base's routed database), `make eco-equivalence`, `make eco-signoff-checks` and `make eco-signoff`.
 
 The project needs the installed `signoff` command, which is its sign-off, the four tools listed in `tools/`, Verilator, OpenROAD, KLayout, Yosys, and Python 3 with NumPy and pytest. The IHP SG13G2 kit is read from `$PDK_ROOT`, and the platform's cell Liberty from `$FLOW_HOME`.
 
