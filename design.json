@@ -69,7 +69,8 @@
       "+test=abort",
       "+test=irq_ready",
       "+test=skips",
-      "+test=registers"
+      "+test=registers",
+      "+test=words"
     ]
   },
   "spec": "doc/interface.rst",

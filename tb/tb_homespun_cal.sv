@@ -48,6 +48,18 @@ module tb_homespun_cal;
   localparam logic [2:0] READY_SPARSE = 3'd4;
   localparam logic [10:0] NO_STOP = 11'd1024;
 
+  // words script and source holds
+  localparam int SCRIPT_BASE = 'hC000;
+  localparam int SCRIPT_END = 'h10000;
+  localparam logic [7:0] OP_END = 8'd0;
+  localparam logic [7:0] OP_WRITE = 8'd1;
+  localparam logic [7:0] OP_READ = 8'd2;
+  localparam logic [7:0] OP_PASS = 8'd3;
+  localparam int HOLD_OFFSET = 'hA90;
+  localparam int HOLD_SLOTS = 24;
+  localparam logic [31:0] NO_HOLD = 32'hFFFF;
+  localparam int HOLD_CYCLES = 4;
+
   // timing
   localparam realtime REG_HIGH = 16.666;
   localparam realtime REG_LOW = 16.667;
@@ -1058,6 +1070,66 @@ module tb_homespun_cal;
     end
   endtask
 
+  // words run: a register script from the case image, with a pass wherever it names a record
+  task automatic hold_port(input int record, input int port);
+    logic [31:0] beat;
+    int cycles;
+    for (int slot = 0; slot < HOLD_SLOTS; slot++) begin
+      beat = case_words[base(record) + HOLD_OFFSET + HOLD_SLOTS * port + slot];
+      if (beat == NO_HOLD) begin
+        break;
+      end
+      @(negedge clk_core);
+      source_stop_record[port] = 4'(record);
+      source_stop_beat[port] = 11'(beat);
+      cycles = 0;
+      while (!(source_record[port] == 4'(record) && source_beat[port] == 10'(beat)) && cycles < PASS_TIMEOUT) begin
+        @(negedge clk_core);
+        cycles++;
+      end
+      core_cycles(HOLD_CYCLES);
+    end
+    @(negedge clk_core);
+    source_stop_beat[port] = NO_STOP;
+  endtask
+
+  task automatic run_words;
+    int passes = 0;
+    int entry = SCRIPT_BASE;
+    logic [7:0] op;
+    logic [11:0] address;
+    logic [31:0] value;
+
+    source_gaps = 1'b0;
+    source_enable = 1'b1;
+    do begin
+      op = case_words[entry][31:24];
+      address = case_words[entry][11:0];
+      value = case_words[entry + 1];
+      case (op)
+        OP_END: ;
+        OP_WRITE: write_register(address, value);
+        OP_READ: expect_reg(address, value, 32'hFFFF_FFFF, $sformatf("words script entry %0d", (entry - SCRIPT_BASE) / 2));
+        OP_PASS: begin
+          passes++;
+          set_parameters(int'(address));
+          arm_sink(int'(address), READY_HIGH);
+          fork
+            run_pass(int'(address), passes, 1'b1, $sformatf("words record %0d", address));
+            hold_port(int'(address), 0);
+            hold_port(int'(address), 1);
+          join
+        end
+        default: fail($sformatf("words script entry %0d has op %0d", (entry - SCRIPT_BASE) / 2, op));
+      endcase
+      entry += 2;
+    end while (op != OP_END && op <= OP_PASS && entry < SCRIPT_END);
+    if (op != OP_END) begin
+      fail("words script ends without its end entry");
+    end
+    $display("words: %0d script entries, %0d passes", (entry - SCRIPT_BASE) / 2, passes);
+  endtask
+
   task automatic run_registers;
     logic [31:0] data;
     logic [11:0] unmapped [10] = '{12'h009, 12'h00F, 12'h0FF, 12'h180, 12'h1FF, 12'h200, 12'h3FF, 12'h600,
@@ -1251,6 +1323,7 @@ module tb_homespun_cal;
       "irq_ready": run_irq_ready();
       "skips": run_skips();
       "registers": run_registers();
+      "words": run_words();
       default: fail($sformatf("unknown run +test=%s", test_name));
     endcase
 

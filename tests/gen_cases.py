@@ -10,7 +10,10 @@ starts at 0x1000 * (r + 1):
     +0x800  expected weights, 512 words in index order
     +0xA00  expected CORRECTION window, 128 words
     +0xA80  TARGET, MIN_MAG, SMOOTH, expected SKIP_COUNT, record kind
+    +0xA90  beats before which the source holds, 24 a port (words run)
 
+The words run loads its windows itself: a register script of two words an
+entry, from 0xC000, writes and reads them and names the record of each pass.
 The testbench replays the same sequence of passes, aborts and resets as
 each scenario below, so the two must change together.
 """
@@ -246,7 +249,462 @@ def skips():
     return scenario
 
 
-SCENARIOS = [workload, resets, framing, abort, irq_ready, skips]
+
+# single-bit words
+
+# register script of the words run, two words an entry from 0xC000, so records 0 to 10 fit below it
+SCRIPT_BASE = 0xC000
+SCRIPT_END = 0x10000
+OP_END = 0
+OP_WRITE = 1
+OP_READ = 2
+OP_PASS = 3
+
+# beats before which the source holds, 24 a port from +0xA90 of a record, 0xFFFF ends a list
+HOLD_OFFSET = 0xA90
+HOLD_SLOTS = 24
+NO_HOLD = 0xFFFF
+
+LANES = 3
+GROUPS = (model.CODES + LANES - 1) // LANES
+SAMPLE_LOW = -32767
+SAMPLE_HIGH = 32766
+WORDS_TARGET_ESTIMATES = 800_000
+WORDS_TARGET_CORRECTIONS = 32_768
+
+# estimate subbands: (U, V) with I = 2^n U and Q = 2^n V for a code of chips -2^n (1 + j)
+BIG_SUBBANDS = {1: (1 << 22, 1 << 16), 3: (1 << 16, 1 << 22), 5: (1, 1), 7: (256, 256)}
+WALK_START = 66
+
+
+def walk():
+    # consecutive samples differ in one bit of I and the same bit of Q, every bit once from zero
+    values = []
+    for bit in range(15):
+        values += [0, 1 << bit]
+    values += [0, 1, -32767, 1, 0]
+    return [(value, value) for value in values]
+
+
+def fill(samples, positions, total_i, total_q):
+    # spread what the fixed samples leave of the sums over the free positions
+    free = [position for position in positions if samples[position] is None]
+    fixed_i = sum(samples[position][0] for position in positions if samples[position] is not None)
+    fixed_q = sum(samples[position][1] for position in positions if samples[position] is not None)
+    rest_i = total_i - fixed_i
+    rest_q = total_q - fixed_q
+    for index, position in enumerate(free):
+        left = len(free) - index
+        part_i = rest_i // left
+        part_q = rest_q // left
+        samples[position] = (part_i, part_q)
+        rest_i -= part_i
+        rest_q -= part_q
+    for position in positions:
+        if not all(SAMPLE_LOW <= part <= SAMPLE_HIGH for part in samples[position]):
+            raise ValueError(f"words: sample {samples[position]} at beat {position} is out of range")
+
+
+def estimate_block(zero_value, marks, couple):
+    samples = [None] * (model.SUBBANDS * model.CHIPS)
+    for beat, value in marks.items():
+        samples[beat] = value
+    for subband, (u, v) in BIG_SUBBANDS.items():
+        fill(samples, range(model.CHIPS * subband, model.CHIPS * (subband + 1)), (v - u) // 2, -(u + v) // 2)
+
+    # a held beat 128 or 640 is stored after a cycle that carries beat 126 or 638
+    if couple:
+        samples[126] = samples[128]
+        samples[638] = samples[640]
+    for subband in range(0, model.SUBBANDS, 2):
+        first = model.CHIPS * subband
+        for offset in range(65):
+            samples[first + offset] = zero_value
+        for offset, value in enumerate(walk()):
+            samples[first + WALK_START + offset] = value
+        fill(samples, range(first, first + model.CHIPS), 0, 0)
+    return samples
+
+
+def flip(sample, bit):
+    # one bit of the 32-bit capture word, I in [31:16] and Q in [15:0]
+    value_i, value_q = sample
+    if bit >= 16:
+        value_i = model.wrap16(value_i ^ 1 << (bit - 16))
+    else:
+        value_q = model.wrap16(value_q ^ 1 << bit)
+    return value_i, value_q
+
+
+def estimate_codes():
+    return [[(-(1 << (code % 8)), -(1 << (code % 8)))] * model.CHIPS for code in range(model.CODES)]
+
+
+def correction_codes():
+    codes = []
+    for code in range(model.CODES):
+        chips = [(0, 0)] * model.CHIPS
+        chips[4 * code] = (1, 0)
+        for offset in (1, 2, 3):
+            chips[4 * code + offset] = (127, 0)
+        codes.append(chips)
+    return codes
+
+
+def realize(estimates_of_port):
+    # samples whose correlation with the correction codes gives each (subband, code) estimate
+    samples = []
+    for subband in range(model.SUBBANDS):
+        row = [(0, 0)] * model.CHIPS
+        for code in range(model.CODES):
+            value_i, value_q = estimates_of_port[code][subband]
+            coarse_i = round(value_i / 127 / 3)
+            coarse_q = round(value_q / 127 / 3)
+            for offset in (1, 2, 3):
+                row[4 * code + offset] = (coarse_i, coarse_q)
+            row[4 * code] = (value_i - 381 * coarse_i, value_q - 381 * coarse_q)
+        samples += row
+    for value in samples:
+        if not all(SAMPLE_LOW <= part <= SAMPLE_HIGH for part in value):
+            raise ValueError(f"words: correction sample {value} is out of range")
+    return samples
+
+
+def phase_point(phase, radius):
+    # an estimate near the radius whose CORDIC phase is exactly the given one
+    angle = 2 * math.pi * phase / 65536
+    centre_i = round(radius * math.cos(angle))
+    centre_q = round(radius * math.sin(angle))
+    for step in range(400):
+        for delta_i, delta_q in ((step, 0), (-step, 0), (0, step), (0, -step)):
+            point = (centre_i + delta_i, centre_q + delta_q)
+            if model.cordic_vector(*point)[1] == phase % 65536:
+                return point
+    raise ValueError(f"words: no estimate found with phase {phase}")
+
+
+def sloped_estimates(theta, tau, radius):
+    # eight estimates whose fit gives exactly this phase offset and delay
+    low = -((32768 - 65536 * tau) // 780)
+    high = (65536 * tau + 32767) // 780
+    slope = (low + high) / 2 / 168
+    theta_signed = model.wrap16(theta)
+    offsets = [round(slope * (2 * subband - 7)) for subband in range(8)]
+    for shift in range(-300, 301):
+        trial = offsets[:]
+        trial[4] += shift
+        s0 = sum(trial)
+        trial[0] -= s0 - 3
+        phases = [theta_signed + offset for offset in trial]
+        s1 = sum((2 * subband - 7) * phase for subband, phase in enumerate(phases))
+        if not low <= s1 <= high:
+            continue
+        estimates = [phase_point(phase, radius) for phase in phases]
+        result = model.solve_branch(estimates, None, False, WORDS_TARGET_CORRECTIONS, 0, 0)
+        if result is not None and result[2] == theta % 65536 and result[3] == tau:
+            return estimates
+    raise ValueError(f"words: no phases found for theta {theta} and tau {tau}")
+
+
+def loads_lost(values, word, bit):
+    # the values a 16-bit read word holds when bit 'bit' of its compare is inverted
+    held = None
+    seen = []
+    lost = 0
+    for value in values:
+        part = value >> (16 * word) & 0xFFFF
+        if held is None:
+            held = part
+        if part ^ held == 1 << bit:
+            lost += 1
+        else:
+            held = part
+        seen.append(value & ~(0xFFFF << (16 * word)) | held << (16 * word))
+    return seen, lost
+
+
+def solved(estimates, target):
+    return [model.solve_branch(estimates[8 * branch:8 * branch + 8], None, False, target, 0, 0)
+            for branch in range(model.BRANCHES)]
+
+
+def as_pair(value, bits):
+    half = bits // 2
+    high = value >> half & (1 << half) - 1
+    low = value & (1 << half) - 1
+    return model.wrap(high, half), model.wrap(low, half)
+
+
+def check_words(scenario):
+    # Every bit of a read word that the run reaches must change a correction of the model when its
+    # compare bit is inverted. The estimate bits that no bounded correlation flips alone must stay unreached.
+    unreachable = {(3, 14), (3, 15), (1, 14), (1, 15)}
+    reads = []
+    for codes, estimates, target in scenario.passes:
+        reads += [((i & 0xFFFFFFFF) << 32 | (q & 0xFFFFFFFF), target) for i, q in estimates]
+    for word in range(4):
+        for bit in range(16):
+            seen, lost = loads_lost([value for value, _ in reads], word, bit)
+            if (word, bit) in unreachable:
+                if lost:
+                    raise ValueError(f"words: estimate word {word} bit {bit} was thought unreachable")
+                continue
+            changed = False
+            for number, (codes, estimates, target) in enumerate(scenario.passes):
+                faulty = [as_pair(value, 64) for value in seen[512 * number:512 * (number + 1)]]
+                if faulty != estimates and solved(faulty, target) != solved(estimates, target):
+                    changed = True
+                    break
+            if not lost or not changed:
+                raise ValueError(f"words: estimate word {word} bit {bit} is lost {lost} times and changes nothing")
+
+    # capture banks, read by code group, with the estimate codes whose estimate is a scaled subband sum
+    estimate_passes = [(number, record) for number, record in enumerate(scenario.records)
+                       if scenario.passes[number][0] == estimate_codes()]
+    for bank in range(4):
+        port, half = divmod(bank, 2)
+        for word in range(2):
+            for bit in range(16):
+                order = []
+                for number, record in estimate_passes:
+                    samples = record["blocks"][port]
+                    for subband in range(4 * half, 4 * half + 4):
+                        for group in range(GROUPS):
+                            order += [(number, subband, group, samples[model.CHIPS * subband + chip])
+                                      for chip in range(model.CHIPS)]
+                seen, lost = loads_lost([(i & 0xFFFF) << 16 | q & 0xFFFF for _, _, _, (i, q) in order], word, bit)
+                changed = False
+                for number, record in estimate_passes:
+                    codes, estimates, target = scenario.passes[number]
+                    faulty = list(estimates)
+                    for subband in range(4 * half, 4 * half + 4):
+                        for group in range(GROUPS):
+                            start = next(index for index, entry in enumerate(order) if entry[:3] == (number, subband, group))
+                            total_i = sum(as_pair(value, 32)[0] for value in seen[start:start + model.CHIPS])
+                            total_q = sum(as_pair(value, 32)[1] for value in seen[start:start + model.CHIPS])
+                            for code in range(LANES * group, min(model.CODES, LANES * (group + 1))):
+                                chip_i, chip_q = codes[code][0]
+                                faulty[(model.CODES * port + code) * 8 + subband] = (
+                                    chip_i * total_i + chip_q * total_q, chip_i * total_q - chip_q * total_i)
+                    if solved(faulty, target) != solved(estimates, target):
+                        changed = True
+                        break
+                if not lost or not changed:
+                    raise ValueError(f"words: capture bank {bank} word {word} bit {bit} is lost {lost} times "
+                                     "and changes nothing")
+
+
+class WordsScenario(Scenario):
+    def __init__(self):
+        super().__init__("words")
+        self.script = []
+        self.holds = {}
+        self.passes = []
+        self.code_known = {}
+        self.nominal_known = {}
+        self.window = {}
+
+    def write(self, address, data):
+        self.script.append((OP_WRITE, address, data & 0xFFFFFFFF))
+        if model.CODE_BASE <= address:
+            self.code_known[address] = data & 0xFFFFFFFF
+        elif model.NOMINAL_BASE <= address:
+            self.nominal_known[address] = data & 0xFFFFFFFF
+
+    def read(self, address):
+        if model.CODE_BASE <= address:
+            expected = self.code_known[address]
+        elif model.NOMINAL_BASE <= address:
+            expected = self.nominal_known[address]
+        else:
+            expected = self.window[address]
+        self.script.append((OP_READ, address, expected))
+
+    def load_codes(self, codes):
+        for address, word in model.code_words(codes).items():
+            self.write(address, word)
+        self.calibrator.load_codes(codes)
+
+    def load_nominal(self, weights):
+        for address, word in model.nominal_words(weights).items():
+            self.write(address, word)
+        self.calibrator.load_nominal(weights)
+
+    def run(self, block0, block1, target, holds=()):
+        record = self.add(COMPLETE, block0, block1, target=target, smooth=0)
+        self.passes.append((list(self.calibrator.codes), list(self.calibrator.estimates), target))
+        number = len(self.records) - 1
+        self.holds[number] = holds
+        self.script.append((OP_PASS, number, 0))
+        window = model.correction_words(self.calibrator.corrections)
+        self.window = {address: window[address] for address in window}
+        return record
+
+    def image(self):
+        words = super().image()
+        for number, holds in self.holds.items():
+            base = RECORD_STRIDE * (number + 1)
+            for port in range(model.PORTS):
+                beats = [beat for hold_port, beat in holds if hold_port == port]
+                if len(beats) >= HOLD_SLOTS:
+                    raise ValueError(f"words: {len(beats)} holds on port {port}, at most {HOLD_SLOTS - 1}")
+                for slot in range(HOLD_SLOTS):
+                    words[base + HOLD_OFFSET + HOLD_SLOTS * port + slot] = beats[slot] if slot < len(beats) else NO_HOLD
+        entries = self.script + [(OP_END, 0, 0)]
+        if SCRIPT_BASE + 2 * len(entries) > SCRIPT_END or RECORD_STRIDE * (len(self.records) + 1) > SCRIPT_BASE:
+            raise ValueError(f"words: {len(entries)} script entries and {len(self.records)} records do not fit")
+        for index, (op, address, data) in enumerate(entries):
+            words[SCRIPT_BASE + 2 * index] = op << 24 | address
+            words[SCRIPT_BASE + 2 * index + 1] = data
+        return words
+
+
+def reference_traffic(scenario):
+    # per bank: chips that differ in one bit read back to back, single-bit row addresses, single-bit low halves
+    def code_address(code, pair):
+        return model.CODE_BASE + 64 * code + pair
+
+    def value(bank, index):
+        low = (0x1357 * (index + 3) + 0x0911 * bank) & 0xFFFF
+        high = (0x2468 * (index + 5) + 0x0377 * bank) & 0xFFFF
+        return high << 16 | low
+
+    for bank in range(8):
+        address_words = [code_address(bank, 0)] + [code_address(bank, 1 << bit) for bit in range(6)]
+        address_words += [code_address(bank + 8, 0), code_address(bank + 16, 0)]
+        for index, address in enumerate(address_words):
+            scenario.write(address, value(bank, index))
+        for bit in range(16):
+            low = value(bank, 20 + bit) & 0xFFFF
+            scenario.write(code_address(bank + 24, bit), (low ^ (1 << bit)) << 16 | low)
+
+        scenario.read(code_address(bank + 24, 0))
+        for address in address_words[1:]:
+            scenario.read(address)
+        for bit in range(16):
+            scenario.read(code_address(bank + 24, bit))
+        for bit in range(16):
+            scenario.write(code_address(bank, 0), (value(bank, 40 + bit) & 0xFFFF0000) | 1 << bit)
+            scenario.read(code_address(bank, 0))
+
+
+def nominal_traffic(scenario):
+    # single-bit addresses from address 0, single-bit write data at one address, words one bit apart
+    base_word = 0xA5C35A3C
+    addresses = [1 << bit if bit <= 8 else 0x140 + bit for bit in range(32)]
+    scenario.write(model.NOMINAL_BASE, base_word)
+    for bit, address in enumerate(addresses):
+        scenario.write(model.NOMINAL_BASE + address, base_word)
+        scenario.write(model.NOMINAL_BASE + address, base_word ^ 1 << bit)
+    scenario.read(model.NOMINAL_BASE)
+    for address in addresses:
+        scenario.read(model.NOMINAL_BASE + address)
+        scenario.read(model.NOMINAL_BASE)
+
+
+def factor_of(point):
+    # the fit of a branch whose eight estimates all equal the point
+    magnitude, phase = model.cordic_vector(*point)
+    if magnitude == 0:
+        return None
+    gain = min(32767, (WORDS_TARGET_CORRECTIONS << 14) // magnitude)
+    x, y = model.cordic_rotate(gain, -phase)
+    return model.sat16(x), model.sat16(y)
+
+
+def factor_estimates(field, target):
+    # eight equal estimates whose factor holds the target in field 0 (I) or 1 (Q)
+    for gain in (min(32767, max(200, round(abs(target) / 1.6468 / 0.6))), 25000, 2000, 600):
+        part = max(-1.0, min(1.0, target / 1.6468 / gain))
+        for tilt in range(0, 40, 3):
+            angle = math.acos(part) if field == 0 else math.asin(-part)
+            angle += math.radians(tilt * 0.25)
+            radius = WORDS_TARGET_CORRECTIONS * 16384 / gain / 1.6468
+            for fine in range(-3000, 3001):
+                point = (round((radius + fine) * math.cos(angle)), round((radius + fine) * math.sin(angle)))
+                factor = factor_of(point)
+                if factor is not None and factor[field] == target:
+                    return [point] * 8
+    raise ValueError(f"words: no estimates give factor field {field} = {target}")
+
+
+def correction_pass(scenario):
+    # a base branch, and for every bit a branch whose phase and delay, factor I or factor Q differ
+    # from the base in that bit alone; the window reads them back to back
+    base_theta = 0x1234
+    base_tau = 256
+    estimates = [None] * model.BRANCHES
+    estimates[0] = sloped_estimates(base_theta, base_tau, 1_000_000)
+    base_word = model.solve_branch(estimates[0], None, False, WORDS_TARGET_CORRECTIONS, 0, 0)
+    for bit in range(16):
+        estimates[1 + bit] = sloped_estimates(base_theta ^ 1 << bit, model.wrap16(base_tau ^ 1 << bit), 1_000_000)
+        estimates[17 + bit] = factor_estimates(0, model.wrap16(base_word[0] ^ 1 << bit))
+        estimates[33 + bit] = factor_estimates(1, model.wrap16(base_word[1] ^ 1 << bit))
+    for branch in range(49, model.BRANCHES):
+        estimates[branch] = sloped_estimates(0x0F00 * branch, 40 * branch - 2000, 700_000 + 9000 * branch)
+
+    blocks = []
+    for port in range(model.PORTS):
+        blocks.append(realize([estimates[model.CODES * port + code] for code in range(model.CODES)]))
+    scenario.load_codes(correction_codes())
+    scenario.run(*blocks, WORDS_TARGET_CORRECTIONS)
+
+    phase_word = model.CORRECTION_BASE + 1
+    scenario.read(phase_word)
+    for bit in range(16):
+        scenario.read(phase_word + 2 * (1 + bit))
+        scenario.read(phase_word)
+    for first in (17, 33):
+        scenario.read(model.CORRECTION_BASE)
+        for bit in range(16):
+            scenario.read(model.CORRECTION_BASE + 2 * (first + bit))
+            scenario.read(model.CORRECTION_BASE)
+
+    # the correction memory is idle on row 0 between window reads, so each of these is one address bit away
+    for bit in range(6):
+        scenario.read(model.CORRECTION_BASE + 2 * (1 << bit))
+
+
+def words():
+    scenario = WordsScenario()
+    reference_traffic(scenario)
+    nominal_traffic(scenario)
+    scenario.load_nominal(NOMINAL)
+    scenario.load_codes(estimate_codes())
+
+    # Each pass after the first holds the source before every single-bit row address of each bank, with
+    # the start of every zero subband at one value, and stores beats 0 and 512 one write-data bit away
+    # from the beat that went before (beat 1022 of the last block and beat 510).
+    hold_beats = [2, 4, 8, 16, 32, 64, 128, 256, 512, 514, 516, 520, 528, 544, 576, 640, 768]
+    held_passes = 8
+    zero_values = [[(0, 0), (0, 0)]]
+    for number in range(held_passes):
+        zero_values.append([(3 + 2 * number, 5 - 3 * number), (-7 - number, 2 + 5 * number)])
+
+    marks = []
+    for number, values in enumerate(zero_values):
+        pass_marks = []
+        for port in range(model.PORTS):
+            port_marks = {}
+            if number > 0:
+                value = values[port]
+                port_marks.update({254: value, 766: value, 510: flip(value, (4 * number + 2 * port + 1) % 32)})
+            if number + 1 < len(zero_values):
+                port_marks[1022] = flip(zero_values[number + 1][port], (4 * number + 4 + 2 * port) % 32)
+            pass_marks.append(port_marks)
+        marks.append(pass_marks)
+
+    for number, values in enumerate(zero_values):
+        blocks = [estimate_block(values[port], marks[number][port], number > 0) for port in range(model.PORTS)]
+        holds = [(port, beat) for port in range(model.PORTS) for beat in hold_beats] if number > 0 else []
+        scenario.run(*blocks, WORDS_TARGET_ESTIMATES, holds)
+
+    correction_pass(scenario)
+    check_words(scenario)
+    return scenario
+
+
+SCENARIOS = [workload, resets, framing, abort, irq_ready, skips, words]
 
 
 def main():
