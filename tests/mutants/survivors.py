@@ -43,6 +43,41 @@ SURVIVORS = {
              "      .A(chain == 7 ? 1'b1 : test_mode),\n"),
         ],
     },
+    "11": {
+        "change": "rtl/cal_sram_512x64.sv:51: bit 5 of 'macro_out[16*word +: 16] ^ read_data[16*word +: 16]' "
+                  "inverted, in the logic of u_estimate.u_mem.g_read[2].change",
+        "edits": [
+            ("cal_sram_512x64.sv",
+             "    assign change = |(macro_out[16*word +: 16] ^ read_data[16*word +: 16]);\n",
+             "    assign change = |(macro_out[16*word +: 16] ^ read_data[16*word +: 16] ^ (word == 2 ? 16'h0020 : 16'h0000));\n"),
+        ],
+    },
+    # The bridge's read-data gate is the only instance whose clock is inverted, so the
+    # inversion goes on its clock connection rather than into the shared gate module.
+    "14": {
+        "change": "rtl/cal_clock_gate.sv:8: clk inverted at pin CLK of u_bridge.u_rdata_gate.u_cell",
+        "edits": [
+            ("cal_reg_bridge.sv",
+             "  cal_clock_gate u_rdata_gate (\n    .clk(clk_core),\n",
+             "  cal_clock_gate u_rdata_gate (\n    .clk(~clk_core),\n"),
+        ],
+    },
+    "24": {
+        "change": "rtl/cal_solver.sv:298: u_solver.missing_seen stuck at 0",
+        "edits": [
+            ("cal_solver.sv",
+             "        missing_seen <= (first ? 1'b0 : missing_seen) | stage_missing;\n",
+             "        missing_seen <= 1'b0;\n"),
+        ],
+    },
+    "29": {
+        "change": "rtl/cal_renorm.sv:111: u_renorm.tag_first is never reset",
+        "edits": [
+            ("cal_renorm.sv",
+             "      tag_send <= '0;\n      tag_first <= '0;\n",
+             "      tag_send <= '0;\n"),
+        ],
+    },
     # The same change on the gate of the correlator's code window registers,
     # which load in every cycle in which the gate is open, so that scan_en,
     # once free, changes them in the frozen RTL alone.
