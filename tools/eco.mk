@@ -5,7 +5,7 @@ ECO_PATCH := eco/clip.patch
 ECO_CONFIG := signoff/homespun_cal_eco.toml
 ECO_THREADS := 3
 GATESYN ?= gatesyn
-ECO_TESTS := workload resets framing abort irq_ready skips registers clip
+ECO_TESTS := workload resets framing abort irq_ready skips registers clip words
 
 # simulation models of the kit
 ECO_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref

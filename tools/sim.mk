@@ -4,7 +4,7 @@ VERILATOR ?= verilator
 SIM_THREADS := 3
 SIM_DIR := build/tb
 SIM_PERIOD := +period_ns=8.333
-SIM_TESTS := workload resets framing abort irq_ready skips registers
+SIM_TESTS := workload resets framing abort irq_ready skips registers words
 
 SIM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SIM_MODELS := $(foreach size,512x32 512x16 512x64 64x64,$(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(size)_c2_bm_bist.v) \
@@ -14,7 +14,7 @@ SIM_RTL ?= $(sort $(wildcard rtl/*.sv))
 SIM_BENCH := $(sort $(wildcard tb/*.sv))
 SIM_BINARY := $(SIM_DIR)/verilator/tb_homespun_cal
 
-.PHONY: sim sim-build sim-cases sim-four-state sim-random sim-lanes
+.PHONY: sim sim-build sim-cases sim-four-state sim-random sim-lanes sim-reach
 
 sim-cases:
 	python3 tests/gen_cases.py
@@ -75,3 +75,17 @@ sim-random:
 
 sim-lanes:
 	python3 tests/run_lanes.py --threads $(SIM_THREADS)
+
+# single-bit loads of every SRAM word, counted by a monitor bound into the wrappers
+SIM_REACH_DIR := build/tb_reach
+
+sim-reach:
+	@mkdir -p $(SIM_REACH_DIR)/logs
+	$(VERILATOR) --binary --timing -Wno-fatal -DFUNCTIONAL --top-module tb_homespun_cal \
+	  -Mdir $(SIM_REACH_DIR)/verilator -o tb_homespun_cal -j $(SIM_THREADS) \
+	  $(SIM_BENCH) tests/words/word_monitor.sv $(SIM_RTL) $(SIM_MODELS) > $(SIM_REACH_DIR)/logs/verilator_build.log 2>&1 \
+	  || { grep -E '%Error' $(SIM_REACH_DIR)/logs/verilator_build.log | head -20; exit 1; }
+	@for test in $(SIM_TESTS); do \
+	  timeout 300 $(SIM_REACH_DIR)/verilator/tb_homespun_cal +test=$$test $(SIM_PERIOD) > $(SIM_REACH_DIR)/logs/$$test.log 2>&1; \
+	done
+	python3 tests/words/reach.py $(SIM_REACH_DIR)/logs --new words
