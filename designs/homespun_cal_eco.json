@@ -70,7 +70,8 @@
       "+test=irq_ready +cases=build/eco/src/tests/cases",
       "+test=skips +cases=build/eco/src/tests/cases",
       "+test=registers +cases=build/eco/src/tests/cases",
-      "+test=clip +cases=build/eco/src/tests/cases"
+      "+test=clip +cases=build/eco/src/tests/cases",
+      "+test=words +cases=build/eco/src/tests/cases"
     ]
   },
   "spec": "doc/clip_revision.rst",

@@ -78,7 +78,7 @@ The layout change must add these cells beside the capture writer and the estimat
 Testbench
 ---------
 
-The revision's testbench is the base testbench with one more run, ``+test=clip``, whose case (``tests/cases/clip.hex``) comes from the reference model with clip handling (``Calibrator(clip=True)``). The seven runs of the base revision pass on the revision unchanged, because their blocks hold no sample at full scale.
+The revision's testbench is the base testbench with one more run, ``+test=clip``, whose case (``tests/cases/clip.hex``) comes from the reference model with clip handling (``Calibrator(clip=True)``). The eight runs of the base revision pass on the revision unchanged, because their blocks hold no sample at full scale (the words run keeps its samples within -32,767 to 32,766 for this reason).
 
 The clip run passes six capture blocks. Each record is checked against the model: every weight, DONE, PASS_COUNT, SKIP_COUNT and the whole CORRECTION window.
 

@@ -15,7 +15,7 @@ target                  result
 ======================  ================================================================================
 ``eco-rtl``             the patched copy in ``build/eco/src/``
 ``eco-cases``           the patched case generator run again, and its cases compared with the patched copy's
-``eco-sim``             the eight testbench runs of the revision in the simulator, logs in ``build/eco/logs/``
+``eco-sim``             the nine testbench runs of the revision in the simulator, logs in ``build/eco/logs/``
 ``eco-synth``           a quick synthesis of the copy with the base's script, counts in ``build/eco/synth/``
 ``eco-function``        the function checks of the revision's sign-off configuration
 ``eco-layout``          the synthesis of the copy, the layout change on the base and the revision's GDS,
