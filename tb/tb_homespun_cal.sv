@@ -1087,6 +1087,9 @@ module tb_homespun_cal;
         @(negedge clk_core);
         cycles++;
       end
+      if (cycles >= PASS_TIMEOUT) begin
+        fail($sformatf("words record %0d: port %0d never reached its held beat %0d", record, port, beat));
+      end
       core_cycles(HOLD_CYCLES);
     end
     @(negedge clk_core);
@@ -1109,7 +1112,9 @@ module tb_homespun_cal;
       case (op)
         OP_END: ;
         OP_WRITE: write_register(address, value);
-        OP_READ: expect_reg(address, value, 32'hFFFF_FFFF, $sformatf("words script entry %0d", (entry - SCRIPT_BASE) / 2));
+        OP_READ: begin
+          expect_reg(address, value, 32'hFFFF_FFFF, $sformatf("words script entry %0d", (entry - SCRIPT_BASE) / 2));
+        end
         OP_PASS: begin
           passes++;
           set_parameters(int'(address));
