@@ -12,6 +12,7 @@ module cal_sram_512x64 (
   logic select_q;
   logic write_q;
   logic read_q;
+  logic read_done;
   logic [8:0] address_q;
   logic [63:0] write_data_q;
   logic [63:0] macro_out;
@@ -20,18 +21,16 @@ module cal_sram_512x64 (
     select_q <= select;
     write_q <= select & write;
     read_q <= select & ~write;
+    read_done <= read_q;
   end
 
-  // Address and write data are clocked only in a cycle in which either changes, so the
-  // macro pins follow their sources exactly as they would with a free clock.
-  logic pins_change;
+  // Address and write data load with each access and hold between accesses, when the macro
+  // ignores them.
   logic pins_clk;
-
-  assign pins_change = |{address ^ address_q, write_data ^ write_data_q};
 
   cal_clock_gate u_pins_gate (
     .clk(clk),
-    .enable(pins_change),
+    .enable(select),
     .test_enable(test_enable),
     .gated_clk(pins_clk)
   );
@@ -41,18 +40,15 @@ module cal_sram_512x64 (
     write_data_q <= write_data;
   end
 
-  // Read data is clocked in words of 16 bits, each only when the macro output differs from
-  // it. The short compare keeps the enable within the macro's late read data, and the words
-  // are written by plain always blocks because each takes a slice of one register.
+  // Each read-data word loads in the cycle after a read, when A_DOUT carries the word, so that
+  // A_DOUT goes straight into its register. The words are written by plain always blocks
+  // because each takes a slice of one register.
   for (genvar word = 0; word < 4; word++) begin : g_read
-    logic change;
     logic word_clk;
-
-    assign change = |(macro_out[16*word +: 16] ^ read_data[16*word +: 16]);
 
     cal_clock_gate u_gate (
       .clk(clk),
-      .enable(change),
+      .enable(read_done),
       .test_enable(test_enable),
       .gated_clk(word_clk)
     );
@@ -61,6 +57,9 @@ module cal_sram_512x64 (
       read_data[16*word +: 16] <= macro_out[16*word +: 16];
     end
   end
+
+  // The read-data gates rely on the macro holding A_DOUT from one read to the next.
+  assert property (@(posedge clk) !read_q |=> $stable(macro_out));
 
   RM_IHPSG13_1P_512x64_c2_bm_bist u_sram (
     .A_CLK(clk),
