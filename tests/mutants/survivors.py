@@ -30,8 +30,8 @@ SURVIVORS = {
              "  input  logic test_enable,\n",
              "  input  logic test_enable,\n  input  logic test_enable_first,\n"),
             ("cal_sram_512x16.sv",
-             "      .enable(change),\n      .test_enable(test_enable),\n",
-             "      .enable(change),\n      .test_enable(word == 0 ? test_enable_first : test_enable),\n"),
+             "      .enable(read_done),\n      .test_enable(test_enable),\n",
+             "      .enable(read_done),\n      .test_enable(word == 0 ? test_enable_first : test_enable),\n"),
         ],
     },
     "19": {
