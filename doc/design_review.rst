@@ -182,7 +182,7 @@ Release 1.2 put most registers that hold their value behind gates of their own a
      - A gate's enable that misses one load loses a write, which the testbench may not reach.
      - serious
      - The gating proof compares every output and macro pin against release 1.1, and must find a configuration gate that misses the SMOOTH write.
-     - ``make gating-proof-bad``, NOT-EQUIVALENT in 85 s
+     - ``make gating-proof-bad``, NOT-EQUIVALENT in 85 s against release 1.1. Against release 1.2 the same copy took 502 s of the 600 s budget, and the bad case is now a read-data gate (H1).
    * - G5
      - The free leaf slots recorded for the clip flags counted leaves below clock gates, where a flop of the free clock would be clocked only while the gate is open.
      - serious
@@ -193,3 +193,43 @@ Release 1.2 put most registers that hold their value behind gates of their own a
      - minor
      - None in this release. Listed in ``signoff/pending`` with the mutants of both revisions.
      - sign-off mutants, open
+
+Pin gates by access
+-------------------
+
+After release 1.2 the SRAM wrappers' address and write-data registers were gated by the wrapper's request, and each read word by ``read_done``, in place of the compares (implementation plan, SRAM pin gates). This is an RTL change after the freeze. Its reasons are G3 and G6. The read-word compares of the capture banks lie on the paths that set the base's worst functional setup slack at the slow corner (+0.366 ns in sign-off run 23, against +0.952 ns in release 1.1), and a fault in one compare bit loses only a load that no test reaches (survivor 11 of the mutant draw). The cases below were worked through the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - test or run
+   * - H1
+     - The macro outputs and the read-data registers have no reset. Before a macro's first read the read words of release 1.2 follow A_DOUT, while those gated by ``read_done`` keep their power-up value. A window write before that read acknowledges with register read data taken from them, so ``reg_rdata`` differs between the two RTLs after the write.
+     - minor
+     - The interface defines ``reg_rdata`` only while ``reg_ack`` answers a read, so the gating proof compares it only then. The proof assumes nothing of the starting value of a macro output or of a read-data register.
+     - ``make gating-proof``, undecided (H5); ``make gating-proof-bad``, NOT-EQUIVALENT at ``reg_rdata[4]`` in frame 42 on a reference-bank read gate that misses the reads of odd addresses
+   * - H2
+     - In the clip revision a suppressed estimate write keeps ``select`` high with ``write`` low, so ``read_q`` rises and the estimate memory's read-data gates open one cycle later and load the old estimate at the write address.
+     - minor
+     - No fix. The solver samples the estimate read data only on its own grants. ``read_done`` takes the output of ``read_q``, so the change script's edit at the input of ``read_q`` reaches the gates as it reaches the macro's A_REN.
+     - ``make eco-equivalence``; the revision's testbench with clipped subbands (``make eco-function``)
+   * - H3
+     - G3 in release 1.2: three levels of compare logic after each macro's read, in front of a gate whose clock arrives before the macro's, set the functional setup slack of the base at the slow corner.
+     - serious
+     - This change. The read data goes straight into its flip-flop, and every gate enable comes from a flip-flop or the wrapper's request.
+     - the sign-off's slack of the release built from this RTL, not yet run
+   * - H4
+     - The read-data gates rely on the macro holding A_DOUT from one read to the next. A macro, model or later change that moved A_DOUT on a write or an idle cycle would leave a stale word in the read data.
+     - serious
+     - The kit's SRAM Verilog model gives the hold, each wrapper asserts it, and the gating proof assumes exactly this of the macro outputs.
+     - ``make unit`` (the assertion holds in every unit testbench); ``make sram-hold-bad``, the assertion fails in all four wrappers on a model whose writes load A_DOUT. The sign-off's mutants check on this RTL keeps control mutant 90 (``read_done`` of reference bank 5 stuck at 1) as a survivor, because with the hold a gate open in every cycle loads the same words.
+   * - H5
+     - The gating proof ends INCONCLUSIVE at its 600 s budget, and ended so at 1500 s by hand. No decided proof yet shows that the change is invisible at the outputs and macro pins. The checker pairs the two sides' gate cells by name, finds their enables differ, and finds no relation between the registers.
+     - serious
+     - None yet. The evidence is the testbench, the unit testbenches with the hold assertion, and the proof's bad case. The proof stays in continuous integration as a failing step.
+     - ``make gating-proof``, INCONCLUSIVE, open

@@ -170,9 +170,28 @@ Every step, from synthesis through layout to the hand-off timing models, reads t
 SRAM timing
 -----------
 
-At the slow corner the kit's SRAMs take 5.2 ns (64x64) to 6.6 ns (512x64) from clock to read data, against 8.33 ns less 0.25 ns of uncertainty and 5% derate. Every read data bit therefore goes straight into a flip-flop at the macro's pin edge, with no logic ahead of it. The compare that gates each 16-bit read word reads the same bits beside it, and its three levels of logic must reach the word's clock gate, whose clock arrives before the macro's. The macros' hold requirement on address, data and enables is large (about 0.95 ns on the address at the slow corner, 0.37 ns at the fast one) against a scan flip-flop's clock-to-output of about 0.3 ns. The clock tree therefore delivers every SRAM clock pin 0.6 to 0.8 ns ahead of the registers that drive its inputs and capture its outputs, measured at the slow corner. That gains read setup and input hold at once, and costs input setup, where address, data and enables have about 5 ns to spare. Hold padding that remains is counted per pin channel.
+At the slow corner the kit's SRAMs take 5.2 ns (64x64) to 6.6 ns (512x64) from clock to read data, against 8.33 ns less 0.25 ns of uncertainty and 5% derate. Every read data bit therefore goes straight into a flip-flop at the macro's pin edge, with no logic ahead of it, and the read data feeds nothing else. The macros' hold requirement on address, data and enables is large (about 0.95 ns on the address at the slow corner, 0.37 ns at the fast one) against a scan flip-flop's clock-to-output of about 0.3 ns. The clock tree therefore delivers every SRAM clock pin 0.6 to 0.8 ns ahead of the registers that drive its inputs and capture its outputs, measured at the slow corner. That gains read setup and input hold at once, and costs input setup, where address, data and enables have about 5 ns to spare. Hold padding that remains is counted per pin channel.
 
 The pin registers have no reset. They change only on clock edges, so an asynchronous reset never moves a macro pin inside its hold window, and the code and nominal-weight memories keep their contents through a core reset.
+
+SRAM pin gates
+--------------
+
+Each SRAM wrapper registers the macro's inputs and its read data. The enable registers run on the wrapper's clock, and the address, write data and read data sit behind clock gates whose enables come from the wrapper's request or from a flip-flop:
+
+===========================================================  =====================================================  ==============================
+registers                                                    gate enable                                            between accesses
+===========================================================  =====================================================  ==============================
+``select_q``, ``write_q``, ``read_q`` (A_MEN, A_WEN, A_REN)  none                                                   low
+``address_q``, ``write_data_q`` (A_ADDR, A_DIN)              ``select``, the wrapper's request                      hold the last access
+read data, each 16-bit word                                  ``read_done``, which is ``read_q`` one cycle later     hold the last read word
+===========================================================  =====================================================  ==============================
+
+The macro ignores A_ADDR while A_MEN is low and A_DIN while A_WEN is low, so the address and write data need to load only with an access. The macro changes A_DOUT only at a clock edge where A_MEN and A_REN are high, and then holds it through writes and idle cycles until the next read. The source for this is the kit's SRAM Verilog model, whose output register loads on a read, or on a write with A_REN also high, which no wrapper drives. Each read word therefore loads in the cycle after a read, while A_DOUT carries the new word, and keeps it until the next read. Each wrapper asserts ``!read_q |=> $stable(macro_out)``, so that a macro model or a change that breaks the hold fails in simulation.
+
+Release 1.2 enabled these gates by compares, of the address and write data with their registers and of each read word with A_DOUT. The read-word compare put three levels of logic after the macro's read, in front of a gate whose clock arrives before the macro's, and a fault in one compare bit lost only a load that no test reached (Homespun-CAL design review, Pin gates by access).
+
+The gating proof holds this RTL against that of release 1.2 with ``scan_en`` and ``test_mode`` at 0, from a reset of both clocks. It claims that every output other than ``reg_rdata`` and the A_MEN, A_WEN and A_REN of every macro are equal in every cycle, that A_ADDR is equal while A_MEN is high and A_DIN while A_WEN is high, and that ``reg_rdata`` is equal whenever ``reg_ack`` answers a read. Both designs see the same macro outputs, which may change only in the cycle after a read and are otherwise unconstrained. Nothing is assumed of the starting value of a macro output or of a read-data register. ``reg_rdata`` is masked because neither is reset. Before a macro's first read the read words of release 1.2 follow A_DOUT while the new ones keep their power-up value, and the register read data that a window write acknowledges is taken from them. The interface defines ``reg_rdata`` only after a read. The proof has so far ended undecided within its budget (Homespun-CAL design review, Pin gates by access).
 
 Clocks, resets and test
 -----------------------
@@ -181,14 +200,14 @@ Clocks, resets and test
 
 Each reset is asserted asynchronously and released through a two-flop synchronizer of its own clock. The minimum reset length of 4 cycles of the own clock lets every control register clear, lets every SRAM pin register load its reset-state request on at least one clock edge, and, for ``rst_reg_n``, lets the core see the request fall and drop an acknowledge that was high (three core cycles, well inside one register cycle). After ``rst_core_n`` the estimate memory is filled with the no-estimate value in 512 cycles and the correction memory with unity corrections in 64 cycles. The capture ports stay closed until the fill ends, which is why a start can be accepted in the first cycle after reset.
 
-Clock gates (``cal_clock_gate`` on the kit's ``sg13g2_slgcp_1``) sit at two levels. Each capture port, each lane, the CORDIC, the solver, the renormalizer and the register front end's held registers have a gate of the unit. Below those, every group of registers that holds its value for most of the workload has a gate whose enable is true exactly when the group loads, so that the group takes the same values as on a free clock. Where a group has no load condition of its own, the enable compares the registers with what they would load. The SRAM read data is compared in words of 16 bits, because a compare of 64 bits after the estimate memory's read (6.8 ns at the slow corner) missed the clock by 0.14 ns at the clock tree stage (run 22 record). The test enable of every gate is ``scan_en`` or ``test_mode``. The block holds 60 gates:
+Clock gates (``cal_clock_gate`` on the kit's ``sg13g2_slgcp_1``) sit at two levels. Each capture port, each lane, the CORDIC, the solver, the renormalizer and the register front end's held registers have a gate of the unit. Below those, every group of registers that holds its value for most of the workload has a gate whose enable is true whenever the group loads a value that is used. The SRAM pin registers load with each access and hold between accesses (SRAM pin gates), and the SRAM read data has a gate for each word of 16 bits. The test enable of every gate is ``scan_en`` or ``test_mode``. The block holds 60 gates:
 
 ===========================================================================================  ==========  =========================================
 registers                                                                                    flip-flops  enable
 ===========================================================================================  ==========  =========================================
 each capture port, lane, CORDIC, solver and renormalizer, and the held register-port fields  32 to 548   the unit has work (as in release 1.1)
-SRAM address and write data, each macro                                                      25 to 73    either differs from its register
-SRAM read data, each 16-bit word                                                             16          the macro output differs from the word
+SRAM address and write data, each macro                                                      25 to 73    the wrapper's request
+SRAM read data, each 16-bit word                                                             16          the cycle after a read
 ``TARGET``, ``MIN_MAG`` and ``SMOOTH``                                                       67          a write to one of them
 pass and skip counts                                                                         23          done, pass start or a skipped branch
 window fields of the register file                                                           44          an access request
@@ -198,7 +217,7 @@ code read data of the correlator                                                
 lane results                                                                                 64 a lane   the last chip of a code group
 ===========================================================================================  ==========  =========================================
 
-The select, write and read enable registers of each SRAM stay on the free clock, so the clip-handling revision's change to the estimate memory's write enable touches no gate's enable. ``test_mode`` also bypasses the reset synchronizers, so that scan controls every flip-flop. Scan is full, with 16 chains stitched by placement: 15 in ``clk_core`` and one in ``clk_reg``, so that no chain needs a lockup latch. No chain ends on a synchronizer's first stage. ``scan_out`` is the AND of ``test_mode`` and the chain tail, which is tied low in the RTL, so functional outputs match the RTL exactly.
+The select, write and read enable registers of each SRAM and ``read_done`` stay on the free clock. The clip-handling revision's change at the estimate memory's write and read enable registers reaches the read-data gates of that memory through ``read_done``, which takes the output of ``read_q``. ``test_mode`` also bypasses the reset synchronizers, so that scan controls every flip-flop. Scan is full, with 16 chains stitched by placement: 15 in ``clk_core`` and one in ``clk_reg``, so that no chain needs a lockup latch. No chain ends on a synchronizer's first stage. ``scan_out`` is the AND of ``test_mode`` and the chain tail, which is tied low in the RTL, so functional outputs match the RTL exactly.
 
 Clock tree targets, measured at the slow corner: insertion delay at most 2.0 ns, skew among registers at most 0.3 ns, SRAM clock pins 0.6 to 0.8 ns early against the registers around them, and at most 8 sinks on every clock net (the kit's fanout limit). The clock leaves near the capture writer and the estimate write enable are built with at most 6 sinks, so that the clip-handling revision finds at least 16 free leaf slots within about 50 um of its flags.
 

@@ -13,7 +13,9 @@ the same macro behaviour and the same masks:
   that value, held in the shim, in every other cycle. The macro output can
   therefore change only in the cycle after a read, and its starting value
   is the shared, unconstrained box output rather than a register of either
-  side.
+  side. The shim's flags are reset with the core, and its held copy is read
+  only after it has been loaded from the box, so neither side can choose a
+  macro output of its own.
 - reg_rdata is ANDed with reg_ack and the bridge's held direction, so it is
   compared only while reg_ack answers a read.
 """
@@ -35,7 +37,6 @@ SHIM = """\
   logic [{data}:0] proof_held;
 
   always_ff @(posedge clk) begin
-    proof_read_edge <= select_q & read_q;
     if (proof_read_edge) begin
       proof_held <= box_out;
     end
@@ -43,9 +44,11 @@ SHIM = """\
 
   always_ff @(posedge clk or negedge proof_rst_n) begin
     if (!proof_rst_n) begin
+      proof_read_edge <= 1'b0;
       proof_started <= 1'b0;
-    end else if (proof_read_edge) begin
-      proof_started <= 1'b1;
+    end else begin
+      proof_read_edge <= select_q & read_q;
+      proof_started <= proof_started | proof_read_edge;
     end
   end
 
