@@ -100,3 +100,26 @@ scan-sim-bad: scan-sim
 	  echo "FAIL  scan-sim-bad: the shift of the swapped netlist exited $$status, log $$dir/shift.log"; failed=1; \
 	fi; \
 	test $$failed -eq 0
+
+# The smoke bench on a copy of the kit's SRAM model in which every write also loads
+# A_DOUT. The hold assertion of each of the four wrappers must fail.
+SRAM_HOLD_DIR := $(CHECKS_DIR)/sram-hold-bad
+SRAM_HOLD_MODEL := $(SRAM_HOLD_DIR)/model/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+.PHONY: sram-hold-bad
+
+sram-hold-bad:
+	@mkdir -p $(SRAM_HOLD_DIR)
+	python3 tests/power/doctor_sram_model.py $(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	  --out $(SRAM_HOLD_MODEL)
+	@log=$(SRAM_HOLD_DIR)/smoke.log; missing=""; \
+	timeout $(CHECKS_TIMEOUT) $(CHECKS_POPPY) --top homespun_cal_smoke_tb tests/unit/homespun_cal_smoke_tb.sv \
+	  $(CHECKS_RTL) $(CHECKS_CELLS) $(filter-out %core_behavioral_bm_bist.v,$(CHECKS_SRAM)) $(SRAM_HOLD_MODEL) > $$log 2>&1; status=$$?; \
+	for wrapper in 512x16 512x32 512x64 64x64; do \
+	  grep -q "rtl/cal_sram_$$wrapper.sv:[0-9]*: \[ProcAssertFail\]" $$log || missing="$$missing $$wrapper"; \
+	done; \
+	if [ $$status -eq 1 ] && [ -z "$$missing" ]; then \
+	  echo "pass  the hold assertion fails in all four wrappers: $$(grep -c ProcAssertFail $$log) failures, first $$(grep -m 1 ProcAssertFail $$log)"; \
+	else \
+	  echo "FAIL  sram-hold-bad: exit $$status, no assertion failure from$${missing:- any wrapper}, log $$log"; tail -n 5 $$log; exit 1; \
+	fi

@@ -25,30 +25,38 @@ mutant-proof-bad:
 	$(MUTANT_PROOF) --work $(MUTANT_PROOF_DIR)/bad --report $(RESULTS)/reports/mutant_proof_bad.rpt --expect difference \
 	  --case window $(MUTANT_PROOF_DIR)/src-bad/window test_mode=0
 
-# The clock-gated RTL against the RTL of release 1.1, which the committed
-# reverse patch rebuilds from a copy of rtl/. Every output and macro pin is
-# compared, with scan_en and test_mode held at 0.
+# The RTL against that of release 1.2, which the committed reverse patch rebuilds
+# from a copy of rtl/. tests/power/gating_proof_rtl.py makes the same shim and
+# masks on both sides, since eqcheck takes no masks or assumptions: box A_ADDR
+# and A_DIN masked by A_MEN and A_WEN, a box output that changes only in the
+# cycle after a read, and reg_rdata compared only while reg_ack answers a read.
+# Every other output and macro pin is compared, with scan_en and test_mode at 0.
 GATING_PROOF_DIR := $(BUILD)/gating_proof
-GATING_REFERENCE := tests/power/release_1_1_rtl.patch
+GATING_REFERENCE := tests/power/release_1_2_rtl.patch
+GATING_SHIM := python3 tests/power/gating_proof_rtl.py
 GATING_PROOF = FLOW_DIR=$(abspath flow) FLOW_BLOCK=$(BLOCK) python3 tools/hooks/mutant_proof.py \
   --gatesyn $(GATESYN) --eqcheck $(EQCHECK) --threads $(MUTANT_PROOF_THREADS) --budget $(MUTANT_PROOF_BUDGET) \
-  --cells $(MUTANT_PROOF_CELLS) --srams $(MUTANT_PROOF_SRAMS) --golden $(GATING_PROOF_DIR)/release_1_1/rtl --label rtl
+  --cells $(MUTANT_PROOF_CELLS) --srams $(MUTANT_PROOF_SRAMS) --golden $(GATING_PROOF_DIR)/golden --label rtl
 
 .PHONY: gating-proof gating-proof-bad gating-release-rtl
 
 gating-release-rtl:
-	rm -rf $(GATING_PROOF_DIR)/release_1_1
-	mkdir -p $(GATING_PROOF_DIR)/release_1_1
-	cp -R rtl $(GATING_PROOF_DIR)/release_1_1/
-	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(GATING_PROOF_DIR)/release_1_1 \
+	rm -rf $(GATING_PROOF_DIR)/release_1_2
+	mkdir -p $(GATING_PROOF_DIR)/release_1_2
+	cp -R rtl $(GATING_PROOF_DIR)/release_1_2/
+	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(GATING_PROOF_DIR)/release_1_2 \
 	  < $(GATING_REFERENCE) > $(GATING_PROOF_DIR)/patch.log 2>&1 || { cat $(GATING_PROOF_DIR)/patch.log; exit 1; }
+	$(GATING_SHIM) --rtl $(GATING_PROOF_DIR)/release_1_2/rtl --out $(GATING_PROOF_DIR)/golden
 
 gating-proof: gating-release-rtl
+	$(GATING_SHIM) --rtl rtl --out $(GATING_PROOF_DIR)/gated
 	$(GATING_PROOF) --work $(GATING_PROOF_DIR)/proof --report $(RESULTS)/reports/gating_proof.rpt --expect equivalent \
-	  --case gated rtl scan_en=0,test_mode=0
+	  --case gated $(GATING_PROOF_DIR)/gated scan_en=0,test_mode=0
 
-# the configuration gate's enable without the SMOOTH write has to be found
+# a read-data gate that misses the reads of odd addresses has to be found
 gating-proof-bad: gating-release-rtl
-	python3 tests/power/missed_load.py --rtl rtl --out $(GATING_PROOF_DIR)/missed_load
+	python3 tests/power/missed_read.py --rtl rtl --out $(GATING_PROOF_DIR)/missed_read_rtl
+	$(GATING_SHIM) --rtl $(GATING_PROOF_DIR)/missed_read_rtl --out $(GATING_PROOF_DIR)/missed_read
+	cp $(GATING_PROOF_DIR)/missed_read_rtl/change.txt $(GATING_PROOF_DIR)/missed_read/
 	$(GATING_PROOF) --work $(GATING_PROOF_DIR)/bad --report $(RESULTS)/reports/gating_proof_bad.rpt --expect difference \
-	  --case missed_load $(GATING_PROOF_DIR)/missed_load scan_en=0,test_mode=0
+	  --case missed_read $(GATING_PROOF_DIR)/missed_read scan_en=0,test_mode=0
