@@ -197,7 +197,7 @@ Release 1.2 put most registers that hold their value behind gates of their own a
 Pin gates by access
 -------------------
 
-After release 1.2 the SRAM wrappers' address and write-data registers were gated by the wrapper's request, and each read word by ``read_done``, in place of the compares (implementation plan, SRAM pin gates). This is an RTL change after the freeze. Its reasons are G3 and G6. The read-word compares of the capture banks lie on the paths that set the base's worst functional setup slack at the slow corner (+0.366 ns in sign-off run 23, against +0.952 ns in release 1.1), and a fault in one compare bit loses only a load that no test reaches (survivor 11 of the mutant draw). The cases below were worked through the change.
+After release 1.2 the SRAM wrappers' address and write-data registers were gated by the wrapper's request, and each read word by ``read_done``, in place of the compares (implementation plan, SRAM pin gates). This is an RTL change after the freeze. Its reasons are G3 and G6. The read-word compares of the capture banks lie on the paths that set the base's worst functional setup slack at the slow corner (+0.366 ns in sign-off run 23, against +0.952 ns in release 1.1), and a fault in one compare bit loses only a load that no test reaches (survivor 11 of the mutant draw). On this RTL the sign-off's function checks catch 25 of the 30 mutants of the base draw (24 in release 1.2) with no compare among the survivors, which is still under the 26 needed, and 18 of 20 in control logic. The cases below were worked through the change.
 
 .. list-table::
    :header-rows: 1
@@ -217,7 +217,7 @@ After release 1.2 the SRAM wrappers' address and write-data registers were gated
      - In the clip revision a suppressed estimate write keeps ``select`` high with ``write`` low, so ``read_q`` rises and the estimate memory's read-data gates open one cycle later and load the old estimate at the write address.
      - minor
      - No fix. The solver samples the estimate read data only on its own grants. ``read_done`` takes the output of ``read_q``, so the change script's edit at the input of ``read_q`` reaches the gates as it reaches the macro's A_REN.
-     - ``make eco-equivalence``; the revision's testbench with clipped subbands (``make eco-function``)
+     - the revision's testbench with clipped subbands (``make eco-function``), passing on this RTL; ``make eco-equivalence``, not run, because it needs the revision's layout on this RTL
    * - H3
      - G3 in release 1.2: three levels of compare logic after each macro's read, in front of a gate whose clock arrives before the macro's, set the functional setup slack of the base at the slow corner.
      - serious
@@ -227,7 +227,7 @@ After release 1.2 the SRAM wrappers' address and write-data registers were gated
      - The read-data gates rely on the macro holding A_DOUT from one read to the next. A macro, model or later change that moved A_DOUT on a write or an idle cycle would leave a stale word in the read data.
      - serious
      - The kit's SRAM Verilog model gives the hold, each wrapper asserts it, and the gating proof assumes exactly this of the macro outputs.
-     - ``make unit`` (the assertion holds in every unit testbench); ``make sram-hold-bad``, the assertion fails in all four wrappers on a model whose writes load A_DOUT. The sign-off's mutants check on this RTL keeps control mutant 90 (``read_done`` of reference bank 5 stuck at 1) as a survivor, because with the hold a gate open in every cycle loads the same words.
+     - ``make unit``, 22 of 22 runs passing with the assertion checked; ``make sram-hold-bad``, the assertion fails in all four wrappers on a model whose writes load A_DOUT. The sign-off's mutants check on this RTL keeps control mutant 90 (``read_done`` of reference bank 5 stuck at 1) as a survivor, because with the hold a gate open in every cycle loads the same words.
    * - H5
      - The gating proof ends INCONCLUSIVE at its 600 s budget, and ended so at 1500 s by hand. No decided proof yet shows that the change is invisible at the outputs and macro pins. The checker pairs the two sides' gate cells by name, finds their enables differ, and finds no relation between the registers.
      - serious
