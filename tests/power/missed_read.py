@@ -1,13 +1,13 @@
 #!/usr/bin/env python3
-"""Copies the RTL with one clock gate's enable missing one of its loads."""
+"""Copy the RTL with the reference banks' read-data gate missing the reads of odd addresses."""
 import argparse
 import pathlib
 import shutil
 import sys
 
-FILE = "cal_regs.sv"
-ENABLE = "assign config_load = register_write & (select_target | select_min_mag | select_smooth);"
-MISSED = "assign config_load = register_write & (select_target | select_min_mag);"
+FILE = "cal_sram_512x16.sv"
+ENABLE = "      .enable(read_done),\n"
+MISSED = "      .enable(read_done & ~address_q[0]),\n"
 
 
 def main():
@@ -23,11 +23,12 @@ def main():
     path = out / FILE
     text = path.read_text()
     if text.count(ENABLE) != 1:
-        print(f"FAIL  the enable of the configuration gate is not in {FILE} as expected")
+        print(f"FAIL  the enable of the read-data gates is not in {FILE} as expected")
         return 1
     path.write_text(text.replace(ENABLE, MISSED))
-    (out / "change.txt").write_text(f"{FILE}: the configuration gate's enable misses the SMOOTH write\n")
-    print(f"copy in {out}, with {FILE}'s configuration gate missing the SMOOTH write")
+    (out / "change.txt").write_text(
+        f"{FILE}: the read-data gate of the reference banks misses the reads of odd addresses\n")
+    print(f"copy in {out}, with the read-data gate of {FILE} missing the reads of odd addresses")
     return 0
 
 
