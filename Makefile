@@ -75,10 +75,13 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb flow/gds.py
 
 # sign-off of the base and of the clip-handling revision, each holding its
 # committed views to the built ones, and the early run on the placed design
+# (SIGNOFF_ARGS=--record renews runs/signoff.csv)
+SIGNOFF_ARGS ?=
+
 signoff: $(RESULTS)/6_final.gds handoff
 	status=0; \
 	$(MAKE) signoff-checks || status=1; \
-	signoff run signoff/$(BLOCK).toml || status=1; \
+	signoff run signoff/$(BLOCK).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 

@@ -1,7 +1,7 @@
 # layout measurements of the routed design that sign-off does not make
 LAYOUT_CHECKS := $(BUILD)/layout_checks
 CLOCK_SCENES := func/slow func/typical func/fast shift/slow shift/typical shift/fast
-SIGNOFF_CHECKS := check-clock check-gds check-floorplan-final scan-sim xcheck sram-pins mutant-proof final-equivalence
+SIGNOFF_CHECKS := check-clock check-gds check-floorplan-final scan-sim xcheck sram-pins mutant-proof wrapper-proof final-equivalence
 SIGNOFF_SUMMARY := $(RESULTS)/reports/signoff_checks.rpt
 
 .PHONY: signoff-checks signoff-checks-bad check-clock check-gds check-floorplan-final late-change
@@ -67,3 +67,4 @@ signoff-checks-bad: $(LAYOUT_CHECKS)/clock.rpt $(RESULTS)/6_final.gds
 	python3 tests/layout/bad_gds.py $(RESULTS)/6_final.gds --def $(RESULTS)/6_final.def --top $(BLOCK) \
 	  --out $(LAYOUT_CHECKS)/bad_gds
 	$(MAKE) --no-print-directory final-equivalence-bad
+	$(MAKE) --no-print-directory wrapper-proof-bad
