@@ -162,5 +162,5 @@ eco-signoff: eco-layout
 	status=0; \
 	$(MAKE) handoff REVISION=homespun_cal_eco || status=1; \
 	$(MAKE) eco-signoff-checks || status=1; \
-	signoff run $(ECO_CONFIG) --out $(BUILD)/so_eco -j $(ECO_THREADS) || status=1; \
+	signoff run $(ECO_CONFIG) --out $(BUILD)/so_eco -j $(ECO_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
