@@ -227,9 +227,9 @@ After release 1.2 the SRAM wrappers' address and write-data registers were gated
      - The read-data gates rely on the macro holding A_DOUT from one read to the next. A macro, model or later change that moved A_DOUT on a write or an idle cycle would leave a stale word in the read data.
      - serious
      - The kit's SRAM Verilog model gives the hold, each wrapper asserts it, and the gating proof assumes exactly this of the macro outputs.
-     - ``make unit``, 22 of 22 runs passing with the assertion checked; ``make sram-hold-bad``, the assertion fails in all four wrappers on a model whose writes load A_DOUT. The sign-off's mutants check on this RTL keeps control mutant 90 (``read_done`` of reference bank 5 stuck at 1) as a survivor, because with the hold a gate open in every cycle loads the same words.
+     - ``make unit``, 22 of 22 runs passing with the assertion checked; ``make sram-hold-bad``, the assertion fails in all four wrappers on a model whose writes load A_DOUT. The top-level testbench, in the simulator and in the sign-off's Verilator build, stops on the same assertion with that model. The sign-off's mutants check on this RTL keeps control mutant 90 (``read_done`` of reference bank 5 stuck at 1) as a survivor, because with the hold a gate open in every cycle loads the same words.
    * - H5
-     - The gating proof ends INCONCLUSIVE at its 600 s budget, and ended so at 1500 s by hand. No decided proof yet shows that the change is invisible at the outputs and macro pins. The checker pairs the two sides' gate cells by name, finds their enables differ, and finds no relation between the registers.
+     - The gating proof ends INCONCLUSIVE at its 600 s budget, and ended so at 1500 s. The checker pairs the two sides' gate cells by name, finds their enables differ, and finds no relation between the registers, because the new address, write-data and read-data registers equal the old ones only while the macro reads them or after a read.
      - serious
-     - None yet. The evidence is the testbench, the unit testbenches with the hold assertion, and the proof's bad case. The proof stays in continuous integration as a failing step.
-     - ``make gating-proof``, INCONCLUSIVE, open
+     - The wrappers are the only files that changed, so each is proved alone against its release 1.2 form, where the conditions can be written as assertions and the induction closes (implementation plan, SRAM pin gates). The whole-block proof stays as ``make gating-proof``, listed in ``signoff/pending`` as undecided, and out of continuous integration, whose steps must end. What only it would show, that no output other than ``reg_rdata`` uses read data before a macro's first read, rests on the testbench.
+     - ``make wrapper-proof``, all four sizes proved by induction in about 6 s; ``make wrapper-proof-bad``, the reference-bank wrapper that misses the reads of odd addresses fails at step 2; ``make gating-proof``, INCONCLUSIVE, open

@@ -191,7 +191,9 @@ The macro ignores A_ADDR while A_MEN is low and A_DIN while A_WEN is low, so the
 
 Release 1.2 enabled these gates by compares, of the address and write data with their registers and of each read word with A_DOUT. The read-word compare put three levels of logic after the macro's read, in front of a gate whose clock arrives before the macro's, and a fault in one compare bit lost only a load that no test reached (Homespun-CAL design review, Pin gates by access).
 
-The gating proof holds this RTL against that of release 1.2 with ``scan_en`` and ``test_mode`` at 0, from a reset of both clocks. It claims that every output other than ``reg_rdata`` and the A_MEN, A_WEN and A_REN of every macro are equal in every cycle, that A_ADDR is equal while A_MEN is high and A_DIN while A_WEN is high, and that ``reg_rdata`` is equal whenever ``reg_ack`` answers a read. Both designs see the same macro outputs, which may change only in the cycle after a read and are otherwise unconstrained. Nothing is assumed of the starting value of a macro output or of a read-data register. ``reg_rdata`` is masked because neither is reset. Before a macro's first read the read words of release 1.2 follow A_DOUT while the new ones keep their power-up value, and the register read data that a window write acknowledges is taken from them. The interface defines ``reg_rdata`` only after a read. The proof has so far ended undecided within its budget (Homespun-CAL design review, Pin gates by access).
+The gating proof holds this RTL against that of release 1.2 with ``scan_en`` and ``test_mode`` at 0, from a reset of both clocks. It claims that every output other than ``reg_rdata`` and the A_MEN, A_WEN and A_REN of every macro are equal in every cycle, that A_ADDR is equal while A_MEN is high and A_DIN while A_WEN is high, and that ``reg_rdata`` is equal whenever ``reg_ack`` answers a read. Both designs see the same macro outputs, which may change only in the cycle after a read and are otherwise unconstrained. Nothing is assumed of the starting value of a macro output or of a read-data register. ``reg_rdata`` is masked because neither is reset. Before a macro's first read the read words of release 1.2 follow A_DOUT while the new ones keep their power-up value, and the register read data that a window write acknowledges is taken from them. The interface defines ``reg_rdata`` only after a read. This proof of the whole block ends undecided within its budget (Homespun-CAL design review, Pin gates by access).
+
+Because the wrappers are the only files that changed, each is also proved alone against its release 1.2 form. Both forms run side by side from free starting states, on the same inputs and one macro model that returns a free word on each read and holds it until the next. From the first clock edge A_MEN, A_WEN and A_REN are equal, A_ADDR while A_MEN is high and A_DIN while A_WEN is high, and from the cycle after the first read has reached the read-data registers the read data is equal. For the solver the clock gates are read as their enables, which is the function of the latch gate. What the wrapper proofs leave to the whole-block proof is that no output other than ``reg_rdata`` uses read data before the macro's first read. Every consumer samples read data only after its own read, and the testbench, which runs from random starting states too, stands for that part.
 
 Clocks, resets and test
 -----------------------
