@@ -26,11 +26,20 @@ clock_net_fanouts {clk_core clk_reg} $reports/clock_fanout.rpt $clock_max_fanout
 set_max_fanout $clock_max_fanout [current_design]
 record_free_leaves $spare_leaf_sites $spare_leaf_radius $clock_max_fanout $reports/spare_leaves.rpt
 
+# Port budgets count from the mean clock arrival, which the constraints find
+# only on a built tree. Read before it, they put every input at zero latency
+# against propagated registers, and the hold repair padded the inputs for that
+# (five delay cells on wgt_ready in run 25).
+set ::clock_tree_built 1
+read_sdc -mode func $env(FLOW_SDC)
+read_sdc -mode shift $env(FLOW_SDC_SHIFT)
+set_mode func
+
 detailed_placement
 estimate_parasitics -placement
 
 # hold, with margin on the macro inputs
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_guard
 detailed_placement
 estimate_parasitics -placement
 set timing_tag cts
