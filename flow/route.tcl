@@ -18,7 +18,7 @@ if {[remove_idle_tree_cells {clk_core clk_reg} $reports/clock_trim_idle_cells.rp
 
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_guard
 
 # only the nets that legalization moves are routed again, because a full
 # second route redraws the detours across the reference rows on other nets

@@ -600,7 +600,7 @@ foreach net [$db_block getNets] {
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_guard
 set new_insts {}
 foreach inst [$db_block getInsts] {
   if {![dict exists $base_insts [$inst getName]]} {

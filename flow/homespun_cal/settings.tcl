@@ -121,6 +121,11 @@ set clock_lead_driver sg13g2_buf_8
 set clock_lead_offset 40
 set clock_lead_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
 set hold_margin 0.1
+# Hold padding keeps at least this much setup slack on the paths that it
+# delays. With none, the repair on the global routes turned the input buffer
+# of wgt_ready into a delay cell, which took 0.54 ns from the renormalizer's
+# worst path at the slow corner (run 25).
+set hold_setup_guard 0.85
 # leaves with room for the clip flags beside the capture writer and the
 # estimate write enable, recorded for the change script
 set spare_leaf_sites {capture u_capture.* estimate u_estimate.u_mem.write_q*}
