@@ -280,32 +280,52 @@ for {set pass 0} {$pass <= 2} {incr pass} {
 puts $out [format "leads outside %s to %s ns: %d, registers over %s ns: %d" $lead_low $lead_high \
   [llength $leads] $max_insertion [llength $late]]
 
-# The test controls are constants in both modes, so no repair has timed the
-# test-enable net that spans the die to the clock gates. Its slew is repaired
-# here on the extracted wires, with the constants lifted; the finish stage
-# reads the constraints again.
-extract_routes $stage
-foreach mode {shift func} {
-  set_mode $mode
-  unset_case_analysis [get_ports $test_controls]
-}
-set_mode func
-set masters [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-  dict set masters $inst [[$inst getMaster] getName]
-}
-global_route -start_incremental
-repair_design
-set cells {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![dict exists $masters $inst] || [dict get $masters $inst] ne [[$inst getMaster] getName]} {
-    lappend cells $inst
+# master and place of every cell, and the nets that have wires, to find
+# what a repair changes
+proc layout_state {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
+  set wired [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+      dict set wired [$net getName] 1
+    }
+  }
+  return [list $cells $wired]
 }
-puts $out "test-control repair: [llength $cells] cells added or resized"
-if {[llength $cells]} {
-  legalize $cells $fill_cells
+
+# Cells that a repair added, resized or moved are legalized with every other
+# cell locked, and only their nets and those whose wires the repair removed
+# are routed again. The fill comes out before a repair, so that it finds room.
+proc reroute_changed {before out label} {
+  lassign $before states wired
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $states $name] ||
+        [dict get $states $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      lappend cells $inst
+    }
+  }
   set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] eq "NULL" && [dict exists $wired [$net getName]]} {
+      lappend nets $net
+    }
+  }
+  puts $out "$label: [llength $cells] cells added, resized or moved, [llength $nets] nets unwired"
+  if {![llength $cells] && ![llength $nets]} {
+    filler_placement $::fill_cells
+    global_route -end_incremental
+    return 0
+  }
+  if {[llength $cells]} {
+    legalize $cells $::fill_cells
+  } else {
+    filler_placement $::fill_cells
+  }
   foreach inst $cells {
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
@@ -320,13 +340,45 @@ if {[llength $cells]} {
     }
   }
   global_route -end_incremental -verbose
-  detailed_route -output_drc $reports/routed_clock_drc.rpt -bottom_routing_layer Metal2 \
-    -top_routing_layer Metal5 -droute_end_iter $route_iterations
-  check_antennas -report_file $reports/routed_clock_antennas.rpt
+  detailed_route -output_drc $::reports/routed_clock_drc.rpt -bottom_routing_layer Metal2 \
+    -top_routing_layer Metal5 -droute_end_iter $::route_iterations
+  check_antennas -report_file $::reports/routed_clock_antennas.rpt
+  write_stage 5_1_clock
+  return 1
+}
+
+# The test controls are constants in both modes, so no repair has timed the
+# test-enable net that spans the die to the clock gates. Its slew is repaired
+# here on the extracted wires, with the constants lifted.
+extract_routes $stage
+foreach mode {shift func} {
+  set_mode $mode
+  unset_case_analysis [get_ports $test_controls]
+}
+set_mode func
+remove_fillers
+set before [layout_state]
+global_route -start_incremental
+repair_design
+if {[reroute_changed $before $out "test-control repair"]} {
   set stage 5_1_clock
-  write_stage $stage
-} else {
-  global_route -end_incremental
+}
+
+# Hold is repaired again on the extracted routes. The route stage repairs it
+# on global routes, whose clock wires differ from the extraction: in run 25
+# they read the SRAM clock leads up to 0.1 ns longer, and the macro data pins
+# and a scan input came out up to 0.04 ns under the margin at the fast corner.
+extract_routes $stage
+read_sdc -mode func $env(FLOW_SDC)
+read_sdc -mode shift $env(FLOW_SDC_SHIFT)
+set_mode func
+read_extraction $results/$stage.spef
+remove_fillers
+set before [layout_state]
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_guard
+if {[reroute_changed $before $out "hold repair"]} {
+  set stage 5_1_clock
 }
 close $out
 if {$stage eq "5_route"} {
