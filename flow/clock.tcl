@@ -352,6 +352,17 @@ proc ungated_net {net} {
   return 0
 }
 
+# A leaf that also drives a clock gate or a lead cell is part of the tree, and
+# the change script hangs no register on it.
+proc drives_registers_only {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && ![is_register [$iterm getInst]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc record_free_leaves {sites radius max_fanout report} {
   set db_block [ord::get_db_block]
   set dbu [$db_block getDefUnits]
@@ -377,7 +388,7 @@ proc record_free_leaves {sites radius max_fanout report} {
         continue
       }
       set net [[output_of $inst] getNet]
-      if {![ungated_net $net]} {
+      if {![ungated_net $net] || ![drives_registers_only $net]} {
         continue
       }
       lassign [$inst getLocation] x y
