@@ -221,6 +221,148 @@ foreach name $new_registers {
 }
 puts "gates copied: [dict size $copies]"
 
+# clock leaves with free slots near the new registers, and fed from the
+# clock port through buffers alone
+set leaves {}
+set file [open $base/reports/spare_leaves.rpt]
+while {[gets $file line] >= 0} {
+  if {[regexp {^(capture|estimate)\s+(\S+)\s} $line -> site leaf]} {
+    lappend leaves $leaf
+  }
+}
+close $file
+
+proc from_port {net port} {
+  for {set depth 0} {$depth < 20} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] eq $port}]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+# The lead steps after the tree can hang a lead cell on a recorded leaf, and
+# such a net is no longer a leaf.
+proc registers_only {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set cell [lindex [get_lib_cells */[[[$iterm getInst] getMaster] getName]] 0]
+    if {$cell eq "" || ![get_property $cell is_sequential] || [get_property $cell is_clock_gate]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Stretches of abutting fill in each row, where a new register fits without
+# the legalizer. Placed at its leaf's driver, the legalizer pushed the
+# registers into the gaps that the gates of their logic left, up to 95 um
+# away in the west strip, where fill comes in slivers.
+set free_runs {}
+set rows [dict create]
+foreach inst [$db_block getInsts] {
+  if {[string match sg13g2_fill* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getOrient]]
+  }
+}
+dict for {row_y pieces} $rows {
+  set pieces [lsort -integer -index 0 $pieces]
+  lassign [lindex $pieces 0] start end orient
+  foreach piece [lrange $pieces 1 end] {
+    lassign $piece piece_start piece_end
+    if {$piece_start == $end} {
+      set end $piece_end
+    } else {
+      lappend free_runs [list $start $end $row_y $orient]
+      lassign $piece start end
+    }
+  }
+  lappend free_runs [list $start $end $row_y $orient]
+}
+unset rows
+
+# the free stretch nearest a point that fits a width, as {index x y orient um}
+proc free_spot {width x y} {
+  set site [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
+  set x [expr {round($x * $::dbu)}]
+  set y [expr {round($y * $::dbu)}]
+  set best ""
+  set distance 1e18
+  set index 0
+  foreach run $::free_runs {
+    lassign $run start end row_y orient
+    if {$end - $start >= $width} {
+      set at [expr {min(max($x, $start), $end - $width)}]
+      set at [expr {$start + ($at - $start) / $site * $site}]
+      if {abs($at - $x) + abs($row_y - $y) < $distance} {
+        set distance [expr {abs($at - $x) + abs($row_y - $y)}]
+        set best [list $index $at $row_y $orient [expr {$distance / double($::dbu)}]]
+      }
+    }
+    incr index
+  }
+  return $best
+}
+
+proc take_spot {spot width} {
+  lassign $spot index at row_y orient
+  lassign [lindex $::free_runs $index] start end
+  set ::free_runs [lreplace $::free_runs $index $index [list $start $at $row_y $orient] \
+    [list [expr {$at + $width}] $end $row_y $orient]]
+}
+
+# Each new register takes the recorded leaf nearest its logic that has room
+# and a free stretch within the spare-leaf radius of its driver, and goes
+# there. Its gates stay by the logic. A sink far from its leaf stretches a
+# net of the frozen tree and slows the clock edge at every register on it,
+# while the longer data wire costs only setup slack, of which the clip flags
+# have about 4 ns. Placed by their logic, the flags of run 23 hung 106 to
+# 205 um from their leaves.
+set places [dict create]
+set leaf_report [open $reports/eco_clock_leaves.rpt w]
+puts $leaf_report [format "%-44s %-34s %6s %8s" register leaf sinks logic_um]
+foreach name $new_registers {
+  lassign [dict get $anchors $name] x y
+  set width [[[ord::get_db] findMaster [regsub {^sg13g2_} [lindex [dict get $cells $name] 0] sg13g2_s]] getWidth]
+  set candidates {}
+  foreach leaf [lsort -unique $leaves] {
+    set net [$db_block findNet $leaf]
+    if {$net eq "NULL" || [llength [$net getITerms]] - 1 + [dict size [dict filter $places value "$leaf *"]] >= $clock_max_fanout
+        || ![from_port $net [dict get [lindex [dict get $cells $name] 1] CLK]] || ![registers_only $net]} {
+      continue
+    }
+    lassign [location [[driver_of $net] getInst]] leaf_x leaf_y
+    lappend candidates [list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $leaf $leaf_x $leaf_y]
+  }
+  set chosen ""
+  foreach candidate [lsort -real -index 0 $candidates] {
+    lassign $candidate distance leaf leaf_x leaf_y
+    set spot [free_spot $width $leaf_x $leaf_y]
+    if {$spot ne "" && ($chosen eq "" || [lindex $spot 4] <= $spare_leaf_radius)} {
+      set chosen [list $distance $leaf $spot]
+      if {[lindex $spot 4] <= $spare_leaf_radius} {
+        break
+      }
+    }
+  }
+  if {$chosen eq ""} {
+    error "no free clock leaf for $name"
+  }
+  lassign $chosen distance leaf spot
+  take_spot $spot $width
+  dict set places $name [list $leaf {*}[lrange $spot 1 3]]
+  puts $leaf_report [format "%-44s %-34s %6d %8.1f" $name $leaf \
+    [expr {[llength [[$db_block findNet $leaf] getITerms]] - 1 + [dict size [dict filter $places value "$leaf *"]]}] $distance]
+}
+
 # new instances, named after the synthesis cells, and their output nets
 set made [dict create]
 set new_insts {}
@@ -235,8 +377,10 @@ foreach name $new_registers {
   set net [odb::dbNet_create $db_block [string map {[ \\[ ] \\]} [register_name $name]]]
   [$inst findITerm Q] connect $net
   dict set made [dict get [lindex [dict get $cells $name] 1] Q] $net
-  lassign [dict get $anchors $name] x y
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  lassign [dict get $places $name] leaf x y orient
+  [$inst findITerm CLK] connect [$db_block findNet $leaf]
+  $inst setOrient $orient
+  $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   lappend new_insts $inst
 }
@@ -323,7 +467,7 @@ foreach name $new_registers {
 foreach name $new_registers {
   set reset [dict get [lindex [dict get $cells $name] 1] RESET_B]
   set inst [$db_block findInst [string map {[ \\[ ] \\]} $name]]
-  lassign [dict get $anchors $name] x y
+  lassign [location $inst] x y
   set best ""
   set distance 1e12
   dict for {cell connections} $cells {
@@ -446,72 +590,34 @@ proc legalize {insts} {
 
 legalize $new_insts
 
-# clock leaves with free slots near the new registers, and fed from the
-# clock port through buffers alone
-set leaves {}
-set file [open $base/reports/spare_leaves.rpt]
-while {[gets $file line] >= 0} {
-  if {[regexp {^(capture|estimate)\s+(\S+)\s} $line -> site leaf]} {
-    lappend leaves $leaf
-  }
-}
-close $file
-
-proc from_port {net port} {
-  for {set depth 0} {$depth < 20} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      return [expr {[$bterm getName] eq $port}]
-    }
-    set driver [driver_of $net]
-    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-      return 0
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return 0
-}
-
-# The lead steps after the tree can hang a lead cell on a recorded leaf, and
-# such a net is no longer a leaf.
-proc registers_only {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set cell [lindex [get_lib_cells */[[[$iterm getInst] getMaster] getName]] 0]
-    if {$cell eq "" || ![get_property $cell is_sequential] || [get_property $cell is_clock_gate]} {
-      return 0
-    }
-  }
-  return 1
-}
-
-set leaf_report [open $reports/eco_clock_leaves.rpt w]
-puts $leaf_report [format "%-44s %-34s %6s %6s" register leaf sinks um]
+# distance of each new register to its leaf's driver, and the free slots that
+# the base held on registers-only leaves of the free clock within 50 um of the
+# new registers
+set near [dict create]
 foreach name $new_registers {
   set inst [$db_block findInst [string map {[ \\[ ] \\]} $name]]
-  set clock [dict get [lindex [dict get $cells $name] 1] CLK]
   lassign [location $inst] x y
-  set best ""
-  set distance 1e12
-  foreach leaf [lsort -unique $leaves] {
-    set net [$db_block findNet $leaf]
-    if {$net eq "NULL" || [llength [$net getITerms]] - 1 >= $clock_max_fanout || ![from_port $net $clock]
-        || ![registers_only $net]} {
+  set leaf [[$inst findITerm CLK] getNet]
+  lassign [location [[driver_of $leaf] getInst]] leaf_x leaf_y
+  puts $leaf_report [format "placed %-44s %-34s %6.1f um" $name [$leaf getName] \
+    [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]]
+  foreach other [lsort -unique $leaves] {
+    set net [$db_block findNet $other]
+    if {$net eq "NULL" || ![registers_only $net] || ![from_port $net clk_core]} {
       continue
     }
-    lassign [location [[driver_of $net] getInst]] leaf_x leaf_y
-    if {abs($leaf_x - $x) + abs($leaf_y - $y) < $distance} {
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      set best $net
+    lassign [location [[driver_of $net] getInst]] other_x other_y
+    if {abs($other_x - $x) + abs($other_y - $y) <= 50} {
+      dict set near $other 1
     }
   }
-  if {$best eq ""} {
-    error "no free clock leaf for $name"
-  }
-  [$inst findITerm CLK] connect $best
-  puts $leaf_report [format "%-44s %-34s %6d %6.1f" $name [$best getName] [expr {[llength [$best getITerms]] - 1}] $distance]
 }
+set free 0
+dict for {leaf -} $near {
+  set sinks [llength [[$db_block findNet $leaf] getITerms]]
+  incr free [expr {$clock_max_fanout - ($sinks - 1) + [dict size [dict filter $places value "$leaf *"]]}]
+}
+puts $leaf_report "free slots of the base within 50 um of the new registers: $free on [dict size $near] leaves"
 close $leaf_report
 
 # the SCD pin that a scan net reaches through buffers, inverters and delay
