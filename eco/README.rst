@@ -52,13 +52,13 @@ The revision's layout is made by ``flow/homespun_cal/eco.tcl`` from the base's r
 1. The slack at the estimate memory's ``A_WEN`` and ``A_MEN`` pins is reported on the base.
 2. Registers of the patched netlist that the base lacks are the new ones (16 clip flags and ``write_clipped``). Their fan-in cones are copied from that netlist without its buffers. Each cone input is taken from the nearest buffered copy of the base register's output that has room under the fanout limit of 8, and each new register takes the reset net of the nearest base register with the same reset.
 3. Two gates are written by hand at the wrapper's pin registers: ``write_q`` takes its old data and not ``write_clipped``, and ``read_q`` its old data or ``write_clipped`` and ``select``.
-4. Base cells are locked until the routes are done. A new register is placed at the median of the base registers that it feeds, or of those in its fan-in cone where it feeds none, with its gates. Fill within 50 um is taken out for the legalizer, and fill that the new cells do not overlap goes back under its own name.
-5. Each new flop joins the nearest leaf of ``reports/spare_leaves.rpt`` that is fed from ``clk_core`` through buffers alone, has fewer than 8 loads and drives only registers. A leaf that drives a clock gate or a lead cell added after the tree is part of the tree and is passed over. The flop is stitched into the chain of the nearest ``clk_core`` base flop, after that flop.
+4. Base cells are locked until the routes are done. The logic of a new register is placed at the median of the base registers that it feeds, or of those in its fan-in cone where it feeds none.
+5. Each new register takes the leaf of ``reports/spare_leaves.rpt`` nearest its logic that is fed from ``clk_core`` through buffers alone, has fewer than 8 loads, drives only registers and has a free stretch of fill within 50 um of its driver, and is placed in that stretch. A leaf that drives a clock gate or a lead cell added after the tree is part of the tree and is passed over. The register sits by its leaf rather than by its logic, because a far sink lengthens a net of the frozen tree and slows the clock edge at every register on it, while the longer data wire only costs setup slack. Fill within 50 um of the new cells is taken out for the legalizer, and fill that they do not overlap goes back under its own name. Each register is stitched into the chain of the nearest ``clk_core`` base flop, after that flop.
 6. Repair runs with every base cell and net held, except the base nets that the new loads put over the fanout limit. A cell that repair resizes can come back as a new object, so the new cells are collected again by name and legalized once more. The chain report of the revision is then traced again from the scan inputs.
 7. The wires of every net whose pins changed are removed inside an incremental global route, and the router completes them. Gaps left by the new cells are filled.
 8. The revision's wires are extracted from its DEF and scaled by corner, as the base's finish stage does, and the flow's timing reports are written with the slack at the two enable pins.
 
-Besides the timing reports, the script writes ``eco_changes.rpt`` (cells added, moved and removed, fill, rerouted nets), ``eco_clock_leaves.rpt``, ``eco_scan.rpt``, ``eco_enable_slack_before.rpt``, ``eco_enable_slack_after.rpt`` and ``scan_chains.rpt`` into the revision's ``reports/``.
+Besides the timing reports, the script writes ``eco_changes.rpt`` (cells added, moved and removed, fill, rerouted nets), ``eco_clock_leaves.rpt`` (the leaf of each new register, its distance from the logic and from the leaf's driver, and the free slots that the base held within 50 um of the new registers), ``eco_scan.rpt``, ``eco_enable_slack_before.rpt``, ``eco_enable_slack_after.rpt`` and ``scan_chains.rpt`` into the revision's ``reports/``.
 
 The equivalence check compares the final netlist with the patched RTL, and the frozen table of the sign-off configuration with the base's routed DEF. ``check_clock_change.py`` requires the base's clock tree cells to be unchanged and every new sink to be a listed register on a leaf of the base. The floorplan check holds the chains to the lengths of the revision's report in place of the stitcher's balance, because the new flops join the nearest chains.
 
