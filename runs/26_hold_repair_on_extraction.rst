@@ -6,8 +6,7 @@ route stage it changed the input buffer of ``wgt_ready`` into a delay cell,
 which cost the renormalizer's worst path 0.49 ns (+0.713 ns, against +1.206
 ns without it in run 26b), and the hold that it left at the fast corner came
 out under its own margin of 0.1 ns once the layout was routed and
-extracted. Run 26 starts from the placement of run
-25b.
+extracted. Run 26 starts from the placement of run 25b.
 
 Cause
 -----
@@ -42,21 +41,20 @@ the nets whose wires the repair removed.
 Run 26a: fill in the way
 ------------------------
 
-The last repair found the violations and added nothing::
-
-  [INFO RSZ-0046] Found 11 endpoints with hold violations.
-      0 |       0 |       0 |            0 |    +0.0% |   0.063 |   0.000 | u_bridge.held_rdata\[7\]$_DFF_P_/SCD
-  [WARNING RSZ-9913] No room was found in the rows for more hold cells.
-
-The routed layout is filled, so the repair had no free site. The guard alone
-took setup to +0.971 ns.
+The last repair found 11 ends under the margin, the worst +0.063 ns, and
+added nothing, because the routed layout is filled and it found no free
+site. The guard alone took setup to +0.971 ns. A trial on the clock tree
+database of run 25b showed the guard at work: asked for 0.4 ns of hold, the
+repair took setup from +0.780 to +0.095 ns without a setup margin, and kept
++0.795 ns with one of 1.2 ns (the layout tool's lines are kept with the
+tools' logs).
 
 Run 26b: fill taken out first
 -----------------------------
 
 The fill now comes out before each repair of the routed clock stage and goes
 back with the legalization. The repair added 555 buffers and resized 82
-cells, which changed 633 cells and 447 nets. The detailed router took the
+cells, 633 changed cells in all, and removed the wires of 447 nets. The detailed router took the
 reroute from 189 violations to none, and the antenna check found none.
 
 The repair pads more than the margin asks: 11 ends were under 0.1 ns, and
