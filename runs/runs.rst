@@ -73,10 +73,21 @@ Run  Reached   Stage         WNS / TNS        Hold    Overflow  DRC  Area (um2) 
 22c            final         +0.369 / 0       +0.045  0         0    1,618,916   `run 22 record`_
 23   sign-off  base          +0.366 / 0       +0.045  0         0    1,618,916   `run 23 record`_
 23   sign-off  revision      +0.363 / 0       +0.047  0         0                `run 23 record`_
+25a  tree      placement     +0.881 / 0       -0.294                 1,565,618
+25a            clock tree    +0.231 / 0       +0.100                             `run 25 record`_
+25b  routed    clock tree    +0.780 / 0       +0.100
+25b            final         +0.713 / 0       +0.063            0    1,595,842   `run 25 record`_
+26a  routed    final         +0.971 / 0       +0.063            0                `run 26 record`_
+26b  GDS       placement     +0.881 / 0       -0.294                 1,565,618
+26b            clock tree    +0.780 / 0       +0.100                 1,588,118
+26b            final         +0.971 / 0       +0.120  0         0    1,600,017   `run 26 record`_
+27c  GDS       revision      +0.954 / 0       +0.116            0                `run 27 record`_
 ===  ========  ============  ===============  ======  ========  ===  ==========  ================
 
 Run 13 ran only the function checks, on the RTL of run 09 with a stronger testbench (`run 13 record`_).
 Run 21 ran no layout stage and measured the workload's power on the final base of run 19c (`run 21 record`_).
+Run 24 ran only the testbench, on the RTL of release 1.2 and on copies with single survivors of its mutant draw (`run 24 record`_).
+Run 25b kept no overflow figure. Runs 26b and 27c were also timed by the sign-off's slack check alone, with the same setup figures and hold of +0.120 ns in both (run 26 and run 27 records).
 
 .. _run 01 record: 01_first_layout.rst
 .. _run 02 record: 02_outline.rst
@@ -98,3 +109,7 @@ Run 21 ran no layout stage and measured the workload's power on the final base o
 .. _run 21 record: 21_power_analysis.rst
 .. _run 22 record: 22_clock_gating.rst
 .. _run 23 record: 23_signoff_release_1_2.rst
+.. _run 24 record: 24_read_word_test.rst
+.. _run 25 record: 25_port_budgets_at_the_tree.rst
+.. _run 26 record: 26_hold_repair_on_extraction.rst
+.. _run 27 record: 27_clip_flags_by_their_leaves.rst
