@@ -191,13 +191,13 @@ Release 1.2 put most registers that hold their value behind gates of their own a
    * - G6
      - A compare with one bit inverted loses the load of a read word that differs from the last one in that bit alone. The workload never reads two such words in a row, so mutant 11 of the draw survives, and the testbench is locked for this release.
      - minor
-     - None in this release. Listed in ``signoff/pending`` with the mutants of both revisions.
-     - sign-off mutants, open
+     - None in release 1.2. In release 1.3 the testbench's words run loads every reachable word with single-bit differences, and the compares are gone (H3).
+     - run 24: on the RTL of release 1.2 the words run fails with mutant 11 applied and the other seven runs pass
 
 Pin gates by access
 -------------------
 
-After release 1.2 the SRAM wrappers' address and write-data registers were gated by the wrapper's request, and each read word by ``read_done``, in place of the compares (implementation plan, SRAM pin gates). This is an RTL change after the freeze. Its reasons are G3 and G6. The read-word compares of the capture banks lie on the paths that set the base's worst functional setup slack at the slow corner (+0.366 ns in sign-off run 23, against +0.952 ns in release 1.1), and a fault in one compare bit loses only a load that no test reaches (survivor 11 of the mutant draw). On this RTL the sign-off's function checks catch 25 of the 30 mutants of the base draw (24 in release 1.2) with no compare among the survivors, which is still under the 26 needed, and 18 of 20 in control logic. The cases below were worked through the change.
+After release 1.2 the SRAM wrappers' address and write-data registers were gated by the wrapper's request, and each read word by ``read_done``, in place of the compares (implementation plan, SRAM pin gates). This is an RTL change after the freeze. Its reasons are G3 and G6. The read-word compares of the capture banks lie on the paths that set the base's worst functional setup slack at the slow corner (+0.366 ns in sign-off run 23, against +0.952 ns in release 1.1), and a fault in one compare bit loses only a load that no test reaches (survivor 11 of the mutant draw). On this RTL, with the words run, the sign-off's function checks catch 25 of the 30 mutants of the base draw (24 in release 1.2) and 26 of 30 of the revision's, with no compare among the survivors, and 18 of 20 in control logic on both. The cases below were worked through the change.
 
 .. list-table::
    :header-rows: 1
@@ -217,12 +217,12 @@ After release 1.2 the SRAM wrappers' address and write-data registers were gated
      - In the clip revision a suppressed estimate write keeps ``select`` high with ``write`` low, so ``read_q`` rises and the estimate memory's read-data gates open one cycle later and load the old estimate at the write address.
      - minor
      - No fix. The solver samples the estimate read data only on its own grants. ``read_done`` takes the output of ``read_q``, so the change script's edit at the input of ``read_q`` reaches the gates as it reaches the macro's A_REN.
-     - the revision's testbench with clipped subbands (``make eco-function``), passing on this RTL; ``make eco-equivalence``, not run, because it needs the revision's layout on this RTL
+     - the revision's testbench with clipped subbands (``make eco-function``), passing on this RTL; ``make eco-equivalence`` on the revision of run 27c, EQUIVALENT
    * - H3
      - G3 in release 1.2: three levels of compare logic after each macro's read, in front of a gate whose clock arrives before the macro's, set the functional setup slack of the base at the slow corner.
      - serious
      - This change. The read data goes straight into its flip-flop, and every gate enable comes from a flip-flop or the wrapper's request.
-     - the sign-off's slack of the release built from this RTL, not yet run
+     - sign-off run 28: functional setup at the slow corner +0.971 ns on the base and +0.954 ns on the revision
    * - H4
      - The read-data gates rely on the macro holding A_DOUT from one read to the next. A macro, model or later change that moved A_DOUT on a write or an idle cycle would leave a stale word in the read data.
      - serious
