@@ -82,6 +82,8 @@ Run  Reached   Stage         WNS / TNS        Hold    Overflow  DRC  Area (um2) 
 26b            clock tree    +0.780 / 0       +0.100                 1,588,118
 26b            final         +0.971 / 0       +0.120  0         0    1,600,017   `run 26 record`_
 27c  GDS       revision      +0.954 / 0       +0.116            0                `run 27 record`_
+28   sign-off  base          +0.971 / 0       +0.120  0         0    1,600,017   `run 28 record`_
+28   sign-off  revision      +0.954 / 0       +0.120  0         0                `run 28 record`_
 ===  ========  ============  ===============  ======  ========  ===  ==========  ================
 
 Run 13 ran only the function checks, on the RTL of run 09 with a stronger testbench (`run 13 record`_).
@@ -113,3 +115,4 @@ Run 25b kept no overflow figure. Runs 26b and 27c were also timed by the sign-of
 .. _run 25 record: 25_port_budgets_at_the_tree.rst
 .. _run 26 record: 26_hold_repair_on_extraction.rst
 .. _run 27 record: 27_clip_flags_by_their_leaves.rst
+.. _run 28 record: 28_signoff_release_1_3.rst
