@@ -89,7 +89,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model's tests, the unit testbenches, the sign-off's function checks (lock, design, bench, coverage, mutants), the clip-handling revision's function checks, the SRAM wrapper proofs and their bad case, the bad case of the whole-block gating proof, the flow through placement with its floorplan checks, the equivalence check, the early sign-off run, the four-state reset check, the scan shift simulation, the SRAM pin register check and the SRAM hold assertion's bad case, and ends with a line `N passed, N failed`. It took 12.6 minutes (17 of 17 steps) on a clean clone of 5735965 with an empty HOME, beside a whole `make signoff` (release 1.3).
+It runs the model's tests, the unit testbenches, the sign-off's function checks (lock, design, bench, coverage, mutants), the clip-handling revision's function checks, the SRAM wrapper proofs and their bad case, the bad case of the whole-block gating proof, the flow through placement with its floorplan checks, the equivalence check, the early sign-off run, the four-state reset check, the scan shift simulation, the SRAM pin register check and the SRAM hold assertion's bad case, and ends with a line `N passed, N failed`. It took 11.4 minutes (17 of 17 steps) on a clean clone of 31ac651 with an empty HOME.
 
 `make signoff` builds the base to GDS and its hand-off views, runs the project's own layout checks (clock tree, GDS layers, floorplan, scan shift, reset states, SRAM pin registers, mutant stand-in proofs, SRAM wrapper proofs, the full proof of the final netlist) and the whole sign-off, then does the same for the clip-handling revision, and fails if either fails; `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`. On a clean clone of b9634f2 it took 87 minutes, exited 0 and rebuilt both final layouts byte for byte as runs 26b and 27c, with the verdicts above (run 28). Other targets: `make synth`, `place`, `cts`, `route`, `gds` (each stage is redone when the content of its inputs changes), `make handoff` (the chip's views of a revision, about two minutes on the routed layout), `make handoff-signoff-compare` (the models against the sign-off's port slacks), `make equivalence`, `make final-equivalence`, `make mutant-proof`, `make wrapper-proof`, `make gating-proof`, `make power-report POWER_STAGE=6_final` (the workload's power by unit, gate, phase and tree level, about six minutes), `make sim` and `make sim-four-state` (the testbench), `make unit`, `make picture`, and the revision's `make eco-rtl`, `make eco-function`, `make eco-layout` (the revision's layout, changed from the base's routed database), `make eco-equivalence`, `make eco-signoff-checks` and `make eco-signoff`.
 
