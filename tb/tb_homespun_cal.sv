@@ -353,7 +353,7 @@ module tb_homespun_cal;
     irq_rise_time = $realtime;
   end
 
-  // helpers
+  // common tasks
 
   function automatic int base(input int record);
     return 32'h1000 * (record + 1);
