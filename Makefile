@@ -41,13 +41,13 @@ $(STAMPS)/floorplan: $(RESULTS)/1_synth.v FORCE
 	  flow/scan.tcl flow/pins.tcl flow/pdn.tcl)
 
 $(STAMPS)/global_place: $(RESULTS)/2_floorplan.odb FORCE
-	$(call stamp,$< $(SDC_ALL) $(LAYOUT_SETUP) flow/global_place.tcl flow/scan.tcl)
+	$(call stamp,$< $(SDC_ALL) $(LAYOUT_SETUP) flow/global_place.tcl flow/scan.tcl flow/spares.tcl flow/ready_tree.tcl)
 
 $(STAMPS)/detail_place: $(RESULTS)/3_1_global_place.odb FORCE
-	$(call stamp,$< $(SDC_ALL) $(LAYOUT_SETUP) flow/detail_place.tcl flow/timing.tcl)
+	$(call stamp,$< $(SDC_ALL) $(LAYOUT_SETUP) flow/detail_place.tcl flow/timing.tcl flow/spares.tcl)
 
 $(STAMPS)/cts: $(RESULTS)/3_2_detail_place.odb FORCE
-	$(call stamp,$< $(SDC_ALL) $(LAYOUT_SETUP) flow/cts.tcl flow/clock.tcl flow/timing.tcl)
+	$(call stamp,$< $(SDC_ALL) $(LAYOUT_SETUP) flow/cts.tcl flow/clock.tcl flow/timing.tcl flow/spares.tcl)
 
 $(STAMPS)/route: $(RESULTS)/4_cts.odb FORCE
 	$(call stamp,$< $(SDC_ALL) $(LAYOUT_SETUP) flow/route.tcl flow/clock_trim.tcl flow/clock.tcl)

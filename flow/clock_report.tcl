@@ -300,6 +300,31 @@ foreach inst $unloaded {
 }
 puts $out "unloaded [llength $unloaded]"
 
+# spare flip-flops, each a sink of the free core clock through buffers alone
+set spares 0
+set spares_free 0
+foreach inst [$db_block getInsts] {
+  if {![string match spare_* [$inst getName]] || [kind_of $inst] ne "register"} {
+    continue
+  }
+  incr spares
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      if {[[lindex [$net getBTerms] 0] getName] eq "clk_core"} {
+        incr spares_free
+      }
+      break
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || [kind_of [$driver getInst]] ni {buffer inverter}} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+puts $out "spares $spares $spares_free"
+
 # slew at every pin of those nets against its limit, Liberty's and the SDC's
 set rows $env(CLOCK_REPORT).slew
 set pins 0

@@ -8,9 +8,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # is built one load under the fanout limit so that every net has room for a
 # macro clock pin moved up to it
 set_max_fanout [expr {$clock_max_fanout - 1}] [current_design]
+source $env(FLOW_DIR)/spares.tcl
+free_spare_flops
 clock_tree_synthesis -sink_clustering_size $clock_leaf_sinks -max_skew $clock_max_skew \
   -max_slew $clock_leaf_slew -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -tree_buf $clock_trunk_buffers -sink_clustering_buffer $clock_leaf_buffers
+hold_spares 1
 foreach mode {shift func} {
   set_mode $mode
   set_propagated_clock [all_clocks]

@@ -9,6 +9,10 @@ repair_timing -setup -setup_margin 0
 detailed_placement
 check_placement -verbose
 
+# spares never move again
+source $env(FLOW_DIR)/spares.tcl
+set_spare_status LOCKED
+
 estimate_parasitics -placement
 set timing_tag place
 source $env(FLOW_DIR)/timing.tcl

@@ -21,6 +21,7 @@ LINES = {
     "fanout": r"fanout (\d+) (\d+) (\S+)",
     "unloaded_cell": r"unloaded_cell (\S+) (\S+)",
     "unloaded": r"unloaded (\d+)",
+    "spares": r"spares (\d+) (\d+)",
     "slew": rf"slew (\d+) ({NUMBER}) ({NUMBER}) (\S+)",
     "slew_over": rf"slew_over (\S+) ({NUMBER}) ({NUMBER})",
     "end": r"end (\S+) (\S+)",
@@ -65,6 +66,8 @@ def read_report(path, problems):
             scene["unloaded_cells"].append(fields)
         elif key == "unloaded":
             scene["unloaded"] = int(fields[0])
+        elif key == "spares":
+            scene["spares"] = (int(fields[0]), int(fields[1]))
         elif key == "slew":
             scene["slew"] = (int(fields[0]), float(fields[1]), float(fields[2]), fields[3])
         elif key == "slew_over":
@@ -88,7 +91,7 @@ def sdc_clock_transition(sdc_files):
 
 
 def check_scene(name, scene, args, failures):
-    missing = [part for part in ("macros", "fanout", "unloaded", "slew", "ended") if part not in scene]
+    missing = [part for part in ("macros", "fanout", "unloaded", "spares", "slew", "ended") if part not in scene]
     missing += [f"insertion {clock}" for clock in CLOCKS if (clock, "registers") not in scene["insertion"]]
     missing += [f"skew {clock}" for clock in CLOCKS if clock not in scene["skew"]]
     if ("clk_core", "srams") not in scene["insertion"]:
@@ -113,6 +116,9 @@ def check_scene(name, scene, args, failures):
     if scene["unloaded_cells"]:
         cells = ", ".join(f"{cell} ({master})" for cell, master in scene["unloaded_cells"])
         failures.append(f"{name}: {len(scene['unloaded_cells'])} clock tree cells drive no sink: {cells}")
+    spares, spares_free = scene["spares"]
+    if spares_free != spares:
+        failures.append(f"{name}: {spares - spares_free} of {spares} spare flip-flops are not sinks of the free core clock")
     for pin, slew, limit in scene["slew_over"]:
         failures.append(f"{name}: clock slew {slew:.3f} ns at {pin} (at most {limit:.3f})")
     pins, slew, limit, pin = scene["slew"]

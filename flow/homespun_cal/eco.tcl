@@ -76,16 +76,31 @@ foreach net [$db_block getNets] {
 
 # The base cells stay locked until the routes are done, because placement,
 # repair and the router otherwise shift neighbours of new cells by a site.
+# Spares come locked and dont_touch from the base and stay so.
+set base_locked [dict create]
 foreach inst [$db_block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    dict set base_locked [$inst getName] 1
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
+  }
+}
+set base_dont_touch [dict create]
+foreach inst [$db_block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    dict set base_dont_touch inst:[$inst getName] 1
+  }
+}
+foreach net [$db_block getNets] {
+  if {[$net isDoNotTouch]} {
+    dict set base_dont_touch net:[$net getName] 1
   }
 }
 
 # base registers by name, without the synthesis suffix
 set registers [dict create]
 foreach inst [$db_block getInsts] {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     dict set registers [register_name [$inst getName]] $inst
   }
 }
@@ -715,10 +730,10 @@ foreach inst [$db_block getInsts] {
 }
 legalize $new_insts
 foreach inst [$db_block getInsts] {
-  $inst setDoNotTouch 0
+  $inst setDoNotTouch [dict exists $base_dont_touch inst:[$inst getName]]
 }
 foreach net [$db_block getNets] {
-  $net setDoNotTouch 0
+  $net setDoNotTouch [dict exists $base_dont_touch net:[$net getName]]
 }
 
 # chains of the revision, traced from their scan inputs
@@ -766,7 +781,7 @@ detailed_route -output_drc $reports/eco_route_drc.rpt -bottom_routing_layer Meta
 check_antennas -report_file $reports/eco_antennas.rpt
 
 foreach inst [$db_block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![dict exists $base_locked [$inst getName]]} {
     $inst setPlacementStatus PLACED
   }
 }

@@ -83,6 +83,11 @@ set signal_layers Metal2-Metal5
 set clock_layers Metal3-Metal5
 set place_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_sdfbbp_1 sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dlh* sg13g2_dll*}
 
+# the weight port's ready input, fanned out by one level of buffers
+set ready_tree_port wgt_ready
+set ready_tree_buffer sg13g2_buf_4
+set ready_tree_fanout 8
+
 # scan
 set chain_count 15
 set chain_clock clk_core
@@ -97,17 +102,20 @@ set test_controls {scan_en test_mode}
 # adds about 0.03 ns to a flop's clock-to-output at the slow corner and lets
 # a buf_2 drive a leaf of six sinks. Six sinks keep room for the clip flags
 # beside the capture writer and the estimate write enable; seven gave 1% less
-# clock power on the same placement. The trunk takes the strong cells, so
+# clock power on the same placement. The trunk takes the strongest cell, so
 # that insertion stays within its target, and every root, which behind a
-# clock gate drives a handful of leaves, a buf_8.
+# clock gate drives a handful of leaves, a buf_8. With the 52 spare
+# flip-flops as sinks, a trunk of buf_8 and buf_16 got one more level, a buf_8
+# at 0.26 ns slew under the root, and insertion came out at 2.12 ns (run 32).
 set clock_leaf_sinks 6
 set clock_leaf_slew 0.15
 set clock_leaf_buffers {sg13g2_buf_2 sg13g2_buf_4}
-set clock_trunk_buffers {sg13g2_buf_8 sg13g2_buf_16}
-# the builder's skew bound is a third under the 0.3 ns target, because the
-# target is timed with the 5% late derate on extracted wires; at 0.3 ns the
-# builder spent the bound and also built a deeper tree
-set clock_max_skew 0.2
+set clock_trunk_buffers {sg13g2_buf_16}
+# the builder's skew bound is half the 0.3 ns target, because the target is
+# timed with the 5% late derate on extracted wires; at 0.3 ns the builder
+# spent the bound and also built a deeper tree, and at 0.2 ns the buf_16
+# trunk left 0.29 ns of skew on the placement
+set clock_max_skew 0.15
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_root_buffer sg13g2_buf_8
 set clock_max_fanout 8
@@ -141,3 +149,50 @@ set sram_clock_trim_tolerance 0.06
 set route_iterations 64
 set antenna_margin 30
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# spare cells
+# groups of the plan's mix in every unit's region, in proportion to its logic,
+# and one more group each beside port 1's capture writer, the estimate write
+# enable and the weight output; a register-file cluster of its own sits by
+# access_rdata for the read-data terms of a metal-only change
+set spare_mix {
+  dff sg13g2_sdfrbpq_1 2
+  nand2 sg13g2_nand2_1 1
+  nor2 sg13g2_nor2_1 1
+  and2 sg13g2_and2_1 1
+  or2 sg13g2_or2_1 1
+  inv sg13g2_inv_1 1
+  mux2 sg13g2_mux2_1 1
+  xor2 sg13g2_xor2_1 1
+  a21oi sg13g2_a21oi_1 1
+  a22oi sg13g2_a22oi_1 1
+  o21ai sg13g2_o21ai_1 1
+  buf4 sg13g2_buf_4 1
+  delay sg13g2_dlygate4sd3_1 1
+  diode sg13g2_antennanp 2
+}
+set spare_sites {
+  correlator u_correlator.* 3
+  renorm u_renorm.* 3
+  solver u_solver.* 3
+  capture u_capture.g_port\\[0\\].* 1
+  capture u_capture.g_port\\[1\\].* 1
+  estimate u_estimate.* 1
+  estimate u_estimate.u_mem.write_q* 1
+  renorm u_renorm.wgt_* 1
+  sequencer u_sequencer.* 1
+  regs u_regs.* 1
+  bridge u_bridge.* 1
+}
+set spare_cluster_mix {
+  dff sg13g2_sdfrbpq_1 18
+  mux2 sg13g2_mux2_1 20
+  a22oi sg13g2_a22oi_1 20
+  buf4 sg13g2_buf_4 4
+}
+set spare_cluster_anchor u_regs.access_rdata*
+set spare_tie_fanout 8
+# the spare report's radii and the cluster's minimum counts
+set spare_unit_radius 100
+set spare_cluster_radius 50
+set spare_cluster_minimum {dff 18 mux2 20 a22oi 20 buf4 4}

@@ -80,6 +80,8 @@ def doctored(lines):
                      "1 clock tree cells drive no sink: clkbuf_leaf_9_clk_core"),
         "unloaded count": (replace(lines, r"unloaded 0", field(1, "2"), "func typical"),
                            "2 tree cells without load counted, 0 listed"),
+        "spares": (replace(lines, r"spares ", lambda line: [f"spares {line.split()[1]} {int(line.split()[1]) - 1}"],
+                           "func fast"), "1 of"),
         "corner": (without_scene(lines, "shift typical"), "shift/typical: no section"),
         "section": ([line for line in lines if not (line.startswith("hold ") and " enable " in line)],
                     "report section missing"),
