@@ -83,6 +83,8 @@ Register map
 
 Addresses are word addresses. Fields not listed read zero and ignore writes.
 
+The map differs between the revisions in two places. In the base and the clip-handling revision, CTRL[3] reads zero and ignores writes, and 0x009 is not in the map. The clip-status revision has CTRL[3] CLIP_WRITE and CLIP at 0x009, as the Homespun-CAL clip-status revision document gives them.
+
 =============  ==========  ======  ====================================================================
 address        name        access  function
 =============  ==========  ======  ====================================================================
@@ -95,6 +97,7 @@ address        name        access  function
 0x006          PASS_COUNT  R       [15:0] passes done since the core reset, wraps
 0x007          SKIP_COUNT  R       [6:0] branches whose correction was kept in the current or last pass
 0x008          INFO        R       [3:0] LANES, [12:8] code groups per subband
+0x009          CLIP        R       clip flags of the last pass, clip-status revision only (see below)
 0x100 - 0x17F  CORRECTION  R       correction memory, two words per branch (window)
 0x400 - 0x5FF  NOMINAL     RW      nominal weights, one word per weight (window)
 0x800 - 0xFFF  CODE        RW      reference codes, two chips per word (window)
@@ -108,6 +111,8 @@ bit  name          reset  function
 0    CONTINUOUS    0      start the next pass as soon as a pass is done
 1    IRQ_DONE_EN   0      ``reg_irq`` follows STATUS.DONE
 2    IRQ_ERROR_EN  0      ``reg_irq`` follows STATUS.FRAME_ERROR
+3    CLIP_WRITE    0      clip-status revision only, reads zero in the
+                          base and the clip-handling revision
 ===  ============  =====  =============================================
 
 COMMAND
