@@ -111,3 +111,45 @@ Implementation
 ``cal_regs`` holds CLIP_WRITE beside the other CTRL fields, its copy, loaded by ``pass_start``, and the 16 CLIP flip-flops, loaded from ``clip_flags`` by ``done_pulse``, ``error_pulse`` or ``aborted_pulse``. It decodes 0x009 and adds CTRL[3] and CLIP to the register read data. The copy goes to ``cal_estimate``, where it gates ``write_clipped`` so that a pass with the copy at 1 writes every lane result. ``homespun_cal`` takes ``clip_flags`` from the capture writer to the register file as well as to the estimate memory. The change is 18 flip-flops, their load multiplexers, the decode of 0x009, 17 AND-OR terms into the read data and the gate on ``write_clipped``, about 60 cells. All flip-flops are on ``clk_core``.
 
 The layout is the routed clip-handling revision with spare cells rewired in metal. No cell is added, moved or resized, so the base layers, the fill and the clock tree stay as they are, and the new flip-flops are spare flip-flops that the base tree already drives. The flag nets run from the capture writer on the west side to the register file's spare cluster in the south strip. Spare buffers drive them where the electrical limits need it, a hold miss on a new short path takes a spare delay cell, and an antenna miss that a layer change cannot clear takes a spare diode. The decode of 0x009 joins the register read path, which sets the worst setup in the shift mode.
+
+Testbench
+---------
+
+The revision's testbench is that of the clip-handling revision with one more run, ``+test=clip_status``, whose case (``tests/cases/clip_status.hex``) comes from the reference model of the revision (``Calibrator(clip=True, clip_status=True)``). The other nine runs pass on the revision. The registers run differs from that of the other revisions where the register map does, and nowhere else:
+
+====================================  ==========================================  =============================
+step of the registers run             base and clip-handling revision             clip-status revision
+====================================  ==========================================  =============================
+CTRL read after a write of FFFFFFF8   reads 0                                     reads 8 (CLIP_WRITE)
+unmapped addresses written and read   0x009, 0x00F, 0x0FF and seven more          0x00A in place of 0x009
+unmapped address read during a pass   0x009                                       0x00A
+====================================  ==========================================  =============================
+
+The clip-status run passes nine capture blocks. Each complete record is checked against the model: every weight, DONE, PASS_COUNT, SKIP_COUNT, the whole CORRECTION window and CLIP. The case also holds the copy of CLIP_WRITE that the model gave each record (copy in the table), and the run fails if it sets another.
+
+======  ============================  ====  ======  ====  ==========================================================
+record  full-scale samples            copy  CLIP    skip  what it shows
+        (port, beat)
+======  ============================  ====  ======  ====  ==========================================================
+0       (1, 300)                      0     0x0400  32    reset values, CLIP written while idle, CTRL bits 31 to 4;
+                                                          CTRL written whole for IRQ_DONE_EN after CLIP_WRITE was
+                                                          set, so port 1 subband 2 is never written; port 0 holds
+                                                          0x7FFE and 0x8001, which do not clip
+1       (0, 700), (1, 260)            1     0x0420  0     clipped subbands written as in the base revision
+2       (0, 0)                        1     0x0001  0     CLIP_WRITE cleared during the pass, which still writes;
+                                                          CTRL and CLIP read and CLIP written during the pass
+3       (0, 448), (1, 1023)           0     0x8008  0     CLIP_WRITE set during the pass, which still keeps
+4       (1, 901), (0, 130)            1     0x8002  0     continuous, CLIP_WRITE cleared during the pass
+5       (0, 20), (0, 770), (1, 778)   0     0x4041  0     the restart takes the cleared bit; CLIP read after DONE of
+                                                          record 4, and again once both ports of record 5 have
+                                                          passed beat 900
+6       (0, 100), (0, 800), (1, 300)        0x0401        aborted with port 0 held before beat 700, so beat 800 is
+                                                          never stored; an abort while idle keeps CLIP
+7       (0, 500), (0, 900), (1, 50)         0x0108        frame error on port 0 beat 500 (``capN_tuser`` set), a
+                                                          full-scale beat that is stored; beat 900 is never stored
+8       (1, 1000)                     0     0x8000  32    CLIP_WRITE set, then a register reset alone, which keeps
+                                                          CTRL and CLIP, and a core reset, which clears both, with a
+                                                          start in the first ``clk_reg`` cycle after it
+======  ============================  ====  ======  ====  ==========================================================
+
+For record 7 the generator checks that the flags do not depend on how far port 1 got before the frame error, from beat 400 on. On the RTL of the clip-handling revision the run fails at its first read of CLIP_WRITE, on CLIP after every pass, and on the weights and corrections of records 1, 2, 4 and 5, whose estimates the copy of CLIP_WRITE decides.

@@ -66,3 +66,56 @@ Changing the revision
 ---------------------
 
 Make a scratch git repository in ``build/eco/`` from the base's ``rtl/``, ``tb/``, ``tests/`` and ``model/``, commit it, apply the patch, and edit there. Run ``python3 tests/gen_cases.py`` in it after a change to the scenarios, then write ``git diff`` of the scratch repository (with ``git add -N`` for new files) to ``eco/clip.patch``.
+
+Clip-status revision
+====================
+
+The clip-status revision adds CTRL[3] CLIP_WRITE and the CLIP register at 0x009 to the clip-handling revision. It is specified in the Homespun-CAL clip-status revision document. Its RTL and test changes are one patch, ``clip_status.patch``, applied after ``clip.patch`` to the same copy, in the same format. The base and the clip-handling revision are not edited for it.
+
+``make eco2-rtl`` copies ``rtl/``, ``tb/``, ``tests/`` and ``model/`` to ``build/eco2/src/`` and applies both patches in order. Each must apply exactly, without offset or fuzz, as for ``eco-rtl``. The other targets start from a fresh copy:
+
+==================  ================================================================================
+target              result
+==================  ================================================================================
+``eco2-rtl``        the copy with both patches in ``build/eco2/src/``
+``eco2-cases``      the patched case generator run again and its cases compared with the copy's, and
+                    the patched model's tests
+``eco2-sim``        the ten testbench runs of the revision in the simulator, logs in
+                    ``build/eco2/logs/``
+``eco2-function``   the function checks of the revision's sign-off configuration, in
+                    ``build/eco2/signoff-function/``
+==================  ================================================================================
+
+The revision's design description, ``designs/homespun_cal_eco2.json``, names the files of the copy, its model and its ten runs, each with ``+cases=build/eco2/src/tests/cases``. Its sign-off configuration, ``signoff/homespun_cal_eco2.toml``, holds only what the function checks read (the limits, the macros, the crossings, the inserted scan ports and the power run). The frozen database, the layout files and the hand-off views are added with the revision's layout.
+
+What the second patch changes
+-----------------------------
+
+=================================  ==========================================================================
+file                               change
+=================================  ==========================================================================
+``rtl/cal_regs.sv``                CLIP_WRITE in CTRL[3], its copy loaded by ``pass_start`` (output
+                                   ``cfg_clip_write``), CLIP loaded from ``clip_flags`` when a pass ends,
+                                   the decode of 0x009 and both in the register read data
+``rtl/cal_estimate.sv``            the ``clip_write`` input, which lets every lane result through the write
+                                   gate of ``write_clipped``
+``rtl/homespun_cal.sv``            ``clip_flags`` to the register file as well, and the copy to the estimate
+                                   memory
+``tb/tb_homespun_cal.sv``          the ``clip_status`` run, and the registers run's changes below
+``tests/gen_cases.py``             the ``clip_status`` scenario, from the model of the revision, with the
+                                   expected CLIP and the copy of CLIP_WRITE at +0xA85 and +0xA86 of each
+                                   record of that case alone
+``tests/cases/clip_status.hex``    the case that the generator writes for it
+``model/homespun_cal_model.py``    ``Calibrator(clip_status=True)``, with ``clip_write`` taken by each pass,
+                                   ``clip_register`` loaded at its end and ``end_in_capture`` for a pass
+                                   ended before correlation; without the option nothing changes
+``model/test_model.py``            the model's tests of the three revisions
+``model/README.rst``               the option
+=================================  ==========================================================================
+
+The registers run reads CTRL after a write of 0xFFFFFFF8 and expects 8, because CLIP_WRITE reads back. Its lists of unmapped addresses, written and read while idle and read during a pass, take 0x00A in place of 0x009, which the revision maps. No other run changes, and the other case files are those of the clip-handling revision byte for byte.
+
+Changing the revision
+---------------------
+
+Make a scratch git repository in ``build/eco2/`` from the base's ``rtl/``, ``tb/``, ``tests/`` and ``model/``, apply ``clip.patch`` and commit, then apply ``clip_status.patch`` and edit there. Run ``python3 tests/gen_cases.py`` in it after a change to the scenarios, then write ``git diff`` against the clip-handling commit (with ``git add -N`` for new files) to ``eco/clip_status.patch``.
