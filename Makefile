@@ -131,7 +131,7 @@ clean:
 FORCE:
 
 # continuous integration: every step runs, and the last line tallies them
-CI_STEPS := model-test unit signoff-function eco-function wrapper-proof wrapper-proof-bad gating-proof-bad ci-flow equivalence signoff-early xcheck xcheck-bad \
+CI_STEPS := model-test unit signoff-function eco-function eco2-function wrapper-proof wrapper-proof-bad gating-proof-bad ci-flow equivalence signoff-early xcheck xcheck-bad \
   scan-sim scan-sim-bad sram-pins sram-pins-bad sram-hold-bad
 ci:
 	CI_STEPS="$(CI_STEPS)" scripts/ci.sh
