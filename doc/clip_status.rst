@@ -136,10 +136,13 @@ record  full-scale samples            copy  CLIP    skip  what it shows
                                                           set, so port 1 subband 2 is never written; port 0 holds
                                                           0x7FFE and 0x8001, which do not clip
 1       (0, 700), (1, 260)            1     0x0420  0     clipped subbands written as in the base revision
-2       (0, 0)                        1     0x0001  0     CLIP_WRITE cleared during the pass, which still writes;
-                                                          CTRL and CLIP read and CLIP written during the pass
-3       (0, 448), (1, 1023)           0     0x8008  0     CLIP_WRITE set during the pass, which still keeps
-4       (1, 901), (0, 130)            1     0x8002  0     continuous, CLIP_WRITE cleared during the pass
+2       (0, 0), (1, 832)              1     0x4001  0     CLIP_WRITE cleared during the pass, before port 1 subband
+                                                          6 is written, which is still written; CTRL and CLIP read
+                                                          and CLIP written during the pass
+3       (0, 448), (1, 1023)           0     0x8008  0     CLIP_WRITE set during the pass, before port 0 subband 3
+                                                          is written, which is still kept
+4       (1, 901), (0, 130)            1     0x8002  0     continuous, CLIP_WRITE cleared during the pass, before
+                                                          port 1 subband 7 is written, which is still written
 5       (0, 20), (0, 770), (1, 778)   0     0x4041  0     the restart takes the cleared bit; CLIP read after DONE of
                                                           record 4, and again once both ports of record 5 have
                                                           passed beat 900
@@ -153,3 +156,23 @@ record  full-scale samples            copy  CLIP    skip  what it shows
 ======  ============================  ====  ======  ====  ==========================================================
 
 For record 7 the generator checks that the flags do not depend on how far port 1 got before the frame error, from beat 400 on. On the RTL of the clip-handling revision the run fails at its first read of CLIP_WRITE, on CLIP after every pass, and on the weights and corrections of records 1, 2, 4 and 5, whose estimates the copy of CLIP_WRITE decides.
+
+Each of the following changes to the revision's RTL was made alone in a copy and run through the clip-status run in the simulator. All but one fail it:
+
+============================================================  ==================================================
+change                                                        first failure
+============================================================  ==================================================
+copy of CLIP_WRITE loaded in every cycle                      weights of record 2
+copy of CLIP_WRITE loaded at DONE instead of at pass start    weights of record 1
+write gate without the copy                                   weights of record 1
+write gate without the flags                                  weights of record 0
+CLIP_WRITE reset to 1                                         CTRL read after the first reset
+CLIP reset to all ones                                        CLIP read after the first reset
+CLIP not loaded on an abort                                   CLIP after the abort of record 6
+CLIP not loaded on a frame error                              CLIP after the frame error of record 7
+live flags read at 0x009 in place of CLIP                     CLIP read during record 2
+CLIP also loaded by a write to 0x009                          CLIP written during record 2
+copy of CLIP_WRITE reset to 1                                 none
+============================================================  ==================================================
+
+The copy's reset value cannot be seen at the ports, because every pass loads the copy before its first estimate write.
