@@ -141,3 +141,13 @@ set sram_clock_trim_tolerance 0.06
 set route_iterations 64
 set antenna_margin 30
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# spare cells
+# Every unit needs a free spare of each type within its radius, and the read
+# data of the register file its cluster's counts within the cluster radius.
+# The a22oi and mux2 minimums are held apart, although the read-data change can
+# take either, so that a cluster placed short of one of them fails at once.
+set spare_unit_radius 100
+set spare_cluster_radius 50
+set spare_cluster_anchor u_regs.access_rdata*
+set spare_cluster_minimum {dff 18 mux2 20 a22oi 20 buf4 4}
