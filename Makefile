@@ -11,7 +11,7 @@ SDC_ALL := $(SDC_FUNC) $(SDC_SHIFT) $(wildcard constraints/common.sdc)
 SETTINGS := flow/$(BLOCK)/settings.tcl
 LAYOUT_SETUP := flow/setup.tcl flow/parasitics.tcl $(SETTINGS) tools/tools.mk
 
-.PHONY: wrapper-proof wrapper-proof-bad gating-reference model-test signoff-function sram-pins sram-pins-bad pin-table all synth floorplan place global-route cts route routed-clock finish gds signoff signoff-early picture ci ci-layout ci-flow equivalence check-floorplan check-floorplan-bad clean FORCE
+.PHONY: wrapper-proof wrapper-proof-bad gating-reference model-test signoff-function sram-pins sram-pins-bad pin-table all synth floorplan place global-route cts route routed-clock finish gds signoff signoff-early picture ci ci-layout ci-flow equivalence check-floorplan check-floorplan-bad spare-report spare-report-bad clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -117,6 +117,20 @@ check-floorplan: $(RESULTS)/3_2_detail_place.odb
 check-floorplan-bad: $(RESULTS)/3_2_detail_place.odb
 	python3 tests/flow/doctored_def.py --placed $(RESULTS)/3_2_detail_place.def --settings $(SETTINGS)
 
+# free spare cells by type near every unit and the register file's read data;
+# SPARE_DEF reads another layout as it stands, such as a revision's 6_final.def
+SPARE_DEF ?= $(RESULTS)/3_2_detail_place.def
+SPARE_BUILT := $(if $(filter $(RESULTS)/3_2_detail_place.def,$(SPARE_DEF)),$(RESULTS)/3_2_detail_place.odb)
+
+spare-report: $(SPARE_BUILT)
+	python3 scripts/spare_report.py $(SPARE_DEF) --settings $(SETTINGS)
+
+# the report on a copy whose free spares of one type near the estimate memory
+# are taken has to fail
+spare-report-bad: $(SPARE_BUILT)
+	python3 tests/layout/bad_spares.py $(SPARE_DEF) --settings $(SETTINGS) --unit u_estimate --kind mux2 \
+	  --out $(BUILD)/spare_report_bad
+
 
 ci-flow: $(RESULTS)/reports/design_checks.rpt check-floorplan check-floorplan-bad
 	cat $(RESULTS)/reports/design_checks.rpt
@@ -130,7 +144,7 @@ clean:
 FORCE:
 
 # continuous integration: every step runs, and the last line tallies them
-CI_STEPS := model-test unit signoff-function eco-function wrapper-proof wrapper-proof-bad gating-proof-bad ci-flow equivalence signoff-early xcheck xcheck-bad \
+CI_STEPS := model-test unit signoff-function eco-function wrapper-proof wrapper-proof-bad gating-proof-bad ci-flow spare-report spare-report-bad equivalence signoff-early xcheck xcheck-bad \
   scan-sim scan-sim-bad sram-pins sram-pins-bad sram-hold-bad
 ci:
 	CI_STEPS="$(CI_STEPS)" scripts/ci.sh
