@@ -88,8 +88,8 @@ $(HANDOFF)/$(BLOCK).%.sdc: $(HANDOFF_WORK)/references.%.txt scripts/standalone_s
 $(HANDOFF_WORK)/model.sdc: $(HANDOFF_WORK)/references.func.txt scripts/standalone_sdc.tcl
 	tclsh scripts/standalone_sdc.tcl constraints/func.sdc $< $@ -no_driving_cell
 
-# One session a corner, because the fast model takes the slow corner's
-# clock-to-output times when several corners are read.
+# One session a corner, because the fast and typical models take the slow
+# corner's minimum period of both clocks when all three are read (run 29).
 define handoff_model
 $(HANDOFF)/$(BLOCK)_$(1).lib: $(HANDOFF)/$(BLOCK).$(2).spef $(HANDOFF_WORK)/model.sdc flow/handoff_model.tcl $(HANDOFF_DB)
 	HANDOFF_CORNER=$(1) HANDOFF_SPEF=$$(abspath $$<) HANDOFF_MODEL_SDC=$$(abspath $(HANDOFF_WORK))/model.sdc \
