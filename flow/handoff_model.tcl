@@ -1,7 +1,7 @@
 source $env(FLOW_DIR)/$env(FLOW_BLOCK)/settings.tcl
 
-# One corner a session, because with several corners read the model of the
-# fast corner takes the slow clock-to-output times and hides hold misses.
+# One corner a session, because with all three read the fast and typical
+# models took the slow corner's minimum period of both clocks (run 29).
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set views {
   slow    {slow_1p08V_125C slow_1p08V_125C}

@@ -89,6 +89,7 @@ Run  Reached   Stage         WNS / TNS        Hold    Overflow  DRC  Area (um2) 
 Run 13 ran only the function checks, on the RTL of run 09 with a stronger testbench (`run 13 record`_).
 Run 21 ran no layout stage and measured the workload's power on the final base of run 19c (`run 21 record`_).
 Run 24 ran only the testbench, on the RTL of release 1.2 and on copies with single survivors of its mutant draw (`run 24 record`_).
+Run 29 ran no layout stage and wrote the hand-off timing models of run 26b again, one corner a session and all three in one, then compared the models with the sign-off again (`run 29 record`_).
 Run 25b kept no overflow figure. Runs 26b and 27c were also timed by the sign-off's slack check alone, with the same setup figures and hold of +0.120 ns in both (run 26 and run 27 records).
 
 .. _run 01 record: 01_first_layout.rst
@@ -116,3 +117,4 @@ Run 25b kept no overflow figure. Runs 26b and 27c were also timed by the sign-of
 .. _run 26 record: 26_hold_repair_on_extraction.rst
 .. _run 27 record: 27_clip_flags_by_their_leaves.rst
 .. _run 28 record: 28_signoff_release_1_3.rst
+.. _run 29 record: 29_timing_views_by_corner.rst
