@@ -5,25 +5,15 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # first placement, then chains stitched by the places it found
 global_placement -timing_driven -density $place_density -random_seed $place_seed
-
-# Spares go in at the places that the logic found, before the chains, so
-# that their flip-flops are stitched with the rest. They stay where they were
-# put through the second placement, and are legalized once with every cell.
-source $env(FLOW_DIR)/spares.tcl
-insert_spares $spare_sites $spare_mix $spare_cluster_anchor $spare_cluster_mix $chain_clock $reports/spares.rpt
-
 source $env(FLOW_DIR)/scan.tcl
 stitch_scan_chains $chain_count $chain_clock $register_chain_clock $synchronizer_first_stages $scan_output_gates \
   $reports/scan_chains.rpt
-hold_spares 1
 
 # a buffer at every port, which sign-off asks for between pin and logic
 buffer_ports -inputs -outputs
 
 # again with the chains, then buffer trees for scan_en and long nets
-set_spare_status FIRM
 global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed
-set_spare_status PLACED
 estimate_parasitics -placement
 
 # the test controls are constants in both modes, and repair leaves constant
@@ -35,6 +25,14 @@ foreach mode {shift func} {
 }
 repair_design
 source $env(FLOW_DIR)/ready_tree.tcl
+
+# Spares go in where the placed logic lies, once it no longer moves, so that
+# they take no room that the logic would have used. Their flip-flops join the
+# nearest chains, and detailed placement legalizes them with every cell.
+source $env(FLOW_DIR)/spares.tcl
+insert_spares $spare_sites $spare_mix $spare_cluster_anchor $spare_cluster_mix $chain_clock $reports/spares.rpt
+chain_spare_flops $chain_clock $scan_output_gates $reports/scan_chains.rpt
+hold_spares 1
 
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
   -corner slow > $reports/global_place_setup.rpt

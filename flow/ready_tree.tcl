@@ -94,7 +94,7 @@ foreach decoder [lsort -unique $decoders] {
       set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $ready_tree_buffer] $name]
       $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
       $buffer setPlacementStatus PLACED
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_net]
       [$buffer findITerm A] connect $output
       [$buffer findITerm X] connect $net
       foreach member $members {
@@ -112,3 +112,4 @@ foreach decoder [lsort -unique $decoders] {
   puts "$ready_tree_port: $decoder_name drives [llength $loads] loads through $level levels of buffers,\
     [llength $buffers] repair buffers removed"
 }
+global_connect

@@ -50,43 +50,48 @@ proc spare_tie {group kind x y} {
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   [$inst findITerm $pin] connect $net
   set spare_ties($key) [list $net 1]
   return $net
 }
 
 # The cells of a group sit side by side in rows centred on the group's
-# point, so that legalization moves them little. Flip-flops take D low and RESET_B
+# point, so that legalization moves them little. Rows are filled in
+# the mix's order and laid from the middle outward, so that the flip-flops,
+# the widest cells, lie nearest the point. Flip-flops take D low and RESET_B
 # high and the free core clock; scan stitching gives them SCE and SCD.
-proc add_spare_group {group mix x y clock_net} {
+proc add_spare_group {group mix x y row_width clock_net} {
   set db [ord::get_db]
   set block [ord::get_db_block]
-  set row_width 40.0
   set dbu [$block getDbUnitsPerMicron]
-  set cell_width 0
-  foreach {kind master count} $mix {
-    incr cell_width [expr {[[$db findMaster $master] getWidth] * $count}]
-  }
-  set rows [expr {int(ceil(double($cell_width) / ($row_width * $dbu)))}]
-  set x [expr {$x - round($row_width * $dbu / 2)}]
-  set y [expr {$y - $rows * round(3.78 * $dbu) / 2}]
+  set row_width [expr {round($row_width * $dbu)}]
+  set row_height [expr {round(3.78 * $dbu)}]
+
+  set rows {{}}
   set column 0
-  set row 0
-  set added {}
   foreach {kind master count} $mix {
+    set width [[$db findMaster $master] getWidth]
     for {set index 0} {$index < $count} {incr index} {
-      set inst [odb::dbInst_create $block [$db findMaster $master] spare_${group}_${kind}_$index]
-      set width [[$inst getMaster] getWidth]
-      if {$column + $width > $row_width * $dbu} {
+      if {$column + $width > $row_width} {
+        lappend rows {}
         set column 0
-        incr row
       }
-      set cell_x [expr {$x + $column}]
-      set cell_y [expr {$y + $row * round(3.78 * $dbu)}]
+      lset rows end [concat [lindex $rows end] [list [list $kind $master $index $column]]]
+      incr column $width
+    }
+  }
+
+  set added {}
+  for {set row 0} {$row < [llength $rows]} {incr row} {
+    set offset [expr {($row + 1) / 2 * ($row % 2 ? 1 : -1)}]
+    set cell_y [expr {$y + $offset * $row_height}]
+    foreach cell [lindex $rows $row] {
+      lassign $cell kind master index column
+      set inst [odb::dbInst_create $block [$db findMaster $master] spare_${group}_${kind}_$index]
+      set cell_x [expr {$x - $row_width / 2 + $column}]
       $inst setLocation $cell_x $cell_y
       $inst setPlacementStatus PLACED
-      incr column $width
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
         if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
@@ -167,7 +172,7 @@ proc insert_spares {sites mix cluster_anchor cluster_mix clock_port report} {
     foreach point [spare_points $insts $count] {
       lassign $point x y
       set group [format g%02d $index]
-      add_spare_group $group $mix $x $y $clock_net
+      add_spare_group $group $mix $x $y 40 $clock_net
       puts $out [format "%-6s %-12s %9.1f %9.1f" $group $unit [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
       incr index
     }
@@ -176,8 +181,12 @@ proc insert_spares {sites mix cluster_anchor cluster_mix clock_port report} {
   if {![llength $anchors]} {
     error "spare cluster: no cell matches $cluster_anchor"
   }
+  # the cluster's rows span the registers that it serves, so that every cell
+  # lies near one of them
   lassign [lindex [spare_points $anchors 1] 0] x y
-  add_spare_group regs $cluster_mix $x $y $clock_net
+  set xs [lsort -integer [lmap inst $anchors {lindex [$inst getLocation] 0}]]
+  set span [expr {([lindex $xs end] - [lindex $xs 0]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  add_spare_group regs $cluster_mix $x $y [expr {max(40.0, $span)}] $clock_net
   puts $out [format "%-6s %-12s %9.1f %9.1f" regs regs_cluster [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 
   set counts [dict create]
@@ -194,6 +203,100 @@ proc insert_spares {sites mix cluster_anchor cluster_mix clock_port report} {
   }
   puts $out "spare cells $total, tie cells [expr {[llength [spare_insts]] - $total}]"
   close $out
+  global_connect
   hold_spares 0
   puts "spare cells: $total"
 }
+
+# the pin that a chain's data reaches next behind a net, through repeaters, or
+# nothing where the net ends the chain at a scan output gate
+proc next_chain_pin {net gate_pattern} {
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD"} {
+        return $iterm
+      } elseif {$pin eq "A" && [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend nets [$output getNet]
+          }
+        }
+      } elseif {[string match $gate_pattern [$inst getName]]} {
+        return ""
+      }
+    }
+  }
+  return ""
+}
+
+# Each spare flip-flop joins the chain of the nearest register of the core
+# clock, right after it, and the chain report is traced again from the scan
+# inputs.
+proc chain_spare_flops {chain_clock gate_pattern report} {
+  set block [ord::get_db_block]
+  set scan_enable [[$block findBTerm scan_en] getNet]
+  set registers {}
+  foreach inst [$block getInsts] {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] &&
+        [clock_source [$inst findITerm CLK]] eq $chain_clock} {
+      lappend registers $inst
+    }
+  }
+  foreach spare [spare_insts] {
+    if {![is_spare_flop $spare]} {
+      continue
+    }
+    lassign [$spare getLocation] x y
+    set candidates {}
+    foreach register $registers {
+      lassign [$register getLocation] register_x register_y
+      lappend candidates [list [expr {abs($register_x - $x) + abs($register_y - $y)}] $register]
+    }
+    set next ""
+    foreach candidate [lsort -integer -index 0 $candidates] {
+      set next [next_chain_pin [[[lindex $candidate 1] findITerm Q] getNet] $gate_pattern]
+      if {$next ne ""} {
+        break
+      }
+    }
+    if {$next eq ""} {
+      error "no chain position for [$spare getName]"
+    }
+    set data [$next getNet]
+    $next disconnect
+    [$spare findITerm SCD] connect $data
+    [$spare findITerm SCE] connect $scan_enable
+    set net [odb::dbNet_create $block [$spare getName]_scan]
+    [$spare findITerm Q] connect $net
+    $next connect $net
+  }
+
+  set in [open $report]
+  set header [gets $in]
+  set chains {}
+  while {[gets $in line] >= 0} {
+    lappend chains [lrange $line 0 1]
+  }
+  close $in
+  set out [open $report w]
+  puts $out $header
+  foreach chain $chains {
+    lassign $chain index clock
+    set net [[$block findBTerm scan_in\[$index\]] getNet]
+    set length 0
+    set last ""
+    while {[set pin [next_chain_pin $net $gate_pattern]] ne ""} {
+      incr length
+      set last [$pin getInst]
+      set net [[$last findITerm Q] getNet]
+    }
+    puts $out [format "%-6d %-10s %7d  %s" $index $clock $length [$last getName]]
+  }
+  close $out
+}
+
