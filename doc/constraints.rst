@@ -44,7 +44,7 @@ scan shift         every port but the clocks, the resets, ``scan_en``  chain    
                    and ``test_mode``                                   clock
 =================  ==================================================  ==========  =========  ==========  ====
 
-``wgt_ready`` has the tightest inside budget. It is the one input that is not registered first, because it drives the load enable of the weight output register, so its 3.883 ns must cover the buffer tree to every enable pin of that register and of the skid buffer behind it.
+``wgt_ready`` has the tightest inside budget. It is the one input that is not registered first, because it drives the load enable of the weight output register, so its 3.883 ns must cover the buffer tree to every enable pin of that register and of the skid buffer behind it. The gate that decodes it drives its 76 loads through two levels of ``sg13g2_buf_4``, built at placement in place of the chain of single buffers that repair made for the fanout limit (1.55 ns at slow in run 26), and the tree's nets are kept out of later repairs.
 
 In ``shift`` the budget is a quarter of the 40 ns period on every synchronous port. Chains 0 to 14 and all capture and weight ports take ``clk_core``, while chain 15 and the register port take ``clk_reg``. The raw resets keep the bound of functional mode (see Resets).
 
