@@ -7,9 +7,13 @@ EQCHECK := eqcheck
 # every tool runs on exactly this many threads, so that runs repeat
 TOOL_THREADS := 6
 
+# options of laypnr's own that the flow's scripts take, where they are read
+LAYOUT_OPTIONS := tools/hooks/layout_options.tcl
+LAYOUT_SETUP += $(LAYOUT_OPTIONS)
+
 LAYPNR_RUN = FLOW_DIR=$(abspath flow) FLOW_BLOCK=$(BLOCK) FLOW_RESULTS=$(abspath $(RESULTS)) \
   FLOW_NETLIST=$(abspath $(RESULTS)/1_synth.v) FLOW_SDC=$(abspath $(SDC_FUNC)) FLOW_SDC_SHIFT=$(abspath $(SDC_SHIFT)) \
-  $(LAYPNR) -threads $(TOOL_THREADS) -no_splash -exit
+  FLOW_TOOL_OPTIONS=$(abspath $(LAYOUT_OPTIONS)) $(LAYPNR) -threads $(TOOL_THREADS) -no_splash -exit
 
 # the same command under a neutral name, for rules outside tools/
 LAYOUT_RUN = $(LAYPNR_RUN)
