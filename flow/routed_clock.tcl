@@ -376,7 +376,16 @@ read_extraction $results/$stage.spef
 remove_fillers
 set before [layout_state]
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_guard
+
+# The layout tool's repair also pads ends that already meet the margin, for
+# wires still to come, unless its options in tools/ say otherwise. Here no
+# wires are to come, and in run 26b that padding took 555 buffers for 11 ends
+# under the margin (run 30).
+set extracted_hold_options {}
+if {[info exists env(FLOW_TOOL_OPTIONS)]} {
+  source $env(FLOW_TOOL_OPTIONS)
+}
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_guard {*}$extracted_hold_options
 if {[reroute_changed $before $out "hold repair"]} {
   set stage 5_1_clock
 }
