@@ -9,6 +9,7 @@ proc replace_scan_flops {} {
       continue
     }
     set name [$inst getName]
+    set region [$inst getRegion]
     set connections {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -20,6 +21,9 @@ proc replace_scan_flops {} {
     set scan_inst [odb::dbInst_create $db_block [$db findMaster sg13g2_s$kind] $name]
     foreach {pin net} $connections {
       [$scan_inst findITerm $pin] connect $net
+    }
+    if {$region ne "NULL"} {
+      $region addInst $scan_inst
     }
     incr count
   }

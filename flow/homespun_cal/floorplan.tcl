@@ -81,6 +81,22 @@ for {set code 0} {$code < 4} {incr code} {
   place_sram $reference *u_correlator*g_bank?[expr {$code + 4}]?.u_ref* $x $lower_bottom MX
 }
 
+# The register file's read-data flops are held in the lane channel over the
+# west end of reference bank 7, beside their read mux. Left free, placement
+# put them by the bridge in the south strip, and the bound from the held
+# address then crossed the lower row twice, both times on a detour (run 31).
+set read_data_left [expr {$row_left + 3 * ($reference_width + $back_channel) - 30}]
+set read_data_bottom [expr {$lower_bottom + $reference_height + $macro_halo_y}]
+set read_data [odb::dbRegion_create $db_block read_data]
+odb::dbBox_create $read_data [expr {round($read_data_left * $dbu)}] [expr {round($read_data_bottom * $dbu)}] \
+  [expr {round(($read_data_left + 120) * $dbu)}] [expr {round(($read_data_bottom + 8 * 3.78) * $dbu)}]
+$read_data setRegionType INCLUSIVE
+foreach inst [$db_block getInsts] {
+  if {[string match {u_regs.access_rdata*} [$inst getName]]} {
+    $read_data addInst $inst
+  }
+}
+
 # pins: capture by its banks, weights east, the rest south
 set port0 [list $pair_channel(0) $pair_channel(1)]
 set port1 [list $pair_channel(2) $pair_channel(3)]
