@@ -251,6 +251,7 @@ Macros follow the data flow from west to east, and every pin edge faces the logi
 - Under the keep-out, flush with the east edge: the correction memory, R0, pins south toward the solver and the renormalizer, with a 60 um pin channel below it.
 - Southeast corner: the nominal-weight memory, MX, pins north, with the renormalizer between it, the correction memory and the ``wgt_`` pins on the east edge.
 - South strip of 200 um: register front end, crossing, sequencer, and the pins of the register port, clocks, resets and scan.
+- Over the west end of reference bank 7, in the lane channel: the register file's 32 read-data flip-flops (``access_rdata``), held in a placement region of 120 x 30 um beside their read mux. The bound from the held register address then crosses the lower row once, on the address, and the read data go down to the bridge on a path of a whole core period (run 31 record).
 
 Channels between facing pin edges are 60 um, between macro backs 20 um, and each macro has a halo of 4 um at the sides and 8 um at its top and bottom.
 
