@@ -2,14 +2,16 @@ Run 31: the register read path beside its mux
 =============================================
 
 The worst path of the shift mode at the slow corner is the bound of one core
-period (``set_max_delay 8.333 -ignore_clock_latency``, Homespun-CAL
-constraints, register crossing) from the held register address
+period (``set_max_delay 8.333 -ignore_clock_latency``, Timing constraints,
+section Register crossing) from the held register address
 ``u_bridge.held_addr`` through the address decode and the read mux of the
 register file to ``u_regs.access_rdata[1]``. It had +3.456 ns in the base of
 release 1.2 (the mode's worst then was +3.104 ns, at ``u_regs.irq_level``)
 and +1.381 ns in release 1.3 (runs 23, 26b and 28). The clip-status revision
 will add the decode of 0x009 to it. The functional mode times the same bound
-with the same slack, and its worst path lies elsewhere.
+with the same slack, and its worst path lies elsewhere. The shift mode keeps
+the bound on purpose, because the scan flops' checks on their data pins do
+not depend on the scan enable, and that has not changed since release 1.2.
 
 Cause
 -----
@@ -60,9 +62,9 @@ in the lane channel, over the west end of reference bank 7 (Homespun-CAL
 implementation plan, Floorplan). The read mux stays where placement puts it,
 beside them, and the data go down to ``held_rdata`` on a path of a whole core
 period. The swap to scan flops now keeps a flop's region. The bound itself is
-left as it is: the core reads the held address three core edges after the
-request reaches the synchronizer, so one period is the constraints' margin
-for the crossing, not the timing of the logic.
+left as it is. A held field has at least two core periods, and the second is
+the constraints' margin for the crossing (Timing constraints, section
+Register crossing), which a looser bound would spend.
 
 Three boxes were tried, all 30 um high over the lower row:
 
@@ -118,11 +120,16 @@ its last gate, an ``sg13g2_a21oi_1``, takes 1.52 ns to drive 0.112 pF down
 to it. The worst functional path is still the CORDIC's adder in the solver.
 The floorplan and GDS checks of the project passed on the final layout.
 
+The clip-handling revision was laid out on this base with ``make
+eco-layout``: 200 cells added and none moved, with +0.940 ns of setup and
++0.096 ns of hold in the flow's reports and +3.112 ns in the shift mode.
+
 Not checked
 -----------
 
 - The rest of the sign-off (DRC, LVS, power, IR drop, equivalence and the
-  others) and the project's other layout checks were not run on this layout.
+  others) and the project's other layout checks were not run on this layout,
+  nor any check of the revision beyond its flow reports.
 - The committed hand-off views were not made again, and no longer match the
   layout.
 - The decode of 0x009 was not added, so what it costs on this path is not
