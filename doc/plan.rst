@@ -267,7 +267,7 @@ Routing
 
 Signals are routed on Metal2 to Metal5 and clock nets on Metal3 to Metal5. The route stage routes the clock-tree database globally once and repairs slew, capacitance, setup and hold on the parasitics of those routes. Legalization then moves only what the repairs added, and only the nets it touches are routed again, so that the detailed router follows the routes that were timed. A second full global route puts the detours described below on other nets, and in run 08 that cost 0.27 ns of setup on the worst path.
 
-Hold is repaired with a margin of 0.1 ns at the clock tree stage, on the global routes, and once more on the extracted routes of the routed clock stage, because the global routes read the SRAM clock leads up to 0.1 ns longer than the extraction (run 25 record). Each of these repairs keeps 0.85 ns of setup slack on the paths that it pads, so that hold padding does not take a path below the setup slack that the release aims at. The last repair pads only the ends under the margin, because no wires are to come there, where the layout tool would otherwise pad every end up to about 0.07 ns above it (run 30 record).
+Hold is repaired with a margin of 0.1 ns at the clock tree stage, on the global routes, and once more on the extracted routes of the routed clock stage, because the global routes read the SRAM clock leads up to 0.1 ns longer than the extraction (run 25 record). Each of these repairs keeps 0.85 ns of setup slack on the paths that it pads, so that hold padding does not take a path below the setup slack that the release aims at. The last repair pads only the ends under the margin. Left to itself, the layout tool also pads ends up to about 0.07 ns above the margin, for wires still to come, and on extracted routes none are (run 30 record).
 
 The reference banks block Metal1 to Metal4, so a net that crosses a row of them passes through one of the 20 um channels between the banks' backs or goes round an end of the row. The grid generator adds a VDD and a VSS strap on TopMetal1 in each of these channels to feed the short rails there, with a 4 um via stack on every rail, which takes about half of the channel's width on Metal2 and Metal4. About 270 nets therefore run round a row end at more than twice their half-perimeter. The global router picks them by slack, and in run 11 each of them had at least 0.52 ns of setup slack.
 
