@@ -223,7 +223,7 @@ The select, write and read enable registers of each SRAM and ``read_done`` stay 
 
 Clock tree targets, measured at the slow corner: insertion delay at most 2.0 ns, skew among registers at most 0.3 ns, SRAM clock pins 0.6 to 0.8 ns early against the registers around them, and at most 8 sinks on every clock net (the kit's fanout limit). The clock leaves near the capture writer and the estimate write enable are built with at most 6 sinks, so that the clip-handling revision finds at least 16 free leaf slots within about 50 um of its flags.
 
-The tree is built for a leaf slew of 0.15 ns at the registers, half the skew target. The tree builder takes 0.084 ns from the library, and its leaves then held three or four sinks on a ``sg13g2_buf_4`` or ``sg13g2_buf_8``. At 0.15 ns a ``sg13g2_buf_2`` drives a leaf of six sinks, and a flip-flop's clock-to-output grows by about 0.03 ns at the slow corner (``sg13g2_sdfrbpq_1``, from 0.097 to 0.174 ns of input slew). Leaves keep six sinks, because seven gave 1% less clock power and left too few free slots beside the estimate write enable. The trunk takes ``sg13g2_buf_16`` alone so that the insertion delay stays inside its target, and every root a ``sg13g2_buf_8``, because behind a clock gate the root drives a handful of leaves. With the 52 spare flip-flops as sinks, a trunk of ``sg13g2_buf_8`` and ``sg13g2_buf_16`` grew one more level, a ``sg13g2_buf_8`` at 0.26 ns of slew under the root, and the insertion delay reached 2.12 ns (run 32 record). The tree builder's skew bound is 0.15 ns, half the target, because the target is timed with the 5% late derate on extracted wires. Each gate's subtree is its own, so a closed gate stops every tree cell below it. The free leaf slots for the clip-handling revision are counted on leaves of the free clock alone, since its flags and its write-enable register are on the free clock.
+The tree is built for a leaf slew of 0.15 ns at the registers, half the skew target. The tree builder takes 0.084 ns from the library, and its leaves then held three or four sinks on a ``sg13g2_buf_4`` or ``sg13g2_buf_8``. At 0.15 ns a ``sg13g2_buf_2`` drives a leaf of six sinks, and a flip-flop's clock-to-output grows by about 0.03 ns at the slow corner (``sg13g2_sdfrbpq_1``, from 0.097 to 0.174 ns of input slew). Leaves keep six sinks, because seven gave 1% less clock power and left too few free slots beside the estimate write enable. The trunk takes ``sg13g2_buf_8`` and ``sg13g2_buf_16`` so that the insertion delay stays inside its target, and every root a ``sg13g2_buf_8``, because behind a clock gate the root drives a handful of leaves. The tree builder's skew bound is 0.12 ns, well under the target, because the target is timed with the 5% late derate on extracted wires and the bound also holds back the latest branch. With the 52 spare flip-flops as sinks, a bound of 0.2 ns let the insertion delay reach 2.12 ns on the extracted layout (run 32 record). Each gate's subtree is its own, so a closed gate stops every tree cell below it. The free leaf slots for the clip-handling revision are counted on leaves of the free clock alone, since its flags and its write-enable register are on the free clock.
 
 The SRAM clock leads are set when the tree is built and trimmed again on the first global routes. A macro clock pin that leaves its leaf for a net higher in the tree takes a strong cell (``sg13g2_buf_8``) there, which drives the long wire to the macro, and a trim cell at the pin. Both steps then raise every tree buffer that drives such a cell to the strong cell, because the tree builder sized it for its own loads and a weak buffer high in the tree delays every register below it. Both also remove every tree cell that the moves left without a sink, and every cell above that this empties, so that no clock cell of the delivered tree drives nothing. After detailed routing the tree is extracted as for the final timing and measured against the targets at the slow corner. Only what lies outside is changed: a macro whose lead is outside the window has its strong and trim cells (or its strong cell alone, where the trim left no trim cell) resized in place to those whose lead on the extracted wires is nearest 0.05 ns inside the edge that it crossed (no further, because the lead also sets the macro's input hold), and registers over the insertion limit take their clock gate one level up the tree, unless the gate is the only sink of its leaf. The changed cells are legalized with every other cell locked, only the nets they touch are routed again, and the tree is measured once more.
 

@@ -242,16 +242,19 @@ for {set pass 0} {$pass <= 2} {incr pass} {
       puts $out [format "lead %s %.3f: no lead cells to resize" [$macro getName] $lead]
       continue
     }
+    # The strong cell keeps its size, because resizing it routes the tree net
+    # that it hangs from again: in run 32 a buf_16 there and the new route of
+    # that net took 0.16 ns from every register below it, and the lead of
+    # reference bank 6 fell from 0.806 to 0.438 ns on a detour.
     set was "[[$tap getMaster] getName] [[$trim getMaster] getName]"
-    lassign [retrim $macro $trim $tap $clock_lead_buffers $tap_drivers $aim] achieved tap_cell trim_cell
+    lassign [retrim $macro $trim $tap $clock_lead_buffers [list [[$tap getMaster] getName]] $aim] \
+      achieved tap_cell trim_cell
     puts $out [format "lead %s %.3f: %s to %s %s, %.3f on the old wires" [$macro getName] $lead $was \
       $tap_cell $trim_cell $achieved]
-    lappend cells $tap $trim
-    foreach inst [list $tap $trim] {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
-          lappend nets [$iterm getNet]
-        }
+    lappend cells $trim
+    foreach iterm [$trim getITerms] {
+      if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
       }
     }
   }

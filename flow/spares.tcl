@@ -181,12 +181,13 @@ proc insert_spares {sites mix cluster_anchor cluster_mix clock_port report} {
   if {![llength $anchors]} {
     error "spare cluster: no cell matches $cluster_anchor"
   }
-  # the cluster's rows span the registers that it serves, so that every cell
-  # lies near one of them
+  # The cluster's rows take three quarters of the span of the registers that
+  # it serves, so that every cell lies near one of them; at the whole span,
+  # legalization pushed the outer flip-flops past its ends.
   lassign [lindex [spare_points $anchors 1] 0] x y
   set xs [lsort -integer [lmap inst $anchors {lindex [$inst getLocation] 0}]]
   set span [expr {([lindex $xs end] - [lindex $xs 0]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-  add_spare_group regs $cluster_mix $x $y [expr {max(40.0, $span)}] $clock_net
+  add_spare_group regs $cluster_mix $x $y [expr {max(40.0, 0.75 * $span)}] $clock_net
   puts $out [format "%-6s %-12s %9.1f %9.1f" regs regs_cluster [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 
   set counts [dict create]
