@@ -233,3 +233,43 @@ After release 1.2 the SRAM wrappers' address and write-data registers were gated
      - serious
      - The wrappers are the only files that changed, so each is proved alone against its release 1.2 form, where the conditions can be written as assertions and the induction closes (implementation plan, SRAM pin gates). The whole-block proof stays as ``make gating-proof``, listed in ``signoff/pending`` as undecided, and out of continuous integration, whose steps must end. What only it would show, that no output other than ``reg_rdata`` uses read data before a macro's first read, rests on the testbench.
      - ``make wrapper-proof``, all four sizes proved by induction in about 6 s; ``make wrapper-proof-bad``, the reference-bank wrapper that misses the reads of odd addresses fails at step 2; ``make gating-proof``, INCONCLUSIVE, open
+
+Spare cells and the metal-only change
+-------------------------------------
+
+Release 1.4 places spare cells in the base and builds a clip-status revision on the routed clip-handling revision by rewiring spares alone (implementation plan, Spare cells; Homespun-CAL clip-status revision). The plan of that change was worked through ordinary operation, limits and mode changes, and the budgets: the crossing of the new control bit, the register read staying in the core domain, the copy taken at pass start (also on the continuous restart), aborts, the first pass after reset, the scan chains with a spare flip-flop used, the frozen keep list, cell count, utilization and the slew of an unbuffered flag net gave no fault. The cases below were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - T1
+     - ``cal_regs`` loads every CTRL field on each CTRL write, and firmware writes whole words. With a bit that keeps the clipped estimates at 1 after reset, the clip run's CTRL write of CONTINUOUS alone cleared it, and the clipped estimates were written.
+     - serious
+     - The bit is ``CTRL[3]`` ``CLIP_WRITE``, reset 0, where 0 keeps the clip-handling behaviour, so firmware that does not know it keeps that behaviour.
+     - the clip-handling revision's nine runs, the clip run among them, pass unchanged on the clip-status revision but for the registers run's map (``make eco2-sim``); ``+test=clip_status`` record 0 writes CTRL whole with bit 3 at 0 and keeps the clipped subband, record 1 writes bit 3 at 1 and gets the base's estimates
+   * - T2
+     - ``dont_touch`` on the spare flip-flops stops the tree builder, which cannot connect the clock pin of a ``dont_touch`` cell, so they could not become sinks of free-clock leaves.
+     - serious
+     - ``dont_touch`` stays on the spare gates and ties. The spare flip-flops are placement-locked and ``dont_touch`` in every stage but the tree builder, which builds them into free-clock leaves.
+     - the base's clock tree stage builds with all 52 spare flip-flops as sinks; the clock check counts them on the free clock in every scene (``make check-clock``), and fails on a report with one of them behind a gate (``make signoff-checks-bad``)
+   * - T3
+     - The read data needs 17 AND-OR terms and a select with 17 loads. A group holds about three such cells, and the register file's share of the logic gave it about one group, so the terms would have come from groups hundreds of microns away and added 0.5 to 1 ns to the worst shift path.
+     - serious
+     - The register file gets a cluster of its own by ``access_rdata`` (18 flip-flops, 20 ``mux2``, 20 ``a22oi``, 4 ``buf_4``), and ``a22oi`` joins every group.
+     - ``make spare-report``: the cluster holds its minimum of each type within 50 um of ``access_rdata``, and the report fails on a copy short of one type (``make spare-report-bad``); the metal-only change takes the read data's terms from the cluster alone
+   * - T4
+     - The flags clear on the continuous restart, the cycle after DONE, while the interrupt reaches firmware a few register cycles later, so a read of the live flags after DONE returned the next pass's flags.
+     - serious
+     - ``CLIP`` holds copies of the flags loaded when a pass ends (DONE, frame error or abort), 16 more flip-flops in the register file's cluster.
+     - ``+test=clip_status`` records 4 and 5 read ``CLIP`` after DONE of a continuous pass whose successor clips differently, record 6 after an abort, record 7 after a frame error
+   * - T5
+     - The 16 flag nets run 0.5 to 1.2 mm to spare inputs, beyond what the kit's cumulative antenna ratio allows before the driver joins. The route stage mends such nets with diodes, which here would be added cells and break the frozen placement and base layers.
+     - serious
+     - Two antenna diodes in every spare group, wired by the change script where a layer change does not clear the miss.
+     - the sign-off's antenna and frozen checks on the clip-status revision

@@ -215,6 +215,9 @@ def check(args):
     return 1 if faults else 0
 
 
+MAX_CHAIN = 500
+
+
 def check_chains(design, settings, report=None):
     faults = []
     reported = {}
@@ -243,6 +246,7 @@ def check_chains(design, settings, report=None):
         return None
 
     lengths = {}
+    spares = {}
     count = int(settings["chain_count"]) + 1
     for chain in range(count):
         port = f"scan_in[{chain}]"
@@ -258,6 +262,8 @@ def check_chains(design, settings, report=None):
             if len(flops) != 1:
                 break
             length += 1
+            if flops[0].startswith("spare_"):
+                spares[chain] = spares.get(chain, 0) + 1
             clocks.add(clock_of(flops[0]))
             net = pins_of.get((flops[0], "Q"))
         lengths[chain] = length
@@ -268,14 +274,22 @@ def check_chains(design, settings, report=None):
         if length == 0 or clocks != {wanted}:
             faults.append(f"chain {chain} is not all in {wanted}")
     # A revision adds its flops to the nearest chains, which are then held to
-    # the lengths of the flow's report instead of the stitcher's balance.
-    core_lengths = [lengths[chain] for chain in range(count - 1)]
+    # the lengths of the flow's report instead of the stitcher's balance. The
+    # spare flip-flops join the nearest chains after stitching, so the balance
+    # is that of the chains without them, and no chain may pass the plan's 500.
+    core_lengths = [lengths[chain] - spares.get(chain, 0) for chain in range(count - 1)]
     if report:
         for chain, length in lengths.items():
             if reported.get(chain) != length:
                 faults.append(f"chain {chain} holds {length} flops, the report {report} gives {reported.get(chain)}")
     elif max(core_lengths) - min(core_lengths) > 1:
-        faults.append(f"core chains unbalanced, {min(core_lengths)} to {max(core_lengths)} flops")
+        faults.append(f"core chains unbalanced without their spare flip-flops, {min(core_lengths)} to "
+                      f"{max(core_lengths)} flops")
+    for chain, length in lengths.items():
+        if length > MAX_CHAIN:
+            faults.append(f"chain {chain} holds {length} flops, over {MAX_CHAIN}")
+    if spares:
+        print(f"spare flip-flops in chains: {sum(spares.values())}")
     flops = sum(1 for c in design["components"].values() if re.match(r"sg13g2_s?dfrbp", c["master"]))
     if sum(lengths.values()) != flops:
         faults.append(f"chains hold {sum(lengths.values())} of {flops} flip-flops")

@@ -32,6 +32,11 @@ def doctor(text, die_width, die_height):
     text, count = re.subn(r"(^SPECIALNETS .*?\+ ROUTED )", r"\1TopMetal2 2000 + SHAPE STRIPE ( 10000 20000 ) ( 500000 20000 )\n      NEW ",
                           text, count=1, flags=re.S | re.M)
     faults.append(("on TopMetal2", count))
+
+    # the spare flip-flops renamed as ordinary ones, so that the chains that
+    # took them are longer than the stitcher's balance allows
+    text, count = re.subn(r"\bspare_(g\d\d|regs)_dff_", r"extra_\1_dff_", text)
+    faults.append(("core chains unbalanced", min(count, 1)))
     return text, faults
 
 
