@@ -21,6 +21,7 @@ include tools/sim.mk
 include tools/checks.mk
 include flow/signoff.mk
 include tools/eco.mk
+include tools/eco2_layout.mk
 include tools/handoff.mk
 include tools/mutant_proof.mk
 include tools/power.mk

@@ -1,0 +1,101 @@
+// The clip-status revision as a change on the routed clip-handling revision. Every input is a
+// register output or a pin net of that layout, named in clip_status_taps.txt, and every output
+// drives pins there, so the change maps onto spare cells alone.
+module clip_status_change (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        access_req,
+  input  logic        access_write,
+  input  logic [11:0] access_addr,
+  input  logic        access_wdata_3,
+  input  logic        code_pending,
+  input  logic        code_ack,
+  input  logic        nominal_pending,
+  input  logic        nominal_ack,
+  input  logic        correction_pending,
+  input  logic        correction_ack,
+
+  input  logic        pass_start,
+  input  logic        done_pulse,
+  input  logic        error_pulse,
+  input  logic        aborted_pulse,
+  input  logic [15:0] clip_flags,
+  input  logic        write_clipped,
+
+  input  logic [15:0] rdata_before,
+  output logic [15:0] rdata_after,
+  output logic        write_kept
+);
+
+  // decode of CTRL and CLIP
+  logic high_zero;
+  logic window_ack;
+  logic select_ctrl;
+  logic select_clip;
+  logic ctrl_load;
+
+  assign high_zero = access_addr[11:4] == 8'd0 && !access_addr[2] && !access_addr[1];
+  assign window_ack = (code_pending & code_ack) | (nominal_pending & nominal_ack) | (correction_pending & correction_ack);
+  assign select_ctrl = high_zero && !access_addr[3] && !access_addr[0];
+  assign select_clip = high_zero && access_addr[3] && access_addr[0];
+  assign ctrl_load = access_req & access_write & select_ctrl;
+
+  // CLIP_WRITE, its copy for the pass, and the flags of the last pass
+  logic ctrl_clip_write;
+  logic cfg_clip_write;
+  logic [15:0] clip_status;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctrl_clip_write <= 1'b0;
+    end else if (ctrl_load) begin
+      ctrl_clip_write <= access_wdata_3;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_clip_write <= 1'b0;
+    end else if (pass_start) begin
+      cfg_clip_write <= ctrl_clip_write;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clip_status <= '0;
+    end else if (done_pulse || error_pulse || aborted_pulse) begin
+      clip_status <= clip_flags;
+    end
+  end
+
+  // The read data of CTRL[3] and of CLIP is zero in the clip-handling revision, so each term
+  // is one mux2 between the old data and the register. They are written as cells, because
+  // synthesis merges the two terms of bit 3 into kinds that the register file's cluster lacks.
+  logic select_ctrl_read;
+  logic select_clip_read;
+  logic ctrl_term;
+
+  assign select_ctrl_read = select_ctrl & ~window_ack;
+  assign select_clip_read = select_clip & ~window_ack;
+
+  sg13g2_mux2_1 u_ctrl_term (
+    .A0(rdata_before[3]),
+    .A1(ctrl_clip_write),
+    .S(select_ctrl_read),
+    .X(ctrl_term)
+  );
+
+  for (genvar index = 0; index < 16; index++) begin : g_clip_term
+    sg13g2_mux2_1 u_term (
+      .A0(index == 3 ? ctrl_term : rdata_before[index]),
+      .A1(clip_status[index]),
+      .S(select_clip_read),
+      .X(rdata_after[index])
+    );
+  end
+
+  assign write_kept = write_clipped & ~cfg_clip_write;
+
+endmodule

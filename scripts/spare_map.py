@@ -1,0 +1,489 @@
+#!/usr/bin/env python3
+"""Maps the synthesized change of a metal-only revision onto the free spare cells of a
+routed DEF, and writes the edits that the layout change applies."""
+import argparse
+import re
+import sys
+
+KINDS = {
+    "sg13g2_dfrbpq_1": "dff", "sg13g2_sdfrbpq_1": "dff", "sg13g2_nand2_1": "nand2", "sg13g2_nor2_1": "nor2",
+    "sg13g2_and2_1": "and2", "sg13g2_or2_1": "or2", "sg13g2_inv_1": "inv", "sg13g2_mux2_1": "mux2",
+    "sg13g2_xor2_1": "xor2", "sg13g2_a21oi_1": "a21oi", "sg13g2_a22oi_1": "a22oi", "sg13g2_o21ai_1": "o21ai",
+    "sg13g2_buf_4": "buf4", "sg13g2_dlygate4sd3_1": "delay", "sg13g2_antennanp": "diode",
+}
+OUTPUTS = {"X", "Y", "Q", "L_HI", "L_LO"}
+MASTERS = {"buf4": "sg13g2_buf_4", "and2": "sg13g2_and2_1", "or2": "sg13g2_or2_1", "delay": "sg13g2_dlygate4sd3_1"}
+SPARE = re.compile(r"^spare_(g\d+|regs)_([a-z0-9]+)_(\d+)$")
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def register_name(name):
+    return plain(name).split("$")[0]
+
+
+def read_def(path):
+    text = open(path).read()
+    components = {}
+    block = text[text.index("\nCOMPONENTS"):text.index("\nEND COMPONENTS")]
+    for name, master, x, y in re.findall(r"^\s*- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \)",
+                                         block, re.M):
+        components[plain(name)] = (master, int(x), int(y))
+    nets = {}
+    pins = {}
+    block = text[text.index("\nNETS"):text.index("\nEND NETS")]
+    for entry in block.split(";\n"):
+        match = re.match(r"\s*- (\S+)((?:\s*\( [^)]*\))*)", entry)
+        if not match:
+            continue
+        name = plain(match.group(1))
+        connections = []
+        for inst, pin in re.findall(r"\( (\S+) (\S+) \)", match.group(2)):
+            connections.append((plain(inst), pin))
+            if inst != "PIN":
+                pins[(plain(inst), pin)] = name
+        nets[name] = connections
+    return components, nets, pins
+
+
+def read_netlist(path):
+    text = open(path).read()
+    ports = {}
+    for direction, width, names in re.findall(r"^\s*(input|output)\s+(\[\d+:\d+\])?\s*([^;]+);", text, re.M):
+        for name in names.split(","):
+            name = name.strip()
+            if width:
+                high, low = map(int, width[1:-1].split(":"))
+                for index in range(low, high + 1):
+                    ports[f"{name}[{index}]"] = direction
+            else:
+                ports[name] = direction
+    cells = {}
+    for master, name, body in re.findall(r"^\s*(sg13g2_\w+)\s+(\\\S+|\S+)\s*\(([^;]*)\);", text, re.M):
+        connections = {}
+        for pin, net in re.findall(r"\.(\w+)\(\s*([^()\s]+(?:\s*\[\d+\])?)\s*\)", body):
+            connections[pin] = plain(net).replace(" ", "")
+        cells[plain(name)] = (master, connections)
+    assigns = re.findall(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", text, re.M)
+    return ports, cells, assigns
+
+
+def read_taps(path, ports):
+    taps = {}
+    for line in open(path):
+        line = line.split("#")[0].split()
+        if not line:
+            continue
+        port, kind, target = line[:3]
+        reach = float(line[3]) if len(line) > 3 else None
+        if "[*]" in port:
+            base = port[:-3]
+            indexes = [name[len(base) + 1:-1] for name in ports if name.startswith(base + "[")]
+            for index in indexes:
+                taps[f"{base}[{index}]"] = (kind, target.replace("[*]", f"[{index}]"), reach)
+        else:
+            taps[port] = (kind, target, reach)
+    missing = [port for port in ports if port not in taps]
+    if missing:
+        sys.exit(f"FAIL  no tap for change ports {', '.join(missing)}")
+    return taps
+
+
+def read_data_cells(cells, change_nets, ports, inputs, outputs):
+    """Cells on a path from the old read data to the new, without the registers."""
+    def reach(starts, forward):
+        seen = set()
+        nets = list(starts)
+        while nets:
+            net = nets.pop()
+            for cell, pin in change_nets.get(net, []):
+                master, connections = cells[cell]
+                if (pin in OUTPUTS) == forward or cell in seen or KINDS[master] == "dff":
+                    continue
+                seen.add(cell)
+                nets += [other for other_pin, other in connections.items() if (other_pin in OUTPUTS) == forward]
+        return seen
+    found = reach([port for port in ports if port.startswith(outputs + "[")], False) & \
+        reach([port for port in ports if port.startswith(inputs + "[")], True)
+    if not found:
+        sys.exit(f"FAIL  no cell of the change lies between {inputs} and {outputs}")
+    return sorted(found)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--change", required=True)
+    parser.add_argument("--taps", required=True)
+    parser.add_argument("--edits", required=True)
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--cluster", default="regs", help="group name of the register file's cluster")
+    parser.add_argument("--cluster-inputs", default="rdata_before", help="old read data, into the cluster's cells")
+    parser.add_argument("--cluster-outputs", default="rdata_after", help="new read data, out of the cluster's cells")
+    parser.add_argument("--prefix", default="clip_status")
+    parser.add_argument("--reach", type=float, default=800.0, help="longest span in um that a cell drives unrepeated")
+    parser.add_argument("--fanout", type=int, default=8, help="the library's fanout limit")
+    args = parser.parse_args()
+
+    components, nets, pins = read_def(args.def_file)
+    ports, cells, assigns = read_netlist(args.change)
+    if assigns:
+        sys.exit(f"FAIL  the change netlist joins nets by assign ({assigns[0][0]}), which no spare can carry")
+    taps = read_taps(args.taps, ports)
+
+    registers = {}
+    for name, (master, x, y) in components.items():
+        if "dfrbp" in master and not SPARE.match(name):
+            registers[register_name(name)] = name
+
+    def driver(net):
+        for inst, pin in nets.get(net, []):
+            if pin in OUTPUTS and inst != "PIN":
+                return inst, pin
+        return None
+
+    # free spares by kind
+    spares = {}
+    for name, (master, x, y) in components.items():
+        match = SPARE.match(name)
+        if not match:
+            continue
+        group, kind = match.group(1), match.group(2)
+        if kind == "dff":
+            found = driver(pins.get((name, "D"), ""))
+            free = found is not None and components[found[0]][0] == "sg13g2_tielo"
+        elif kind == "diode":
+            free = not any((name, pin) in pins for pin in ("DIODE", "A"))
+        elif kind in ("tielo", "tiehi"):
+            continue
+        else:
+            free = not any((name, pin) in pins and len(nets[pins[(name, pin)]]) > 1 for pin in OUTPUTS)
+        if free:
+            spares.setdefault(kind, []).append((name, group, x / 1000.0, y / 1000.0))
+
+    # nets of the change, the layout net of each input port and the pins of each output port
+    def location(inst):
+        master, x, y = components[inst]
+        return x / 1000.0, y / 1000.0
+
+    port_net = {}
+    port_points = {}
+    port_pins = {}
+    reset_port = None
+    for port, direction in ports.items():
+        kind, target, reach = taps[port]
+        if kind == "clock":
+            continue
+        if kind == "reset":
+            reset_port = (port, target)
+            continue
+        if kind in ("register", "loads"):
+            if target not in registers:
+                sys.exit(f"FAIL  {port}: no register {target} in {args.def_file}")
+            inst = registers[target]
+            net = pins[(inst, "Q")]
+            if kind == "register":
+                port_net[port] = net
+                port_points[port] = [location(inst)]
+                if len(nets[net]) - 1 >= args.fanout:
+                    copies = [(load, pins.get((load, "X"))) for load, pin in nets[net]
+                              if load != "PIN" and components[load][0].startswith("sg13g2_buf_")]
+                    copies = [(load, copy) for load, copy in copies if copy and len(nets[copy]) - 1 < args.fanout]
+                    if copies:
+                        load, copy = min(copies, key=lambda item: len(nets[item[1]]))
+                        port_net[port] = copy
+                        port_points[port] = [location(load)]
+            else:
+                moved = [(load, pin) for load, pin in nets[net] if load != inst and pin != "SCD" and load != "PIN"]
+                if not moved:
+                    sys.exit(f"FAIL  {port}: {target} drives nothing but the scan chain")
+                port_pins[port] = moved
+                port_points[port] = [location(load) for load, pin in moved]
+        elif kind in ("data", "drive"):
+            if target not in registers:
+                sys.exit(f"FAIL  {port}: no register {target} in {args.def_file}")
+            inst = registers[target]
+            if kind == "data":
+                port_net[port] = pins[(inst, "D")]
+                found = driver(port_net[port])
+                port_points[port] = [location(found[0]) if found else location(inst)]
+            else:
+                port_pins[port] = [(inst, "D")]
+                port_points[port] = [location(inst)]
+        else:
+            sys.exit(f"FAIL  {port}: unknown tap kind {kind}")
+
+    # cells of the change, and where each wants to be
+    change_nets = {}
+    for name, (master, connections) in cells.items():
+        if master not in KINDS:
+            sys.exit(f"FAIL  {name}: {master} is no spare kind")
+        for pin, net in connections.items():
+            change_nets.setdefault(net, []).append((name, pin))
+
+    fixed = {}
+    for net, members in change_nets.items():
+        if net in port_points:
+            fixed[net] = port_points[net]
+    all_points = [point for points in fixed.values() for point in points]
+    middle = (sum(p[0] for p in all_points) / len(all_points), sum(p[1] for p in all_points) / len(all_points))
+    place = {name: middle for name in cells}
+    assigned = {}
+
+    def settle(rounds=60):
+        for _ in range(rounds):
+            for name, (master, connections) in cells.items():
+                if name in assigned:
+                    continue
+                xs, ys = [], []
+                for pin, net in connections.items():
+                    if KINDS[master] == "dff" and pin in ("CLK", "RESET_B"):
+                        continue
+                    for point in fixed.get(net, []):
+                        xs.append(point[0])
+                        ys.append(point[1])
+                    for other, other_pin in change_nets[net]:
+                        if other != name:
+                            xs.append(place[other][0])
+                            ys.append(place[other][1])
+                if xs:
+                    place[name] = (sum(xs) / len(xs), sum(ys) / len(ys))
+
+    def neighbours(name):
+        points = []
+        master, connections = cells[name]
+        for pin, net in connections.items():
+            if KINDS[master] == "dff" and pin in ("CLK", "RESET_B"):
+                continue
+            points += fixed.get(net, [])
+            points += [place[other] for other, other_pin in change_nets[net] if other != name]
+        return points
+
+    def take(name, only_group=None):
+        kind = KINDS[cells[name][0]]
+        x, y = place[name]
+        choices = [spare for spare in spares.get(kind, []) if only_group is None or spare[1] == only_group]
+        if not choices:
+            where = f" in group {only_group}" if only_group else ""
+            sys.exit(f"FAIL  no free {kind} spare{where} for {name}")
+        points = neighbours(name)
+        best = min(choices, key=lambda spare: (sum(abs(spare[2] - px) + abs(spare[3] - py) for px, py in points),
+                                               spare[0]))
+        spares[kind].remove(best)
+        assigned[name] = (best, abs(best[2] - x) + abs(best[3] - y))
+        place[name] = (best[2], best[3])
+
+    # A tap on a path without slack keeps the nearest repeater for itself before any cell is
+    # placed, because the decode's gates otherwise take every spare around the register.
+    reserved = {}
+    for port in sorted(ports):
+        if ports[port] == "input" and port in port_points and taps[port][2] is not None:
+            source = port_points[port][0]
+            options = [(abs(spare[2] - source[0]) + abs(spare[3] - source[1]) + (0 if kind == "buf4" else 10), kind, spare)
+                       for kind in ("buf4", "and2", "or2") for spare in spares.get(kind, [])]
+            if options:
+                out, kind, spare = min(options)
+                spares[kind].remove(spare)
+                reserved[port] = (kind, spare)
+
+    # the read data's terms and the flip-flops from the cluster first, then the rest, each where
+    # the cells already taken pull it
+    settle()
+    for name in read_data_cells(cells, change_nets, ports, args.cluster_inputs, args.cluster_outputs):
+        take(name, args.cluster)
+    settle()
+    for name in sorted(cells, key=lambda cell: place[cell][1]):
+        if KINDS[cells[name][0]] == "dff" and name not in assigned:
+            take(name, args.cluster)
+    settle()
+    # then the cell with the most neighbours already in place, where each spare that it could
+    # take is judged by its wire to all of them
+    def settled(name):
+        master, connections = cells[name]
+        count = 0
+        for pin, net in connections.items():
+            count += len(fixed.get(net, [])) + sum(1 for other, _ in change_nets[net] if other in assigned)
+        return count
+
+    while len(assigned) < len(cells):
+        settle(20)
+        left = [name for name in cells if name not in assigned]
+        take(max(left, key=lambda name: (settled(name), name)))
+
+    # Long nets get spare repeaters, because a spare of drive 1 at the end of a millimetre of
+    # wire breaks the slew limit. A buf4 is taken where one is free, an and2 or or2 with its
+    # inputs joined where none is.
+    repeaters = 0
+    def point_of(cell):
+        return assigned[cell][0][2], assigned[cell][0][3]
+
+    def repeat(net, source, depth, existing=0, reach=None):
+        nonlocal repeaters
+        loads = [(cell, pin) for cell, pin in change_nets.get(net, []) if pin not in OUTPUTS]
+        far = [(cell, pin) for cell, pin in loads
+               if abs(point_of(cell)[0] - source[0]) + abs(point_of(cell)[1] - source[1]) > (reach or args.reach)]
+        if existing + len(loads) > args.fanout:
+            far = loads
+        if not far or depth > 6:
+            return
+        if reach is not None and depth == 0:
+            if net in reserved:
+                kind, spare = reserved.pop(net)
+                spares[kind].append(spare)
+                branch = split(net, far, kind, spare)
+                repeat(branch, (spare[2], spare[3]), depth + 1)
+            return
+        centre = (sum(point_of(c)[0] for c, p in far) / len(far), sum(point_of(c)[1] for c, p in far) / len(far))
+        best = None
+        for kind in ("buf4", "and2", "or2"):
+            for spare in spares.get(kind, []):
+                out = abs(spare[2] - source[0]) + abs(spare[3] - source[1])
+                cost = out + abs(spare[2] - centre[0]) + abs(spare[3] - centre[1]) + (0 if kind == "buf4" else 200)
+                cost += max(0.0, out - args.reach) * 4
+                if best is None or cost < best[0]:
+                    best = (cost, kind, spare)
+        if best is None:
+            return
+        cost, kind, spare = best
+        before = abs(source[0] - centre[0]) + abs(source[1] - centre[1])
+        near_source = kind == "buf4" and depth == 0 and \
+            abs(spare[2] - source[0]) + abs(spare[3] - source[1]) <= args.reach / 4
+        if not near_source and abs(spare[2] - centre[0]) + abs(spare[3] - centre[1]) > before - args.reach / 4:
+            return
+        branch = split(net, far, kind, spare)
+        repeat(branch, (spare[2], spare[3]), depth + 1)
+
+    def split(net, far, kind, spare):
+        nonlocal repeaters
+        spares[kind].remove(spare)
+        name = f"repeater_{repeaters}"
+        repeaters += 1
+        branch = f"{net}_repeated_{repeaters}"
+        inputs = {"A": net} if kind in ("buf4", "delay") else {"A": net, "B": net}
+        cells[name] = (MASTERS[kind], dict(inputs, X=branch))
+        assigned[name] = (spare, 0.0)
+        change_nets[branch] = [(name, "X")]
+        for cell, pin in far:
+            cells[cell][1][pin] = branch
+            change_nets[net].remove((cell, pin))
+            change_nets[branch].append((cell, pin))
+        change_nets[net] += [(name, pin) for pin in inputs]
+        return branch
+
+    # A tapped net already at the fanout limit gets a repeater beside its driver, which takes
+    # the change's loads and the net's scan load, so the net keeps its count.
+    moved_existing = []
+    for net in list(change_nets):
+        existing = 0
+        reach = None
+        if net in port_points and ports.get(net) == "input":
+            source = port_points[net][0]
+            existing = len(nets[port_net[net]]) - 1
+            reach = taps[net][2]
+            if existing >= args.fanout:
+                # a buffer or delay cell, which the chain trace follows
+                options = [(abs(spare[2] - source[0]) + abs(spare[3] - source[1]) + (0 if kind == "buf4" else 20), kind, spare)
+                           for kind in ("buf4", "delay") for spare in spares.get(kind, [])]
+                if not options:
+                    sys.exit(f"FAIL  {net}: {port_net[net]} is at the fanout limit and no spare repeater is left")
+                out, kind, spare = min(options)
+                loads = [(cell, pin) for cell, pin in change_nets[net] if pin not in OUTPUTS]
+                branch = split(net, loads, kind, spare)
+                others = [(inst, pin) for inst, pin in nets[port_net[net]] if inst != "PIN" and pin not in OUTPUTS]
+                scan = [(inst, pin) for inst, pin in others if pin == "SCD"]
+                chosen = scan[0] if scan else max(others, key=lambda item: abs(location(item[0])[0] - source[0])
+                                                  + abs(location(item[0])[1] - source[1]))
+                moved_existing.append((chosen, branch))
+                repeat(branch, (spare[2], spare[3]), 1)
+                continue
+        else:
+            drivers = [cell for cell, pin in change_nets[net] if pin in OUTPUTS]
+            if not drivers:
+                continue
+            source = point_of(drivers[0])
+        repeat(net, source, 0, existing, reach)
+
+    for kind, spare in reserved.values():
+        spares[kind].append(spare)
+
+    # reset nets of registers of the named unit that have room under the fanout limit
+    resets = []
+    if reset_port:
+        pattern = re.compile("|".join(re.escape(item).replace(r"\*", ".*") for item in reset_port[1].split(",")) + "$")
+        seen = set()
+        for register, inst in registers.items():
+            if pattern.match(register) and (inst, "RESET_B") in pins:
+                net = pins[(inst, "RESET_B")]
+                if net not in seen and driver(net) and components[driver(net)[0]][0] not in ("sg13g2_tiehi",):
+                    seen.add(net)
+                    resets.append([net, len(nets[net]) - 1, location(driver(net)[0])])
+
+    # the edits, in layout names
+    edits = []
+    new_nets = {}
+
+    def layout_net(net):
+        if net in port_net:
+            return port_net[net]
+        if net not in new_nets:
+            for name, (master, connections) in cells.items():
+                if KINDS[master] == "dff" and connections.get("Q") == net:
+                    new_nets[net] = pins.get((assigned[name][0][0], "Q"))
+                    if new_nets[net] is None:
+                        sys.exit(f"FAIL  spare {assigned[name][0][0]} has no net on Q")
+                    return new_nets[net]
+            new_nets[net] = f"{args.prefix}_" + re.sub(r"[^A-Za-z0-9]+", "_", net).strip("_")
+            edits.append(f"net {new_nets[net]}")
+        return new_nets[net]
+
+    for name in sorted(cells):
+        master, connections = cells[name]
+        spare = assigned[name][0][0]
+        for pin, net in sorted(connections.items()):
+            if pin == "CLK":
+                if taps.get(net, ("",))[0] != "clock":
+                    sys.exit(f"FAIL  {name}: clock pin on {net}, which is no clock tap")
+                continue
+            if pin == "RESET_B":
+                if reset_port is None or net != reset_port[0]:
+                    sys.exit(f"FAIL  {name}: reset pin on {net}, which is no reset tap")
+                x, y = assigned[name][0][2], assigned[name][0][3]
+                open_nets = [entry for entry in resets if entry[1] < 8]
+                if not open_nets:
+                    sys.exit("FAIL  no reset net with room under the fanout limit")
+                best = min(open_nets, key=lambda entry: abs(entry[2][0] - x) + abs(entry[2][1] - y))
+                best[1] += 1
+                edits.append(f"connect {spare} RESET_B {best[0]}")
+                continue
+            if KINDS[master] == "dff" and pin == "Q":
+                layout_net(net)
+                continue
+            edits.append(f"connect {spare} {pin} {layout_net(net)}")
+    for port, moved in port_pins.items():
+        for inst, pin in moved:
+            edits.append(f"connect {inst} {pin} {layout_net(port)}")
+    for (inst, pin), branch in moved_existing:
+        edits.append(f"connect {inst} {pin} {layout_net(branch)}")
+
+    with open(args.edits, "w") as out:
+        out.write("\n".join(edits) + "\n")
+    with open(args.report, "w") as out:
+        out.write(f"{'change cell':<28} {'kind':<6} {'spare':<24} {'x_um':>9} {'y_um':>9} {'off_um':>8}\n")
+        for name in sorted(assigned, key=lambda cell: (KINDS[cells[cell][0]], cell)):
+            spare, distance = assigned[name]
+            out.write(f"{name:<28} {KINDS[cells[name][0]]:<6} {spare[0]:<24} {spare[2]:9.2f} {spare[3]:9.2f} "
+                      f"{distance:8.1f}\n")
+        counts = {}
+        for name in assigned:
+            counts[KINDS[cells[name][0]]] = counts.get(KINDS[cells[name][0]], 0) + 1
+        out.write("\nspares used " + ", ".join(f"{kind} {count}" for kind, count in sorted(counts.items()))
+                  + f", total {len(assigned)}\n")
+        left = {kind: len(items) for kind, items in spares.items()}
+        out.write("spares left " + ", ".join(f"{kind} {count}" for kind, count in sorted(left.items())) + "\n")
+    print(f"mapped {len(assigned)} cells, {len(edits)} edits")
+
+
+if __name__ == "__main__":
+    main()
