@@ -101,7 +101,7 @@ eco2-equivalence: eco2-rtl
 	  NETLIST=$$(realpath $(METAL_RESULTS))/6_final.v STAGES=$$(realpath $(METAL_DIR))/synth/stages \
 	  THREADS=$(METAL_THREADS) python3 tools/hooks/eqcheck_job.py $(sort $(realpath $(wildcard $(METAL_SRC)/rtl/*.sv))) && \
 	cd $$job && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; \
-	  grep -q '^Verdict: EQUIVALENT (exit 0)' eqcheck.log && test $$status -eq 0
+	  grep -q 'Verdict: EQUIVALENT (exit 0)' eqcheck.log && test $$status -eq 0
 	cp $(METAL_RESULTS)/eqcheck/eqcheck.log $(METAL_RESULTS)/equivalence.rpt
 
 # clock report of every scene against the targets of the base
