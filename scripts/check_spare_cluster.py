@@ -45,6 +45,10 @@ def main():
     start_pins, start_members = nets_of(args.start)
     pins, members = nets_of(args.revised)
     instances = {inst for inst, pin in pins}
+    inputs_of = {}
+    for (inst, pin), net in pins.items():
+        if pin not in OUTPUTS:
+            inputs_of.setdefault(inst, []).append(net)
     failures = []
     used = set()
     for bit in bits(args.bits):
@@ -63,22 +67,21 @@ def main():
             failures.append(f"{register}: D still on its old net {old}, no read term")
             continue
 
-        # back from D through the cells that lie between D and the old net
+        # back from D through the spares that lie between D and the old net
         def path_cells(net, seen):
             if net == old:
                 return set(), True
             drivers = [(inst, pin) for inst, pin in members.get(net, []) if pin in OUTPUTS]
-            if len(drivers) != 1 or drivers[0][0] in seen:
+            if len(drivers) != 1 or drivers[0][0] in seen or not drivers[0][0].startswith("spare_"):
                 return set(), False
             inst = drivers[0][0]
             found = set()
             reached = False
-            for (owner, pin), other in pins.items():
-                if owner == inst and pin not in OUTPUTS:
-                    cells, hit = path_cells(other, seen | {inst})
-                    if hit:
-                        found |= cells | {inst}
-                        reached = True
+            for other in inputs_of.get(inst, []):
+                cells, hit = path_cells(other, seen | {inst})
+                if hit:
+                    found |= cells | {inst}
+                    reached = True
             return found, reached
 
         cells, reached = path_cells(new, set())

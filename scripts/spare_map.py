@@ -215,13 +215,18 @@ def main():
         else:
             sys.exit(f"FAIL  {port}: unknown tap kind {kind}")
 
+    # constants stay on the spares' own tie nets, so tie cells are no cells of the change
+    low = {connections["L_LO"] for name, (master, connections) in cells.items() if master == "sg13g2_tielo"}
+    cells = {name: cell for name, cell in cells.items() if cell[0] != "sg13g2_tielo"}
+
     # cells of the change, and where each wants to be
     change_nets = {}
     for name, (master, connections) in cells.items():
         if master not in KINDS:
             sys.exit(f"FAIL  {name}: {master} is no spare kind")
         for pin, net in connections.items():
-            change_nets.setdefault(net, []).append((name, pin))
+            if net not in low:
+                change_nets.setdefault(net, []).append((name, pin))
 
     fixed = {}
     for net, members in change_nets.items():
@@ -239,7 +244,7 @@ def main():
                     continue
                 xs, ys = [], []
                 for pin, net in connections.items():
-                    if KINDS[master] == "dff" and pin in ("CLK", "RESET_B"):
+                    if (KINDS[master] == "dff" and pin in ("CLK", "RESET_B")) or net in low:
                         continue
                     for point in fixed.get(net, []):
                         xs.append(point[0])
@@ -255,7 +260,7 @@ def main():
         points = []
         master, connections = cells[name]
         for pin, net in connections.items():
-            if KINDS[master] == "dff" and pin in ("CLK", "RESET_B"):
+            if (KINDS[master] == "dff" and pin in ("CLK", "RESET_B")) or net in low:
                 continue
             points += fixed.get(net, [])
             points += [place[other] for other, other_pin in change_nets[net] if other != name]
@@ -304,6 +309,8 @@ def main():
         master, connections = cells[name]
         count = 0
         for pin, net in connections.items():
+            if net in low:
+                continue
             count += len(fixed.get(net, [])) + sum(1 for other, _ in change_nets[net] if other in assigned)
         return count
 
@@ -459,6 +466,12 @@ def main():
                 continue
             if KINDS[master] == "dff" and pin == "Q":
                 layout_net(net)
+                continue
+            if net in low:
+                current = pins.get((spare, pin))
+                found = driver(current) if current else None
+                if found is None or components[found[0]][0] != "sg13g2_tielo":
+                    sys.exit(f"FAIL  {spare}/{pin} is to be low and is on no low tie")
                 continue
             edits.append(f"connect {spare} {pin} {layout_net(net)}")
     for port, moved in port_pins.items():

@@ -71,14 +71,18 @@ module clip_status_change (
   end
 
   // The read data of CTRL[3] and of CLIP is zero in the clip-handling revision, so each term
-  // is one mux2 between the old data and the register. They are written as cells, because
-  // synthesis merges the two terms of bit 3 into kinds that the register file's cluster lacks.
+  // passes the old data or the register. They are written as cells, because synthesis merges
+  // the two terms of bit 3 into kinds that the register file's cluster lacks. Bits 6 to 15 take
+  // a pair of a22oi, the first as the and-or with the old data on both of its B pins and the
+  // second as an inverter, so that thirteen of the cluster's mux2 are left for load multiplexers.
   logic select_ctrl_read;
   logic select_clip_read;
   logic ctrl_term;
 
-  assign select_ctrl_read = select_ctrl & ~window_ack;
-  assign select_clip_read = select_clip & ~window_ack;
+  // The old data holds the register in cycles without an access, where its clock gate is
+  // shut, so the terms are qualified by the access too and the data function stays exact.
+  assign select_ctrl_read = access_req & select_ctrl & ~window_ack;
+  assign select_clip_read = access_req & select_clip & ~window_ack;
 
   sg13g2_mux2_1 u_ctrl_term (
     .A0(rdata_before[3]),
@@ -88,12 +92,32 @@ module clip_status_change (
   );
 
   for (genvar index = 0; index < 16; index++) begin : g_clip_term
-    sg13g2_mux2_1 u_term (
-      .A0(index == 3 ? ctrl_term : rdata_before[index]),
-      .A1(clip_status[index]),
-      .S(select_clip_read),
-      .X(rdata_after[index])
-    );
+    if (index < 6) begin : g_mux
+      sg13g2_mux2_1 u_term (
+        .A0(index == 3 ? ctrl_term : rdata_before[index]),
+        .A1(clip_status[index]),
+        .S(select_clip_read),
+        .X(rdata_after[index])
+      );
+    end else begin : g_pair
+      logic term_n;
+
+      sg13g2_a22oi_1 u_term (
+        .A1(select_clip_read),
+        .A2(clip_status[index]),
+        .B1(rdata_before[index]),
+        .B2(rdata_before[index]),
+        .Y(term_n)
+      );
+
+      sg13g2_a22oi_1 u_invert (
+        .A1(term_n),
+        .A2(term_n),
+        .B1(1'b0),
+        .B2(1'b0),
+        .Y(rdata_after[index])
+      );
+    end
   end
 
   assign write_kept = write_clipped & ~cfg_clip_write;

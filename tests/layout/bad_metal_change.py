@@ -40,7 +40,7 @@ def main():
     cell = match.group(2)
     doctored = text[:match.start(3)] + str(int(match.group(3)) + 480) + text[match.end(3):]
     nets = doctored.index("\nNETS")
-    for found in re.compile(r"^- (\S+) .*?\+ ROUTED (\S+) \( (\d+) (\d+) \)", re.M | re.S).finditer(doctored, nets):
+    for found in re.compile(r"^\s*- (\S+) .*?\+ ROUTED (\S+) \( (\d+) (\d+) \)", re.M | re.S).finditer(doctored, nets):
         if found.group(1).replace("\\", "") not in rerouted and ";" not in doctored[found.start():found.start(3)]:
             net = found.group(1)
             doctored = doctored[:found.start(3)] + str(int(found.group(3)) + 420) + doctored[found.end(3):]
