@@ -27,12 +27,13 @@ METAL_LAYPNR_RUN = FLOW_DIR=$(abspath flow) FLOW_BLOCK=$(BLOCK) FLOW_RESULTS=$(a
 # The patched copy comes from eco2-rtl. Where the revision's own make file is
 # missing, the two patches are applied here in the same way.
 ifeq ($(wildcard tools/eco2.mk),)
+METAL_PATCHES ?= eco/clip.patch eco/clip_status.patch
 .PHONY: eco2-rtl
 eco2-rtl:
 	rm -rf $(METAL_SRC)
 	mkdir -p $(METAL_SRC)
 	cp -R rtl tb tests model $(METAL_SRC)/
-	for patch in eco/clip.patch eco/clip_status.patch; do \
+	for patch in $(METAL_PATCHES); do \
 	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(METAL_SRC) < $$patch > $(METAL_DIR)/patch.log 2>&1 \
 	    && ! grep -q -E 'Hunk|offset|fuzz|FAILED|ignored' $(METAL_DIR)/patch.log \
 	    || { cat $(METAL_DIR)/patch.log; echo "FAIL  $$patch does not apply cleanly"; exit 1; }; \
@@ -69,6 +70,7 @@ eco2-layout: eco2-synth
 	$(MAKE) --no-print-directory eco2-change
 	cp $(METAL_DIR)/synth/$(BLOCK).v $(METAL_RESULTS)/1_synth.v
 	python3 scripts/spare_map.py --def $(METAL_START)/6_final.def --change $(METAL_RESULTS)/change.v --taps $(METAL_TAPS) \
+	  --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	  --edits $(METAL_RESULTS)/spare_edits.txt --report $(METAL_REPORTS)/spare_map.rpt
 	$(METAL_LAYPNR_RUN) flow/$(BLOCK)/eco_metal.tcl > $(METAL_LOGS)/6_eco2_edit.log 2>&1 \
 	  || { tail -20 $(METAL_LOGS)/6_eco2_edit.log; exit 1; }
@@ -123,7 +125,7 @@ eco2-check-clock: $(METAL_CHECKS)/clock.rpt
 # the spare flip-flops are sinks of the start already, so the change adds none
 eco2-check-clock-tree:
 	python3 scripts/check_clock_change.py --base $(METAL_START)/6_final.def --revised $(METAL_RESULTS)/6_final.def \
-	  --new-sinks 'no_new_sink'
+	  --no-new-sink
 
 eco2-check-gds:
 	python3 scripts/check_gds.py $(METAL_RESULTS)/6_final.gds --def $(METAL_RESULTS)/6_final.def --top $(BLOCK)
