@@ -66,7 +66,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--base", required=True, help="routed DEF of the base")
     parser.add_argument("--revised", required=True, help="routed DEF of the revision")
-    parser.add_argument("--new-sinks", nargs="+", required=True, help="patterns of the registers that may join the tree")
+    sinks_given = parser.add_mutually_exclusive_group(required=True)
+    sinks_given.add_argument("--new-sinks", nargs="+", help="patterns of the registers that may join the tree")
+    sinks_given.add_argument("--no-new-sink", action="store_true", help="the revision adds no sink, as a metal-only change")
     parser.add_argument("--max-fanout", type=int, default=8)
     args = parser.parse_args()
 
@@ -93,7 +95,7 @@ def main():
             failures.append(f"sink {plain(sink[0])}/{sink[1]} moved from {net} to {sinks.get(sink)}")
     new = sorted(sink for sink in sinks if sink not in base_sinks)
     listed = [name for name in components
-              if any(fnmatch.fnmatchcase(plain(name), pattern) for pattern in args.new_sinks)]
+              if any(fnmatch.fnmatchcase(plain(name), pattern) for pattern in args.new_sinks or [])]
     for name in listed:
         if (name, "CLK") not in sinks:
             failures.append(f"listed register {plain(name)} is not on a clock tree")
@@ -119,6 +121,9 @@ def main():
     if failures:
         print(f"clock tree change: {len(failures)} failures")
         return 1
+    if args.no_new_sink:
+        print("clock tree change: the base tree unchanged, with its sinks and no new one")
+        return 0
     if not new:
         print("FAIL no new sink on the tree")
         return 1

@@ -206,6 +206,7 @@ def splice(args):
     nets = section(target, "NETS")
     statements = []
     count = 0
+    diodes = 0
     for statement in split_statements(nets.group(2)):
         name = net_name(statement).replace("\\", "")
         if name in changed:
@@ -213,16 +214,21 @@ def splice(args):
                 sys.exit(f"FAIL  the routed DEF lacks the changed net {name}")
             head = statement.partition("+ ROUTED")[0]
             routed_head, _, routed_wires = wires[name].partition("+ ROUTED")
-            if sorted(re.findall(r"\( \S+ \S+ \)", head)) != sorted(re.findall(r"\( \S+ \S+ \)", routed_head)):
+            # the routed net may have gained spare diodes against antenna violations
+            before = set(re.findall(r"\( \S+ \S+ \)", head))
+            after = set(re.findall(r"\( \S+ \S+ \)", routed_head))
+            added = after - before
+            if before - after or any(not re.match(r"\( spare_\w+_diode_\d+ A \)$", pin) for pin in added):
                 sys.exit(f"FAIL  {name} has other pins in the routed DEF")
-            statement = head.rstrip() + ("\n      + ROUTED" + routed_wires if routed_wires else "")
+            diodes += len(added)
+            statement = routed_head.rstrip() + ("\n      + ROUTED" + routed_wires if routed_wires else "")
             count += 1
         statements.append(statement)
     out = target[:nets.start()] + f"NETS {len(statements)} ;\n" + "".join(f"    {s} ;\n" for s in statements) + \
         "END NETS\n" + target[nets.end():]
     open(args.out, "w").write(out)
     unrouted = [name for name in changed if "+ ROUTED" not in wires.get(name, "")]
-    print(f"wires of {count} changed nets spliced, {len(unrouted)} without wires")
+    print(f"wires of {count} changed nets spliced, {len(unrouted)} without wires, {diodes} spare diodes joined")
 
 
 def main():

@@ -70,6 +70,65 @@ def read_netlist(path):
     return ports, cells, assigns
 
 
+def read_functions(path):
+    """The function of each output pin of each cell, from a Liberty file."""
+    text = open(path).read()
+    functions = {}
+    for cell, body in re.findall(r"cell \((\w+)\) \{(.*?)\n  \}", text, re.S):
+        for pin, function in re.findall(r"pin \((\w+)\) \{[^{}]*?function : \"([^\"]+)\"", body, re.S):
+            functions[(cell, pin)] = function
+    return functions
+
+
+def find_function(literals, variables, components, nets, pins, functions):
+    """Nets whose value, over every state of the variable nets, is the AND of the literals
+    ("!3" for variable 3 low, "3" for it high). Values are truth tables held in integers."""
+    width = 1 << len(variables)
+    full = (1 << width) - 1
+    values = {}
+    for index, net in enumerate(variables):
+        value = 0
+        for state in range(width):
+            if state >> index & 1:
+                value |= 1 << state
+        values[net] = value
+    target = full
+    for literal in literals:
+        index = int(literal.lstrip("!"))
+        target &= (full ^ values[variables[index]]) if literal.startswith("!") else values[variables[index]]
+    drivers = {}
+    for net, members in nets.items():
+        for inst, pin in members:
+            if inst != "PIN" and (components[inst][0], pin) in functions:
+                drivers[net] = (inst, pin)
+    known = {}
+
+    def value_of(net, depth):
+        if net in values:
+            return values[net]
+        if net in known:
+            return known[net]
+        known[net] = None
+        if depth > 12 or net not in drivers:
+            return None
+        inst, pin = drivers[net]
+        function = functions[(components[inst][0], pin)]
+        inputs = {}
+        for name in set(re.findall(r"[A-Z][A-Z0-9_]*", function)):
+            source = pins.get((inst, name))
+            inputs[name] = value_of(source, depth + 1) if source else None
+            if inputs[name] is None:
+                return None
+        # Python's ~ binds tighter than & and |, as Liberty's ! does, and a constant is a
+        # whole truth table
+        expression = function.replace("*", "&").replace("+", "|").replace("!", "~")
+        expression = re.sub(r"\b1\b", "full", re.sub(r"\b0\b", "0", expression))
+        known[net] = eval(expression, {"full": full}, inputs) & full
+        return known[net]
+
+    return sorted(net for net in nets if value_of(net, 0) == target)
+
+
 def read_taps(path, ports):
     taps = {}
     for line in open(path):
@@ -77,6 +136,9 @@ def read_taps(path, ports):
         if not line:
             continue
         port, kind, target = line[:3]
+        if kind == "function":
+            taps[port] = (kind, target, line[3:])
+            continue
         reach = float(line[3]) if len(line) > 3 else None
         if "[*]" in port:
             base = port[:-3]
@@ -125,6 +187,8 @@ def main():
     parser.add_argument("--prefix", default="clip_status")
     parser.add_argument("--reach", type=float, default=800.0, help="longest span in um that a cell drives unrepeated")
     parser.add_argument("--fanout", type=int, default=8, help="the library's fanout limit")
+    parser.add_argument("--function-reach", type=float, default=60.0, help="reach of a function tap, in um")
+    parser.add_argument("--liberty", required=True, help="cell Liberty, for the functions of the tapped gates")
     args = parser.parse_args()
 
     components, nets, pins = read_def(args.def_file)
@@ -132,6 +196,7 @@ def main():
     if assigns:
         sys.exit(f"FAIL  the change netlist joins nets by assign ({assigns[0][0]}), which no spare can carry")
     taps = read_taps(args.taps, ports)
+    functions = read_functions(args.liberty)
 
     registers = {}
     for name, (master, x, y) in components.items():
@@ -168,6 +233,7 @@ def main():
         master, x, y = components[inst]
         return x / 1000.0, y / 1000.0
 
+    tap_notes = []
     port_net = {}
     port_points = {}
     port_pins = {}
@@ -178,6 +244,25 @@ def main():
             continue
         if kind == "reset":
             reset_port = (port, target)
+            continue
+        if kind == "function":
+            variables = []
+            for index in range(64):
+                name = target.replace("[*]", f"[{index}]")
+                if name not in registers:
+                    break
+                variables.append(pins[(registers[name], "Q")])
+            found = find_function(reach, variables, components, nets, pins, functions)
+            found = [net for net in found if len(nets[net]) - 1 < args.fanout]
+            if not found:
+                sys.exit(f"FAIL  {port}: no net with room under the fanout limit is the AND of {' '.join(reach)} "
+                         f"over {target}")
+            net = min(found, key=lambda item: (len(nets[item]), item))
+            tap_notes.append(f"tap {port}: net {net} of {driver(net)[0]}, one of {len(found)} with that function and room")
+            port_net[port] = net
+            port_points[port] = [location(driver(net)[0])]
+            # the register file's decode lies on its read path, so the function net is held short too
+            taps[port] = ("register", net, args.function_reach)
             continue
         if kind in ("register", "loads"):
             if target not in registers:
@@ -298,7 +383,21 @@ def main():
     settle()
     for name in read_data_cells(cells, change_nets, ports, args.cluster_inputs, args.cluster_outputs):
         take(name, args.cluster)
+    # then the cells that follow a tap without slack, in the order in which they follow it, so
+    # that the spares around that register serve its path before any other cell takes them
     settle()
+    order = []
+    nets_ahead = [port for port in sorted(ports) if ports[port] == "input" and taps[port][2] is not None]
+    while nets_ahead:
+        net = nets_ahead.pop(0)
+        for cell, pin in change_nets.get(net, []):
+            if pin in OUTPUTS or cell in order or cell in assigned or KINDS[cells[cell][0]] == "dff":
+                continue
+            order.append(cell)
+            nets_ahead += [other for other_pin, other in cells[cell][1].items() if other_pin in OUTPUTS]
+    for name in order:
+        settle(10)
+        take(name)
     for name in sorted(cells, key=lambda cell: place[cell][1]):
         if KINDS[cells[name][0]] == "dff" and name not in assigned:
             take(name, args.cluster)
@@ -419,13 +518,22 @@ def main():
     resets = []
     if reset_port:
         pattern = re.compile("|".join(re.escape(item).replace(r"\*", ".*") for item in reset_port[1].split(",")) + "$")
+        # the reset nets of those registers and, where these are full, the nets of the
+        # buffers that feed them, which carry the same reset
         seen = set()
+        waiting = []
         for register, inst in registers.items():
             if pattern.match(register) and (inst, "RESET_B") in pins:
-                net = pins[(inst, "RESET_B")]
-                if net not in seen and driver(net) and components[driver(net)[0]][0] not in ("sg13g2_tiehi",):
-                    seen.add(net)
-                    resets.append([net, len(nets[net]) - 1, location(driver(net)[0])])
+                waiting.append(pins[(inst, "RESET_B")])
+        while waiting:
+            net = waiting.pop()
+            found = driver(net)
+            if net in seen or not found or components[found[0]][0] in ("sg13g2_tiehi", "sg13g2_tielo"):
+                continue
+            seen.add(net)
+            resets.append([net, len(nets[net]) - 1, location(found[0])])
+            if components[found[0]][0].startswith("sg13g2_buf_") and (found[0], "A") in pins:
+                waiting.append(pins[(found[0], "A")])
 
     # the edits, in layout names
     edits = []
@@ -493,6 +601,7 @@ def main():
             counts[KINDS[cells[name][0]]] = counts.get(KINDS[cells[name][0]], 0) + 1
         out.write("\nspares used " + ", ".join(f"{kind} {count}" for kind, count in sorted(counts.items()))
                   + f", total {len(assigned)}\n")
+        out.write("".join(note + "\n" for note in tap_notes))
         left = {kind: len(items) for kind, items in spares.items()}
         out.write("spares left " + ", ".join(f"{kind} {count}" for kind, count in sorted(left.items())) + "\n")
     print(f"mapped {len(assigned)} cells, {len(edits)} edits")

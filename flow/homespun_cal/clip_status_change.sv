@@ -7,7 +7,9 @@ module clip_status_change (
 
   input  logic        access_req,
   input  logic        access_write,
-  input  logic [11:0] access_addr,
+  input  logic [3:0]  access_addr,
+  input  logic        address_zero,
+  input  logic        address_high_zero,
   input  logic        access_wdata_3,
   input  logic        code_pending,
   input  logic        code_ack,
@@ -28,17 +30,16 @@ module clip_status_change (
   output logic        write_kept
 );
 
-  // decode of CTRL and CLIP
-  logic high_zero;
+  // CTRL and CLIP, from the register file's own decode of address zero and of a zero upper
+  // address, which save the change the gates of a twelve-bit compare
   logic window_ack;
   logic select_ctrl;
   logic select_clip;
   logic ctrl_load;
 
-  assign high_zero = access_addr[11:4] == 8'd0 && !access_addr[2] && !access_addr[1];
   assign window_ack = (code_pending & code_ack) | (nominal_pending & nominal_ack) | (correction_pending & correction_ack);
-  assign select_ctrl = high_zero && !access_addr[3] && !access_addr[0];
-  assign select_clip = high_zero && access_addr[3] && access_addr[0];
+  assign select_ctrl = address_zero;
+  assign select_clip = address_high_zero && access_addr == 4'b1001;
   assign ctrl_load = access_req & access_write & select_ctrl;
 
   // CLIP_WRITE, its copy for the pass, and the flags of the last pass

@@ -55,9 +55,10 @@ foreach net [$db_block getNets] {
   }
 }
 
-# Spare gates are dont_touch from placement on, which bars every connection to them, so
-# each one is freed for its edits and held again afterwards.
+# Spare gates and their tie nets are dont_touch from placement on, which bars every
+# connection to them, so each is freed for its edits and held again afterwards.
 set held {}
+set held_nets {}
 set file [open $env(FLOW_ECO_EDITS)]
 while {[gets $file line] >= 0} {
   set words [split $line]
@@ -83,6 +84,12 @@ while {[gets $file line] >= 0} {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
         error "$name/$pin already drives [[$iterm getNet] getName], so $name is no free spare"
       }
+      foreach touched_net [list [$iterm getNet] $net] {
+        if {$touched_net ne "NULL" && [$touched_net isDoNotTouch]} {
+          $touched_net setDoNotTouch 0
+          lappend held_nets $touched_net
+        }
+      }
       if {[$iterm getNet] ne "NULL"} {
         $iterm disconnect
       }
@@ -96,6 +103,9 @@ while {[gets $file line] >= 0} {
 close $file
 foreach inst [lsort -unique $held] {
   $inst setDoNotTouch 1
+}
+foreach net [lsort -unique $held_nets] {
+  $net setDoNotTouch 1
 }
 
 # input pins on the nets of the change, the ends of its new paths
@@ -172,11 +182,19 @@ foreach pin [new_pins] {
   set iterm [$inst findITerm D]
   set data [$iterm getNet]
   set delayed [odb::dbNet_create $db_block [escaped clip_status_hold_[llength $padded]]]
+  set tie [[$cell findITerm A] getNet]
+  set tie_held [expr {$tie ne "NULL" && [$tie isDoNotTouch]}]
   $cell setDoNotTouch 0
+  if {$tie_held} {
+    $tie setDoNotTouch 0
+  }
   [$cell findITerm A] disconnect
   [$cell findITerm A] connect $data
   [$cell findITerm X] connect $delayed
   $cell setDoNotTouch 1
+  if {$tie_held} {
+    $tie setDoNotTouch 1
+  }
   $iterm disconnect
   $iterm connect $delayed
   lappend padded [list $pin [$cell getName] $hold $setup]
