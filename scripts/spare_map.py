@@ -187,6 +187,8 @@ def main():
     parser.add_argument("--prefix", default="clip_status")
     parser.add_argument("--reach", type=float, default=800.0, help="longest span in um that a cell drives unrepeated")
     parser.add_argument("--fanout", type=int, default=8, help="the library's fanout limit")
+    parser.add_argument("--span", type=float, default=1500.0,
+                        help="summed um from a driver to its loads above which the loads are split behind repeaters")
     parser.add_argument("--function-reach", type=float, default=60.0, help="reach of a function tap, in um")
     parser.add_argument("--liberty", required=True, help="cell Liberty, for the functions of the tapped gates")
     args = parser.parse_args()
@@ -398,9 +400,6 @@ def main():
     for name in order:
         settle(10)
         take(name)
-    for name in sorted(cells, key=lambda cell: place[cell][1]):
-        if KINDS[cells[name][0]] == "dff" and name not in assigned:
-            take(name, args.cluster)
     settle()
     # then the cell with the most neighbours already in place, where each spare that it could
     # take is judged by its wire to all of them
@@ -413,6 +412,14 @@ def main():
             count += len(fixed.get(net, [])) + sum(1 for other, _ in change_nets[net] if other in assigned)
         return count
 
+    # The flip-flops come last, each beside the gates that it serves. The register file's
+    # cluster holds too few mux2 for every load multiplexer, and a flip-flop of the cluster
+    # behind a multiplexer in a far group put two long wires on the path into its data pin.
+    gates = [name for name in cells if KINDS[cells[name][0]] != "dff"]
+    while any(name not in assigned for name in gates):
+        settle(20)
+        left = [name for name in gates if name not in assigned]
+        take(max(left, key=lambda name: (settled(name), name)))
     while len(assigned) < len(cells):
         settle(20)
         left = [name for name in cells if name not in assigned]
@@ -420,7 +427,7 @@ def main():
 
     # Long nets get spare repeaters, because a spare of drive 1 at the end of a millimetre of
     # wire breaks the slew limit. A buf4 is taken where one is free, an and2 or or2 with its
-    # inputs joined where none is.
+    # inputs joined where none is, and a delay cell last.
     repeaters = 0
     def point_of(cell):
         return assigned[cell][0][2], assigned[cell][0][3]
@@ -432,6 +439,10 @@ def main():
                if abs(point_of(cell)[0] - source[0]) + abs(point_of(cell)[1] - source[1]) > (reach or args.reach)]
         if existing + len(loads) > args.fanout:
             far = loads
+        # a spread net loads its driver with its whole wire, however near each load lies
+        spread = sum(abs(point_of(cell)[0] - source[0]) + abs(point_of(cell)[1] - source[1]) for cell, pin in loads)
+        if spread > args.span and len(loads) >= 4:
+            far = loads
         if not far or depth > 6:
             return
         if reach is not None and depth == 0:
@@ -441,12 +452,18 @@ def main():
                 branch = split(net, far, kind, spare)
                 repeat(branch, (spare[2], spare[3]), depth + 1)
             return
+        repeat_group(net, source, depth, far)
+
+    # one repeater toward a group of far loads; a group around the driver is split in two by x,
+    # each half with a repeater of its own
+    def repeat_group(net, source, depth, far):
         centre = (sum(point_of(c)[0] for c, p in far) / len(far), sum(point_of(c)[1] for c, p in far) / len(far))
         best = None
-        for kind in ("buf4", "and2", "or2"):
+        penalty = {"buf4": 0, "and2": 200, "or2": 200, "delay": 400}
+        for kind in penalty:
             for spare in spares.get(kind, []):
                 out = abs(spare[2] - source[0]) + abs(spare[3] - source[1])
-                cost = out + abs(spare[2] - centre[0]) + abs(spare[3] - centre[1]) + (0 if kind == "buf4" else 200)
+                cost = out + abs(spare[2] - centre[0]) + abs(spare[3] - centre[1]) + penalty[kind]
                 cost += max(0.0, out - args.reach) * 4
                 if best is None or cost < best[0]:
                     best = (cost, kind, spare)
@@ -457,6 +474,10 @@ def main():
         near_source = kind == "buf4" and depth == 0 and \
             abs(spare[2] - source[0]) + abs(spare[3] - source[1]) <= args.reach / 4
         if not near_source and abs(spare[2] - centre[0]) + abs(spare[3] - centre[1]) > before - args.reach / 4:
+            if len(far) >= 4 and depth < 4:
+                ordered = sorted(far, key=lambda item: (point_of(item[0])[0], item[0]))
+                repeat_group(net, source, depth + 1, ordered[:len(ordered) // 2])
+                repeat_group(net, source, depth + 1, ordered[len(ordered) // 2:])
             return
         branch = split(net, far, kind, spare)
         repeat(branch, (spare[2], spare[3]), depth + 1)
@@ -534,6 +555,11 @@ def main():
             resets.append([net, len(nets[net]) - 1, location(found[0])])
             if components[found[0]][0].startswith("sg13g2_buf_") and (found[0], "A") in pins:
                 waiting.append(pins[(found[0], "A")])
+            # and the other branches of the tree, down through its buffers, so that a spare
+            # far from those registers takes a reset net near it
+            for load, pin in nets[net]:
+                if pin == "A" and load != "PIN" and components[load][0].startswith("sg13g2_buf_") and (load, "X") in pins:
+                    waiting.append(pins[(load, "X")])
 
     # the edits, in layout names
     edits = []
@@ -591,11 +617,20 @@ def main():
     with open(args.edits, "w") as out:
         out.write("\n".join(edits) + "\n")
     with open(args.report, "w") as out:
-        out.write(f"{'change cell':<28} {'kind':<6} {'spare':<24} {'x_um':>9} {'y_um':>9} {'off_um':>8}\n")
+        # off_um: from the point that the cell's neighbours pulled it to; reach_um: to the farthest
+        # pin on its nets, by Manhattan distance
+        out.write(f"{'change cell':<34} {'kind':<6} {'spare':<24} {'x_um':>9} {'y_um':>9} {'off_um':>8} {'reach_um':>8}\n")
         for name in sorted(assigned, key=lambda cell: (KINDS[cells[cell][0]], cell)):
             spare, distance = assigned[name]
-            out.write(f"{name:<28} {KINDS[cells[name][0]]:<6} {spare[0]:<24} {spare[2]:9.2f} {spare[3]:9.2f} "
-                      f"{distance:8.1f}\n")
+            others = []
+            for pin, net in cells[name][1].items():
+                if net in low or (KINDS[cells[name][0]] == "dff" and pin in ("CLK", "RESET_B")):
+                    continue
+                others += fixed.get(net, []) + port_points.get(net, [])
+                others += [point_of(other) for other, _ in change_nets.get(net, []) if other != name]
+            reach_um = max((abs(x - spare[2]) + abs(y - spare[3]) for x, y in others), default=0.0)
+            out.write(f"{name:<34} {KINDS[cells[name][0]]:<6} {spare[0]:<24} {spare[2]:9.2f} {spare[3]:9.2f} "
+                      f"{distance:8.1f} {reach_um:8.1f}\n")
         counts = {}
         for name in assigned:
             counts[KINDS[cells[name][0]]] = counts.get(KINDS[cells[name][0]], 0) + 1

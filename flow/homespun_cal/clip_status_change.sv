@@ -32,15 +32,13 @@ module clip_status_change (
 
   // CTRL and CLIP, from the register file's own decode of address zero and of a zero upper
   // address, which save the change the gates of a twelve-bit compare
-  logic window_ack;
-  logic select_ctrl;
-  logic select_clip;
+  logic window_idle;
+  logic low_pair_zero;
   logic ctrl_load;
 
-  assign window_ack = (code_pending & code_ack) | (nominal_pending & nominal_ack) | (correction_pending & correction_ack);
-  assign select_ctrl = address_zero;
-  assign select_clip = address_high_zero && access_addr == 4'b1001;
-  assign ctrl_load = access_req & access_write & select_ctrl;
+  assign window_idle = ~((code_pending & code_ack) | (nominal_pending & nominal_ack) | (correction_pending & correction_ack));
+  assign low_pair_zero = ~(access_addr[1] | access_addr[2]);
+  assign ctrl_load = access_req & access_write & address_zero;
 
   // CLIP_WRITE, its copy for the pass, and the flags of the last pass
   logic ctrl_clip_write;
@@ -71,20 +69,35 @@ module clip_status_change (
     end
   end
 
-  // The read data of CTRL[3] and of CLIP is zero in the clip-handling revision, so each term
-  // passes the old data or the register. They are written as cells, because synthesis merges
-  // the two terms of bit 3 into kinds that the register file's cluster lacks. Bits 6 to 15 take
-  // a pair of a22oi, the first as the and-or with the old data on both of its B pins and the
-  // second as an inverter, so that thirteen of the cluster's mux2 are left for load multiplexers.
+  // The read selects are chains of mux2 used as AND gates, each A0 on its spare's own low tie,
+  // because the register file's cluster holds mux2 and few other spares lie near the read path.
+  // The access and the window, which come last, enter last. The old data holds the register in
+  // cycles without an access, where its clock gate is shut, so the selects take the access too
+  // and the data function stays exact.
+  logic [3:0] clip_select;
+  logic ctrl_access;
   logic select_ctrl_read;
   logic select_clip_read;
   logic ctrl_term;
 
-  // The old data holds the register in cycles without an access, where its clock gate is
-  // shut, so the terms are qualified by the access too and the data function stays exact.
-  assign select_ctrl_read = access_req & select_ctrl & ~window_ack;
-  assign select_clip_read = access_req & select_clip & ~window_ack;
+  sg13g2_mux2_1 u_select_term_0 (.A0(1'b0), .A1(access_addr[3]), .S(address_high_zero), .X(clip_select[0]));
+  sg13g2_mux2_1 u_select_term_1 (.A0(1'b0), .A1(access_addr[0]), .S(clip_select[0]), .X(clip_select[1]));
+  sg13g2_mux2_1 u_select_term_2 (.A0(1'b0), .A1(low_pair_zero), .S(clip_select[1]), .X(clip_select[2]));
+  sg13g2_mux2_1 u_select_term_3 (.A0(1'b0), .A1(access_req), .S(clip_select[2]), .X(clip_select[3]));
+  sg13g2_mux2_1 u_select_term_4 (.A0(1'b0), .A1(window_idle), .S(clip_select[3]), .X(select_clip_read));
+  // two buffers carry the CLIP select to its sixteen terms under the fanout limit of 8
+  logic [1:0] select_clip_fanout;
 
+  sg13g2_buf_4 u_select_term_fanout_0 (.A(select_clip_read), .X(select_clip_fanout[0]));
+  sg13g2_buf_4 u_select_term_fanout_1 (.A(select_clip_read), .X(select_clip_fanout[1]));
+
+  sg13g2_mux2_1 u_select_term_5 (.A0(1'b0), .A1(access_req), .S(address_zero), .X(ctrl_access));
+  sg13g2_mux2_1 u_select_term_6 (.A0(1'b0), .A1(window_idle), .S(ctrl_access), .X(select_ctrl_read));
+
+  // The read data of CTRL[3] and of CLIP is zero in the clip-handling revision, so each term
+  // passes the old data or the register. Bits 6 to 15 take a pair of a22oi, the first as the
+  // and-or with the old data on both of its B pins and the second as an inverter, so that
+  // mux2 of the cluster are left for the selects.
   sg13g2_mux2_1 u_ctrl_term (
     .A0(rdata_before[3]),
     .A1(ctrl_clip_write),
@@ -97,14 +110,14 @@ module clip_status_change (
       sg13g2_mux2_1 u_term (
         .A0(index == 3 ? ctrl_term : rdata_before[index]),
         .A1(clip_status[index]),
-        .S(select_clip_read),
+        .S(select_clip_fanout[0]),
         .X(rdata_after[index])
       );
     end else begin : g_pair
       logic term_n;
 
       sg13g2_a22oi_1 u_term (
-        .A1(select_clip_read),
+        .A1(select_clip_fanout[index / 8]),
         .A2(clip_status[index]),
         .B1(rdata_before[index]),
         .B2(rdata_before[index]),
