@@ -69,8 +69,11 @@ eco2-layout: eco2-synth
 	mkdir -p $(METAL_LOGS) $(METAL_REPORTS)
 	$(MAKE) --no-print-directory eco2-change
 	cp $(METAL_DIR)/synth/$(BLOCK).v $(METAL_RESULTS)/1_synth.v
+	python3 scripts/held_route.py blocked --def $(METAL_START)/6_final.def --lef $(METAL_KIT_LEF)/sg13g2_tech.lef \
+	  --cells $(METAL_KIT_LEF)/sg13g2_stdcell.lef --out $(METAL_REPORTS)/spares_under_clock.rpt
 	python3 scripts/spare_map.py --def $(METAL_START)/6_final.def --change $(METAL_RESULTS)/change.v --taps $(METAL_TAPS) \
 	  --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --blocked $(METAL_REPORTS)/spares_under_clock.rpt \
 	  --edits $(METAL_RESULTS)/spare_edits.txt --report $(METAL_REPORTS)/spare_map.rpt
 	$(METAL_LAYPNR_RUN) flow/$(BLOCK)/eco_metal.tcl > $(METAL_LOGS)/6_eco2_edit.log 2>&1 \
 	  || { tail -20 $(METAL_LOGS)/6_eco2_edit.log; exit 1; }
