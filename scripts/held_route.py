@@ -173,7 +173,8 @@ def hold(args):
         head, _, rest = statement.partition("+ ROUTED")
         shapes = []
         wiring = special_wiring(rest, widths, dbu, shapes) if rest else ""
-        if blocks(shapes):
+        # clock nets stay held whatever they cover, because the tree is frozen with its wires
+        if "+ USE CLOCK" not in head and blocks(shapes):
             kept.append(head.rstrip())
             released.append(name.replace("\\", ""))
             continue
@@ -192,6 +193,42 @@ def hold(args):
     open(args.out, "w").write(out)
     print(f"{len(held)} nets held as special wires, {len(kept)} to route, {len(released)} of them giving way "
           f"at the pins of the changed cells")
+
+
+def blocked(args):
+    """Spares whose output pin lies under a clock net's wire on the access layers. The clock
+    tree is held whole, so no route can reach such a pin, and the mapping passes them over."""
+    text = open(args.def_file).read()
+    dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    widths = read_widths(args.lef)
+    sizes, outputs = read_cells(args.cells, dbu)
+    reach = round(args.pin_reach * dbu)
+    pins = {}
+    for name, master, x, y, orient in re.findall(r"^\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)",
+                                                section(text, "COMPONENTS").group(2), re.M):
+        if not name.startswith(args.open_cells):
+            continue
+        for (cell, pin), (x1, y1, x2, y2) in outputs.items():
+            if cell == master:
+                if orient == "FS":
+                    y1, y2 = sizes[master][1] - y2, sizes[master][1] - y1
+                pins[name] = (int(x) + x1 - reach, int(y) + y1 - reach, int(x) + x2 + reach, int(y) + y2 + reach)
+    found = set()
+    for statement in split_statements(section(text, "NETS").group(2)):
+        head, _, rest = statement.partition("+ ROUTED")
+        if "+ USE CLOCK" not in head or not rest:
+            continue
+        shapes = []
+        special_wiring(rest, widths, dbu, shapes)
+        for layer, x1, y1, x2, y2 in shapes:
+            if layer not in args.access_layers:
+                continue
+            for name, (bx1, by1, bx2, by2) in pins.items():
+                if x1 <= bx2 and x2 >= bx1 and y1 <= by2 and y2 >= by1:
+                    found.add(name)
+    with open(args.out, "w") as out:
+        out.write("".join(f"{name}\n" for name in sorted(found)))
+    print(f"{len(found)} of {len(pins)} spares have their output under a clock wire")
 
 
 def splice(args):
@@ -249,8 +286,16 @@ def main():
     spliced.add_argument("--routed", required=True, help="DEF routed with the other nets held")
     spliced.add_argument("--nets", required=True)
     spliced.add_argument("--out", required=True)
+    shut = commands.add_parser("blocked")
+    shut.add_argument("--def", dest="def_file", required=True)
+    shut.add_argument("--lef", required=True)
+    shut.add_argument("--cells", required=True)
+    shut.add_argument("--pin-reach", type=float, default=0.0)
+    shut.add_argument("--open-cells", default="spare_")
+    shut.add_argument("--access-layers", nargs="+", default=["Metal1", "Metal2"])
+    shut.add_argument("--out", required=True)
     args = parser.parse_args()
-    hold(args) if args.command == "hold" else splice(args)
+    {"hold": hold, "splice": splice, "blocked": blocked}[args.command](args)
 
 
 if __name__ == "__main__":

@@ -2,6 +2,7 @@
 """Maps the synthesized change of a metal-only revision onto the free spare cells of a
 routed DEF, and writes the edits that the layout change applies."""
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -184,6 +185,7 @@ def main():
     parser.add_argument("--cluster", default="regs", help="group name of the register file's cluster")
     parser.add_argument("--cluster-inputs", default="rdata_before", help="old read data, into the cluster's cells")
     parser.add_argument("--cluster-outputs", default="rdata_after", help="new read data, out of the cluster's cells")
+    parser.add_argument("--cluster-cells", default="u_select_term*", help="further cells of the change for the cluster")
     parser.add_argument("--prefix", default="clip_status")
     parser.add_argument("--reach", type=float, default=800.0, help="longest span in um that a cell drives unrepeated")
     parser.add_argument("--fanout", type=int, default=8, help="the library's fanout limit")
@@ -191,6 +193,7 @@ def main():
                         help="summed um from a driver to its loads above which the loads are split behind repeaters")
     parser.add_argument("--function-reach", type=float, default=60.0, help="reach of a function tap, in um")
     parser.add_argument("--liberty", required=True, help="cell Liberty, for the functions of the tapped gates")
+    parser.add_argument("--blocked", help="spares to pass over, one a line")
     args = parser.parse_args()
 
     components, nets, pins = read_def(args.def_file)
@@ -211,11 +214,14 @@ def main():
                 return inst, pin
         return None
 
-    # free spares by kind
+    # free spares by kind, less those that no route can reach
+    shut = set()
+    if args.blocked:
+        shut = {line.strip() for line in open(args.blocked) if line.strip()}
     spares = {}
     for name, (master, x, y) in components.items():
         match = SPARE.match(name)
-        if not match:
+        if not match or name in shut:
             continue
         group, kind = match.group(1), match.group(2)
         if kind == "dff":
@@ -324,10 +330,22 @@ def main():
     place = {name: middle for name in cells}
     assigned = {}
 
+    # A gate whose inputs are all tapped registers stays by them and drives its loads from
+    # there: placed among spread loads it drags its inputs across the die instead.
+    def source_gate(name):
+        master, connections = cells[name]
+        inputs = [net for pin, net in connections.items() if pin not in OUTPUTS and net not in low]
+        return KINDS[master] != "dff" and inputs and all(net in fixed for net in inputs)
+
     def settle(rounds=60):
         for _ in range(rounds):
             for name, (master, connections) in cells.items():
                 if name in assigned:
+                    continue
+                if source_gate(name):
+                    points = [point for pin, net in connections.items() if pin not in OUTPUTS and net not in low
+                              for point in fixed[net]]
+                    place[name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
                     continue
                 xs, ys = [], []
                 for pin, net in connections.items():
@@ -348,6 +366,8 @@ def main():
         master, connections = cells[name]
         for pin, net in connections.items():
             if (KINDS[master] == "dff" and pin in ("CLK", "RESET_B")) or net in low:
+                continue
+            if source_gate(name) and pin in OUTPUTS:
                 continue
             points += fixed.get(net, [])
             points += [place[other] for other, other_pin in change_nets[net] if other != name]
@@ -374,7 +394,7 @@ def main():
         if ports[port] == "input" and port in port_points and taps[port][2] is not None:
             source = port_points[port][0]
             options = [(abs(spare[2] - source[0]) + abs(spare[3] - source[1]) + (0 if kind == "buf4" else 10), kind, spare)
-                       for kind in ("buf4", "and2", "or2") for spare in spares.get(kind, [])]
+                       for kind in ("buf4", "and2", "or2") for spare in spares.get(kind, []) if spare[1] != args.cluster]
             if options:
                 out, kind, spare = min(options)
                 spares[kind].remove(spare)
@@ -383,7 +403,8 @@ def main():
     # the read data's terms and the flip-flops from the cluster first, then the rest, each where
     # the cells already taken pull it
     settle()
-    for name in read_data_cells(cells, change_nets, ports, args.cluster_inputs, args.cluster_outputs):
+    named = sorted(name for name in cells if fnmatch.fnmatchcase(name, args.cluster_cells))
+    for name in sorted(set(read_data_cells(cells, change_nets, ports, args.cluster_inputs, args.cluster_outputs)) | set(named)):
         take(name, args.cluster)
     # then the cells that follow a tap without slack, in the order in which they follow it, so
     # that the spares around that register serve its path before any other cell takes them
@@ -426,7 +447,7 @@ def main():
         take(max(left, key=lambda name: (settled(name), name)))
 
     # Long nets get spare repeaters, because a spare of drive 1 at the end of a millimetre of
-    # wire breaks the slew limit. A buf4 is taken where one is free, an and2 or or2 with its
+    # wire breaks the slew limit. The cluster's spares are kept for the read data. A buf4 is taken where one is free, an and2 or or2 with its
     # inputs joined where none is, and a delay cell last.
     repeaters = 0
     def point_of(cell):
@@ -462,6 +483,8 @@ def main():
         penalty = {"buf4": 0, "and2": 200, "or2": 200, "delay": 400}
         for kind in penalty:
             for spare in spares.get(kind, []):
+                if spare[1] == args.cluster:
+                    continue
                 out = abs(spare[2] - source[0]) + abs(spare[3] - source[1])
                 cost = out + abs(spare[2] - centre[0]) + abs(spare[3] - centre[1]) + penalty[kind]
                 cost += max(0.0, out - args.reach) * 4
@@ -512,7 +535,7 @@ def main():
             if existing >= args.fanout:
                 # a buffer or delay cell, which the chain trace follows
                 options = [(abs(spare[2] - source[0]) + abs(spare[3] - source[1]) + (0 if kind == "buf4" else 20), kind, spare)
-                           for kind in ("buf4", "delay") for spare in spares.get(kind, [])]
+                           for kind in ("buf4", "delay") for spare in spares.get(kind, []) if spare[1] != args.cluster]
                 if not options:
                     sys.exit(f"FAIL  {net}: {port_net[net]} is at the fanout limit and no spare repeater is left")
                 out, kind, spare = min(options)

@@ -95,7 +95,7 @@ module clip_status_change (
   sg13g2_mux2_1 u_select_term_6 (.A0(1'b0), .A1(window_idle), .S(ctrl_access), .X(select_ctrl_read));
 
   // The read data of CTRL[3] and of CLIP is zero in the clip-handling revision, so each term
-  // passes the old data or the register. Bits 6 to 15 take a pair of a22oi, the first as the
+  // passes the old data or the register. Bits 7 to 15 take a pair of a22oi, the first as the
   // and-or with the old data on both of its B pins and the second as an inverter, so that
   // mux2 of the cluster are left for the selects.
   sg13g2_mux2_1 u_ctrl_term (
@@ -106,7 +106,7 @@ module clip_status_change (
   );
 
   for (genvar index = 0; index < 16; index++) begin : g_clip_term
-    if (index < 6) begin : g_mux
+    if (index < 7) begin : g_mux
       sg13g2_mux2_1 u_term (
         .A0(index == 3 ? ctrl_term : rdata_before[index]),
         .A1(clip_status[index]),
