@@ -8,7 +8,8 @@ import re
 import sys
 
 
-def read_widths(lef):
+def read_widths(lef, spacings=None):
+    """Each layer's default width, and its least spacing from the first row of its table."""
     widths = {}
     layer = None
     for line in open(lef):
@@ -17,9 +18,23 @@ def read_widths(lef):
             layer = words[1]
         elif layer and len(words) == 3 and words[0] == "WIDTH" and words[2] == ";" and layer not in widths:
             widths[layer] = float(words[1])
+        elif layer and spacings is not None and words[:2] == ["WIDTH", "0.00"] and layer not in spacings:
+            spacings[layer] = float(words[2])
         elif words[:1] == ["END"] and len(words) > 1 and words[1] == layer:
             layer = None
     return widths
+
+
+def read_rules(text, dbu):
+    """The spacing of each layer in each non-default rule of a DEF, in database units."""
+    rules = {}
+    match = re.search(r"^NONDEFAULTRULES \d+ ;\n(.*?)^END NONDEFAULTRULES", text, re.S | re.M)
+    for rule in (match.group(1).split(";") if match else []):
+        name = re.search(r"- (\S+)", rule)
+        if name:
+            rules[name.group(1)] = {layer: int(spacing)
+                                    for layer, spacing in re.findall(r"\+ LAYER (\S+) WIDTH \d+ SPACING (\d+)", rule)}
+    return rules
 
 
 def read_cells(lef, dbu):
@@ -62,7 +77,7 @@ def net_name(statement):
     return statement.split()[1]
 
 
-def special_wiring(wiring, widths, dbu, shapes=None):
+def special_wiring(wiring, widths, dbu, shapes=None, wider=None):
     """Regular wiring as special wires: each segment a path of the layer's width extended by half
     of it at both ends, as regular wires are, each patch a path over its rectangle, each via a via.
     The rectangles on each layer, vias as their point, go to shapes where it is given."""
@@ -76,7 +91,7 @@ def special_wiring(wiring, widths, dbu, shapes=None):
         layer = tokens.pop(0)
         if layer not in widths:
             sys.exit(f"FAIL  no width for layer {layer}")
-        width = round(widths[layer] * dbu)
+        width = round(widths[layer] * dbu) + (wider or {}).get(layer, 0)
         half = width // 2
         points = []
         last = None
@@ -126,7 +141,9 @@ def special_wiring(wiring, widths, dbu, shapes=None):
 def hold(args):
     text = open(args.def_file).read()
     dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    widths = read_widths(args.lef)
+    spacings = {}
+    widths = read_widths(args.lef, spacings)
+    rules = read_rules(text, dbu)
     changed = {line.strip().replace("\\", "") for line in open(args.nets) if line.strip()}
     nets = section(text, "NETS")
     specials = section(text, "SPECIALNETS")
@@ -172,7 +189,17 @@ def hold(args):
             continue
         head, _, rest = statement.partition("+ ROUTED")
         shapes = []
-        wiring = special_wiring(rest, widths, dbu, shapes) if rest else ""
+        # A held wire of a non-default rule is written wider by its rule's extra spacing on both
+        # sides, because the router keeps only the least spacing to a special wire. Routed
+        # beside the clock trunks at that spacing, the change added a third to the root net's
+        # capacitance and 0.09 ns to the insertion at the slow corner.
+        wider = {}
+        rule = re.search(r"\+ NONDEFAULTRULE (\S+)", head)
+        if rule and rule.group(1) in rules:
+            for layer, spacing in rules[rule.group(1)].items():
+                extra = 2 * max(0, spacing - round(spacings.get(layer, 0) * dbu))
+                wider[layer] = extra + extra % 2
+        wiring = special_wiring(rest, widths, dbu, shapes, wider) if rest else ""
         # clock nets stay held whatever they cover, because the tree is frozen with its wires
         if "+ USE CLOCK" not in head and blocks(shapes):
             kept.append(head.rstrip())
