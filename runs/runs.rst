@@ -12,6 +12,8 @@ Placement and global-route figures use
 ideal clocks, the others propagated clocks. Overflow is the global router's
 total after its extra iterations, and the DRC count is the detailed router's.
 Run 12 is the clip-handling revision, a change on the final layout of run 08.
+Run 33 is the clip-status revision, rewired in metal on the rebuilt clip-handling
+revision of the base with spare cells.
 The routed clock row of run 15 is the stage between route and finish, which
 routes only the nets that it changes.
 
@@ -84,6 +86,7 @@ Run  Reached   Stage         WNS / TNS        Hold    Overflow  DRC  Area (um2) 
 27c  GDS       revision      +0.954 / 0       +0.116            0                `run 27 record`_
 28   sign-off  base          +0.971 / 0       +0.120  0         0    1,600,017   `run 28 record`_
 28   sign-off  revision      +0.954 / 0       +0.120  0         0                `run 28 record`_
+33   GDS       revision      -2.302 / -21.78  +0.111            0                `run 33 record`_
 ===  ========  ============  ===============  ======  ========  ===  ==========  ================
 
 Run 13 ran only the function checks, on the RTL of run 09 with a stronger testbench (`run 13 record`_).
@@ -116,3 +119,4 @@ Run 25b kept no overflow figure. Runs 26b and 27c were also timed by the sign-of
 .. _run 26 record: 26_hold_repair_on_extraction.rst
 .. _run 27 record: 27_clip_flags_by_their_leaves.rst
 .. _run 28 record: 28_signoff_release_1_3.rst
+.. _run 33 record: 33_clip_status_metal_change.rst
