@@ -130,10 +130,10 @@ The register read path, which sets the worst shift setup, keeps +1.25 ns. The
 failing paths are the loads of the CLIP registers: the pass-end select leaves
 the sequencer for load multiplexers spread over 13 groups, and the flags cross
 the die from the capture writer. The limit report lists 16 slew and 11 load
-violations, all on those nets: the select's repeaters, the copy registers'
-outputs, 7 flag registers' outputs (up to 0.48 pF against 0.30 pF) and two nets
-that gave way (``rebuffer3922``, ``u_correlator.result_valid``, 0.34 and 0.31
-pF). No hold padding was needed, and the spare delay cells served as repeaters.
+violations, on those nets but two: the select's inverter and repeaters, the
+outputs of 3 copy registers and of 4 flag registers (up to 0.50 pF against
+0.30 pF), and two nets that gave way (``rebuffer3922`` and
+``u_correlator.result_valid``, 0.33 and 0.32 pF). No hold padding was needed, and the spare delay cells served as repeaters.
 
 The clock report of the revision equals the start's within 4 ps: insertion
 1.961 ns against 1.957 ns, SRAM clock pins 1.254 against 1.251 ns, and register
