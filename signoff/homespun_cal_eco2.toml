@@ -1,6 +1,23 @@
 include = "signoff/homespun_cal.limits.toml"
 design = "designs/homespun_cal_eco2.json"
 
+[files]
+synth = "build/homespun_cal_eco2/1_synth.v"
+def = "build/homespun_cal_eco2/6_final.def"
+gds = "build/homespun_cal_eco2/6_final.gds"
+
+# the layout is built on the kit's own LEF views, whose via rules its DEF names
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 # capture and nominal-weight memories
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
@@ -74,3 +91,24 @@ reason = "scan flip-flops are swapped in and stitched after the floorplan, and t
 
 [power]
 workload = "test=workload,cases=cases"
+
+# Routed clip-handling revision. The change rewires spare cells alone, and the spare
+# flip-flops are sinks of the tree from the base on, so nothing is excepted.
+[frozen]
+start = "build/homespun_cal_eco/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+
+# no cell added, moved or resized
+[[goal]]
+figure = "metal_only"
+value = "cells_added + cells_moved + cells_resized"
+max = 0
+
+# the chip's abstract and timing models, committed and built by make handoff REVISION=homespun_cal_eco2
+[[rebuilt]]
+committed = "handoff/homespun_cal_eco2/*.lef"
+built = "build/handoff/homespun_cal_eco2/*.lef"
+
+[[rebuilt]]
+committed = "handoff/homespun_cal_eco2/*.lib"
+built = "build/handoff/homespun_cal_eco2/*.lib"
