@@ -75,16 +75,18 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb flow/gds.py
 	timeout 1800 klayout -zz -rd def_file=$(abspath $(RESULTS))/6_final.def -rd gds_file=$(abspath $@) \
 	  -rd top_cell=$(BLOCK) -r flow/gds.py > $(LOGS)/6_gds.log 2>&1 || { tail -20 $(LOGS)/6_gds.log; exit 1; }
 
-# sign-off of the base and of the clip-handling revision, each holding its
-# committed views to the built ones, and the early run on the placed design
+# sign-off of the base, the clip-handling revision and the clip-status
+# revision, each holding its committed views to the built ones
 # (SIGNOFF_ARGS=--record renews runs/signoff.csv)
 SIGNOFF_ARGS ?=
 
 signoff: $(RESULTS)/6_final.gds handoff
 	status=0; \
 	$(MAKE) signoff-checks || status=1; \
+	$(MAKE) spare-report SPARE_DEF=$(RESULTS)/6_final.def || status=1; \
 	signoff run signoff/$(BLOCK).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) eco2-signoff || status=1; \
 	exit $$status
 
 signoff-early: $(RESULTS)/3_2_detail_place.odb
