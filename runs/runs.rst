@@ -86,6 +86,18 @@ Run  Reached   Stage         WNS / TNS        Hold    Overflow  DRC  Area (um2) 
 27c  GDS       revision      +0.954 / 0       +0.116            0                `run 27 record`_
 28   sign-off  base          +0.971 / 0       +0.120  0         0    1,600,017   `run 28 record`_
 28   sign-off  revision      +0.954 / 0       +0.120  0         0                `run 28 record`_
+30   routed    final         +0.971 / 0       +0.101            0                `run 30 record`_
+31   GDS       final         +0.956 / 0       +0.100  0         0                `run 31 record`_
+32a  GDS       final         +0.830 / 0       +0.110  0         0                `run 32 record`_
+32b  GDS       final         +0.914 / 0       +0.120  0         0                `run 32 record`_
+32c  GDS       final         +1.000 / 0       +0.116  0         0                `run 32 record`_
+32d  GDS       final         +0.850 / 0       +0.097  0         0                `run 32 record`_
+32e  GDS       final         +0.968 / 0       +0.087  0         0                `run 32 record`_
+32f  GDS       final         +1.054 / 0       +0.099  0         0                `run 32 record`_
+32g  GDS       placement     +0.923 / 0       -0.295                 1,569,337
+32g            clock tree    +0.849 / 0       +0.100                 1,593,772
+32g            final         +0.850 / 0       +0.101  0         0    1,603,524   `run 32 record`_
+32g  GDS       revision      +0.855 / 0       +0.099            0                `run 32 record`_
 33   GDS       revision      -2.302 / -21.78  +0.111            0                `run 33 record`_
 ===  ========  ============  ===============  ======  ========  ===  ==========  ================
 
@@ -93,6 +105,7 @@ Run 13 ran only the function checks, on the RTL of run 09 with a stronger testbe
 Run 21 ran no layout stage and measured the workload's power on the final base of run 19c (`run 21 record`_).
 Run 24 ran only the testbench, on the RTL of release 1.2 and on copies with single survivors of its mutant draw (`run 24 record`_).
 Run 29 ran no layout stage and wrote the hand-off timing models of run 26b again, one corner a session and all three in one, then compared the models with the sign-off again (`run 29 record`_).
+Runs 32a to 32f are sub-runs that were judged and set aside; run 32g is the base of release 1.4, and its revision row is the clip-handling revision laid out on it by the change script. Run 33 is the clip-status revision, a metal-only change on a clip-handling revision of an earlier sub-run (run 32c); its own layout run on run 32g is given in its record.
 Run 25b kept no overflow figure. Runs 26b and 27c were also timed by the sign-off's slack check alone, with the same setup figures and hold of +0.120 ns in both (run 26 and run 27 records).
 
 .. _run 01 record: 01_first_layout.rst
@@ -121,4 +134,7 @@ Run 25b kept no overflow figure. Runs 26b and 27c were also timed by the sign-of
 .. _run 27 record: 27_clip_flags_by_their_leaves.rst
 .. _run 28 record: 28_signoff_release_1_3.rst
 .. _run 29 record: 29_timing_views_by_corner.rst
+.. _run 30 record: 30_hold_repair_padding.rst
+.. _run 31 record: 31_register_read_path.rst
+.. _run 32 record: 32_spare_cells.rst
 .. _run 33 record: 33_clip_status_metal_change.rst
