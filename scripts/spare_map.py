@@ -332,10 +332,30 @@ def main():
 
     # A gate whose inputs are all tapped registers stays by them and drives its loads from
     # there: placed among spread loads it drags its inputs across the die instead.
+    # A gate fed only by tapped registers or by such gates is one too, so that a weak source
+    # and the gates after it stay together and a buffer there drives the far loads.
+    net_driver = {}
+    for name, (master, connections) in cells.items():
+        for pin, net in connections.items():
+            if pin in OUTPUTS:
+                net_driver[net] = name
+    sources = set()
+    grown = True
+    while grown:
+        grown = False
+        for name, (master, connections) in cells.items():
+            inputs = [net for pin, net in connections.items() if pin not in OUTPUTS and net not in low]
+            if name in sources or KINDS[master] == "dff" or not inputs:
+                continue
+            if all(net in fixed or net_driver.get(net) in sources for net in inputs):
+                sources.add(name)
+                grown = True
+
     def source_gate(name):
-        master, connections = cells[name]
-        inputs = [net for pin, net in connections.items() if pin not in OUTPUTS and net not in low]
-        return KINDS[master] != "dff" and inputs and all(net in fixed for net in inputs)
+        return name in sources
+
+    def source_points(net):
+        return fixed[net] if net in fixed else [place[net_driver[net]]]
 
     def settle(rounds=60):
         for _ in range(rounds):
@@ -344,7 +364,7 @@ def main():
                     continue
                 if source_gate(name):
                     points = [point for pin, net in connections.items() if pin not in OUTPUTS and net not in low
-                              for point in fixed[net]]
+                              for point in source_points(net)]
                     place[name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
                     continue
                 xs, ys = [], []
@@ -367,7 +387,9 @@ def main():
         for pin, net in connections.items():
             if (KINDS[master] == "dff" and pin in ("CLK", "RESET_B")) or net in low:
                 continue
-            if source_gate(name) and pin in OUTPUTS:
+            if source_gate(name):
+                if pin not in OUTPUTS:
+                    points += source_points(net)
                 continue
             points += fixed.get(net, [])
             points += [place[other] for other, other_pin in change_nets[net] if other != name]
@@ -406,6 +428,48 @@ def main():
     named = sorted(name for name in cells if fnmatch.fnmatchcase(name, args.cluster_cells))
     for name in sorted(set(read_data_cells(cells, change_nets, ports, args.cluster_inputs, args.cluster_outputs)) | set(named)):
         take(name, args.cluster)
+
+    # Registers read through the cluster's terms, with the multiplexers that load them, go to
+    # the free spares nearest the cluster. Spread over the die instead, they put the load select
+    # on a net that reaches every group.
+    cluster_spares = [(spare[2], spare[3]) for items in spares.values() for spare in items if spare[1] == args.cluster]
+    cluster_spares += [place[name] for name in assigned if assigned[name][0][1] == args.cluster]
+    centre = (sum(p[0] for p in cluster_spares) / len(cluster_spares), sum(p[1] for p in cluster_spares) / len(cluster_spares))
+    read_cells = {name for name in assigned if assigned[name][0][1] == args.cluster}
+    status = []
+    for name, (master, connections) in sorted(cells.items()):
+        if KINDS[master] != "dff" or name in assigned:
+            continue
+        if not any(other in read_cells for other, pin in change_nets.get(connections.get("Q"), [])):
+            continue
+        loader = net_driver.get(connections.get("D"))
+        if loader and KINDS[cells[loader][0]] == "mux2" and loader not in assigned:
+            status.append((name, loader))
+
+    def nearest(kind, point):
+        choices = spares.get(kind, [])
+        if not choices:
+            sys.exit(f"FAIL  no free {kind} spare near {point}")
+        best = min(choices, key=lambda spare: (abs(spare[2] - point[0]) + abs(spare[3] - point[1]), spare[0]))
+        spares[kind].remove(best)
+        return best
+
+    # the two control bits' multiplexers first, because the cluster's neighbours hold the
+    # only mux2 near their registers
+    settle()
+    loaders = {loader for register, loader in status}
+    for name in sorted(cells):
+        if KINDS[cells[name][0]] == "mux2" and name not in assigned and name not in loaders:
+            take(name)
+
+    for register, loader in status:
+        spare = nearest("mux2", centre)
+        assigned[loader] = (spare, abs(spare[2] - centre[0]) + abs(spare[3] - centre[1]))
+        place[loader] = (spare[2], spare[3])
+        spare = nearest("dff", place[loader])
+        assigned[register] = (spare, 0.0)
+        place[register] = (spare[2], spare[3])
+
     # then the cells that follow a tap without slack, in the order in which they follow it, so
     # that the spares around that register serve its path before any other cell takes them
     settle()
@@ -447,8 +511,9 @@ def main():
         take(max(left, key=lambda name: (settled(name), name)))
 
     # Long nets get spare repeaters, because a spare of drive 1 at the end of a millimetre of
-    # wire breaks the slew limit. The cluster's spares are kept for the read data. A buf4 is taken where one is free, an and2 or or2 with its
-    # inputs joined where none is, and a delay cell last.
+    # wire breaks the slew limit. The cluster's spares are kept for the read data. A buf4 is
+    # taken where one is free and an and2 or or2 with its inputs joined where none is. A delay
+    # cell is kept for hold: as a repeater it put 1.8 ns on the load select.
     repeaters = 0
     def point_of(cell):
         return assigned[cell][0][2], assigned[cell][0][3]
@@ -480,7 +545,7 @@ def main():
     def repeat_group(net, source, depth, far):
         centre = (sum(point_of(c)[0] for c, p in far) / len(far), sum(point_of(c)[1] for c, p in far) / len(far))
         best = None
-        penalty = {"buf4": 0, "and2": 200, "or2": 200, "delay": 400}
+        penalty = {"buf4": 0, "and2": 200, "or2": 200}
         for kind in penalty:
             for spare in spares.get(kind, []):
                 if spare[1] == args.cluster:
