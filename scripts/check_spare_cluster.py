@@ -53,7 +53,8 @@ def main():
     used = set()
     for bit in bits(args.bits):
         register = args.registers.replace("[*]", f"[{bit}]")
-        matches = [inst for inst in instances if inst.split("$")[0] == register]
+        # the register's own tie cell shares its name up to the suffix
+        matches = [inst for inst in instances if inst.split("$")[0] == register and (inst, "D") in pins]
         if len(matches) != 1:
             failures.append(f"{register}: {len(matches)} instances")
             continue
