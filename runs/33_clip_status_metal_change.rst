@@ -200,3 +200,74 @@ Open
   cells lie within 33 um of the read data registers, about 280 um further south.
 - The clock skew of the start (0.343 ns at slow) misses its target.
 - The hand-off views and the whole sign-off of the revision were not run.
+
+Run 33b: the pass-end select and the CLIP registers
+---------------------------------------------------
+
+On the final start, run 33's mapping missed setup by 1.175 ns at the slow
+corner on the CLIP load select. The select left the sequencer through an or2
+and a nor2, which drove 0.165 pF into a delay cell used as a repeater (1.83 ns)
+and an inverter with 8 loads (0.52 pF against 0.30 pF, 2.74 ns), because the
+16 load multiplexers lay in 13 groups across the die. The gates after the
+pulse registers were pulled toward the centre of those multiplexers, not kept
+by their inputs.
+
+The mapping now keeps every gate fed only by tapped registers or by such gates
+beside them, so the select's or2, nor2, inverter and buffer stay by the
+sequencer. The CLIP registers and their load multiplexers are mapped before
+the other gates, onto the free mux2 nearest the register file's cluster and
+the flip-flop nearest each, and the two control bits' multiplexers take their
+spares just before them. A delay cell is no longer a repeater.
+
+================================  ==========  ==========
+figure (slow and fast corners)    run 33      run 33b
+================================  ==========  ==========
+setup, func slow (ns)             -1.175      +0.800
+setup TNS, func slow (ns)         -10.291     0
+setup, shift slow (ns)            +2.119      +1.483
+hold, fast (both modes, ns)       +0.099      +0.099
+new paths, setup slow (ns)        -1.175      +1.483
+new paths, hold fast (ns)         +0.245      +0.245
+slew violations                   19          15
+load violations                   6           6
+nets rerouted                     360         365
+  with changed pins               251         254
+  giving way                      109         111
+spares used                       110         110
+================================  ==========  ==========
+
+Spares used in run 33b: 33 mux2, 18 a22oi, 18 dff, 14 buf4, 9 and2, 7 or2,
+3 each of inv, nand2 and nor2, 2 a21oi, and no delay cell (run 33: 13 buf4,
+6 or2 and 2 delay cells). Cells added, moved and resized are 0 in both. The
+worst func setup path is now the core reset's recovery into
+``u_estimate.slot_lane[1]`` (+0.855 ns in the start), which the CLIP
+registers' reset pins load a little. The worst new path is
+``ctrl_clip_write`` at +1.483 ns.
+
+Every violation left is on the flag nets. The flag registers drive their
+nets to a repeater 500 to 800 um away (up to 0.43 pF against 0.30 pF, slew
+2.74 ns against 2.51 ns), because the capture writer has two spare groups and
+each holds one buf4. Two variants were timed and dropped:
+
+- A first repeater within 350 um of each flag register, drive-1 gates
+  (xor2, mux2, and2, or2) where no buf4 was free, took 123 spares. It left 11
+  violations, but the drive-1 repeaters near the capture writer then broke the
+  slew limit themselves (3.58 ns) and func setup fell to +0.686 ns.
+- A buf4 within 350 um only, run 33b's mapping otherwise, left 22 violations
+  and +0.768 ns.
+
+The final netlist of run 33b is proved equal to the synthesis of the patched
+RTL (``Verdict: EQUIVALENT (exit 0)``, ``scan_en`` held at 0), and the layout
+checks pass 9 of 9. The cluster check had failed on run 33's layout of this
+start as well, because a tie cell there carries a read data register's name
+up to its suffix. It now counts the flip-flop alone, and its doctored case
+still fails, as does the frozen check's.
+
+Still open in run 33b:
+
+- Slew and load on six flag nets (``u_capture.g_port*.clipped*``) and on the
+  loads they share. A buf4 next to each flag register is needed, and the
+  capture writer's groups hold two.
+- Func setup meets the +0.8 ns target without margin, on a path of the base.
+- The sign-off's slack and electrical checks were not run on run 33b, so the
+  figures above are the layout stage's own.
