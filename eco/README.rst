@@ -74,19 +74,30 @@ The clip-status revision adds CTRL[3] CLIP_WRITE and the CLIP register at 0x009 
 
 ``make eco2-rtl`` copies ``rtl/``, ``tb/``, ``tests/`` and ``model/`` to ``build/eco2/src/`` and applies both patches in order. Each must apply exactly, without offset or fuzz, as for ``eco-rtl``. The other targets start from a fresh copy:
 
-==================  ================================================================================
-target              result
-==================  ================================================================================
-``eco2-rtl``        the copy with both patches in ``build/eco2/src/``
-``eco2-cases``      the patched case generator run again and its cases compared with the copy's, and
-                    the patched model's tests
-``eco2-sim``        the ten testbench runs of the revision in the simulator, logs in
-                    ``build/eco2/logs/``
-``eco2-function``   the function checks of the revision's sign-off configuration, in
-                    ``build/eco2/signoff-function/``
-==================  ================================================================================
+========================  ============================================================================
+target                    result
+========================  ============================================================================
+``eco2-rtl``              the copy with both patches in ``build/eco2/src/``
+``eco2-cases``            the patched case generator run again and its cases compared with the copy's,
+                          and the patched model's tests
+``eco2-sim``              the ten testbench runs of the revision in the simulator, logs in
+                          ``build/eco2/logs/``
+``eco2-function``         the function checks of the revision's sign-off configuration, in
+                          ``build/eco2/signoff-function/``
+``eco2-synth``            a synthesis of the copy with the base's script, the reference of the proof
+``eco2-change``           the change alone, synthesized onto the kinds of cell that the spares hold
+``eco2-layout``           the change mapped onto free spares of the routed clip-handling revision,
+                          with only its nets routed again, in ``build/homespun_cal_eco2/``
+``eco2-equivalence``      the revision's final netlist proved against the patched RTL, with
+                          ``scan_en`` at 0
+``eco2-signoff-checks``   the revision's layout checks, with the frozen comparison and the check that
+                          the read data's terms are spares of the register file's cluster
+``eco2-checks-bad``       the frozen and cluster checks, seen to fail on doctored DEFs
+``eco2-signoff``          ``eco2-layout``, the revision's hand-off views, its layout checks and its
+                          whole sign-off in ``build/so_eco2/``
+========================  ============================================================================
 
-The revision's design description, ``designs/homespun_cal_eco2.json``, names the files of the copy, its model and its ten runs, each with ``+cases=build/eco2/src/tests/cases``. Its sign-off configuration, ``signoff/homespun_cal_eco2.toml``, holds only what the function checks read (the limits, the macros, the crossings, the inserted scan ports and the power run). The frozen database, the layout files and the hand-off views are added with the revision's layout.
+The revision's design description, ``designs/homespun_cal_eco2.json``, names the files of the copy, its model and its ten runs, each with ``+cases=build/eco2/src/tests/cases``. Its sign-off configuration, ``signoff/homespun_cal_eco2.toml``, includes the same limits, freezes ports, pins, pin order, outline, placement, base layers and clock tree against the routed clip-handling revision, holds the cells added, moved and resized at 0 by a goal, and holds the committed hand-off views in ``handoff/homespun_cal_eco2/`` to the built ones.
 
 What the second patch changes
 -----------------------------
