@@ -232,17 +232,17 @@ Spare cells
 
 The base carries spare cells, so that a change after the base layers are fixed can be made in metal alone. About 1% of the logic cells are spares, 334 cells in 17 groups of 16 and a cluster of 62 for the register file, with 109 tie cells beside them. Each group holds:
 
-===========================================  =====  ==========================================
-cell                                         count  use in a change
-===========================================  =====  ==========================================
-``sg13g2_sdfrbpq_1``                         2      a new register
-``sg13g2_nand2_1``, ``nor2_1``, ``and2_1``,  1 each  new logic
+===============================================  ======  ===============================================
+cell                                             count   use in a change
+===============================================  ======  ===============================================
+``sg13g2_sdfrbpq_1``                             2       a new register
+``sg13g2_nand2_1``, ``nor2_1``, ``and2_1``,      1 each  new logic
 ``or2_1``, ``inv_1``, ``mux2_1``, ``xor2_1``,
 ``a21oi_1``, ``a22oi_1``, ``o21ai_1``
-``sg13g2_buf_4``                             1      a long new net that misses slew
-``sg13g2_dlygate4sd3_1``                     1      hold on a short new path
-``sg13g2_antennanp``                         2      an antenna miss that a layer change cannot clear
-===========================================  =====  ==========================================
+``sg13g2_buf_4``                                 1       a long new net that misses slew
+``sg13g2_dlygate4sd3_1``                         1       hold on a short new path
+``sg13g2_antennanp``                             2       an antenna miss that a layer change cannot clear
+===============================================  ======  ===============================================
 
 The groups lie in every unit's region in proportion to its logic, three each in the correlator, the solver and the renormalizer and one in each smaller unit, and one more each beside port 1's capture writer, the estimate write enable and the weight output. A group's place is the median of its unit's cells in one of as many slices along x as the unit has groups. The register file's cluster lies at the median of the ``access_rdata`` registers and holds 18 flip-flops, 20 ``mux2_1``, 20 ``a22oi_1`` and 4 ``buf_4``, enough for the clip-status revision's 18 registers, their load multiplexers and 17 terms into the read data without a cell from a group farther away.
 
