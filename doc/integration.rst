@@ -1,9 +1,9 @@
 Homespun-CAL integration
 ========================
 
-Homespun-CAL is delivered to the chip as a hard block, ``homespun_cal``, laid out flat in IHP SG13G2 with 15 of the kit's single-port SRAMs and 33,340 logic cells (41,946 cells as placed, with buffers, clock cells, tie cells and 334 spare cells). It runs ``clk_core`` at 120 MHz and the register port on ``clk_reg`` at 30 MHz, asynchronous to each other. Its ports and their behaviour are given in the Homespun-CAL interface document. This document gives what the chip needs to place, supply, clock, time and test the block, for the base revision and the clip-handling revision.
+Homespun-CAL is delivered to the chip as a hard block, ``homespun_cal``, laid out flat in IHP SG13G2 with 15 of the kit's single-port SRAMs and 33,340 logic cells (41,946 cells as placed, with buffers, clock cells, tie cells and 334 spare cells). It runs ``clk_core`` at 120 MHz and the register port on ``clk_reg`` at 30 MHz, asynchronous to each other. Its ports and their behaviour are given in the Homespun-CAL interface document. This document gives what the chip needs to place, supply, clock, time and test the block, for the base and for its two revisions, the clip-handling revision and the clip-status revision.
 
-The figures are those of release 1.4. They come from layout run 32g (the routed base with its spare cells, the clip-handling revision laid out on it by the change script, and the hand-off views of both), and from sign-off run 34, which rebuilt both from a clean checkout, byte for byte as in run 32g (final DEF), and signed them off. Each table names the run that made it.
+The figures are those of release 1.4. They come from layout run 32g (the routed base with its spare cells, the clip-handling revision laid out on it by the change script, and the hand-off views of both), and from sign-off run 34, which rebuilt all three revisions from a clean checkout and signed them off. Run 34 rebuilt the base and the clip-handling revision byte for byte as in run 32g (final DEF), and rewired the clip-status revision in metal on that clip-handling revision, with the same abstract and timing models as in run 33b (run 33 record, Run 33b). Each table names the run that made it.
 
 Outline and keep-out
 --------------------
@@ -22,7 +22,7 @@ layers left to the chip          TopMetal2, and every layer inside the keep-out
 
 The abstract (LEF) gives the whole rectangle as the macro's size. Its obstructions cover Metal1 to Metal5 and TopMetal1 over the die less the keep-out, and it has no obstruction on TopMetal2. The chip can therefore route across the keep-out on any layer and over the block on TopMetal2. A placer sees the keep-out as part of the macro, so the chip cannot place cells there without a placement region of its own.
 
-Nothing is drawn on TopMetal2 or its via. The GDS check of the hand-off confirms this, and a clear keep-out on all 35 layers, for the base and the clip-handling revision of layout run 32g and again in sign-off run 34.
+Nothing is drawn on TopMetal2 or its via. The GDS check of the hand-off confirms this, and a clear keep-out on all 35 layers, for the base and the clip-handling revision of layout run 32g, and for all three revisions in sign-off run 34.
 
 Pins
 ----
@@ -40,14 +40,14 @@ The block has one supply, ``VDD`` at 1.2 V nominal (1.08 V at the slow corner), 
 
 The chip's grid must connect to every strap from TopMetal2, with TopVia2 arrays where its straps cross them. The drop inside the block was computed with every strap held at the supply, so a strap left unconnected or fed from one end only is not covered by it. Crossings at most 200 um apart along each strap keep the drop along TopMetal1 itself under 0.2 mV. At 171 mW (the upper figure of the Homespun-CAL implementation plan, section Power grid) the 15 full-height ``VDD`` straps alone would carry about 10 mA each, or 6.7 uA/um, and a 4 um strap of 5.3 mohm/um drops i r L^2 / 8 = 0.18 mV between crossings 200 um apart.
 
-==========================  ==========================  ======================
-figure                      base                        clip-handling revision
-==========================  ==========================  ======================
-static drop, ``VDD``        0.802 mV (0.067% of 1.2 V)  0.802 mV (0.067%)
-static drop, ``VSS``        0.786 mV (0.066%)           0.789 mV (0.066%)
-limit, each rail            3%                          3%
-power on the workload run   15.32 mW                    15.44 mW
-==========================  ==========================  ======================
+==========================  ==========================  ======================  ======================
+figure                      base                        clip-handling revision  clip-status revision
+==========================  ==========================  ======================  ======================
+static drop, ``VDD``        0.802 mV (0.067% of 1.2 V)  0.802 mV (0.067%)       0.805 mV (0.067%)
+static drop, ``VSS``        0.786 mV (0.066%)           0.789 mV (0.066%)       0.792 mV (0.066%)
+limit, each rail            3%                          3%                      3%
+power on the workload run   15.32 mW                    15.44 mW                15.49 mW
+==========================  ==========================  ======================  ======================
 
 The drop and the power are those of sign-off run 34, the power at the typical corner. Of the 15.32 mW of the base, the clock tree takes 4.42, the flip-flops 7.80, the logic 2.38 and the SRAMs 0.73 mW. The SRAM figure reads each access from the separate duties of the macro's enables and is low (run 21 record, Power by group). The SRAM power counted access by access (``make power-report``) was not measured for release 1.4. The limit is that of the specification.
 
@@ -70,9 +70,9 @@ clk_reg     typical  0.421         0.468                         0.045
 clk_reg     fast     0.285         0.316                         0.028
 ==========  =======  ============  ===============  ===========  =============
 
-The figures are those of the base, with the 5% derates and an ``sg13g2_buf_4`` driving the pin. The mean arrival is that of sign-off run 34. The other columns come from the clock reports of the layout checks on layout run 32g, which met every target in all six scenes and found no tree cell without load. The 52 spare flip-flops are sinks of free-clock leaves and are counted with the registers. Sign-off reports a clock skew of 0.158 ns for the base and 0.170 ns for the clip-handling revision. In that revision the mean arrival of ``clk_core`` is 1.685, 1.068 and 0.718 ns at the slow, typical and fast corners, up to 3 ps later than in the base. Its latest register is one of the new clip flags at the slow corner, 1.863 ns, and as in the base at the others (1.203 and 0.835 ns), and its register skew is 0.179, 0.144 and 0.131 ns. Its SRAM pins arrive within 3 ps of the base's, and ``clk_reg`` is as in the base.
+The figures are those of the base, with the 5% derates and an ``sg13g2_buf_4`` driving the pin. The mean arrival is that of sign-off run 34. The other columns come from the clock reports of the layout checks on layout run 32g, which met every target in all six scenes and found no tree cell without load. The 52 spare flip-flops are sinks of free-clock leaves and are counted with the registers. Sign-off reports a clock skew of 0.158 ns for the base and 0.170 ns for each of the two revisions. In the clip-handling revision the mean arrival of ``clk_core`` is 1.685, 1.068 and 0.718 ns at the slow, typical and fast corners, up to 3 ps later than in the base. Its latest register is one of the new clip flags at the slow corner, 1.863 ns, and as in the base at the others (1.203 and 0.835 ns), and its register skew is 0.179, 0.144 and 0.131 ns. Its SRAM pins arrive within 3 ps of the base's, and ``clk_reg`` is as in the base. The clip-status revision has the same tree, clock wires and sinks as the clip-handling revision. Its mean arrival of ``clk_core`` is 1.692, 1.073 and 0.721 ns, up to 10 ps later than in the base, and that of ``clk_reg`` lies within 1 ps of the base's. Its latest register is 1.869, 1.213 and 0.839 ns and its register skew 0.178, 0.150 and 0.132 ns, and its SRAM pins arrive up to 8 ps later than those of the clip-handling revision.
 
-The timing models give the clock tree paths without derates. At the slow corner, with a 0 ns transition on the pin, they run from 0.891 to 1.725 ns on ``clk_core`` and from 0.583 to 0.650 ns on ``clk_reg`` (rising edge, base of layout run 32g), and count clock gates and SRAM clock pins as sinks. In the clip-handling revision the paths of ``clk_core`` run from 0.894 to 1.738 ns, and those of ``clk_reg`` are as in the base. In the slow model ``clk_core`` has a pin capacitance of 9.7 fF and ``clk_reg`` 21.2 fF.
+The timing models give the clock tree paths without derates. At the slow corner, with a 0 ns transition on the pin, they run from 0.891 to 1.725 ns on ``clk_core`` and from 0.583 to 0.650 ns on ``clk_reg`` (rising edge, base of layout run 32g), and count clock gates and SRAM clock pins as sinks. In the clip-handling revision the paths of ``clk_core`` run from 0.894 to 1.738 ns, and those of ``clk_reg`` are as in the base. In the clip-status revision they run from 0.895 to 1.744 ns and from 0.585 to 0.654 ns. In the slow model ``clk_core`` has a pin capacitance of 9.7 fF and ``clk_reg`` 21.2 fF.
 
 Port timing
 -----------
@@ -121,7 +121,7 @@ capture inputs (``cap0_tdata[15]``)        clk_core  1.03 / 1.03   0.70 / 0.70  
 register port inputs (``reg_wdata[6]``)    clk_reg   0.28 / 0.31   0.19 / 0.21   0.16 / 0.17
 =========================================  ========  ============  ============  ============
 
-In the clip-handling revision the capture inputs need 1.05 / 1.05 ns at the slow corner, 0.71 / 0.71 ns at typical and 0.50 / 0.51 ns at fast, and the other inputs are as in the base. Every time in the table is shorter than the mean arrival of its clock at the same corner. The minimum budgets of 0.0 ns, which count from the mean arrival, therefore cover them, and sign-off run 34 met those budgets on both revisions.
+In the clip-handling revision the capture inputs need 1.05 / 1.05 ns at the slow corner, 0.71 / 0.71 ns at typical and 0.50 / 0.51 ns at fast, and the other inputs are as in the base. In the clip-status revision ``wgt_ready`` needs 1.18 / 1.18, 0.76 / 0.77 and 0.53 / 0.54 ns and the capture inputs 1.06 / 1.06, 0.71 / 0.72 and 0.51 / 0.51 ns at the slow, typical and fast corners, and the register port inputs are as in the base. Every time in the table is shorter than the mean arrival of its clock at the same corner. The minimum budgets of 0.0 ns, which count from the mean arrival, therefore cover them, and sign-off run 34 met those budgets on all three revisions.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -140,9 +140,9 @@ typical  -0.001 to +0.000  -0.000 to +0.000  -0.003 to +0.002  -0.003 to +0.002
 fast     -0.001 to +0.000  -0.000 to +0.000  -0.002 to +0.002  -0.002 to +0.002
 =======  ================  ================  ================  ================
 
-Differences are in ns, for the base of layout run 32g. Those of the clip-handling revision agree with them within 1 ps. Without a driver the model reads every port within 2 ps of the flat block. The hold of ``wgt_ready``, which the models of release 1.3 read 13 to 27 ps pessimistic, now agrees within 1 ps. Behind a driver the model reads up to 3 ps optimistic, because the driver sees the clock pin's wire as one capacitance and is slower there than on the distributed wire. The chip must keep 10 ps of margin on these checks at the block's ports. The check accepts a model that is at most 5 ps optimistic without a driver, 15 ps with one, and 50 ps pessimistic, and the models of both revisions passed all 2,340 comparisons.
+Differences are in ns, for the base of layout run 32g. Those of the two revisions agree with them within 1 ps. Without a driver the model reads every port within 2 ps of the flat block. The hold of ``wgt_ready``, which the models of release 1.3 read 13 to 27 ps pessimistic, now agrees within 1 ps. Behind a driver the model reads up to 3 ps optimistic, because the driver sees the clock pin's wire as one capacitance and is slower there than on the distributed wire. The chip must keep 10 ps of margin on these checks at the block's ports. The check accepts a model that is at most 5 ps optimistic without a driver, 15 ps with one, and 50 ps pessimistic, and the models of all three revisions passed all 2,340 comparisons.
 
-The check and the models were also held to the port slacks of sign-off run 34, with an ``sg13g2_buf_4`` on every input (``make handoff-signoff-compare``), and passed on the base and the clip-handling revision, 2,346 of 2,346 items on each. The sign-off gives a setup and a hold slack for every input that the check times, so every port is compared at every corner. The models read from 4 ps pessimistic to 3 ps optimistic against the sign-off, and the flat block of the check equals the sign-off within 1 ps.
+The check and the models were also held to the port slacks of sign-off run 34, with an ``sg13g2_buf_4`` on every input (``make handoff-signoff-compare``), and passed on all three revisions, 2,346 of 2,346 items on each. The sign-off gives a setup and a hold slack for every input that the check times, so every port is compared at every corner. The models read from 4 ps pessimistic to 3 ps optimistic against the sign-off, and the flat block of the check equals the sign-off within 1 ps.
 
 Resets
 ------
@@ -161,25 +161,25 @@ Scan
 
 Scan is full, with 16 chains of the block's flip-flops stitched by placement. Chains 0 to 14 hold ``clk_core`` flip-flops and chain 15 the ``clk_reg`` flip-flops, so no chain crosses a clock. ``test_mode`` high bypasses the reset synchronizers and opens the clock gates, and ``scan_en`` high shifts every chain by one flip-flop on each rising edge of its clock. The tester shifts at 25 MHz on both clocks. ``scan_out[k]`` is low while ``test_mode`` is low, and both must be low in functional operation.
 
-====================  ========  =====  =============
-chains                clock     base   clip-handling
-====================  ========  =====  =============
-0                     clk_core  297    309
-1                     clk_core  293    297
-2                     clk_core  296    297
-3, 13                 clk_core  295    295
-4, 6                  clk_core  297    297
-5, 7                  clk_core  294    294
-8, 14                 clk_core  298    298
-9                     clk_core  293    293
-10                    clk_core  308    308
-11                    clk_core  303    303
-12                    clk_core  296    296
-15                    clk_reg   134    134
-all 16                          4,588  4,605
-====================  ========  =====  =============
+====================  ========  =====  =============  ===========
+chains                clock     base   clip-handling  clip-status
+====================  ========  =====  =============  ===========
+0                     clk_core  297    309            309
+1                     clk_core  293    297            297
+2                     clk_core  296    297            297
+3, 13                 clk_core  295    295            295
+4, 6                  clk_core  297    297            297
+5, 7                  clk_core  294    294            294
+8, 14                 clk_core  298    298            298
+9                     clk_core  293    293            293
+10                    clk_core  308    308            308
+11                    clk_core  303    303            303
+12                    clk_core  296    296            296
+15                    clk_reg   134    134            134
+all 16                          4,588  4,605          4,605
+====================  ========  =====  =============  ===========
 
-Lengths are in flip-flops, from the base and the clip-handling revision of layout run 32g, and every chain of each was shifted end to end in simulation on its final netlist. The 52 spare flip-flops of the base are in the chains (Homespun-CAL implementation plan, section Spare cells), each behind the register nearest it, with D held low through a tie cell. The clip-handling revision's 17 new flip-flops join chains 0 to 2 (Run 12: layout change of the clip-handling revision, section Clock leaves and scan chains). The test patterns of each revision must be generated from its own netlist.
+Lengths are in flip-flops, from the base and the clip-handling revision of layout run 32g and the clip-status revision of sign-off run 34, and every chain of each was shifted end to end in simulation on its final netlist. The 52 spare flip-flops of the base are in the chains (Homespun-CAL implementation plan, section Spare cells), each behind the register nearest it, with D held low through a tie cell. The clip-handling revision's 17 new flip-flops join chains 0 to 2 (Run 12: layout change of the clip-handling revision, section Clock leaves and scan chains). The clip-status revision adds no flip-flop to a chain. Its 18 new registers are spare flip-flops that the chains already held, which now take their data from the change instead of a tie cell. The test patterns of each revision must be generated from its own netlist.
 
 The SRAMs' test inputs are tied inside the block, so their built-in test interface cannot be reached from the ports. The memories are written and read only through the functional paths.
 
@@ -196,41 +196,54 @@ What the chip must do
 ---------------------
 
 - Metal fill. The block has no fill, and its density was not checked at sign-off (sign-off run 34, DRC without the density rules). The chip's fill must cover the block and its keep-out on every layer, and the chip's density check covers them.
-- Antennas at the boundary. The block's own nets pass the antenna rules (sign-off run 34, 0 nets on both revisions), which covers the wiring inside the block only. A chip net into a block input ends on the gate of that input's buffer, whose area the LEF gives, so the chip's antenna repair must read the LEF's antenna figures and the chip's antenna check must be run on the merged GDS.
+- Antennas at the boundary. The block's own nets pass the antenna rules (sign-off run 34, 0 nets on all three revisions), which covers the wiring inside the block only. A chip net into a block input ends on the gate of that input's buffer, whose area the LEF gives, so the chip's antenna repair must read the LEF's antenna figures and the chip's antenna check must be run on the merged GDS.
 - Supplies. Connect every TopMetal1 strap from TopMetal2 as described under Power.
 - Clocks. Balance each clock pin with the mean arrival of the table under Clocks.
 - Derates. Apply the chip's cell derates to the timing model's delays.
 - Test. Hold ``scan_en`` and ``test_mode`` low in functional operation, and both resets released during shift.
-- Revisions. Take every view of the delivered revision from its own hand-off set, and generate its test patterns from its own netlist.
+- Revisions. Take every view of the delivered revision from its own hand-off set, and generate its test patterns from its own netlist. A chip that takes the clip-status revision in place of the clip-handling revision keeps its floorplan and routing at the block, because the outline, pins and abstract are the same, but must read the new netlist, parasitics and timing models, time the block's ports again and generate new patterns. The clip-status revision is not yet signed off (see Revisions).
 
 Revisions
 ---------
 
-The clip-handling revision is made by a layout change on the routed base, in layout run 32g. Its outline, pins, power grid and clock tree are those of the base, and its abstract is the same as the base's apart from the note on its first line. Its netlist, parasitics, timing models and scan chains change. The chip must take all of its views from the revision's own set.
+The clip-handling revision is made by a layout change on the routed base, in layout run 32g. Its outline, pins, power grid and clock tree are those of the base, and its abstract is the same as the base's apart from the note on its first line. Its netlist, parasitics, timing models and scan chains change.
 
-=====================  ================================  ================================================================
-item                   base                              clip-handling revision
-=====================  ================================  ================================================================
-function               as specified                      estimates of a clipped capture subband are not written (Homespun-CAL clip-handling revision)
-ports and registers    as specified                      unchanged
-outline, pins, grid    as above                          unchanged, frozen by its sign-off
-clock tree             as above                          unchanged, with 17 more flip-flops on eight existing ``clk_core`` leaves
-cells as placed        41,946, with 334 spare cells      42,144 (198 added, none removed, resized or moved)
-flip-flops             4,536, and 52 spare flip-flops    4,553, and 52 spare flip-flops
-scan chains            16                                16, chain 0 longer by 12, chain 1 by 4 and chain 2 by 1
-latest register        1.849 ns (slow)                   1.863 ns (slow)
-hand-off views         built in runs 32g and 34          built in runs 32g and 34
-sign-off, run 34       open on its mutant check          passed
-=====================  ================================  ================================================================
+The clip-status revision is made on the routed clip-handling revision by a change in metal alone (Homespun-CAL clip-status revision), in run 33b and again in sign-off run 34. It rewires 110 of the spare cells that the base places for it, and no cell is added, removed, moved or resized, so its base layers, fill, clock tree and chain lengths are those of the clip-handling revision. Its abstract holds the same pins, antenna figures and obstructions as the other two, in another order. Its netlist, parasitics and timing models change. The chip must take every view of a revision from that revision's own set.
 
-Sign-off run 34 passed every check of the clip-handling revision (31 checks). That of the base is open on its mutant check alone, which caught 25 of 30 mutants where 26 are needed, and every other check of the base passed (29 checks).
+=====================  ============================  ================================  ================================
+item                   base                          clip-handling revision            clip-status revision
+=====================  ============================  ================================  ================================
+function               as specified                  estimates of a clipped capture    as the clip-handling revision,
+                                                     subband are not written           with the flags readable and the
+                                                     (Homespun-CAL clip-handling       suppression switchable
+                                                     revision)                         (Homespun-CAL clip-status
+                                                                                       revision)
+ports                  as specified                  unchanged                         unchanged
+registers              as specified                  unchanged                         CTRL[3] and CLIP (0x009) added
+outline, pins, grid    as above                      unchanged, frozen by its          unchanged, frozen by its
+                                                     sign-off                          sign-off with the base layers
+clock tree             as above                      17 more flip-flops on eight       that of the clip-handling
+                                                     existing ``clk_core`` leaves      revision, no new sink
+cells as placed        41,946, with 334 spare cells  42,144 (198 added, none           42,144 (none added, removed,
+                                                     removed, resized or moved)        resized or moved, 110 spare
+                                                                                       cells rewired)
+flip-flops             4,536, and 52 spare           4,553, and 52 spare               4,571, and 34 spare
+                       flip-flops                    flip-flops                        flip-flops
+scan chains            16                            16, chain 0 longer by 12, chain   16, as in the clip-handling
+                                                     1 by 4 and chain 2 by 1           revision
+latest register        1.849 ns (slow)               1.863 ns (slow)                   1.869 ns (slow)
+hand-off views         built in runs 32g and 34      built in runs 32g and 34          built in runs 33b and 34
+sign-off, run 34       open on its mutant check      passed                            open on its electrical check
+=====================  ============================  ================================  ================================
 
-The final netlist of each revision is proved equal to its own RTL by the equivalence check, ``make final-equivalence`` for the base (one of the layout checks of ``make signoff-checks``), and ``make eco-equivalence`` for the clip-handling revision. The proof holds ``scan_en`` at 0 and leaves ``scan_out`` out, compares every other output and every SRAM pin, and assumes no reset. Glitches on clocks and resets and the clock crossings are not covered by it. The proof of the base passed on layout run 32g and again in sign-off run 34. That of the clip-handling revision was not run on the layouts of release 1.4. For both, sign-off run 34 proved the final netlist equal to its synthesized netlist at every output, register and SRAM input, and its comparison with the RTL proved every output and SRAM input and all but 444 of the revision's 4,553 registers, whose next states were compared in 64 random runs of 20,000 cycles without a difference (442 of 4,536 in the base).
+Sign-off run 34 passed every check of the clip-handling revision (31 checks). That of the base is open on its mutant check alone, which caught 25 of 30 mutants where 26 are needed, and every other check of the base passed (29 checks). That of the clip-status revision is open on its electrical check alone, and its other 30 checks passed. At the slow corner 15 pins exceed the slew limit (worst 2.744 ns against 2.507 ns) and 6 outputs the load limit (worst 434.8 fF against 300 fF, at ``u_capture.g_port[1].clipped[7]``), all on the nets that carry the clip flags from the capture writer to the register file and on the loads that they share (run 33 record, Run 33b). Its timing checks pass, with +0.801 ns of setup in the functional mode and +1.599 ns in scan shift at the slow corner.
+
+The final netlist of each revision is proved equal to its own RTL by the equivalence check, ``make final-equivalence`` for the base (one of the layout checks of ``make signoff-checks``), ``make eco-equivalence`` for the clip-handling revision and ``make eco2-equivalence`` for the clip-status revision. The proof holds ``scan_en`` at 0 and leaves ``scan_out`` out, compares every other output and every SRAM pin, and assumes no reset. Glitches on clocks and resets and the clock crossings are not covered by it. The proof of the base passed on layout run 32g and again in sign-off run 34. That of the clip-status revision passed on its layout of run 33b (run 33 record, Run 33b) and was not run again in run 34. That of the clip-handling revision was not run on the layouts of release 1.4. For all three, sign-off run 34 proved the final netlist equal to its synthesized netlist at every output, register and SRAM input, and its comparison with the RTL proved every output and SRAM input and the next states of all registers but 442 of 4,536 in the base, 444 of 4,553 in the clip-handling revision and 443 of 4,571 in the clip-status revision. Those were compared in 64 random runs of 20,000 cycles without a difference.
 
 Hand-off files
 --------------
 
-``make handoff`` writes the views of the base into ``build/handoff/homespun_cal/``, and ``make handoff REVISION=homespun_cal_eco`` those of the clip-handling revision into ``build/handoff/homespun_cal_eco/``, from the final database of each. ``make eco-signoff`` builds the revision's set before its sign-off. Both sets were built from the layouts of run 32g and again in sign-off run 34. The abstract and the timing models are also committed in ``handoff/homespun_cal/`` (and ``handoff/homespun_cal_eco/``), where sign-off holds them equal to the ones built from the layout, and sign-off run 34 found them equal on both revisions.
+``make handoff`` writes the views of the base into ``build/handoff/homespun_cal/``, ``make handoff REVISION=homespun_cal_eco`` those of the clip-handling revision into ``build/handoff/homespun_cal_eco/`` and ``make handoff REVISION=homespun_cal_eco2`` those of the clip-status revision into ``build/handoff/homespun_cal_eco2/``, from the final database of each. ``make eco-signoff`` and ``make eco2-signoff`` build a revision's set before its sign-off. The sets of the base and the clip-handling revision were built from the layouts of run 32g, that of the clip-status revision from its layout of run 33b, and all three again in sign-off run 34. The abstract and the timing models are also committed in ``handoff/homespun_cal/``, ``handoff/homespun_cal_eco/`` and ``handoff/homespun_cal_eco2/``, where sign-off holds them equal to the ones built from the layout. Sign-off run 34 found them equal on all three revisions.
 
 ============================  ==============================================================================
 file                          content
