@@ -8,17 +8,17 @@ The picture shows the routed base of run 32g (macros and the wiring on Metal2 to
 
 ## Release
 
-Release 1.4 is the commit that carries this README. Its figures come from sign-off run 34: `make signoff SIGNOFF_ARGS=--record` on a clean clone of af1cd5b, which rebuilt the base from synthesis (layout run 32g), laid out the clip-handling revision on it with the change script, built the clip-status revision on that in metal alone (run 33b), and signed off all three. The commits up to 45cc518, which changed only the clip-status revision's mapping script, its committed views, the open rows and records, were pulled into the clone before its clip-status step. Its base and clip-handling layouts equal those of runs 32g byte for byte.
+Release 1.4 is the commit that carries this README. Its figures come from sign-off run 34: `make signoff SIGNOFF_ARGS=--record` on a clean clone of af1cd5b, which rebuilt the base from synthesis (layout run 32g), laid out the clip-handling revision on it with the change script, built the clip-status revision on that in metal alone (run 33b), and signed off all three. The commits up to 45cc518, which changed only the clip-status revision's mapping script, its committed views, the open rows and records, were pulled into the clone before its clip-status step. Its base and clip-handling layouts equal those of layout run 32g byte for byte, and its clip-status layout that of run 33b.
 
 The clip-handling revision is signed off: its whole sign-off ends SIGNOFF PASS with 31 checks passing, and its release run (`signoff run --release`, 32 checks) passes. The clip-status revision ends SIGNOFF OPEN with 30 checks passing and its electrical check open: every timing target and the metal-only change are met, and 21 slew and capacitance limits on the clip flags' nets are over (see Status). The base ends SIGNOFF OPEN with the mutants check as its only open check, on a pending row that starts with `tool:` (29 checks passing). None of the three is signed off but the clip-handling revision. `make signoff` exited 0 in 133 minutes.
 
 Changes from release 1.3:
 
 - The base carries 334 spare cells in 17 groups of the plan's mix and a cluster for the register file, with 109 tie cells (implementation plan, Spare cells). They go in once placement has settled, their gates are `dont_touch`, and their 52 flip-flops are sinks of free-clock leaves, stitched into the nearest scan chain, with D tied low and reset held inactive. `make spare-report` gives the free spares of each type around every unit and the register file's `access_rdata`, and fails when one is missing (run 32).
-- The clip-status revision (Homespun-CAL clip-status revision): `CTRL[3]` `CLIP_WRITE` switches the clip-handling revision's suppression off from the next pass start, and `CLIP` at `0x009` holds the 16 clip flags of the last pass that ended. Its RTL, model and testbench change is `eco/clip_status.patch`, applied after `eco/clip.patch`, with a new run `+test=clip_status` that fails on the clip-handling revision's RTL. Its layout rewires 110 spares of the routed clip-handling revision, with no cell added, moved or resized, and routes only the nets that it touches (run 33).
+- The clip-status revision (Homespun-CAL clip-status revision): `CTRL[3]` `CLIP_WRITE` switches the clip-handling revision's suppression off from the next pass start, and `CLIP` at `0x009` holds the 16 clip flags of the last pass that ended. Its RTL, model and testbench change is `eco/clip_status.patch`, applied after `eco/clip.patch`, with a new run `+test=clip_status` that fails on the clip-handling revision's RTL. Its layout rewires 110 spares of the routed clip-handling revision, with no cell added, moved or resized, and routes only the nets that it touches and those whose wires lay over a newly used spare output (run 33).
 - The hold repair on extracted routes pads only the ends under its margin: it changed 21 cells on the base, against 633 in release 1.3 (run 30).
 - The register file's read-data registers are held beside their read mux, so the one-period bound from the held register address no longer crosses the lower reference row twice: shift setup at slow is +3.184 ns, against +1.382 ns (run 31).
-- `wgt_ready` drives its 76 loads through two levels of `sg13g2_buf_4` in place of a chain of single buffers (constraints notes, Ports).
+- `wgt_ready` drives its 76 loads through two levels of `sg13g2_buf_4` in place of a chain of single buffers (Homespun-CAL constraints, Port budgets).
 - The clock tree is balanced to a bound of 0.12 ns, and the routed clock stage resizes only the trim cell at a macro, because resizing a strong cell routed its tree net again and delayed every register below it (run 32).
 - The timing models were found to be written one corner a session already (run 29). On the layouts of release 1.4 the models agree with the sign-off's port slacks on every port of all three revisions, `wgt_ready` included, so the comparison's open row is gone (integration notes, Timing models).
 
@@ -27,7 +27,7 @@ Changes from release 1.3:
 | target | specification | base | clip-handling revision | clip-status revision | source |
 |---|---|---|---|---|---|
 | core clock, slow corner (1.08 V, 125 C), 5% OCV, 250 ps | 8.333 ns; release target +0.8 ns (func), shift >= 0 | +0.850 ns (func), +3.184 ns (shift) | +0.855 ns (func), +3.104 ns (shift) | +0.801 ns (func), +1.599 ns (shift) | sign-off, slack |
-| register read path, shift, slow | base: at least +2.5 ns | +3.184 ns | +3.104 ns | +1.599 ns | sign-off, slack |
+| register read path, shift, slow | base: at least +2.5 ns | +3.184 ns | +3.184 ns | +2.512 ns | sign-off, slack |
 | hold, fast corner, 50 ps | release target +0.080 ns | +0.101 ns in both modes | +0.101 ns in both modes | +0.101 ns in both modes | sign-off, slack |
 | register clock | 33.333 ns, asynchronous | crossings bounded by one core period | the same | the same | sign-off, constrained and crossings |
 | modes | functional and scan shift (25 MHz) | both timed at slow, typical and fast, TNS 0 | the same | the same | sign-off, slack |
@@ -81,7 +81,7 @@ Open, listed with its figure in `signoff/pending`:
 - Mutants of the base: 25 of 30 caught, 26 needed, tried again in run 34 with the same survivors. The row starts with `tool:` because two survivors are left by the check's own analysis: a test-enable mutant that its set-aside rule covers (the configuration holds `scan_en` at 0), and a mutant on a kit cell whose second input is tied low, which its proof cuts out. Without them the base meets the bar (25 of 28). `make mutant-proof` stands in for the check on these two. The other three reach no port, and each was run alone through every testbench run and survived (run 24).
 - The proof of the whole block against the RTL of release 1.2 (`make gating-proof`) ends undecided at its 600 s budget. The wrappers, the only changed files, are proved alone (`make wrapper-proof`), and what only the whole-block proof would show, that no output other than `reg_rdata` uses read data before a macro's first read, rests on the testbench.
 
-Known weaknesses: the clip-status revision's functional setup at slow is +0.801 ns, at its release target with no margin, on the core reset's recovery path, which the 18 new reset pins load. Its register read path in shift keeps +1.599 ns, against +3.184 ns on the base. The clip-status revision moved 111 nets that it did not change off newly used spare outputs, and these are counted among its rerouted nets. The control mutant survivors 90 and 105, which all three revisions keep, were not traced to a test. The words run reaches every read-data bit of every SRAM but four sign bits of the estimate memory, and not every address and write-data bit of the capture, estimate and correction memories (run 24). The sign-off's power check charges each SRAM access from the separate duties of its enables, which reads the SRAM clock pins low (run 21 record); the targets are the sign-off's figures.
+Known weaknesses: the clip-status revision's functional setup at slow is +0.801 ns, at its release target with no margin, on the core reset's recovery path, which the 18 new reset pins load. Its register read path in shift keeps +2.512 ns, against +3.184 ns on the base, and its worst shift path, +1.599 ns, runs from the held register address into a new register of the change (`spare_g15_dff_0`). The clip-status revision moved 111 nets that it did not change off newly used spare outputs, and these are counted among its rerouted nets. The control mutant survivors 90 and 105, which all three revisions keep, were not traced to a test. The words run reaches every read-data bit of every SRAM but four sign bits of the estimate memory, and not every address and write-data bit of the capture, estimate and correction memories (run 24). The sign-off's power check charges each SRAM access from the separate duties of its enables, which reads the SRAM clock pins low (run 21 record); the targets are the sign-off's figures.
 
 Not run: the kit's density rules. The block is delivered without metal fill, and the chip's fill and density check are done at chip integration (implementation plan, Metal fill and density). The release run of the base was not made, because its mutants check is open, and that of the clip-status revision was not made, because its electrical check is open.
 
