@@ -150,12 +150,13 @@ set antenna_margin 30
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # spare cells
-# groups of the plan's mix in every unit's region, in proportion to its logic,
-# and one more group each beside port 1's capture writer, the estimate write
-# enable and the weight output; a register-file cluster of its own sits by
-# access_rdata for the read-data terms of a metal-only change
+# Groups of the plan's mix stand on a grid of 9 by 6 sites at a 250 um pitch,
+# centred in the core whatever unit lies there, because a metal-only change
+# may join any two points. A site on a macro or its halo moves to the nearest
+# free rows, or is dropped if none lies within half a pitch, and a site in the
+# keep-out is dropped. Every other site also takes a flip-flop.
+set spare_grid {9 6 250.0}
 set spare_mix {
-  dff sg13g2_sdfrbpq_1 2
   nand2 sg13g2_nand2_1 1
   nor2 sg13g2_nor2_1 1
   and2 sg13g2_and2_1 1
@@ -166,23 +167,39 @@ set spare_mix {
   a21oi sg13g2_a21oi_1 1
   a22oi sg13g2_a22oi_1 1
   o21ai sg13g2_o21ai_1 1
-  buf4 sg13g2_buf_4 1
+  buf4 sg13g2_buf_4 4
   delay sg13g2_dlygate4sd3_1 1
   diode sg13g2_antennanp 2
 }
-set spare_sites {
-  correlator u_correlator.* 3
-  renorm u_renorm.* 3
-  solver u_solver.* 3
-  capture u_capture.g_port\\[0\\].* 1
-  capture u_capture.g_port\\[1\\].* 1
-  estimate u_estimate.* 1
-  estimate u_estimate.u_mem.write_q* 1
-  renorm u_renorm.wgt_* 1
-  sequencer u_sequencer.* 1
-  regs u_regs.* 1
-  bridge u_bridge.* 1
+set spare_flop_mix {dff sg13g2_sdfrbpq_1 1}
+# The capture pairs' pin channels and the estimate memory's channel hold
+# logic that the grid leaves far from any site, so each takes a group at both
+# ends, at the channel's height. A channel lies between two macros, one above
+# the other, and runs along the wider of them.
+set spare_channels {
+  capture_port0 *u_capture*u_bank0.* *u_capture*u_bank1.*
+  capture_port1 *u_capture*u_bank2.* *u_capture*u_bank3.*
+  estimate *u_capture*u_bank1.* *u_estimate*u_mem*
 }
+# reach from every logic cell, Manhattan; a group is added at the placed
+# logic wherever a cell lies beyond the group reach
+set spare_group_reach 250.0
+set spare_flop_reach 350.0
+set spare_buffer_reach 350.0
+set spare_buffer_minimum 8
+# A bus-wide change starts or ends at these registers, so each takes a
+# cluster of buffers of its own beside the grid's.
+set spare_hot_spots {
+  capture_port0 u_capture.g_port\\[0\\].*
+  capture_port1 u_capture.g_port\\[1\\].*
+  estimate_write u_estimate.u_mem.write_q*
+  renorm_output u_renorm.wgt_*
+  regs u_regs.access_rdata*
+}
+set spare_hot_mix {buf4 sg13g2_buf_4 10}
+set spare_hot_radius 100.0
+set spare_hot_minimum {350.0 20 100.0 10}
+# the register file's own cluster by access_rdata, for the read-data terms
 set spare_cluster_mix {
   dff sg13g2_sdfrbpq_1 18
   mux2 sg13g2_mux2_1 20
@@ -190,11 +207,9 @@ set spare_cluster_mix {
   buf4 sg13g2_buf_4 4
 }
 set spare_cluster_anchor u_regs.access_rdata*
-set spare_tie_fanout 8
-# Every unit needs a free spare of each type within its radius, and the read
-# data of the register file its cluster's counts within the cluster radius.
-# The a22oi and mux2 minimums are held apart, although the read-data change can
-# take either, so that a cluster placed short of one of them fails at once.
-set spare_unit_radius 100
 set spare_cluster_radius 50
 set spare_cluster_minimum {dff 18 mux2 20 a22oi 20 buf4 4}
+set spare_tie_fanout 8
+set spare_total {700 1000}
+set spare_group_count {40 50}
+set spare_flop_maximum 52
