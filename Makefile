@@ -11,7 +11,7 @@ SDC_ALL := $(SDC_FUNC) $(SDC_SHIFT) $(wildcard constraints/common.sdc)
 SETTINGS := flow/$(BLOCK)/settings.tcl
 LAYOUT_SETUP := flow/setup.tcl flow/parasitics.tcl $(SETTINGS) tools/tools.mk
 
-.PHONY: wrapper-proof wrapper-proof-bad gating-reference model-test signoff-function sram-pins sram-pins-bad pin-table all synth floorplan place global-route cts route routed-clock finish gds signoff signoff-early picture ci ci-layout ci-flow equivalence check-floorplan check-floorplan-bad spare-report spare-report-bad clean FORCE
+.PHONY: release-checks power-base power-eco power-eco2 wrapper-proof wrapper-proof-bad gating-reference model-test signoff-function sram-pins sram-pins-bad pin-table all synth floorplan place global-route cts route routed-clock finish gds signoff signoff-early picture ci ci-layout ci-flow equivalence check-floorplan check-floorplan-bad spare-report spare-report-bad clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -83,11 +83,29 @@ SIGNOFF_ARGS ?=
 signoff: $(RESULTS)/6_final.gds handoff
 	status=0; \
 	$(MAKE) signoff-checks || status=1; \
-	$(MAKE) spare-report SPARE_DEF=$(RESULTS)/6_final.def || status=1; \
+	$(MAKE) spare-report-routed || status=1; \
 	signoff run signoff/$(BLOCK).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) eco2-signoff || status=1; \
+	$(MAKE) release-checks || status=1; \
 	exit $$status
+
+# The revisions' final netlists against their patched RTL, and the power of
+# the workload by phase on all three final layouts, each from the base
+# testbench's workload run. The three power reports run side by side.
+release-checks:
+	status=0; \
+	$(MAKE) eco-equivalence || status=1; \
+	$(MAKE) eco2-equivalence || status=1; \
+	$(MAKE) -j 3 power-base power-eco power-eco2 || status=1; \
+	exit $$status
+
+power-base:
+	$(MAKE) power-report POWER_JOBS=2 POWER_RESULTS=$(RESULTS) POWER_DIR=$(BUILD)/power/base
+power-eco:
+	$(MAKE) power-report POWER_JOBS=2 POWER_RESULTS=$(ECO_RESULTS) POWER_DIR=$(BUILD)/power/eco
+power-eco2:
+	$(MAKE) power-report POWER_JOBS=2 POWER_RESULTS=$(METAL_RESULTS) POWER_DIR=$(BUILD)/power/eco2
 
 signoff-early: $(RESULTS)/3_2_detail_place.odb
 	signoff run signoff/$(BLOCK).toml --early $(RESULTS)/3_2_detail_place.def

@@ -16,6 +16,16 @@ buffer_ports -inputs -outputs
 global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed
 estimate_parasitics -placement
 
+# Spares go in where the placed logic lies, once it no longer moves, so that
+# they take no room that the logic would have used, and before design repair,
+# so that the reset tree and the ties are built with their pins as loads.
+# Their flip-flops join the nearest chains, and detailed placement legalizes
+# them with every cell.
+source $env(FLOW_DIR)/spares.tcl
+insert_spares $chain_clock $reports/spares.rpt
+chain_spare_flops $chain_clock $scan_output_gates $reports/scan_chains.rpt
+estimate_parasitics -placement
+
 # the test controls are constants in both modes, and repair leaves constant
 # nets alone, so their slew is only repaired with the constants lifted; the
 # next stage reads them back with the constraints
@@ -24,15 +34,8 @@ foreach mode {shift func} {
   unset_case_analysis [get_ports $test_controls]
 }
 repair_design
-source $env(FLOW_DIR)/ready_tree.tcl
-
-# Spares go in where the placed logic lies, once it no longer moves, so that
-# they take no room that the logic would have used. Their flip-flops join the
-# nearest chains, and detailed placement legalizes them with every cell.
-source $env(FLOW_DIR)/spares.tcl
-insert_spares $spare_sites $spare_mix $spare_cluster_anchor $spare_cluster_mix $chain_clock $reports/spares.rpt
-chain_spare_flops $chain_clock $scan_output_gates $reports/scan_chains.rpt
 hold_spares 1
+source $env(FLOW_DIR)/ready_tree.tcl
 
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
   -corner slow > $reports/global_place_setup.rpt

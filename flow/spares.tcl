@@ -10,26 +10,6 @@ proc spare_site_cells {pattern} {
   return $found
 }
 
-# one point per slice of the cells sorted along x, at the slice's median place
-proc spare_points {insts count} {
-  set places {}
-  foreach inst $insts {
-    lappend places [$inst getLocation]
-  }
-  set places [lsort -integer -index 0 $places]
-  set points {}
-  for {set slice 0} {$slice < $count} {incr slice} {
-    set first [expr {$slice * [llength $places] / $count}]
-    set last [expr {($slice + 1) * [llength $places] / $count - 1}]
-    set members [lrange $places $first $last]
-    set xs [lsort -integer [lmap place $members {lindex $place 0}]]
-    set ys [lsort -integer [lmap place $members {lindex $place 1}]]
-    set middle [expr {[llength $members] / 2}]
-    lappend points [list [lindex $xs $middle] [lindex $ys $middle]]
-  }
-  return $points
-}
-
 # a tie net of the group with room for one more load, made when the last is full
 proc spare_tie {group kind x y} {
   global spare_ties
@@ -59,8 +39,8 @@ proc spare_tie {group kind x y} {
 # The cells of a group sit side by side in rows centred on the group's
 # point, so that legalization moves them little. Rows are filled in
 # the mix's order and laid from the middle outward, so that the flip-flops,
-# the widest cells, lie nearest the point. Flip-flops take D low and RESET_B
-# high and the free core clock; scan stitching gives them SCE and SCD.
+# the widest cells, lie nearest the point. Flip-flops take D low and the free
+# core clock; their reset and scan pins are joined later.
 proc add_spare_group {group mix x y row_width clock_net} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -101,10 +81,7 @@ proc add_spare_group {group mix x y row_width clock_net} {
           CLK {
             $iterm connect $clock_net
           }
-          RESET_B {
-            $iterm connect [spare_tie $group hi $cell_x $cell_y]
-          }
-          SCE - SCD {
+          RESET_B - SCE - SCD {
           }
           default {
             if {$kind ne "diode"} {
@@ -158,37 +135,446 @@ proc set_spare_status {status} {
   }
 }
 
-proc insert_spares {sites mix cluster_anchor cluster_mix clock_port report} {
+# free core rows by row index, as x intervals in database units
+proc spare_row_map {} {
+  global spare_rows spare_row_floor spare_row_height
   set block [ord::get_db_block]
+  array unset spare_rows
+  set spare_row_floor ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$spare_row_floor eq "" || [$box yMin] < $spare_row_floor} {
+      set spare_row_floor [$box yMin]
+    }
+    set spare_row_height [expr {[$box yMax] - [$box yMin]}]
+  }
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set index [expr {([$box yMin] - $spare_row_floor) / $spare_row_height}]
+    lappend spare_rows($index) [list [$box xMin] [$box xMax]]
+  }
+}
+
+# whether a box of the given size centred on the point lies on free rows
+proc spare_box_free {x y width rows} {
+  global spare_rows spare_row_floor spare_row_height
+  set centre [expr {int(floor(double($y - $spare_row_floor) / $spare_row_height))}]
+  set first [expr {$centre - $rows / 2}]
+  for {set index $first} {$index < $first + $rows} {incr index} {
+    if {![info exists spare_rows($index)]} {
+      return 0
+    }
+    set inside 0
+    foreach interval $spare_rows($index) {
+      lassign $interval left right
+      if {$x - $width / 2 >= $left && $x + $width / 2 <= $right} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# the free point nearest the given one (Manhattan), within the limit, or nothing
+proc spare_free_point {x y width rows limit} {
+  global spare_row_height
+  if {[spare_box_free $x $y $width $rows]} {
+    return [list $x $y]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set step [expr {2 * $dbu}]
+  set best ""
+  set best_distance [expr {$limit + 1}]
+  for {set dy [expr {-$limit}]} {$dy <= $limit} {incr dy $spare_row_height} {
+    set reach [expr {$limit - abs($dy)}]
+    for {set dx [expr {-$reach}]} {$dx <= $reach} {incr dx $step} {
+      set distance [expr {abs($dx) + abs($dy)}]
+      if {$distance < $best_distance && [spare_box_free [expr {$x + $dx}] [expr {$y + $dy}] $width $rows]} {
+        set best [list [expr {$x + $dx}] [expr {$y + $dy}]]
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
+proc spare_median {insts} {
+  set xs [lsort -integer [lmap inst $insts {lindex [$inst getLocation] 0}]]
+  set ys [lsort -integer [lmap inst $insts {lindex [$inst getLocation] 1}]]
+  set middle [expr {[llength $xs] / 2}]
+  return [list [lindex $xs $middle] [lindex $ys $middle]]
+}
+
+proc spare_macro {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [string map {\\ {}} [$inst getName]]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "spare channel: [llength $found] macros match $pattern"
+  }
+  return [[lindex $found 0] getBBox]
+}
+
+# Placed logic cells as {x y}, macros, spares and ties left out. A cell that
+# global placement left over a macro is left out too, since legalization
+# will move it to the rows nearby.
+proc spare_logic_points {} {
+  set points {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match spare_* [$inst getName]] || ![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[spare_box_free $x $y 0 1]} {
+      lappend points [list $x $y]
+    }
+  }
+  return $points
+}
+
+# the logic point farthest from every site, with its distance
+proc spare_farthest {points sites} {
+  set worst ""
+  set worst_distance -1
+  foreach point $points {
+    lassign $point x y
+    set nearest ""
+    foreach site $sites {
+      set distance [expr {abs([lindex $site 0] - $x) + abs([lindex $site 1] - $y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        if {$nearest <= $worst_distance} {
+          break
+        }
+      }
+    }
+    if {$nearest > $worst_distance} {
+      set worst $point
+      set worst_distance $nearest
+    }
+  }
+  return [list $worst $worst_distance]
+}
+
+# Logic points beyond reach of every site. The next group goes to the one of
+# them, within reach of the farthest, that brings the most of them within
+# reach, rather than to the farthest alone, which took more groups.
+proc spare_next_site {points sites reach} {
+  set far {}
+  set farthest ""
+  foreach point $points {
+    lassign $point x y
+    set covered 0
+    foreach site $sites {
+      if {abs([lindex $site 0] - $x) + abs([lindex $site 1] - $y) <= $reach} {
+        set covered 1
+        break
+      }
+    }
+    if {!$covered} {
+      lappend far $point
+    }
+  }
+  if {![llength $far]} {
+    return ""
+  }
+  lassign [spare_farthest $far $sites] farthest
+  lassign $farthest far_x far_y
+  set best ""
+  foreach candidate $far {
+    lassign $candidate x y
+    if {abs($x - $far_x) + abs($y - $far_y) > $reach} {
+      continue
+    }
+    set count 0
+    foreach point $far {
+      if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= $reach} {
+        incr count
+      }
+    }
+    if {$best eq "" || $count > [lindex $best 1]} {
+      set best [list $candidate $count]
+    }
+  }
+  return [lindex $best 0]
+}
+
+# Groups stand on the grid, at both ends of the channels and wherever placed
+# logic lies beyond the group reach; a flip-flop goes into every other grid
+# site and into further groups until every logic cell has one within reach.
+# The hot spots get their buffer clusters and the register file its cluster.
+# Each spare flip-flop takes its reset from the root of the core reset, which
+# design repair then buffers with every other reset pin.
+proc insert_spares {clock_port report} {
+  global spare_grid spare_mix spare_flop_mix spare_channels spare_group_reach spare_flop_reach
+  global spare_hot_spots spare_hot_mix spare_hot_minimum spare_cluster_anchor spare_cluster_mix
+  global spare_plan_margin spare_buffer_reach spare_buffer_minimum spare_buffer_mix
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set clock_net [[$block findBTerm $clock_port] getNet]
-  set out [open $report w]
-  puts $out [format "%-6s %-12s %9s %9s" group unit x y]
-  set index 0
-  foreach {unit pattern count} $sites {
-    set insts [spare_site_cells $pattern]
-    if {![llength $insts]} {
-      error "spare site $unit: no cell matches $pattern"
-    }
-    foreach point [spare_points $insts $count] {
-      lassign $point x y
-      set group [format g%02d $index]
-      add_spare_group $group $mix $x $y 40 $clock_net
-      puts $out [format "%-6s %-12s %9.1f %9.1f" $group $unit [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-      incr index
+  spare_row_map
+  set group_width [expr {round(44 * $dbu)}]
+  set group_rows 5
+
+  # Fixed groups at both ends of each channel, at its height, then the grid
+  # sites, centred in the core. A site moved off a macro is dropped where a
+  # group already stands within a pitch of its new place, since there it
+  # would only double the reach of that group.
+  set groups {}
+  foreach {name lower upper} $spare_channels {
+    set below [spare_macro $lower]
+    set above [spare_macro $upper]
+    set y [expr {([$below yMax] + [$above yMin]) / 2}]
+    set left [expr {min([$below xMin], [$above xMin])}]
+    set right [expr {max([$below xMax], [$above xMax])}]
+    foreach {end x} [list west [expr {$left + $group_width / 2}] east [expr {$right - $group_width / 2}]] {
+      set point [spare_free_point $x $y $group_width $group_rows $group_width]
+      if {$point eq ""} {
+        error "spare channel $name: no free rows at its $end end"
+      }
+      lappend groups [list ${name}_$end {*}$point 0]
     }
   }
-  set anchors [spare_site_cells $cluster_anchor]
+
+  lassign $spare_grid columns rows pitch
+  set pitch [expr {round($pitch * $dbu)}]
+  set core [$block getCoreArea]
+  set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+  set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+  set keepouts [lmap blockage [$block getBlockages] {$blockage getBBox}]
+  set moved {}
+  set dropped {}
+  for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+      set x [expr {$centre_x + round(($column - ($columns - 1) / 2.0) * $pitch)}]
+      set y [expr {$centre_y + round(($row - ($rows - 1) / 2.0) * $pitch)}]
+      set role grid_${column}_$row
+      set flop [expr {($column + $row) % 2 == 0}]
+      set inside 0
+      foreach box $keepouts {
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+          set inside 1
+        }
+      }
+      if {$inside} {
+        lappend dropped $role
+      } elseif {[spare_box_free $x $y $group_width $group_rows]} {
+        lappend groups [list $role $x $y $flop]
+      } else {
+        set point [spare_free_point $x $y $group_width $group_rows [expr {$pitch / 2}]]
+        if {$point eq ""} {
+          lappend dropped $role
+        } else {
+          lappend moved [list $role {*}$point $flop]
+        }
+      }
+    }
+  }
+  foreach site $moved {
+    lassign $site role x y
+    set near 0
+    foreach group $groups {
+      if {abs([lindex $group 1] - $x) + abs([lindex $group 2] - $y) < $pitch} {
+        set near 1
+        break
+      }
+    }
+    if {$near} {
+      lappend dropped $role
+    } else {
+      lappend groups $site
+    }
+  }
+
+  # Groups added where placed logic lies beyond reach. Reaches are planned a
+  # margin short, because legalization moves the cells of a group a few
+  # microns from its point.
+  set points [spare_logic_points]
+  set margin [expr {round($spare_plan_margin * $dbu)}]
+  set reach [expr {round($spare_group_reach * $dbu) - $margin}]
+  while 1 {
+    set point [spare_next_site $points [lmap group $groups {lrange $group 1 2}] $reach]
+    if {$point eq ""} {
+      break
+    }
+    set free [spare_free_point {*}$point $group_width $group_rows [expr {$reach / 2}]]
+    if {$free eq ""} {
+      error "spare groups: no free rows within half a pitch of logic at [lmap value $point {expr {$value / double($dbu)}}]"
+    }
+    lappend groups [list added {*}$free 0]
+  }
+
+  # flip-flops into further groups until every logic cell has one within reach
+  set reach [expr {round($spare_flop_reach * $dbu) - $margin}]
+  while 1 {
+    set flops [lmap group $groups {expr {[lindex $group 3] ? [lrange $group 1 2] : [continue]}}]
+    lassign [spare_farthest $points $flops] point distance
+    if {$distance <= $reach} {
+      break
+    }
+    lassign $point x y
+    set nearest ""
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] role group_x group_y flop
+      set distance [expr {abs($group_x - $x) + abs($group_y - $y)}]
+      if {!$flop && ($nearest eq "" || $distance < [lindex $nearest 1])} {
+        set nearest [list $index $distance]
+      }
+    }
+    lset groups [lindex $nearest 0] 3 1
+  }
+
+  # places of the hot spots' clusters and of the register file's cluster
+  set hot_points {}
+  foreach {name pattern} $spare_hot_spots {
+    set anchors [spare_site_cells $pattern]
+    if {![llength $anchors]} {
+      error "spare hot spot $name: no cell matches $pattern"
+    }
+    set point [spare_free_point {*}[spare_median $anchors] $group_width 1 [expr {$pitch / 2}]]
+    if {$point eq ""} {
+      error "spare hot spot $name: no free row within half a pitch"
+    }
+    lappend hot_points [list $name {*}$point]
+  }
+  set anchors [spare_site_cells $spare_cluster_anchor]
   if {![llength $anchors]} {
-    error "spare cluster: no cell matches $cluster_anchor"
+    error "spare cluster: no cell matches $spare_cluster_anchor"
   }
+  lassign [spare_median $anchors] cluster_x cluster_y
+
+  # Buffers within reach of every logic cell. A cell straight below a site of
+  # the bottom row, more than 100 um under it, has only that site's group
+  # within reach, so such places take a small cluster of buffers of their own.
+  lassign $spare_buffer_mix buffer_kind buffer_master buffer_count
+  set reach [expr {round($spare_buffer_reach * $dbu) - $margin}]
+  set group_buffers [lindex $spare_mix [expr {[lsearch -exact $spare_mix buf4] + 2}]]
+  set sources {}
+  foreach group $groups {
+    lappend sources [list {*}[lrange $group 1 2] $group_buffers]
+  }
+  set buffers {}
+  while 1 {
+    set worst ""
+    foreach point $points {
+      lassign $point x y
+      set count 0
+      foreach source [concat $sources $buffers] {
+        lassign $source source_x source_y number
+        if {abs($source_x - $x) + abs($source_y - $y) <= $reach} {
+          incr count $number
+          if {$count >= $spare_buffer_minimum} {
+            break
+          }
+        }
+      }
+      if {$count < $spare_buffer_minimum && ($worst eq "" || $count < [lindex $worst 2])} {
+        set worst [list $x $y $count]
+      }
+    }
+    if {$worst eq ""} {
+      break
+    }
+    set free [spare_free_point {*}[lrange $worst 0 1] $group_width 1 [expr {$pitch / 2}]]
+    if {$free eq ""} {
+      error "spare buffers: no free row near logic at [lmap value [lrange $worst 0 1] {expr {$value / double($dbu)}}]"
+    }
+    lappend buffers [list {*}$free $buffer_count]
+  }
+
+  set out [open $report w]
+  puts $out [format "%-6s %-20s %9s %9s" group role x y]
+  set index 0
+  foreach group $groups {
+    lassign $group role x y flop
+    set name [format g%02d $index]
+    set mix [expr {$flop ? [concat $spare_flop_mix $spare_mix] : $spare_mix}]
+    add_spare_group $name $mix $x $y 40 $clock_net
+    puts $out [format "%-6s %-20s %9.1f %9.1f" $name $role [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    incr index
+  }
+  set index 0
+  foreach buffer $buffers {
+    lassign $buffer x y
+    set name [format b%02d $index]
+    add_spare_group $name $spare_buffer_mix $x $y 40 $clock_net
+    puts $out [format "%-6s %-20s %9.1f %9.1f" $name buffers [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    incr index
+  }
+
+  # A hot spot's cluster holds at least its mix and as many more as bring the
+  # buffers within the outer reach up to the minimum.
+  lassign $spare_hot_minimum outer outer_minimum
+  lassign $spare_hot_mix hot_kind hot_master hot_count
+  set outer [expr {round($outer * $dbu) - $margin}]
+  set index 0
+  foreach hot $hot_points {
+    lassign $hot name x y
+    set count 0
+    foreach source [concat $sources $buffers] {
+      lassign $source source_x source_y number
+      if {abs($source_x - $x) + abs($source_y - $y) <= $outer} {
+        incr count $number
+      }
+    }
+    set group [format h%02d $index]
+    set size [expr {max($hot_count, $outer_minimum - $count)}]
+    add_spare_group $group [list $hot_kind $hot_master $size] $x $y 40 $clock_net
+    puts $out [format "%-6s %-20s %9.1f %9.1f" $group $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    incr index
+  }
+
   # The cluster's rows take three quarters of the span of the registers that
   # it serves, so that every cell lies near one of them; at the whole span,
   # legalization pushed the outer flip-flops past its ends.
-  lassign [lindex [spare_points $anchors 1] 0] x y
+  set x $cluster_x
+  set y $cluster_y
   set xs [lsort -integer [lmap inst $anchors {lindex [$inst getLocation] 0}]]
-  set span [expr {([lindex $xs end] - [lindex $xs 0]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-  add_spare_group regs $cluster_mix $x $y [expr {max(40.0, 0.75 * $span)}] $clock_net
-  puts $out [format "%-6s %-12s %9.1f %9.1f" regs regs_cluster [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  set span [expr {([lindex $xs end] - [lindex $xs 0]) / double($dbu)}]
+  add_spare_group regs $spare_cluster_mix $x $y [expr {max(40.0, 0.75 * $span)}] $clock_net
+  puts $out [format "%-6s %-20s %9.1f %9.1f" regs regs_cluster [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  puts $out "dropped sites: [join $dropped]"
+
+  # Each flip-flop's reset joins the net of the nearest core register, and
+  # design repair then splits any net that this takes over the fanout limit.
+  set registers {}
+  foreach inst [$block getInsts] {
+    set reset [$inst findITerm RESET_B]
+    if {$reset eq "NULL" || [string match spare_* [$inst getName]] || [$reset getNet] eq "NULL" ||
+        [clock_source [$inst findITerm CLK]] ne $clock_port} {
+      continue
+    }
+    lappend registers [list {*}[$inst getLocation] [$reset getNet]]
+  }
+  set flop_count 0
+  set reset_nets {}
+  foreach inst [spare_insts] {
+    if {![is_spare_flop $inst]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set nearest ""
+    foreach register $registers {
+      lassign $register register_x register_y net
+      set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $net]
+      }
+    }
+    [$inst findITerm RESET_B] connect [lindex $nearest 1]
+    lappend reset_nets [[lindex $nearest 1] getName]
+    incr flop_count
+  }
 
   set counts [dict create]
   foreach inst [spare_insts] {
@@ -202,11 +588,12 @@ proc insert_spares {sites mix cluster_anchor cluster_mix clock_port report} {
       incr total $count
     }
   }
-  puts $out "spare cells $total, tie cells [expr {[llength [spare_insts]] - $total}]"
+  puts $out "groups [llength $groups], spare cells $total, spare flip-flops $flop_count, tie cells [expr {[llength [spare_insts]] - $total}]"
+  puts $out "spare flip-flop resets on [llength [lsort -unique $reset_nets]] core reset nets"
   close $out
   global_connect
   hold_spares 0
-  puts "spare cells: $total"
+  puts "spare groups [llength $groups], cells $total, flip-flops $flop_count"
 }
 
 # the pin that a chain's data reaches next behind a net, through repeaters, or

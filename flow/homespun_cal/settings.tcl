@@ -187,6 +187,9 @@ set spare_group_reach 250.0
 set spare_flop_reach 350.0
 set spare_buffer_reach 350.0
 set spare_buffer_minimum 8
+set spare_plan_margin 5.0
+# where a cell has too few buffers within reach, a cluster of these
+set spare_buffer_mix {buf4 sg13g2_buf_4 4}
 # A bus-wide change starts or ends at these registers, so each takes a
 # cluster of buffers of its own beside the grid's.
 set spare_hot_spots {
