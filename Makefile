@@ -11,7 +11,7 @@ SDC_ALL := $(SDC_FUNC) $(SDC_SHIFT) $(wildcard constraints/common.sdc)
 SETTINGS := flow/$(BLOCK)/settings.tcl
 LAYOUT_SETUP := flow/setup.tcl flow/parasitics.tcl $(SETTINGS) tools/tools.mk
 
-.PHONY: wrapper-proof wrapper-proof-bad gating-reference model-test signoff-function sram-pins sram-pins-bad pin-table all synth floorplan place global-route cts route routed-clock finish gds signoff signoff-early picture ci ci-layout ci-flow equivalence check-floorplan check-floorplan-bad spare-report spare-report-bad clean FORCE
+.PHONY: wrapper-proof wrapper-proof-bad gating-reference model-test signoff-function sram-pins sram-pins-bad pin-table all synth floorplan place global-route cts route routed-clock finish gds signoff signoff-early picture ci ci-layout ci-flow equivalence check-floorplan check-floorplan-bad spare-report spare-report-routed spare-report-bad clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -83,7 +83,7 @@ SIGNOFF_ARGS ?=
 signoff: $(RESULTS)/6_final.gds handoff
 	status=0; \
 	$(MAKE) signoff-checks || status=1; \
-	$(MAKE) spare-report SPARE_DEF=$(RESULTS)/6_final.def || status=1; \
+	$(MAKE) spare-report-routed || status=1; \
 	signoff run signoff/$(BLOCK).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) eco2-signoff || status=1; \
@@ -121,19 +121,23 @@ check-floorplan: $(RESULTS)/3_2_detail_place.odb
 check-floorplan-bad: $(RESULTS)/3_2_detail_place.odb
 	python3 tests/flow/doctored_def.py --placed $(RESULTS)/3_2_detail_place.def --settings $(SETTINGS)
 
-# free spare cells by type near every unit and the register file's read data;
-# SPARE_DEF reads another layout as it stands, such as a revision's 6_final.def
+# reach of the free spares from every logic cell, the hot spots' buffers, the
+# register file's cluster and the budgets; SPARE_DEF reads another layout as it
+# stands, and a routed one loses the spares under clock wires
 SPARE_DEF ?= $(RESULTS)/3_2_detail_place.def
 SPARE_BUILT := $(if $(filter $(RESULTS)/3_2_detail_place.def,$(SPARE_DEF)),$(RESULTS)/3_2_detail_place.odb)
 
 spare-report: $(SPARE_BUILT)
 	python3 scripts/spare_report.py $(SPARE_DEF) --settings $(SETTINGS)
 
-# the report on a copy whose free spares of one type near the estimate memory
-# are taken has to fail
+spare-report-routed: $(RESULTS)/6_final.odb
+	python3 scripts/spare_report.py $(RESULTS)/6_final.def --settings $(SETTINGS) --routed
+
+# the report on a copy without the west group of port 0's capture channel, and
+# on one without port 1's hot-spot buffers, has to fail
 spare-report-bad: $(SPARE_BUILT)
-	python3 tests/layout/bad_spares.py $(SPARE_DEF) --settings $(SETTINGS) --unit u_estimate --kind mux2 \
-	  --out $(BUILD)/spare_report_bad
+	python3 tests/layout/bad_spares.py $(SPARE_DEF) --settings $(SETTINGS) --groups $(dir $(SPARE_DEF))reports/spares.rpt \
+	  --channel capture_port0_west --unit u_capture --hot-spot capture_port1 --out $(BUILD)/spare_report_bad
 
 
 ci-flow: $(RESULTS)/reports/design_checks.rpt check-floorplan check-floorplan-bad
