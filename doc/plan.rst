@@ -248,7 +248,22 @@ The groups lie in every unit's region in proportion to its logic, three each in 
 
 Spares go in after the first global placement, before the scan chains are stitched, and are held in place through the second placement, legalized once with every other cell and locked from then on. Gate inputs are tied through ``sg13g2_tielo`` cells, each driving at most 8 inputs, and outputs stay open. Gates and ties are ``dont_touch``. A spare flip-flop takes D low and RESET_B high through ties, the free ``clk_core`` and ``scan_en``, and joins the chain that its place gives it, so that a change that uses one adds no clock sink and leaves every chain whole. The flip-flops are ``dont_touch`` in every stage but the tree builder, which cannot connect the clock pin of a ``dont_touch`` cell. The tree builds them into free-clock leaves as sinks, and the clock report counts them there. The change scripts never move a spare, and the clip-handling revision uses none.
 
-The spare report (``make spare-report``) gives, for every unit and for the register file's cluster, the free spares of each type within its radius (100 um of the unit's cells, or 50 um of the ``access_rdata`` registers for the cluster) and the distance from the unit's cells to the nearest free spare of each type. It fails when a unit has no free spare of a type within its radius, or the cluster holds fewer than its cells.
+The spare report (``make spare-report`` on the placed base, ``make spare-report-routed`` on the routed one) measures from every logic cell, which is every placed standard cell but the spares, their ties and the fill, decap and antenna cells. Distances are Manhattan between cell centres, and a group stands at the mean of its members' centres. A gate is free while its output (a diode's pin) is open, and a flip-flop while its D is on a spare tie. On a routed layout a spare whose output lies under a clock wire on Metal1 or Metal2 is not free either, by the same rule that the metal-only change's mapping uses to pass over spares. The report fails when any of these is missed:
+
+=================================================================  =========================================================
+figure                                                             limit
+=================================================================  =========================================================
+a group and a free spare of each gate type, from every logic cell  within 250 um
+a free spare flip-flop, from every logic cell                      within 350 um
+free ``buf_4`` around every logic cell                             at least 8 within 350 um
+free ``buf_4`` around each hot spot, at the median of its cells    at least 20 within 350 um, 10 within 100 um
+free spares within 50 um of an ``access_rdata`` register           18 flip-flops, 20 ``mux2_1``, 20 ``a22oi_1``, 4 ``buf_4``
+spare cells, ties apart                                            700 to 1,000
+groups (grid, channels and far logic)                              40 to 50
+spare flip-flops                                                   at most 52
+=================================================================  =========================================================
+
+The hot spots are the capture writer's flags of each port, the estimate write enable, the renormalizer's output and the register file's read data. For every unit, and for the cells outside any unit, the report gives the worst-served cell of each figure with its name and place. A setting, a DEF section or a spare name that it cannot read fails the report. Its bad case (``make spare-report-bad``) removes the west group of port 0's capture channel from one copy of the layout and port 1's hot-spot buffers from another, and each copy has to fail.
 
 Floorplan
 ---------
