@@ -37,10 +37,10 @@ proc spare_tie {group kind x y} {
 }
 
 # The cells of a group sit side by side in rows centred on the group's
-# point, so that legalization moves them little. Rows are filled in
-# the mix's order and laid from the middle outward, so that the flip-flops,
-# the widest cells, lie nearest the point. Flip-flops take D low and the free
-# core clock; their reset and scan pins are joined later.
+# point, so that legalization moves them little. Rows are filled in the
+# mix's order and laid from the middle outward, so that the gates, whose
+# reach is the shortest, lie nearest the point. Flip-flops take D low and the
+# free core clock; their reset and scan pins are joined later.
 proc add_spare_group {group mix x y row_width clock_net} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -49,16 +49,19 @@ proc add_spare_group {group mix x y row_width clock_net} {
   set row_height [expr {round(3.78 * $dbu)}]
 
   set rows {{}}
+  set used {0}
   set column 0
   foreach {kind master count} $mix {
     set width [[$db findMaster $master] getWidth]
     for {set index 0} {$index < $count} {incr index} {
       if {$column + $width > $row_width} {
         lappend rows {}
+        lappend used 0
         set column 0
       }
       lset rows end [concat [lindex $rows end] [list [list $kind $master $index $column]]]
       incr column $width
+      lset used end $column
     }
   }
 
@@ -69,7 +72,7 @@ proc add_spare_group {group mix x y row_width clock_net} {
     foreach cell [lindex $rows $row] {
       lassign $cell kind master index column
       set inst [odb::dbInst_create $block [$db findMaster $master] spare_${group}_${kind}_$index]
-      set cell_x [expr {$x - $row_width / 2 + $column}]
+      set cell_x [expr {$x - [lindex $used $row] / 2 + $column}]
       $inst setLocation $cell_x $cell_y
       $inst setPlacementStatus PLACED
       foreach iterm [$inst getITerms] {
@@ -222,14 +225,26 @@ proc spare_macro {pattern} {
   return [[lindex $found 0] getBBox]
 }
 
-# Placed logic cells as {x y}, macros, spares and ties left out. A cell that
-# global placement left over a macro is left out too, since legalization
-# will move it to the rows nearby.
+# Placed logic cells as {x y}, spares and ties left out, and the macros'
+# connected pins, beside which design repair will place buffers. A cell that
+# global placement left over a macro is left out, since legalization will
+# move it to the rows nearby.
 proc spare_logic_points {} {
   set points {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [string match spare_* [$inst getName]] || ![$inst isPlaced]} {
+    if {[$master isBlock]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] in {SIGNAL CLOCK}} {
+          lassign [$iterm getAvgXY] found x y
+          if {$found} {
+            lappend points [list $x $y]
+          }
+        }
+      }
+      continue
+    }
+    if {[string match spare_* [$inst getName]] || ![$inst isPlaced]} {
       continue
     }
     set box [$inst getBBox]
@@ -267,11 +282,10 @@ proc spare_farthest {points sites} {
 }
 
 # Logic points beyond reach of every site. The next group goes to the one of
-# them, within reach of the farthest, that brings the most of them within
-# reach, rather than to the farthest alone, which took more groups.
+# them that brings the most of them within reach (every eighth is tried),
+# rather than to the farthest, which took more groups.
 proc spare_next_site {points sites reach} {
   set far {}
-  set farthest ""
   foreach point $points {
     lassign $point x y
     set covered 0
@@ -285,17 +299,13 @@ proc spare_next_site {points sites reach} {
       lappend far $point
     }
   }
-  if {![llength $far]} {
-    return ""
-  }
-  lassign [spare_farthest $far $sites] farthest
-  lassign $farthest far_x far_y
   set best ""
+  set index 0
   foreach candidate $far {
-    lassign $candidate x y
-    if {abs($x - $far_x) + abs($y - $far_y) > $reach} {
+    if {[incr index] % 8 && [llength $far] > 8} {
       continue
     }
+    lassign $candidate x y
     set count 0
     foreach point $far {
       if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= $reach} {
@@ -318,7 +328,7 @@ proc spare_next_site {points sites reach} {
 proc insert_spares {clock_port report} {
   global spare_grid spare_mix spare_flop_mix spare_channels spare_group_reach spare_flop_reach
   global spare_hot_spots spare_hot_mix spare_hot_minimum spare_cluster_anchor spare_cluster_mix
-  global spare_plan_margin spare_buffer_reach spare_buffer_minimum spare_buffer_mix
+  global spare_plan_margin spare_group_row spare_buffer_reach spare_buffer_minimum spare_buffer_mix
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set clock_net [[$block findBTerm $clock_port] getNet]
@@ -498,8 +508,8 @@ proc insert_spares {clock_port report} {
   foreach group $groups {
     lassign $group role x y flop
     set name [format g%02d $index]
-    set mix [expr {$flop ? [concat $spare_flop_mix $spare_mix] : $spare_mix}]
-    add_spare_group $name $mix $x $y 40 $clock_net
+    set mix [expr {$flop ? [concat $spare_mix $spare_flop_mix] : $spare_mix}]
+    add_spare_group $name $mix $x $y $spare_group_row $clock_net
     puts $out [format "%-6s %-20s %9.1f %9.1f" $name $role [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     incr index
   }
@@ -545,8 +555,9 @@ proc insert_spares {clock_port report} {
   puts $out [format "%-6s %-20s %9.1f %9.1f" regs regs_cluster [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   puts $out "dropped sites: [join $dropped]"
 
-  # Each flip-flop's reset joins the net of the nearest core register, and
-  # design repair then splits any net that this takes over the fanout limit.
+  # Each flip-flop's reset joins the net of the nearest core register whose
+  # reset is driven by logic rather than tied, and design repair then splits
+  # any net that this takes over the fanout limit.
   set registers {}
   foreach inst [$block getInsts] {
     set reset [$inst findITerm RESET_B]
@@ -554,7 +565,15 @@ proc insert_spares {clock_port report} {
         [clock_source [$inst findITerm CLK]] ne $clock_port} {
       continue
     }
-    lappend registers [list {*}[$inst getLocation] [$reset getNet]]
+    set driver ""
+    foreach iterm [[$reset getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[[$iterm getInst] getMaster] getName]
+      }
+    }
+    if {$driver ne "" && ![string match sg13g2_tie* $driver]} {
+      lappend registers [list {*}[$inst getLocation] [$reset getNet]]
+    }
   }
   set flop_count 0
   set reset_nets {}

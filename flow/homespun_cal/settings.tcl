@@ -167,8 +167,8 @@ set spare_mix {
   a21oi sg13g2_a21oi_1 1
   a22oi sg13g2_a22oi_1 1
   o21ai sg13g2_o21ai_1 1
-  buf4 sg13g2_buf_4 4
   delay sg13g2_dlygate4sd3_1 1
+  buf4 sg13g2_buf_4 4
   diode sg13g2_antennanp 2
 }
 set spare_flop_mix {dff sg13g2_sdfrbpq_1 1}
@@ -187,7 +187,9 @@ set spare_group_reach 250.0
 set spare_flop_reach 350.0
 set spare_buffer_reach 350.0
 set spare_buffer_minimum 8
-set spare_plan_margin 5.0
+set spare_plan_margin 4.0
+# the gates and the delay cell of a group fill its middle row of 32 um
+set spare_group_row 32.0
 # where a cell has too few buffers within reach, a cluster of these
 set spare_buffer_mix {buf4 sg13g2_buf_4 4}
 # A bus-wide change starts or ends at these registers, so each takes a
