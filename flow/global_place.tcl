@@ -19,8 +19,8 @@ estimate_parasitics -placement
 # Spares go in where the placed logic lies, once it no longer moves, so that
 # they take no room that the logic would have used, and before design repair,
 # so that the reset tree and the ties are built with their pins as loads.
-# Their flip-flops join the nearest chains, and detailed placement legalizes
-# them with every cell.
+# Their flip-flops join the nearest chains. They stand on legal sites and
+# are FIRM, so detailed placement moves the logic around them.
 source $env(FLOW_DIR)/spares.tcl
 insert_spares $chain_clock $reports/spares.rpt
 chain_spare_flops $chain_clock $scan_output_gates $reports/scan_chains.rpt

@@ -179,7 +179,9 @@ proc raise_gates {registers max_fanout out} {
     set clock_pin [$gate findITerm CLK]
     set home [$clock_pin getNet]
     set driver [driver_of $home]
-    set upper [expr {$driver eq "" ? "NULL" : [[[$driver getInst] findITerm A] getNet]}]
+    # a gate below another gate has no buffer input above it
+    set input [expr {$driver eq "" ? "NULL" : [[$driver getInst] findITerm A]}]
+    set upper [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
     if {$upper eq "NULL" || [llength [$upper getITerms]] - 1 >= $max_fanout} {
       puts $out "gate [$gate getName]: no room above [$home getName]"
       continue

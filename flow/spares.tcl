@@ -36,18 +36,14 @@ proc spare_tie {group kind x y} {
   return $net
 }
 
-# The cells of a group sit side by side in rows centred on the group's
-# point, so that legalization moves them little. Rows are filled in the
-# mix's order and laid from the middle outward, so that the gates, whose
-# reach is the shortest, lie nearest the point. Flip-flops take D low and the
-# free core clock; their reset and scan pins are joined later.
-proc add_spare_group {group mix x y row_width clock_net} {
+# Cells of a group side by side in rows centred on the group's point, as
+# {kind master index x row} with x the left edge from the point. Rows are
+# filled in the mix's order and laid from the middle outward, so that the
+# gates, whose reach is the shortest, lie nearest the point.
+proc spare_group_layout {mix row_width} {
   set db [ord::get_db]
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set row_width [expr {round($row_width * $dbu)}]
-  set row_height [expr {round(3.78 * $dbu)}]
-
   set rows {{}}
   set used {0}
   set column 0
@@ -59,42 +55,112 @@ proc add_spare_group {group mix x y row_width clock_net} {
         lappend used 0
         set column 0
       }
-      lset rows end [concat [lindex $rows end] [list [list $kind $master $index $column]]]
+      lset rows end [concat [lindex $rows end] [list [list $kind $master $index $column $width]]]
       incr column $width
       lset used end $column
     }
   }
-
-  set added {}
+  set cells {}
   for {set row 0} {$row < [llength $rows]} {incr row} {
     set offset [expr {($row + 1) / 2 * ($row % 2 ? 1 : -1)}]
-    set cell_y [expr {$y + $offset * $row_height}]
+    set left [expr {-([lindex $used $row] / 2 / 480) * 480}]
     foreach cell [lindex $rows $row] {
-      lassign $cell kind master index column
-      set inst [odb::dbInst_create $block [$db findMaster $master] spare_${group}_${kind}_$index]
-      set cell_x [expr {$x - [lindex $used $row] / 2 + $column}]
-      $inst setLocation $cell_x $cell_y
-      $inst setPlacementStatus PLACED
-      foreach iterm [$inst getITerms] {
-        set mterm [$iterm getMTerm]
-        if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
-          continue
+      lassign $cell kind master index column width
+      lappend cells [list $kind $master $index [expr {$left + $column}] $offset $width]
+    }
+  }
+  return $cells
+}
+
+# centre of each gate of a group from its point, {kind dx dy}
+proc spare_gate_offsets {mix row_width skip} {
+  global spare_row_height
+  set offsets {}
+  foreach cell [spare_group_layout $mix $row_width] {
+    lassign $cell kind master index x row width
+    if {$kind ni $skip} {
+      lappend offsets [list $kind [expr {$x + $width / 2}] [expr {$row * $spare_row_height + $spare_row_height / 2}]]
+    }
+  }
+  return $offsets
+}
+
+# The group goes onto legal sites at the row nearest its point, or the
+# nearest rows above or below that are free of macros and of other spares,
+# and stays there: the spares are FIRM, so legalization moves the logic
+# around them rather than them. Flip-flops take D low and the free core
+# clock; their reset and scan pins are joined later.
+proc add_spare_group {group mix x y row_width clock_net} {
+  global spare_rows spare_row_floor spare_row_height spare_row_orient spare_taken
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set layout [spare_group_layout $mix $row_width]
+  set x [expr {round(double($x) / 480) * 480}]
+  set base [expr {round(double($y - $spare_row_floor) / $spare_row_height - 0.5)}]
+
+  set chosen ""
+  foreach shift [concat 0 {*}[lmap step [lrange {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16} 1 end] {list $step -$step}]] {
+    set fits 1
+    foreach cell $layout {
+      lassign $cell kind master index left row width
+      set index_row [expr {$base + $shift + $row}]
+      set from [expr {$x + $left}]
+      set to [expr {$from + $width}]
+      set inside 0
+      foreach interval [expr {[info exists spare_rows($index_row)] ? $spare_rows($index_row) : {}}] {
+        if {$from >= [lindex $interval 0] && $to <= [lindex $interval 1]} {
+          set inside 1
         }
-        switch -- [$mterm getName] {
-          CLK {
-            $iterm connect $clock_net
-          }
-          RESET_B - SCE - SCD {
-          }
-          default {
-            if {$kind ne "diode"} {
-              $iterm connect [spare_tie $group lo $cell_x $cell_y]
-            }
+      }
+      foreach interval [expr {[info exists spare_taken($index_row)] ? $spare_taken($index_row) : {}}] {
+        if {$from < [lindex $interval 1] && $to > [lindex $interval 0]} {
+          set inside 0
+        }
+      }
+      if {!$inside} {
+        set fits 0
+        break
+      }
+    }
+    if {$fits} {
+      set chosen $shift
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    error "spare group $group: no free legal rows near [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
+  }
+
+  set added {}
+  foreach cell $layout {
+    lassign $cell kind master index left row width
+    set index_row [expr {$base + $chosen + $row}]
+    set cell_x [expr {$x + $left}]
+    set cell_y [expr {$spare_row_floor + $index_row * $spare_row_height}]
+    lappend spare_taken($index_row) [list $cell_x [expr {$cell_x + $width}]]
+    set inst [odb::dbInst_create $block [$db findMaster $master] spare_${group}_${kind}_$index]
+    $inst setOrient $spare_row_orient($index_row)
+    $inst setLocation $cell_x $cell_y
+    $inst setPlacementStatus FIRM
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
+        continue
+      }
+      switch -- [$mterm getName] {
+        CLK {
+          $iterm connect $clock_net
+        }
+        RESET_B - SCE - SCD {
+        }
+        default {
+          if {$kind ne "diode"} {
+            $iterm connect [spare_tie $group lo $cell_x $cell_y]
           }
         }
       }
-      lappend added $inst
     }
+    lappend added $inst
   }
   return $added
 }
@@ -140,9 +206,11 @@ proc set_spare_status {status} {
 
 # free core rows by row index, as x intervals in database units
 proc spare_row_map {} {
-  global spare_rows spare_row_floor spare_row_height
+  global spare_rows spare_row_floor spare_row_height spare_row_orient spare_taken
   set block [ord::get_db_block]
   array unset spare_rows
+  array unset spare_row_orient
+  array unset spare_taken
   set spare_row_floor ""
   foreach row [$block getRows] {
     set box [$row getBBox]
@@ -155,6 +223,17 @@ proc spare_row_map {} {
     set box [$row getBBox]
     set index [expr {([$box yMin] - $spare_row_floor) / $spare_row_height}]
     lappend spare_rows($index) [list [$box xMin] [$box xMax]]
+    set spare_row_orient($index) [$row getOrient]
+  }
+
+  # the placement regions are kept for the cells that they hold
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      for {set index [expr {([$box yMin] - $spare_row_floor) / $spare_row_height}]} \
+          {$index * $spare_row_height + $spare_row_floor < [$box yMax]} {incr index} {
+        lappend spare_taken($index) [list [$box xMin] [$box xMax]]
+      }
+    }
   }
 }
 
@@ -281,28 +360,45 @@ proc spare_farthest {points sites} {
   return [list $worst $worst_distance]
 }
 
-# Logic points beyond reach of every site. The next group goes to the one of
-# them that brings the most of them within reach (every eighth is tried),
-# rather than to the farthest, which took more groups.
-proc spare_next_site {points sites reach} {
+# Logic points that lack a gate of some kind within reach of the groups'
+# gates, each gate at its place in the group's rows.
+proc spare_uncovered {points sites offsets reach} {
+  set kinds [lsort -unique [lmap offset $offsets {lindex $offset 0}]]
   set far {}
   foreach point $points {
     lassign $point x y
-    set covered 0
+    set near {}
     foreach site $sites {
-      if {abs([lindex $site 0] - $x) + abs([lindex $site 1] - $y) <= $reach} {
-        set covered 1
-        break
+      lassign $site site_x site_y
+      if {abs($site_x - $x) + abs($site_y - $y) <= $reach + 30000} {
+        lappend near $site
       }
     }
-    if {!$covered} {
+    set reached {}
+    foreach site $near {
+      lassign $site site_x site_y
+      foreach offset $offsets {
+        lassign $offset kind dx dy
+        if {abs($site_x + $dx - $x) + abs($site_y + $dy - $y) <= $reach} {
+          dict set reached $kind 1
+        }
+      }
+    }
+    if {[dict size $reached] < [llength $kinds]} {
       lappend far $point
     }
   }
+  return $far
+}
+
+# The next group goes to the uncovered point that brings the most of the
+# others within reach of its point (every eighth is tried), rather than to
+# the farthest, which took more groups.
+proc spare_next_site {far reach} {
   set best ""
   set index 0
   foreach candidate $far {
-    if {[incr index] % 8 && [llength $far] > 8} {
+    if {[incr index] % 2 && [llength $far] > 8} {
       continue
     }
     lassign $candidate x y
@@ -406,17 +502,19 @@ proc insert_spares {clock_port report} {
     }
   }
 
-  # Groups added where placed logic lies beyond reach. Reaches are planned a
-  # margin short, because legalization moves the cells of a group a few
-  # microns from its point.
+  # Groups added where placed logic lies beyond reach of a gate of some
+  # kind. The gates are taken where they will stand in their group, and the
+  # reach a small margin short for the buffers that design repair adds.
   set points [spare_logic_points]
   set margin [expr {round($spare_plan_margin * $dbu)}]
   set reach [expr {round($spare_group_reach * $dbu) - $margin}]
+  set offsets [spare_gate_offsets $spare_mix $spare_group_row {buf4}]
   while 1 {
-    set point [spare_next_site $points [lmap group $groups {lrange $group 1 2}] $reach]
-    if {$point eq ""} {
+    set far [spare_uncovered $points [lmap group $groups {lrange $group 1 2}] $offsets $reach]
+    if {![llength $far]} {
       break
     }
+    set point [spare_next_site $far [expr {$reach - 15 * $dbu}]]
     set free [spare_free_point {*}$point $group_width $group_rows [expr {$reach / 2}]]
     if {$free eq ""} {
       error "spare groups: no free rows within half a pitch of logic at [lmap value $point {expr {$value / double($dbu)}}]"
@@ -424,8 +522,22 @@ proc insert_spares {clock_port report} {
     lappend groups [list added {*}$free 0]
   }
 
-  # flip-flops into further groups until every logic cell has one within reach
-  set reach [expr {round($spare_flop_reach * $dbu) - $margin}]
+  # a group added early that later ones made needless goes again
+  for {set index [expr {[llength $groups] - 1}]} {$index >= 0} {incr index -1} {
+    if {[lindex $groups $index 0] ne "added"} {
+      continue
+    }
+    set others [lreplace $groups $index $index]
+    if {![llength [spare_uncovered $points [lmap group $others {lrange $group 1 2}] $offsets $reach]]} {
+      set groups $others
+    }
+  }
+
+  # Flip-flops into further groups until every logic cell has one within
+  # reach. Flip-flops and buffers lie off the group's middle row, by up to
+  # 10 um, which the reach for them leaves.
+  set off_middle [expr {10 * $dbu}]
+  set reach [expr {round($spare_flop_reach * $dbu) - $off_middle}]
   while 1 {
     set flops [lmap group $groups {expr {[lindex $group 3] ? [lrange $group 1 2] : [continue]}}]
     lassign [spare_farthest $points $flops] point distance
@@ -467,7 +579,7 @@ proc insert_spares {clock_port report} {
   # the bottom row, more than 100 um under it, has only that site's group
   # within reach, so such places take a small cluster of buffers of their own.
   lassign $spare_buffer_mix buffer_kind buffer_master buffer_count
-  set reach [expr {round($spare_buffer_reach * $dbu) - $margin}]
+  set reach [expr {round($spare_buffer_reach * $dbu) - $off_middle}]
   set group_buffers [lindex $spare_mix [expr {[lsearch -exact $spare_mix buf4] + 2}]]
   set sources {}
   foreach group $groups {
@@ -526,7 +638,7 @@ proc insert_spares {clock_port report} {
   # buffers within the outer reach up to the minimum.
   lassign $spare_hot_minimum outer outer_minimum
   lassign $spare_hot_mix hot_kind hot_master hot_count
-  set outer [expr {round($outer * $dbu) - $margin}]
+  set outer [expr {round($outer * $dbu) - $off_middle}]
   set index 0
   foreach hot $hot_points {
     lassign $hot name x y

@@ -14,7 +14,7 @@ KINDS = {
 }
 OUTPUTS = {"X", "Y", "Q", "L_HI", "L_LO"}
 MASTERS = {"buf4": "sg13g2_buf_4", "and2": "sg13g2_and2_1", "or2": "sg13g2_or2_1", "delay": "sg13g2_dlygate4sd3_1"}
-SPARE = re.compile(r"^spare_(g\d+|regs)_([a-z0-9]+)_(\d+)$")
+SPARE = re.compile(r"^spare_(g\d+|h\d+|b\d+|regs)_([a-z0-9]+)_(\d+)$")
 
 
 def plain(name):
@@ -667,6 +667,7 @@ def main():
             edits.append(f"net {new_nets[net]}")
         return new_nets[net]
 
+    kept_resets = 0
     for name in sorted(cells):
         master, connections = cells[name]
         spare = assigned[name][0][0]
@@ -678,6 +679,10 @@ def main():
             if pin == "RESET_B":
                 if reset_port is None or net != reset_port[0]:
                     sys.exit(f"FAIL  {name}: reset pin on {net}, which is no reset tap")
+                # a spare flip-flop that the base already resets from this tree keeps its net
+                if pins.get((spare, "RESET_B")) in {entry[0] for entry in resets}:
+                    kept_resets += 1
+                    continue
                 x, y = assigned[name][0][2], assigned[name][0][3]
                 open_nets = [entry for entry in resets if entry[1] < 8]
                 if not open_nets:
@@ -725,6 +730,7 @@ def main():
         out.write("\nspares used " + ", ".join(f"{kind} {count}" for kind, count in sorted(counts.items()))
                   + f", total {len(assigned)}\n")
         out.write("".join(note + "\n" for note in tap_notes))
+        out.write(f"reset pins kept on their base reset nets {kept_resets}\n")
         left = {kind: len(items) for kind, items in spares.items()}
         out.write("spares left " + ", ".join(f"{kind} {count}" for kind, count in sorted(left.items())) + "\n")
     print(f"mapped {len(assigned)} cells, {len(edits)} edits")
