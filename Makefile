@@ -52,13 +52,13 @@ $(STAMPS)/cts: $(RESULTS)/3_2_detail_place.odb FORCE
 	$(call stamp,$< $(SDC_ALL) $(LAYOUT_SETUP) flow/cts.tcl flow/clock.tcl flow/timing.tcl flow/spares.tcl)
 
 $(STAMPS)/route: $(RESULTS)/4_cts.odb FORCE
-	$(call stamp,$< $(SDC_ALL) $(LAYOUT_SETUP) flow/route.tcl flow/clock_trim.tcl flow/clock.tcl)
+	$(call stamp,$< $(SDC_ALL) $(LAYOUT_SETUP) flow/route.tcl flow/clock_trim.tcl flow/clock.tcl flow/spares.tcl)
 
 $(STAMPS)/routed_clock: $(RESULTS)/5_route.odb FORCE
 	$(call stamp,$< $(SDC_ALL) $(LAYOUT_SETUP) flow/routed_clock.tcl flow/clock.tcl flow/extract.tcl)
 
 $(STAMPS)/finish: $(RESULTS)/5_1_clock.odb FORCE
-	$(call stamp,$< $(SDC_ALL) $(LAYOUT_SETUP) flow/finish.tcl flow/extract.tcl flow/timing.tcl)
+	$(call stamp,$< $(SDC_ALL) $(LAYOUT_SETUP) flow/finish.tcl flow/extract.tcl flow/timing.tcl flow/spares.tcl)
 
 synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_floorplan.odb

@@ -108,6 +108,20 @@ proc tree_nets {clock_pin max_fanout} {
   return $nets
 }
 
+# the outputs of the strong cells that earlier macros tapped, with room
+proc lead_tap_nets {max_fanout} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match lead_tap_* [$inst getName]]} {
+      set net [[$inst findITerm X] getNet]
+      if {[llength [$net getITerms]] - 1 < $max_fanout} {
+        lappend nets $net
+      }
+    }
+  }
+  return $nets
+}
+
 # a new cell between the net at a macro clock pin and the pin, placed at the
 # given point
 proc insert_lead_cell {macro cell prefix x y} {
@@ -133,6 +147,11 @@ proc remove_lead_cell {macro cell} {
 # cell on a long wire left the pin over its slew limit. The strong cells of
 # one net are set off from its driver towards their macros, because a stack of
 # them at the driver made the router detour the signal nets nearby.
+# The strong cell of an earlier macro may drive a later one too, through
+# the later one's own trim cell, so that the tree nets near the root, which
+# have room for one more load each, serve every macro that needs a long lead.
+# Without this the reference banks 5 to 7 and the nominal-weight memory of
+# run 35f found only late nets and stayed 0.1 to 0.2 ns under the window.
 proc tap_net {macro net driver_cell trim_cell offset} {
   set dbu [[ord::get_db_block] getDefUnits]
   set clock_pin [$macro findITerm A_CLK]
@@ -140,6 +159,13 @@ proc tap_net {macro net driver_cell trim_cell offset} {
   $clock_pin connect $net
   lassign [[[driver_of $net] getInst] getLocation] x y
   lassign [$clock_pin getAvgXY] found pin_x pin_y
+  if {[string match lead_tap_* [[[driver_of $net] getInst] getName]]} {
+    if {$trim_cell eq ""} {
+      return {}
+    }
+    return [list [insert_lead_cell $macro $trim_cell lead [expr {$pin_x / double($dbu)}] \
+      [expr {$pin_y / double($dbu)}]]]
+  }
   set length [expr {max(hypot($pin_x - $x, $pin_y - $y), 1.0)}]
   set step [expr {min($offset * $dbu, $length) / $length}]
   set x [expr {($x + $step * ($pin_x - $x)) / double($dbu)}]
@@ -209,14 +235,15 @@ proc lead_sram_clocks {lead window max_fanout driver_cell offset trim_cells repo
     set best [list $before "" ""]
     set nets {}
     if {$before < $low || $before > $high} {
-      foreach net [tree_nets $clock_pin $max_fanout] {
+      foreach net [concat [tree_nets $clock_pin $max_fanout] [lead_tap_nets $max_fanout]] {
         lappend nets [list [pin_distance $clock_pin $net] $net]
       }
     }
 
     foreach candidate [lsort -real -index 0 $nets] {
       set net [lindex $candidate 1]
-      foreach trim_cell [concat {{}} $trim_cells] {
+      set shared [string match lead_tap_* [[[driver_of $net] getInst] getName]]
+      foreach trim_cell [expr {$shared ? $trim_cells : [concat {{}} $trim_cells]}] {
         set cells [tap_net $macro $net $driver_cell $trim_cell $offset]
         set achieved [lead_of $macro $flops]
         untap_net $macro $cells $home

@@ -62,8 +62,9 @@ proc trim_macro {macro flops before aim tolerance max_fanout driver_cell offset 
   if {$trim ne ""} {
     remove_lead_cell $macro $trim
   }
+  # a strong cell that drives other macros too stays, and the pin stays on it
   set tap [cell_at $clock_pin lead_tap]
-  if {$tap ne ""} {
+  if {$tap ne "" && [llength [[$clock_pin getNet] getITerms]] <= 2} {
     remove_lead_cell $macro $tap
   }
   set home [$clock_pin getNet]

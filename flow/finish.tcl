@@ -2,6 +2,10 @@ source $env(FLOW_DIR)/setup.tcl
 set ::clock_tree_built 1
 read_stage 5_1_clock
 
+# routing is done, so the spares' outputs are open to a later change
+source $env(FLOW_DIR)/spares.tcl
+puts "released [release_spare_outputs] spare outputs"
+
 # the final database and netlist are written before extraction
 write_stage 6_final
 write_verilog $results/6_final.v

@@ -4,6 +4,10 @@ read_stage 4_cts
 set_dont_use $place_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# the open outputs of the spares are kept clear of wires
+source $env(FLOW_DIR)/spares.tcl
+guard_spare_outputs
+
 # global routes, then slew, capacitance, setup and hold on their parasitics
 global_route -verbose -allow_congestion -congestion_report_file $reports/route_congestion.rpt
 estimate_parasitics -global_routing

@@ -37,10 +37,11 @@ proc spare_tie {group kind x y} {
 }
 
 # Cells of a group side by side in rows centred on the group's point, as
-# {kind master index x row} with x the left edge from the point. Rows are
-# filled in the mix's order and laid from the middle outward, so that the
-# gates, whose reach is the shortest, lie nearest the point.
-proc spare_group_layout {mix row_width} {
+# {kind master index x row width} with x the left edge from the point. Rows
+# are filled in the mix's order and laid from the middle outward, so that
+# the gates, whose reach is the shortest, lie nearest the point. Upward,
+# the rows are laid from the point up instead.
+proc spare_group_layout {mix row_width {upward 0}} {
   set db [ord::get_db]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set row_width [expr {round($row_width * $dbu)}]
@@ -62,7 +63,7 @@ proc spare_group_layout {mix row_width} {
   }
   set cells {}
   for {set row 0} {$row < [llength $rows]} {incr row} {
-    set offset [expr {($row + 1) / 2 * ($row % 2 ? 1 : -1)}]
+    set offset [expr {$upward ? $row : ($row + 1) / 2 * ($row % 2 ? 1 : -1)}]
     set left [expr {-([lindex $used $row] / 2 / 480) * 480}]
     foreach cell [lindex $rows $row] {
       lassign $cell kind master index column width
@@ -90,31 +91,44 @@ proc spare_gate_offsets {mix row_width skip} {
 # and stays there: the spares are FIRM, so legalization moves the logic
 # around them rather than them. Flip-flops take D low and the free core
 # clock; their reset and scan pins are joined later.
-proc add_spare_group {group mix x y row_width clock_net} {
+proc add_spare_group {group mix x y row_width clock_net {upward 0}} {
   global spare_rows spare_row_floor spare_row_height spare_row_orient spare_taken
   set db [ord::get_db]
   set block [ord::get_db_block]
-  set layout [spare_group_layout $mix $row_width]
+  set dbu [$block getDbUnitsPerMicron]
+  set layout [spare_group_layout $mix $row_width $upward]
   set x [expr {round(double($x) / 480) * 480}]
   set base [expr {round(double($y - $spare_row_floor) / $spare_row_height - 0.5)}]
+  set rows [lmap cell $layout {lindex $cell 4}]
+  set low [tcl::mathfunc::min {*}$rows]
+  set high [tcl::mathfunc::max {*}$rows]
+  set from [expr {$x + [tcl::mathfunc::min {*}[lmap cell $layout {lindex $cell 3}]]}]
+  set to [expr {$x + [tcl::mathfunc::max {*}[lmap cell $layout {expr {[lindex $cell 3] + [lindex $cell 5]}}]]}]
 
   set chosen ""
-  foreach shift [concat 0 {*}[lmap step [lrange {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16} 1 end] {list $step -$step}]] {
+  # places tried nearest first: a row or 10 um aside at a time, upward only
+  # for an upward group
+  set shifts {}
+  for {set step -30} {$step <= 30} {incr step} {
+    if {$upward && $step < 0} {
+      continue
+    }
+    for {set aside -6} {$aside <= 6} {incr aside} {
+      lappend shifts [list [expr {abs($step) * 3.78 + abs($aside) * 10}] $step [expr {$aside * 10 * $dbu}]]
+    }
+  }
+  foreach place [lsort -real -index 0 $shifts] {
+    lassign $place distance shift aside
     set fits 1
     foreach cell $layout {
       lassign $cell kind master index left row width
       set index_row [expr {$base + $shift + $row}]
-      set from [expr {$x + $left}]
-      set to [expr {$from + $width}]
+      set cell_from [expr {$x + $aside + $left}]
+      set cell_to [expr {$cell_from + $width}]
       set inside 0
       foreach interval [expr {[info exists spare_rows($index_row)] ? $spare_rows($index_row) : {}}] {
-        if {$from >= [lindex $interval 0] && $to <= [lindex $interval 1]} {
+        if {$cell_from >= [lindex $interval 0] && $cell_to <= [lindex $interval 1]} {
           set inside 1
-        }
-      }
-      foreach interval [expr {[info exists spare_taken($index_row)] ? $spare_taken($index_row) : {}}] {
-        if {$from < [lindex $interval 1] && $to > [lindex $interval 0]} {
-          set inside 0
         }
       }
       if {!$inside} {
@@ -122,13 +136,28 @@ proc add_spare_group {group mix x y row_width clock_net} {
         break
       }
     }
+    for {set row $low} {$fits && $row <= $high} {incr row} {
+      set index_row [expr {$base + $shift + $row}]
+      foreach interval [expr {[info exists spare_taken($index_row)] ? $spare_taken($index_row) : {}}] {
+        if {$from + $aside < [lindex $interval 1] && $to + $aside > [lindex $interval 0]} {
+          set fits 0
+        }
+      }
+    }
     if {$fits} {
       set chosen $shift
+      set x [expr {$x + $aside}]
+      set from [expr {$from + $aside}]
+      set to [expr {$to + $aside}]
       break
     }
   }
   if {$chosen eq ""} {
     error "spare group $group: no free legal rows near [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
+  }
+
+  for {set row $low} {$row <= $high} {incr row} {
+    lappend spare_taken([expr {$base + $chosen + $row}]) [list $from $to]
   }
 
   set added {}
@@ -137,7 +166,6 @@ proc add_spare_group {group mix x y row_width clock_net} {
     set index_row [expr {$base + $chosen + $row}]
     set cell_x [expr {$x + $left}]
     set cell_y [expr {$spare_row_floor + $index_row * $spare_row_height}]
-    lappend spare_taken($index_row) [list $cell_x [expr {$cell_x + $width}]]
     set inst [odb::dbInst_create $block [$db findMaster $master] spare_${group}_${kind}_$index]
     $inst setOrient $spare_row_orient($index_row)
     $inst setLocation $cell_x $cell_y
@@ -424,7 +452,7 @@ proc spare_next_site {far reach} {
 proc insert_spares {clock_port report} {
   global spare_grid spare_mix spare_flop_mix spare_channels spare_group_reach spare_flop_reach
   global spare_hot_spots spare_hot_mix spare_hot_minimum spare_cluster_anchor spare_cluster_mix
-  global spare_plan_margin spare_group_row spare_buffer_reach spare_buffer_minimum spare_buffer_mix
+  global spare_plan_margin spare_group_row spare_flop_pull spare_buffer_reach spare_buffer_minimum spare_buffer_mix spare_row_height
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set clock_net [[$block findBTerm $clock_port] getNet]
@@ -533,13 +561,44 @@ proc insert_spares {clock_port report} {
     }
   }
 
-  # Flip-flops into further groups until every logic cell has one within
-  # reach. Flip-flops and buffers lie off the group's middle row, by up to
-  # 10 um, which the reach for them leaves.
+  # A group's flip-flop stands beside the nearest register on the free core
+  # clock within the pull of its point, where the tree builder takes it into
+  # a leaf that it builds anyway. Standing alone at the grid's points, the 44
+  # flip-flops of run 35e made the tree 0.15 ns later. Groups without one
+  # take one until every logic cell has one within reach. Flip-flops lie up
+  # to 10 um from the point planned, which the reach leaves.
+  set free_registers {}
+  set clock_net [[$block findBTerm $clock_port] getNet]
+  foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+      lappend free_registers [$inst getLocation]
+    }
+  }
+  set pull [expr {round($spare_flop_pull * $dbu)}]
+  set flop_points {}
+  foreach group $groups {
+    lassign $group role x y
+    set nearest [list $x $y]
+    set best $pull
+    foreach register $free_registers {
+      set distance [expr {abs([lindex $register 0] - $x) + abs([lindex $register 1] - $y)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest $register
+      }
+    }
+    lappend flop_points $nearest
+  }
   set off_middle [expr {10 * $dbu}]
   set reach [expr {round($spare_flop_reach * $dbu) - $off_middle}]
   while 1 {
-    set flops [lmap group $groups {expr {[lindex $group 3] ? [lrange $group 1 2] : [continue]}}]
+    set flops {}
+    foreach group $groups point $flop_points {
+      if {[lindex $group 3]} {
+        lappend flops $point
+      }
+    }
     lassign [spare_farthest $points $flops] point distance
     if {$distance <= $reach} {
       break
@@ -547,9 +606,9 @@ proc insert_spares {clock_port report} {
     lassign $point x y
     set nearest ""
     for {set index 0} {$index < [llength $groups]} {incr index} {
-      lassign [lindex $groups $index] role group_x group_y flop
-      set distance [expr {abs($group_x - $x) + abs($group_y - $y)}]
-      if {!$flop && ($nearest eq "" || $distance < [lindex $nearest 1])} {
+      lassign [lindex $flop_points $index] flop_x flop_y
+      set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+      if {![lindex $groups $index 3] && ($nearest eq "" || $distance < [lindex $nearest 1])} {
         set nearest [list $index $distance]
       }
     }
@@ -617,14 +676,36 @@ proc insert_spares {clock_port report} {
   set out [open $report w]
   puts $out [format "%-6s %-20s %9s %9s" group role x y]
   set index 0
-  foreach group $groups {
+  foreach group $groups flop_point $flop_points {
     lassign $group role x y flop
     set name [format g%02d $index]
-    set mix [expr {$flop ? [concat $spare_mix $spare_flop_mix] : $spare_mix}]
-    add_spare_group $name $mix $x $y $spare_group_row $clock_net
+    add_spare_group $name $spare_mix $x $y $spare_group_row $clock_net
     puts $out [format "%-6s %-20s %9.1f %9.1f" $name $role [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    if {$flop} {
+      add_spare_group $name $spare_flop_mix {*}$flop_point $spare_group_row $clock_net
+    }
     incr index
   }
+  # The register file's cluster goes in before the other clusters, since it
+  # must lie by the registers that it serves. Its rows take the span of those
+  # registers.
+  # It stands on the rows above the registers, gates first.
+  set x $cluster_x
+  set y [expr {[tcl::mathfunc::max {*}[lmap inst $anchors {[$inst getBBox] yMax}]] + $spare_row_height / 2}]
+  set xs [lsort -integer [lmap inst $anchors {lindex [$inst getLocation] 0}]]
+  set span [expr {([lindex $xs end] - [lindex $xs 0]) / double($dbu)}]
+  set gates {}
+  set flops {}
+  foreach {kind master count} $spare_cluster_mix {
+    if {$kind eq [lindex $spare_flop_mix 0]} {
+      lappend flops $kind $master $count
+    } else {
+      lappend gates $kind $master $count
+    }
+  }
+  add_spare_group regs [concat $gates $flops] $x $y [expr {max(40.0, $span)}] $clock_net 1
+  puts $out [format "%-6s %-20s %9.1f %9.1f" regs regs_cluster [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+
   set index 0
   foreach buffer $buffers {
     lassign $buffer x y
@@ -656,15 +737,6 @@ proc insert_spares {clock_port report} {
     incr index
   }
 
-  # The cluster's rows take three quarters of the span of the registers that
-  # it serves, so that every cell lies near one of them; at the whole span,
-  # legalization pushed the outer flip-flops past its ends.
-  set x $cluster_x
-  set y $cluster_y
-  set xs [lsort -integer [lmap inst $anchors {lindex [$inst getLocation] 0}]]
-  set span [expr {([lindex $xs end] - [lindex $xs 0]) / double($dbu)}]
-  add_spare_group regs $spare_cluster_mix $x $y [expr {max(40.0, 0.75 * $span)}] $clock_net
-  puts $out [format "%-6s %-20s %9.1f %9.1f" regs regs_cluster [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   puts $out "dropped sites: [join $dropped]"
 
   # Each flip-flop's reset joins the net of the nearest core register whose
@@ -819,3 +891,50 @@ proc chain_spare_flops {chain_clock gate_pattern report} {
   close $out
 }
 
+
+# Boxes of the free spares' outputs, which stay open in the base.
+proc spare_output_boxes {} {
+  set boxes {}
+  foreach inst [spare_insts] {
+    if {[is_spare_flop $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
+        lappend boxes [$iterm getBBox]
+      }
+    }
+  }
+  return $boxes
+}
+
+# While the base is routed, Metal2 is closed over every open spare output,
+# so that no wire takes the access that a change made in metal alone will
+# need there. A clock wire over an output cannot give way to such a change,
+# and run 35b left 15 spares so. The boxes go again before the final
+# database is written.
+proc guard_spare_outputs {} {
+  set layer [[ord::get_db_tech] findLayer Metal2]
+  set block [ord::get_db_block]
+  foreach box [spare_output_boxes] {
+    odb::dbObstruction_create $block $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
+proc release_spare_outputs {} {
+  set block [ord::get_db_block]
+  set boxes [dict create]
+  foreach box [spare_output_boxes] {
+    dict set boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
+  }
+  set released 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "Metal2" &&
+        [dict exists $boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]} {
+      odb::dbObstruction_destroy $obstruction
+      incr released
+    }
+  }
+  return $released
+}

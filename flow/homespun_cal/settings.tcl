@@ -185,6 +185,7 @@ set spare_channels {
 # logic wherever a cell lies beyond the group reach
 set spare_group_reach 250.0
 set spare_flop_reach 350.0
+set spare_flop_pull 60.0
 set spare_buffer_reach 350.0
 set spare_buffer_minimum 8
 # Groups are planned with every gate where it will stand in its group, and
