@@ -892,32 +892,45 @@ proc chain_spare_flops {chain_clock gate_pattern report} {
 }
 
 
-# Boxes of the free spares' outputs, which stay open in the base.
+# Metal1 shapes of the open spare outputs, as boxes on the die. Rows are N
+# or FS, and FS mirrors a cell's shapes in y.
 proc spare_output_boxes {} {
   set boxes {}
   foreach inst [spare_insts] {
     if {[is_spare_flop $inst]} {
       continue
     }
+    lassign [$inst getLocation] x y
+    set height [[$inst getMaster] getHeight]
+    set mirrored [expr {[$inst getOrient] eq "MX"}]
     foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
-        lappend boxes [$iterm getBBox]
+      if {![$iterm isOutputSignal] || [$iterm getNet] ne "NULL"} {
+        continue
+      }
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+          set low [expr {$mirrored ? $height - [$box yMax] : [$box yMin]}]
+          set high [expr {$mirrored ? $height - [$box yMin] : [$box yMax]}]
+          lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + $low}] [expr {$x + [$box xMax]}] [expr {$y + $high}]]
+        }
       }
     }
   }
   return $boxes
 }
 
-# While the base is routed, Metal2 is closed over every open spare output,
-# so that no wire takes the access that a change made in metal alone will
-# need there. A clock wire over an output cannot give way to such a change,
+# While the base is routed, Metal2 is closed over the shapes of every open
+# spare output, so that no wire takes the access that a change made in
+# metal alone will need there. A box over the whole pin also closed the
+# inputs inside its outline, and their tie nets broke the rules on 594
+# places in run 35g. A clock wire over an output cannot give way to such a change,
 # and run 35b left 15 spares so. The boxes go again before the final
 # database is written.
 proc guard_spare_outputs {} {
   set layer [[ord::get_db_tech] findLayer Metal2]
   set block [ord::get_db_block]
   foreach box [spare_output_boxes] {
-    odb::dbObstruction_create $block $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    odb::dbObstruction_create $block $layer {*}$box
   }
 }
 
@@ -925,7 +938,7 @@ proc release_spare_outputs {} {
   set block [ord::get_db_block]
   set boxes [dict create]
   foreach box [spare_output_boxes] {
-    dict set boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
+    dict set boxes $box 1
   }
   set released 0
   foreach obstruction [$block getObstructions] {

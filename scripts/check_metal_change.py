@@ -133,7 +133,7 @@ def main():
         used = {}
         for inst, pin in set(pins_before) | set(pins_after):
             if pins_before.get((inst, pin)) != pins_after.get((inst, pin)) and "tie" not in inst:
-                used[inst] = re.match(r"spare_(?:g\d+|regs)_([a-z0-9]+)_\d+$", inst).group(1)
+                used[inst] = re.match(r"spare_(?:g\d+|h\d+|b\d+|regs)_([a-z0-9]+)_\d+$", inst).group(1)
         kinds = {}
         for kind in used.values():
             kinds[kind] = kinds.get(kind, 0) + 1

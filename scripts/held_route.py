@@ -38,7 +38,7 @@ def read_rules(text, dbu):
 
 
 def read_cells(lef, dbu):
-    """Each cell's size, and the box of each output pin's shapes."""
+    """Each cell's size, and the shapes of each output pin."""
     sizes = {}
     outputs = {}
     macro = pin = None
@@ -54,9 +54,7 @@ def read_cells(lef, dbu):
         elif pin and words[:2] == ["DIRECTION", "OUTPUT"]:
             output = True
         elif pin and output and words[:1] == ["RECT"]:
-            x1, y1, x2, y2 = (round(float(value) * dbu) for value in words[1:5])
-            box = outputs.get((macro, pin), (x1, y1, x2, y2))
-            outputs[(macro, pin)] = (min(box[0], x1), min(box[1], y1), max(box[2], x2), max(box[3], y2))
+            outputs.setdefault((macro, pin), []).append(tuple(round(float(value) * dbu) for value in words[1:5]))
         elif pin and words[:2] == ["END", pin]:
             pin = None
     return sizes, outputs
@@ -162,12 +160,12 @@ def hold(args):
                 if inst in places and inst.startswith(args.open_cells) and (places[inst][0], pin) in outputs:
                     master, x, y, orient = places[inst]
                     width, height = sizes[master]
-                    x1, y1, x2, y2 = outputs[(master, pin)]
                     if orient not in ("N", "FS"):
                         sys.exit(f"FAIL  {inst} is placed {orient}, which is not a row orientation")
-                    if orient == "FS":
-                        y1, y2 = height - y2, height - y1
-                    boxes.append((x + x1 - reach, y + y1 - reach, x + x2 + reach, y + y2 + reach))
+                    for x1, y1, x2, y2 in outputs[(master, pin)]:
+                        if orient == "FS":
+                            y1, y2 = height - y2, height - y1
+                        boxes.append((x + x1 - reach, y + y1 - reach, x + x2 + reach, y + y2 + reach))
     boxes = sorted(set(boxes))
 
     def blocks(shapes):
@@ -223,7 +221,7 @@ def hold(args):
 
 
 def blocked(args):
-    """Spares whose output pin lies under a clock net's wire on the access layers. The clock
+    """Spares whose output pin's shapes lie under a clock net's wire on the access layers. The clock
     tree is held whole, so no route can reach such a pin, and the mapping passes them over."""
     text = open(args.def_file).read()
     dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -235,11 +233,14 @@ def blocked(args):
                                                 section(text, "COMPONENTS").group(2), re.M):
         if not name.startswith(args.open_cells):
             continue
-        for (cell, pin), (x1, y1, x2, y2) in outputs.items():
-            if cell == master:
+        for (cell, pin), shapes in outputs.items():
+            if cell != master:
+                continue
+            for x1, y1, x2, y2 in shapes:
                 if orient == "FS":
                     y1, y2 = sizes[master][1] - y2, sizes[master][1] - y1
-                pins[name] = (int(x) + x1 - reach, int(y) + y1 - reach, int(x) + x2 + reach, int(y) + y2 + reach)
+                pins.setdefault(name, []).append((int(x) + x1 - reach, int(y) + y1 - reach,
+                                                  int(x) + x2 + reach, int(y) + y2 + reach))
     found = set()
     for statement in split_statements(section(text, "NETS").group(2)):
         head, _, rest = statement.partition("+ ROUTED")
@@ -250,8 +251,8 @@ def blocked(args):
         for layer, x1, y1, x2, y2 in shapes:
             if layer not in args.access_layers:
                 continue
-            for name, (bx1, by1, bx2, by2) in pins.items():
-                if x1 <= bx2 and x2 >= bx1 and y1 <= by2 and y2 >= by1:
+            for name, rects in pins.items():
+                if any(x1 <= bx2 and x2 >= bx1 and y1 <= by2 and y2 >= by1 for bx1, by1, bx2, by2 in rects):
                     found.add(name)
     with open(args.out, "w") as out:
         out.write("".join(f"{name}\n" for name in sorted(found)))

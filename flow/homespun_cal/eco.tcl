@@ -8,6 +8,10 @@ set_dont_use $place_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 read_extraction $base/6_final.spef
 
+# the open outputs of the spares stay clear of the new wires, as in the base
+source $env(FLOW_DIR)/spares.tcl
+guard_spare_outputs
+
 global_route -start_incremental -allow_congestion
 
 set db_block [ord::get_db_block]
@@ -790,6 +794,7 @@ foreach inst [$db_block getInsts] {
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
+puts "released [release_spare_outputs] spare outputs"
 
 write_stage 6_final
 write_verilog $results/6_final.v
