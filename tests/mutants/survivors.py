@@ -78,6 +78,40 @@ SURVIVORS = {
              "      tag_send <= '0;\n"),
         ],
     },
+    # The wrapper serves all eight reference banks, so bank 5 alone gets the change
+    # through an extra port that its instance ties high.
+    "90": {
+        "change": "rtl/cal_sram_512x16.sv:20: u_correlator.g_bank[5].u_ref.read_done stuck at 1",
+        "edits": [
+            ("cal_correlator.sv",
+             "    cal_sram_512x16 u_ref (\n      .clk(clk),\n      .test_enable(test_enable),\n",
+             "    cal_sram_512x16 u_ref (\n      .clk(clk),\n      .test_enable(test_enable),\n"
+             "      .read_stuck(bank == 5),\n"),
+            ("cal_sram_512x16.sv",
+             "  input  logic test_enable,\n",
+             "  input  logic test_enable,\n  input  logic read_stuck,\n"),
+            ("cal_sram_512x16.sv",
+             "      .enable(read_done),\n",
+             "      .enable(read_done | read_stuck),\n"),
+        ],
+    },
+    "105": {
+        "change": "rtl/cal_solver.sv:310: 'fit_state == FIT_IDLE' stuck at 1, in the logic of u_solver.accumulated",
+        "edits": [
+            ("cal_solver.sv",
+             "      end else if (fit_state == FIT_IDLE) begin\n        accumulated <= 1'b0;\n",
+             "      end else if (1'b1) begin\n        accumulated <= 1'b0;\n"),
+        ],
+    },
+    # Survivor 105 at the other value: the flag is never cleared once a branch is in.
+    "105_kept": {
+        "change": "rtl/cal_solver.sv:310: 'fit_state == FIT_IDLE' stuck at 0, in the logic of u_solver.accumulated",
+        "edits": [
+            ("cal_solver.sv",
+             "      end else if (fit_state == FIT_IDLE) begin\n        accumulated <= 1'b0;\n",
+             "      end else if (1'b0) begin\n        accumulated <= 1'b0;\n"),
+        ],
+    },
     # The same change on the gate of the correlator's code window registers,
     # which load in every cycle in which the gate is open, so that scan_en,
     # once free, changes them in the frozen RTL alone.
