@@ -1,5 +1,5 @@
-# survivors of the mutant draw proved equal to the frozen RTL in eqcheck, in the
-# functional configuration, where scan_en and test_mode are held at 0
+# survivors of the mutant draw proved equal to the frozen RTL in eqcheck, and survivor 105
+# in SBY, in the functional configuration, where scan_en and test_mode are held at 0
 MUTANT_PROOF_DIR := $(BUILD)/mutant_proof
 MUTANT_PROOF_THREADS := 4
 MUTANT_PROOF_BUDGET := 600
@@ -10,20 +10,29 @@ MUTANT_PROOF = FLOW_DIR=$(abspath flow) FLOW_BLOCK=$(BLOCK) python3 tools/hooks/
   --gatesyn $(GATESYN) --eqcheck $(EQCHECK) --threads $(MUTANT_PROOF_THREADS) --budget $(MUTANT_PROOF_BUDGET) \
   --cells $(MUTANT_PROOF_CELLS) --srams $(MUTANT_PROOF_SRAMS) --golden rtl
 
+# Survivor 105 changes the solver's accumulated flag only while the flag is set and a fit
+# runs, and the frozen solver is proved in SBY never to reach that state. eqcheck ends
+# undecided on this survivor, on the block and on the solver alone.
+MUTANT_UNIT_PROOF = python3 tests/mutants/unit_proof.py --unit cal_solver --never "accumulated && fit_state != FIT_IDLE"
+
 .PHONY: mutant-proof mutant-proof-bad
 
 mutant-proof:
-	python3 tests/mutants/survivors.py --rtl rtl --out $(MUTANT_PROOF_DIR)/src 20 19
+	python3 tests/mutants/survivors.py --rtl rtl --out $(MUTANT_PROOF_DIR)/src 20 19 105
 	$(MUTANT_PROOF) --work $(MUTANT_PROOF_DIR)/proof --report $(RESULTS)/reports/mutant_proof.rpt --expect equivalent \
 	  --case 20 $(MUTANT_PROOF_DIR)/src/20 scan_en=0,test_mode=0 \
 	  --case 19 $(MUTANT_PROOF_DIR)/src/19 scan_en=0,test_mode=0
+	$(MUTANT_UNIT_PROOF) --rtl rtl --mutant $(MUTANT_PROOF_DIR)/src/105 --work $(MUTANT_PROOF_DIR)/unit/105 --expect never
 
 # With scan_en free, the change of survivor 20 on the code window gate opens it in the frozen
-# RTL alone, and the proof has to find that difference
+# RTL alone, and the proof has to find that difference. The accumulated flag of survivor 105
+# stuck at 0 instead is never cleared, so a fit runs with it set, and the unit proof has to
+# find that state.
 mutant-proof-bad:
-	python3 tests/mutants/survivors.py --rtl rtl --out $(MUTANT_PROOF_DIR)/src-bad window
+	python3 tests/mutants/survivors.py --rtl rtl --out $(MUTANT_PROOF_DIR)/src-bad window 105_kept
 	$(MUTANT_PROOF) --work $(MUTANT_PROOF_DIR)/bad --report $(RESULTS)/reports/mutant_proof_bad.rpt --expect difference \
 	  --case window $(MUTANT_PROOF_DIR)/src-bad/window test_mode=0
+	$(MUTANT_UNIT_PROOF) --rtl $(MUTANT_PROOF_DIR)/src-bad/105_kept --work $(MUTANT_PROOF_DIR)/unit/105_kept --expect reached
 
 # The RTL against that of release 1.2, which the committed reverse patch rebuilds
 # from a copy of rtl/. tests/power/gating_proof_rtl.py makes the same shim and
