@@ -103,7 +103,25 @@ SURVIVORS = {
              "      end else if (1'b1) begin\n        accumulated <= 1'b0;\n"),
         ],
     },
-    # Survivor 105 at the other value: the flag is never cleared once a branch is in.
+    # Near variants of survivors 90 and 105 that reach the ports. Bank 5's read-data gate opens
+    # with read_q, a cycle before the macro output carries the word, and the solver's
+    # accumulated flag is never cleared once a branch is in.
+    "90_early": {
+        "change": "rtl/cal_sram_512x16.sv:51: u_correlator.g_bank[5].u_ref read-data gate enabled by read_q "
+                  "in place of read_done",
+        "edits": [
+            ("cal_correlator.sv",
+             "    cal_sram_512x16 u_ref (\n      .clk(clk),\n      .test_enable(test_enable),\n",
+             "    cal_sram_512x16 u_ref (\n      .clk(clk),\n      .test_enable(test_enable),\n"
+             "      .read_early(bank == 5),\n"),
+            ("cal_sram_512x16.sv",
+             "  input  logic test_enable,\n",
+             "  input  logic test_enable,\n  input  logic read_early,\n"),
+            ("cal_sram_512x16.sv",
+             "      .enable(read_done),\n",
+             "      .enable(read_early ? read_q : read_done),\n"),
+        ],
+    },
     "105_kept": {
         "change": "rtl/cal_solver.sv:310: 'fit_state == FIT_IDLE' stuck at 0, in the logic of u_solver.accumulated",
         "edits": [

@@ -3,9 +3,9 @@
 
 A mutant that changes a register's next value only in states where some
 condition holds is equal to the frozen RTL if no reachable state of the
-frozen unit meets that condition. With --mutant, the mutant's copy must
-differ from the RTL under proof in one line of the unit's file and nowhere
-else. The unit is proved alone, from a reset at the first edge, with
+frozen unit meets that condition. With --mutant, the mutant's copy may
+differ from the RTL under proof only in the unit's file and, elsewhere, by
+added port connections. The unit is proved alone, from a reset at the first edge, with
 test_enable at 0 and every other input free in every cycle, so whatever the
 rest of the block sends is covered.
 
@@ -15,11 +15,16 @@ The proof copy changes the unit as follows:
   loads on the clock edge whenever the gate's enable or test enable is high,
   which is the latch gate's function. A submodule clocked through a gate gets
   that enable as a port and holds every register while it is low.
-- The SRAM wrappers are cut out, and their read data is free in every cycle.
+- The SRAM wrappers below the unit are cut out, and their read data is free
+  in every cycle. A unit that is itself a wrapper takes its macro from
+  --model.
+- --start is assumed at the first edge, for registers without reset whose
+  power-up values the claim relates.
 
 The proof is by property-directed reachability, which needs no depth.
 """
 import argparse
+import difflib
 import pathlib
 import re
 import shutil
@@ -43,9 +48,9 @@ CHECK = """
   always_comb begin
     assume (!test_enable);
     if (!proof_started) begin
-      assume (!rst_n);
+      assume ({start});
     end
-    if (proof_started && rst_n) begin
+    if (proof_started) begin
       assert (!({condition}));
     end
   end
@@ -127,6 +132,8 @@ def main():
     parser.add_argument("--work", type=pathlib.Path, required=True)
     parser.add_argument("--expect", choices=["never", "reached"], required=True)
     parser.add_argument("--mutant", type=pathlib.Path, help="the mutant's copy of the RTL")
+    parser.add_argument("--start", help="an expression assumed at the first edge")
+    parser.add_argument("--model", type=pathlib.Path, help="a model of the unit's macro")
     parser.add_argument("--timeout", type=int, default=600)
     options = parser.parse_args()
 
@@ -138,16 +145,20 @@ def main():
     label = change_file.read_text().strip() if change_file.exists() else str(source)
     try:
         if options.mutant:
-            changed = []
+            places = []
             for path in sorted(options.rtl.glob("*.sv")):
                 old = path.read_text().splitlines()
                 new = (options.mutant / path.name).read_text().splitlines()
-                if len(old) != len(new):
-                    raise Mismatch(f"{options.mutant / path.name} has {len(new)} lines against {len(old)}")
-                changed += [(path.name, number + 1) for number, (a, b) in enumerate(zip(old, new)) if a != b]
-            if len(changed) != 1 or changed[0][0] != f"{options.unit}.sv":
-                raise Mismatch(f"the mutant's copy differs in {changed}, expected one line of {options.unit}.sv")
-            label += f"; the copy differs in line {changed[0][1]} of {options.unit}.sv alone"
+                for kind, first, last, start, end in difflib.SequenceMatcher(None, old, new).get_opcodes():
+                    if kind == "equal":
+                        continue
+                    tied = kind == "insert" and all(re.fullmatch(r"\s*\.\w+\(.*\),", line) for line in new[start:end])
+                    if path.name != f"{options.unit}.sv" and not tied:
+                        raise Mismatch(f"the mutant's copy changes {path.name} at line {first + 1}, outside {options.unit}")
+                    places.append(f"{path.name}:{start + 1}")
+            if not places:
+                raise Mismatch("the mutant's copy equals the RTL")
+            label += f"; the copy differs at {', '.join(places)}"
         names = modules_below(options.rtl, options.unit)
         texts = {name: (options.rtl / f"{name}.sv").read_text() for name in names}
         gated = set()
@@ -158,7 +169,7 @@ def main():
             texts[name] = enable_everywhere(texts[name], name, f"{options.rtl}/{name}.sv")
 
         # SRAM wrappers keep their ports and lose their body
-        for name in [name for name in names if SRAM.fullmatch(name)]:
+        for name in [name for name in names if SRAM.fullmatch(name) and name != options.unit]:
             header = HEADER.search(texts[name])
             if not header:
                 raise Mismatch(f"{options.rtl}/{name}.sv: no header")
@@ -167,12 +178,17 @@ def main():
         unit = texts[options.unit]
         if unit.count("\nendmodule") != 1:
             raise Mismatch(f"{options.unit}: expected one module in its file")
-        texts[options.unit] = unit.replace("\nendmodule", CHECK.format(condition=options.never))
+        resets = "!rst_n" if re.search(r"^\s*input\s+logic\s+rst_n,", unit, re.M) else "1'b1"
+        start = f"{resets} && ({options.start})" if options.start else resets
+        texts[options.unit] = unit.replace("\nendmodule", CHECK.format(condition=options.never, start=start))
     except (Mismatch, OSError) as error:
         print(f"FAIL  {options.unit}: {error}")
         return 1
 
     files = []
+    if options.model:
+        shutil.copy(options.model, options.work / options.model.name)
+        files.append(options.model.name)
     for name in names:
         (options.work / f"{name}.sv").write_text(re.sub(r"^\s*assert property .*\n", "", texts[name], flags=re.M))
         files.append(f"{name}.sv")
