@@ -103,12 +103,14 @@ Run  Reached   Stage         WNS / TNS        Hold    Overflow  DRC  Area (um2) 
 34   sign-off  base          +0.850 / 0       +0.101  0         0    1,603,524   `run 34 record`_
 34   sign-off  revision      +0.855 / 0       +0.101  0         0                `run 34 record`_
 34   sign-off  clip status   +0.801 / 0       +0.101  0         0                `run 34 record`_
+35   proofs    function                                                          `run 35 record`_
 ===  ========  ============  ===============  ======  ========  ===  ==========  ================
 
 Run 13 ran only the function checks, on the RTL of run 09 with a stronger testbench (`run 13 record`_).
 Run 21 ran no layout stage and measured the workload's power on the final base of run 19c (`run 21 record`_).
 Run 24 ran only the testbench, on the RTL of release 1.2 and on copies with single survivors of its mutant draw (`run 24 record`_).
 Run 29 ran no layout stage and wrote the hand-off timing models of run 26b again, one corner a session and all three in one, then compared the models with the sign-off again (`run 29 record`_).
+Run 35 ran no layout stage, only the base's function checks and proofs of two control survivors of the mutant draw on the RTL (`run 35 record`_).
 Runs 32a to 32f are sub-runs that were judged and set aside; run 32g is the base of release 1.4, and its revision row is the clip-handling revision laid out on it by the change script. Run 33 is the clip-status revision, a metal-only change on a clip-handling revision of an earlier sub-run (run 32c), and run 33b the same change, mapped again, on the clip-handling revision of run 32g.
 Run 25b kept no overflow figure. Runs 26b and 27c were also timed by the sign-off's slack check alone, with the same setup figures and hold of +0.120 ns in both (run 26 and run 27 records).
 
@@ -142,4 +144,5 @@ Run 25b kept no overflow figure. Runs 26b and 27c were also timed by the sign-of
 .. _run 31 record: 31_register_read_path.rst
 .. _run 32 record: 32_spare_cells.rst
 .. _run 34 record: 34_signoff_release_1_4.rst
+.. _run 35 record: 35_control_survivors.rst
 .. _run 33 record: 33_clip_status_metal_change.rst
