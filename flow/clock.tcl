@@ -151,7 +151,7 @@ proc remove_lead_cell {macro cell} {
 # the later one's own trim cell, so that the tree nets near the root, which
 # have room for one more load each, serve every macro that needs a long lead.
 # Without this the reference banks 5 to 7 and the nominal-weight memory of
-# run 35f found only late nets and stayed 0.1 to 0.2 ns under the window.
+# run 36f found only late nets and stayed 0.1 to 0.2 ns under the window.
 proc tap_net {macro net driver_cell trim_cell offset} {
   set dbu [[ord::get_db_block] getDefUnits]
   set clock_pin [$macro findITerm A_CLK]

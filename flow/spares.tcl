@@ -564,7 +564,7 @@ proc insert_spares {clock_port report} {
   # A group's flip-flop stands beside the nearest register on the free core
   # clock within the pull of its point, where the tree builder takes it into
   # a leaf that it builds anyway. Standing alone at the grid's points, the 44
-  # flip-flops of run 35e made the tree 0.15 ns later. Groups without one
+  # flip-flops of run 36e made the tree 0.15 ns later. Groups without one
   # take one until every logic cell has one within reach. Flip-flops lie up
   # to 10 um from the point planned, which the reach leaves.
   set free_registers {}
@@ -923,8 +923,8 @@ proc spare_output_boxes {} {
 # spare output, so that no wire takes the access that a change made in
 # metal alone will need there. A box over the whole pin also closed the
 # inputs inside its outline, and their tie nets broke the rules on 594
-# places in run 35g. A clock wire over an output cannot give way to such a change,
-# and run 35b left 15 spares so. The boxes go again before the final
+# places in run 36g. A clock wire over an output cannot give way to such a change,
+# and run 36b left 15 spares so. The boxes go again before the final
 # database is written.
 proc guard_spare_outputs {} {
   set layer [[ord::get_db_tech] findLayer Metal2]
