@@ -273,3 +273,43 @@ Release 1.4 places spare cells in the base and builds a clip-status revision on 
      - serious
      - Two antenna diodes in every spare group, wired by the change script where a layer change does not clear the miss.
      - the sign-off's antenna and frozen checks on the clip-status revision
+
+Spare cells on a grid
+---------------------
+
+Release 1.5 spreads the spares on a grid, with buffer clusters at the hot spots and the spare flip-flops on the reset distribution (implementation plan, Spare cells), because the clip-status change of release 1.4 could not meet its electrical limits with spares grouped by unit. The grid was worked through the frozen floorplan of release 1.4 (die 2100.96 x 1500.66 um) with five starting phases of the 250 um grid, the capture writer's flags, the reset tree and the budgets. The cases below were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - U1
+     - The core holds 48 to 54 sites at 250 um, and since no macro is taller than 191 um most sites on a macro move rather than drop, so 38 to 48 groups remain. With one or two flip-flops a group and the cluster's 18, the base would hold 56 to 66 flip-flops, over the cap of 52, and 750 to 970 cells against a budget of 450 to 700.
+     - serious
+     - A flip-flop in every other group, within 350 um of every logic cell, and a budget of 700 to 1,000 cells in 40 to 50 groups.
+     - ``make spare-report`` counts 1,000 cells, 50 groups and 44 flip-flops on the placed and the routed base; the clock check measures insertion and skew with the 44 as sinks (sign-off run 37)
+   * - U2
+     - Barring sites from pin channels left the capture pairs' channels (x 107 to 524) and the logic over reference bank 1 260 to 410 um from a group, with no ``buf_4`` within 350 um at (344, 977) in four phases of five. Release 1.4's report counted spares near any cell of a unit, so it would have passed.
+     - serious
+     - A 9 x 6 grid centred in the core, fixed groups at both ends of the capture pairs' channels and the estimate memory's channel, groups added after placement wherever a logic cell lies beyond 250 um of a gate, and a report that measures from every logic cell.
+     - ``make spare-report`` on the placed base; ``make spare-report-bad`` fails on a copy without the west group of port 0's capture channel
+   * - U3
+     - Midway between two sites a logic cell has two groups, 8 ``buf_4``, within 350 um, the plan's floor. The 16 flag nets of the clip-status change get 12 distinct ``buf_4`` in four phases of five, before any lost under a clock wire, so the report would pass a base on which the change fails again.
+     - serious
+     - Each hot spot has at least 20 free ``buf_4`` within 350 um, 10 of them in a cluster within 100 um, counted again on the routed base without spares under clock wires. Metal2 is closed over the open spare outputs while the base is routed, so that no clock wire lies on one.
+     - ``make spare-report-routed`` (no spare under a clock wire on the routed base); ``make spare-report-bad`` fails on a copy without port 1's hot-spot buffers; the clip-status revision's electrical check (sign-off run 37)
+   * - U4
+     - Spares went in after ``repair_design``, and every reset net of the register file is at the fanout limit of 8, so tapping the nearest buffer took nets to 9 to 26 loads. Taking nets with room from across the tree cost the recovery path into ``u_estimate.slot_lane[1]`` 54 ps in run 33, with 50 to 55 ps above the target.
+     - serious
+     - Spares go in after the second global placement and before its design repair, each spare flip-flop on the reset net of the nearest core register, so that the reset tree and the ties are built with their pins as loads, and the clip-status change keeps a used spare's reset net where it is one of the tap's tree.
+     - no fanout violator in the final limit report; the electrical check on all three revisions; recovery at slow on the base (sign-off run 37)
+   * - U5
+     - The core is 8.34 pitches wide, so a grid started half a pitch in ends 211 um short of the east edge, and a weight-output register at (2090, 757) lies 332 um from a group.
+     - minor
+     - The grid is centred in the core (edge gaps 43 and 118 um).
+     - ``make spare-report``: the worst-served cell of every unit lies within 250 um of a gate of each kind

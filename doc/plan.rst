@@ -223,30 +223,32 @@ The select, write and read enable registers of each SRAM and ``read_done`` stay 
 
 Clock tree targets, measured at the slow corner: insertion delay at most 2.0 ns, skew among registers at most 0.3 ns, SRAM clock pins 0.6 to 0.8 ns early against the registers around them, and at most 8 sinks on every clock net (the kit's fanout limit). The clock leaves near the capture writer and the estimate write enable are built with at most 6 sinks, so that the clip-handling revision finds at least 16 free leaf slots within about 50 um of its flags.
 
-The tree is built for a leaf slew of 0.15 ns at the registers, half the skew target. The tree builder takes 0.084 ns from the library, and its leaves then held three or four sinks on a ``sg13g2_buf_4`` or ``sg13g2_buf_8``. At 0.15 ns a ``sg13g2_buf_2`` drives a leaf of six sinks, and a flip-flop's clock-to-output grows by about 0.03 ns at the slow corner (``sg13g2_sdfrbpq_1``, from 0.097 to 0.174 ns of input slew). Leaves keep six sinks, because seven gave 1% less clock power and left too few free slots beside the estimate write enable. The trunk takes ``sg13g2_buf_8`` and ``sg13g2_buf_16`` so that the insertion delay stays inside its target, and every root a ``sg13g2_buf_8``, because behind a clock gate the root drives a handful of leaves. The tree builder's skew bound is 0.12 ns, well under the target, because the target is timed with the 5% late derate on extracted wires and the bound also holds back the latest branch. With the 52 spare flip-flops as sinks, a bound of 0.2 ns let the insertion delay reach 2.12 ns on the extracted layout (run 32 record). Each gate's subtree is its own, so a closed gate stops every tree cell below it. The free leaf slots for the clip-handling revision are counted on leaves of the free clock alone, since its flags and its write-enable register are on the free clock.
+The tree is built for a leaf slew of 0.15 ns at the registers, half the skew target. The tree builder takes 0.084 ns from the library, and its leaves then held three or four sinks on a ``sg13g2_buf_4`` or ``sg13g2_buf_8``. At 0.15 ns a ``sg13g2_buf_2`` drives a leaf of six sinks, and a flip-flop's clock-to-output grows by about 0.03 ns at the slow corner (``sg13g2_sdfrbpq_1``, from 0.097 to 0.174 ns of input slew). Leaves keep six sinks, because seven gave 1% less clock power and left too few free slots beside the estimate write enable. The trunk takes ``sg13g2_buf_8`` and ``sg13g2_buf_16`` so that the insertion delay stays inside its target, and every root a ``sg13g2_buf_8``, because behind a clock gate the root drives a handful of leaves. The tree builder's skew bound is 0.12 ns, well under the target, because the target is timed with the 5% late derate on extracted wires and the bound also holds back the latest branch. With the 52 spare flip-flops of release 1.4 as sinks, a bound of 0.2 ns let the insertion delay reach 2.12 ns on the extracted layout (run 32 record), and on the placement of run 36 the tree builder's own estimate was later at 0.05, 0.08 and 0.16 ns than at 0.12 ns. Each gate's subtree is its own, so a closed gate stops every tree cell below it. The free leaf slots for the clip-handling revision are counted on leaves of the free clock alone, since its flags and its write-enable register are on the free clock.
 
-The SRAM clock leads are set when the tree is built and trimmed again on the first global routes. A macro clock pin that leaves its leaf for a net higher in the tree takes a strong cell (``sg13g2_buf_8``) there, which drives the long wire to the macro, and a trim cell at the pin. Both steps then raise every tree buffer that drives such a cell to the strong cell, because the tree builder sized it for its own loads and a weak buffer high in the tree delays every register below it. Both also remove every tree cell that the moves left without a sink, and every cell above that this empties, so that no clock cell of the delivered tree drives nothing. After detailed routing the tree is extracted as for the final timing and measured against the targets at the slow corner. Only what lies outside is changed: a macro whose lead is outside the window has its strong and trim cells (or its strong cell alone, where the trim left no trim cell) resized in place to those whose lead on the extracted wires is nearest 0.05 ns inside the edge that it crossed (no further, because the lead also sets the macro's input hold), and registers over the insertion limit take their clock gate one level up the tree, unless the gate is the only sink of its leaf. The changed cells are legalized with every other cell locked, only the nets they touch are routed again, and the tree is measured once more.
+The SRAM clock leads are set when the tree is built and trimmed again on the first global routes. A macro clock pin that leaves its leaf for a net higher in the tree takes a strong cell (``sg13g2_buf_8``) there, which drives the long wire to the macro, and a trim cell at the pin. A later macro may also take an earlier one's strong cell, through a trim cell of its own, because the nets near the root have room for one more load each (run 36f left reference banks 5 to 7 and the nominal-weight memory 0.1 to 0.2 ns under the window without this). Both steps then raise every tree buffer that drives such a cell to the strong cell, because the tree builder sized it for its own loads and a weak buffer high in the tree delays every register below it. Both also remove every tree cell that the moves left without a sink, and every cell above that this empties, so that no clock cell of the delivered tree drives nothing. After detailed routing the tree is extracted as for the final timing and measured against the targets at the slow corner. Only what lies outside is changed: a macro whose lead is outside the window has its strong and trim cells (or its strong cell alone, where the trim left no trim cell) resized in place to those whose lead on the extracted wires is nearest 0.05 ns inside the edge that it crossed (no further, because the lead also sets the macro's input hold), and registers over the insertion limit take their clock gate one level up the tree, unless the gate is the only sink of its leaf. The changed cells are legalized with every other cell locked, only the nets they touch are routed again, and the tree is measured once more.
 
 Spare cells
 -----------
 
-The base carries spare cells, so that a change after the base layers are fixed can be made in metal alone. About 1% of the logic cells are spares, 334 cells in 17 groups of 16 and a cluster of 62 for the register file, with 109 tie cells beside them. Each group holds:
+The base carries spare cells, so that a change after the base layers are fixed can be made in metal alone. A change may join any two points of the core, so the spares stand on a grid rather than by unit. The base holds 1,000 spare cells, 233 tie cells apart: 50 groups, 26 of them with a flip-flop, a cluster of 62 for the register file, buffer clusters at five hot spots and two small buffer clusters where the grid leaves a cell short of buffers. Each group holds:
 
 ===============================================  ======  ===============================================
 cell                                             count   use in a change
 ===============================================  ======  ===============================================
-``sg13g2_sdfrbpq_1``                             2       a new register
 ``sg13g2_nand2_1``, ``nor2_1``, ``and2_1``,      1 each  new logic
 ``or2_1``, ``inv_1``, ``mux2_1``, ``xor2_1``,
 ``a21oi_1``, ``a22oi_1``, ``o21ai_1``
-``sg13g2_buf_4``                                 1       a long new net that misses slew
 ``sg13g2_dlygate4sd3_1``                         1       hold on a short new path
+``sg13g2_buf_4``                                 4       a long new net that misses slew
 ``sg13g2_antennanp``                             2       an antenna miss that a layer change cannot clear
+``sg13g2_sdfrbpq_1``                             1       a new register, in every other group
 ===============================================  ======  ===============================================
 
-The groups lie in every unit's region in proportion to its logic, three each in the correlator, the solver and the renormalizer and one in each smaller unit, and one more each beside port 1's capture writer, the estimate write enable and the weight output. A group's place is the median of its unit's cells in one of as many slices along x as the unit has groups. The register file's cluster lies at the median of the ``access_rdata`` registers and holds 18 flip-flops, 20 ``mux2_1``, 20 ``a22oi_1`` and 4 ``buf_4``, enough for the clip-status revision's 18 registers, their load multiplexers and 17 terms into the read data without a cell from a group farther away.
+Groups stand on a grid of 9 by 6 sites at a 250 um pitch, centred in the core, whatever unit lies there. A site in the keep-out is dropped. A site on a macro or its halo moves to the nearest free rows within half a pitch, and is dropped where none lies there or where a group already stands within a pitch of its new place. The capture pairs' pin channels and the estimate memory's channel take fixed groups at both ends, at the channel's height. Once the logic is placed, groups are added where a logic cell lies more than 250 um from a gate of some kind, each gate taken at its place in its group's rows and the reach planned 1 um short for the buffers that design repair adds later. Each added group goes to the uncovered point that covers the most others. On the base of run 36 this keeps 32 grid sites, adds 6 channel groups and 12 groups at far logic, and drops 22 sites (6 in the keep-out, 16 moved onto rows that a group already serves).
 
-Spares go in after the first global placement, before the scan chains are stitched, and are held in place through the second placement, legalized once with every other cell and locked from then on. Gate inputs are tied through ``sg13g2_tielo`` cells, each driving at most 8 inputs, and outputs stay open. Gates and ties are ``dont_touch``. A spare flip-flop takes D low and RESET_B high through ties, the free ``clk_core`` and ``scan_en``, and joins the chain that its place gives it, so that a change that uses one adds no clock sink and leaves every chain whole. The flip-flops are ``dont_touch`` in every stage but the tree builder, which cannot connect the clock pin of a ``dont_touch`` cell. The tree builds them into free-clock leaves as sinks, and the clock report counts them there. The change scripts never move a spare, and the clip-handling revision uses none.
+A group's gates and delay cell fill its middle row of 32 um, its buffers and diodes the row above. The flip-flops go to every other grid site, and to further groups until every logic cell has one within 350 um. Each stands beside the nearest register of the free core clock within 60 um of its group, because alone at the group's point the 44 flip-flops made the tree 0.15 ns later (run 36e). Where a cell still has fewer than 8 buffers within 350 um, which happens straight below a site of the bottom row, a cluster of 4 ``buf_4`` goes beside it. Each hot spot (the capture writer of each port, the estimate write enable, the renormalizer's output and the register file's read data) takes a cluster of at least 10 ``buf_4`` at the median of its registers, and as many more as bring the buffers within 350 um to 20. The register file's cluster stands on the rows above the ``access_rdata`` registers and holds 18 flip-flops, 20 ``mux2_1``, 20 ``a22oi_1`` and 4 ``buf_4``, enough for the clip-status revision's 18 registers, their load multiplexers and 17 terms into the read data.
+
+Spares go in after the second global placement and before its design repair, so that the reset tree and the tie cells are built with their pins as loads. Every spare stands on legal sites and is FIRM from then on, so detailed placement moves the logic around it, and it is locked after detailed placement. Gate inputs are tied through ``sg13g2_tielo`` cells, each driving at most 8 inputs, and outputs stay open. Gates and ties are ``dont_touch``. A spare flip-flop takes D low through a tie, its reset from the reset net of the nearest core register that logic drives, the free ``clk_core`` and ``scan_en``, and joins the chain that its place gives it, so that a change that uses one adds no clock sink, no reset load and leaves every chain whole. The flip-flops are ``dont_touch`` in every stage but design repair at their insertion and the tree builder, which cannot connect the clock pin of a ``dont_touch`` cell. The tree builds them into free-clock leaves as sinks, and the clock report counts them there. While the base is routed, Metal2 is closed over the shapes of every open spare output, so that no wire, and no clock wire in particular, takes the access that a change will need there. These obstructions are removed before the final database is written, and the clip-handling revision's change script puts them back while it routes. The change scripts never move a spare, and the clip-handling revision uses none.
 
 The spare report (``make spare-report`` on the placed base, ``make spare-report-routed`` on the routed one) measures from every logic cell, which is every placed standard cell but the spares, their ties and the fill, decap and antenna cells. Distances are Manhattan between cell centres, and a group stands at the mean of its members' centres. A gate is free while its output (a diode's pin) is open, and a flip-flop while its D is on a spare tie. On a routed layout a spare whose output lies under a clock wire on Metal1 or Metal2 is not free either, by the same rule that the metal-only change's mapping uses to pass over spares. The report fails when any of these is missed:
 

@@ -443,6 +443,31 @@ proc spare_next_site {far reach} {
   return [lindex $best 0]
 }
 
+# The cell at the head of a reset net, up through buffers, or nothing where
+# that is a tie cell.
+proc spare_reset_source {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return $net
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_tie* $master]} {
+      return ""
+    }
+    if {![regexp {^sg13g2_buf_} $master]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
 # Groups stand on the grid, at both ends of the channels and wherever placed
 # logic lies beyond the group reach; a flip-flop goes into every other grid
 # site and into further groups until every logic cell has one within reach.
@@ -740,8 +765,10 @@ proc insert_spares {clock_port report} {
   puts $out "dropped sites: [join $dropped]"
 
   # Each flip-flop's reset joins the net of the nearest core register whose
-  # reset is driven by logic rather than tied, and design repair then splits
-  # any net that this takes over the fanout limit.
+  # reset comes from logic rather than a tie, and design repair then splits
+  # any net that this takes over the fanout limit. Registers without a reset
+  # in the RTL have theirs tied through buffer trees of their own, and in run
+  # 36h 32 of the 44 spare flip-flops had taken such a net.
   set registers {}
   foreach inst [$block getInsts] {
     set reset [$inst findITerm RESET_B]
@@ -749,13 +776,7 @@ proc insert_spares {clock_port report} {
         [clock_source [$inst findITerm CLK]] ne $clock_port} {
       continue
     }
-    set driver ""
-    foreach iterm [[$reset getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [[[$iterm getInst] getMaster] getName]
-      }
-    }
-    if {$driver ne "" && ![string match sg13g2_tie* $driver]} {
+    if {[spare_reset_source [$reset getNet]] ne ""} {
       lappend registers [list {*}[$inst getLocation] [$reset getNet]]
     }
   }
