@@ -443,8 +443,8 @@ proc spare_next_site {far reach} {
   return [lindex $best 0]
 }
 
-# The cell at the head of a reset net, up through buffers, or nothing where
-# that is a tie cell.
+# The cell at the head of a reset net, up through buffers and inverters, or
+# nothing where that is a tie cell.
 proc spare_reset_source {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
     set driver ""
@@ -460,7 +460,7 @@ proc spare_reset_source {net} {
     if {[string match sg13g2_tie* $master]} {
       return ""
     }
-    if {![regexp {^sg13g2_buf_} $master]} {
+    if {![regexp {^sg13g2_(buf|inv)_} $master]} {
       return $driver
     }
     set net [[$driver findITerm A] getNet]
