@@ -476,7 +476,7 @@ proc spare_reset_source {net} {
 # design repair then buffers with every other reset pin.
 proc insert_spares {clock_port report} {
   global spare_grid spare_mix spare_flop_mix spare_channels spare_group_reach spare_flop_reach
-  global spare_hot_spots spare_hot_mix spare_hot_minimum spare_cluster_anchor spare_cluster_mix
+  global spare_hot_spots spare_hot_mix spare_hot_minimum spare_hot_flops spare_cluster_anchor spare_cluster_mix
   global spare_plan_margin spare_group_row spare_flop_pull spare_buffer_reach spare_buffer_minimum spare_buffer_mix spare_row_height
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -741,23 +741,37 @@ proc insert_spares {clock_port report} {
   }
 
   # A hot spot's cluster holds at least its mix and as many more as bring the
-  # buffers within the outer reach up to the minimum.
-  lassign $spare_hot_minimum outer outer_minimum
+  # buffers within the outer reach up to the minimum. The register file's
+  # cluster lies within the inner reach of its own hot spot, and its buffers
+  # count towards that hot spot's cluster. The capture writers' clusters take
+  # flip-flops too, so that the tree builds free-clock leaves with room
+  # beside the writers for the clip flags of the clip-handling revision; in
+  # run 36j no such leaf lay within 130 um of port 0's flags.
+  lassign $spare_hot_minimum outer outer_minimum inner
   lassign $spare_hot_mix hot_kind hot_master hot_count
   set outer [expr {round($outer * $dbu) - $off_middle}]
+  set inner [expr {round($inner * $dbu) - $off_middle}]
+  set cluster_buffers [lindex $spare_cluster_mix [expr {[lsearch -exact $spare_cluster_mix $hot_kind] + 2}]]
   set index 0
   foreach hot $hot_points {
     lassign $hot name x y
     set count 0
-    foreach source [concat $sources $buffers] {
+    foreach source [concat $sources $buffers [list [list $cluster_x $cluster_y $cluster_buffers]]] {
       lassign $source source_x source_y number
       if {abs($source_x - $x) + abs($source_y - $y) <= $outer} {
         incr count $number
       }
     }
+    set own $hot_count
+    if {abs($cluster_x - $x) + abs($cluster_y - $y) <= $inner} {
+      set own [expr {$hot_count - $cluster_buffers}]
+    }
     set group [format h%02d $index]
-    set size [expr {max($hot_count, $outer_minimum - $count)}]
-    add_spare_group $group [list $hot_kind $hot_master $size] $x $y 40 $clock_net
+    set mix [list $hot_kind $hot_master [expr {max($own, $outer_minimum - $count)}]]
+    if {[dict exists $spare_hot_flops $name]} {
+      lappend mix {*}[lrange $spare_flop_mix 0 1] [dict get $spare_hot_flops $name]
+    }
+    add_spare_group $group $mix $x $y 40 $clock_net
     puts $out [format "%-6s %-20s %9.1f %9.1f" $group $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     incr index
   }

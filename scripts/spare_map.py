@@ -629,25 +629,34 @@ def main():
         pattern = re.compile("|".join(re.escape(item).replace(r"\*", ".*") for item in reset_port[1].split(",")) + "$")
         # the reset nets of those registers and, where these are full, the nets of the
         # buffers that feed them, which carry the same reset
+        # The tree runs through buffers and inverters, and a net counts where it
+        # carries the reset in the registers' own sense, after an even count of
+        # inverters.
         seen = set()
         waiting = []
         for register, inst in registers.items():
             if pattern.match(register) and (inst, "RESET_B") in pins:
-                waiting.append(pins[(inst, "RESET_B")])
+                waiting.append((pins[(inst, "RESET_B")], 0))
         while waiting:
-            net = waiting.pop()
+            net, inverted = waiting.pop()
             found = driver(net)
-            if net in seen or not found or components[found[0]][0] in ("sg13g2_tiehi", "sg13g2_tielo"):
+            if (net, inverted) in seen or not found or components[found[0]][0] in ("sg13g2_tiehi", "sg13g2_tielo"):
                 continue
-            seen.add(net)
-            resets.append([net, len(nets[net]) - 1, location(found[0])])
-            if components[found[0]][0].startswith("sg13g2_buf_") and (found[0], "A") in pins:
-                waiting.append(pins[(found[0], "A")])
-            # and the other branches of the tree, down through its buffers, so that a spare
-            # far from those registers takes a reset net near it
+            seen.add((net, inverted))
+            if not inverted:
+                resets.append([net, len(nets[net]) - 1, location(found[0])])
+            master = components[found[0]][0]
+            if master.startswith(("sg13g2_buf_", "sg13g2_inv_")) and (found[0], "A") in pins:
+                waiting.append((pins[(found[0], "A")], inverted ^ master.startswith("sg13g2_inv_")))
+            # and the other branches of the tree, down through its buffers and inverters,
+            # so that a spare far from those registers takes a reset net near it
             for load, pin in nets[net]:
-                if pin == "A" and load != "PIN" and components[load][0].startswith("sg13g2_buf_") and (load, "X") in pins:
-                    waiting.append(pins[(load, "X")])
+                if pin != "A" or load == "PIN":
+                    continue
+                if components[load][0].startswith("sg13g2_buf_") and (load, "X") in pins:
+                    waiting.append((pins[(load, "X")], inverted))
+                elif components[load][0].startswith("sg13g2_inv_") and (load, "Y") in pins:
+                    waiting.append((pins[(load, "Y")], not inverted))
 
     # the edits, in layout names
     edits = []

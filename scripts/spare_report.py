@@ -220,7 +220,7 @@ class Spare:
 
 
 def find_spares(layout, library, settings):
-    allowed = {"g": set(settings.gate_mix) | set(settings.flop_mix), "h": set(settings.hot_mix),
+    allowed = {"g": set(settings.gate_mix) | set(settings.flop_mix), "h": set(settings.hot_mix) | set(settings.flop_mix),
                "b": set(settings.buffer_mix), "r": set(settings.cluster_mix)}
     spares = []
     ties = 0

@@ -190,7 +190,7 @@ set spare_buffer_reach 350.0
 set spare_buffer_minimum 8
 # Groups are planned with every gate where it will stand in its group, and
 # the gates' reach 1 um short for the buffers that design repair adds after
-# them. At 2 um the plan took 51 groups on the placement of run 36b, one
+# them. At 2 um the plan took 51 groups on the placement of run 36c, one
 # over the budget, at none a buffer of that repair could fall outside.
 set spare_plan_margin 1.0
 # the gates and the delay cell of a group fill its middle row of 32 um
@@ -207,6 +207,7 @@ set spare_hot_spots {
   regs u_regs.access_rdata*
 }
 set spare_hot_mix {buf4 sg13g2_buf_4 10}
+set spare_hot_flops {capture_port0 2 capture_port1 2}
 set spare_hot_minimum {350.0 20 100.0 10}
 # the register file's own cluster by access_rdata, for the read-data terms
 set spare_cluster_mix {
