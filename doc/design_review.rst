@@ -292,7 +292,7 @@ Release 1.5 spreads the spares on a grid, with buffer clusters at the hot spots 
      - The core holds 48 to 54 sites at 250 um, and since no macro is taller than 191 um most sites on a macro move rather than drop, so 38 to 48 groups remain. With one or two flip-flops a group and the cluster's 18, the base would hold 56 to 66 flip-flops, over the cap of 52, and 750 to 970 cells against a budget of 450 to 700.
      - serious
      - A flip-flop in every other group, within 350 um of every logic cell, and a budget of 700 to 1,000 cells in 40 to 50 groups.
-     - ``make spare-report`` counts 1,000 cells, 50 groups and 44 flip-flops on the placed and the routed base; the clock check measures insertion and skew with the 44 as sinks (sign-off run 37)
+     - ``make spare-report`` counts 1,000 cells, 50 groups and 48 flip-flops on the placed and the routed base; the clock check measures insertion and skew with the 48 as sinks (sign-off run 37)
    * - U2
      - Barring sites from pin channels left the capture pairs' channels (x 107 to 524) and the logic over reference bank 1 260 to 410 um from a group, with no ``buf_4`` within 350 um at (344, 977) in four phases of five. Release 1.4's report counted spares near any cell of a unit, so it would have passed.
      - serious

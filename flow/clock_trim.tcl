@@ -83,8 +83,11 @@ proc trim_macro {macro flops before aim tolerance max_fanout driver_cell offset 
   } else {
     lappend nets {*}[lower_nets $clock_pin $home $max_fanout 4]
   }
+  # a macro on a strong cell that others share keeps a trim cell of its own,
+  # so that a later trim never resizes the shared cell
   foreach net $nets {
-    foreach trim_cell [concat {{}} $trim_cells] {
+    set shared [string match lead_tap_* [[[driver_of $net] getInst] getName]]
+    foreach trim_cell [expr {$shared ? $trim_cells : [concat {{}} $trim_cells]}] {
       lappend candidates [list $net $trim_cell]
     }
   }

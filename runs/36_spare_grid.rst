@@ -88,11 +88,33 @@ Resets of the spare flip-flops
 The nearest core register's reset net was a tie in 32 of 44 cases in run
 36h, because registers without a reset in the RTL have theirs tied through
 buffer and inverter trees of their own, and the clip-status change retapped
-14 of its 18 reset pins. The reset source is now traced up through buffers
-and inverters, and a spare flip-flop takes the net of the nearest register
-whose reset comes from logic. The clip-status change keeps a used spare's
-reset net where the net belongs to the tree of the register file's resets in
-the registers' own sense.
+14 of its 18 reset pins. Run 36i traced the source up through buffers, which
+still took 31 tied nets, since those trees hold inverters; from run 36j it
+is traced through inverters too, and all spare flip-flops lie on the core
+reset's tree. The clip-status change keeps a used spare's reset net where
+the net belongs to the tree of the register file's resets in the registers'
+own sense, through buffers and an even count of inverters, and in run 36k it
+kept all 18.
+
+Room for the clip flags
+-----------------------
+
+On the base of run 36j the clip-handling revision missed setup by 2.230 ns
+at the slow corner, on its flag logic::
+
+  u_capture.g_port[0].sample_data[31]$_DFF_P_/Q  ->  u_capture.g_port[0].clipped[7]$_DFFE_PN0P_/D   -2.230 (VIOLATED)
+
+No free-clock leaf with room lay within 130 um of port 0's flags, so the
+flags took leaves 135 to 173 um from their logic, and design repair of the
+long nets moved three of the new gates up to 380 um, because fill left it
+no free site nearby. In release 1.4 the two spare flip-flops of the capture
+group had made such a leaf. From run 36k the capture writers' hot-spot
+clusters hold two spare flip-flops each (48 in all), and the revision met
+setup with +0.939 ns.
+
+Run 36j also left reference bank 0's lead at 0.592 ns, and run 36k
+reference bank 5's at 0.913 ns, over the window with the slowest trim cell
+of the list. From run 36l the slowest delay cell is among the trim cells.
 
 Results
 -------

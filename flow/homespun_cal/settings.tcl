@@ -128,6 +128,7 @@ set clock_lead_driver sg13g2_buf_8
 set clock_lead_offset 40
 # The slowest delay cell is among the trim cells, because a lead of reference
 # bank 5 stayed 0.11 ns over the window on the next slowest in run 36k.
+# Its slew at a macro pin stayed within the limit in run 36l.
 set clock_lead_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set hold_margin 0.1
 # Hold padding keeps at least this much setup slack on the paths that it
