@@ -103,6 +103,19 @@ proc record {out label} {
 
 # Each trim cell and strong cell pair is timed in place on the extracted wires
 # of the nets around it, and the pair nearest the aim is kept.
+# A lead inside the window beats one outside it, and between two on the same
+# side of that line the one nearer the aim wins. By distance alone, reference
+# bank 2 of run 36m kept 0.878 ns on one delay cell over a lead inside the
+# window on the next slower one.
+proc lead_better {lead best aim} {
+  set inside [expr {$lead >= $::lead_low && $lead <= $::lead_high}]
+  set best_inside [expr {$best >= $::lead_low && $best <= $::lead_high}]
+  if {$inside != $best_inside} {
+    return $inside
+  }
+  return [expr {abs($lead - $aim) < abs($best - $aim)}]
+}
+
 proc retrim {macro trim tap trim_cells tap_cells aim} {
   set flops [pin_registers $macro]
   set best {}
@@ -111,7 +124,7 @@ proc retrim {macro trim tap trim_cells tap_cells aim} {
     foreach trim_cell $trim_cells {
       replace_cell [$trim getName] $trim_cell
       set lead [lead_now $macro $flops]
-      if {![llength $best] || abs($lead - $aim) < abs([lindex $best 0] - $aim)} {
+      if {![llength $best] || [lead_better $lead [lindex $best 0] $aim]} {
         set best [list $lead $tap_cell $trim_cell]
       }
     }
@@ -130,7 +143,7 @@ proc retrim_single {macro cell cells aim} {
   foreach master $cells {
     replace_cell [$cell getName] $master
     set lead [lead_now $macro $flops]
-    if {![llength $best] || abs($lead - $aim) < abs([lindex $best 0] - $aim)} {
+    if {![llength $best] || [lead_better $lead [lindex $best 0] $aim]} {
       set best [list $lead $master]
     }
   }
