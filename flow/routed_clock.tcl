@@ -135,6 +135,32 @@ proc retrim {macro trim tap trim_cells tap_cells aim} {
   return $best
 }
 
+# a second trim cell at a macro's clock pin, kept only where it brings the
+# lead inside the window, with the lead that it gives
+proc second_trim {macro trim_cells aim} {
+  set flops [pin_registers $macro]
+  set clock_pin [$macro findITerm A_CLK]
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set dbu [[ord::get_db_block] getDefUnits]
+  set name [[insert_lead_cell $macro [lindex $trim_cells 0] lead_second [expr {$pin_x / double($dbu)}] \
+    [expr {$pin_y / double($dbu)}]] getName]
+  set best {}
+  foreach master $trim_cells {
+    replace_cell $name $master
+    set lead [lead_now $macro $flops]
+    if {![llength $best] || [lead_better $lead [lindex $best 0] $aim]} {
+      set best [list $lead $master]
+    }
+  }
+  lassign $best lead master
+  if {$lead < $::lead_low || $lead > $::lead_high} {
+    remove_lead_cell $macro [[ord::get_db_block] findInst $name]
+    return ""
+  }
+  replace_cell $name $master
+  return [list [[ord::get_db_block] findInst $name] $lead]
+}
+
 # A macro that the lead trim left on a strong cell alone has that one cell
 # resized, among the strong cells and the trim cells.
 proc retrim_single {macro cell cells aim} {
@@ -267,6 +293,18 @@ for {set pass 0} {$pass <= 2} {incr pass} {
     puts $out [format "lead %s %.3f: %s to %s %s, %.3f on the old wires" [$macro getName] $lead $was \
       $tap_cell $trim_cell $achieved]
     lappend cells $trim
+    # A lead that the slowest trim cell leaves over the window takes a second
+    # trim cell at the pin, the one that brings it inside nearest the aim.
+    if {$achieved > $lead_high} {
+      set extra [second_trim $macro $clock_lead_buffers $aim]
+      if {$extra ne ""} {
+        lassign $extra cell achieved
+        puts $out [format "lead %s: second trim cell %s, %.3f on the old wires" [$macro getName] \
+          [[$cell getMaster] getName] $achieved]
+        lappend cells $cell
+        lappend nets [[$cell findITerm A] getNet] [[$cell findITerm X] getNet]
+      }
+    }
     foreach iterm [$trim getITerms] {
       if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
         lappend nets [$iterm getNet]
