@@ -104,6 +104,25 @@ Run  Reached   Stage         WNS / TNS        Hold    Overflow  DRC  Area (um2) 
 34   sign-off  revision      +0.855 / 0       +0.101  0         0                `run 34 record`_
 34   sign-off  clip status   +0.801 / 0       +0.101  0         0                `run 34 record`_
 35   proofs    function                                                          `run 35 record`_
+36a  routed    clock tree    +0.860 / 0       +0.100                             `run 36 record`_
+36b  GDS       final         +1.143 / 0       +0.100                             `run 36 record`_
+36c  GDS       final         +0.927 / 0       +0.102                             `run 36 record`_
+36d  GDS       final         +1.076 / 0       +0.101            599              `run 36 record`_
+36e  GDS       final         +0.834 / 0       +0.072                             `run 36 record`_
+36f  GDS       final         +0.982 / 0       +0.101                             `run 36 record`_
+36g  GDS       final         +0.964 / 0       +0.101            594              `run 36 record`_
+36h  GDS       final         +0.915 / 0       +0.100            0                `run 36 record`_
+36i  GDS       final         +0.955 / 0       +0.100                             `run 36 record`_
+36j  GDS       final         +0.996 / 0       +0.101                             `run 36 record`_
+36j  GDS       revision      -2.230 / -4.53   +0.077                             `run 36 record`_
+36k  GDS       final         +0.914 / 0       +0.101                             `run 36 record`_
+36k  GDS       revision      +0.939 / 0       +0.097                             `run 36 record`_
+36l  GDS       final         +1.054 / 0       +0.100                             `run 36 record`_
+36m  GDS       placement     +0.991 / 0       -0.295                 1,578,816
+36m            clock tree    +0.895 / 0       +0.100
+36m            final         +1.063 / 0       +0.100            0    1,610,707   `run 36 record`_
+36m  GDS       revision      +1.057 / 0       +0.097            0                `run 36 record`_
+36m  GDS       clip status   +1.049 / 0       +0.098            0                `run 36 record`_
 ===  ========  ============  ===============  ======  ========  ===  ==========  ================
 
 Run 13 ran only the function checks, on the RTL of run 09 with a stronger testbench (`run 13 record`_).
@@ -112,6 +131,7 @@ Run 24 ran only the testbench, on the RTL of release 1.2 and on copies with sing
 Run 29 ran no layout stage and wrote the hand-off timing models of run 26b again, one corner a session and all three in one, then compared the models with the sign-off again (`run 29 record`_).
 Run 35 ran no layout stage, only the base's function checks and proofs of two control survivors of the mutant draw on the RTL (`run 35 record`_).
 Runs 32a to 32f are sub-runs that were judged and set aside; run 32g is the base of release 1.4, and its revision row is the clip-handling revision laid out on it by the change script. Run 33 is the clip-status revision, a metal-only change on a clip-handling revision of an earlier sub-run (run 32c), and run 33b the same change, mapped again, on the clip-handling revision of run 32g.
+Runs 36a to 36l are sub-runs that were judged and set aside; run 36m is the base of release 1.5, with the clip-handling revision laid out on it by the change script and the clip-status revision rewired on that in metal. The router's violations of runs 36a to 36c, 36e and 36f were not read, and those of runs 36d and 36g were found afterwards in their route reports. Run 36a stopped in the routed clock stage.
 Run 25b kept no overflow figure. Runs 26b and 27c were also timed by the sign-off's slack check alone, with the same setup figures and hold of +0.120 ns in both (run 26 and run 27 records).
 
 .. _run 01 record: 01_first_layout.rst
@@ -145,4 +165,5 @@ Run 25b kept no overflow figure. Runs 26b and 27c were also timed by the sign-of
 .. _run 32 record: 32_spare_cells.rst
 .. _run 34 record: 34_signoff_release_1_4.rst
 .. _run 35 record: 35_control_survivors.rst
+.. _run 36 record: 36_spare_grid.rst
 .. _run 33 record: 33_clip_status_metal_change.rst
