@@ -55,7 +55,7 @@ The revision's layout is made by ``flow/homespun_cal/eco.tcl`` from the base's r
 4. Base cells are locked until the routes are done. The logic of a new register is placed at the median of the base registers that it feeds, or of those in its fan-in cone where it feeds none.
 5. Each new register takes the leaf of ``reports/spare_leaves.rpt`` nearest its logic that is fed from ``clk_core`` through buffers alone, has fewer than 8 loads, drives only registers and has a free stretch of fill within 50 um of its driver, and is placed in that stretch. A leaf that drives a clock gate or a lead cell added after the tree is part of the tree and is passed over. The register sits by its leaf rather than by its logic, because a far sink lengthens a net of the frozen tree and slows the clock edge at every register on it, while the longer data wire only costs setup slack. Fill within 50 um of the new cells is taken out for the legalizer, and fill that they do not overlap goes back under its own name. Each register is stitched into the chain of the nearest ``clk_core`` base flop, after that flop.
 6. Repair runs with every base cell and net held, except the base nets that the new loads put over the fanout limit. A cell that repair resizes can come back as a new object, so the new cells are collected again by name and legalized once more. The chain report of the revision is then traced again from the scan inputs.
-7. The wires of every net whose pins changed are removed inside an incremental global route, and the router completes them. Gaps left by the new cells are filled.
+7. The wires of every net whose pins changed are removed inside an incremental global route, and the router completes them, with Metal2 closed over the shapes of every open spare output as in the base's route, so that no new wire takes the access that the clip-status change needs there. Gaps left by the new cells are filled, and the closures are removed.
 8. The revision's wires are extracted from its DEF and scaled by corner, as the base's finish stage does, and the flow's timing reports are written with the slack at the two enable pins.
 
 Besides the timing reports, the script writes ``eco_changes.rpt`` (cells added, moved and removed, fill, rerouted nets), ``eco_clock_leaves.rpt`` (the leaf of each new register, its distance from the logic and from the leaf's driver, and the free slots that the base held within 50 um of the new registers), ``eco_scan.rpt``, ``eco_enable_slack_before.rpt``, ``eco_enable_slack_after.rpt`` and ``scan_chains.rpt`` into the revision's ``reports/``.
