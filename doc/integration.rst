@@ -1,9 +1,9 @@
 Homespun-CAL integration
 ========================
 
-Homespun-CAL is delivered to the chip as a hard block, ``homespun_cal``, laid out flat in IHP SG13G2 with 15 of the kit's single-port SRAMs and 33,340 logic cells (41,946 cells as placed, with buffers, clock cells, tie cells and 334 spare cells). It runs ``clk_core`` at 120 MHz and the register port on ``clk_reg`` at 30 MHz, asynchronous to each other. Its ports and their behaviour are given in the Homespun-CAL interface document. This document gives what the chip needs to place, supply, clock, time and test the block, for the base and for its two revisions, the clip-handling revision and the clip-status revision.
+Homespun-CAL is delivered to the chip as a hard block, ``homespun_cal``, laid out flat in IHP SG13G2 with 15 of the kit's single-port SRAMs and 33,340 logic cells (42,508 cells as placed, with buffers, clock cells, tie cells and 1,000 spare cells). It runs ``clk_core`` at 120 MHz and the register port on ``clk_reg`` at 30 MHz, asynchronous to each other. Its ports and their behaviour are given in the Homespun-CAL interface document. This document gives what the chip needs to place, supply, clock, time and test the block, for the base and for its two revisions, the clip-handling revision and the clip-status revision.
 
-The figures are those of release 1.4. They come from layout run 32g (the routed base with its spare cells, the clip-handling revision laid out on it by the change script, and the hand-off views of both), and from sign-off run 34, which rebuilt all three revisions from a clean checkout and signed them off. Run 34 rebuilt the base and the clip-handling revision byte for byte as in run 32g (final DEF), and rewired the clip-status revision in metal on that clip-handling revision, with the same abstract and timing models as in run 33b (run 33 record, Run 33b). Each table names the run that made it.
+The layout figures are those of release 1.5. They come from layout run 36m, which rebuilt the base with its spare cells on a grid, laid the clip-handling revision out on it again with the same change script, rebuilt the clip-status revision on that in metal alone, and wrote the hand-off views of all three. The sign-off figures are still those of release 1.4, from sign-off run 34, which signed off the layouts of run 32g and the clip-status revision of run 33b (run 33 record, Run 33b). Each table names the run that made it.
 
 Outline and keep-out
 --------------------
@@ -22,14 +22,14 @@ layers left to the chip          TopMetal2, and every layer inside the keep-out
 
 The abstract (LEF) gives the whole rectangle as the macro's size. Its obstructions cover Metal1 to Metal5 and TopMetal1 over the die less the keep-out, and it has no obstruction on TopMetal2. The chip can therefore route across the keep-out on any layer and over the block on TopMetal2. A placer sees the keep-out as part of the macro, so the chip cannot place cells there without a placement region of its own.
 
-Nothing is drawn on TopMetal2 or its via. The GDS check of the hand-off confirms this, and a clear keep-out on all 35 layers, for the base and the clip-handling revision of layout run 32g, and for all three revisions in sign-off run 34.
+Nothing is drawn on TopMetal2 or its via. The GDS check of the hand-off confirms this, and a clear keep-out on all 35 layers, for all three revisions of layout run 36m.
 
 Pins
 ----
 
 Signal pins are 0.2 um wide and reach 0.72 um into the block from its edge: horizontal Metal3 on the west and east edges, vertical Metal2 on the south edge. The north edge has no pin. The capture ports lie on the west edge, the weight port on the east edge, and the register port, clocks, resets and scan on the south edge. Every pin carries the antenna figures of the block's side of its net (gate area of the input buffer, diffusion area of the output driver, metal areas) in the LEF.
 
-The tables below are generated from the committed abstract of the base revision by ``make pin-table``. Pin positions are the centres along the edge. They are those of layout run 32g and differ from those of release 1.3, so the chip must take them from the abstract of release 1.4. The edges, layers and pin widths are unchanged.
+The tables below are generated from the committed abstract of the base revision by ``make pin-table``. Pin positions are the centres along the edge. Layout run 36m keeps the pins and straps of release 1.4 (layout run 32g), which differ from those of release 1.3. Only the antenna figures of the abstract changed, because the block's side of each net was routed again, so the chip must take them from the abstract of release 1.5. The edges, layers and pin widths are unchanged.
 
 .. include:: integration_pins.rst
 
@@ -56,23 +56,23 @@ The chip's own drop to the block's straps adds to the block's, and both must sta
 Clocks
 ------
 
-Both clock pins are on the south edge. The block's clock trees start at its pins, so the chip's tree must treat each clock pin as a sink with the insertion delay below. The port budgets count from the mean arrival at the block's registers (see Port timing), so that is the figure to balance against the chip's registers. Each SRAM clock pin leads the mean arrival of the registers that drive and capture its data by 0.619 to 0.784 ns at the slow corner, within the window of the Homespun-CAL implementation plan (section SRAM timing). This is inside the block and needs nothing from the chip.
+Both clock pins are on the south edge. The block's clock trees start at its pins, so the chip's tree must treat each clock pin as a sink with the insertion delay below. The port budgets count from the mean arrival at the block's registers (see Port timing), so that is the figure to balance against the chip's registers. Each SRAM clock pin leads the mean arrival of the registers that drive and capture its data by 0.632 to 0.789 ns at the slow corner, within the window of the Homespun-CAL implementation plan (section SRAM timing). This is inside the block and needs nothing from the chip.
 
 ==========  =======  ============  ===============  ===========  =============
 clock       corner   mean arrival  latest register  latest SRAM  register skew
                      (ns)          (ns)             pin (ns)     (ns)
 ==========  =======  ============  ===============  ===========  =============
-clk_core    slow     1.682         1.849            1.201        0.166
-clk_core    typical  1.067         1.203            0.771        0.143
-clk_core    fast     0.717         0.835            0.525        0.130
-clk_reg     slow     0.669         0.744                         0.071
-clk_reg     typical  0.421         0.468                         0.045
-clk_reg     fast     0.285         0.316                         0.028
+clk_core    slow     1.682         1.925            1.153        0.263
+clk_core    typical  1.067         1.247            0.743        0.189
+clk_core    fast     0.717         0.865            0.509        0.169
+clk_reg     slow     0.669         0.756                         0.065
+clk_reg     typical  0.421         0.475                         0.042
+clk_reg     fast     0.285         0.320                         0.027
 ==========  =======  ============  ===============  ===========  =============
 
-The figures are those of the base, with the 5% derates and an ``sg13g2_buf_4`` driving the pin. The mean arrival is that of sign-off run 34. The other columns come from the clock reports of the layout checks on layout run 32g, which met every target in all six scenes and found no tree cell without load. The 52 spare flip-flops are sinks of free-clock leaves and are counted with the registers. Sign-off reports a clock skew of 0.158 ns for the base and 0.170 ns for each of the two revisions. In the clip-handling revision the mean arrival of ``clk_core`` is 1.685, 1.068 and 0.718 ns at the slow, typical and fast corners, up to 3 ps later than in the base. Its latest register is one of the new clip flags at the slow corner, 1.863 ns, and as in the base at the others (1.203 and 0.835 ns), and its register skew is 0.179, 0.144 and 0.131 ns. Its SRAM pins arrive within 3 ps of the base's, and ``clk_reg`` is as in the base. The clip-status revision has the same tree, clock wires and sinks as the clip-handling revision. Its mean arrival of ``clk_core`` is 1.692, 1.073 and 0.721 ns, up to 10 ps later than in the base, and that of ``clk_reg`` lies within 1 ps of the base's. Its latest register is 1.869, 1.213 and 0.839 ns and its register skew 0.178, 0.150 and 0.132 ns, and its SRAM pins arrive up to 8 ps later than those of the clip-handling revision.
+The figures are those of the base, with the 5% derates and an ``sg13g2_buf_4`` driving the pin. The mean arrival is that of sign-off run 34. The other columns come from the clock reports of the layout checks on layout run 36m, which met every target in all six scenes and found no tree cell without load. The 48 spare flip-flops are sinks of free-clock leaves and are counted with the registers, and one of them (``spare_g10_dff_0``) is the latest register at the slow and typical corners. Sign-off run 34 reported a clock skew of 0.158 ns for the base and 0.170 ns for each of the two revisions. The figures of the two revisions that follow are still those of release 1.4, from sign-off run 34 and the clock reports of the layout checks on layout run 32g and in run 34. In the clip-handling revision the mean arrival of ``clk_core`` is 1.685, 1.068 and 0.718 ns at the slow, typical and fast corners, up to 3 ps later than in the base. Its latest register is one of the new clip flags at the slow corner, 1.863 ns, and as in the base at the others (1.203 and 0.835 ns), and its register skew is 0.179, 0.144 and 0.131 ns. Its SRAM pins arrive within 3 ps of the base's, and ``clk_reg`` is as in the base. The clip-status revision has the same tree, clock wires and sinks as the clip-handling revision. Its mean arrival of ``clk_core`` is 1.692, 1.073 and 0.721 ns, up to 10 ps later than in the base, and that of ``clk_reg`` lies within 1 ps of the base's. Its latest register is 1.869, 1.213 and 0.839 ns and its register skew 0.178, 0.150 and 0.132 ns, and its SRAM pins arrive up to 8 ps later than those of the clip-handling revision.
 
-The timing models give the clock tree paths without derates. At the slow corner, with a 0 ns transition on the pin, they run from 0.891 to 1.725 ns on ``clk_core`` and from 0.583 to 0.650 ns on ``clk_reg`` (rising edge, base of layout run 32g), and count clock gates and SRAM clock pins as sinks. In the clip-handling revision the paths of ``clk_core`` run from 0.894 to 1.738 ns, and those of ``clk_reg`` are as in the base. In the clip-status revision they run from 0.895 to 1.744 ns and from 0.585 to 0.654 ns. In the slow model ``clk_core`` has a pin capacitance of 9.7 fF and ``clk_reg`` 21.2 fF.
+The timing models give the clock tree paths without derates. At the slow corner, with a 0 ns transition on the pin, they run from 0.875 to 1.797 ns on ``clk_core`` and from 0.602 to 0.664 ns on ``clk_reg`` (rising edge, base of layout run 36m), and count clock gates and SRAM clock pins as sinks. In the clip-handling revision the paths of ``clk_core`` run from 0.876 to 1.796 ns, and those of ``clk_reg`` are as in the base. In the clip-status revision the paths of ``clk_core`` run from 0.878 to 1.823 ns, and those of ``clk_reg`` lie within 1 ps of the base's. In the slow model of every revision ``clk_core`` has a pin capacitance of 9.7 fF and ``clk_reg`` 19.9 fF.
 
 Port timing
 -----------
@@ -111,17 +111,17 @@ on-chip variation                  5% late and early derates on cells and nets
 Input hold
 ~~~~~~~~~~
 
-Counted from the block's clock pin, every functional input must be held for some time after the clock edge, because the inputs reach their flip-flops through short paths while the clock reaches those flip-flops late. ``wgt_ready`` now needs the longest hold. It reaches the load enables of the weight output register and the skid buffer through two levels of ``sg13g2_buf_4`` (Homespun-CAL timing constraints, section Port budgets), where release 1.3 had a chain of single buffers. The capture inputs come second. The table gives the largest time of each group in the flat block of layout run 32g, first without a driver and then behind an ``sg13g2_buf_4``.
+Counted from the block's clock pin, every functional input must be held for some time after the clock edge, because the inputs reach their flip-flops through short paths while the clock reaches those flip-flops late. The capture inputs need the longest hold, and ``wgt_ready`` comes second. It reaches the load enables of the weight output register and the skid buffer through two levels of ``sg13g2_buf_4`` (Homespun-CAL timing constraints, section Port budgets). The table gives the largest time of each group in the flat block of layout run 36m, first without a driver and then behind an ``sg13g2_buf_4``.
 
 =========================================  ========  ============  ============  ============
 ports (worst port without a driver)        clock     slow (ns)     typical (ns)  fast (ns)
 =========================================  ========  ============  ============  ============
-``wgt_ready``                              clk_core  1.17 / 1.18   0.76 / 0.76   0.53 / 0.53
-capture inputs (``cap0_tdata[15]``)        clk_core  1.03 / 1.03   0.70 / 0.70   0.50 / 0.50
-register port inputs (``reg_wdata[6]``)    clk_reg   0.28 / 0.31   0.19 / 0.21   0.16 / 0.17
+capture inputs (``cap0_tvalid``)           clk_core  1.31 / 1.28   0.83 / 0.82   0.57 / 0.56
+``wgt_ready``                              clk_core  0.92 / 0.92   0.63 / 0.63   0.47 / 0.46
+register port inputs (``reg_wdata[22]``)   clk_reg   0.29 / 0.32   0.20 / 0.22   0.16 / 0.17
 =========================================  ========  ============  ============  ============
 
-In the clip-handling revision the capture inputs need 1.05 / 1.05 ns at the slow corner, 0.71 / 0.71 ns at typical and 0.50 / 0.51 ns at fast, and the other inputs are as in the base. In the clip-status revision ``wgt_ready`` needs 1.18 / 1.18, 0.76 / 0.77 and 0.53 / 0.54 ns and the capture inputs 1.06 / 1.06, 0.71 / 0.72 and 0.51 / 0.51 ns at the slow, typical and fast corners, and the register port inputs are as in the base. Every time in the table is shorter than the mean arrival of its clock at the same corner. The minimum budgets of 0.0 ns, which count from the mean arrival, therefore cover them, and sign-off run 34 met those budgets on all three revisions.
+In the clip-handling revision the capture inputs need 1.33 / 1.29 ns at the slow corner, 0.84 / 0.83 ns at typical and 0.58 / 0.57 ns at fast, and the other inputs lie within 1 ps of the base's. In the clip-status revision the capture inputs need 1.35 / 1.32, 0.86 / 0.84 and 0.58 / 0.58 ns and ``wgt_ready`` 0.93 / 0.92, 0.64 / 0.63 and 0.47 / 0.47 ns at the slow, typical and fast corners, and the register port inputs are as in the base. Every time in the table is shorter than the mean arrival of its clock at the same corner. The minimum budgets of 0.0 ns, which count from the mean arrival, therefore cover them, and sign-off run 34 met those budgets on all three revisions.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -135,14 +135,14 @@ The models were checked against the flat block in OpenSTA, with the netlist and 
 =======  ================  ================  ================  ================
 corner   setup, no driver  hold, no driver   setup, driven     hold, driven
 =======  ================  ================  ================  ================
-slow     -0.002 to +0.000  -0.000 to +0.001  -0.004 to +0.003  -0.003 to +0.003
-typical  -0.001 to +0.000  -0.000 to +0.000  -0.003 to +0.002  -0.003 to +0.002
-fast     -0.001 to +0.000  -0.000 to +0.000  -0.002 to +0.002  -0.002 to +0.002
+slow     -0.001 to +0.000  -0.037 to +0.001  -0.004 to +0.003  -0.037 to +0.003
+typical  -0.002 to +0.001  -0.023 to +0.001  -0.003 to +0.002  -0.023 to +0.002
+fast     -0.001 to +0.000  -0.016 to +0.000  -0.002 to +0.001  -0.016 to +0.002
 =======  ================  ================  ================  ================
 
-Differences are in ns, for the base of layout run 32g. Those of the two revisions agree with them within 1 ps. Without a driver the model reads every port within 2 ps of the flat block. The hold of ``wgt_ready``, which the models of release 1.3 read 13 to 27 ps pessimistic, now agrees within 1 ps. Behind a driver the model reads up to 3 ps optimistic, because the driver sees the clock pin's wire as one capacitance and is slower there than on the distributed wire. The chip must keep 10 ps of margin on these checks at the block's ports. The check accepts a model that is at most 5 ps optimistic without a driver, 15 ps with one, and 50 ps pessimistic, and the models of all three revisions passed all 2,340 comparisons.
+Differences are in ns, for the base of layout run 36m. Those of the two revisions agree with them within 2 ps. Without a driver the model reads every port but one within 2 ps of the flat block. The exception is the hold of ``wgt_ready``, which the model reads 37, 23 and 16 ps pessimistic at the slow, typical and fast corners (39, 24 and 16 ps in the clip-status revision), where the models of release 1.4 agreed within 1 ps. A chip that times that port from the model therefore sees it needing up to 39 ps more hold than the block does. Behind a driver the model reads up to 3 ps optimistic, because the driver sees the clock pin's wire as one capacitance and is slower there than on the distributed wire. The chip must keep 10 ps of margin on these checks at the block's ports. The check accepts a model that is at most 5 ps optimistic without a driver, 15 ps with one, and 50 ps pessimistic, and the models of all three revisions passed all 2,340 comparisons.
 
-The check and the models were also held to the port slacks of sign-off run 34, with an ``sg13g2_buf_4`` on every input (``make handoff-signoff-compare``), and passed on all three revisions, 2,346 of 2,346 items on each. The sign-off gives a setup and a hold slack for every input that the check times, so every port is compared at every corner. The models read from 4 ps pessimistic to 3 ps optimistic against the sign-off, and the flat block of the check equals the sign-off within 1 ps.
+The check and the models of release 1.4 were also held to the port slacks of sign-off run 34, with an ``sg13g2_buf_4`` on every input (``make handoff-signoff-compare``), and passed on all three revisions, 2,346 of 2,346 items on each. The sign-off gives a setup and a hold slack for every input that the check times, so every port is compared at every corner. The models read from 4 ps pessimistic to 3 ps optimistic against the sign-off, and the flat block of the check equals the sign-off within 1 ps.
 
 Resets
 ------
@@ -164,22 +164,19 @@ Scan is full, with 16 chains of the block's flip-flops stitched by placement. Ch
 ====================  ========  =====  =============  ===========
 chains                clock     base   clip-handling  clip-status
 ====================  ========  =====  =============  ===========
-0                     clk_core  297    309            309
-1                     clk_core  293    297            297
-2                     clk_core  296    297            297
-3, 13                 clk_core  295    295            295
-4, 6                  clk_core  297    297            297
-5, 7                  clk_core  294    294            294
-8, 14                 clk_core  298    298            298
-9                     clk_core  293    293            293
-10                    clk_core  308    308            308
-11                    clk_core  303    303            303
-12                    clk_core  296    296            296
+0                     clk_core  300    309            309
+1                     clk_core  295    302            302
+2                     clk_core  298    298            298
+3                     clk_core  293    294            294
+4, 6 to 9, 12         clk_core  295    295            295
+5                     clk_core  294    294            294
+10, 11                clk_core  304    304            304
+13, 14                clk_core  296    296            296
 15                    clk_reg   134    134            134
-all 16                          4,588  4,605          4,605
+all 16                          4,584  4,601          4,601
 ====================  ========  =====  =============  ===========
 
-Lengths are in flip-flops, from the base and the clip-handling revision of layout run 32g and the clip-status revision of sign-off run 34, and every chain of each was shifted end to end in simulation on its final netlist. The 52 spare flip-flops of the base are in the chains (Homespun-CAL implementation plan, section Spare cells), each behind the register nearest it, with D held low through a tie cell. The clip-handling revision's 17 new flip-flops join chains 0 to 2 (Run 12: layout change of the clip-handling revision, section Clock leaves and scan chains). The clip-status revision adds no flip-flop to a chain. Its 18 new registers are spare flip-flops that the chains already held, which now take their data from the change instead of a tie cell. The test patterns of each revision must be generated from its own netlist.
+Lengths are in flip-flops, from all three revisions of layout run 36m, and every chain of the base was shifted end to end in simulation on its final netlist. The 48 spare flip-flops of the base are in the chains (Homespun-CAL implementation plan, section Spare cells), each behind the register nearest it, with D held low through a tie cell. The clip-handling revision's 17 new flip-flops join chains 0, 1 and 3 (Run 12: layout change of the clip-handling revision, section Clock leaves and scan chains). The clip-status revision adds no flip-flop to a chain. Its 18 new registers are spare flip-flops that the chains already held, which now take their data from the change instead of a tie cell. The test patterns of each revision must be generated from its own netlist.
 
 The SRAMs' test inputs are tied inside the block, so their built-in test interface cannot be reached from the ports. The memories are written and read only through the functional paths.
 
@@ -206,9 +203,9 @@ What the chip must do
 Revisions
 ---------
 
-The clip-handling revision is made by a layout change on the routed base, in layout run 32g. Its outline, pins, power grid and clock tree are those of the base, and its abstract is the same as the base's apart from the note on its first line. Its netlist, parasitics, timing models and scan chains change.
+The clip-handling revision is made by a layout change on the routed base, in layout run 36m with the change script of release 1.4. Its outline, pins, power grid and clock tree are those of the base, and its abstract is the same as the base's apart from the note on its first line. Its netlist, parasitics, timing models and scan chains change.
 
-The clip-status revision is made on the routed clip-handling revision by a change in metal alone (Homespun-CAL clip-status revision), in run 33b and again in sign-off run 34. It rewires 110 of the spare cells that the base places for it, and no cell is added, removed, moved or resized, so its base layers, fill, clock tree and chain lengths are those of the clip-handling revision. Its abstract holds the same pins, antenna figures and obstructions as the other two, in another order. Its netlist, parasitics and timing models change. The chip must take every view of a revision from that revision's own set.
+The clip-status revision is made on the routed clip-handling revision by a change in metal alone (Homespun-CAL clip-status revision), in layout run 36m. It rewires 119 of the base's spare cells: 18 flip-flops, 33 ``mux2_1``, 18 ``a22oi_1``, 36 ``buf_4``, 3 each of ``inv_1``, ``nand2_1`` and ``nor2_1``, 2 ``a21oi_1``, 2 ``and2_1`` and 1 ``or2_1``. It reroutes 276 nets, 237 whose pins changed and 39 that gave way at the new pins, and leaves the wires of every other net as they were. No cell is added, removed, moved or resized, so its base layers, fill, clock tree and chain lengths are those of the clip-handling revision. Its abstract holds the same pins, antenna figures and obstructions as the other two, in another order. Its netlist, parasitics and timing models change. The chip must take every view of a revision from that revision's own set.
 
 =====================  ============================  ================================  ================================
 item                   base                          clip-handling revision            clip-status revision
@@ -222,28 +219,28 @@ ports                  as specified                  unchanged                  
 registers              as specified                  unchanged                         CTRL[3] and CLIP (0x009) added
 outline, pins, grid    as above                      unchanged, frozen by its          unchanged, frozen by its
                                                      sign-off                          sign-off with the base layers
-clock tree             as above                      17 more flip-flops on eight       that of the clip-handling
+clock tree             as above                      17 more flip-flops on six         that of the clip-handling
                                                      existing ``clk_core`` leaves      revision, no new sink
-cells as placed        41,946, with 334 spare cells  42,144 (198 added, none           42,144 (none added, removed,
-                                                     removed, resized or moved)        resized or moved, 110 spare
+cells as placed        42,508, with 1,000 spare      42,706 (198 added, none           42,706 (none added, removed,
+                       cells                         removed, resized or moved)        resized or moved, 119 spare
                                                                                        cells rewired)
-flip-flops             4,536, and 52 spare           4,553, and 52 spare               4,571, and 34 spare
+flip-flops             4,536, and 48 spare           4,553, and 48 spare               4,571, and 30 spare
                        flip-flops                    flip-flops                        flip-flops
-scan chains            16                            16, chain 0 longer by 12, chain   16, as in the clip-handling
-                                                     1 by 4 and chain 2 by 1           revision
-latest register        1.849 ns (slow)               1.863 ns (slow)                   1.869 ns (slow)
-hand-off views         built in runs 32g and 34      built in runs 32g and 34          built in runs 33b and 34
+scan chains            16                            16, chain 0 longer by 9, chain    16, as in the clip-handling
+                                                     1 by 7 and chain 3 by 1           revision
+latest register        1.925 ns (slow)               1.863 ns (slow, run 32g)          1.869 ns (slow, run 34)
+hand-off views         built in run 36m              built in run 36m                  built in run 36m
 sign-off, run 34       open on its mutant check      passed                            open on its electrical check
 =====================  ============================  ================================  ================================
 
-Sign-off run 34 passed every check of the clip-handling revision (31 checks). That of the base is open on its mutant check alone, which caught 25 of 30 mutants where 26 are needed, and every other check of the base passed (29 checks). That of the clip-status revision is open on its electrical check alone, and its other 30 checks passed. At the slow corner 15 pins exceed the slew limit (worst 2.744 ns against 2.507 ns) and 6 outputs the load limit (worst 434.8 fF against 300 fF, at ``u_capture.g_port[1].clipped[7]``), all on the nets that carry the clip flags from the capture writer to the register file and on the loads that they share (run 33 record, Run 33b). Its timing checks pass, with +0.801 ns of setup in the functional mode and +1.599 ns in scan shift at the slow corner.
+Sign-off run 34 passed every check of the clip-handling revision (31 checks). That of the base is open on its mutant check alone, which caught 25 of 30 mutants where 26 are needed, and every other check of the base passed (29 checks). That of the clip-status revision is open on its electrical check alone, and its other 30 checks passed. At the slow corner 15 pins exceed the slew limit (worst 2.744 ns against 2.507 ns) and 6 outputs the load limit (worst 434.8 fF against 300 fF, at ``u_capture.g_port[1].clipped[7]``), all on the nets that carry the clip flags from the capture writer to the register file and on the loads that they share (run 33 record, Run 33b). Its timing checks pass, with +0.801 ns of setup in the functional mode and +1.599 ns in scan shift at the slow corner. On the layout of run 36m the flag nets meet every limit, and the layout tool finds 2 pins over the slew limit on one net, the read-data select of the register file's new registers, which a spare ``nor2_1`` by the register port's decode drives about 400 um to the cluster (2.60 ns at ``spare_g11_nor2_0/Y`` and 2.61 ns at ``spare_regs_mux2_10/A1`` against 2.51 ns, slow corner). No capacitance or fanout limit is over.
 
-The final netlist of each revision is proved equal to its own RTL by the equivalence check, ``make final-equivalence`` for the base (one of the layout checks of ``make signoff-checks``), ``make eco-equivalence`` for the clip-handling revision and ``make eco2-equivalence`` for the clip-status revision. The proof holds ``scan_en`` at 0 and leaves ``scan_out`` out, compares every other output and every SRAM pin, and assumes no reset. Glitches on clocks and resets and the clock crossings are not covered by it. The proof of the base passed on layout run 32g and again in sign-off run 34. That of the clip-status revision passed on its layout of run 33b (run 33 record, Run 33b) and was not run again in run 34. That of the clip-handling revision was not run on the layouts of release 1.4. For all three, sign-off run 34 proved the final netlist equal to its synthesized netlist at every output, register and SRAM input, and its comparison with the RTL proved every output and SRAM input and the next states of all registers but 442 of 4,536 in the base, 444 of 4,553 in the clip-handling revision and 443 of 4,571 in the clip-status revision. Those were compared in 64 random runs of 20,000 cycles without a difference.
+The final netlist of each revision is proved equal to its own RTL by the equivalence check, ``make final-equivalence`` for the base (one of the layout checks of ``make signoff-checks``), ``make eco-equivalence`` for the clip-handling revision and ``make eco2-equivalence`` for the clip-status revision. The proof holds ``scan_en`` at 0 and leaves ``scan_out`` out, compares every other output and every SRAM pin, and assumes no reset. Glitches on clocks and resets and the clock crossings are not covered by it. The proof of the base passed on layout run 36m. Those of the two revisions were not run on the layouts of run 36m. In release 1.4 that of the clip-status revision passed on its layout of run 33b (run 33 record, Run 33b), and that of the clip-handling revision was not run. For all three, sign-off run 34 proved the final netlist equal to its synthesized netlist at every output, register and SRAM input, and its comparison with the RTL proved every output and SRAM input and the next states of all registers but 442 of 4,536 in the base, 444 of 4,553 in the clip-handling revision and 443 of 4,571 in the clip-status revision. Those were compared in 64 random runs of 20,000 cycles without a difference.
 
 Hand-off files
 --------------
 
-``make handoff`` writes the views of the base into ``build/handoff/homespun_cal/``, ``make handoff REVISION=homespun_cal_eco`` those of the clip-handling revision into ``build/handoff/homespun_cal_eco/`` and ``make handoff REVISION=homespun_cal_eco2`` those of the clip-status revision into ``build/handoff/homespun_cal_eco2/``, from the final database of each. ``make eco-signoff`` and ``make eco2-signoff`` build a revision's set before its sign-off. The sets of the base and the clip-handling revision were built from the layouts of run 32g, that of the clip-status revision from its layout of run 33b, and all three again in sign-off run 34. The abstract and the timing models are also committed in ``handoff/homespun_cal/``, ``handoff/homespun_cal_eco/`` and ``handoff/homespun_cal_eco2/``, where sign-off holds them equal to the ones built from the layout. Sign-off run 34 found them equal on all three revisions.
+``make handoff`` writes the views of the base into ``build/handoff/homespun_cal/``, ``make handoff REVISION=homespun_cal_eco`` those of the clip-handling revision into ``build/handoff/homespun_cal_eco/`` and ``make handoff REVISION=homespun_cal_eco2`` those of the clip-status revision into ``build/handoff/homespun_cal_eco2/``, from the final database of each. ``make eco-signoff`` and ``make eco2-signoff`` build a revision's set before its sign-off. The sets of all three revisions were built from the layouts of run 36m. The abstract and the timing models are also committed in ``handoff/homespun_cal/``, ``handoff/homespun_cal_eco/`` and ``handoff/homespun_cal_eco2/``, where sign-off holds them equal to the ones built from the layout. Sign-off run 34 found those of release 1.4 equal on all three revisions.
 
 ============================  ==============================================================================
 file                          content
