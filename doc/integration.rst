@@ -3,7 +3,7 @@ Homespun-CAL integration
 
 Homespun-CAL is delivered to the chip as a hard block, ``homespun_cal``, laid out flat in IHP SG13G2 with 15 of the kit's single-port SRAMs and 33,340 logic cells (42,508 cells as placed, with buffers, clock cells, tie cells and 1,000 spare cells). It runs ``clk_core`` at 120 MHz and the register port on ``clk_reg`` at 30 MHz, asynchronous to each other. Its ports and their behaviour are given in the Homespun-CAL interface document. This document gives what the chip needs to place, supply, clock, time and test the block, for the base and for its two revisions, the clip-handling revision and the clip-status revision.
 
-The layout figures are those of release 1.5. They come from layout run 36m, which rebuilt the base with its spare cells on a grid, laid the clip-handling revision out on it again with the same change script, rebuilt the clip-status revision on that in metal alone, and wrote the hand-off views of all three. The sign-off figures of the base come from sign-off run 37, which rebuilt the base from a clean checkout of release 1.5, byte for byte as in run 36m (final DEF and netlist), and signed it off. Those of the two revisions are still those of release 1.4, from sign-off run 34, which signed off the clip-handling revision of layout run 32g and the clip-status revision of run 33b (run 33 record, Run 33b). Each table names the run that made it.
+The layout figures are those of release 1.5. They come from layout run 36m, which rebuilt the base with its spare cells on a grid, laid the clip-handling revision out on it again with the same change script, rebuilt the clip-status revision on that in metal alone, and wrote the hand-off views of all three. The sign-off figures of the base and the clip-handling revision come from sign-off run 37, which rebuilt both from a clean checkout of release 1.5, byte for byte as in run 36m (final DEF and netlist), and signed them off. Those of the clip-status revision are still those of release 1.4, from sign-off run 34, which signed off its layout of run 33b (run 33 record, Run 33b). Each table names the run that made it.
 
 Outline and keep-out
 --------------------
@@ -22,7 +22,7 @@ layers left to the chip          TopMetal2, and every layer inside the keep-out
 
 The abstract (LEF) gives the whole rectangle as the macro's size. Its obstructions cover Metal1 to Metal5 and TopMetal1 over the die less the keep-out, and it has no obstruction on TopMetal2. The chip can therefore route across the keep-out on any layer and over the block on TopMetal2. A placer sees the keep-out as part of the macro, so the chip cannot place cells there without a placement region of its own.
 
-Nothing is drawn on TopMetal2 or its via. The GDS check of the hand-off confirms this, and a clear keep-out on all 35 layers, for all three revisions of layout run 36m, and again for the base in sign-off run 37.
+Nothing is drawn on TopMetal2 or its via. The GDS check of the hand-off confirms this, and a clear keep-out on all 35 layers, for all three revisions of layout run 36m, and again for the base and the clip-handling revision in sign-off run 37.
 
 Pins
 ----
@@ -43,13 +43,13 @@ The chip's grid must connect to every strap from TopMetal2, with TopVia2 arrays 
 ==========================  ==========================  ======================  ======================
 figure                      base                        clip-handling revision  clip-status revision
 ==========================  ==========================  ======================  ======================
-static drop, ``VDD``        1.322 mV (0.110% of 1.2 V)  0.802 mV (0.067%)       0.805 mV (0.067%)
-static drop, ``VSS``        0.709 mV (0.059%)           0.789 mV (0.066%)       0.792 mV (0.066%)
+static drop, ``VDD``        1.322 mV (0.110% of 1.2 V)  1.333 mV (0.111%)       0.805 mV (0.067%)
+static drop, ``VSS``        0.709 mV (0.059%)           0.709 mV (0.059%)       0.792 mV (0.066%)
 limit, each rail            3%                          3%                      3%
-power on the workload run   15.23 mW                    15.44 mW                15.49 mW
+power on the workload run   15.23 mW                    15.35 mW                15.49 mW
 ==========================  ==========================  ======================  ======================
 
-The drop and the power are those of sign-off run 37 for the base and still those of sign-off run 34 for the two revisions, the power at the typical corner. Of the 15.23 mW of the base, the clock tree takes 4.36, the flip-flops 7.80, the logic 2.35 and the SRAMs 0.73 mW. The SRAM figure reads each access from the separate duties of the macro's enables and is low (run 21 record, Power by group). The SRAM power counted access by access (``make power-report``) was not measured for release 1.4. The limit is that of the specification.
+The drop and the power are those of sign-off run 37 for the base and the clip-handling revision and still those of sign-off run 34 for the clip-status revision, the power at the typical corner. Of the 15.23 mW of the base, the clock tree takes 4.36, the flip-flops 7.80, the logic 2.35 and the SRAMs 0.73 mW. The SRAM figure reads each access from the separate duties of the macro's enables and is low (run 21 record, Power by group). The SRAM power counted access by access (``make power-report``) was not measured for release 1.4. The limit is that of the specification.
 
 The chip's own drop to the block's straps adds to the block's, and both must stay within the chip's 3% budget.
 
@@ -70,7 +70,7 @@ clk_reg     typical  0.428         0.475                         0.042
 clk_reg     fast     0.289         0.320                         0.027
 ==========  =======  ============  ===============  ===========  =============
 
-The figures are those of the base, with the 5% derates and an ``sg13g2_buf_4`` driving the pin. The mean arrival is that of sign-off run 37. The other columns come from the clock reports of the layout checks on layout run 36m, which met every target in all six scenes and found no tree cell without load. The 48 spare flip-flops are sinks of free-clock leaves and are counted with the registers, and one of them (``spare_g10_dff_0``) is the latest register at the slow and typical corners. Sign-off run 37 reports a clock skew of 0.251 ns for the base, where sign-off run 34 reported 0.170 ns for each of the two revisions of release 1.4. The figures of the two revisions that follow are still those of release 1.4, from sign-off run 34 and the clock reports of the layout checks on layout run 32g and in run 34. In the clip-handling revision the mean arrival of ``clk_core`` is 1.685, 1.068 and 0.718 ns at the slow, typical and fast corners, up to 3 ps later than in the base. Its latest register is one of the new clip flags at the slow corner, 1.863 ns, and as in the base at the others (1.203 and 0.835 ns), and its register skew is 0.179, 0.144 and 0.131 ns. Its SRAM pins arrive within 3 ps of the base's, and ``clk_reg`` is as in the base. The clip-status revision has the same tree, clock wires and sinks as the clip-handling revision. Its mean arrival of ``clk_core`` is 1.692, 1.073 and 0.721 ns, up to 10 ps later than in the base, and that of ``clk_reg`` lies within 1 ps of the base's. Its latest register is 1.869, 1.213 and 0.839 ns and its register skew 0.178, 0.150 and 0.132 ns, and its SRAM pins arrive up to 8 ps later than those of the clip-handling revision.
+The figures are those of the base, with the 5% derates and an ``sg13g2_buf_4`` driving the pin. The mean arrival is that of sign-off run 37. The other columns come from the clock reports of the layout checks on layout run 36m, which met every target in all six scenes and found no tree cell without load. The 48 spare flip-flops are sinks of free-clock leaves and are counted with the registers, and one of them (``spare_g10_dff_0``) is the latest register at the slow and typical corners. Sign-off run 37 reports a clock skew of 0.251 ns for the base and for the clip-handling revision. In the clip-handling revision the mean arrival of ``clk_core`` is 1.680, 1.068 and 0.720 ns at the slow, typical and fast corners, up to 3 ps later than in the base (sign-off run 37). Its new clip flags are not the latest registers, and its latest register and register skew lie within 2 ps of the base's at every corner (1.924, 1.246 and 0.865 ns, and 0.263, 0.189 and 0.167 ns, from the clock reports of its layout checks in run 37). Its SRAM pins arrive up to 8 ps later than the base's, and ``clk_reg`` is as in the base. The clip-status revision has the same tree, clock wires and sinks as the clip-handling revision. Its figures that follow are still those of release 1.4, from sign-off run 34. Its mean arrival of ``clk_core`` is 1.692, 1.073 and 0.721 ns, up to 10 ps later than in the base, and that of ``clk_reg`` lies within 1 ps of the base's. Its latest register is 1.869, 1.213 and 0.839 ns and its register skew 0.178, 0.150 and 0.132 ns, and its SRAM pins arrive up to 8 ps later than those of the clip-handling revision.
 
 The timing models give the clock tree paths without derates. At the slow corner, with a 0 ns transition on the pin, they run from 0.875 to 1.797 ns on ``clk_core`` and from 0.602 to 0.664 ns on ``clk_reg`` (rising edge, base of layout run 36m), and count clock gates and SRAM clock pins as sinks. In the clip-handling revision the paths of ``clk_core`` run from 0.876 to 1.796 ns, and those of ``clk_reg`` are as in the base. In the clip-status revision the paths of ``clk_core`` run from 0.878 to 1.823 ns, and those of ``clk_reg`` lie within 1 ps of the base's. In the slow model of every revision ``clk_core`` has a pin capacitance of 9.7 fF and ``clk_reg`` 19.9 fF.
 
@@ -121,7 +121,7 @@ capture inputs (``cap0_tvalid``)           clk_core  1.31 / 1.28   0.83 / 0.82  
 register port inputs (``reg_wdata[22]``)   clk_reg   0.29 / 0.32   0.20 / 0.22   0.16 / 0.17
 =========================================  ========  ============  ============  ============
 
-In the clip-handling revision the capture inputs need 1.33 / 1.29 ns at the slow corner, 0.84 / 0.83 ns at typical and 0.58 / 0.57 ns at fast, and the other inputs lie within 1 ps of the base's. In the clip-status revision the capture inputs need 1.35 / 1.32, 0.86 / 0.84 and 0.58 / 0.58 ns and ``wgt_ready`` 0.93 / 0.92, 0.64 / 0.63 and 0.47 / 0.47 ns at the slow, typical and fast corners, and the register port inputs are as in the base. Every time in the table is shorter than the mean arrival of its clock at the same corner. The minimum budgets of 0.0 ns, which count from the mean arrival, therefore cover them, and sign-off run 37 met those budgets on the base, as sign-off run 34 did on the two revisions of release 1.4.
+In the clip-handling revision the capture inputs need 1.33 / 1.29 ns at the slow corner, 0.84 / 0.83 ns at typical and 0.58 / 0.57 ns at fast, and the other inputs lie within 1 ps of the base's. In the clip-status revision the capture inputs need 1.35 / 1.32, 0.86 / 0.84 and 0.58 / 0.58 ns and ``wgt_ready`` 0.93 / 0.92, 0.64 / 0.63 and 0.47 / 0.47 ns at the slow, typical and fast corners, and the register port inputs are as in the base. Every time in the table is shorter than the mean arrival of its clock at the same corner. The minimum budgets of 0.0 ns, which count from the mean arrival, therefore cover them, and sign-off run 37 met those budgets on the base and the clip-handling revision, as sign-off run 34 did on the clip-status revision of release 1.4.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -176,7 +176,7 @@ chains                clock     base   clip-handling  clip-status
 all 16                          4,584  4,601          4,601
 ====================  ========  =====  =============  ===========
 
-Lengths are in flip-flops, from all three revisions of layout run 36m, and every chain of the base was shifted end to end in simulation on its final netlist. The 48 spare flip-flops of the base are in the chains (Homespun-CAL implementation plan, section Spare cells), each behind the register nearest it, with D held low through a tie cell. The clip-handling revision's 17 new flip-flops join chains 0, 1 and 3 (Run 12: layout change of the clip-handling revision, section Clock leaves and scan chains). The clip-status revision adds no flip-flop to a chain. Its 18 new registers are spare flip-flops that the chains already held, which now take their data from the change instead of a tie cell. The test patterns of each revision must be generated from its own netlist.
+Lengths are in flip-flops, from all three revisions of layout run 36m, and every chain of the base and the clip-handling revision was shifted end to end in simulation on its final netlist (layout checks of run 37). The 48 spare flip-flops of the base are in the chains (Homespun-CAL implementation plan, section Spare cells), each behind the register nearest it, with D held low through a tie cell. The clip-handling revision's 17 new flip-flops join chains 0, 1 and 3 (Run 12: layout change of the clip-handling revision, section Clock leaves and scan chains). The clip-status revision adds no flip-flop to a chain. Its 18 new registers are spare flip-flops that the chains already held, which now take their data from the change instead of a tie cell. The test patterns of each revision must be generated from its own netlist.
 
 The SRAMs' test inputs are tied inside the block, so their built-in test interface cannot be reached from the ports. The memories are written and read only through the functional paths.
 
@@ -228,20 +228,20 @@ flip-flops             4,536, and 48 spare           4,553, and 48 spare        
                        flip-flops                    flip-flops                        flip-flops
 scan chains            16                            16, chain 0 longer by 9, chain    16, as in the clip-handling
                                                      1 by 7 and chain 3 by 1           revision
-latest register        1.925 ns (slow)               1.863 ns (slow, run 32g)          1.869 ns (slow, run 34)
-hand-off views         built in runs 36m and 37      built in run 36m                  built in run 36m
-sign-off               run 37, open on its mutant    run 34, passed                    run 34, open on its electrical
+latest register        1.925 ns (slow)               1.924 ns (slow)                   1.869 ns (slow, run 34)
+hand-off views         built in runs 36m and 37      built in runs 36m and 37          built in run 36m
+sign-off               run 37, open on its mutant    run 37, passed                    run 34, open on its electrical
                        check                                                           check
 =====================  ============================  ================================  ================================
 
-Sign-off run 37 of the base is open on its mutant check alone, which caught 25 of 30 mutants where 26 are needed, and every other check passed (29 checks). Sign-off run 34 passed every check of the clip-handling revision (31 checks). That of the clip-status revision is open on its electrical check alone, and its other 30 checks passed. At the slow corner 15 pins exceed the slew limit (worst 2.744 ns against 2.507 ns) and 6 outputs the load limit (worst 434.8 fF against 300 fF, at ``u_capture.g_port[1].clipped[7]``), all on the nets that carry the clip flags from the capture writer to the register file and on the loads that they share (run 33 record, Run 33b). Its timing checks pass, with +0.801 ns of setup in the functional mode and +1.599 ns in scan shift at the slow corner. On the layout of run 36m the flag nets meet every limit, and the layout tool finds 2 pins over the slew limit on one net, the read-data select of the register file's new registers, which a spare ``nor2_1`` by the register port's decode drives about 400 um to the cluster (2.60 ns at ``spare_g11_nor2_0/Y`` and 2.61 ns at ``spare_regs_mux2_10/A1`` against 2.51 ns, slow corner). No capacitance or fanout limit is over.
+Sign-off run 37 of the base is open on its mutant check alone, which caught 25 of 30 mutants where 26 are needed, and every other check passed (29 checks). Sign-off run 37 passed every check of the clip-handling revision (31 checks), and its mutant check caught 26 of 30. Sign-off run 34 of the clip-status revision of release 1.4 is open on its electrical check alone, and its other 30 checks passed. At the slow corner 15 pins exceed the slew limit (worst 2.744 ns against 2.507 ns) and 6 outputs the load limit (worst 434.8 fF against 300 fF, at ``u_capture.g_port[1].clipped[7]``), all on the nets that carry the clip flags from the capture writer to the register file and on the loads that they share (run 33 record, Run 33b). Its timing checks pass, with +0.801 ns of setup in the functional mode and +1.599 ns in scan shift at the slow corner. On the layout of run 36m the flag nets meet every limit, and the layout tool finds 2 pins over the slew limit on one net, the read-data select of the register file's new registers, which a spare ``nor2_1`` by the register port's decode drives about 400 um to the cluster (2.60 ns at ``spare_g11_nor2_0/Y`` and 2.61 ns at ``spare_regs_mux2_10/A1`` against 2.51 ns, slow corner). No capacitance or fanout limit is over.
 
-The final netlist of each revision is proved equal to its own RTL by the equivalence check, ``make final-equivalence`` for the base (one of the layout checks of ``make signoff-checks``), ``make eco-equivalence`` for the clip-handling revision and ``make eco2-equivalence`` for the clip-status revision. The proof holds ``scan_en`` at 0 and leaves ``scan_out`` out, compares every other output and every SRAM pin, and assumes no reset. Glitches on clocks and resets and the clock crossings are not covered by it. The proof of the base passed on layout run 36m and again in sign-off run 37. Those of the two revisions were not run on the layouts of run 36m. In release 1.4 that of the clip-status revision passed on its layout of run 33b (run 33 record, Run 33b), and that of the clip-handling revision was not run. Sign-off run 37 proved the final netlist of the base equal to its synthesized netlist at every output, register and SRAM input, and its comparison with the RTL proved every output and SRAM input and the next states of all registers but 443 of 4,536. Sign-off run 34 left 444 of 4,553 in the clip-handling revision and 443 of 4,571 in the clip-status revision of release 1.4 to the same comparison. Those were compared in 64 random runs of 20,000 cycles without a difference.
+The final netlist of each revision is proved equal to its own RTL by the equivalence check, ``make final-equivalence`` for the base (one of the layout checks of ``make signoff-checks``), ``make eco-equivalence`` for the clip-handling revision and ``make eco2-equivalence`` for the clip-status revision. The proof holds ``scan_en`` at 0 and leaves ``scan_out`` out, compares every other output and every SRAM pin, and assumes no reset. Glitches on clocks and resets and the clock crossings are not covered by it. The proof of the base passed on layout run 36m and again in sign-off run 37. Those of the two revisions were not run on the layouts of run 36m. In release 1.4 that of the clip-status revision passed on its layout of run 33b (run 33 record, Run 33b), and that of the clip-handling revision was not run. Sign-off run 37 proved the final netlists of the base and the clip-handling revision equal to their synthesized netlists at every output, register and SRAM input, and its comparison with the RTL proved every output and SRAM input and the next states of all registers but 443 of 4,536 in the base and 380 of 4,553 in the clip-handling revision. Sign-off run 34 left 443 of 4,571 in the clip-status revision of release 1.4 to the same comparison. Those were compared in 64 random runs of 20,000 cycles without a difference.
 
 Hand-off files
 --------------
 
-``make handoff`` writes the views of the base into ``build/handoff/homespun_cal/``, ``make handoff REVISION=homespun_cal_eco`` those of the clip-handling revision into ``build/handoff/homespun_cal_eco/`` and ``make handoff REVISION=homespun_cal_eco2`` those of the clip-status revision into ``build/handoff/homespun_cal_eco2/``, from the final database of each. ``make eco-signoff`` and ``make eco2-signoff`` build a revision's set before its sign-off. The sets of all three revisions were built from the layouts of run 36m, and that of the base again in sign-off run 37. The abstract and the timing models are also committed in ``handoff/homespun_cal/``, ``handoff/homespun_cal_eco/`` and ``handoff/homespun_cal_eco2/``, where sign-off holds them equal to the ones built from the layout. Sign-off run 37 found those of the base equal, as sign-off run 34 did for the three revisions of release 1.4.
+``make handoff`` writes the views of the base into ``build/handoff/homespun_cal/``, ``make handoff REVISION=homespun_cal_eco`` those of the clip-handling revision into ``build/handoff/homespun_cal_eco/`` and ``make handoff REVISION=homespun_cal_eco2`` those of the clip-status revision into ``build/handoff/homespun_cal_eco2/``, from the final database of each. ``make eco-signoff`` and ``make eco2-signoff`` build a revision's set before its sign-off. The sets of all three revisions were built from the layouts of run 36m, and those of the base and the clip-handling revision again in sign-off run 37. The abstract and the timing models are also committed in ``handoff/homespun_cal/``, ``handoff/homespun_cal_eco/`` and ``handoff/homespun_cal_eco2/``, where sign-off holds them equal to the ones built from the layout. Sign-off run 37 found those of the base and the clip-handling revision equal, as sign-off run 34 did for the three revisions of release 1.4.
 
 ============================  ==============================================================================
 file                          content
