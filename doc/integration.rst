@@ -22,7 +22,7 @@ layers left to the chip          TopMetal2, and every layer inside the keep-out
 
 The abstract (LEF) gives the whole rectangle as the macro's size. Its obstructions cover Metal1 to Metal5 and TopMetal1 over the die less the keep-out, and it has no obstruction on TopMetal2. The chip can therefore route across the keep-out on any layer and over the block on TopMetal2. A placer sees the keep-out as part of the macro, so the chip cannot place cells there without a placement region of its own.
 
-Nothing is drawn on TopMetal2 or its via. The GDS check of the hand-off confirms this, and a clear keep-out on all 35 layers, for all three revisions of layout run 36m, and again for the base and the clip-handling revision in sign-off run 37.
+Nothing is drawn on TopMetal2 or its via. The GDS check of the hand-off confirms this, and a clear keep-out on all 35 layers, for all three revisions of layout run 36m, and again for all three in sign-off run 37.
 
 Pins
 ----
@@ -70,7 +70,7 @@ clk_reg     typical  0.428         0.475                         0.042
 clk_reg     fast     0.289         0.320                         0.027
 ==========  =======  ============  ===============  ===========  =============
 
-The figures are those of the base, with the 5% derates and an ``sg13g2_buf_4`` driving the pin. The mean arrival is that of sign-off run 37. The other columns come from the clock reports of the layout checks on layout run 36m, which met every target in all six scenes and found no tree cell without load. The 48 spare flip-flops are sinks of free-clock leaves and are counted with the registers, and one of them (``spare_g10_dff_0``) is the latest register at the slow and typical corners. Sign-off run 37 reports a clock skew of 0.251 ns for the base and for the clip-handling revision. In the clip-handling revision the mean arrival of ``clk_core`` is 1.680, 1.068 and 0.720 ns at the slow, typical and fast corners, up to 3 ps later than in the base (sign-off run 37). Its new clip flags are not the latest registers, and its latest register and register skew lie within 2 ps of the base's at every corner (1.924, 1.246 and 0.865 ns, and 0.263, 0.189 and 0.167 ns, from the clock reports of its layout checks in run 37). Its SRAM pins arrive up to 8 ps later than the base's, and ``clk_reg`` is as in the base. The clip-status revision has the same tree, clock wires and sinks as the clip-handling revision. Its figures that follow are still those of release 1.4, from sign-off run 34. Its mean arrival of ``clk_core`` is 1.692, 1.073 and 0.721 ns, up to 10 ps later than in the base, and that of ``clk_reg`` lies within 1 ps of the base's. Its latest register is 1.869, 1.213 and 0.839 ns and its register skew 0.178, 0.150 and 0.132 ns, and its SRAM pins arrive up to 8 ps later than those of the clip-handling revision.
+The figures are those of the base, with the 5% derates and an ``sg13g2_buf_4`` driving the pin. The mean arrival is that of sign-off run 37. The other columns come from the clock reports of the layout checks on layout run 36m, which met every target in all six scenes and found no tree cell without load. The 48 spare flip-flops are sinks of free-clock leaves and are counted with the registers, and one of them (``spare_g10_dff_0``) is the latest register at the slow and typical corners. Sign-off run 37 reports a clock skew of 0.251 ns for the base and for the clip-handling revision. In the clip-handling revision the mean arrival of ``clk_core`` is 1.680, 1.068 and 0.720 ns at the slow, typical and fast corners, up to 3 ps later than in the base (sign-off run 37). Its new clip flags are not the latest registers, and its latest register and register skew lie within 2 ps of the base's at every corner (1.924, 1.246 and 0.865 ns, and 0.263, 0.189 and 0.167 ns, from the clock reports of its layout checks in run 37). Its SRAM pins arrive up to 8 ps later than the base's, and ``clk_reg`` is as in the base. The clip-status revision has the same tree, clock wires and sinks as the clip-handling revision. Its mean arrival is still that of release 1.4 (sign-off run 34), 1.692, 1.073 and 0.721 ns on ``clk_core`` and within 1 ps of that release's base on ``clk_reg``. The clock reports of its layout checks in run 37 give its latest register as 1.953, 1.264 and 0.873 ns and its register skew as 0.289, 0.205 and 0.173 ns, up to 29 ps later and 26 ps wider than in the clip-handling revision, and its SRAM pins arrive up to 5 ps later than those of the clip-handling revision. ``clk_reg`` is as in the base.
 
 The timing models give the clock tree paths without derates. At the slow corner, with a 0 ns transition on the pin, they run from 0.875 to 1.797 ns on ``clk_core`` and from 0.602 to 0.664 ns on ``clk_reg`` (rising edge, base of layout run 36m), and count clock gates and SRAM clock pins as sinks. In the clip-handling revision the paths of ``clk_core`` run from 0.876 to 1.796 ns, and those of ``clk_reg`` are as in the base. In the clip-status revision the paths of ``clk_core`` run from 0.878 to 1.823 ns, and those of ``clk_reg`` lie within 1 ps of the base's. In the slow model of every revision ``clk_core`` has a pin capacitance of 9.7 fF and ``clk_reg`` 19.9 fF.
 
@@ -176,7 +176,7 @@ chains                clock     base   clip-handling  clip-status
 all 16                          4,584  4,601          4,601
 ====================  ========  =====  =============  ===========
 
-Lengths are in flip-flops, from all three revisions of layout run 36m, and every chain of the base and the clip-handling revision was shifted end to end in simulation on its final netlist (layout checks of run 37). The 48 spare flip-flops of the base are in the chains (Homespun-CAL implementation plan, section Spare cells), each behind the register nearest it, with D held low through a tie cell. The clip-handling revision's 17 new flip-flops join chains 0, 1 and 3 (Run 12: layout change of the clip-handling revision, section Clock leaves and scan chains). The clip-status revision adds no flip-flop to a chain. Its 18 new registers are spare flip-flops that the chains already held, which now take their data from the change instead of a tie cell. The test patterns of each revision must be generated from its own netlist.
+Lengths are in flip-flops, from all three revisions of layout run 36m, and every chain of each was shifted end to end in simulation on its final netlist (layout checks of run 37). The 48 spare flip-flops of the base are in the chains (Homespun-CAL implementation plan, section Spare cells), each behind the register nearest it, with D held low through a tie cell. The clip-handling revision's 17 new flip-flops join chains 0, 1 and 3 (Run 12: layout change of the clip-handling revision, section Clock leaves and scan chains). The clip-status revision adds no flip-flop to a chain. Its 18 new registers are spare flip-flops that the chains already held, which now take their data from the change instead of a tie cell. The test patterns of each revision must be generated from its own netlist.
 
 The SRAMs' test inputs are tied inside the block, so their built-in test interface cannot be reached from the ports. The memories are written and read only through the functional paths.
 
@@ -228,8 +228,8 @@ flip-flops             4,536, and 48 spare           4,553, and 48 spare        
                        flip-flops                    flip-flops                        flip-flops
 scan chains            16                            16, chain 0 longer by 9, chain    16, as in the clip-handling
                                                      1 by 7 and chain 3 by 1           revision
-latest register        1.925 ns (slow)               1.924 ns (slow)                   1.869 ns (slow, run 34)
-hand-off views         built in runs 36m and 37      built in runs 36m and 37          built in run 36m
+latest register        1.925 ns (slow)               1.924 ns (slow)                   1.953 ns (slow)
+hand-off views         built in runs 36m and 37      built in runs 36m and 37          built in runs 36m and 37
 sign-off               run 37, open on its mutant    run 37, passed                    run 34, open on its electrical
                        check                                                           check
 =====================  ============================  ================================  ================================
@@ -241,7 +241,7 @@ The final netlist of each revision is proved equal to its own RTL by the equival
 Hand-off files
 --------------
 
-``make handoff`` writes the views of the base into ``build/handoff/homespun_cal/``, ``make handoff REVISION=homespun_cal_eco`` those of the clip-handling revision into ``build/handoff/homespun_cal_eco/`` and ``make handoff REVISION=homespun_cal_eco2`` those of the clip-status revision into ``build/handoff/homespun_cal_eco2/``, from the final database of each. ``make eco-signoff`` and ``make eco2-signoff`` build a revision's set before its sign-off. The sets of all three revisions were built from the layouts of run 36m, and those of the base and the clip-handling revision again in sign-off run 37. The abstract and the timing models are also committed in ``handoff/homespun_cal/``, ``handoff/homespun_cal_eco/`` and ``handoff/homespun_cal_eco2/``, where sign-off holds them equal to the ones built from the layout. Sign-off run 37 found those of the base and the clip-handling revision equal, as sign-off run 34 did for the three revisions of release 1.4.
+``make handoff`` writes the views of the base into ``build/handoff/homespun_cal/``, ``make handoff REVISION=homespun_cal_eco`` those of the clip-handling revision into ``build/handoff/homespun_cal_eco/`` and ``make handoff REVISION=homespun_cal_eco2`` those of the clip-status revision into ``build/handoff/homespun_cal_eco2/``, from the final database of each. ``make eco-signoff`` and ``make eco2-signoff`` build a revision's set before its sign-off. The sets of all three revisions were built from the layouts of run 36m, and all three again in sign-off run 37. The abstract and the timing models are also committed in ``handoff/homespun_cal/``, ``handoff/homespun_cal_eco/`` and ``handoff/homespun_cal_eco2/``, where sign-off holds them equal to the ones built from the layout. Sign-off run 37 found them equal on all three revisions.
 
 ============================  ==============================================================================
 file                          content
