@@ -234,7 +234,7 @@ sign-off               run 37, open on its mutant    run 37, passed             
                        check                                                           check
 =====================  ============================  ================================  ================================
 
-Sign-off run 37 of the base is open on its mutant check alone, which caught 25 of 30 mutants where 26 are needed, and every other check passed (29 checks). Sign-off run 37 passed every check of the clip-handling revision (31 checks), and its mutant check caught 26 of 30. Sign-off run 34 of the clip-status revision of release 1.4 is open on its electrical check alone, and its other 30 checks passed. At the slow corner 15 pins exceed the slew limit (worst 2.744 ns against 2.507 ns) and 6 outputs the load limit (worst 434.8 fF against 300 fF, at ``u_capture.g_port[1].clipped[7]``), all on the nets that carry the clip flags from the capture writer to the register file and on the loads that they share (run 33 record, Run 33b). Its timing checks pass, with +0.801 ns of setup in the functional mode and +1.599 ns in scan shift at the slow corner. On the layout of run 36m the flag nets meet every limit, and the layout tool finds 2 pins over the slew limit on one net, the read-data select of the register file's new registers, which a spare ``nor2_1`` by the register port's decode drives about 400 um to the cluster (2.60 ns at ``spare_g11_nor2_0/Y`` and 2.61 ns at ``spare_regs_mux2_10/A1`` against 2.51 ns, slow corner). No capacitance or fanout limit is over.
+Sign-off run 37 of the base is open on its mutant check alone, which caught 25 of 30 mutants where 26 are needed, and every other check passed (29 checks). Sign-off run 37 passed every check of the clip-handling revision (31 checks), and its mutant check caught 26 of 30. The electrical check of the clip-status revision is open in sign-off run 37. At the slow corner 2 pins exceed the slew limit, both on one net, the read-data select of the register file's new registers, which a spare ``nor2_1`` by the register port's decode drives about 400 um to the cluster (2.61 ns at ``spare_regs_mux2_10/A1`` and 2.60 ns at ``spare_g11_nor2_0/Y``, against 2.507 ns). No capacitance or fanout limit is over. The nets that carry the clip flags from the capture writer to the register file, on which sign-off run 34 found 15 slew and 6 load limits over in release 1.4, now meet every limit. Its timing checks pass in sign-off run 37. In release 1.4 (sign-off run 34) they passed with +0.801 ns of setup in the functional mode and +1.599 ns in scan shift at the slow corner.
 
 The final netlist of each revision is proved equal to its own RTL by the equivalence check, ``make final-equivalence`` for the base (one of the layout checks of ``make signoff-checks``), ``make eco-equivalence`` for the clip-handling revision and ``make eco2-equivalence`` for the clip-status revision. The proof holds ``scan_en`` at 0 and leaves ``scan_out`` out, compares every other output and every SRAM pin, and assumes no reset. Glitches on clocks and resets and the clock crossings are not covered by it. The proof of the base passed on layout run 36m and again in sign-off run 37. Those of the two revisions were not run on the layouts of run 36m. In release 1.4 that of the clip-status revision passed on its layout of run 33b (run 33 record, Run 33b), and that of the clip-handling revision was not run. Sign-off run 37 proved the final netlists of the base and the clip-handling revision equal to their synthesized netlists at every output, register and SRAM input, and its comparison with the RTL proved every output and SRAM input and the next states of all registers but 443 of 4,536 in the base and 380 of 4,553 in the clip-handling revision. Sign-off run 34 left 443 of 4,571 in the clip-status revision of release 1.4 to the same comparison. Those were compared in 64 random runs of 20,000 cycles without a difference.
 
