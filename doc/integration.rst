@@ -192,8 +192,8 @@ SRAM pin                                                                        
 What the chip must do
 ---------------------
 
-- Metal fill. The block has no fill, and its density was not checked at sign-off (sign-off run 34, DRC without the density rules). The chip's fill must cover the block and its keep-out on every layer, and the chip's density check covers them.
-- Antennas at the boundary. The block's own nets pass the antenna rules (sign-off run 34, 0 nets on all three revisions), which covers the wiring inside the block only. A chip net into a block input ends on the gate of that input's buffer, whose area the LEF gives, so the chip's antenna repair must read the LEF's antenna figures and the chip's antenna check must be run on the merged GDS.
+- Metal fill. The block has no fill, and its density was not checked at sign-off (sign-off run 37, DRC without the density rules). The chip's fill must cover the block and its keep-out on every layer, and the chip's density check covers them.
+- Antennas at the boundary. The block's own nets pass the antenna rules (sign-off run 37, 0 nets on all three revisions), which covers the wiring inside the block only. A chip net into a block input ends on the gate of that input's buffer, whose area the LEF gives, so the chip's antenna repair must read the LEF's antenna figures and the chip's antenna check must be run on the merged GDS.
 - Supplies. Connect every TopMetal1 strap from TopMetal2 as described under Power.
 - Clocks. Balance each clock pin with the mean arrival of the table under Clocks.
 - Derates. Apply the chip's cell derates to the timing model's delays.
