@@ -3,7 +3,7 @@ Homespun-CAL integration
 
 Homespun-CAL is delivered to the chip as a hard block, ``homespun_cal``, laid out flat in IHP SG13G2 with 15 of the kit's single-port SRAMs and 33,340 logic cells (42,508 cells as placed, with buffers, clock cells, tie cells and 1,000 spare cells). It runs ``clk_core`` at 120 MHz and the register port on ``clk_reg`` at 30 MHz, asynchronous to each other. Its ports and their behaviour are given in the Homespun-CAL interface document. This document gives what the chip needs to place, supply, clock, time and test the block, for the base and for its two revisions, the clip-handling revision and the clip-status revision.
 
-The layout figures are those of release 1.5. They come from layout run 36m, which rebuilt the base with its spare cells on a grid, laid the clip-handling revision out on it again with the same change script, rebuilt the clip-status revision on that in metal alone, and wrote the hand-off views of all three. The sign-off figures of the base and the clip-handling revision come from sign-off run 37, which rebuilt both from a clean checkout of release 1.5, byte for byte as in run 36m (final DEF and netlist), and signed them off. Those of the clip-status revision are still those of release 1.4, from sign-off run 34, which signed off its layout of run 33b (run 33 record, Run 33b). Each table names the run that made it.
+The layout figures are those of release 1.5. They come from layout run 36m, which rebuilt the base with its spare cells on a grid, laid the clip-handling revision out on it again with the same change script, rebuilt the clip-status revision on that in metal alone, and wrote the hand-off views of all three. The sign-off figures come from sign-off run 37, which rebuilt all three revisions from a clean checkout of release 1.5, byte for byte as in run 36m (final DEF and netlist), and signed them off. Each table names the run that made it.
 
 Outline and keep-out
 --------------------
@@ -43,13 +43,13 @@ The chip's grid must connect to every strap from TopMetal2, with TopVia2 arrays 
 ==========================  ==========================  ======================  ======================
 figure                      base                        clip-handling revision  clip-status revision
 ==========================  ==========================  ======================  ======================
-static drop, ``VDD``        1.322 mV (0.110% of 1.2 V)  1.333 mV (0.111%)       0.805 mV (0.067%)
-static drop, ``VSS``        0.709 mV (0.059%)           0.709 mV (0.059%)       0.792 mV (0.066%)
+static drop, ``VDD``        1.322 mV (0.110% of 1.2 V)  1.333 mV (0.111%)       1.336 mV (0.111%)
+static drop, ``VSS``        0.709 mV (0.059%)           0.709 mV (0.059%)       0.721 mV (0.060%)
 limit, each rail            3%                          3%                      3%
-power on the workload run   15.23 mW                    15.35 mW                15.49 mW
+power on the workload run   15.23 mW                    15.35 mW                15.39 mW
 ==========================  ==========================  ======================  ======================
 
-The drop and the power are those of sign-off run 37 for the base and the clip-handling revision and still those of sign-off run 34 for the clip-status revision, the power at the typical corner. Of the 15.23 mW of the base, the clock tree takes 4.36, the flip-flops 7.80, the logic 2.35 and the SRAMs 0.73 mW. The SRAM figure reads each access from the separate duties of the macro's enables and is low (run 21 record, Power by group). The SRAM power counted access by access (``make power-report``) was not measured for release 1.4. The limit is that of the specification.
+The drop and the power are those of sign-off run 37, the power at the typical corner. Of the 15.23 mW of the base, the clock tree takes 4.36, the flip-flops 7.80, the logic 2.35 and the SRAMs 0.73 mW. The SRAM figure reads each access from the separate duties of the macro's enables and is low (run 21 record, Power by group). The SRAM power counted access by access (``make power-report``) was not measured for release 1.4. The limit is that of the specification.
 
 The chip's own drop to the block's straps adds to the block's, and both must stay within the chip's 3% budget.
 
@@ -70,7 +70,7 @@ clk_reg     typical  0.428         0.475                         0.042
 clk_reg     fast     0.289         0.320                         0.027
 ==========  =======  ============  ===============  ===========  =============
 
-The figures are those of the base, with the 5% derates and an ``sg13g2_buf_4`` driving the pin. The mean arrival is that of sign-off run 37. The other columns come from the clock reports of the layout checks on layout run 36m, which met every target in all six scenes and found no tree cell without load. The 48 spare flip-flops are sinks of free-clock leaves and are counted with the registers, and one of them (``spare_g10_dff_0``) is the latest register at the slow and typical corners. Sign-off run 37 reports a clock skew of 0.251 ns for the base and for the clip-handling revision. In the clip-handling revision the mean arrival of ``clk_core`` is 1.680, 1.068 and 0.720 ns at the slow, typical and fast corners, up to 3 ps later than in the base (sign-off run 37). Its new clip flags are not the latest registers, and its latest register and register skew lie within 2 ps of the base's at every corner (1.924, 1.246 and 0.865 ns, and 0.263, 0.189 and 0.167 ns, from the clock reports of its layout checks in run 37). Its SRAM pins arrive up to 8 ps later than the base's, and ``clk_reg`` is as in the base. The clip-status revision has the same tree, clock wires and sinks as the clip-handling revision. Its mean arrival is still that of release 1.4 (sign-off run 34), 1.692, 1.073 and 0.721 ns on ``clk_core`` and within 1 ps of that release's base on ``clk_reg``. The clock reports of its layout checks in run 37 give its latest register as 1.953, 1.264 and 0.873 ns and its register skew as 0.289, 0.205 and 0.173 ns, up to 29 ps later and 26 ps wider than in the clip-handling revision, and its SRAM pins arrive up to 5 ps later than those of the clip-handling revision. ``clk_reg`` is as in the base.
+The figures are those of the base, with the 5% derates and an ``sg13g2_buf_4`` driving the pin. The mean arrival is that of sign-off run 37. The other columns come from the clock reports of the layout checks on layout run 36m, which met every target in all six scenes and found no tree cell without load. The 48 spare flip-flops are sinks of free-clock leaves and are counted with the registers, and one of them (``spare_g10_dff_0``) is the latest register at the slow and typical corners. Sign-off run 37 reports a clock skew of 0.251 ns for the base and for the clip-handling revision. In the clip-handling revision the mean arrival of ``clk_core`` is 1.680, 1.068 and 0.720 ns at the slow, typical and fast corners, up to 3 ps later than in the base (sign-off run 37). Its new clip flags are not the latest registers, and its latest register and register skew lie within 2 ps of the base's at every corner (1.924, 1.246 and 0.865 ns, and 0.263, 0.189 and 0.167 ns, from the clock reports of its layout checks in run 37). Its SRAM pins arrive up to 8 ps later than the base's, and ``clk_reg`` is as in the base. The clip-status revision has the same tree, clock wires and sinks as the clip-handling revision. Its mean arrival of ``clk_core`` is 1.686, 1.072 and 0.723 ns (sign-off run 37), up to 9 ps later than in the base, and that of ``clk_reg`` lies within 1 ps of the base's; sign-off reports its clock skew as 0.275 ns. The clock reports of its layout checks in run 37 give its latest register as 1.953, 1.264 and 0.873 ns and its register skew as 0.289, 0.205 and 0.173 ns, up to 29 ps later and 26 ps wider than in the clip-handling revision, and its SRAM pins arrive up to 5 ps later than those of the clip-handling revision. ``clk_reg`` is as in the base.
 
 The timing models give the clock tree paths without derates. At the slow corner, with a 0 ns transition on the pin, they run from 0.875 to 1.797 ns on ``clk_core`` and from 0.602 to 0.664 ns on ``clk_reg`` (rising edge, base of layout run 36m), and count clock gates and SRAM clock pins as sinks. In the clip-handling revision the paths of ``clk_core`` run from 0.876 to 1.796 ns, and those of ``clk_reg`` are as in the base. In the clip-status revision the paths of ``clk_core`` run from 0.878 to 1.823 ns, and those of ``clk_reg`` lie within 1 ps of the base's. In the slow model of every revision ``clk_core`` has a pin capacitance of 9.7 fF and ``clk_reg`` 19.9 fF.
 
@@ -121,7 +121,7 @@ capture inputs (``cap0_tvalid``)           clk_core  1.31 / 1.28   0.83 / 0.82  
 register port inputs (``reg_wdata[22]``)   clk_reg   0.29 / 0.32   0.20 / 0.22   0.16 / 0.17
 =========================================  ========  ============  ============  ============
 
-In the clip-handling revision the capture inputs need 1.33 / 1.29 ns at the slow corner, 0.84 / 0.83 ns at typical and 0.58 / 0.57 ns at fast, and the other inputs lie within 1 ps of the base's. In the clip-status revision the capture inputs need 1.35 / 1.32, 0.86 / 0.84 and 0.58 / 0.58 ns and ``wgt_ready`` 0.93 / 0.92, 0.64 / 0.63 and 0.47 / 0.47 ns at the slow, typical and fast corners, and the register port inputs are as in the base. Every time in the table is shorter than the mean arrival of its clock at the same corner. The minimum budgets of 0.0 ns, which count from the mean arrival, therefore cover them, and sign-off run 37 met those budgets on the base and the clip-handling revision, as sign-off run 34 did on the clip-status revision of release 1.4.
+In the clip-handling revision the capture inputs need 1.33 / 1.29 ns at the slow corner, 0.84 / 0.83 ns at typical and 0.58 / 0.57 ns at fast, and the other inputs lie within 1 ps of the base's. In the clip-status revision the capture inputs need 1.35 / 1.32, 0.86 / 0.84 and 0.58 / 0.58 ns and ``wgt_ready`` 0.93 / 0.92, 0.64 / 0.63 and 0.47 / 0.47 ns at the slow, typical and fast corners, and the register port inputs are as in the base. Every time in the table is shorter than the mean arrival of its clock at the same corner. The minimum budgets of 0.0 ns, which count from the mean arrival, therefore cover them, and sign-off run 37 met those budgets on all three revisions.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -142,7 +142,7 @@ fast     -0.001 to +0.000  -0.016 to +0.000  -0.002 to +0.001  -0.016 to +0.002
 
 Differences are in ns, for the base of layout run 36m. Those of the two revisions agree with them within 2 ps. Without a driver the model reads every port but one within 2 ps of the flat block. The exception is the hold of ``wgt_ready``, which the model reads 37, 23 and 16 ps pessimistic at the slow, typical and fast corners (39, 24 and 16 ps in the clip-status revision), where the models of release 1.4 agreed within 1 ps. A chip that times that port from the model therefore sees it needing up to 39 ps more hold than the block does. Behind a driver the model reads up to 3 ps optimistic, because the driver sees the clock pin's wire as one capacitance and is slower there than on the distributed wire. The chip must keep 10 ps of margin on these checks at the block's ports. The check accepts a model that is at most 5 ps optimistic without a driver, 15 ps with one, and 50 ps pessimistic, and the models of all three revisions passed all 2,340 comparisons.
 
-The check and the models of release 1.4 were also held to the port slacks of sign-off run 34, with an ``sg13g2_buf_4`` on every input (``make handoff-signoff-compare``), and passed on all three revisions, 2,346 of 2,346 items on each. The sign-off gives a setup and a hold slack for every input that the check times, so every port is compared at every corner. The models read from 4 ps pessimistic to 3 ps optimistic against the sign-off, and the flat block of the check equals the sign-off within 1 ps.
+The check and the models of release 1.5 were also held to the port slacks of sign-off run 37, with an ``sg13g2_buf_4`` on every input (``make handoff-signoff-compare``, run in the clone of run 37 after it), and passed on all three revisions, 2,346 of 2,346 items on each. The sign-off gives a setup and a hold slack for every input that the check times, so every port is compared at every corner. The models read from 37 ps pessimistic (the hold of ``wgt_ready`` at the slow corner) to 3 ps optimistic against the sign-off, and the flat block of the check equals the sign-off within 1 ps.
 
 Resets
 ------
@@ -230,13 +230,13 @@ scan chains            16                            16, chain 0 longer by 9, ch
                                                      1 by 7 and chain 3 by 1           revision
 latest register        1.925 ns (slow)               1.924 ns (slow)                   1.953 ns (slow)
 hand-off views         built in runs 36m and 37      built in runs 36m and 37          built in runs 36m and 37
-sign-off               run 37, open on its mutant    run 37, passed                    run 34, open on its electrical
+sign-off               run 37, open on its mutant    run 37, passed                    run 37, open on its electrical
                        check                                                           check
 =====================  ============================  ================================  ================================
 
-Sign-off run 37 of the base is open on its mutant check alone, which caught 25 of 30 mutants where 26 are needed, and every other check passed (29 checks). Sign-off run 37 passed every check of the clip-handling revision (31 checks), and its mutant check caught 26 of 30. The electrical check of the clip-status revision is open in sign-off run 37. At the slow corner 2 pins exceed the slew limit, both on one net, the read-data select of the register file's new registers, which a spare ``nor2_1`` by the register port's decode drives about 400 um to the cluster (2.61 ns at ``spare_regs_mux2_10/A1`` and 2.60 ns at ``spare_g11_nor2_0/Y``, against 2.507 ns). No capacitance or fanout limit is over. The nets that carry the clip flags from the capture writer to the register file, on which sign-off run 34 found 15 slew and 6 load limits over in release 1.4, now meet every limit. Its timing checks pass in sign-off run 37. In release 1.4 (sign-off run 34) they passed with +0.801 ns of setup in the functional mode and +1.599 ns in scan shift at the slow corner.
+Sign-off run 37 of the base is open on its mutant check alone, which caught 25 of 30 mutants where 26 are needed, and every other check passed (29 checks). Sign-off run 37 passed every check of the clip-handling revision (31 checks), and its mutant check caught 26 of 30. The electrical check of the clip-status revision is open in sign-off run 37. At the slow corner 2 pins exceed the slew limit, both on one net, the read-data select of the register file's new registers, which a spare ``nor2_1`` by the register port's decode drives about 400 um to the cluster (2.61 ns at ``spare_regs_mux2_10/A1`` and 2.60 ns at ``spare_g11_nor2_0/Y``, against 2.507 ns). No capacitance or fanout limit is over. The nets that carry the clip flags from the capture writer to the register file, on which sign-off run 34 found 15 slew and 6 load limits over in release 1.4, now meet every limit. Its timing checks pass in sign-off run 37, with +1.050 ns of setup in the functional mode and +2.664 ns in scan shift at the slow corner (+0.801 and +1.599 ns in release 1.4, sign-off run 34), and 30 of its checks pass.
 
-The final netlist of each revision is proved equal to its own RTL by the equivalence check, ``make final-equivalence`` for the base (one of the layout checks of ``make signoff-checks``), ``make eco-equivalence`` for the clip-handling revision and ``make eco2-equivalence`` for the clip-status revision. The proof holds ``scan_en`` at 0 and leaves ``scan_out`` out, compares every other output and every SRAM pin, and assumes no reset. Glitches on clocks and resets and the clock crossings are not covered by it. The proof of the base passed on layout run 36m and again in sign-off run 37. Those of the two revisions were not run on the layouts of run 36m. In release 1.4 that of the clip-status revision passed on its layout of run 33b (run 33 record, Run 33b), and that of the clip-handling revision was not run. Sign-off run 37 proved the final netlists of the base and the clip-handling revision equal to their synthesized netlists at every output, register and SRAM input, and its comparison with the RTL proved every output and SRAM input and the next states of all registers but 443 of 4,536 in the base and 380 of 4,553 in the clip-handling revision. Sign-off run 34 left 443 of 4,571 in the clip-status revision of release 1.4 to the same comparison. Those were compared in 64 random runs of 20,000 cycles without a difference.
+The final netlist of each revision is proved equal to its own RTL by the equivalence check, ``make final-equivalence`` for the base (one of the layout checks of ``make signoff-checks``), ``make eco-equivalence`` for the clip-handling revision and ``make eco2-equivalence`` for the clip-status revision. The proof holds ``scan_en`` at 0 and leaves ``scan_out`` out, compares every other output and every SRAM pin, and assumes no reset. Glitches on clocks and resets and the clock crossings are not covered by it. The proofs of all three passed on layout run 36m and again in sign-off run 37, where ``make signoff`` runs those of the revisions after their sign-off (``make release-checks``). Sign-off run 37 proved the final netlists of all three revisions equal to their synthesized netlists at every output, register and SRAM input, and its comparison with the RTL proved every output and SRAM input and the next states of all registers but 443 of 4,536 in the base, 380 of 4,553 in the clip-handling revision and 442 of 4,571 in the clip-status revision. Those were compared in 64 random runs of 20,000 cycles without a difference.
 
 Hand-off files
 --------------
