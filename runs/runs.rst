@@ -123,6 +123,9 @@ Run  Reached   Stage         WNS / TNS        Hold    Overflow  DRC  Area (um2) 
 36m            final         +1.063 / 0       +0.100            0    1,610,707   `run 36 record`_
 36m  GDS       revision      +1.057 / 0       +0.097            0                `run 36 record`_
 36m  GDS       clip status   +1.049 / 0       +0.098            0                `run 36 record`_
+37   sign-off  base          +1.064 / 0       +0.100  0         0    1,610,707   `run 37 record`_
+37   sign-off  revision      +1.057 / 0       +0.096  0         0                `run 37 record`_
+37   sign-off  clip status   +1.050 / 0       +0.099  0         0                `run 37 record`_
 ===  ========  ============  ===============  ======  ========  ===  ==========  ================
 
 Run 13 ran only the function checks, on the RTL of run 09 with a stronger testbench (`run 13 record`_).
@@ -166,4 +169,5 @@ Run 25b kept no overflow figure. Runs 26b and 27c were also timed by the sign-of
 .. _run 34 record: 34_signoff_release_1_4.rst
 .. _run 35 record: 35_control_survivors.rst
 .. _run 36 record: 36_spare_grid.rst
+.. _run 37 record: 37_signoff_release_1_5.rst
 .. _run 33 record: 33_clip_status_metal_change.rst
