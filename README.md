@@ -8,7 +8,7 @@ The picture shows the routed base of layout run 36m (macros and the wiring on Me
 
 ## Release
 
-Release 1.5 is the commit that carries this README. Its figures come from sign-off run 37: `make signoff SIGNOFF_ARGS=--record` on a clean clone of fc96f20 with an empty HOME, into which nothing was pulled during the run. It rebuilt the base from synthesis, laid out the clip-handling revision on it with the change script, built the clip-status revision on that in metal alone, signed off all three, and ran the revisions' equivalence checks and the power report by phase on all three final layouts. Its base layout equals that of layout run 36m byte for byte (final DEF). `make signoff` ended with exit status 2 after 152 minutes, because one of the project's own checks in it, the routed spare report, fails on one figure (see Status); every other step passed or ended as its open row in `signoff/pending` states.
+Release 1.5 is the commit that carries this README. Its figures come from sign-off run 37: `make signoff SIGNOFF_ARGS=--record` on a clean clone of fc96f20 with an empty HOME, into which nothing was pulled during the run. It rebuilt the base from synthesis, laid out the clip-handling revision on it with the change script, built the clip-status revision on that in metal alone, signed off all three, and ran the revisions' equivalence checks and the power report by phase on all three final layouts. Its three final layouts equal those of layout run 36m byte for byte (final DEF). `make signoff` ended with exit status 2 after 152 minutes, because one of the project's own checks in it, the routed spare report, fails on one figure (see Status); every other step passed or ended as its open row in `signoff/pending` states.
 
 The clip-handling revision is signed off: its whole sign-off ends SIGNOFF PASS with 31 checks passing, and its release run (`signoff run --release`, 32 checks) passes. The clip-status revision ends SIGNOFF OPEN with 30 checks passing and its electrical check open on two slew limits of one net (see Status); every timing target and the metal-only change are met. The base ends SIGNOFF OPEN with the mutants check as its only open check, on a pending row that starts with `tool:` (29 checks passing), and the project's routed spare report fails on one figure. None of the three is signed off but the clip-handling revision.
 
@@ -80,7 +80,7 @@ The power is that of the workload run at the typical corner. The spares' own pow
 
 ## Status
 
-Closed: every check of the clip-handling revision (SIGNOFF PASS and its release run); every timing, electrical, clock, power, layout and function check of the base but the mutants; every check of the clip-status revision but two slew limits on one net, with its metal-only change (0 cells added, moved or resized, 7 of 7 frozen items unchanged); the release's timing, hold, register read path, recovery, hold-repair, cell, clock and per-revision power targets on all three revisions; the spares' budgets, reach and hot spots on the placed and the routed base; the late change within its budget; the project's own layout checks of all three (9 on the base, 7 on the clip-handling revision, 9 on the clip-status revision); and the hand-off views of all three revisions, rebuilt and held to the committed ones by the sign-off, with the timing models agreeing with the block's own timing on 2,340 of 2,340 port checks of each revision (`make handoff`, model check).
+Closed: every check of the clip-handling revision (SIGNOFF PASS and its release run); every timing, electrical, clock, power, layout and function check of the base but the mutants; every check of the clip-status revision but two slew limits on one net, with its metal-only change (0 cells added, moved or resized, 7 of 7 frozen items unchanged); the release's timing, hold, register read path, recovery, hold-repair, cell, clock and per-revision power targets on all three revisions; the spares' budgets, reach and hot spots on the placed and the routed base; the late change within its budget; the project's own layout checks of all three (9 on the base, 7 on the clip-handling revision, 9 on the clip-status revision); and the hand-off views of all three revisions, rebuilt and held to the committed ones by the sign-off, with the timing models agreeing with the block's own timing on 2,340 of 2,340 port checks of each revision (`make handoff`, model check) and with the sign-off's port slacks on 2,346 of 2,346 (`make handoff-signoff-compare`, run in the clone after run 37).
 
 Open, listed with its figure in `signoff/pending`:
 
