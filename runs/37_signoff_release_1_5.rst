@@ -82,9 +82,8 @@ Release checks
 --------------
 
 ``make eco-equivalence`` and ``make eco2-equivalence`` proved the final
-netlists of both revisions equal to their patched RTL::
-
-  Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace
+netlists of both revisions equal to their patched RTL (equivalent, with
+``scan_en`` held at 0).
 
 The power report by phase (``make power-report`` on each final layout, the
 layout tool's report on the base testbench's workload run at the typical
