@@ -3,8 +3,12 @@
 routed DEF, and writes the edits that the layout change applies."""
 import argparse
 import fnmatch
+import math
+import os
 import re
 import sys
+
+import net_load
 
 KINDS = {
     "sg13g2_dfrbpq_1": "dff", "sg13g2_sdfrbpq_1": "dff", "sg13g2_nand2_1": "nand2", "sg13g2_nor2_1": "nor2",
@@ -194,6 +198,16 @@ def main():
     parser.add_argument("--function-reach", type=float, default=60.0, help="reach of a function tap, in um")
     parser.add_argument("--liberty", required=True, help="cell Liberty, for the functions of the tapped gates")
     parser.add_argument("--blocked", help="spares to pass over, one a line")
+    parser.add_argument("--spef", help="slow-corner SPEF of the start, for the wire's capacitance and resistance per um "
+                        "(default: 6_final_slow.spef beside the DEF)")
+    parser.add_argument("--input-slew", type=float, default=0.5,
+                        help="transition in ns taken at every driver's input for the load check")
+    # A rerouted net runs around the held wires, so it can come out at twice its estimated
+    # length or more, and only a net that fits with that much to spare is left unbuffered.
+    parser.add_argument("--margin", type=float, default=0.65,
+                        help="fraction of the slew and capacitance limits that an estimated net leaves free")
+    parser.add_argument("--no-load-repair", action="store_true",
+                        help="repeat by length alone and fail on every net over its load limits")
     args = parser.parse_args()
 
     components, nets, pins = read_def(args.def_file)
@@ -623,6 +637,196 @@ def main():
     for kind, spare in reserved.values():
         spares[kind].append(spare)
 
+    # Load check. Every net that the change creates or extends is estimated with the slow
+    # Liberty and the start's own wire figures, and a net over its limits gets a spare buf4.
+    liberty = net_load.Liberty(args.liberty)
+    spef = args.spef or os.path.join(os.path.dirname(os.path.abspath(args.def_file)), "6_final_slow.spef")
+    if not os.path.isfile(spef):
+        sys.exit(f"FAIL  no {spef}: the load check takes its wire figures from the start's extraction")
+    lengths = net_load.routed_lengths(args.def_file)
+    wire_c, wire_r, wire_count, wire_um = net_load.spef_wire(spef, lengths, 100.0)
+    detour = net_load.detours(components, nets, lengths, liberty.cells)
+    if 2 not in detour:
+        sys.exit(f"FAIL  {args.def_file}: no routed two-pin net to measure the detour on")
+
+    def distance(a, b):
+        return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+    def layout_name(net):
+        if net in port_net:
+            return port_net[net]
+        for name, (master, connections) in cells.items():
+            if KINDS[master] == "dff" and connections.get("Q") == net:
+                return pins.get((assigned[name][0][0], "Q"))
+        return f"{args.prefix}_" + re.sub(r"[^A-Za-z0-9]+", "_", net).strip("_")
+
+    def estimate(net):
+        # the driver, and the layout net that the change extends, if any
+        extended = None
+        if net in port_net:
+            extended = port_net[net]
+            found = driver(extended)
+            if found is None:
+                return None
+            inst, out_pin = found
+            master, source, label = components[inst][0], location(inst), f"{inst}/{out_pin}"
+        else:
+            found = [(cell, pin) for cell, pin in change_nets[net] if pin in OUTPUTS]
+            if not found:
+                return None
+            cell, out_pin = found[0]
+            spare = assigned[cell][0][0]
+            master, source, label = components[spare][0], point_of(cell), f"{cell} {spare}/{out_pin}"
+            if KINDS[cells[cell][0]] == "dff":
+                extended = pins.get((spare, "Q"))
+        added = [(components[assigned[cell][0][0]][0], pin, point_of(cell))
+                 for cell, pin in change_nets[net] if pin not in OUTPUTS]
+        added += [(components[inst][0], pin, location(inst)) for inst, pin in port_pins.get(net, [])]
+        added += [(components[inst][0], pin, location(inst)) for (inst, pin), branch in moved_existing if branch == net]
+        kept = []
+        if extended:
+            gone = {item for item, branch in moved_existing}
+            kept = [(components[inst][0], pin, location(inst)) for inst, pin in nets[extended]
+                    if inst != "PIN" and pin not in OUTPUTS and (inst, pin) not in gone
+                    and not (inst, pin) in port_pins.get(net, [])]
+        # new wire: a bounding box for a new net, and for an extended one each new pin's way
+        # to the nearest pin already on it, on top of the routed wire
+        if extended:
+            anchors = [source] + [point for _, _, point in kept]
+            wire = lengths.get(extended, 0.0) + detour[2] * sum(min(distance(point, anchor) for anchor in anchors)
+                                                                for _, _, point in added)
+        else:
+            points = [source] + [point for _, _, point in added]
+            box = max(p[0] for p in points) - min(p[0] for p in points) + max(p[1] for p in points) - min(p[1] for p in points)
+            wire = box * detour.get(net_load.pin_bucket(len(points)), max(detour.values()))
+        def judge(loads, wire):
+            pins_ff = sum(liberty.pin_cap(cell, pin) for cell, pin, _ in loads)
+            wire_ff = wire * wire_c
+            at_driver = liberty.slew(master, out_pin, args.input_slew, pins_ff + wire_ff)
+            return pins_ff + wire_ff, math.hypot(at_driver, net_load.wire_slew(wire * wire_r, wire_ff, pins_ff))
+
+        load, slew = judge(added + kept, wire)
+        # an extended net is judged on the room that the start leaves it, since its own
+        # routed part is no estimate
+        start_load = start_slew = 0.0
+        if extended:
+            start_load, start_slew = judge([(components[inst][0], pin, None) for inst, pin in nets[extended]
+                                            if inst != "PIN" and pin not in OUTPUTS], lengths.get(extended, 0.0))
+        limit = min([liberty.slew_limit(master, out_pin)] + [liberty.slew_limit(cell, pin) for cell, pin, _ in added + kept])
+        cap_limit = liberty.max_capacitance(master, out_pin)
+        fanout = len(added) + len(kept)
+        over = []
+        if slew - start_slew > (limit - start_slew) * (1 - args.margin):
+            over.append("slew")
+        if load - start_load > (cap_limit - start_load) * (1 - args.margin):
+            over.append("capacitance")
+        if fanout > args.fanout:
+            over.append("fanout")
+        return {"net": net, "driver": label, "master": master, "source": source, "extended": extended,
+                "loads": fanout, "new": len(added), "wire": wire, "load": load, "slew": slew, "limit": limit,
+                "cap_limit": cap_limit, "start_slew": start_slew if extended else None, "over": over}
+
+    load_repeaters = {}
+    load_notes = []
+
+    def move_to_branch(net, kind, spare, moved):
+        branch = split(net, moved, kind, spare)
+        for item in list(port_pins.get(net, [])):
+            port_pins[net].remove(item)
+            moved_existing.append((item, branch))
+        for index, (item, target) in enumerate(moved_existing):
+            if target == net:
+                moved_existing[index] = (item, branch)
+        return branch
+
+    def free_buffer(point, nearer_than=None):
+        options = [spare for spare in spares.get("buf4", []) if spare[1] != args.cluster]
+        if nearer_than is not None:
+            options = [spare for spare in options if distance((spare[2], spare[3]), point) < nearer_than]
+        if not options:
+            return None
+        return min(options, key=lambda spare: (distance((spare[2], spare[3]), point), spare[0]))
+
+    # A weak driver gets a buf4 beside it that takes every load of the change, and a buffer
+    # over its limits hands its farther half to a buf4 by that half.
+    waiting = sorted(net for net in change_nets if net not in low)
+    checked = {}
+    while waiting:
+        net = waiting.pop(0)
+        found = estimate(net)
+        if found is None:
+            continue
+        checked[net] = found
+        if not found["over"] or args.no_load_repair:
+            continue
+        own = []
+        for step in range(8):
+            loads = [(cell, pin) for cell, pin in change_nets[net] if pin not in OUTPUTS]
+            moved_pins = port_pins.get(net, []) + [item for item, target in moved_existing if target == net]
+            if not loads and not moved_pins:
+                break
+            buffered = found["master"] == "sg13g2_buf_4" and net not in port_net
+            if not buffered and [cell for cell, pin in loads] == own[-1:] and not moved_pins:
+                break
+            if not buffered:
+                spare = free_buffer(found["source"])
+                moved = loads
+                where = "beside the driver"
+            else:
+                ordered = sorted(loads, key=lambda item: distance(point_of(item[0]), found["source"]))
+                moved = ordered[len(ordered) // 2:]
+                centre = (sum(point_of(c)[0] for c, p in moved) / len(moved), sum(point_of(c)[1] for c, p in moved) / len(moved))
+                spare = free_buffer(centre, distance(centre, found["source"]))
+                where = "by its far loads"
+            if spare is None or not moved:
+                break
+            branch = move_to_branch(net, "buf4", spare, moved)
+            repeater = f"repeater_{repeaters - 1}"
+            own.append(repeater)
+            load_repeaters.setdefault(net, []).append(f"{repeater} {spare[0]}")
+            before = found
+            found = estimate(net)
+            checked[net] = found
+            load_notes.append(f"{layout_name(net) or net}: {before['slew']:.2f} ns, {before['load']:.1f} fF from {before['driver']}; "
+                              f"{spare[0]} {where} ({repeater}), now {found['slew']:.2f} ns, {found['load']:.1f} fF")
+            waiting.append(branch)
+            if not found["over"]:
+                break
+    failed = sorted(net for net, found in checked.items() if found["over"])
+
+    def write_load_table(out):
+        out.write(f"\nload check at the slow corner: wire {wire_c:.4f} fF/um and {wire_r:.3f} ohm/um from "
+                  f"{os.path.basename(spef)} over {wire_count} nets of at least 100 um ({wire_um / 1000:.1f} mm routed); "
+                  f"detour over the pins' box " + ", ".join(f"{count}{'+' if count == 10 else ''} pins {value:.2f}"
+                                                          for count, value in sorted(detour.items())) +
+                  f"; input slew {args.input_slew:.2f} ns; margin {args.margin:.2f} of each limit"
+                  f"{'; load repair off' if args.no_load_repair else ''}\n")
+        out.write(f"{'net':<44} {'driver':<52} {'loads':>5} {'wire_um':>8} {'load_fF':>8} {'slew_ns':>7} "
+                  f"{'start_ns':>8} {'limit_ns':>8} {'cap_fF':>7}  {'verdict':<8} repeaters\n")
+        for net in sorted(checked, key=lambda item: layout_name(item) or item):
+            found = checked[net]
+            verdict = "OVER " + "+".join(found["over"]) if found["over"] else "fits"
+            start = "-" if found["start_slew"] is None else f"{found['start_slew']:.3f}"
+            out.write(f"{layout_name(net) or net:<44} {found['driver']:<52} {found['loads']:>5} {found['wire']:8.1f} "
+                      f"{found['load']:8.1f} {found['slew']:7.3f} {start:>8} {found['limit']:8.3f} {found['cap_limit']:7.1f}  "
+                      f"{verdict:<8} {', '.join(load_repeaters.get(net, [])) or '-'}\n")
+        out.write(f"A new net fits within {1 - args.margin:.2f} of its slew limit and of its driver's max_capacitance, "
+                  f"and an extended net within {1 - args.margin:.2f} of the room that its start figure (start_ns) "
+                  f"leaves under them.\n")
+        out.write("".join(note + "\n" for note in load_notes))
+
+    if args.no_load_repair and failed:
+        with open(args.report, "w") as out:
+            write_load_table(out)
+        sys.exit("FAIL  load check: " + "; ".join(f"{layout_name(net) or net} from {checked[net]['driver']} "
+                                                  f"{checked[net]['slew']:.2f} ns, {checked[net]['load']:.1f} fF, "
+                                                  f"over {'+'.join(checked[net]['over'])}" for net in failed))
+    if failed:
+        with open(args.report, "w") as out:
+            write_load_table(out)
+        sys.exit("FAIL  load check: no spare buf4 brings " + ", ".join(layout_name(net) or net for net in failed)
+                 + " within its limits")
+
     # reset nets of registers of the named unit that have room under the fanout limit
     resets = []
     if reset_port:
@@ -742,6 +946,7 @@ def main():
         out.write(f"reset pins kept on their base reset nets {kept_resets}\n")
         left = {kind: len(items) for kind, items in spares.items()}
         out.write("spares left " + ", ".join(f"{kind} {count}" for kind, count in sorted(left.items())) + "\n")
+        write_load_table(out)
     print(f"mapped {len(assigned)} cells, {len(edits)} edits")
 
 

@@ -1,0 +1,266 @@
+"""Load and slew estimates of nets that a metal-only change creates or extends, from the
+cell Liberty and the wire figures of the routed start."""
+import bisect
+import math
+import re
+import sys
+
+UNITS = {"ff": 1.0, "pf": 1e3, "nf": 1e6}
+TIMES = {"ps": 1e-3, "ns": 1.0, "us": 1e3}
+
+
+class Table:
+    def __init__(self, variables, rows, columns, values):
+        self.variables, self.rows, self.columns, self.values = variables, rows, columns, values
+
+    def at(self, slew, load_pf):
+        by = {"input_net_transition": slew, "input_transition_time": slew,
+              "total_output_net_capacitance": load_pf}
+        first = by[self.variables[0]]
+        if len(self.variables) == 1:
+            return interpolate(self.rows, [row[0] for row in self.values], first)
+        second = by[self.variables[1]]
+        column = [interpolate(self.columns, row, second) for row in self.values]
+        return interpolate(self.rows, column, first)
+
+
+def interpolate(points, values, x):
+    # straight on past the table's edges, as the timer does
+    if len(points) == 1:
+        return values[0]
+    index = min(max(bisect.bisect_right(points, x) - 1, 0), len(points) - 2)
+    x0, x1 = points[index], points[index + 1]
+    return values[index] + (values[index + 1] - values[index]) * (x - x0) / (x1 - x0)
+
+
+def numbers(text):
+    return [float(item) for item in re.findall(r"-?[\d.]+(?:e-?\d+)?", text)]
+
+
+class Liberty:
+    """Pin capacitances, output limits and transition tables of every cell, in fF and ns."""
+
+    def __init__(self, path):
+        self.cells = {}
+        self.default_max_transition = None
+        self.default_max_capacitance = None
+        templates = {}
+        cap_scale = time_scale = None
+        stack = []
+        statement = ""
+        source = re.sub(r"/\*.*?\*/", "", open(path).read(), flags=re.S)
+        for line in source.splitlines():
+            line = line.strip()
+            if not line:
+                continue
+            statement += " " + line
+            if statement.endswith("\\"):
+                statement = statement[:-1]
+                continue
+            text = statement.strip()
+            statement = ""
+            opened = re.match(r"(\w+)\s*\(([^)]*)\)\s*\{$", text)
+            if opened:
+                kind, name = opened.group(1), opened.group(2).strip().strip('"')
+                stack.append([kind, name, {}])
+                continue
+            if text == "}":
+                kind, name, body = stack.pop()
+                self.close(kind, name, body, stack, templates)
+                continue
+            attribute = re.match(r"(\w+)\s*:\s*(.*?);?$", text)
+            complex_attribute = re.match(r"(\w+)\s*\((.*)\)\s*;?$", text)
+            if not stack:
+                continue
+            body = stack[-1][2]
+            if attribute:
+                body[attribute.group(1)] = attribute.group(2).strip().strip('"')
+            elif complex_attribute:
+                body[complex_attribute.group(1)] = complex_attribute.group(2)
+            if len(stack) == 1 and complex_attribute and complex_attribute.group(1) == "capacitive_load_unit":
+                value, unit = complex_attribute.group(2).split(",")
+                cap_scale = float(value) * UNITS[unit.strip().lower()]
+            if len(stack) == 1 and attribute and attribute.group(1) == "time_unit":
+                found = re.match(r'"?([\d.]+)\s*(\w+)', attribute.group(2))
+                time_scale = float(found.group(1)) * TIMES[found.group(2).lower()]
+        if cap_scale is None or time_scale is None:
+            sys.exit(f"FAIL  {path}: no capacitive_load_unit or time_unit")
+        if self.default_max_transition is None:
+            sys.exit(f"FAIL  {path}: no default_max_transition")
+        self.cap_scale, self.time_scale = cap_scale, time_scale
+        self.default_max_transition *= time_scale
+        if self.default_max_capacitance is not None:
+            self.default_max_capacitance *= cap_scale
+        for cell in self.cells.values():
+            for pin in cell.values():
+                pin["capacitance"] = pin.get("capacitance", 0.0) * cap_scale
+                if "max_capacitance" in pin:
+                    pin["max_capacitance"] *= cap_scale
+                if "max_transition" in pin:
+                    pin["max_transition"] *= time_scale
+
+    def close(self, kind, name, body, stack, templates):
+        parent = stack[-1] if stack else None
+        if kind == "library":
+            self.default_max_transition = float(body["default_max_transition"]) \
+                if "default_max_transition" in body else None
+            if "default_max_capacitance" in body:
+                self.default_max_capacitance = float(body["default_max_capacitance"])
+        elif kind == "lu_table_template":
+            variables = [body[key] for key in ("variable_1", "variable_2") if key in body]
+            templates[name] = (variables, numbers(body.get("index_1", "")), numbers(body.get("index_2", "")))
+        elif kind in ("rise_transition", "fall_transition") and parent and parent[0] == "timing":
+            variables, rows, columns = templates.get(name, ([], [], []))
+            if "index_1" in body:
+                rows = numbers(body["index_1"])
+            if "index_2" in body:
+                columns = numbers(body["index_2"])
+            values = numbers(body.get("values", ""))
+            width = len(columns) if len(variables) > 1 else 1
+            grid = [values[index:index + width] for index in range(0, len(values), width)]
+            parent[2].setdefault("tables", []).append(Table(variables, rows, columns, grid))
+        elif kind == "timing" and parent and parent[0] == "pin":
+            if body.get("timing_type", "combinational") in ("combinational", "rising_edge", "falling_edge",
+                                                             "combinational_rise", "combinational_fall"):
+                parent[2].setdefault("arcs", []).extend(body.get("tables", []))
+        elif kind == "pin" and parent and parent[0] == "cell":
+            pin = {"direction": body.get("direction", "")}
+            for key in ("capacitance", "max_capacitance", "max_transition"):
+                if key in body:
+                    pin[key] = float(body[key])
+            pin["arcs"] = body.get("arcs", [])
+            parent[2].setdefault("pins", {})[name] = pin
+        elif kind == "cell":
+            self.cells[name] = body.get("pins", {})
+
+    def pin_cap(self, cell, pin):
+        try:
+            return self.cells[cell][pin]["capacitance"]
+        except KeyError:
+            sys.exit(f"FAIL  no pin {cell}/{pin} in the Liberty")
+
+    def output(self, cell, pin):
+        try:
+            found = self.cells[cell][pin]
+        except KeyError:
+            sys.exit(f"FAIL  no pin {cell}/{pin} in the Liberty")
+        if not found["arcs"]:
+            sys.exit(f"FAIL  {cell}/{pin} has no transition table in the Liberty")
+        return found
+
+    def slew(self, cell, pin, input_slew, load_ff):
+        """Worst output transition over every arc, rising and falling, in ns."""
+        found = self.output(cell, pin)
+        scaled = (input_slew / self.time_scale, load_ff / self.cap_scale)
+        return max(table.at(*scaled) for table in found["arcs"]) * self.time_scale
+
+    def max_capacitance(self, cell, pin):
+        found = self.output(cell, pin)
+        return found.get("max_capacitance", self.default_max_capacitance)
+
+    def slew_limit(self, cell, pin):
+        return self.cells.get(cell, {}).get(pin, {}).get("max_transition", self.default_max_transition)
+
+
+def routed_lengths(path):
+    """Routed wire of every net of a DEF, in um."""
+    text = open(path).read()
+    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    block = text[text.index("\nNETS"):text.index("\nEND NETS")]
+    lengths = {}
+    for entry in block.split(";\n"):
+        match = re.match(r"\s*- (\S+)", entry)
+        if not match:
+            continue
+        total = 0
+        for segment in re.findall(r"(?:ROUTED|NEW) \w+ ((?:\( [^)]*\) ?)+)", entry):
+            points = re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", segment)
+            last = None
+            for x, y in points:
+                x = last[0] if x == "*" else int(x)
+                y = last[1] if y == "*" else int(y)
+                if last is not None:
+                    total += abs(x - last[0]) + abs(y - last[1])
+                last = (x, y)
+        lengths[match.group(1).replace("\\", "")] = total / scale
+    return lengths
+
+
+def spef_wire(path, lengths, shortest=50.0):
+    """Capacitance in fF and resistance in ohm per um of routed wire, summed over the SPEF's
+    nets of at least the shortest length."""
+    scale_c = scale_r = None
+    names = {}
+    capacitance = resistance = length = 0.0
+    count = 0
+    net = None
+    section = None
+    net_r = 0.0
+    with open(path) as spef:
+        for line in spef:
+            if line.startswith("*C_UNIT"):
+                value, unit = line.split()[1:3]
+                scale_c = float(value) * UNITS[unit.lower()]
+            elif line.startswith("*R_UNIT"):
+                value, unit = line.split()[1:3]
+                scale_r = float(value) * {"ohm": 1.0, "kohm": 1e3}[unit.lower()]
+            elif line.startswith("*NAME_MAP"):
+                section = "map"
+            elif section == "map" and line.startswith("*") and not line.startswith("*D_NET") and \
+                    re.match(r"\*\d+ ", line):
+                key, name = line.split(None, 1)
+                names[key] = name.strip().replace("\\", "")
+            elif line.startswith("*D_NET"):
+                section = None
+                key, total = line.split()[1:3]
+                name = names.get(key, key.replace("\\", ""))
+                net = (name, float(total)) if lengths.get(name, 0.0) >= shortest else None
+                net_r = 0.0
+            elif line.startswith("*RES"):
+                section = "res"
+            elif line.startswith("*END"):
+                if net is not None:
+                    capacitance += net[1]
+                    resistance += net_r
+                    length += lengths[net[0]]
+                    count += 1
+                net = None
+                section = None
+            elif section == "res" and net is not None:
+                fields = line.split()
+                if len(fields) >= 4:
+                    net_r += float(fields[3])
+    if scale_c is None or scale_r is None:
+        sys.exit(f"FAIL  {path}: no *C_UNIT or *R_UNIT")
+    if count == 0:
+        sys.exit(f"FAIL  {path}: no net of at least {shortest} um matches a routed net of the DEF")
+    return capacitance * scale_c / length, resistance * scale_r / length, count, length
+
+
+def detours(components, nets, lengths, cells, shortest=20.0):
+    """Routed length over the pins' bounding box, by pin count, on nets of library cells alone,
+    whose origins stand close enough to their pins."""
+    sums = {}
+    for net, members in nets.items():
+        points = [components[inst][1:] for inst, pin in members
+                  if inst != "PIN" and inst in components and components[inst][0] in cells]
+        if len(points) < 2 or len(points) != len(members) or net not in lengths:
+            continue
+        box = (max(p[0] for p in points) - min(p[0] for p in points)
+               + max(p[1] for p in points) - min(p[1] for p in points)) / 1000.0
+        if box < shortest:
+            continue
+        bucket = pin_bucket(len(points))
+        routed, boxes = sums.get(bucket, (0.0, 0.0))
+        sums[bucket] = (routed + lengths[net], boxes + box)
+    return {bucket: routed / boxes for bucket, (routed, boxes) in sums.items()}
+
+
+def pin_bucket(count):
+    return min(count, 2) if count <= 2 else 3 if count == 3 else 5 if count <= 5 else 9 if count <= 9 else 10
+
+
+def wire_slew(resistance_ohm, wire_ff, pins_ff):
+    """20-80 % slew that the wire's own RC adds at its far end, taking every pin there."""
+    elmore = resistance_ohm * (wire_ff / 2 + pins_ff) * 1e-6
+    return math.log(4) * elmore
