@@ -22,7 +22,7 @@ METAL_LAYPNR_RUN = FLOW_DIR=$(abspath flow) FLOW_BLOCK=$(BLOCK) FLOW_RESULTS=$(a
 
 .PHONY: eco2-synth eco2-change eco2-layout eco2-equivalence eco2-check-clock eco2-check-clock-tree eco2-check-gds \
   eco2-check-floorplan eco2-scan-sim eco2-xcheck eco2-sram-pins eco2-check-frozen eco2-check-cluster \
-  eco2-signoff-checks eco2-checks-bad eco2-signoff
+  eco2-signoff-checks eco2-checks-bad eco2-signoff eco2-map-bad
 
 # The patched copy comes from eco2-rtl. Where the revision's own make file is
 # missing, the two patches are applied here in the same way.
@@ -63,7 +63,7 @@ eco2-change: $(METAL_CHANGE)
 # spliced into the revision's DEF, which the last session reads, checks and times.
 METAL_KIT_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef
 eco2-layout: eco2-synth
-	@for file in 6_final.odb 6_final.def reports/scan_chains.rpt; do test -f $(METAL_START)/$$file || \
+	@for file in 6_final.odb 6_final.def 6_final_slow.spef reports/scan_chains.rpt; do test -f $(METAL_START)/$$file || \
 	  { echo "FAIL  eco2-layout: no $(METAL_START)/$$file of the routed clip-handling revision"; exit 1; }; done
 	rm -rf $(METAL_RESULTS)
 	mkdir -p $(METAL_LOGS) $(METAL_REPORTS)
@@ -73,7 +73,7 @@ eco2-layout: eco2-synth
 	  --cells $(METAL_KIT_LEF)/sg13g2_stdcell.lef --out $(METAL_REPORTS)/spares_under_clock.rpt
 	python3 scripts/spare_map.py --def $(METAL_START)/6_final.def --change $(METAL_RESULTS)/change.v --taps $(METAL_TAPS) \
 	  --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	  --blocked $(METAL_REPORTS)/spares_under_clock.rpt \
+	  --blocked $(METAL_REPORTS)/spares_under_clock.rpt --spef $(METAL_START)/6_final_slow.spef \
 	  --edits $(METAL_RESULTS)/spare_edits.txt --report $(METAL_REPORTS)/spare_map.rpt
 	$(METAL_LAYPNR_RUN) flow/$(BLOCK)/eco_metal.tcl > $(METAL_LOGS)/6_eco2_edit.log 2>&1 \
 	  || { tail -20 $(METAL_LOGS)/6_eco2_edit.log; exit 1; }
@@ -95,6 +95,22 @@ eco2-layout: eco2-synth
 	timeout 1800 klayout -zz -rd def_file=$(abspath $(METAL_RESULTS))/6_final.def -rd gds_file=$(abspath $(METAL_RESULTS))/6_final.gds \
 	  -rd top_cell=$(BLOCK) -r flow/gds.py > $(METAL_LOGS)/6_gds.log 2>&1 || { tail -20 $(METAL_LOGS)/6_gds.log; exit 1; }
 	cat $(METAL_REPORTS)/eco_changes.rpt $(METAL_REPORTS)/eco2_new_paths.rpt
+
+# The change mapped as release 1.5 mapped it, repeated by length alone, with the load
+# check still run: it has to stop on the register file's read-data select.
+METAL_MAP_BAD := $(BUILD)/eco2_map_bad
+eco2-map-bad:
+	@for file in 6_final.def 6_final_slow.spef; do test -f $(METAL_START)/$$file || \
+	  { echo "FAIL  eco2-map-bad: no $(METAL_START)/$$file of the routed clip-handling revision"; exit 1; }; done
+	rm -rf $(METAL_MAP_BAD)
+	mkdir -p $(METAL_MAP_BAD)/logs
+	$(MAKE) --no-print-directory eco2-change METAL_RESULTS=$(METAL_MAP_BAD)
+	python3 scripts/held_route.py blocked --def $(METAL_START)/6_final.def --lef $(METAL_KIT_LEF)/sg13g2_tech.lef \
+	  --cells $(METAL_KIT_LEF)/sg13g2_stdcell.lef --out $(METAL_MAP_BAD)/spares_under_clock.rpt
+	python3 scripts/spare_map.py --def $(METAL_START)/6_final.def --change $(METAL_MAP_BAD)/change.v --taps $(METAL_TAPS) \
+	  --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --blocked $(METAL_MAP_BAD)/spares_under_clock.rpt --spef $(METAL_START)/6_final_slow.spef --no-load-repair \
+	  --edits $(METAL_MAP_BAD)/spare_edits.txt --report $(METAL_MAP_BAD)/spare_map.rpt
 
 # the final netlist against the patched RTL, scan_en held at 0, in a folder
 # reached without a link
