@@ -22,7 +22,7 @@ METAL_LAYPNR_RUN = FLOW_DIR=$(abspath flow) FLOW_BLOCK=$(BLOCK) FLOW_RESULTS=$(a
 
 .PHONY: eco2-synth eco2-change eco2-layout eco2-equivalence eco2-check-clock eco2-check-clock-tree eco2-check-gds \
   eco2-check-floorplan eco2-scan-sim eco2-xcheck eco2-sram-pins eco2-check-frozen eco2-check-cluster \
-  eco2-signoff-checks eco2-checks-bad eco2-signoff eco2-map-bad
+  eco2-signoff-checks eco2-checks-bad eco2-signoff eco2-map-bad eco2-map-routed
 
 # The patched copy comes from eco2-rtl. Where the revision's own make file is
 # missing, the two patches are applied here in the same way.
@@ -111,6 +111,13 @@ eco2-map-bad:
 	  --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	  --blocked $(METAL_MAP_BAD)/spares_under_clock.rpt --spef $(METAL_START)/6_final_slow.spef --no-load-repair \
 	  --edits $(METAL_MAP_BAD)/spare_edits.txt --report $(METAL_MAP_BAD)/spare_map.rpt
+
+# the load table's estimates beside the routed slews, on the layout and parasitics of a
+# sign-off run of the revision's electrical check
+METAL_SIGNOFF_OUT ?= $(BUILD)/so_eco2
+eco2-map-routed:
+	python3 scripts/routed_slew.py --map $(METAL_REPORTS)/spare_map.rpt --signoff $(METAL_SIGNOFF_OUT) \
+	  --out $(METAL_REPORTS)/spare_map_routed.rpt
 
 # the final netlist against the patched RTL, scan_en held at 0, in a folder
 # reached without a link
