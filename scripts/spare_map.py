@@ -815,17 +815,16 @@ def main():
                   f"leaves under them.\n")
         out.write("".join(note + "\n" for note in load_notes))
 
-    if args.no_load_repair and failed:
-        with open(args.report, "w") as out:
-            write_load_table(out)
-        sys.exit("FAIL  load check: " + "; ".join(f"{layout_name(net) or net} from {checked[net]['driver']} "
-                                                  f"{checked[net]['slew']:.2f} ns, {checked[net]['load']:.1f} fF, "
-                                                  f"over {'+'.join(checked[net]['over'])}" for net in failed))
     if failed:
         with open(args.report, "w") as out:
             write_load_table(out)
-        sys.exit("FAIL  load check: no spare buf4 brings " + ", ".join(layout_name(net) or net for net in failed)
-                 + " within its limits")
+        for net in failed:
+            found = checked[net]
+            print(f"{layout_name(net) or net:<44} {found['driver']:<52} {found['slew']:6.2f} ns {found['load']:7.1f} fF  "
+                  f"over {'+'.join(found['over'])}")
+        reason = "with the load repair off" if args.no_load_repair else "after every spare buf4 that the repair could take"
+        sys.exit(f"FAIL  load check: {len(failed)} nets over their limits {reason}: "
+                 + ", ".join(layout_name(net) or net for net in failed))
 
     # reset nets of registers of the named unit that have room under the fanout limit
     resets = []
