@@ -760,12 +760,12 @@ def main():
         if not found["over"] or args.no_load_repair:
             continue
         own = []
-        for step in range(8):
+        for _ in range(8):
             loads = [(cell, pin) for cell, pin in change_nets[net] if pin not in OUTPUTS]
             moved_pins = port_pins.get(net, []) + [item for item, target in moved_existing if target == net]
-            if not loads and not moved_pins:
-                break
             buffered = found["master"] == "sg13g2_buf_4" and net not in port_net
+            if not loads and (buffered or not moved_pins):
+                break
             if not buffered and [cell for cell, pin in loads] == own[-1:] and not moved_pins:
                 break
             if not buffered:
