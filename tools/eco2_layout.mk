@@ -13,7 +13,7 @@ METAL_THREADS := 3
 METAL_CHANGE := flow/$(BLOCK)/clip_status_change.sv
 METAL_TAPS := flow/$(BLOCK)/clip_status_taps.txt
 METAL_LAYOUT_CHECKS := eco2-check-clock eco2-check-clock-tree eco2-check-gds eco2-check-floorplan eco2-scan-sim \
-  eco2-xcheck eco2-sram-pins eco2-check-frozen eco2-check-cluster
+  eco2-xcheck eco2-sram-pins eco2-check-frozen eco2-check-cluster eco2-map-bad
 
 METAL_LAYPNR_RUN = FLOW_DIR=$(abspath flow) FLOW_BLOCK=$(BLOCK) FLOW_RESULTS=$(abspath $(METAL_RESULTS)) \
   FLOW_ECO_START=$(abspath $(METAL_START)) FLOW_ECO_EDITS=$(abspath $(METAL_RESULTS))/spare_edits.txt \
@@ -110,7 +110,12 @@ eco2-map-bad:
 	python3 scripts/spare_map.py --def $(METAL_START)/6_final.def --change $(METAL_MAP_BAD)/change.v --taps $(METAL_TAPS) \
 	  --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	  --blocked $(METAL_MAP_BAD)/spares_under_clock.rpt --spef $(METAL_START)/6_final_slow.spef --no-load-repair \
-	  --edits $(METAL_MAP_BAD)/spare_edits.txt --report $(METAL_MAP_BAD)/spare_map.rpt
+	  --edits $(METAL_MAP_BAD)/spare_edits.txt --report $(METAL_MAP_BAD)/spare_map.rpt > $(METAL_MAP_BAD)/map.log 2>&1; \
+	  status=$$?; cat $(METAL_MAP_BAD)/map.log; \
+	  test $$status -ne 0 || { echo "FAIL  eco2-map-bad: the load check passed the mapping by length alone"; exit 1; }; \
+	  grep -q -E '^clip_status_005 +_057_ .* over ' $(METAL_MAP_BAD)/map.log || \
+	    { echo "FAIL  eco2-map-bad: the load check did not stop on the read-data select (_057_)"; exit 1; }; \
+	  echo "PASS  the load check stops the mapping by length alone on the read-data select (_057_), exit $$status"
 
 # the load table's estimates beside the routed slews, on the layout and parasitics of a
 # sign-off run of the revision's electrical check
@@ -209,4 +214,5 @@ eco2-signoff: eco2-layout
 	$(MAKE) handoff REVISION=$(BLOCK)_eco2 || status=1; \
 	$(MAKE) eco2-signoff-checks || status=1; \
 	signoff run $(METAL_CONFIG) --out $(BUILD)/so_eco2 -j $(METAL_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) eco2-map-routed || status=1; \
 	exit $$status
