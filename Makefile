@@ -170,7 +170,7 @@ clean:
 FORCE:
 
 # continuous integration: every step runs, and the last line tallies them
-CI_STEPS := model-test unit signoff-function eco-function eco2-function wrapper-proof wrapper-proof-bad gating-proof-bad ci-flow spare-report spare-report-bad equivalence signoff-early xcheck xcheck-bad \
+CI_STEPS := model-test unit signoff-function+eco-function+eco2-function+gating-proof-bad wrapper-proof wrapper-proof-bad ci-flow spare-report spare-report-bad equivalence signoff-early xcheck xcheck-bad \
   scan-sim scan-sim-bad sram-pins sram-pins-bad sram-hold-bad
 ci:
 	CI_STEPS="$(CI_STEPS)" scripts/ci.sh

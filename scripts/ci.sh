@@ -8,24 +8,35 @@ failed=0
 failures=""
 mkdir -p build/ci
 
-step() {
-  local name=$1
-  shift
-  local started=$SECONDS
-  echo "=== $name"
-  if "$@" > "build/ci/$name.log" 2>&1; then
+report() {
+  local name=$1 status=$2 seconds=$3
+  if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - started)) s)"
+    echo "PASS $name ($seconds s)"
   else
     failed=$((failed + 1))
     failures="$failures $name"
-    echo "FAIL $name ($((SECONDS - started)) s)"
+    echo "FAIL $name ($seconds s)"
     tail -40 "build/ci/$name.log"
   fi
 }
 
-for name in $CI_STEPS; do
-  step "$name" make "$name"
+# Steps joined by '+' run side by side, each with its own log and verdict,
+# because their runs share no build folder.
+for group in $CI_STEPS; do
+  started=$SECONDS
+  names=${group//+/ }
+  echo "=== $names"
+  declare -A jobs=()
+  for name in $names; do
+    make "$name" > "build/ci/$name.log" 2>&1 &
+    jobs[$name]=$!
+  done
+  for name in $names; do
+    wait "${jobs[$name]}"
+    report "$name" $? $((SECONDS - started))
+  done
+  unset jobs
 done
 
 echo "failed steps:${failures:- none}"
