@@ -420,6 +420,32 @@ if {[reroute_changed $before $out "test-control repair"]} {
   set stage 5_1_clock
 }
 
+# Setup is repaired again on the extracted routes, to a margin over the
+# target, because a detour that the global routes did not show costs up to
+# 0.2 ns. In run 38a a lane's term register took 775 um round a reference
+# bank where run 36m took 308 um, and the lane's sum lost 0.12 ns.
+extract_routes $stage
+read_sdc -mode func $env(FLOW_SDC)
+read_sdc -mode shift $env(FLOW_SDC_SHIFT)
+set_mode func
+read_extraction $results/$stage.spef
+remove_fillers
+set before [layout_state]
+global_route -start_incremental
+
+# The layout tool's repair may retouch the built clock tree unless its
+# options in tools/ say otherwise. Both the setup and the hold repair below
+# take their options from there.
+set extracted_setup_options {}
+set extracted_hold_options {}
+if {[info exists env(FLOW_TOOL_OPTIONS)]} {
+  source $env(FLOW_TOOL_OPTIONS)
+}
+repair_timing -setup -setup_margin $extracted_setup_margin {*}$extracted_setup_options
+if {[reroute_changed $before $out "setup repair"]} {
+  set stage 5_1_clock
+}
+
 # Hold is repaired again on the extracted routes. The route stage repairs it
 # on global routes, whose clock wires differ from the extraction: in run 25
 # they read the SRAM clock leads up to 0.1 ns longer, and the macro data pins
@@ -434,13 +460,8 @@ set before [layout_state]
 global_route -start_incremental
 
 # The layout tool's repair also pads ends that already meet the margin, for
-# wires still to come, unless its options in tools/ say otherwise. Here no
-# wires are to come, and in run 26b that padding took 555 buffers for 11 ends
-# under the margin (run 30).
-set extracted_hold_options {}
-if {[info exists env(FLOW_TOOL_OPTIONS)]} {
-  source $env(FLOW_TOOL_OPTIONS)
-}
+# wires still to come. Here no wires are to come, and in run 26b that padding
+# took 555 buffers for 11 ends under the margin (run 30).
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_guard {*}$extracted_hold_options
 if {[reroute_changed $before $out "hold repair"]} {
   set stage 5_1_clock

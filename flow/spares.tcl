@@ -933,6 +933,7 @@ proc spare_output_boxes {} {
   set boxes {}
   foreach inst [spare_insts] {
     if {[is_spare_flop $inst]} {
+      set boxes [concat $boxes [spare_flop_output_boxes $inst]]
       continue
     }
     lassign [$inst getLocation] x y
@@ -946,6 +947,41 @@ proc spare_output_boxes {} {
         foreach box [$mpin getGeometry] {
           set low [expr {$mirrored ? $height - [$box yMax] : [$box yMin]}]
           set high [expr {$mirrored ? $height - [$box yMin] : [$box yMax]}]
+          lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + $low}] [expr {$x + [$box xMax]}] [expr {$y + $high}]]
+        }
+      }
+    }
+  }
+  return $boxes
+}
+
+# A spare flip-flop's output drives the next register of its scan chain, so
+# it cannot be closed whole. It is closed outside a window around one access
+# height, which the chain's own via and its spacing fill. A clock wire then
+# finds no way across the output, as one did over spare_regs_dff_16 in run 36m.
+proc spare_flop_output_boxes {inst} {
+  global spare_flop_access
+  lassign $spare_flop_access centre half
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [$inst getLocation] x y
+  set height [[$inst getMaster] getHeight]
+  set mirrored [expr {[$inst getOrient] eq "MX"}]
+  set low_edge [expr {round(($centre - $half) * $dbu)}]
+  set high_edge [expr {round(($centre + $half) * $dbu)}]
+  set boxes {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        foreach {bottom top} [list [$box yMin] [expr {min([$box yMax], $low_edge)}] \
+                                   [expr {max([$box yMin], $high_edge)}] [$box yMax]] {
+          if {$top <= $bottom} {
+            continue
+          }
+          set low [expr {$mirrored ? $height - $top : $bottom}]
+          set high [expr {$mirrored ? $height - $bottom : $top}]
           lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + $low}] [expr {$x + [$box xMax]}] [expr {$y + $high}]]
         }
       }

@@ -136,6 +136,9 @@ set hold_margin 0.1
 # of wgt_ready into a delay cell, which took 0.54 ns from the renormalizer's
 # worst path at the slow corner (run 25).
 set hold_setup_guard 0.85
+# setup on the extracted routes, 0.1 ns over the target of +1.0 ns, for the
+# difference between the flow's extraction and the sign-off's
+set extracted_setup_margin 1.1
 # leaves with room for the clip flags beside the capture writer and the
 # estimate write enable, recorded for the change script
 set spare_leaf_sites {capture u_capture.* estimate u_estimate.u_mem.write_q*}
@@ -175,6 +178,9 @@ set spare_mix {
   diode sg13g2_antennanp 2
 }
 set spare_flop_mix {dff sg13g2_sdfrbpq_1 1}
+# a spare flip-flop's output stays open to its scan chain only within this
+# height band of the cell, centre and half height in um
+set spare_flop_access {1.26 0.57}
 # The capture pairs' pin channels and the estimate memory's channel hold
 # logic that the grid leaves far from any site, so each takes a group at both
 # ends, at the channel's height. A channel lies between two macros, one above
