@@ -248,7 +248,7 @@ Groups stand on a grid of 9 by 6 sites at a 250 um pitch, centred in the core, w
 
 A group's gates and delay cell fill its middle row of 32 um, its buffers and diodes the row above. The flip-flops go to every other grid site, and to further groups until every logic cell has one within 350 um. Each stands beside the nearest register of the free core clock within 60 um of its group, because alone at the groups' points the spare flip-flops made the tree 0.15 ns later (run 36e). Where a cell still has fewer than 8 buffers within 350 um, which happens straight below a site of the bottom row, a cluster of 4 ``buf_4`` goes beside it. Each hot spot (the capture writer of each port, the estimate write enable, the renormalizer's output and the register file's read data) takes a cluster of at least 10 ``buf_4`` at the median of its registers, and as many more as bring the buffers within 350 um to 20. The register file's cluster counts towards the 10 of its own hot spot. The capture writers' clusters also hold two spare flip-flops each, so that the tree builds free-clock leaves with room beside the writers, where the clip-handling revision puts its flags (run 36k; without them no such leaf lay within 130 um of port 0's flags, and the revision's flag logic missed setup by 2.2 ns). The register file's cluster stands on the rows above the ``access_rdata`` registers and holds 18 flip-flops, 20 ``mux2_1``, 20 ``a22oi_1`` and 4 ``buf_4``, enough for the clip-status revision's 18 registers, their load multiplexers and 17 terms into the read data.
 
-Spares go in after the second global placement and before its design repair, so that the reset tree and the tie cells are built with their pins as loads. Every spare stands on legal sites and is FIRM from then on, so detailed placement moves the logic around it, and it is locked after detailed placement. Gate inputs are tied through ``sg13g2_tielo`` cells, each driving at most 8 inputs, and outputs stay open. Gates and ties are ``dont_touch``. A spare flip-flop takes D low through a tie, its reset from the reset net of the nearest core register that logic drives, the free ``clk_core`` and ``scan_en``, and joins the chain that its place gives it, so that a change that uses one adds no clock sink, no reset load and leaves every chain whole. The flip-flops are ``dont_touch`` in every stage but design repair at their insertion and the tree builder, which cannot connect the clock pin of a ``dont_touch`` cell. The tree builds them into free-clock leaves as sinks, and the clock report counts them there. While the base is routed, Metal2 is closed over the shapes of every open spare output, so that no wire, and no clock wire in particular, takes the access that a change will need there. These obstructions are removed before the final database is written, and the clip-handling revision's change script puts them back while it routes. The change scripts never move a spare, and the clip-handling revision uses none.
+Spares go in after the second global placement and before its design repair, so that the reset tree and the tie cells are built with their pins as loads. Every spare stands on legal sites and is FIRM from then on, so detailed placement moves the logic around it, and it is locked after detailed placement. Gate inputs are tied through ``sg13g2_tielo`` cells, each driving at most 8 inputs, and outputs stay open. Gates and ties are ``dont_touch``. A spare flip-flop takes D low through a tie, its reset from the reset net of the nearest core register that logic drives, the free ``clk_core`` and ``scan_en``, and joins the chain that its place gives it, so that a change that uses one adds no clock sink, no reset load and leaves every chain whole. The flip-flops are ``dont_touch`` in every stage but design repair at their insertion and the tree builder, which cannot connect the clock pin of a ``dont_touch`` cell. The tree builds them into free-clock leaves as sinks, and the clock report counts them there. While the base is routed, Metal2 is closed over the shapes of every open spare output, so that no wire, and no clock wire in particular, takes the access that a change will need there. A spare flip-flop's output drives its scan chain, so it is closed outside a band from 0.69 to 1.83 um of the cell's height, which holds the one access on the track at 1.26 um with Metal2 spacing on both sides, and the chain's own via fills it (run 38). These obstructions are removed before the final database is written, and the clip-handling revision's change script puts them back while it routes. The change scripts never move a spare, and the clip-handling revision uses none.
 
 The spare report (``make spare-report`` on the placed base, ``make spare-report-routed`` on the routed one) measures from every logic cell, which is every placed standard cell but the spares, their ties and the fill, decap and antenna cells. Distances are Manhattan between cell centres, and a group stands at the mean of its members' centres. A gate is free while its output (a diode's pin) is open, and a flip-flop while its D is on a spare tie. On a routed layout a spare whose output lies under a clock wire on Metal1 or Metal2 is not free either, by the same rule that the metal-only change's mapping uses to pass over spares. The report fails when any of these is missed:
 

@@ -87,14 +87,19 @@ target                    result
 ``eco2-synth``            a synthesis of the copy with the base's script, the reference of the proof
 ``eco2-change``           the change alone, synthesized onto the kinds of cell that the spares hold
 ``eco2-layout``           the change mapped onto free spares of the routed clip-handling revision,
-                          with only its nets routed again, in ``build/homespun_cal_eco2/``
+                          with each new or extended net held to its load limits by spare
+                          ``buf_4``, and only its nets routed again, in ``build/homespun_cal_eco2/``
+``eco2-map-bad``          the change mapped by span alone with the load check run, which has to stop
+                          on the register file's read-data select
+``eco2-map-routed``       the mapping's load estimates beside the routed slews of the sign-off run
 ``eco2-equivalence``      the revision's final netlist proved against the patched RTL, with
                           ``scan_en`` at 0
-``eco2-signoff-checks``   the revision's layout checks, with the frozen comparison and the check that
-                          the read data's terms are spares of the register file's cluster
+``eco2-signoff-checks``   the revision's layout checks, with the frozen comparison, the check that
+                          the read data's terms are spares of the register file's cluster, and
+                          ``eco2-map-bad``
 ``eco2-checks-bad``       the frozen and cluster checks, seen to fail on doctored DEFs
 ``eco2-signoff``          ``eco2-layout``, the revision's hand-off views, its layout checks and its
-                          whole sign-off in ``build/so_eco2/``
+                          whole sign-off in ``build/so_eco2/``, then ``eco2-map-routed``
 ========================  ============================================================================
 
 The revision's design description, ``designs/homespun_cal_eco2.json``, names the files of the copy, its model and its ten runs, each with ``+cases=build/eco2/src/tests/cases``. Its sign-off configuration, ``signoff/homespun_cal_eco2.toml``, includes the same limits, freezes ports, pins, pin order, outline, placement, base layers and clock tree against the routed clip-handling revision, holds the cells added, moved and resized at 0 by a goal, and holds the committed hand-off views in ``handoff/homespun_cal_eco2/`` to the built ones.

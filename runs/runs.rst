@@ -126,6 +126,11 @@ Run  Reached   Stage         WNS / TNS        Hold    Overflow  DRC  Area (um2) 
 37   sign-off  base          +1.064 / 0       +0.100  0         0    1,610,707   `run 37 record`_
 37   sign-off  revision      +1.057 / 0       +0.096  0         0                `run 37 record`_
 37   sign-off  clip status   +1.050 / 0       +0.099  0         0                `run 37 record`_
+38a  GDS       final         +0.941 / 0       +0.101            0                `run 38 record`_
+38b  GDS       final         +1.068 / 0       +0.097            0                `run 38 record`_
+38c  GDS       final         +0.987 / 0       +0.101            0                `run 38 record`_
+38e  GDS       final         +1.017 / 0       +0.099            0                `run 38 record`_
+38f  GDS       clip status   +1.055 / 0       +0.096            0                `run 38 record`_
 ===  ========  ============  ===============  ======  ========  ===  ==========  ================
 
 Run 13 ran only the function checks, on the RTL of run 09 with a stronger testbench (`run 13 record`_).
@@ -135,6 +140,7 @@ Run 29 ran no layout stage and wrote the hand-off timing models of run 26b again
 Run 35 ran no layout stage, only the base's function checks and proofs of two control survivors of the mutant draw on the RTL (`run 35 record`_).
 Runs 32a to 32f are sub-runs that were judged and set aside; run 32g is the base of release 1.4, and its revision row is the clip-handling revision laid out on it by the change script. Run 33 is the clip-status revision, a metal-only change on a clip-handling revision of an earlier sub-run (run 32c), and run 33b the same change, mapped again, on the clip-handling revision of run 32g.
 Runs 36a to 36l are sub-runs that were judged and set aside; run 36m is the base of release 1.5, with the clip-handling revision laid out on it by the change script and the clip-status revision rewired on that in metal. The router's violations of runs 36a to 36c, 36e and 36f were not read, and those of runs 36d and 36g were found afterwards in their route reports. Run 36a stopped in the routed clock stage.
+Runs 38a to 38e route the tree stage of run 36m again, with the spare flip-flops' outputs closed and then with setup repaired on the extracted routes in four ways (run 38d equals run 38b). Run 38f is the clip-status revision with the mapping's load check, on the clip-handling revision of run 36m; its figures are the sign-off's electrical and slack checks alone.
 Run 25b kept no overflow figure. Runs 26b and 27c were also timed by the sign-off's slack check alone, with the same setup figures and hold of +0.120 ns in both (run 26 and run 27 records).
 
 .. _run 01 record: 01_first_layout.rst
@@ -170,4 +176,5 @@ Run 25b kept no overflow figure. Runs 26b and 27c were also timed by the sign-of
 .. _run 35 record: 35_control_survivors.rst
 .. _run 36 record: 36_spare_grid.rst
 .. _run 37 record: 37_signoff_release_1_5.rst
+.. _run 38 record: 38_flop_outputs_and_load_check.rst
 .. _run 33 record: 33_clip_status_metal_change.rst
