@@ -236,7 +236,7 @@ sign-off               run 40, open on its mutant    run 40, passed             
 
 Sign-off run 40 of the base is open on its mutant check alone, which caught 25 of 30 mutants where 26 are needed, and every other check passed (29 checks). Sign-off run 40 passed every check of the clip-handling revision (31 checks), and its mutant check caught 26 of 30. It passed every check of the clip-status revision as well (31 checks), whose mutant check also caught 26 of 30. Its electrical check, open in release 1.5, now passes with no slew, capacitance or fanout limit over at any corner. In sign-off run 37 two pins of one net broke the slew limit at the slow corner, on the read-data select of the register file's new registers, which a spare ``nor2_1`` by the register port's decode drove about 400 um to the cluster (2.61 ns at ``spare_regs_mux2_10/A1`` and 2.60 ns at ``spare_g11_nor2_0/Y``, against 2.507 ns). The mapping's load check now gives that net a spare ``buf_4`` beside its driver. The timing checks of the clip-status revision pass in sign-off run 40, with +1.062 ns of setup in the functional mode and +2.549 ns in scan shift at the slow corner (+1.050 and +2.664 ns in release 1.5, sign-off run 37).
 
-The final netlist of each revision is proved equal to its own RTL by the equivalence check, ``make final-equivalence`` for the base (one of the layout checks of ``make signoff-checks``), ``make eco-equivalence`` for the clip-handling revision and ``make eco2-equivalence`` for the clip-status revision. The proof holds ``scan_en`` at 0 and leaves ``scan_out`` out, compares every other output and every SRAM pin, and assumes no reset. Glitches on clocks and resets and the clock crossings are not covered by it. The proof of the base passed on layout run 39 and again in sign-off run 40. ``make signoff`` runs those of the revisions after their sign-off (``make release-checks``), and they last passed in sign-off run 37, on the layouts of release 1.5. Sign-off run 40 proved the final netlists of all three revisions equal to their synthesized netlists at every output, register and SRAM input, and its comparison with the RTL proved every output and SRAM input and the next states of all registers but 443 of 4,536 in the base, 444 of 4,553 in the clip-handling revision and 445 of 4,571 in the clip-status revision. Those were compared in 64 random runs of 20,000 cycles without a difference.
+The final netlist of each revision is proved equal to its own RTL by the equivalence check, ``make final-equivalence`` for the base (one of the layout checks of ``make signoff-checks``), ``make eco-equivalence`` for the clip-handling revision and ``make eco2-equivalence`` for the clip-status revision. The proof holds ``scan_en`` at 0 and leaves ``scan_out`` out, compares every other output and every SRAM pin, and assumes no reset. Glitches on clocks and resets and the clock crossings are not covered by it. The proof of the base passed on layout run 39, and the proofs of all three passed in sign-off run 40, where ``make signoff`` runs those of the revisions after their sign-off (``make release-checks``). Sign-off run 40 proved the final netlists of all three revisions equal to their synthesized netlists at every output, register and SRAM input, and its comparison with the RTL proved every output and SRAM input and the next states of all registers but 443 of 4,536 in the base, 444 of 4,553 in the clip-handling revision and 445 of 4,571 in the clip-status revision. Those were compared in 64 random runs of 20,000 cycles without a difference.
 
 Hand-off files
 --------------
