@@ -49,7 +49,7 @@ limit, each rail            3%                          3%                      
 power on the workload run   15.25 mW                    15.38 mW                15.41 mW
 ==========================  ==========================  ======================  ======================
 
-The drop and the power are those of sign-off run 40, the power at the typical corner. Of the 15.25 mW of the base, the clock tree takes 4.30, the flip-flops 7.78, the logic 2.44 and the SRAMs 0.73 mW. The SRAM figure reads each access from the separate duties of the macro's enables and is low (run 21 record, Power by group). Counted access by access, the SRAMs take 5.18 mW of the layout tool's report of the same run, which then gives the base 16.81 mW, 5.36 mW while codes and weights load, 30.7 to 30.8 mW in each pass and 5.26 mW in the tail (``make power-report``, run 37 record). The limit is that of the specification.
+The drop and the power are those of sign-off run 40, the power at the typical corner. Of the 15.25 mW of the base, the clock tree takes 4.30, the flip-flops 7.78, the logic 2.44 and the SRAMs 0.73 mW. The SRAM figure reads each access from the separate duties of the macro's enables and is low (run 21 record, Power by group). Counted access by access, the SRAMs take 5.18 mW of the layout tool's report of the same run, which then gives the base 16.83 mW, 5.30 mW while codes and weights load, 30.8 to 30.9 mW in each pass and 5.20 mW in the tail (``make power-report`` in sign-off run 40). The limit is that of the specification.
 
 The chip's own drop to the block's straps adds to the block's, and both must stay within the chip's 3% budget.
 
