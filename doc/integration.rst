@@ -142,7 +142,7 @@ fast     -0.001 to +0.000  -0.015 to +0.000  -0.002 to +0.002  -0.015 to +0.002
 
 Differences are in ns, for the base of layout run 39. Those of the two revisions agree with them within 1 ps. Without a driver the model reads every port but one within 2 ps of the flat block. The exception is the hold of ``wgt_ready``, which the model reads 29, 19 and 15 ps pessimistic at the slow, typical and fast corners in every revision, where the models of release 1.4 agreed within 1 ps. A chip that times that port from the model therefore sees it needing up to 29 ps more hold than the block does. Behind a driver the model reads up to 3 ps optimistic, because the driver sees the clock pin's wire as one capacitance and is slower there than on the distributed wire. The chip must keep 10 ps of margin on these checks at the block's ports. The check accepts a model that is at most 5 ps optimistic without a driver, 15 ps with one, and 50 ps pessimistic, and the models of all three revisions passed all 2,340 comparisons.
 
-The check and the models of release 1.5 were also held to the port slacks of sign-off run 37, with an ``sg13g2_buf_4`` on every input (``make handoff-signoff-compare``, run in the clone of run 37 after it), and passed on all three revisions, 2,346 of 2,346 items on each. The sign-off gives a setup and a hold slack for every input that the check times, so every port is compared at every corner. The models read from 37 ps pessimistic (the hold of ``wgt_ready`` at the slow corner) to 3 ps optimistic against the sign-off, and the flat block of the check equals the sign-off within 1 ps.
+The check and the models of release 1.6 were also held to the port slacks of sign-off run 40, with an ``sg13g2_buf_4`` on every input (``make handoff-signoff-compare``, run in the clone of run 40 after it), and passed on all three revisions, 2,346 of 2,346 items on each. The sign-off gives a setup and a hold slack for every input that the check times, so every port is compared at every corner. The models read from 19 ps pessimistic (the hold of ``wgt_ready``) to 3 ps optimistic against the sign-off, and the flat block of the check equals the sign-off within 1 ps.
 
 Resets
 ------
