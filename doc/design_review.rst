@@ -332,9 +332,9 @@ Sign-off run 37 of release 1.5 showed two faults that the review of the grid had
      - The clip-status mapping repeated a new net only by its span. The read-data select of the register file's new registers came from a drive-1 ``nor2`` by the register port's decode and drove the cluster's load multiplexers about 400 um away, so the revision broke the slew limit at two pins (2.60 and 2.61 ns against 2.507 ns at slow). Three mappings that changed only the span left it open.
      - serious
      - The mapping estimates every net that the change creates or extends from the slow Liberty and the start's extracted wire, within 0.65 of the driver's capacitance limit and of the slew limit, and adds a spare ``buf_4`` where a net is over. Its report sets each estimate beside the routed slew.
-     - ``make eco2-map-bad`` stops on the select mapped by span alone; the clip-status revision's electrical check (runs 38f and 39)
+     - ``make eco2-map-bad`` stops on the select mapped by span alone; the clip-status revision's electrical check (runs 38f and 40)
    * - V2
      - A spare flip-flop's output was left open while the base was routed, because it drives its scan chain. In the register file's cluster the outputs line up in columns, and a Metal2 clock wire between registers above and below the cluster crossed ``spare_regs_dff_16``, so the routed base held 17 of the 18 cluster flip-flops that the change needs.
      - serious
      - Metal2 is closed over every spare flip-flop's output outside a band around one access, which the chain's own via and its spacing fill, and opened again before the final database.
-     - ``make spare-report-routed``, 18 of 18 (runs 38a and 39)
+     - ``make spare-report-routed``, 18 of 18 (runs 38a and 40)

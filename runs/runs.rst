@@ -131,6 +131,12 @@ Run  Reached   Stage         WNS / TNS        Hold    Overflow  DRC  Area (um2) 
 38c  GDS       final         +0.987 / 0       +0.101            0                `run 38 record`_
 38e  GDS       final         +1.017 / 0       +0.099            0                `run 38 record`_
 38f  GDS       clip status   +1.055 / 0       +0.096            0                `run 38 record`_
+39   GDS       final         +1.068 / 0       +0.097            0                `run 40 record`_
+39   GDS       revision      +1.068 / 0       +0.096            0                `run 40 record`_
+39   GDS       clip status   +1.061 / 0       +0.097            0                `run 40 record`_
+40   sign-off  base          +1.068 / 0       +0.097  0         0    1,615,385   `run 40 record`_
+40   sign-off  revision      +1.068 / 0       +0.096  0         0                `run 40 record`_
+40   sign-off  clip status   +1.062 / 0       +0.094  0         0                `run 40 record`_
 ===  ========  ============  ===============  ======  ========  ===  ==========  ================
 
 Run 13 ran only the function checks, on the RTL of run 09 with a stronger testbench (`run 13 record`_).
@@ -141,6 +147,7 @@ Run 35 ran no layout stage, only the base's function checks and proofs of two co
 Runs 32a to 32f are sub-runs that were judged and set aside; run 32g is the base of release 1.4, and its revision row is the clip-handling revision laid out on it by the change script. Run 33 is the clip-status revision, a metal-only change on a clip-handling revision of an earlier sub-run (run 32c), and run 33b the same change, mapped again, on the clip-handling revision of run 32g.
 Runs 36a to 36l are sub-runs that were judged and set aside; run 36m is the base of release 1.5, with the clip-handling revision laid out on it by the change script and the clip-status revision rewired on that in metal. The router's violations of runs 36a to 36c, 36e and 36f were not read, and those of runs 36d and 36g were found afterwards in their route reports. Run 36a stopped in the routed clock stage.
 Runs 38a to 38e route the tree stage of run 36m again, with the spare flip-flops' outputs closed and then with setup repaired on the extracted routes in four ways (run 38d equals run 38b). Run 38f is the clip-status revision with the mapping's load check, on the clip-handling revision of run 36m; its figures are the sign-off's electrical and slack checks alone.
+Run 39 is a clean-clone ``make signoff`` of release 1.6's flow whose sign-off failed the rebuilt check on the hand-off views of run 36m; its layouts equal those of run 40 (run 40 record).
 Run 25b kept no overflow figure. Runs 26b and 27c were also timed by the sign-off's slack check alone, with the same setup figures and hold of +0.120 ns in both (run 26 and run 27 records).
 
 .. _run 01 record: 01_first_layout.rst
@@ -177,4 +184,5 @@ Run 25b kept no overflow figure. Runs 26b and 27c were also timed by the sign-of
 .. _run 36 record: 36_spare_grid.rst
 .. _run 37 record: 37_signoff_release_1_5.rst
 .. _run 38 record: 38_flop_outputs_and_load_check.rst
+.. _run 40 record: 40_signoff_release_1_6.rst
 .. _run 33 record: 33_clip_status_metal_change.rst
