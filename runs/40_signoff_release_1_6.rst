@@ -121,7 +121,11 @@ flip-flops.
 After the run, ``make handoff-signoff-compare`` in the clone held the
 timing models of each revision to the sign-off's port slacks, 2,346 of
 2,346 items on each, from 19 ps pessimistic (the hold of ``wgt_ready``) to
-3 ps optimistic. @RELEASE@
+3 ps optimistic. ``signoff run --release`` then passed on both revisions in
+the clone::
+
+  SIGNOFF PASS homespun_cal_eco: 32 passed; not applicable: levels, faults
+  SIGNOFF PASS homespun_cal_eco2: 32 passed; not applicable: levels, faults
 
 Not run or open
 ---------------
