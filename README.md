@@ -8,7 +8,7 @@ The picture shows the routed base of layout run 39 (macros and the wiring on Met
 
 ## Release
 
-Release 1.6 is the commit that carries this README. Its figures come from sign-off run 40: `make signoff SIGNOFF_ARGS=--record` on a clean clone of 9e13136 with an empty HOME, into which nothing was pulled during the run. It rebuilt the base from synthesis, laid out the clip-handling revision on it with the change script, built the clip-status revision on that in metal alone, signed off all three, and ran the revisions' equivalence checks and the power report by phase on all three final layouts. Its three final layouts equal those of layout run 39 byte for byte (final DEF), the clean-clone build of 0dface4 from which the committed hand-off views and the picture come. `make signoff` ended with exit status 0 after 151 minutes: every step passed or ended as its open row in `signoff/pending` states.
+Release 1.6 is the commit that carries this README. Its figures come from sign-off run 40: `make signoff SIGNOFF_ARGS=--record` on a clean clone of 9e13136 with an empty HOME, into which nothing was pulled during the run. It rebuilt the base from synthesis, laid out the clip-handling revision on it with the change script, built the clip-status revision on that in metal alone, signed off all three, and ran the revisions' equivalence checks and the power report by phase on all three final layouts. Its three final layouts equal those of layout run 39 byte for byte (final DEF), the clean-clone build of 0dface4 from which the committed hand-off views and the picture come. `make signoff` ended with exit status 0 after 151 minutes: every step passed or ended as its open row in `signoff/pending` states. The commits after 9e13136 change only documents, run records, `runs/signoff.csv` and the spare-power row's text.
 
 The clip-handling and clip-status revisions are signed off: the whole sign-off of each ends SIGNOFF PASS (31 checks each), and each release run (`signoff run --release`) passes. The base ends SIGNOFF OPEN with the mutants check as its only open check, on a pending row that starts with `tool:` (29 checks passing), and it is not signed off.
 
