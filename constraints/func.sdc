@@ -1,5 +1,13 @@
 # clocks
-create_clock -name clk_core -period 8.333 [get_ports clk_core]
+# the speed grade sets CORE_PERIOD in the mode's variables (6.666 ns at 150 MHz)
+if {![info exists ::CORE_PERIOD]} {
+    if {[info exists ::env(CORE_PERIOD)]} {
+        set ::CORE_PERIOD $::env(CORE_PERIOD)
+    } else {
+        set ::CORE_PERIOD 8.333
+    }
+}
+create_clock -name clk_core -period $::CORE_PERIOD [get_ports clk_core]
 create_clock -name clk_reg -period 33.333 [get_ports clk_reg]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]

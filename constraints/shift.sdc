@@ -1,4 +1,11 @@
 # clocks
+if {![info exists ::CORE_PERIOD]} {
+    if {[info exists ::env(CORE_PERIOD)]} {
+        set ::CORE_PERIOD $::env(CORE_PERIOD)
+    } else {
+        set ::CORE_PERIOD 8.333
+    }
+}
 create_clock -name clk_core -period 40.0 [get_ports clk_core]
 create_clock -name clk_reg -period 40.0 [get_ports clk_reg]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
