@@ -226,6 +226,8 @@ foreach macro $macros {
   set clock_arrival [arrival [pin_name [$macro findITerm A_CLK]]]
   puts $out [format "lead %s %d %.3f %.3f %.3f" $name [llength $flops] $mean $clock_arrival \
     [expr {$mean - $clock_arrival}]]
+  puts $out [format "sram_slew %s %.3f" $name \
+    [get_property [get_pins [pin_name [$macro findITerm A_CLK]]] slew_max_rise]]
 
   # hold slack and padding cells of each pin group
   foreach group {address data enable} {

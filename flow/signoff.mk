@@ -1,10 +1,10 @@
 # layout measurements of the routed design that sign-off does not make
 LAYOUT_CHECKS := $(BUILD)/layout_checks
 CLOCK_SCENES := func/slow func/typical func/fast shift/slow shift/typical shift/fast
-SIGNOFF_CHECKS := check-clock check-gds check-floorplan-final scan-sim xcheck sram-pins mutant-proof wrapper-proof final-equivalence
+SIGNOFF_CHECKS := check-clock check-clock-bad check-gds check-floorplan-final scan-sim xcheck sram-pins mutant-proof wrapper-proof final-equivalence
 SIGNOFF_SUMMARY := $(RESULTS)/reports/signoff_checks.rpt
 
-.PHONY: signoff-checks signoff-checks-bad check-clock check-gds check-floorplan-final late-change
+.PHONY: signoff-checks signoff-checks-bad check-clock check-clock-bad check-gds check-floorplan-final late-change
 
 # slack at the estimate write enables, free spare-leaf sinks and the solver's
 # long chain on the routed base, before the clip-handling change is made
@@ -33,7 +33,11 @@ $(LAYOUT_CHECKS)/clock.rpt: $(RESULTS)/6_final.odb flow/clock_report.tcl $(SDC_A
 	mv $@.tmp $@
 
 check-clock: $(LAYOUT_CHECKS)/clock.rpt
-	python3 scripts/check_clock.py $< --sdc $(SDC_ALL)
+	python3 scripts/check_clock.py $< --sdc $(SDC_ALL) --settings $(SETTINGS)
+
+# the same report doctored, one fault a copy: a lead outside the window, an SRAM clock slew over 0.2 ns, ...
+check-clock-bad: $(LAYOUT_CHECKS)/clock.rpt
+	python3 tests/layout/bad_clock_reports.py $< --sdc $(SDC_ALL) --settings $(SETTINGS) --out $(LAYOUT_CHECKS)/bad_clock
 
 check-gds: $(RESULTS)/6_final.gds
 	python3 scripts/check_gds.py $< --def $(RESULTS)/6_final.def --top $(BLOCK)
@@ -63,7 +67,7 @@ signoff-checks: $(RESULTS)/6_final.gds
 
 # each check on doctored inputs has to fail
 signoff-checks-bad: $(LAYOUT_CHECKS)/clock.rpt $(RESULTS)/6_final.gds
-	python3 tests/layout/bad_clock_reports.py $(LAYOUT_CHECKS)/clock.rpt --sdc $(SDC_ALL) --out $(LAYOUT_CHECKS)/bad_clock
+	$(MAKE) --no-print-directory check-clock-bad
 	python3 tests/layout/bad_gds.py $(RESULTS)/6_final.gds --def $(RESULTS)/6_final.def --top $(BLOCK) \
 	  --out $(LAYOUT_CHECKS)/bad_gds
 	$(MAKE) --no-print-directory final-equivalence-bad

@@ -17,6 +17,7 @@ LINES = {
     "insertion": rf"insertion (\S+) (registers|srams) ({NUMBER}) (\S+)",
     "skew": rf"skew (\S+) ({NUMBER}) (\S+) (\S+)",
     "lead": rf"lead (\S+) (\d+) ({NUMBER}) ({NUMBER}) ({NUMBER})",
+    "sram_slew": rf"sram_slew (\S+) ({NUMBER})",
     "hold": rf"hold (\S+) (address|data|enable) (\d+) ({NUMBER}) (\d+) (\d+) (\S+)",
     "fanout": r"fanout (\d+) (\d+) (\S+)",
     "unloaded_cell": r"unloaded_cell (\S+) (\S+)",
@@ -40,7 +41,7 @@ def read_report(path, problems):
             continue
         fields = match.groups()
         if key == "scene":
-            scene = {"insertion": {}, "skew": {}, "sinks": {}, "lead": {}, "hold": {}, "slew_over": [],
+            scene = {"insertion": {}, "skew": {}, "sinks": {}, "lead": {}, "sram_slew": {}, "hold": {}, "slew_over": [],
                      "unloaded_cells": []}
             scenes[fields] = scene
             continue
@@ -57,6 +58,8 @@ def read_report(path, problems):
             scene["skew"][fields[0]] = (float(fields[1]), fields[2], fields[3])
         elif key == "lead":
             scene["lead"][fields[0]] = (int(fields[1]), float(fields[2]), float(fields[3]), float(fields[4]))
+        elif key == "sram_slew":
+            scene["sram_slew"][fields[0]] = float(fields[1])
         elif key == "hold":
             scene["hold"][(fields[0], fields[1])] = (int(fields[2]), float(fields[3]), int(fields[4]),
                                                      int(fields[5]), fields[6])
@@ -80,6 +83,17 @@ def read_report(path, problems):
     return scenes
 
 
+def lead_window(settings):
+    """The SRAM clock lead window of the flow's settings, the one window of every grade."""
+    windows = re.findall(r"^set sram_clock_window \{(\S+) (\S+)\}", open(settings).read(), re.MULTILINE)
+    if len(windows) != 1:
+        raise ValueError(f"{settings} sets sram_clock_window {len(windows)} times")
+    low, high = (float(value) for value in windows[0])
+    if not 0 < low < high:
+        raise ValueError(f"{settings}: sram_clock_window {low} {high} is not a window")
+    return low, high
+
+
 def sdc_clock_transition(sdc_files):
     limits = []
     for path in sdc_files:
@@ -99,6 +113,8 @@ def check_scene(name, scene, args, failures):
     if scene.get("macros") is not None:
         if len(scene["lead"]) != scene["macros"]:
             missing.append(f"lead of {scene['macros']} macros ({len(scene['lead'])} listed)")
+        if len(scene["sram_slew"]) != scene["macros"]:
+            missing.append(f"clock-pin slew of {scene['macros']} macros ({len(scene['sram_slew'])} listed)")
         holds = len(scene["hold"])
         if holds != scene["macros"] * len(GROUPS):
             missing.append(f"hold of {scene['macros']} macros by pin group ({holds} rows)")
@@ -143,6 +159,9 @@ def check_scene(name, scene, args, failures):
         elif not low <= lead <= high:
             failures.append(f"{name}: {macro} clock pin {lead:.3f} ns ahead of its {flops} registers "
                             f"({low} to {high})")
+    for macro, slew in scene["sram_slew"].items():
+        if slew > args.max_sram_slew:
+            failures.append(f"{name}: clock slew {slew:.3f} ns at {macro}/A_CLK (at most {args.max_sram_slew})")
 
 
 def print_figures(scenes):
@@ -182,10 +201,16 @@ def main():
     parser.add_argument("--target-corner", default="slow")
     parser.add_argument("--max-insertion", type=float, default=2.0)
     parser.add_argument("--max-skew", type=float, default=0.3)
-    parser.add_argument("--lead-window", type=float, nargs=2, default=[0.6, 0.8])
+    parser.add_argument("--settings", required=True, help="the flow's settings, whose sram_clock_window is the lead window")
+    parser.add_argument("--max-sram-slew", type=float, default=0.2)
     parser.add_argument("--max-fanout", type=int, default=8)
     args = parser.parse_args()
 
+    try:
+        args.lead_window = lead_window(args.settings)
+    except (OSError, ValueError) as error:
+        print(f"FAIL lead window: {error}")
+        return 1
     problems = []
     try:
         scenes = read_report(args.report, problems)

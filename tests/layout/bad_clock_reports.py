@@ -9,7 +9,7 @@ import sys
 CHECK = os.path.join(os.path.dirname(__file__), "..", "..", "scripts", "check_clock.py")
 
 
-def clean(lines):
+def clean(lines, window):
     """The report with every slow-corner figure moved inside its target and no
     tree cell without load."""
     result = []
@@ -27,7 +27,9 @@ def clean(lines):
         elif slow and fields[0] == "skew":
             fields[2] = f"{min(float(fields[2]), 0.25):.3f}"
         elif slow and fields[0] == "lead":
-            fields[5] = "0.700"
+            fields[5] = f"{sum(window) / 2:.3f}"
+        elif slow and fields[0] == "sram_slew":
+            fields[2] = f"{min(float(fields[2]), 0.15):.3f}"
         result.append(" ".join(fields))
     return result
 
@@ -71,7 +73,9 @@ def doctored(lines):
         "insertion": (replace(lines, r"insertion clk_core registers", field(3, "2.150")),
                       "clk_core insertion 2.150 ns"),
         "skew": (replace(lines, r"skew clk_reg", field(2, "0.420")), "clk_reg register skew 0.420 ns"),
-        "lead": (replace(lines, r"lead ", field(5, "0.550")), "ahead of its"),
+        "lead": (replace(lines, r"lead ", field(5, "0.700")), "ahead of its"),
+        "lead late": (replace(lines, r"lead ", field(5, "1.200")), "ahead of its"),
+        "sram slew": (replace(lines, r"sram_slew ", field(2, "0.250")), "clock slew 0.250 ns at"),
         "fanout": (replace(lines, r"fanout ", field(2, "9"), "shift fast"), "has 9 loads"),
         "slew": (replace(lines, r"slew ", lambda line: [line, "slew_over u_sram/A_CLK 0.701 0.595"], "func typical"),
                  "clock slew 0.701 ns at u_sram/A_CLK"),
@@ -90,10 +94,11 @@ def doctored(lines):
     }
 
 
-def run(path, lines, sdc):
+def run(path, lines, sdc, settings):
     with open(path, "w") as out:
         out.write("\n".join(lines) + "\n")
-    result = subprocess.run([sys.executable, CHECK, path, "--sdc", *sdc], capture_output=True, text=True)
+    result = subprocess.run([sys.executable, CHECK, path, "--sdc", *sdc, "--settings", settings],
+                            capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
 
@@ -101,22 +106,25 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("report", help="clock report of the routed design")
     parser.add_argument("--sdc", nargs="+", required=True)
+    parser.add_argument("--settings", required=True, help="the flow's settings, which hold the lead window")
     parser.add_argument("--out", required=True, help="folder for the doctored copies")
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
-    lines = clean(open(args.report).read().splitlines())
+    sys.path.insert(0, os.path.dirname(CHECK))
+    from check_clock import lead_window
+    lines = clean(open(args.report).read().splitlines(), lead_window(args.settings))
     failed = 0
 
     # the cleaned copy must pass, so that each fault below is the only one
-    status, output = run(os.path.join(args.out, "clean.rpt"), lines, args.sdc)
+    status, output = run(os.path.join(args.out, "clean.rpt"), lines, args.sdc, args.settings)
     if status != 0:
         print(f"FAIL the cleaned report does not pass:\n{output}")
         return 1
     print("pass  the cleaned report passes")
 
     for name, (bad, expected) in doctored(lines).items():
-        status, output = run(os.path.join(args.out, f"{name}.rpt"), bad, args.sdc)
+        status, output = run(os.path.join(args.out, f"{name}.rpt"), bad, args.sdc, args.settings)
         message = next((line for line in output.splitlines() if expected in line), None)
         if status == 1 and message:
             print(f"pass  {name}: {message}")
