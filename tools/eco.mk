@@ -113,7 +113,7 @@ $(ECO_CHECKS)/clock.rpt: $(ECO_RESULTS)/6_final.odb flow/clock_report.tcl $(SDC_
 	mv $@.tmp $@
 
 eco-check-clock: $(ECO_CHECKS)/clock.rpt
-	python3 scripts/check_clock.py $< --sdc $(SDC_ALL)
+	python3 scripts/check_clock.py $< --sdc $(SDC_ALL) --settings $(SETTINGS)
 
 eco-check-clock-tree:
 	python3 scripts/check_clock_change.py --base $(RESULTS)/6_final.def --revised $(ECO_RESULTS)/6_final.def \

@@ -151,7 +151,7 @@ $(METAL_CHECKS)/clock.rpt: $(METAL_RESULTS)/6_final.odb flow/clock_report.tcl $(
 	mv $@.tmp $@
 
 eco2-check-clock: $(METAL_CHECKS)/clock.rpt
-	python3 scripts/check_clock.py $< --sdc $(SDC_ALL)
+	python3 scripts/check_clock.py $< --sdc $(SDC_ALL) --settings $(SETTINGS)
 
 # the spare flip-flops are sinks of the start already, so the change adds none
 eco2-check-clock-tree:

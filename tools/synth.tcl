@@ -3,6 +3,7 @@ set out $env(SYNTH_OUT)
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
 file mkdir $out
 source $env(FLOW_DIR)/$top/settings.tcl
+set ::CORE_PERIOD $flow_core_period
 
 set_thread_count $env(SYNTH_THREADS)
 
