@@ -152,6 +152,9 @@ proc remove_lead_cell {macro cell} {
 # have room for one more load each, serve every macro that needs a long lead.
 # Without this the reference banks 5 to 7 and the nominal-weight memory of
 # run 36f found only late nets and stayed 0.1 to 0.2 ns under the window.
+# A strong cell far from its macro gets a repeater at the pin, because in
+# run 42a a buf_16 at the south edge drove 850 um to the estimate memory and
+# its clock pin saw a slew of 0.74 ns, which made the read 0.5 ns slower.
 proc tap_net {macro net driver_cell trim_cell offset} {
   set dbu [[ord::get_db_block] getDefUnits]
   set clock_pin [$macro findITerm A_CLK]
@@ -159,7 +162,12 @@ proc tap_net {macro net driver_cell trim_cell offset} {
   $clock_pin connect $net
   lassign [[[driver_of $net] getInst] getLocation] x y
   lassign [$clock_pin getAvgXY] found pin_x pin_y
-  if {[string match lead_tap_* [[[driver_of $net] getInst] getName]]} {
+  set shared [string match lead_tap_* [[[driver_of $net] getInst] getName]]
+  set reach [expr {(abs($pin_x - $x) + abs($pin_y - $y)) / double($dbu) - ($shared ? 0 : $offset)}]
+  if {$trim_cell eq "" && $reach > $::clock_lead_repeat_length} {
+    set trim_cell $::clock_lead_repeater
+  }
+  if {$shared} {
     if {$trim_cell eq ""} {
       return {}
     }

@@ -441,9 +441,16 @@ set extracted_hold_options {}
 if {[info exists env(FLOW_TOOL_OPTIONS)]} {
   source $env(FLOW_TOOL_OPTIONS)
 }
-repair_timing -setup -setup_margin $extracted_setup_margin {*}$extracted_setup_options
-if {[reroute_changed $before $out "setup repair"]} {
-  set stage 5_1_clock
+set extracted_setup [worst_slack -max -corner slow]
+puts $out [format "extracted setup before repair: %.3f ns (margin %.3f ns)" $extracted_setup $extracted_setup_margin]
+if {$extracted_setup < $extracted_setup_margin} {
+  repair_timing -setup -setup_margin $extracted_setup_margin {*}$extracted_setup_options
+  if {[reroute_changed $before $out "setup repair"]} {
+    set stage 5_1_clock
+  }
+} else {
+  puts $out "setup repair: not needed"
+  reroute_changed $before $out "setup repair"
 }
 
 # Hold is repaired again on the extracted routes. The route stage repairs it

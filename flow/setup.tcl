@@ -17,6 +17,7 @@ set cell_views $env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set wire_scale {slow 1.12 typical 1.0 fast 0.88}
 
 source $env(FLOW_DIR)/$block/settings.tcl
+set ::CORE_PERIOD $flow_core_period
 
 # technology and cells
 read_lef $cells/lef/sg13g2_tech.lef

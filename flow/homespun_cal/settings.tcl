@@ -1,5 +1,8 @@
 # synthesis
 set synth_params {LANES=3}
+# The netlist and the layout are built for the 150 MHz grade, and the same
+# layout is signed off at 120 MHz too.
+set flow_core_period 6.666
 set synth_units {cal_capture cal_correlator cal_estimate cal_solver cal_renorm cal_sequencer cal_regs cal_reg_bridge}
 set macro_masters {
   RM_IHPSG13_1P_512x32_c2_bm_bist
@@ -119,13 +122,19 @@ set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_root_buffer sg13g2_buf_8
 set clock_max_fanout 8
 # SRAM clock pins lead the registers at their pins, which gains read setup and
-# the macros' large input hold at the cost of input setup. The aim is 0.05 ns
-# under the middle of the window, because leads read on placement estimates
-# came out about that much shorter than on the extracted layout.
-set sram_clock_lead 0.65
-set sram_clock_window {0.6 0.8}
+# the macros' large input hold at the cost of input setup. At 6.666 ns the
+# estimate memory's read-data register needs 6.81 + 0.33 + 0.25 - 6.666 = 0.72 ns
+# of lead, and the window of both grades is 0.95 to 1.15 ns. The aim is 0.05 ns
+# under its middle, because leads read on placement estimates came out about
+# that much shorter than on the extracted layout.
+set sram_clock_lead 1.00
+set sram_clock_window {0.95 1.15}
 set clock_lead_driver sg13g2_buf_8
 set clock_lead_offset 40
+# a strong cell farther than this from its macro's clock pin gets a repeater
+# there, which keeps the pin's slew within 0.2 ns at slow
+set clock_lead_repeat_length 300
+set clock_lead_repeater sg13g2_buf_8
 # The slowest delay cell is among the trim cells, because a lead of reference
 # bank 5 stayed 0.11 ns over the window on the next slowest in run 36k.
 # Its slew at a macro pin stayed within the limit in run 36l.
@@ -134,11 +143,13 @@ set hold_margin 0.1
 # Hold padding keeps at least this much setup slack on the paths that it
 # delays. With none, the repair on the global routes turned the input buffer
 # of wgt_ready into a delay cell, which took 0.54 ns from the renormalizer's
-# worst path at the slow corner (run 25).
-set hold_setup_guard 0.85
-# setup on the extracted routes, 0.1 ns over the target of +1.0 ns, for the
-# difference between the flow's extraction and the sign-off's
-set extracted_setup_margin 1.1
+# worst path at the slow corner (run 25). At 6.666 ns the guard is the setup
+# target of +0.1 ns plus the same again for the extraction still to come.
+set hold_setup_guard 0.2
+# setup on the extracted routes, 0.1 ns over the 150 MHz target of +0.1 ns for
+# the difference between the flow's extraction and the sign-off's; the repair
+# runs only where the extracted routes miss it
+set extracted_setup_margin 0.2
 # leaves with room for the clip flags beside the capture writer and the
 # estimate write enable, recorded for the change script
 set spare_leaf_sites {capture u_capture.* estimate u_estimate.u_mem.write_q*}
@@ -149,7 +160,7 @@ set spare_leaf_radius 50
 # parasitics made the clock delays of run 08 1.09 to 1.21 times (1.15 on
 # average) as long as the extraction did at the 15 macros. The aim is the
 # middle of the window scaled by 1.15, and a lead within 0.06 ns of it stays.
-set sram_clock_trim_aim 0.80
+set sram_clock_trim_aim 1.21
 set sram_clock_trim_tolerance 0.06
 set route_iterations 64
 set antenna_margin 30
