@@ -11,7 +11,7 @@ SDC_ALL := $(SDC_FUNC) $(SDC_SHIFT) $(wildcard constraints/common.sdc)
 SETTINGS := flow/$(BLOCK)/settings.tcl
 LAYOUT_SETUP := flow/setup.tcl flow/parasitics.tcl $(SETTINGS) tools/tools.mk
 
-.PHONY: release-checks power-base power-eco power-eco2 wrapper-proof wrapper-proof-bad gating-reference model-test signoff-function sram-pins sram-pins-bad pin-table all synth floorplan place global-route cts route routed-clock finish gds signoff signoff-early picture ci ci-layout ci-flow equivalence check-floorplan check-floorplan-bad spare-report spare-report-routed spare-report-bad clean FORCE
+.PHONY: signoff-run signoff-run-150 speed-grade signoff-function-150 signoff-early-150 release-checks power-base power-eco power-eco2 wrapper-proof wrapper-proof-bad gating-reference model-test signoff-function sram-pins sram-pins-bad pin-table all synth floorplan place global-route cts route routed-clock finish gds signoff signoff-early picture ci ci-layout ci-flow equivalence check-floorplan check-floorplan-bad spare-report spare-report-routed spare-report-bad clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -80,15 +80,25 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb flow/gds.py
 # (SIGNOFF_ARGS=--record renews runs/signoff.csv)
 SIGNOFF_ARGS ?=
 
+# Each revision is signed off at 120 MHz and at 150 MHz side by side, the two
+# runs sharing the cores.
+SIGNOFF_JOBS := 7
+
 signoff: $(RESULTS)/6_final.gds handoff
 	status=0; \
 	$(MAKE) signoff-checks || status=1; \
 	$(MAKE) spare-report-routed || status=1; \
-	signoff run signoff/$(BLOCK).toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -j 2 --output-sync=target signoff-run signoff-run-150 || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) eco2-signoff || status=1; \
 	$(MAKE) release-checks || status=1; \
 	exit $$status
+
+signoff-run:
+	signoff run signoff/$(BLOCK).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+signoff-run-150:
+	signoff run signoff/$(BLOCK)_150.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # The revisions' final netlists against their patched RTL, and the power of
 # the workload by phase on all three final layouts, each from the base
@@ -109,6 +119,17 @@ power-eco2:
 
 signoff-early: $(RESULTS)/3_2_detail_place.odb
 	signoff run signoff/$(BLOCK).toml --early $(RESULTS)/3_2_detail_place.def
+
+# the 150 MHz grade: its configurations against their 120 MHz sources, the
+# testbench at 6.666 ns and the placed base's constraints and taps
+speed-grade:
+	python3 scripts/speed_grade.py --check
+
+signoff-function-150:
+	signoff run signoff/$(BLOCK)_150.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/function_150
+
+signoff-early-150: $(RESULTS)/3_2_detail_place.odb
+	signoff run signoff/$(BLOCK)_150.toml --early $(RESULTS)/3_2_detail_place.def --out $(BUILD)/signoff/early_150
 
 # picture of the placed design
 doc/layout_placed.png: $(RESULTS)/3_2_detail_place.odb flow/picture.tcl
@@ -170,7 +191,7 @@ clean:
 FORCE:
 
 # continuous integration: every step runs, and the last line tallies them
-CI_STEPS := model-test unit signoff-function+eco-function+eco2-function+gating-proof-bad wrapper-proof wrapper-proof-bad ci-flow spare-report spare-report-bad equivalence signoff-early xcheck xcheck-bad \
+CI_STEPS := model-test+speed-grade unit signoff-function+signoff-function-150+eco-function+eco2-function+gating-proof-bad wrapper-proof wrapper-proof-bad ci-flow spare-report spare-report-bad equivalence signoff-early+signoff-early-150 xcheck xcheck-bad \
   scan-sim scan-sim-bad sram-pins sram-pins-bad sram-hold-bad
 ci:
 	CI_STEPS="$(CI_STEPS)" scripts/ci.sh
