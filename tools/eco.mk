@@ -162,5 +162,12 @@ eco-signoff: eco-layout
 	status=0; \
 	$(MAKE) handoff REVISION=homespun_cal_eco || status=1; \
 	$(MAKE) eco-signoff-checks || status=1; \
-	signoff run $(ECO_CONFIG) --out $(BUILD)/so_eco -j $(ECO_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -j 2 --output-sync=target eco-signoff-run eco-signoff-run-150 || status=1; \
 	exit $$status
+
+.PHONY: eco-signoff-run eco-signoff-run-150
+eco-signoff-run:
+	signoff run $(ECO_CONFIG) --out $(BUILD)/so_eco -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+eco-signoff-run-150:
+	signoff run $(ECO_CONFIG:.toml=_150.toml) --out $(BUILD)/so_eco_150 -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)

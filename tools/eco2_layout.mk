@@ -213,6 +213,13 @@ eco2-signoff: eco2-layout
 	status=0; \
 	$(MAKE) handoff REVISION=$(BLOCK)_eco2 || status=1; \
 	$(MAKE) eco2-signoff-checks || status=1; \
-	signoff run $(METAL_CONFIG) --out $(BUILD)/so_eco2 -j $(METAL_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -j 2 --output-sync=target eco2-signoff-run eco2-signoff-run-150 || status=1; \
 	$(MAKE) eco2-map-routed || status=1; \
 	exit $$status
+
+.PHONY: eco2-signoff-run eco2-signoff-run-150
+eco2-signoff-run:
+	signoff run $(METAL_CONFIG) --out $(BUILD)/so_eco2 -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+eco2-signoff-run-150:
+	signoff run $(METAL_CONFIG:.toml=_150.toml) --out $(BUILD)/so_eco2_150 -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)

@@ -13,6 +13,7 @@ HANDOFF_NOTE := Generated from the routed layout by make handoff REVISION=$(REVI
 HANDOFF_SPEFS := $(foreach rc,rcmax rcnom rcmin,$(HANDOFF)/$(BLOCK).$(rc).spef)
 HANDOFF_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(BLOCK)_$(corner).lib)
 HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(BLOCK).$(mode).sdc)
+HANDOFF_SDCS += $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(BLOCK)_150.$(mode).sdc)
 HANDOFF_VIEWS := $(HANDOFF)/$(BLOCK).gds $(HANDOFF)/$(BLOCK).lef $(HANDOFF)/$(BLOCK).v $(HANDOFF_SPEFS) \
   $(HANDOFF_SDCS) $(HANDOFF_LIBERTY)
 
@@ -82,6 +83,12 @@ $(HANDOFF_WORK)/references.%.txt: $(HANDOFF_DB) $(HANDOFF_SPEFS) constraints/%.s
 
 $(HANDOFF)/$(BLOCK).%.sdc: $(HANDOFF_WORK)/references.%.txt scripts/standalone_sdc.tcl
 	tclsh scripts/standalone_sdc.tcl constraints/$*.sdc $< $@ -note "$(HANDOFF_NOTE)" \
+	  -note "Port budgets count from the clock arrival at the reference pin, the register nearest the mean arrival at every corner."
+
+# the 150 MHz grade, the same constraints with the core clock at 6.666 ns
+$(HANDOFF)/$(BLOCK)_150.%.sdc: $(HANDOFF_WORK)/references.%.txt scripts/standalone_sdc.tcl
+	CORE_PERIOD=6.666 tclsh scripts/standalone_sdc.tcl constraints/$*.sdc $< $@ -note "$(HANDOFF_NOTE)" \
+	  -note "The 150 MHz grade: clk_core at 6.666 ns." \
 	  -note "Port budgets count from the clock arrival at the reference pin, the register nearest the mean arrival at every corner."
 
 # the model's SDC has no driving cell, which would count into every arc
