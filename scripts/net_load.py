@@ -1,6 +1,7 @@
 """Load and slew estimates of nets that a metal-only change creates or extends, from the
 cell Liberty and the wire figures of the routed start."""
 import bisect
+import copy
 import math
 import re
 import sys
@@ -241,23 +242,182 @@ def detours(components, nets, lengths, cells, shortest=20.0):
     """Routed length over the pins' bounding box, by pin count, on nets of library cells alone,
     whose origins stand close enough to their pins."""
     sums = {}
+    for box, count, routed, points in routed_boxes(components, nets, lengths, cells, shortest):
+        bucket = pin_bucket(count)
+        total, boxes = sums.get(bucket, (0.0, 0.0))
+        sums[bucket] = (total + routed, boxes + span(box))
+    return {bucket: routed / boxes for bucket, (routed, boxes) in sums.items()}
+
+
+def routed_boxes(components, nets, lengths, cells, shortest=20.0):
+    """Pin box in um, pin count and routed length of every routed net of library cells alone."""
     for net, members in nets.items():
         points = [components[inst][1:] for inst, pin in members
                   if inst != "PIN" and inst in components and components[inst][0] in cells]
         if len(points) < 2 or len(points) != len(members) or net not in lengths:
             continue
-        box = (max(p[0] for p in points) - min(p[0] for p in points)
-               + max(p[1] for p in points) - min(p[1] for p in points)) / 1000.0
-        if box < shortest:
+        box = bounds([(x / 1000.0, y / 1000.0) for x, y in points])
+        if span(box) < shortest:
             continue
-        bucket = pin_bucket(len(points))
-        routed, boxes = sums.get(bucket, (0.0, 0.0))
-        sums[bucket] = (routed + lengths[net], boxes + box)
-    return {bucket: routed / boxes for bucket, (routed, boxes) in sums.items()}
+        yield box, len(points), lengths[net], points
+
+
+def bounds(points):
+    return (min(p[0] for p in points), min(p[1] for p in points), max(p[0] for p in points), max(p[1] for p in points))
+
+
+def span(box):
+    return box[2] - box[0] + box[3] - box[1]
 
 
 def pin_bucket(count):
     return min(count, 2) if count <= 2 else 3 if count == 3 else 5 if count <= 5 else 9 if count <= 9 else 10
+
+
+def macro_outlines(def_path, lef_paths):
+    """Placed outline in um of every block of the LEFs that the DEF places."""
+    sizes = {}
+    for path in lef_paths:
+        for master, body in re.findall(r"^MACRO (\S+)(.*?)^END \1", open(path).read(), re.S | re.M):
+            found = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
+            if found and re.search(r"CLASS BLOCK", body):
+                sizes[master] = (float(found.group(1)), float(found.group(2)))
+    if not sizes:
+        sys.exit(f"FAIL  no block with a SIZE in {', '.join(lef_paths) or 'no LEF'}")
+    text = open(def_path).read()
+    block = text[text.index("\nCOMPONENTS"):text.index("\nEND COMPONENTS")]
+    outlines = []
+    for name, master, x, y, orient in re.findall(
+            r"^\s*- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", block, re.M):
+        if master not in sizes:
+            continue
+        width, height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        outlines.append((name.replace("\\", ""), int(x) / 1000.0, int(y) / 1000.0, int(x) / 1000.0 + width,
+                         int(y) / 1000.0 + height))
+    if not outlines:
+        sys.exit(f"FAIL  {def_path}: places no block of the macro LEFs")
+    return outlines
+
+
+class WireModel:
+    """Length of a new wire from its pins, as the start's own routes ran.
+
+    A box that spans a whole row of macros runs far longer than its pin
+    count says, and longest where it crosses by a narrow channel between two macros
+    that the start's own nets fill, so such a box takes the figure of its channel
+    where that exceeds the figure by pin count. A changed net is routed last, round
+    every wire of the start held in place, so a channel's figure is the detour that
+    three in four of the start's nets through it kept within, not their mean."""
+
+    def __init__(self, components, nets, lengths, cells, outlines, fewest=10):
+        self.by_pins = detours(components, nets, lengths, cells)
+        if 2 not in self.by_pins:
+            sys.exit("FAIL  no routed two-pin net to measure the detour on")
+
+        # Macros that share their vertical extent form a row. Columns are left out: on the start a
+        # box across one ran within 1.06 to 1.33 times over by column, and a wide box that crosses
+        # several runs along the street between two rows, which its pin count covers.
+        self.bands = {}
+        for name, left, bottom, right, top in outlines:
+            self.bands.setdefault(("row", round(bottom, 2), round(top, 2)), []).append((left, bottom, right, top))
+
+        # channels of a band: the gaps between its macros and the ways round either end
+        self.channels = {}
+        for key, members in self.bands.items():
+            along = sorted((l, r) if key[0] == "row" else (b, t) for l, b, r, t in members)
+            ends = [-math.inf] + [value for pair in along for value in pair] + [math.inf]
+            self.channels[key] = [(ends[index], ends[index + 1]) for index in range(0, len(ends), 2)
+                                  if ends[index] < ends[index + 1]]
+
+        detour = {}
+        for box, count, routed, points in routed_boxes(components, nets, lengths, cells):
+            crossed = self.crossed(box)
+            for key in crossed + [key[:3] for key in crossed] + (["any"] if crossed else []):
+                detour.setdefault(key, []).append(routed / span(box))
+        if len(detour.get("any", [])) < fewest:
+            sys.exit(f"FAIL  only {len(detour.get('any', []))} routed nets of the start cross a row or column of macros")
+        self.crossing = (upper_quartile(detour["any"]), len(detour["any"]))
+
+        # a channel that too few routed nets cross takes its band's figure, and a band with
+        # too few the figure of every crossing net
+        self.by_band = {}
+        self.by_channel = {}
+        for key in self.bands:
+            found = detour.get(key, [])
+            self.by_band[key] = (upper_quartile(found) if len(found) >= fewest else self.crossing[0], len(found))
+            for channel in self.channels[key]:
+                found = detour.get(key + channel, [])
+                self.by_channel[key + channel] = (upper_quartile(found) if len(found) >= fewest else self.by_band[key][0],
+                                                  len(found))
+
+    def by_pins_alone(self):
+        plain = copy.copy(self)
+        plain.bands = {}
+        return plain
+
+    def crossed(self, box):
+        """The band and channel of every band that the box spans, the channel nearest its middle."""
+        left, bottom, right, top = box
+        found = []
+        for (axis, low, high), members in self.bands.items():
+            if axis == "row":
+                across = bottom <= low and high <= top and any(min(right, r) > max(left, l) for l, b, r, t in members)
+                middle = (left + right) / 2
+            else:
+                across = left <= low and high <= right and any(min(top, t) > max(bottom, b) for l, b, r, t in members)
+                middle = (bottom + top) / 2
+            if across:
+                channel = min(self.channels[(axis, low, high)], key=lambda gap: max(gap[0] - middle, middle - gap[1], 0.0))
+                found.append((axis, low, high) + channel)
+        return found
+
+    def ratio(self, points):
+        by_pins = self.by_pins.get(pin_bucket(len(points)), max(self.by_pins.values()))
+        return max([by_pins] + [self.by_channel[key][0] for key in self.crossed(bounds(points))])
+
+    def new_net(self, points):
+        return span(bounds(points)) * self.ratio(points)
+
+    def extension(self, routed, anchors, added):
+        """An extended net's routed wire, and each new pin's way to the nearest pin already on it."""
+        wire = routed + sum(min(distance(point, anchor) * self.ratio([point, anchor]) for anchor in anchors)
+                            for point in added)
+        # The router takes up the whole of an extended net, and through a full channel its
+        # old route is no guide (_0198_ went from 727 to 1,261 um in run 40).
+        if self.crossed(bounds(anchors + added)):
+            wire = max(wire, self.new_net(anchors + added))
+        return wire
+
+    def describe(self):
+        def edge(value):
+            return "end" if math.isinf(value) else f"{value:.1f}"
+
+        pins = ", ".join(f"{count}{'+' if count == 10 else ''} pins {value:.2f}" for count, value in sorted(self.by_pins.items()))
+        bands = []
+        for key, (value, count) in sorted(self.by_band.items()):
+            channels = ", ".join(f"{edge(low)}-{edge(high)} {self.by_channel[key + (low, high)][0]:.2f} "
+                                 f"({self.by_channel[key + (low, high)][1]})" for low, high in self.channels[key])
+            bands.append(f"{key[0]} {key[1]:.1f}-{key[2]:.1f} um {value:.2f} ({count} nets; by channel {channels})")
+        return (f"detour over the pins' box {pins}; where the box crosses a row of macros, "
+                f"{'; '.join(bands)}; every crossing net {self.crossing[0]:.2f} ({self.crossing[1]} nets)")
+
+
+def upper_quartile(values):
+    ordered = sorted(values)
+    return ordered[int(len(ordered) * 0.75)]
+
+
+def distance(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+def judge(liberty, master, out_pin, input_slew, pins_ff, wire, wire_c, wire_r):
+    """Load in fF and slew in ns at the far end of a wire of the given length."""
+    wire_ff = wire * wire_c
+    at_driver = liberty.slew(master, out_pin, input_slew, pins_ff + wire_ff)
+    return pins_ff + wire_ff, math.hypot(at_driver, wire_slew(wire * wire_r, wire_ff, pins_ff))
 
 
 def wire_slew(resistance_ohm, wire_ff, pins_ff):

@@ -3,7 +3,7 @@
 routed DEF, and writes the edits that the layout change applies."""
 import argparse
 import fnmatch
-import math
+import glob
 import os
 import re
 import sys
@@ -179,6 +179,20 @@ def read_data_cells(cells, change_nets, ports, inputs, outputs):
     return sorted(found)
 
 
+def macro_lefs(given):
+    if not given:
+        if "PDK_ROOT" not in os.environ:
+            sys.exit("FAIL  no --macro-lef and no PDK_ROOT for the kit's SRAM LEFs")
+        given = [os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")]
+    paths = []
+    for path in given:
+        paths += sorted(glob.glob(os.path.join(path, "*.lef"))) if os.path.isdir(path) else [path]
+    missing = [path for path in paths if not os.path.isfile(path)]
+    if missing or not paths:
+        sys.exit(f"FAIL  no macro LEF {', '.join(missing or given)}")
+    return paths
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -206,6 +220,9 @@ def main():
     # length or more, and only a net that fits with that much to spare is left unbuffered.
     parser.add_argument("--margin", type=float, default=0.65,
                         help="fraction of the slew and capacitance limits that an estimated net leaves free")
+    parser.add_argument("--macro-lef", action="append", default=[],
+                        help="LEF file or folder of the macros, whose rows set the detour of a box that "
+                        "crosses them (default: the kit's SRAMs)")
     parser.add_argument("--no-load-repair", action="store_true",
                         help="repeat by length alone and fail on every net over its load limits")
     args = parser.parse_args()
@@ -645,12 +662,9 @@ def main():
         sys.exit(f"FAIL  no {spef}: the load check takes its wire figures from the start's extraction")
     lengths = net_load.routed_lengths(args.def_file)
     wire_c, wire_r, wire_count, wire_um = net_load.spef_wire(spef, lengths, 100.0)
-    detour = net_load.detours(components, nets, lengths, liberty.cells)
-    if 2 not in detour:
-        sys.exit(f"FAIL  {args.def_file}: no routed two-pin net to measure the detour on")
-
-    def distance(a, b):
-        return abs(a[0] - b[0]) + abs(a[1] - b[1])
+    wires = net_load.WireModel(components, nets, lengths, liberty.cells,
+                               net_load.macro_outlines(args.def_file, macro_lefs(args.macro_lef)))
+    distance = net_load.distance
 
     def layout_name(net):
         if net in port_net:
@@ -692,26 +706,24 @@ def main():
         # new wire: a bounding box for a new net, and for an extended one each new pin's way
         # to the nearest pin already on it, on top of the routed wire
         if extended:
-            anchors = [source] + [point for _, _, point in kept]
-            wire = lengths.get(extended, 0.0) + detour[2] * sum(min(distance(point, anchor) for anchor in anchors)
-                                                                for _, _, point in added)
+            wire = wires.extension(lengths.get(extended, 0.0), [source] + [point for _, _, point in kept],
+                                   [point for _, _, point in added])
         else:
-            points = [source] + [point for _, _, point in added]
-            box = max(p[0] for p in points) - min(p[0] for p in points) + max(p[1] for p in points) - min(p[1] for p in points)
-            wire = box * detour.get(net_load.pin_bucket(len(points)), max(detour.values()))
+            wire = wires.new_net([source] + [point for _, _, point in added])
+
         def judge(loads, wire):
             pins_ff = sum(liberty.pin_cap(cell, pin) for cell, pin, _ in loads)
-            wire_ff = wire * wire_c
-            at_driver = liberty.slew(master, out_pin, args.input_slew, pins_ff + wire_ff)
-            return pins_ff + wire_ff, math.hypot(at_driver, net_load.wire_slew(wire * wire_r, wire_ff, pins_ff))
+            return net_load.judge(liberty, master, out_pin, args.input_slew, pins_ff, wire, wire_c, wire_r)
 
         load, slew = judge(added + kept, wire)
-        # an extended net is judged on the room that the start leaves it, since its own
-        # routed part is no estimate
+        # an extended net is judged on the room that the start leaves it, its own pins
+        # estimated as the extension is
         start_load = start_slew = 0.0
         if extended:
-            start_load, start_slew = judge([(components[inst][0], pin, None) for inst, pin in nets[extended]
-                                            if inst != "PIN" and pin not in OUTPUTS], lengths.get(extended, 0.0))
+            before = [(components[inst][0], pin, location(inst)) for inst, pin in nets[extended]
+                      if inst != "PIN" and pin not in OUTPUTS]
+            start_load, start_slew = judge(before, wires.extension(lengths.get(extended, 0.0),
+                                                                   [source] + [point for _, _, point in before], []))
         limit = min([liberty.slew_limit(master, out_pin)] + [liberty.slew_limit(cell, pin) for cell, pin, _ in added + kept])
         cap_limit = liberty.max_capacitance(master, out_pin)
         fanout = len(added) + len(kept)
@@ -797,9 +809,7 @@ def main():
     def write_load_table(out):
         out.write(f"\nload check at the slow corner: wire {wire_c:.4f} fF/um and {wire_r:.3f} ohm/um from "
                   f"{os.path.basename(spef)} over {wire_count} nets of at least 100 um ({wire_um / 1000:.1f} mm routed); "
-                  f"detour over the pins' box " + ", ".join(f"{count}{'+' if count == 10 else ''} pins {value:.2f}"
-                                                          for count, value in sorted(detour.items())) +
-                  f"; input slew {args.input_slew:.2f} ns; margin {args.margin:.2f} of each limit"
+                  f"{wires.describe()}; input slew {args.input_slew:.2f} ns; margin {args.margin:.2f} of each limit"
                   f"{'; load repair off' if args.no_load_repair else ''}\n")
         out.write(f"{'net':<44} {'driver':<52} {'loads':>5} {'wire_um':>8} {'load_fF':>8} {'slew_ns':>7} "
                   f"{'start_ns':>8} {'limit_ns':>8} {'cap_fF':>7}  {'verdict':<8} repeaters\n")
