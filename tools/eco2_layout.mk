@@ -22,7 +22,7 @@ METAL_LAYPNR_RUN = FLOW_DIR=$(abspath flow) FLOW_BLOCK=$(BLOCK) FLOW_RESULTS=$(a
 
 .PHONY: eco2-synth eco2-change eco2-layout eco2-equivalence eco2-check-clock eco2-check-clock-tree eco2-check-gds \
   eco2-check-floorplan eco2-scan-sim eco2-xcheck eco2-sram-pins eco2-check-frozen eco2-check-cluster \
-  eco2-signoff-checks eco2-checks-bad eco2-signoff eco2-map-bad eco2-map-routed
+  eco2-signoff-checks eco2-checks-bad eco2-signoff eco2-map-bad eco2-map-routed eco2-map-again
 
 # The patched copy comes from eco2-rtl. Where the revision's own make file is
 # missing, the two patches are applied here in the same way.
@@ -62,6 +62,7 @@ eco2-change: $(METAL_CHANGE)
 # own, in which every other net is held as special wires, and their wires are
 # spliced into the revision's DEF, which the last session reads, checks and times.
 METAL_KIT_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef
+METAL_MACRO_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 eco2-layout: eco2-synth
 	@for file in 6_final.odb 6_final.def 6_final_slow.spef reports/scan_chains.rpt; do test -f $(METAL_START)/$$file || \
 	  { echo "FAIL  eco2-layout: no $(METAL_START)/$$file of the routed clip-handling revision"; exit 1; }; done
@@ -73,7 +74,7 @@ eco2-layout: eco2-synth
 	  --cells $(METAL_KIT_LEF)/sg13g2_stdcell.lef --out $(METAL_REPORTS)/spares_under_clock.rpt
 	python3 scripts/spare_map.py --def $(METAL_START)/6_final.def --change $(METAL_RESULTS)/change.v --taps $(METAL_TAPS) \
 	  --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	  --blocked $(METAL_REPORTS)/spares_under_clock.rpt --spef $(METAL_START)/6_final_slow.spef \
+	  --blocked $(METAL_REPORTS)/spares_under_clock.rpt --spef $(METAL_START)/6_final_slow.spef --macro-lef $(METAL_MACRO_LEF) \
 	  --edits $(METAL_RESULTS)/spare_edits.txt --report $(METAL_REPORTS)/spare_map.rpt
 	$(METAL_LAYPNR_RUN) flow/$(BLOCK)/eco_metal.tcl > $(METAL_LOGS)/6_eco2_edit.log 2>&1 \
 	  || { tail -20 $(METAL_LOGS)/6_eco2_edit.log; exit 1; }
@@ -109,7 +110,8 @@ eco2-map-bad:
 	  --cells $(METAL_KIT_LEF)/sg13g2_stdcell.lef --out $(METAL_MAP_BAD)/spares_under_clock.rpt
 	python3 scripts/spare_map.py --def $(METAL_START)/6_final.def --change $(METAL_MAP_BAD)/change.v --taps $(METAL_TAPS) \
 	  --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	  --blocked $(METAL_MAP_BAD)/spares_under_clock.rpt --spef $(METAL_START)/6_final_slow.spef --no-load-repair \
+	  --blocked $(METAL_MAP_BAD)/spares_under_clock.rpt --spef $(METAL_START)/6_final_slow.spef --macro-lef $(METAL_MACRO_LEF) \
+	  --no-load-repair \
 	  --edits $(METAL_MAP_BAD)/spare_edits.txt --report $(METAL_MAP_BAD)/spare_map.rpt > $(METAL_MAP_BAD)/map.log 2>&1; \
 	  status=$$?; cat $(METAL_MAP_BAD)/map.log; \
 	  test $$status -ne 0 || { echo "FAIL  eco2-map-bad: the load check passed the mapping by length alone"; exit 1; }; \
@@ -117,12 +119,24 @@ eco2-map-bad:
 	    { echo "FAIL  eco2-map-bad: the load check did not stop on the read-data select (_057_)"; exit 1; }; \
 	  echo "PASS  the load check stops the mapping by length alone on the read-data select (_057_), exit $$status"
 
-# the load table's estimates beside the routed slews, on the layout and parasitics of a
-# sign-off run of the revision's electrical check
+# The load table's estimates beside the routed slews, on the layout and parasitics of a
+# sign-off run of the revision's electrical check. It fails where a net over 0.3 ns
+# routed came out more than 1.5 times its estimate in slew or length.
 METAL_SIGNOFF_OUT ?= $(BUILD)/so_eco2
 eco2-map-routed:
 	python3 scripts/routed_slew.py --map $(METAL_REPORTS)/spare_map.rpt --signoff $(METAL_SIGNOFF_OUT) \
-	  --out $(METAL_REPORTS)/spare_map_routed.rpt
+	  --out $(METAL_REPORTS)/spare_map_routed.rpt --floor 0.3 --most 1.5
+
+# the nets of a routed table, estimated again with the present wire model on the same
+# start and revised layout, against the same bound
+METAL_ROUTED_TABLE ?= $(METAL_REPORTS)/spare_map_routed.rpt
+eco2-map-again:
+	@for file in $(METAL_ROUTED_TABLE) $(METAL_START)/6_final.def $(METAL_RESULTS)/6_final.def; do test -f $$file || \
+	  { echo "FAIL  eco2-map-again: no $$file"; exit 1; }; done
+	python3 scripts/routed_slew.py --table $(METAL_ROUTED_TABLE) --estimate-again --start $(METAL_START)/6_final.def \
+	  --revised $(METAL_RESULTS)/6_final.def --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --spef $(METAL_START)/6_final_slow.spef --macro-lef $(METAL_MACRO_LEF) --floor 0.3 --most 1.5 \
+	  --out $(dir $(METAL_ROUTED_TABLE))spare_map_again.rpt
 
 # the final netlist against the patched RTL, scan_en held at 0, in a folder
 # reached without a link
