@@ -378,15 +378,33 @@ class WireModel:
         return max([by_pins] + [self.by_channel[key][0] for key in self.crossed(bounds(points))])
 
     def new_net(self, points):
-        return span(bounds(points)) * self.ratio(points)
+        """Wire of a net whose driver is the first point. A row's detour is paid on the driver's
+        way to the pins beyond that row, and the rest of the box takes the figure by pin count."""
+        box = bounds(points)
+        by_pins = self.by_pins.get(pin_bucket(len(points)), max(self.by_pins.values()))
+        wire = span(box) * by_pins
+        source = points[0]
+        for key in self.crossed(box):
+            low, high = key[1], key[2]
+            if source[1] <= low:
+                beyond = [point for point in points[1:] if point[1] >= high]
+            elif source[1] >= high:
+                beyond = [point for point in points[1:] if point[1] <= low]
+            else:
+                beyond = points[1:]
+            reach = bounds([source] + beyond)
+            channel = [found for found in self.crossed(reach) if found[:3] == key[:3]] or [key]
+            wire = max(wire, span(reach) * self.by_channel[channel[0]][0] + (span(box) - span(reach)) * by_pins)
+        return wire
 
     def extension(self, routed, anchors, added):
         """An extended net's routed wire, and each new pin's way to the nearest pin already on it."""
         wire = routed + sum(min(distance(point, anchor) * self.ratio([point, anchor]) for anchor in anchors)
                             for point in added)
-        # The router takes up the whole of an extended net, and through a full channel its
-        # old route is no guide (_0198_ went from 727 to 1,261 um in run 40).
-        if self.crossed(bounds(anchors + added)):
+        # The router takes up the whole of an extended net. Between two macros of a row its old
+        # route is no guide (_0198_ went from 727 to 1,261 um in run 40), while round the end
+        # of a row the net kept close to it.
+        if any(not math.isinf(low) and not math.isinf(high) for *band, low, high in self.crossed(bounds(anchors + added))):
             wire = max(wire, self.new_net(anchors + added))
         return wire
 
