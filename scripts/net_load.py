@@ -316,61 +316,55 @@ class WireModel:
         if 2 not in self.by_pins:
             sys.exit("FAIL  no routed two-pin net to measure the detour on")
 
-        # Macros that share their vertical extent form a row. Columns are left out: on the start a
-        # box across one ran within 1.06 to 1.33 times over by column, and a wide box that crosses
+        # Macros that share their vertical extent form a row. Columns are left out: on the start of
+        # run 40 a box across one ran 1.06 to 1.33 times over by column, and a wide box that crosses
         # several runs along the street between two rows, which its pin count covers.
-        self.bands = {}
+        self.rows = {}
         for name, left, bottom, right, top in outlines:
-            self.bands.setdefault(("row", round(bottom, 2), round(top, 2)), []).append((left, bottom, right, top))
+            self.rows.setdefault((round(bottom, 2), round(top, 2)), []).append((left, right))
 
-        # channels of a band: the gaps between its macros and the ways round either end
+        # channels of a row: the gaps between its macros and the ways round either end
         self.channels = {}
-        for key, members in self.bands.items():
-            along = sorted((l, r) if key[0] == "row" else (b, t) for l, b, r, t in members)
-            ends = [-math.inf] + [value for pair in along for value in pair] + [math.inf]
-            self.channels[key] = [(ends[index], ends[index + 1]) for index in range(0, len(ends), 2)
+        for row, members in self.rows.items():
+            ends = [-math.inf] + [edge for pair in sorted(members) for edge in pair] + [math.inf]
+            self.channels[row] = [(ends[index], ends[index + 1]) for index in range(0, len(ends), 2)
                                   if ends[index] < ends[index + 1]]
 
         detour = {}
         for box, count, routed, points in routed_boxes(components, nets, lengths, cells):
             crossed = self.crossed(box)
-            for key in crossed + [key[:3] for key in crossed] + (["any"] if crossed else []):
+            for key in crossed + [key[:2] for key in crossed] + (["any"] if crossed else []):
                 detour.setdefault(key, []).append(routed / span(box))
         if len(detour.get("any", [])) < fewest:
-            sys.exit(f"FAIL  only {len(detour.get('any', []))} routed nets of the start cross a row or column of macros")
+            sys.exit(f"FAIL  only {len(detour.get('any', []))} routed nets of the start cross a row of macros")
         self.crossing = (upper_quartile(detour["any"]), len(detour["any"]))
 
-        # a channel that too few routed nets cross takes its band's figure, and a band with
-        # too few the figure of every crossing net
-        self.by_band = {}
+        # a channel that too few routed nets cross takes its row's figure, and a row with too
+        # few the figure of every crossing net
+        self.by_row = {}
         self.by_channel = {}
-        for key in self.bands:
-            found = detour.get(key, [])
-            self.by_band[key] = (upper_quartile(found) if len(found) >= fewest else self.crossing[0], len(found))
-            for channel in self.channels[key]:
-                found = detour.get(key + channel, [])
-                self.by_channel[key + channel] = (upper_quartile(found) if len(found) >= fewest else self.by_band[key][0],
+        for row in self.rows:
+            found = detour.get(row, [])
+            self.by_row[row] = (upper_quartile(found) if len(found) >= fewest else self.crossing[0], len(found))
+            for channel in self.channels[row]:
+                found = detour.get(row + channel, [])
+                self.by_channel[row + channel] = (upper_quartile(found) if len(found) >= fewest else self.by_row[row][0],
                                                   len(found))
 
     def by_pins_alone(self):
         plain = copy.copy(self)
-        plain.bands = {}
+        plain.rows = {}
         return plain
 
     def crossed(self, box):
-        """The band and channel of every band that the box spans, the channel nearest its middle."""
+        """Every row that the box spans, with the channel nearest the box's middle."""
         left, bottom, right, top = box
+        middle = (left + right) / 2
         found = []
-        for (axis, low, high), members in self.bands.items():
-            if axis == "row":
-                across = bottom <= low and high <= top and any(min(right, r) > max(left, l) for l, b, r, t in members)
-                middle = (left + right) / 2
-            else:
-                across = left <= low and high <= right and any(min(top, t) > max(bottom, b) for l, b, r, t in members)
-                middle = (bottom + top) / 2
-            if across:
-                channel = min(self.channels[(axis, low, high)], key=lambda gap: max(gap[0] - middle, middle - gap[1], 0.0))
-                found.append((axis, low, high) + channel)
+        for (low, high), members in self.rows.items():
+            if bottom <= low and high <= top and any(min(right, r) > max(left, l) for l, r in members):
+                channel = min(self.channels[(low, high)], key=lambda gap: max(gap[0] - middle, middle - gap[1], 0.0))
+                found.append((low, high) + channel)
         return found
 
     def ratio(self, points):
@@ -385,7 +379,7 @@ class WireModel:
         wire = span(box) * by_pins
         source = points[0]
         for key in self.crossed(box):
-            low, high = key[1], key[2]
+            low, high = key[:2]
             if source[1] <= low:
                 beyond = [point for point in points[1:] if point[1] >= high]
             elif source[1] >= high:
@@ -393,7 +387,7 @@ class WireModel:
             else:
                 beyond = points[1:]
             reach = bounds([source] + beyond)
-            channel = [found for found in self.crossed(reach) if found[:3] == key[:3]] or [key]
+            channel = [found for found in self.crossed(reach) if found[:2] == key[:2]] or [key]
             wire = max(wire, span(reach) * self.by_channel[channel[0]][0] + (span(box) - span(reach)) * by_pins)
         return wire
 
@@ -404,7 +398,7 @@ class WireModel:
         # The router takes up the whole of an extended net. Between two macros of a row its old
         # route is no guide (_0198_ went from 727 to 1,261 um in run 40), while round the end
         # of a row the net kept close to it.
-        if any(not math.isinf(low) and not math.isinf(high) for *band, low, high in self.crossed(bounds(anchors + added))):
+        if any(not math.isinf(key[2]) and not math.isinf(key[3]) for key in self.crossed(bounds(anchors + added))):
             wire = max(wire, self.new_net(anchors + added))
         return wire
 
@@ -413,13 +407,13 @@ class WireModel:
             return "end" if math.isinf(value) else f"{value:.1f}"
 
         pins = ", ".join(f"{count}{'+' if count == 10 else ''} pins {value:.2f}" for count, value in sorted(self.by_pins.items()))
-        bands = []
-        for key, (value, count) in sorted(self.by_band.items()):
-            channels = ", ".join(f"{edge(low)}-{edge(high)} {self.by_channel[key + (low, high)][0]:.2f} "
-                                 f"({self.by_channel[key + (low, high)][1]})" for low, high in self.channels[key])
-            bands.append(f"{key[0]} {key[1]:.1f}-{key[2]:.1f} um {value:.2f} ({count} nets; by channel {channels})")
-        return (f"detour over the pins' box {pins}; where the box crosses a row of macros, "
-                f"{'; '.join(bands)}; every crossing net {self.crossing[0]:.2f} ({self.crossing[1]} nets)")
+        rows = []
+        for row, (value, count) in sorted(self.by_row.items()):
+            channels = ", ".join(f"x {edge(low)}-{edge(high)} {self.by_channel[row + (low, high)][0]:.2f} "
+                                 f"({self.by_channel[row + (low, high)][1]})" for low, high in self.channels[row])
+            rows.append(f"row y {row[0]:.1f}-{row[1]:.1f} um {value:.2f} ({count} nets; by channel {channels})")
+        return (f"detour over the pins' box {pins}; upper quartile where the box crosses a row of macros, "
+                f"{'; '.join(rows)}; every crossing net {self.crossing[0]:.2f} ({self.crossing[1]} nets)")
 
 
 def upper_quartile(values):
