@@ -362,7 +362,8 @@ class WireModel:
         middle = (left + right) / 2
         found = []
         for (low, high), members in self.rows.items():
-            if bottom <= low and high <= top and any(min(right, r) > max(left, l) for l, r in members):
+            # a box that lies wholly in a gap between two macros still passes through the row
+            if bottom <= low and high <= top and min(right, max(r for l, r in members)) > max(left, min(l for l, r in members)):
                 channel = min(self.channels[(low, high)], key=lambda gap: max(gap[0] - middle, middle - gap[1], 0.0))
                 found.append((low, high) + channel)
         return found
