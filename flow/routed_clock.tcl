@@ -443,6 +443,10 @@ if {[info exists env(FLOW_TOOL_OPTIONS)]} {
 }
 set extracted_setup [worst_slack -max -corner slow]
 puts $out [format "extracted setup before repair: %.3f ns (margin %.3f ns)" $extracted_setup $extracted_setup_margin]
+report_checks -path_delay max -corner slow -group_path_count 40 -endpoint_path_count 1 -format end -digits 3 \
+  > $reports/extracted_setup_before_repair.rpt
+report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 -fields {input_pins fanout cap slew} \
+  -digits 3 >> $reports/extracted_setup_before_repair.rpt
 if {$extracted_setup < $extracted_setup_margin} {
   repair_timing -setup -setup_margin $extracted_setup_margin {*}$extracted_setup_options
   if {[reroute_changed $before $out "setup repair"]} {
