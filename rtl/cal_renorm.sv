@@ -256,7 +256,7 @@ module cal_renorm (
     rounded_q <= 27'(({{12{scaled_q_high[30]}}, scaled_q_high} * 43'd4096 + {{12{scaled_q_low[30]}}, scaled_q_low} + 43'd32768) >> 16);
   end
 
-  // weight output register with wgt_ready on its load enable, and a two-entry skid buffer
+  // weight output register and a two-entry skid buffer
   logic        arriving;
   logic [31:0] arriving_data;
   logic        load;
@@ -267,8 +267,12 @@ module cal_renorm (
   logic        direct;
   logic        push;
   logic        pop;
+  logic        store;
+  logic        advance;
   logic [8:0]  accepted;
   logic [8:0]  sent;
+  logic        output_clk;
+  logic        sent_clk;
 
   assign arriving = tag_valid[STAGES] && tag_send[STAGES];
   assign arriving_data = {saturate(rounded_i), saturate(rounded_q)};
@@ -282,14 +286,54 @@ module cal_renorm (
   assign direct = load && skid_count == 2'd0;
   assign push = arriving && !flush && !direct;
   assign pop = load && skid_count != 2'd0;
+  assign advance = load && !pass_abort && (pop || arriving);
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      skid_data[skid_write_pointer] <= arriving_data;
+  // wgt_ready arrives late in the cycle, so it only enables clock gates and the
+  // handshake flops. The multiplexer selects are registered state.
+  cal_clock_gate u_output_gate (
+    .clk(clk),
+    .enable(load),
+    .test_enable(test_enable),
+    .gated_clk(output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    wgt_data <= skid_count != 2'd0 ? skid_data[skid_read_pointer] : arriving_data;
+    wgt_index <= sent;
+  end
+
+  // Every accepted weight is written to the free entry at the write pointer,
+  // also one that goes straight out, so that the write does not wait for wgt_ready.
+  assign store = arriving && !flush;
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_skid
+    logic entry_clk;
+
+    cal_clock_gate u_gate (
+      .clk(clk),
+      .enable(store && skid_write_pointer == 1'(entry)),
+      .test_enable(test_enable),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      skid_data[entry] <= arriving_data;
     end
-    if (load) begin
-      wgt_data <= pop ? skid_data[skid_read_pointer] : arriving_data;
-      wgt_index <= sent;
+  end
+
+  // weight index count
+  cal_clock_gate u_sent_gate (
+    .clk(clk),
+    .enable(renorm_start || advance),
+    .test_enable(test_enable),
+    .gated_clk(sent_clk)
+  );
+
+  always_ff @(posedge sent_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sent <= '0;
+    end else begin
+      sent <= renorm_start ? 9'd0 : sent + 9'd1;
     end
   end
 
@@ -300,19 +344,14 @@ module cal_renorm (
       skid_write_pointer <= 1'b0;
       skid_read_pointer <= 1'b0;
       accepted <= '0;
-      sent <= '0;
     end else if (renorm_start) begin
       skid_count <= '0;
       skid_write_pointer <= 1'b0;
       skid_read_pointer <= 1'b0;
       accepted <= '0;
-      sent <= '0;
     end else begin
       if (load) begin
         wgt_valid <= !pass_abort && (pop || arriving);
-        if (!pass_abort && (pop || arriving)) begin
-          sent <= sent + 9'd1;
-        end
       end
       if (pass_abort) begin
         skid_count <= '0;
@@ -325,7 +364,7 @@ module cal_renorm (
       if (pop) begin
         skid_read_pointer <= !skid_read_pointer;
       end
-      if (arriving && !flush) begin
+      if (store) begin
         accepted <= accepted + 9'd1;
       end
     end
