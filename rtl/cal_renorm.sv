@@ -371,11 +371,74 @@ module cal_renorm (
   end
 
   // sweeps
-  logic last_sent;
+  state_t     state_next;
+  logic       running_next;
+  logic [2:0] beam_next;
+  logic [5:0] branch_next;
+  logic [4:0] lead_next;
+  logic       ending;
 
-  assign last_sent = wgt_valid && wgt_ready && wgt_index == 9'd511;
   assign issue = state == SWEEP_PEAK || (state == SWEEP_SEND && skid_count != 2'd2);
 
+  // the last weight is on offer, so the pass ends when wgt_ready takes it
+  assign ending = running && wgt_valid && wgt_index == 9'd511;
+
+  always_comb begin
+    state_next = state;
+    running_next = running;
+    beam_next = beam;
+    branch_next = branch;
+    lead_next = lead_count;
+    if (pass_abort) begin
+      state_next = IDLE;
+      running_next = 1'b0;
+    end else if (renorm_start) begin
+      state_next = SWEEP_PEAK;
+      running_next = 1'b1;
+      beam_next = '0;
+      branch_next = '0;
+    end else if (flush) begin
+      state_next = SWEEP_SEND;
+      beam_next = accepted[8:6];
+      branch_next = accepted[5:0];
+    end else begin
+      if (issue) begin
+        branch_next = branch + 6'd1;
+      end
+      case (state)
+        SWEEP_PEAK: begin
+          if (branch == 6'd63) begin
+            state_next = PEAK_WAIT;
+          end
+        end
+        PEAK_WAIT: begin
+          if (peak_ready) begin
+            state_next = DIVIDE;
+            lead_next = divider_start ? DIVIDE_LEAD : '0;
+          end
+        end
+        DIVIDE: begin
+          if (lead_count == '0) begin
+            state_next = SWEEP_SEND;
+          end else begin
+            lead_next = lead_count - 5'd1;
+          end
+        end
+        SWEEP_SEND: begin
+          if (issue && branch == 6'd63) begin
+            state_next = beam == 3'd7 ? DRAIN : SWEEP_PEAK;
+            beam_next = beam + 3'd1;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // The end of the pass is selected by wgt_ready last. The beam and the lead
+  // count are not read again before a start or a peak sets them, so they take
+  // their next value even as the pass ends, and wgt_ready does not reach them.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -385,51 +448,16 @@ module cal_renorm (
       lead_count <= '0;
       renorm_done <= 1'b0;
     end else begin
-      renorm_done <= running && last_sent && !pass_abort;
-      if (pass_abort || (running && last_sent)) begin
+      renorm_done <= ending && wgt_ready && !pass_abort;
+      beam <= beam_next;
+      lead_count <= lead_next;
+      if (ending && wgt_ready) begin
         state <= IDLE;
         running <= 1'b0;
-      end else if (renorm_start) begin
-        state <= SWEEP_PEAK;
-        running <= 1'b1;
-        beam <= '0;
-        branch <= '0;
-      end else if (flush) begin
-        state <= SWEEP_SEND;
-        beam <= accepted[8:6];
-        branch <= accepted[5:0];
       end else begin
-        if (issue) begin
-          branch <= branch + 6'd1;
-        end
-        case (state)
-          SWEEP_PEAK: begin
-            if (branch == 6'd63) begin
-              state <= PEAK_WAIT;
-            end
-          end
-          PEAK_WAIT: begin
-            if (peak_ready) begin
-              state <= DIVIDE;
-              lead_count <= divider_start ? DIVIDE_LEAD : '0;
-            end
-          end
-          DIVIDE: begin
-            if (lead_count == '0) begin
-              state <= SWEEP_SEND;
-            end else begin
-              lead_count <= lead_count - 5'd1;
-            end
-          end
-          SWEEP_SEND: begin
-            if (issue && branch == 6'd63) begin
-              state <= beam == 3'd7 ? DRAIN : SWEEP_PEAK;
-              beam <= beam + 3'd1;
-            end
-          end
-          default: begin
-          end
-        endcase
+        state <= state_next;
+        running <= running_next;
+        branch <= branch_next;
       end
     end
   end
