@@ -15,7 +15,7 @@ name       default  meaning
 Ports
 -----
 
-All outputs come from flip-flops. Every input is registered in the first flip-flop behind its pin, except ``wgt_ready``, which drives the load enable of the weight output register.
+All outputs come from flip-flops. Every input is registered in the first flip-flop behind its pin, except ``wgt_ready``, which drives the enables of the clock gates of the weight output register and the index count, and the handshake flip-flops of the weight port (valid, skid buffer count and pointers, and the end of the pass).
 
 ===============  ===  =====  ========  ======================================================================
 port             dir  width  clock     function
