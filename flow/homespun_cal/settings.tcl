@@ -3,6 +3,11 @@ set synth_params {LANES=3}
 # The netlist and the layout are built for the 150 MHz grade, and the same
 # layout is signed off at 120 MHz too.
 set flow_core_period 6.666
+# Synthesis aims at this share of the period, so that paths between registers
+# are designed to 5.1 ns of logic and wire: (5.1 + 0.33 clock to output +
+# 0.32 setup + 0.25 uncertainty) / 6.666 = 0.90. That keeps +0.1 ns after the
+# 5% derate, 0.1 ns of local skew and what routing takes.
+set synth_period_share 0.90
 set synth_units {cal_capture cal_correlator cal_estimate cal_solver cal_renorm cal_sequencer cal_regs cal_reg_bridge}
 set macro_masters {
   RM_IHPSG13_1P_512x32_c2_bm_bist
