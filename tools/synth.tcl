@@ -42,6 +42,7 @@ read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 set_dont_touch [get_cells -hierarchical $scan_output_gates]
 
+set_layout_estimate -figures [list aim $synth_period_share]
 synthesize -effort medium -stages $out/stages
 
 report_results > $out/results.rpt
