@@ -24,11 +24,14 @@ module cal_correlator #(
   output logic [31:0]        code_rdata
 );
 
-  // step control, S+1 to S+7
+  // step control, S+1 to S+7, result load in S+8
+  // Each lane copies the S+6 accumulate and first bits, and the lane clock runs through
+  // S+8 so that the result registers load.
   logic [7:1] valid_pipe;
-  logic [7:1] first_pipe;
+  logic [6:1] first_pipe;
   logic [7:1] last_pipe;
   logic lane_enable;
+  logic result_load;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -36,13 +39,15 @@ module cal_correlator #(
       first_pipe <= '0;
       last_pipe <= '0;
       lane_enable <= 1'b0;
+      result_load <= 1'b0;
       result_valid <= 1'b0;
     end else begin
       valid_pipe <= {valid_pipe[6:1], step_valid};
-      first_pipe <= {first_pipe[6:1], step_chip == 7'd0};
+      first_pipe <= {first_pipe[5:1], step_chip == 7'd0};
       last_pipe <= {last_pipe[6:1], step_chip == 7'd127};
-      lane_enable <= step_valid | (|valid_pipe[6:1]);
-      result_valid <= valid_pipe[7] & last_pipe[7];
+      lane_enable <= step_valid | (|valid_pipe);
+      result_load <= valid_pipe[7] & last_pipe[7];
+      result_valid <= result_load;
     end
   end
 
@@ -193,9 +198,9 @@ module cal_correlator #(
       .test_enable(test_enable),
       .sample(sample_data),
       .chip(lane_chip[16*lane +: 16]),
-      .accumulate(valid_pipe[7]),
-      .first(first_pipe[7]),
-      .last(last_pipe[7]),
+      .accumulate_early(valid_pipe[6]),
+      .first_early(first_pipe[6]),
+      .result_load(result_load),
       .result_i(result_i[32*lane +: 32]),
       .result_q(result_q[32*lane +: 32])
     );

@@ -3,9 +3,9 @@ module cal_lane (
   input  logic        test_enable,
   input  logic [31:0] sample,
   input  logic [15:0] chip,
-  input  logic        accumulate,
-  input  logic        first,
-  input  logic        last,
+  input  logic        accumulate_early,
+  input  logic        first_early,
+  input  logic        result_load,
   output logic [31:0] result_i,
   output logic [31:0] result_q
 );
@@ -52,39 +52,52 @@ module cal_lane (
     term_q <= product_qi - product_iq;
   end
 
+  // accumulate controls, one copy for each half
+  // The shared pipe drives a register beside each half, so the load multiplexer select
+  // and the enable have a small fanout inside the lane.
+  (* keep *) logic accumulate_i;
+  (* keep *) logic accumulate_q;
+  (* keep *) logic first_i;
+  (* keep *) logic first_q;
+
+  always_ff @(posedge clk) begin
+    accumulate_i <= accumulate_early;
+    accumulate_q <= accumulate_early;
+    first_i <= first_early;
+    first_q <= first_early;
+  end
+
   // accumulate, loaded on chip 0
   logic signed [31:0] total_i;
   logic signed [31:0] total_q;
   logic signed [31:0] base_i;
   logic signed [31:0] base_q;
-  logic signed [31:0] sum_i;
-  logic signed [31:0] sum_q;
 
-  assign base_i = first ? 32'sd0 : total_i;
-  assign base_q = first ? 32'sd0 : total_q;
-  assign sum_i = base_i + 32'(term_i);
-  assign sum_q = base_q + 32'(term_q);
+  assign base_i = first_i ? 32'sd0 : total_i;
+  assign base_q = first_q ? 32'sd0 : total_q;
 
   always_ff @(posedge clk) begin
-    if (accumulate) begin
-      total_i <= sum_i;
-      total_q <= sum_q;
+    if (accumulate_i) begin
+      total_i <= base_i + 32'(term_i);
+    end
+    if (accumulate_q) begin
+      total_q <= base_q + 32'(term_q);
     end
   end
 
-  // result, clocked once a code group
+  // result, from the totals in the cycle after the last chip
   logic result_clk;
 
   cal_clock_gate u_result_gate (
     .clk(clk),
-    .enable(accumulate & last),
+    .enable(result_load),
     .test_enable(test_enable),
     .gated_clk(result_clk)
   );
 
   always_ff @(posedge result_clk) begin
-    result_i <= sum_i;
-    result_q <= sum_q;
+    result_i <= total_i;
+    result_q <= total_q;
   end
 
 endmodule
