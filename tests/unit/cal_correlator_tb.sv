@@ -80,8 +80,34 @@ module cal_correlator_tb;
     sample_data <= sample_middle;
   end
 
-  // result checker
+  // result latency, counted from the step of chip 127
+  localparam int RESULT_LATENCY = 9;
+
   int errors = 0;
+  int cycle = 0;
+  int last_chip_cycles [$];
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (rst_n && step_valid && step_chip == 7'd127) begin
+      last_chip_cycles.push_back(cycle);
+    end
+    if (rst_n && result_valid) begin
+      if (last_chip_cycles.size() == 0) begin
+        errors++;
+        $display("result_valid in cycle %0d without a step of chip 127", cycle);
+      end else begin
+        automatic int latency = cycle - last_chip_cycles.pop_front();
+        if (latency != RESULT_LATENCY) begin
+          errors++;
+          $display("result_valid in cycle %0d, %0d cycles after chip 127, expected %0d", cycle, latency,
+                   RESULT_LATENCY);
+        end
+      end
+    end
+  end
+
+  // result checker
   int results_seen = 0;
   int lanes_checked = 0;
 
@@ -234,6 +260,10 @@ module cal_correlator_tb;
       $display("pass 1 gave %0d results, expected %0d", results_seen, RESULTS);
     end
 
+    if (last_chip_cycles.size() != 0) begin
+      errors++;
+      $display("%0d code groups gave no result", last_chip_cycles.size());
+    end
     if (lanes_checked != 2 * 512 + 32) begin
       errors++;
       $display("checked %0d lane results, expected %0d", lanes_checked, 2 * 512 + 32);
