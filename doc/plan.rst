@@ -156,9 +156,13 @@ R2     S+4    reference chips in their pin-edge registers, sample in the first b
 R3     S+5    crossbar output in the lane's chip register, sample in the second broadcast register, multiply
 R4     S+6    final adds, 25 bits
 R5     S+7    32-bit accumulate, loaded instead of added on chip 0
+R6     S+8    result registers load from the totals after chip 127
+R7     S+9    ``result_valid`` and the group tag at the estimate memory
 =====  =====  ==============================================================================================
 
-A reference read reaches the accumulator in 5 cycles and a capture read in 6, inside the 6 that the architecture allows, and each accumulate completes in one cycle. At the end of a code group each lane's sum moves to a result register, and the estimate memory writes the LANES results in the next LANES cycles. Lanes whose code is 32 or more run but are not written. The broadcast and crossbar registers are duplicated per lane and kept through synthesis, so each lane's inputs are driven locally.
+A reference read reaches the accumulator in 5 cycles and a capture read in 6, inside the 6 that the architecture allows, and each accumulate completes in one cycle with only the load multiplexer and the add in it. In the cycle after a code group's last accumulate, each lane's totals load its result registers, whose clock gate is enabled by a register of the step pipe. ``result_valid`` follows one cycle later, and the estimate memory writes the LANES results in the next LANES cycles. The result registers read only the totals, so the accumulate loop of term, sum and total can be placed together in the lane. Lanes whose code is 32 or more run but are not written.
+
+The broadcast and crossbar registers are duplicated per lane and kept through synthesis, so each lane's inputs are driven locally. The accumulate enable and the chip-0 select are copied the same way. Each half of a lane (I and Q) has its own pair of registers, loaded from the shared step pipe in S+6, so that the 32 load multiplexers and enables of the half are driven from a register beside them. The lane clock runs through S+8 so that the result registers can load.
 
 Because the reference bank is the code's three low bits, bank b serves lane l = (b - g x LANES) mod 8 in code group g, when l < LANES and g x LANES + l < 32. Each bank has its own 2-bit row register, loaded with the row (code bits 4 and 3) of the code that it serves, so a group that straddles a multiple of 8 codes (at 3, 5 and 6 lanes) reads the right codes.
 
