@@ -125,7 +125,7 @@ Pass and update time
 
 A pass captures one block on each port, correlates port 0 and then port 1, subband by subband, in ceil(32 / LANES) code groups of 128 cycles each, back to back, solves each branch once its subband-7 estimate is written, and renormalizes the 512 weights when all 64 branches are solved. Every sample is broadcast once per code group, so correlation takes 2,048 x ceil(32 / LANES) cycles.
 
-The update time runs from the last capture sample accepted to the last weight accepted with ``wgt_ready`` high. The part outside correlation is bounded by 2,116 cycles at every lane count (the specification's 18,500 cycles at four lanes less 16,384 of correlation). It is made of the pipeline fill (about 8 cycles), the tail of the solver after the last code group, and the renormalization of 8 beams of about 64 + 24 + 64 + 8 cycles each (about 1,300).
+The update time runs from the last capture sample accepted to the last weight accepted with ``wgt_ready`` high. The part outside correlation is bounded by 2,116 cycles at every lane count (the specification's 18,500 cycles at four lanes less 16,384 of correlation). It is made of the pipeline fill (about 9 cycles), the tail of the solver after the last code group, and the renormalization of 8 beams of about 64 + 24 + 64 + 8 cycles each (about 1,300).
 
 The solver must complete a branch every 40 cycles when branches are queued: eight vectoring conversions and one rotation of the folded CORDIC take 36 cycles, and the estimate reads, the divider and the correction read-modify-write overlap them. Port 0 branches are solved during port 1 correlation. The branches of port 1 become ready during its subband 7, LANES of them at the end of each code group, so at more than two lanes the solver falls behind the correlator and its tail grows with LANES. With 40 cycles a branch:
 
