@@ -57,83 +57,83 @@ module cal_cordic #(
     return result;
   endfunction
 
+  localparam int STAGES = 4;
+
   logic                 gated_clk;
-  logic                 front_valid;
-  logic [1:0]           front_fold;
-  logic                 front_rotate;
-  logic [TAG_WIDTH-1:0] front_tag;
-  vector_t              front_value;
-  logic                 back_valid;
-  logic [1:0]           back_fold;
-  logic                 back_rotate;
-  logic [TAG_WIDTH-1:0] back_tag;
-  vector_t              back_value;
+  logic                 stage_valid  [STAGES];
+  logic [1:0]           stage_fold   [STAGES];
+  logic                 stage_rotate [STAGES];
+  logic [TAG_WIDTH-1:0] stage_tag    [STAGES];
+  vector_t              stage_value  [STAGES];
+  logic                 last_valid;
+  logic [1:0]           last_fold;
   logic                 recirculate;
   logic                 start;
 
+  assign last_valid = stage_valid[STAGES-1];
+  assign last_fold = stage_fold[STAGES-1];
+
   cal_clock_gate u_gate (
     .clk(clk),
-    .enable(wake | front_valid | back_valid),
+    .enable(wake | stage_valid[0] | stage_valid[1] | stage_valid[2] | stage_valid[3]),
     .test_enable(test_enable),
     .gated_clk(gated_clk)
   );
 
-  assign recirculate = back_valid && back_fold != 2'd3;
+  assign recirculate = last_valid && last_fold != 2'd3;
   assign in_ready = !recirculate;
   assign start = in_valid && !recirculate;
 
-  // Two iterations per half, with a register between the halves, keep the
-  // sign-dependent adder chain within a cycle. Two conversions share the ring
-  // on alternate cycles, so a conversion still leaves every 4 cycles.
+  // One iteration per stage keeps the sign-dependent adder within a cycle. Four
+  // conversions share the ring, one in each stage, so a conversion still leaves
+  // every 4 cycles, 16 cycles after it entered.
   logic [1:0] entry_fold;
   logic       entry_rotate;
   vector_t    entry_value;
-  vector_t    front_next;
-  vector_t    back_next;
+  vector_t    stage_next [STAGES];
 
-  assign entry_fold = recirculate ? back_fold + 2'd1 : 2'd0;
-  assign entry_rotate = recirculate ? back_rotate : in_rotate;
-  assign entry_value = recirculate ? back_value : {in_x, in_y, in_z};
-  assign front_next = iterate(iterate(entry_value, entry_rotate, {entry_fold, 2'd0}), entry_rotate, {entry_fold, 2'd1});
-  assign back_next = iterate(iterate(front_value, front_rotate, {front_fold, 2'd2}), front_rotate, {front_fold, 2'd3});
+  assign entry_fold = recirculate ? last_fold + 2'd1 : 2'd0;
+  assign entry_rotate = recirculate ? stage_rotate[STAGES-1] : in_rotate;
+  assign entry_value = recirculate ? stage_value[STAGES-1] : {in_x, in_y, in_z};
+  assign stage_next[0] = iterate(entry_value, entry_rotate, {entry_fold, 2'd0});
+
+  for (genvar s = 1; s < STAGES; s++) begin : g_step
+    assign stage_next[s] = iterate(stage_value[s-1], stage_rotate[s-1], {stage_fold[s-1], 2'(s)});
+  end
 
   always_ff @(posedge gated_clk) begin
-    front_value <= front_next;
-    back_value <= back_next;
+    stage_value <= stage_next;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      front_valid <= 1'b0;
-      front_fold <= 2'd0;
-      front_rotate <= 1'b0;
-      front_tag <= '0;
-      back_valid <= 1'b0;
-      back_fold <= 2'd0;
-      back_rotate <= 1'b0;
-      back_tag <= '0;
+      stage_valid <= '{default: 1'b0};
+      stage_fold <= '{default: 2'd0};
+      stage_rotate <= '{default: 1'b0};
+      stage_tag <= '{default: '0};
     end else if (flush) begin
-      front_valid <= 1'b0;
-      back_valid <= 1'b0;
+      stage_valid <= '{default: 1'b0};
     end else begin
-      front_valid <= recirculate || start;
-      front_fold <= entry_fold;
-      front_rotate <= entry_rotate;
-      front_tag <= recirculate ? back_tag : in_tag;
-      back_valid <= front_valid;
-      back_fold <= front_fold;
-      back_rotate <= front_rotate;
-      back_tag <= front_tag;
+      stage_valid[0] <= recirculate || start;
+      stage_fold[0] <= entry_fold;
+      stage_rotate[0] <= entry_rotate;
+      stage_tag[0] <= recirculate ? stage_tag[STAGES-1] : in_tag;
+      for (int s = 1; s < STAGES; s++) begin
+        stage_valid[s] <= stage_valid[s-1];
+        stage_fold[s] <= stage_fold[s-1];
+        stage_rotate[s] <= stage_rotate[s-1];
+        stage_tag[s] <= stage_tag[s-1];
+      end
     end
   end
 
   // result
-  assign out_valid = back_valid && back_fold == 2'd3;
-  assign out_rotate = back_rotate;
-  assign out_tag = back_tag;
-  assign out_x = back_value.x;
-  assign out_y = back_value.y;
-  assign out_phase = back_value.z[19:4] + {15'd0, back_value.z[3]};
-  assign busy = front_valid | back_valid;
+  assign out_valid = last_valid && last_fold == 2'd3;
+  assign out_rotate = stage_rotate[STAGES-1];
+  assign out_tag = stage_tag[STAGES-1];
+  assign out_x = stage_value[STAGES-1].x;
+  assign out_y = stage_value[STAGES-1].y;
+  assign out_phase = stage_value[STAGES-1].z[19:4] + {15'd0, stage_value[STAGES-1].z[3]};
+  assign busy = stage_valid[0] | stage_valid[1] | stage_valid[2] | stage_valid[3];
 
 endmodule
