@@ -2,6 +2,7 @@ module cal_cordic_tb;
 
   localparam int VECTORS = 1293;
   localparam int STEADY_CONVERSIONS = 200;
+  localparam int LATENCY = 16;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -25,6 +26,8 @@ module cal_cordic_tb;
   int           sent = 0;
   int           steady_start;
   int           steady_end;
+  int           cycle = 0;
+  int           accepted [VECTORS];
 
   always #5 clk = !clk;
 
@@ -54,12 +57,19 @@ module cal_cordic_tb;
 
   // results in order, tagged with the vector index
   always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (rst_n && in_valid && in_ready) begin
+      accepted[in_tag] <= cycle;
+    end
     if (rst_n && out_valid) begin
       logic [171:0] vector;
 
       vector = vectors[out_tag];
       if (out_tag != 12'(checked)) begin
         $error("result %0d came with tag %0d", checked, out_tag);
+        errors++;
+      end else if (cycle - accepted[out_tag] != LATENCY) begin
+        $error("result %0d came %0d cycles after its input, expected %0d", checked, cycle - accepted[out_tag], LATENCY);
         errors++;
       end else if (out_rotate != vector[168]) begin
         $error("vector %0d: mode %0d, expected %0d", checked, out_rotate, vector[168]);
