@@ -441,9 +441,20 @@ set extracted_hold_options {}
 if {[info exists env(FLOW_TOOL_OPTIONS)]} {
   source $env(FLOW_TOOL_OPTIONS)
 }
-repair_timing -setup -setup_margin $extracted_setup_margin {*}$extracted_setup_options
-if {[reroute_changed $before $out "setup repair"]} {
-  set stage 5_1_clock
+set extracted_setup [worst_slack -max -corner slow]
+puts $out [format "extracted setup before repair: %.3f ns (margin %.3f ns)" $extracted_setup $extracted_setup_margin]
+report_checks -path_delay max -corner slow -group_path_count 40 -endpoint_path_count 1 -format end -digits 3 \
+  > $reports/extracted_setup_before_repair.rpt
+report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 -fields {input_pins fanout cap slew} \
+  -digits 3 >> $reports/extracted_setup_before_repair.rpt
+if {$extracted_setup < $extracted_setup_margin} {
+  repair_timing -setup -setup_margin $extracted_setup_margin {*}$extracted_setup_options
+  if {[reroute_changed $before $out "setup repair"]} {
+    set stage 5_1_clock
+  }
+} else {
+  puts $out "setup repair: not needed"
+  reroute_changed $before $out "setup repair"
 }
 
 # Hold is repaired again on the extracted routes. The route stage repairs it

@@ -256,7 +256,7 @@ module cal_renorm (
     rounded_q <= 27'(({{12{scaled_q_high[30]}}, scaled_q_high} * 43'd4096 + {{12{scaled_q_low[30]}}, scaled_q_low} + 43'd32768) >> 16);
   end
 
-  // weight output register with wgt_ready on its load enable, and a two-entry skid buffer
+  // weight output register and a two-entry skid buffer
   logic        arriving;
   logic [31:0] arriving_data;
   logic        load;
@@ -267,8 +267,12 @@ module cal_renorm (
   logic        direct;
   logic        push;
   logic        pop;
+  logic        store;
+  logic        advance;
   logic [8:0]  accepted;
   logic [8:0]  sent;
+  logic        output_clk;
+  logic        sent_clk;
 
   assign arriving = tag_valid[STAGES] && tag_send[STAGES];
   assign arriving_data = {saturate(rounded_i), saturate(rounded_q)};
@@ -282,14 +286,54 @@ module cal_renorm (
   assign direct = load && skid_count == 2'd0;
   assign push = arriving && !flush && !direct;
   assign pop = load && skid_count != 2'd0;
+  assign advance = load && !pass_abort && (pop || arriving);
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      skid_data[skid_write_pointer] <= arriving_data;
+  // wgt_ready arrives late in the cycle, so it only enables clock gates and the
+  // handshake flops. The multiplexer selects are registered state.
+  cal_clock_gate u_output_gate (
+    .clk(clk),
+    .enable(load),
+    .test_enable(test_enable),
+    .gated_clk(output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    wgt_data <= skid_count != 2'd0 ? skid_data[skid_read_pointer] : arriving_data;
+    wgt_index <= sent;
+  end
+
+  // Every accepted weight is written to the free entry at the write pointer,
+  // also one that goes straight out, so that the write does not wait for wgt_ready.
+  assign store = arriving && !flush;
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_skid
+    logic entry_clk;
+
+    cal_clock_gate u_gate (
+      .clk(clk),
+      .enable(store && skid_write_pointer == 1'(entry)),
+      .test_enable(test_enable),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      skid_data[entry] <= arriving_data;
     end
-    if (load) begin
-      wgt_data <= pop ? skid_data[skid_read_pointer] : arriving_data;
-      wgt_index <= sent;
+  end
+
+  // weight index count
+  cal_clock_gate u_sent_gate (
+    .clk(clk),
+    .enable(renorm_start || advance),
+    .test_enable(test_enable),
+    .gated_clk(sent_clk)
+  );
+
+  always_ff @(posedge sent_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sent <= '0;
+    end else begin
+      sent <= renorm_start ? 9'd0 : sent + 9'd1;
     end
   end
 
@@ -300,19 +344,14 @@ module cal_renorm (
       skid_write_pointer <= 1'b0;
       skid_read_pointer <= 1'b0;
       accepted <= '0;
-      sent <= '0;
     end else if (renorm_start) begin
       skid_count <= '0;
       skid_write_pointer <= 1'b0;
       skid_read_pointer <= 1'b0;
       accepted <= '0;
-      sent <= '0;
     end else begin
       if (load) begin
         wgt_valid <= !pass_abort && (pop || arriving);
-        if (!pass_abort && (pop || arriving)) begin
-          sent <= sent + 9'd1;
-        end
       end
       if (pass_abort) begin
         skid_count <= '0;
@@ -325,18 +364,81 @@ module cal_renorm (
       if (pop) begin
         skid_read_pointer <= !skid_read_pointer;
       end
-      if (arriving && !flush) begin
+      if (store) begin
         accepted <= accepted + 9'd1;
       end
     end
   end
 
   // sweeps
-  logic last_sent;
+  state_t     state_next;
+  logic       running_next;
+  logic [2:0] beam_next;
+  logic [5:0] branch_next;
+  logic [4:0] lead_next;
+  logic       ending;
 
-  assign last_sent = wgt_valid && wgt_ready && wgt_index == 9'd511;
   assign issue = state == SWEEP_PEAK || (state == SWEEP_SEND && skid_count != 2'd2);
 
+  // the last weight is on offer, so the pass ends when wgt_ready takes it
+  assign ending = running && wgt_valid && wgt_index == 9'd511;
+
+  always_comb begin
+    state_next = state;
+    running_next = running;
+    beam_next = beam;
+    branch_next = branch;
+    lead_next = lead_count;
+    if (pass_abort) begin
+      state_next = IDLE;
+      running_next = 1'b0;
+    end else if (renorm_start) begin
+      state_next = SWEEP_PEAK;
+      running_next = 1'b1;
+      beam_next = '0;
+      branch_next = '0;
+    end else if (flush) begin
+      state_next = SWEEP_SEND;
+      beam_next = accepted[8:6];
+      branch_next = accepted[5:0];
+    end else begin
+      if (issue) begin
+        branch_next = branch + 6'd1;
+      end
+      case (state)
+        SWEEP_PEAK: begin
+          if (branch == 6'd63) begin
+            state_next = PEAK_WAIT;
+          end
+        end
+        PEAK_WAIT: begin
+          if (peak_ready) begin
+            state_next = DIVIDE;
+            lead_next = divider_start ? DIVIDE_LEAD : '0;
+          end
+        end
+        DIVIDE: begin
+          if (lead_count == '0) begin
+            state_next = SWEEP_SEND;
+          end else begin
+            lead_next = lead_count - 5'd1;
+          end
+        end
+        SWEEP_SEND: begin
+          if (issue && branch == 6'd63) begin
+            state_next = beam == 3'd7 ? DRAIN : SWEEP_PEAK;
+            beam_next = beam + 3'd1;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // The end of the pass is selected by wgt_ready last. The beam and the lead
+  // count are not read again before a start or a peak sets them, so they take
+  // their next value even as the pass ends, and wgt_ready does not reach them.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -346,51 +448,16 @@ module cal_renorm (
       lead_count <= '0;
       renorm_done <= 1'b0;
     end else begin
-      renorm_done <= running && last_sent && !pass_abort;
-      if (pass_abort || (running && last_sent)) begin
+      renorm_done <= ending && wgt_ready && !pass_abort;
+      beam <= beam_next;
+      lead_count <= lead_next;
+      if (ending && wgt_ready) begin
         state <= IDLE;
         running <= 1'b0;
-      end else if (renorm_start) begin
-        state <= SWEEP_PEAK;
-        running <= 1'b1;
-        beam <= '0;
-        branch <= '0;
-      end else if (flush) begin
-        state <= SWEEP_SEND;
-        beam <= accepted[8:6];
-        branch <= accepted[5:0];
       end else begin
-        if (issue) begin
-          branch <= branch + 6'd1;
-        end
-        case (state)
-          SWEEP_PEAK: begin
-            if (branch == 6'd63) begin
-              state <= PEAK_WAIT;
-            end
-          end
-          PEAK_WAIT: begin
-            if (peak_ready) begin
-              state <= DIVIDE;
-              lead_count <= divider_start ? DIVIDE_LEAD : '0;
-            end
-          end
-          DIVIDE: begin
-            if (lead_count == '0) begin
-              state <= SWEEP_SEND;
-            end else begin
-              lead_count <= lead_count - 5'd1;
-            end
-          end
-          SWEEP_SEND: begin
-            if (issue && branch == 6'd63) begin
-              state <= beam == 3'd7 ? DRAIN : SWEEP_PEAK;
-              beam <= beam + 3'd1;
-            end
-          end
-          default: begin
-          end
-        endcase
+        state <= state_next;
+        running <= running_next;
+        branch <= branch_next;
       end
     end
   end
