@@ -21,7 +21,9 @@ The proof copy changes the unit as follows:
 - --start is assumed at the first edge, for registers without reset whose
   power-up values the claim relates.
 
-The proof is by property-directed reachability, which needs no depth.
+A case that must never hold is proved by property-directed reachability,
+which needs no depth; one that must be reached is searched for by bounded
+model checking to --depth steps, and a search that ends without a trace fails.
 """
 import argparse
 import difflib
@@ -60,10 +62,10 @@ endmodule
 
 SBY = """\
 [options]
-mode prove
-
+mode {mode}
+{depth}
 [engines]
-abc pdr
+{engine}
 
 [script]
 read_slang --top {unit} {files}
@@ -134,7 +136,8 @@ def main():
     parser.add_argument("--mutant", type=pathlib.Path, help="the mutant's copy of the RTL")
     parser.add_argument("--start", help="an expression assumed at the first edge")
     parser.add_argument("--model", type=pathlib.Path, help="a model of the unit's macro")
-    parser.add_argument("--timeout", type=int, default=600)
+    parser.add_argument("--timeout", type=int, default=1500)
+    parser.add_argument("--depth", type=int, default=100, help="steps of the bounded search for a reached case")
     options = parser.parse_args()
 
     if options.work.exists():
@@ -192,8 +195,16 @@ def main():
     for name in names:
         (options.work / f"{name}.sv").write_text(re.sub(r"^\s*assert property .*\n", "", texts[name], flags=re.M))
         files.append(f"{name}.sv")
+    # A case that has to be reached needs only a trace, which a bounded search
+    # finds far sooner than the full proof: with the four-stage CORDIC the
+    # solver's bad case took over 1,400 s by PDR and about a minute by BMC.
+    if options.expect == "never":
+        mode, depth, engine = "prove", "", "abc pdr"
+    else:
+        mode, depth, engine = "bmc", f"depth {options.depth}\n", "abc bmc3"
     (options.work / "proof.sby").write_text(SBY.format(unit=options.unit, files=" ".join(files),
-                                                       lines="\n".join(files)))
+                                                       lines="\n".join(files), mode=mode, depth=depth,
+                                                       engine=engine))
 
     try:
         result = subprocess.run(["sby", "-f", "proof.sby"], cwd=options.work, capture_output=True, text=True,
