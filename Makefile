@@ -11,7 +11,7 @@ SDC_ALL := $(SDC_FUNC) $(SDC_SHIFT) $(wildcard constraints/common.sdc)
 SETTINGS := flow/$(BLOCK)/settings.tcl
 LAYOUT_SETUP := flow/setup.tcl flow/parasitics.tcl $(SETTINGS) tools/tools.mk
 
-.PHONY: signoff-run signoff-run-150 speed-grade signoff-function-150 signoff-early-150 release-checks power-base power-eco power-eco2 wrapper-proof wrapper-proof-bad gating-reference model-test signoff-function sram-pins sram-pins-bad pin-table all synth floorplan place global-route cts route routed-clock finish gds signoff signoff-early picture ci ci-layout ci-flow equivalence check-floorplan check-floorplan-bad spare-report spare-report-routed spare-report-bad clean FORCE
+.PHONY: revisions-signoff signoff-run signoff-run-150 speed-grade signoff-function-150 signoff-early-150 release-checks power-base power-eco power-eco2 wrapper-proof wrapper-proof-bad gating-reference model-test signoff-function sram-pins sram-pins-bad pin-table all synth floorplan place global-route cts route routed-clock finish gds signoff signoff-early picture ci ci-layout ci-flow equivalence check-floorplan check-floorplan-bad spare-report spare-report-routed spare-report-bad clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -80,18 +80,23 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb flow/gds.py
 # (SIGNOFF_ARGS=--record renews runs/signoff.csv)
 SIGNOFF_ARGS ?=
 
-# Each revision is signed off at 120 MHz and at 150 MHz side by side, the two
-# runs sharing the cores.
-SIGNOFF_JOBS := 7
+# Each revision is signed off at 120 MHz and at 150 MHz side by side, and the
+# revisions are laid out and signed off while the base's runs go on, so that
+# up to four sign-off runs share the cores.
+SIGNOFF_JOBS := 5
 
 signoff: $(RESULTS)/6_final.gds handoff
 	status=0; \
 	$(MAKE) signoff-checks || status=1; \
 	$(MAKE) spare-report-routed || status=1; \
-	$(MAKE) -j 2 --output-sync=target signoff-run signoff-run-150 || status=1; \
+	$(MAKE) -j 3 --output-sync=target signoff-run signoff-run-150 revisions-signoff || status=1; \
+	$(MAKE) release-checks || status=1; \
+	exit $$status
+
+revisions-signoff:
+	status=0; \
 	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) eco2-signoff || status=1; \
-	$(MAKE) release-checks || status=1; \
 	exit $$status
 
 signoff-run:
