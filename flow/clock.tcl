@@ -507,3 +507,31 @@ proc remove_idle_tree_cells {ports report} {
   close $out
   return $removed
 }
+
+# Read-data registers that the macro's lead alone leaves short of setup take
+# their clock from a buffer of their own on each leaf, so that they are
+# clocked that much later than the rest of the leaf. The estimate memory lies
+# farther from the root than any tap reaches, and in run 42c1 its read kept
+# +0.073 ns at a lead of 0.959 ns, the lowest of the 15 macros.
+proc delay_read_registers {patterns cell report} {
+  set out [open $report w]
+  set leaves {}
+  foreach pattern $patterns {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![string match $pattern [$inst getName]]} {
+        continue
+      }
+      set clock_pin [$inst findITerm CLK]
+      dict lappend leaves [[$clock_pin getNet] getName] "[$inst getName]/CLK"
+    }
+  }
+  set count 0
+  dict for {leaf pins} $leaves {
+    set name read_skew_$count
+    insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name $name -net_name ${name}_clk
+    puts $out "$name $cell on $leaf: [llength $pins] registers"
+    incr count
+  }
+  puts $out "read-data registers delayed: [llength [concat {*}[dict values $leaves]]] on $count leaves"
+  close $out
+}

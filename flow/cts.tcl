@@ -24,6 +24,7 @@ report_cts > $reports/cts.rpt
 source $env(FLOW_DIR)/clock.tcl
 lead_sram_clocks $sram_clock_lead $sram_clock_window $clock_max_fanout $clock_lead_driver \
   $clock_lead_offset $clock_lead_buffers $reports/sram_clock_lead.rpt
+delay_read_registers $sram_read_delayed $sram_read_delay_cell $reports/sram_read_delay.rpt
 remove_idle_tree_cells {clk_core clk_reg} $reports/clock_idle_cells.rpt
 clock_net_fanouts {clk_core clk_reg} $reports/clock_fanout.rpt $clock_max_fanout
 set_max_fanout $clock_max_fanout [current_design]

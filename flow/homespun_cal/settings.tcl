@@ -140,6 +140,10 @@ set clock_lead_offset 40
 # there, which keeps the pin's slew within 0.2 ns at slow
 set clock_lead_repeat_length 300
 set clock_lead_repeater sg13g2_buf_8
+# the estimate memory's read-data registers are clocked one buffer later than
+# their leaves, for the read that its lead alone leaves within 0.1 ns
+set sram_read_delayed {u_estimate.u_mem.read_data*}
+set sram_read_delay_cell sg13g2_buf_2
 # The slowest delay cell is among the trim cells, because a lead of reference
 # bank 5 stayed 0.11 ns over the window on the next slowest in run 36k.
 # Its slew at a macro pin stayed within the limit in run 36l.
