@@ -3,7 +3,7 @@ Homespun-CAL implementation plan
 
 Homespun-CAL keeps the eight broad beams of a 64-branch massive-MIMO radio unit in shape as the gain and phase of each transmit branch drift. Every branch sends its own 128-chip orthogonal code. Two coupler-path receivers, each shared by 32 branches, return the summed signal to the block, which captures 128 samples in each of 8 calibration subbands on both ports, correlates every subband against the 32 codes, fits a phase offset and a delay for each branch across the subbands, smooths the result into a per-branch correction, and sends 512 corrected and renormalized weights (8 beams of 64 branches) to the beamformer.
 
-The block is implemented flat, as one level ``homespun_cal``, in IHP SG13G2 with the kit's single-port SRAMs, at 120 MHz in ``clk_core``. Ports, registers and the behaviour seen at them are given in the Homespun-CAL interface document.
+The block is implemented flat, as one level ``homespun_cal``, in IHP SG13G2 with the kit's single-port SRAMs. It comes in two speed grades, 120 MHz and 150 MHz in ``clk_core``, from one RTL, one netlist and one layout (Speed grade: 150 MHz). Ports, registers and the behaviour seen at them are given in the Homespun-CAL interface document.
 
 Units
 -----
@@ -141,6 +141,8 @@ LANES  code groups  correlation  solver tail  renormalizing  outside  bound
 
 The testbench measures the figure in its sustained workload, and a regression runs it at every lane count.
 
+The CORDIC is a ring of four stages with one micro-rotation in each, because the sign-dependent add of one iteration is all that fits a stage at 6.666 ns. Four conversions share the ring, one in each stage, and each goes round it four times. A conversion therefore still leaves every 4 cycles, but 16 cycles after it entered, where the two stages of two iterations each in release 1.6 took 8. The results are the same bit for bit.
+
 Lane pipeline
 -------------
 
@@ -171,10 +173,54 @@ Timing views
 
 Every step, from synthesis through layout to the hand-off timing models, reads the timing views that the sign-off reads. The standard cells are timed with the flow installation's IHP platform Liberty, revision 0.1.3 of ``sg13g2_stdcell``, at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). The SRAMs are timed with the kit's Liberty at the same slow and typical corners and at 1.32 V, -55 C, the kit's nearest to the fast one. The kit's revision 0.1.4 cell views are read by no step.
 
+Speed grade: 150 MHz
+--------------------
+
+Release 2.0 adds a 150 MHz grade. Each revision has one RTL, one netlist and one layout, built for 6.666 ns, and each is signed off at 8.333 ns and at 6.666 ns. Both grades read the same constraint files. The core period comes from the variable ``CORE_PERIOD``, which the sign-off configurations of the 150 MHz grade set to 6.666 in both modes (Homespun-CAL timing constraints, Modes). The flow sets it from ``flow_core_period`` in the flow settings, so synthesis and every layout stage time the design at 6.666 ns.
+
+==========================  =================================  =====================================
+item                        120 MHz                            150 MHz
+==========================  =================================  =====================================
+``clk_core`` period         8.333 ns                           6.666 ns
+sign-off configuration      ``signoff/REVISION.toml``          ``signoff/REVISION_150.toml``
+design description          ``clk_core`` at 8.333 ns           ``clk_core`` at 6.666 ns
+hand-off SDC                ``homespun_cal.MODE.sdc``          ``homespun_cal_150.MODE.sdc``
+==========================  =================================  =====================================
+
+The 150 MHz configurations and design descriptions are written by ``scripts/speed_grade.py`` from the 120 MHz ones and differ from them only as above, which ``make speed-grade`` checks. The crossing and raw reset bounds are one core period of the grade, and the inside budgets of the core ports are 1.667 ns shorter at 150 MHz (Homespun-CAL timing constraints). Everything else is the same in both grades: the 5% derates, the uncertainty on ``clk_core`` (0.25 ns for setup, 0.05 ns for hold), the port delays, which are given in ns, ``clk_reg`` at 33.333 ns and scan shift at 40 ns. Because one layout serves both grades, every figure of the layout that depends on the period (SRAM clock lead, design budget, hold guard, setup margins) is sized at 6.666 ns, and the 120 MHz sign-off has 1.667 ns more on every path of ``clk_core``.
+
+Bound
+~~~~~
+
+Run 41 timed the signed-off layouts of release 1.6 at 6.666 ns. The base missed setup at the slow corner by 0.599 ns on 583 ends, in four groups: logic depth in the renormalizer, the CORDIC and the lanes' accumulate, the ``wgt_ready`` input, and the SRAM reads. Hold does not depend on the period, and reset recovery into the estimate memory's lane slots, the closest recovery check, kept +0.278 ns.
+
+Paths between registers are designed to 5.1 ns of logic and wire. With 0.33 ns of clock to output, a path of 5.1 ns arrives at 1.05 x (0.33 + 5.1) = 5.70 ns, against 6.666 - 0.25 - 0.32 = 6.096 ns required with 0.32 ns of setup. That leaves 0.39 ns, of which routing takes about 0.12 ns and local skew 0.1 ns, so the path keeps +0.17 ns. Synthesis aims at (5.1 + 0.33 + 0.32 + 0.25) / 6.666 = 0.90 of the period (``synth_period_share``). A budget of 5.4 ns would leave only +0.08 ns before routing and -0.14 ns after it (Homespun-CAL design review, Release 2.0: the 150 MHz speed grade). Where the logic alone is too deep, the RTL was changed: the CORDIC does one micro-rotation per stage (Pass and update time), and the lanes drive their accumulate controls from a register in each half and load the results a cycle later (Lane pipeline).
+
+``wgt_ready`` has 4.2 ns of outside delay, counted from the mean clock arrival (1.644 ns at slow in sign-off run 40). In release 1.6 it reached the load enables of the weight output register and the skid buffer, whose setup at the clock pin was 0.836 ns in the release's model, so it had to arrive by 6.666 - 0.25 - 0.836 = 5.580 ns and arrived at 1.644 + 4.2 = 5.844 ns. It now reaches only clock gate enables and the handshake flip-flops (Clocks, resets and test). A registered ready would have changed the port's behaviour and was ruled out (Homespun-CAL design review, R7).
+
+The SRAM reads are met in the layout by the clock lead (SRAM timing).
+
 SRAM timing
 -----------
 
-At the slow corner the kit's SRAMs take 5.2 ns (64x64) to 6.6 ns (512x64) from clock to read data, against 8.33 ns less 0.25 ns of uncertainty and 5% derate. Every read data bit therefore goes straight into a flip-flop at the macro's pin edge, with no logic ahead of it, and the read data feeds nothing else. The macros' hold requirement on address, data and enables is large (about 0.95 ns on the address at the slow corner, 0.37 ns at the fast one) against a scan flip-flop's clock-to-output of about 0.3 ns. The clock tree therefore delivers every SRAM clock pin 0.6 to 0.8 ns ahead of the registers that drive its inputs and capture its outputs, measured at the slow corner. That gains read setup and input hold at once, and costs input setup, where address, data and enables have about 5 ns to spare. Hold padding that remains is counted per pin channel.
+At the slow corner the kit's SRAMs take 5.2 ns (64x64) to 6.6 ns (512x64) from clock to read data. Every read data bit therefore goes straight into a flip-flop at the macro's pin edge, with no logic ahead of it, and the read data feeds nothing else. The macros' hold requirement on address, data and enables is large (about 0.95 ns on the address at the slow corner, 0.37 ns at the fast one) against a scan flip-flop's clock-to-output of about 0.3 ns. The clock tree therefore delivers every SRAM clock pin ahead of the registers that drive its inputs and capture its outputs. That gains read setup and input hold at once, and costs input setup. Hold padding that remains is counted per pin channel.
+
+The lead is sized at 6.666 ns, where the reads are tightest, and the same layout serves both grades. The estimate memory (512x64) is the slowest read. It takes 6.48 ns at 0.2 ns of clock slew and 5 fF on the data pin, 6.81 ns with the 5% derate, and its read-data registers (``sg13g2_sdfrbpq_1``) need 0.30 to 0.34 ns of setup at the slow corner. With 0.33 ns of setup and 0.25 ns of uncertainty it needs a lead of
+
+   6.81 + 0.33 + 0.25 - 6.666 = 0.72 ns.
+
+About 0.05 ns of derate on the clock branches that the macro and its registers do not share, and 0.1 ns of margin, bring that to 0.87 ns. The macro inputs lose what the lead gains, and at 1.15 ns they still keep 3.9 ns at 6.666 ns. The window is therefore:
+
+=============================================  ===============================
+figure                                         at the slow corner
+=============================================  ===============================
+lead of every SRAM clock pin, both grades      0.95 to 1.15 ns
+lead aimed at when the tree is built           1.00 ns
+lead aimed at when trimmed on global routes    1.21 ns (1.05 x 1.15)
+clock slew at every SRAM clock pin             at most 0.2 ns
+=============================================  ===============================
+
+The window is given once, in the flow settings (``sram_clock_window``), and the clock check reads it from there. The tree aims 0.05 ns under the window's middle, because leads read on placement estimates came out about that much shorter than on the extracted layout. The global routes read the clock delays 1.15 times as long as the extraction on average (run 08), so the trim aims at the middle scaled by that. The slew limit keeps the read time at its characterized figure. In run 42a a ``sg13g2_buf_16`` at the south edge drove 850 um of clock wire to the estimate memory, whose pin saw 0.74 ns of slew, and the read came out 0.5 ns slower.
 
 The pin registers have no reset. They change only on clock edges, so an asynchronous reset never moves a macro pin inside its hold window, and the code and nominal-weight memories keep their contents through a core reset.
 
@@ -206,11 +252,11 @@ Clocks, resets and test
 
 Each reset is asserted asynchronously and released through a two-flop synchronizer of its own clock. The minimum reset length of 4 cycles of the own clock lets every control register clear, lets every SRAM pin register load its reset-state request on at least one clock edge, and, for ``rst_reg_n``, lets the core see the request fall and drop an acknowledge that was high (three core cycles, well inside one register cycle). After ``rst_core_n`` the estimate memory is filled with the no-estimate value in 512 cycles and the correction memory with unity corrections in 64 cycles. The capture ports stay closed until the fill ends, which is why a start can be accepted in the first cycle after reset.
 
-Clock gates (``cal_clock_gate`` on the kit's ``sg13g2_slgcp_1``) sit at two levels. Each capture port, each lane, the CORDIC, the solver, the renormalizer and the register front end's held registers have a gate of the unit. Below those, every group of registers that holds its value for most of the workload has a gate whose enable is true whenever the group loads a value that is used. The SRAM pin registers load with each access and hold between accesses (SRAM pin gates), and the SRAM read data has a gate for each word of 16 bits. The test enable of every gate is ``scan_en`` or ``test_mode``. The block holds 60 gates:
+Clock gates (``cal_clock_gate`` on the kit's ``sg13g2_slgcp_1``) sit at two levels. Each capture port, each lane, the CORDIC, the solver, the renormalizer and the register front end's held registers have a gate of the unit. Below those, every group of registers that holds its value for most of the workload has a gate whose enable is true whenever the group loads a value that is used. The SRAM pin registers load with each access and hold between accesses (SRAM pin gates), and the SRAM read data has a gate for each word of 16 bits. The test enable of every gate is ``scan_en`` or ``test_mode``. The block holds 64 gates:
 
-===========================================================================================  ==========  =========================================
+===========================================================================================  ==========  =============================================================================
 registers                                                                                    flip-flops  enable
-===========================================================================================  ==========  =========================================
+===========================================================================================  ==========  =============================================================================
 each capture port, lane, CORDIC, solver and renormalizer, and the held register-port fields  32 to 548   the unit has work (as in release 1.1)
 SRAM address and write data, each macro                                                      25 to 73    the wrapper's request
 SRAM read data, each 16-bit word                                                             16          the cycle after a read
@@ -220,16 +266,21 @@ window fields of the register file                                              
 register read data in the core                                                               32          an access request or a window acknowledge
 code window fields of the correlator                                                         43          ``code_req``
 code read data of the correlator                                                             32          the two cycles that capture its halves
-lane results                                                                                 64 a lane   the last chip of a code group
-===========================================================================================  ==========  =========================================
+lane results                                                                                 64 a lane   the cycle after a code group's last accumulate, from a register of the step pipe
+weight output register and ``wgt_index``                                                     41          no weight on offer, or ``wgt_ready``
+each skid buffer entry                                                                       32          a weight stored at that entry
+weight index count (``sent``)                                                                9           a pass start or a weight sent
+===========================================================================================  ==========  =============================================================================
+
+The renormalizer's weight port is built so that ``wgt_ready``, which arrives 4.2 ns after the clock edge, reaches only the enables of the weight output register's gate and of the index count's gate, and the handshake flip-flops (``wgt_valid``, the skid count and pointers, and the end of the pass). Every multiplexer select in front of those registers is a register. Each accepted weight is written into the skid entry at the write pointer, also one that goes straight out, so that the write does not wait for ``wgt_ready``, and the end of the pass is selected by ``wgt_ready`` last. The behaviour at the port is that of release 1.6.
 
 The select, write and read enable registers of each SRAM and ``read_done`` stay on the free clock. The clip-handling revision's change at the estimate memory's write and read enable registers reaches the read-data gates of that memory through ``read_done``, which takes the output of ``read_q``. ``test_mode`` also bypasses the reset synchronizers, so that scan controls every flip-flop. Scan is full, with 16 chains stitched by placement: 15 in ``clk_core`` and one in ``clk_reg``, so that no chain needs a lockup latch. No chain ends on a synchronizer's first stage. ``scan_out`` is the AND of ``test_mode`` and the chain tail, which is tied low in the RTL, so functional outputs match the RTL exactly.
 
-Clock tree targets, measured at the slow corner: insertion delay at most 2.0 ns, skew among registers at most 0.3 ns, SRAM clock pins 0.6 to 0.8 ns early against the registers around them, and at most 8 sinks on every clock net (the kit's fanout limit). The clock leaves near the capture writer and the estimate write enable are built with at most 6 sinks, so that the clip-handling revision finds at least 16 free leaf slots within about 50 um of its flags.
+Clock tree targets, measured at the slow corner: insertion delay at most 2.0 ns, skew among registers at most 0.3 ns, SRAM clock pins 0.95 to 1.15 ns early against the registers around them with a slew of at most 0.2 ns (SRAM timing), and at most 8 sinks on every clock net (the kit's fanout limit). The clock leaves near the capture writer and the estimate write enable are built with at most 6 sinks, so that the clip-handling revision finds at least 16 free leaf slots within about 50 um of its flags.
 
 The tree is built for a leaf slew of 0.15 ns at the registers, half the skew target. The tree builder takes 0.084 ns from the library, and its leaves then held three or four sinks on a ``sg13g2_buf_4`` or ``sg13g2_buf_8``. At 0.15 ns a ``sg13g2_buf_2`` drives a leaf of six sinks, and a flip-flop's clock-to-output grows by about 0.03 ns at the slow corner (``sg13g2_sdfrbpq_1``, from 0.097 to 0.174 ns of input slew). Leaves keep six sinks, because seven gave 1% less clock power and left too few free slots beside the estimate write enable. The trunk takes ``sg13g2_buf_8`` and ``sg13g2_buf_16`` so that the insertion delay stays inside its target, and every root a ``sg13g2_buf_8``, because behind a clock gate the root drives a handful of leaves. The tree builder's skew bound is 0.12 ns, well under the target, because the target is timed with the 5% late derate on extracted wires and the bound also holds back the latest branch. With the 52 spare flip-flops of release 1.4 as sinks, a bound of 0.2 ns let the insertion delay reach 2.12 ns on the extracted layout (run 32 record), and on the placement of run 36 the tree builder's own estimate was later at 0.05, 0.08 and 0.16 ns than at 0.12 ns. Each gate's subtree is its own, so a closed gate stops every tree cell below it. The free leaf slots for the clip-handling revision are counted on leaves of the free clock alone, since its flags and its write-enable register are on the free clock.
 
-The SRAM clock leads are set when the tree is built and trimmed again on the first global routes. A macro clock pin that leaves its leaf for a net higher in the tree takes a strong cell (``sg13g2_buf_8``) there, which drives the long wire to the macro, and a trim cell at the pin. A later macro may also take an earlier one's strong cell, through a trim cell of its own, because the nets near the root have room for one more load each (run 36f left reference banks 5 to 7 and the nominal-weight memory 0.1 to 0.2 ns under the window without this). Both steps then raise every tree buffer that drives such a cell to the strong cell, because the tree builder sized it for its own loads and a weak buffer high in the tree delays every register below it. Both also remove every tree cell that the moves left without a sink, and every cell above that this empties, so that no clock cell of the delivered tree drives nothing. After detailed routing the tree is extracted as for the final timing and measured against the targets at the slow corner. Only what lies outside is changed: a macro whose lead is outside the window has its strong and trim cells (or its strong cell alone, where the trim left no trim cell) resized in place to those whose lead on the extracted wires is nearest 0.05 ns inside the edge that it crossed (no further, because the lead also sets the macro's input hold), and registers over the insertion limit take their clock gate one level up the tree, unless the gate is the only sink of its leaf. The changed cells are legalized with every other cell locked, only the nets they touch are routed again, and the tree is measured once more.
+The SRAM clock leads are set when the tree is built and trimmed again on the first global routes. A macro clock pin that leaves its leaf for a net higher in the tree takes a strong cell (``sg13g2_buf_8``) there, which drives the long wire to the macro, and a trim cell at the pin. A later macro may also take an earlier one's strong cell, through a trim cell of its own, because the nets near the root have room for one more load each (run 36f left reference banks 5 to 7 and the nominal-weight memory 0.1 to 0.2 ns under the window without this). A strong cell more than 300 um from its macro's clock pin gets a repeater (``sg13g2_buf_8``) at the pin, which holds the pin's slew within 0.2 ns (run 42a, SRAM timing). Both steps then raise every tree buffer that drives such a cell to the strong cell, because the tree builder sized it for its own loads and a weak buffer high in the tree delays every register below it. Both also remove every tree cell that the moves left without a sink, and every cell above that this empties, so that no clock cell of the delivered tree drives nothing. After detailed routing the tree is extracted as for the final timing and measured against the targets at the slow corner. Only what lies outside is changed: a macro whose lead is outside the window has its strong and trim cells (or its strong cell alone, where the trim left no trim cell) resized in place to those whose lead on the extracted wires is nearest 0.05 ns inside the edge that it crossed (no further, because the lead also sets the macro's input hold), and registers over the insertion limit take their clock gate one level up the tree, unless the gate is the only sink of its leaf. The changed cells are legalized with every other cell locked, only the nets they touch are routed again, and the tree is measured once more.
 
 Spare cells
 -----------
@@ -311,9 +362,11 @@ Routing
 
 Signals are routed on Metal2 to Metal5 and clock nets on Metal3 to Metal5. The route stage routes the clock-tree database globally once and repairs slew, capacitance, setup and hold on the parasitics of those routes. Legalization then moves only what the repairs added, and only the nets it touches are routed again, so that the detailed router follows the routes that were timed. A second full global route puts the detours described below on other nets, and in run 08 that cost 0.27 ns of setup on the worst path.
 
-Hold is repaired with a margin of 0.1 ns at the clock tree stage, on the global routes, and once more on the extracted routes of the routed clock stage, because the global routes read the SRAM clock leads up to 0.1 ns longer than the extraction (run 25 record). Each of these repairs keeps 0.85 ns of setup slack on the paths that it pads, so that hold padding does not take a path below the setup slack that the release aims at. The last repair pads only the ends under the margin. Left to itself, the layout tool also pads ends up to about 0.07 ns above the margin, for wires still to come, and on extracted routes none are (run 30 record).
+Hold is repaired with a margin of 0.1 ns at the clock tree stage, on the global routes, and once more on the extracted routes of the routed clock stage, because the global routes read the SRAM clock leads up to 0.1 ns longer than the extraction (run 25 record). Each of these repairs keeps 0.2 ns of setup slack on the paths that it pads, the setup target of +0.1 ns at 6.666 ns and as much again for the extraction still to come, so that hold padding does not take a path below the setup slack that the release aims at. At 8.333 ns the guard was 0.85 ns. The last repair pads only the ends under the margin. Left to itself, the layout tool also pads ends up to about 0.07 ns above the margin, for wires still to come, and on extracted routes none are (run 30 record).
 
 The reference banks block Metal1 to Metal4, so a net that crosses a row of them passes through one of the 20 um channels between the banks' backs or goes round an end of the row. The grid generator adds a VDD and a VSS strap on TopMetal1 in each of these channels to feed the short rails there, with a 4 um via stack on every rail, which takes about half of the channel's width on Metal2 and Metal4. About 270 nets therefore run round a row end at more than twice their half-perimeter. The global router picks them by slack, and in run 11 each of them had at least 0.52 ns of setup slack.
+
+The routed clock stage repairs setup on the extracted routes only where they miss 0.2 ns at the slow corner, which is the setup target of +0.1 ns at 6.666 ns plus 0.1 ns for the difference between the flow's extraction and the sign-off's. Before the repair it writes the 40 worst ends and the 5 worst paths on the extracted routes to ``reports/extracted_setup_before_repair.rpt``, so every run shows whether the repair was needed and for which paths. In release 1.6 the repair always ran, to a margin of 1.1 ns. It added 784 buffers and resized 1,169 cells (run 38b) to mend one lane net that the Metal2 closures over the spare outputs had sent round the west end of reference bank 0 (run 38a).
 
 Metal fill and density
 ----------------------
