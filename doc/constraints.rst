@@ -1,17 +1,22 @@
 Timing constraints
 ==================
 
-``homespun_cal`` is timed in two modes, each with its own SDC: ``constraints/func.sdc`` for functional operation and ``constraints/shift.sdc`` for scan shift. Both source ``constraints/common.sdc``, which holds the derates, the port drivers and loads, and the bounds on the raw resets and the register crossing. The same files serve synthesis, every layout stage and sign-off.
+``homespun_cal`` is timed in two modes, each with its own SDC: ``constraints/func.sdc`` for functional operation and ``constraints/shift.sdc`` for scan shift. Both source ``constraints/common.sdc``, which holds the derates, the port drivers and loads, and the bounds on the raw resets and the register crossing. The same files serve synthesis, every layout stage and sign-off, in both speed grades.
+
+The core clock's period is the Tcl variable ``CORE_PERIOD``. Where it is not set, the environment variable of that name is read, and where neither is set the period is 8.333 ns. The sign-off configurations of the 150 MHz grade set it to 6.666 in both modes, and the flow sets it to the flow settings' ``flow_core_period`` (6.666 ns), so the netlist and the layout are built for 150 MHz.
 
 Modes
 -----
 
-=======  ============  ============  ===========  ===========
-mode     ``clk_core``  ``clk_reg``   ``scan_en``  ``test_mode``
-=======  ============  ============  ===========  ===========
-func     8.333 ns      33.333 ns     0            0
-shift    40 ns         40 ns         1            1
-=======  ============  ============  ===========  ===========
+=======  =======  ============  ============  ===========  ===========
+mode     grade    ``clk_core``  ``clk_reg``   ``scan_en``  ``test_mode``
+=======  =======  ============  ============  ===========  ===========
+func     120 MHz  8.333 ns      33.333 ns     0            0
+func     150 MHz  6.666 ns      33.333 ns     0            0
+shift    both     40 ns         40 ns         1            1
+=======  =======  ============  ============  ===========  ===========
+
+Only the period of ``clk_core`` in ``func`` and the bounds of one core period (Register crossing, Resets) differ between the grades. Derates, uncertainties, port delays, drivers and loads are the same.
 
 In ``func`` the scan inputs are also held at 0. The scan flip-flops' setup checks on their scan data pins do not depend on the scan enable, so without that constant every ``scan_in`` bit would start a timed path into its chain's first flip-flop in functional mode.
 
@@ -29,22 +34,23 @@ Port budgets
 
 A port delay counts from the mean clock arrival at the registers, so the clock tree's insertion delay is not charged to the port path. The time left inside the block is the period less the outside delay and the setup uncertainty. Minimum delays are 0 on every port, so an input may change at the clock edge and an output must hold until it. Every input, clocks included, is driven by ``sg13g2_buf_4``.
 
-=================  ==================================================  ==========  =========  ==========  ====
-interface          ports                                               clock       outside    inside      load
-=================  ==================================================  ==========  =========  ==========  ====
-capture inputs     ``capN_tdata``, ``capN_tvalid``, ``capN_tlast``,    clk_core    3.3 ns     4.783 ns
+=================  ==================================================  ==========  =========  =========  =========  ====
+interface          ports                                               clock       outside    inside,    inside,    load
+                                                                                              120 MHz    150 MHz
+=================  ==================================================  ==========  =========  =========  =========  ====
+capture inputs     ``capN_tdata``, ``capN_tvalid``, ``capN_tlast``,    clk_core    3.3 ns     4.783 ns   3.116 ns
                    ``capN_tuser``
-capture ready      ``capN_tready``                                     clk_core    3.3 ns     4.783 ns    10 fF
-weight outputs     ``wgt_data``, ``wgt_index``, ``wgt_valid``          clk_core    4.2 ns     3.883 ns    20 fF
-weight ready       ``wgt_ready``                                       clk_core    4.2 ns     3.883 ns
-register inputs    ``reg_req``, ``reg_write``, ``reg_addr``,           clk_reg     15 ns      17.333 ns
+capture ready      ``capN_tready``                                     clk_core    3.3 ns     4.783 ns   3.116 ns   10 fF
+weight outputs     ``wgt_data``, ``wgt_index``, ``wgt_valid``          clk_core    4.2 ns     3.883 ns   2.216 ns   20 fF
+weight ready       ``wgt_ready``                                       clk_core    4.2 ns     3.883 ns   2.216 ns
+register inputs    ``reg_req``, ``reg_write``, ``reg_addr``,           clk_reg     15 ns      17.333 ns  17.333 ns
                    ``reg_wdata``
-register outputs   ``reg_ack``, ``reg_rdata``, ``reg_irq``             clk_reg     15 ns      17.333 ns   10 fF
-scan shift         every port but the clocks, the resets, ``scan_en``  chain       10 ns      29 ns       10 fF
+register outputs   ``reg_ack``, ``reg_rdata``, ``reg_irq``             clk_reg     15 ns      17.333 ns  17.333 ns  10 fF
+scan shift         every port but the clocks, the resets, ``scan_en``  chain       10 ns      29 ns      29 ns      10 fF
                    and ``test_mode``                                   clock
-=================  ==================================================  ==========  =========  ==========  ====
+=================  ==================================================  ==========  =========  =========  =========  ====
 
-``wgt_ready`` has the tightest inside budget. It is the one input that is not registered first, because it drives the load enable of the weight output register, so its 3.883 ns must cover the buffer tree to every enable pin of that register and of the skid buffer behind it. The gate that decodes it drives its 76 loads through two levels of ``sg13g2_buf_4``, built at placement in place of the chain of single buffers that repair made for the fanout limit (1.55 ns at slow in run 26), and the tree's nets are kept out of later repairs.
+``wgt_ready`` has the tightest inside budget. It is the one input that is not registered first. It drives the enables of the clock gates of the weight output register and the weight index count, and the handshake flip-flops of the weight port, and every multiplexer select in front of those registers is a register (Homespun-CAL implementation plan, Speed grade: 150 MHz). Its 2.216 ns at 150 MHz must cover the buffer tree to those enables and flip-flops.
 
 In ``shift`` the budget is a quarter of the 40 ns period on every synchronous port. Chains 0 to 14 and all capture and weight ports take ``clk_core``, while chain 15 and the register port take ``clk_reg``. The raw resets keep the bound of functional mode (see Resets).
 
@@ -55,20 +61,22 @@ The register port crosses from ``clk_reg`` into ``clk_core`` and back by a four-
 
 Every path between the clocks gets ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``. Hold across unrelated clocks means nothing, and the bound replaces the setup check, which has no fixed edge to refer to. Ignoring the clock latency makes the bound a pure data-path figure, independent of how the two trees are balanced against each other.
 
-===================  =========================================  ===========================  =========
-path                 from                                       to                           bound
-===================  =========================================  ===========================  =========
-request              ``clk_reg``                                request synchronizer         8.333 ns
-held fields          ``held_write``, ``held_addr``,             ``clk_core``                 8.333 ns
+===================  =========================================  ===========================
+path                 from                                       to
+===================  =========================================  ===========================
+request              ``clk_reg``                                request synchronizer
+held fields          ``held_write``, ``held_addr``,             ``clk_core``
                      ``held_wdata``
-acknowledge          ``clk_core``                               acknowledge synchronizer     8.333 ns
-held read data       ``held_rdata``                             ``clk_reg``                  8.333 ns
-interrupt            ``clk_core``                               interrupt synchronizer       8.333 ns
-acknowledge reset    ``clk_core``                               acknowledge reset            8.333 ns
+acknowledge          ``clk_core``                               acknowledge synchronizer
+held read data       ``held_rdata``                             ``clk_reg``
+interrupt            ``clk_core``                               interrupt synchronizer
+acknowledge reset    ``clk_core``                               acknowledge reset
                                                                 synchronizer (clear pins)
-===================  =========================================  ===========================  =========
+===================  =========================================  ===========================
 
-The held fields are launched at the same ``clk_reg`` edge as the request. The request's first stage captures it at the first core edge after it arrives, at the earliest in zero time, and nothing in the core uses a held field before the second core edge after that. A held field therefore has at least two core periods, 16.67 ns, between launch and capture. Bounding it to one core period leaves the other period to cover the first stage missing an edge, the latency difference between the two trees (each within its 2 ns insertion target) and the derates.
+Every bound is one core period of the grade, ``CORE_PERIOD``: 8.333 ns at 120 MHz and 6.666 ns at 150 MHz.
+
+The held fields are launched at the same ``clk_reg`` edge as the request. The request's first stage captures it at the first core edge after it arrives, at the earliest in zero time, and nothing in the core uses a held field before the second core edge after that. A held field therefore has at least two core periods, 16.67 ns at 120 MHz and 13.33 ns at 150 MHz, between launch and capture. Bounding it to one core period leaves the other period to cover the first stage missing an edge, the latency difference between the two trees (each within its 2 ns insertion target) and the derates.
 
 The held read data and the acknowledge are launched at the same core edge. ``reg_rdata`` loads the held read data two ``clk_reg`` edges after the acknowledge's first stage has captured it, so the read data has at least 66.67 ns. One core period is far inside this. It is used so that a single figure covers every crossing and the crossing nets are built as short as core nets.
 
@@ -81,9 +89,9 @@ The same bounds apply in ``shift``. The scan flip-flops' setup checks on their f
 Resets
 ------
 
-In ``func``, ``rst_core_n`` and ``rst_reg_n`` reach only the two flip-flops of their own reset synchronizer, since ``test_mode`` at 0 disables the bypass. Their assertion clears both flip-flops asynchronously, and their release is resampled by the synchronizer, so it has no timing relation to the clock. Each raw reset gets a bound of one core period (8.333 ns) with ``set_max_delay -ignore_clock_latency``, which stands in for the recovery check, and ``set_false_path -hold``, which removes the removal check. The synchronized reset that leaves each synchronizer is an ordinary path of its clock, with recovery and removal checked at every flip-flop.
+In ``func``, ``rst_core_n`` and ``rst_reg_n`` reach only the two flip-flops of their own reset synchronizer, since ``test_mode`` at 0 disables the bypass. Their assertion clears both flip-flops asynchronously, and their release is resampled by the synchronizer, so it has no timing relation to the clock. Each raw reset gets a bound of one core period (8.333 or 6.666 ns) with ``set_max_delay -ignore_clock_latency``, which stands in for the recovery check, and ``set_false_path -hold``, which removes the removal check. The synchronized reset that leaves each synchronizer is an ordinary path of its clock, with recovery and removal checked at every flip-flop.
 
-In ``shift``, ``test_mode`` routes each raw reset through its synchronizer's bypass to every flip-flop of its clock. The tester holds both resets released while the chains shift, so the same bound and the same absence of a removal check apply. The bound then covers the whole reset buffer tree, which the functional recovery checks already hold to less than one core period.
+In ``shift``, ``test_mode`` routes each raw reset through its synchronizer's bypass to every flip-flop of its clock. The tester holds both resets released while the chains shift, so the same bound and the same absence of a removal check apply. The bound is still the grade's core period, not the shift period, because ``common.sdc`` reads ``CORE_PERIOD`` in both modes. The bound then covers the whole reset buffer tree, which the functional recovery checks already hold to less than one core period.
 
 Exceptions
 ----------
@@ -122,7 +130,7 @@ pattern                          object
 
 The sign-off configuration names the crossing sources by their register outputs: ``u_bridge.request``, ``u_bridge.ack_level``, ``u_regs.irq_level``, the four held registers, the reset synchronizers ``u_core_reset`` and ``u_reg_reset``, and the synchronized core reset ``u_core_reset.stage2``, which also clears ``u_bridge.u_ack_reset``.
 
-Note that the timer finds no common period for 8.333 ns and 33.333 ns and times a path between the clocks against an arbitrary pair of edges about 8 ns apart. A crossing path that the bounds miss would therefore pass timing unnoticed. Such a path has a new source register, which the sign-off crossing search reports as an unlisted crossing.
+Note that the timer finds no common period for 8.333 ns (or 6.666 ns) and 33.333 ns and times a path between the clocks against an arbitrary pair of edges about 8 ns apart. A crossing path that the bounds miss would therefore pass timing unnoticed. Such a path has a new source register, which the sign-off crossing search reports as an unlisted crossing.
 
 Verification
 ------------
