@@ -20,7 +20,7 @@ All outputs come from flip-flops. Every input is registered in the first flip-fl
 ===============  ===  =====  ========  ======================================================================
 port             dir  width  clock     function
 ===============  ===  =====  ========  ======================================================================
-``clk_core``     in   1                core clock, 120 MHz
+``clk_core``     in   1                core clock, 120 MHz, or 150 MHz in the 150 MHz grade
 ``rst_core_n``   in   1      async     core reset, active low
 ``clk_reg``      in   1                register clock, 30 MHz, asynchronous to ``clk_core``
 ``rst_reg_n``    in   1      async     register reset, active low
@@ -180,7 +180,7 @@ Update time. From the rising edge on which the last capture sample of a pass is 
 Resets
 ------
 
-Both resets are asserted asynchronously and released through a two-flop synchronizer in their own clock. Each must be held low for at least 4 cycles of its own clock (33.4 ns for ``rst_core_n``, 133.4 ns for ``rst_reg_n``). No port accepts a transfer while the logic behind it is in reset.
+Both resets are asserted asynchronously and released through a two-flop synchronizer in their own clock. Each must be held low for at least 4 cycles of its own clock (33.4 ns for ``rst_core_n`` at 120 MHz and 26.7 ns at 150 MHz, 133.4 ns for ``rst_reg_n``). No port accepts a transfer while the logic behind it is in reset.
 
 Core reset alone (``rst_core_n``)
    Every pass ends without status. The capture input buffers are emptied, ``capN_tready`` and ``wgt_valid`` fall, and CTRL, TARGET, MIN_MAG, SMOOTH, STATUS and the counters return to their reset values. The estimate memory is then filled with the no-estimate value (I = Q = 0x80000000) in 512 cycles, and the correction memory with unity corrections (factor 16,384 + 0j, phase 0, delay 0) in 64 cycles. The next solve of every branch loads its fit without smoothing. The code and nominal-weight memories keep their contents, because their address, data and enable registers have no reset and change only on clock edges. A register access whose acknowledge has not reached the register port when the core reset is asserted is performed after the reset ends and then acknowledged. If the core had already performed it, it is performed a second time, which only matters for COMMAND.START: the pass that the first start began is ended by the reset, and the second start begins a new one. A start is accepted in the first cycle after the reset ends.
