@@ -1,7 +1,7 @@
 Homespun-CAL integration
 ========================
 
-Homespun-CAL is delivered to the chip as a hard block, ``homespun_cal``, laid out flat in IHP SG13G2 with 15 of the kit's single-port SRAMs and 33,340 logic cells (42,987 cells as placed, with buffers, clock cells, tie cells and 1,000 spare cells). It runs ``clk_core`` at 120 MHz and the register port on ``clk_reg`` at 30 MHz, asynchronous to each other. Its ports and their behaviour are given in the Homespun-CAL interface document. This document gives what the chip needs to place, supply, clock, time and test the block, for the base and for its two revisions, the clip-handling revision and the clip-status revision.
+Homespun-CAL is delivered to the chip as a hard block, ``homespun_cal``, laid out flat in IHP SG13G2 with 15 of the kit's single-port SRAMs and 33,340 logic cells (42,987 cells as placed, with buffers, clock cells, tie cells and 1,000 spare cells). It runs ``clk_core`` at 120 MHz, or at 150 MHz in the 150 MHz grade, and the register port on ``clk_reg`` at 30 MHz, asynchronous to each other. Both grades are the same layout, signed off at both periods, and differ for the chip only in the period of ``clk_core``, the inside budgets that follow from it and the bound on the resets (Homespun-CAL implementation plan, Speed grade: 150 MHz). Its ports and their behaviour are given in the Homespun-CAL interface document. This document gives what the chip needs to place, supply, clock, time and test the block, for the base and for its two revisions, the clip-handling revision and the clip-status revision.
 
 The layout figures are those of release 1.6. They come from layout run 39, which built the base from a clean checkout, laid the clip-handling revision out on it, built the clip-status revision on that in metal alone, and wrote the hand-off views of all three. Two changes of run 38 reach the base. While it is routed, Metal2 is also closed over each spare flip-flop's output outside a band that its scan chain's via fills, so no clock wire crosses one, and the routed spare report finds 18 of the 18 flip-flops that the register file's cluster needs. The routed clock stage then repairs setup on the extracted routes to a margin of 1.1 ns, which added 784 buffers and resized 1,169 cells in layout run 39. The sign-off figures come from sign-off run 40, which rebuilt all three revisions from a clean checkout of release 1.6, byte for byte as in run 39 (final DEF and netlist), and signed them off. Each table names the run that made it.
 
@@ -92,7 +92,7 @@ ports                                                               clock       
 ``reg_ack``, ``reg_rdata``, ``reg_irq``                             clk_reg                            15.0 / 0.0
 ==================================================================  ==========  =====================  ======================
 
-The resets have no budget. Each is bounded to 8.333 ns from its pin to the flip-flops that it clears inside the block, with no hold check.
+The resets have no budget. Each is bounded to one core period, 8.333 ns at 120 MHz and 6.666 ns at 150 MHz, from its pin to the flip-flops that it clears inside the block, with no hold check.
 
 Scan shift (``scan_en`` and ``test_mode`` high, both clocks at 25 MHz): every synchronous port, the scan ports included, has 10.0 ns in and out and a minimum of 0.0 ns. ``scan_in[14:0]`` and ``scan_out[14:0]`` belong to ``clk_core``, ``scan_in[15]`` and ``scan_out[15]`` to ``clk_reg``.
 
@@ -128,7 +128,7 @@ Timing models
 
 Each revision has a Liberty model for the slow, typical and fast corners, each written in a session that read only that corner, for the functional mode and from the block's SDC without its driving cell. The models were generated with the cell and SRAM Liberty that the sign-off reads (Homespun-CAL implementation plan, section Timing views).
 
-The model's setup and hold checks include the block's 5% derates, and its delays (clock to output, clock tree paths) do not. The chip must derate the model's delays as it derates its own cells. The reset pins carry only the 8.333 ns bound, which the model holds as a setup check against ``clk_core``, and the scan and test pins have no arcs in the functional model.
+The model's setup and hold checks include the block's 5% derates, and its delays (clock to output, clock tree paths) do not. The chip must derate the model's delays as it derates its own cells. The models are written from the constraints of the 120 MHz grade, so the reset pins carry only the 8.333 ns bound, which the model holds as a setup check against ``clk_core``, and the scan and test pins have no arcs in the functional model.
 
 The models were checked against the flat block in OpenSTA, with the netlist and SPEF of the same revision: the model in a top of its own and the flat block, the same port budgets counted from the clock pins, and the worst slack compared port by port at each corner, with no input driver and with ``sg13g2_buf_4`` on every input. A difference is the model's slack less the block's, over the 195 ports that are timed in the functional mode (resets apart).
 
@@ -152,7 +152,8 @@ Both resets are asserted asynchronously and released through a two-flop synchron
 ==============  ============  ==============================
 reset           clock         minimum length
 ==============  ============  ==============================
-``rst_core_n``  ``clk_core``  4 cycles (33.4 ns at 120 MHz)
+``rst_core_n``  ``clk_core``  4 cycles (33.4 ns at 120 MHz,
+                              26.7 ns at 150 MHz)
 ``rst_reg_n``   ``clk_reg``   4 cycles (133.4 ns at 30 MHz)
 ==============  ============  ==============================
 
@@ -197,6 +198,7 @@ What the chip must do
 - Supplies. Connect every TopMetal1 strap from TopMetal2 as described under Power.
 - Clocks. Balance each clock pin with the mean arrival of the table under Clocks.
 - Derates. Apply the chip's cell derates to the timing model's delays.
+- Speed grade. Time the block with the SDC of the grade that the chip runs, ``homespun_cal_150.*.sdc`` at 150 MHz, and hold the resets to that grade's core period.
 - Test. Hold ``scan_en`` and ``test_mode`` low in functional operation, and both resets released during shift.
 - Revisions. Take every view of the delivered revision from its own hand-off set, and generate its test patterns from its own netlist. A chip that takes the clip-status revision in place of the clip-handling revision keeps its floorplan and routing at the block, because the outline, pins and abstract are the same, but must read the new netlist, parasitics and timing models, time the block's ports again and generate new patterns.
 
@@ -243,22 +245,24 @@ Hand-off files
 
 ``make handoff`` writes the views of the base into ``build/handoff/homespun_cal/``, ``make handoff REVISION=homespun_cal_eco`` those of the clip-handling revision into ``build/handoff/homespun_cal_eco/`` and ``make handoff REVISION=homespun_cal_eco2`` those of the clip-status revision into ``build/handoff/homespun_cal_eco2/``, from the final database of each. ``make eco-signoff`` and ``make eco2-signoff`` build a revision's set before its sign-off. The sets of all three revisions were built from the layouts of run 39, and all three again in sign-off run 40. The abstract and the timing models are also committed in ``handoff/homespun_cal/``, ``handoff/homespun_cal_eco/`` and ``handoff/homespun_cal_eco2/``, where sign-off holds them equal to the ones built from the layout. Sign-off run 40 found them equal on all three revisions.
 
-============================  ==============================================================================
-file                          content
-============================  ==============================================================================
-``homespun_cal.gds``          layout merged with the kit's cell and SRAM layouts, nothing on TopMetal2
-``homespun_cal.lef``          abstract: outline, pins with layers and antenna figures, obstructions on Metal1 to TopMetal1 outside the keep-out, supply straps as pins
-``homespun_cal_slow.lib``     timing model, slow corner (1.08 V, 125 C), functional mode
-``homespun_cal_typical.lib``  timing model, typical corner (1.2 V, 25 C)
-``homespun_cal_fast.lib``     timing model, fast corner (1.32 V, -40 C)
-``homespun_cal.v``            gate-level netlist without fill cells
-``homespun_cal.pg.v``         the same with supply connections, for LVS
-``homespun_cal.rcmax.spef``   parasitics with maximum RC, for the slow corner
-``homespun_cal.rcnom.spef``   nominal parasitics, for the typical corner
-``homespun_cal.rcmin.spef``   parasitics with minimum RC, for the fast corner
-``homespun_cal.func.sdc``     functional mode, standalone
-``homespun_cal.shift.sdc``    scan shift, standalone
-``model_check.rpt``           the comparison of the timing models with the flat block
-============================  ==============================================================================
+================================  ==============================================================================
+file                              content
+================================  ==============================================================================
+``homespun_cal.gds``              layout merged with the kit's cell and SRAM layouts, nothing on TopMetal2
+``homespun_cal.lef``              abstract: outline, pins with layers and antenna figures, obstructions on Metal1 to TopMetal1 outside the keep-out, supply straps as pins
+``homespun_cal_slow.lib``         timing model, slow corner (1.08 V, 125 C), functional mode
+``homespun_cal_typical.lib``      timing model, typical corner (1.2 V, 25 C)
+``homespun_cal_fast.lib``         timing model, fast corner (1.32 V, -40 C)
+``homespun_cal.v``                gate-level netlist without fill cells
+``homespun_cal.pg.v``             the same with supply connections, for LVS
+``homespun_cal.rcmax.spef``       parasitics with maximum RC, for the slow corner
+``homespun_cal.rcnom.spef``       nominal parasitics, for the typical corner
+``homespun_cal.rcmin.spef``       parasitics with minimum RC, for the fast corner
+``homespun_cal.func.sdc``         functional mode, standalone, 120 MHz grade
+``homespun_cal.shift.sdc``        scan shift, standalone, 120 MHz grade
+``homespun_cal_150.func.sdc``     functional mode, standalone, 150 MHz grade (``clk_core`` at 6.666 ns)
+``homespun_cal_150.shift.sdc``    scan shift, standalone, 150 MHz grade
+``model_check.rpt``               the comparison of the timing models with the flat block
+================================  ==============================================================================
 
-The parasitics are extracted with the kit's nominal rules and the via resistances of its technology LEF, as sign-off extracts them, and the maximum and minimum sets scale every capacitance by 1.12 and 0.88. Each SDC is complete in itself: it sources no file, and every budget is a number. Its port budgets count from a named reference pin, the register whose clock arrival lies nearest the mean at all three corners, so it must be read with the block's netlist and parasitics. The netlist, GDS and parasitics are not committed.
+The parasitics are extracted with the kit's nominal rules and the via resistances of its technology LEF, as sign-off extracts them, and the maximum and minimum sets scale every capacitance by 1.12 and 0.88. The SDC of the two grades come from the same constraints and differ only in the period of ``clk_core`` and the bounds of one core period. Each SDC is complete in itself: it sources no file, and every budget is a number. Its port budgets count from a named reference pin, the register whose clock arrival lies nearest the mean at all three corners, so it must be read with the block's netlist and parasitics. The netlist, GDS and parasitics are not committed.
