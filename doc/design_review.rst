@@ -231,7 +231,7 @@ After release 1.2 the SRAM wrappers' address and write-data registers were gated
    * - H5
      - The gating proof ends INCONCLUSIVE at its 600 s budget, and ended so at 1500 s. The checker pairs the two sides' gate cells by name, finds their enables differ, and finds no relation between the registers, because the new address, write-data and read-data registers equal the old ones only while the macro reads them or after a read.
      - serious
-     - The wrappers are the only files that changed, so each is proved alone against its release 1.2 form, where the conditions can be written as assertions and the induction closes (implementation plan, SRAM pin gates). The whole-block proof stays as ``make gating-proof``, listed in ``signoff/pending`` as undecided, and out of continuous integration, whose steps must end. What only it would show, that no output other than ``reg_rdata`` uses read data before a macro's first read, rests on the testbench.
+     - The wrappers are the only files that changed, so each is proved alone against its release 1.2 form, where the conditions can be written as assertions and the induction closes (implementation plan, SRAM pin gates). The whole-block proof stays as ``make gating-proof``, listed in the pending list as undecided, and out of continuous integration, whose steps must end. What only it would show, that no output other than ``reg_rdata`` uses read data before a macro's first read, rests on the testbench.
      - ``make wrapper-proof``, all four sizes proved by induction in about 6 s; ``make wrapper-proof-bad``, the reference-bank wrapper that misses the reads of odd addresses fails at step 2; ``make gating-proof``, INCONCLUSIVE, open
 
 Spare cells and the metal-only change
@@ -338,3 +338,48 @@ Sign-off run 37 of release 1.5 showed two faults that the review of the grid had
      - serious
      - Metal2 is closed over every spare flip-flop's output outside a band around one access, which the chain's own via and its spacing fill, and opened again before the final database.
      - ``make spare-report-routed``, 18 of 18 (runs 38a and 40)
+
+Release 2.0: the 150 MHz speed grade
+------------------------------------
+
+A review of the plan's speed grade section (implementation plan, Speed grade: 150 MHz) found three serious faults and one minor one, listed as W1 to W4. Reset recovery into the estimate memory's lane slots was left to the first timing report, which gave +0.278 ns at 6.666 ns (run 41). Two further faults, X1 and X2, come from release 1.6's runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - W1
+     - The SRAM lead was sized with a read-data setup of 0.1 ns. The read-data registers are ``sg13g2_sdfrbpq_1``, with a D setup of 0.30 to 0.34 ns at slow. The estimate memory reads in 6.483 ns at 0.2 ns of clock slew and 5 fF, 6.807 ns derated, so it needs about 0.7 ns of lead.
+     - serious
+     - A lead window of 0.95 to 1.15 ns at slow for every macro in both grades. The macro inputs keep 3.9 ns at a lead of 1.15 ns.
+     - the clock check on all three revisions; setup at slow of the SRAM read paths at least +0.1 ns in the sign-off of both grades (run 43)
+   * - W2
+     - A flop-to-flop budget of 5.4 ns leaves +0.08 ns before routing. The required time is 6.666 - 0.25 - 0.32 = 6.096 ns, and 5.4 ns of logic arrives at 1.05 x (0.33 + 5.4) = 6.017 ns. 0.12 ns of routing and 0.1 ns of skew then leave -0.14 ns.
+     - serious
+     - Paths are designed to 5.1 ns, with synthesis aiming at 0.90 of the period.
+     - functional setup at slow at 6.666 ns at least +0.1 ns on all three revisions (run 43), with the placed, global-route and extracted figures in the runs table (runs 42 and 43)
+   * - W3
+     - ``wgt_ready`` fails at 150 MHz. With 0.836 ns of setup at the clock pin in the model of release 1.6 and a mean clock arrival of 1.644 ns, the input is needed by 6.666 - 0.25 - 0.836 = 5.580 ns and arrives at 1.644 + 4.2 = 5.844 ns (-0.26 ns). Run 41 gave -0.344 ns on 112 ends.
+     - serious
+     - The weight output register and the skid entries sit behind clock gates whose multiplexer selects are registers, so ``wgt_ready`` reaches only gate enables and the handshake flip-flops.
+     - setup at slow of the ``wgt_ready`` input at least +0.1 ns in the 150 MHz sign-off; the testbench's ready patterns pass on the new RTL
+   * - W4
+     - One layout cannot pass two lead windows.
+     - minor
+     - One window of 0.95 to 1.15 ns, stated once in the flow settings and read from there by the clock check.
+     - the clock check on each final layout, with its bad case (``make check-clock-bad``)
+   * - X1
+     - The setup repair on the extracted routes added 784 buffers and resized 1,169 cells in release 1.6 to mend one net that the Metal2 closures had detoured round reference bank 0 (runs 38a and 38b).
+     - minor
+     - The repair runs only where the extracted routes miss 0.2 ns, the worst ends are reported before it, and its cell count goes into the runs table.
+     - ``reports/extracted_setup_before_repair.rpt`` and ``routed_clock.rpt`` of runs 42 and 43
+   * - X2
+     - The clip-status mapping's wire estimate read up to 2.8 times low on nets from the decode in the south strip to the register file's cluster, and only its margin of 0.65 covered that (run 40).
+     - minor
+     - The estimate takes the start's own detour through the channel of a row of SRAMs that the net crosses.
+     - ``make eco2-map-routed`` fails where a net over 0.3 ns of routed slew came out more than 1.5 times its estimate. It fails on run 40's estimates (6 of 63 nets), passes on the new ones (0 of 63), and runs on the revision in run 43.
