@@ -133,13 +133,13 @@ The solver must complete a branch every 40 cycles when branches are queued: eigh
 LANES  code groups  correlation  solver tail  renormalizing  outside  bound
 =====  ===========  ===========  ===========  =============  =======  =====
 2      16           32,768       90           1,296          1,386    2,116
-3      11           22,528       91           1,296          1,387    2,116
+3      11           22,528       100          1,296          1,396    2,116
 4      8            16,384       396          1,296          1,692    2,116
 5      7            14,336       525          1,296          1,821    2,116
 6      6            12,288       654          1,296          1,950    2,116
 =====  ===========  ===========  ===========  =============  =======  =====
 
-The testbench measures the figure in its sustained workload, and a regression runs it at every lane count.
+The testbench measures the figure in its sustained workload, and a regression runs it at every lane count. At three lanes the workload run of the testbench takes 23,924 cycles, 1,396 outside correlation, against 23,914 and 1,386 in release 1.6. The row for three lanes gives the measured figure. At two lanes the regression measures 1,386 outside correlation.
 
 The CORDIC is a ring of four stages with one micro-rotation in each, because the sign-dependent add of one iteration is all that fits a stage at 6.666 ns. Four conversions share the ring, one in each stage, and each goes round it four times. A conversion therefore still leaves every 4 cycles, but 16 cycles after it entered, where the two stages of two iterations each in release 1.6 took 8. The results are the same bit for bit.
 
