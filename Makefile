@@ -196,7 +196,7 @@ clean:
 FORCE:
 
 # continuous integration: every step runs, and the last line tallies them
-CI_STEPS := model-test+speed-grade unit signoff-function+signoff-function-150+eco-function+eco2-function+gating-proof-bad wrapper-proof wrapper-proof-bad ci-flow spare-report spare-report-bad equivalence signoff-early+signoff-early-150 xcheck xcheck-bad \
+CI_STEPS := model-test+speed-grade unit signoff-function+signoff-function-150+eco-function+eco2-function+gating-proof-bad wrapper-proof wrapper-proof-bad ci-flow spare-report spare-report-bad equivalence signoff-early signoff-early-150 xcheck xcheck-bad \
   scan-sim scan-sim-bad sram-pins sram-pins-bad sram-hold-bad
 ci:
 	CI_STEPS="$(CI_STEPS)" scripts/ci.sh
