@@ -478,6 +478,7 @@ proc insert_spares {clock_port report} {
   global spare_grid spare_mix spare_flop_mix spare_channels spare_group_reach spare_flop_reach
   global spare_hot_spots spare_hot_mix spare_hot_minimum spare_hot_flops spare_cluster_anchor spare_cluster_mix
   global spare_plan_margin spare_group_row spare_flop_pull spare_buffer_reach spare_buffer_minimum spare_buffer_mix spare_row_height
+  global spare_hot_shift
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set clock_net [[$block findBTerm $clock_port] getNet]
@@ -586,6 +587,31 @@ proc insert_spares {clock_port report} {
     }
   }
 
+  # places of the hot spots' clusters and of the register file's cluster
+  set hot_points {}
+  foreach {name pattern} $spare_hot_spots {
+    set anchors [spare_site_cells $pattern]
+    if {![llength $anchors]} {
+      error "spare hot spot $name: no cell matches $pattern"
+    }
+    lassign [spare_median $anchors] x y
+    if {[dict exists $spare_hot_shift $name]} {
+      lassign [dict get $spare_hot_shift $name] shift_x shift_y
+      set x [expr {$x + round($shift_x * $dbu)}]
+      set y [expr {$y + round($shift_y * $dbu)}]
+    }
+    set point [spare_free_point $x $y $group_width 1 [expr {$pitch / 2}]]
+    if {$point eq ""} {
+      error "spare hot spot $name: no free row within half a pitch"
+    }
+    lappend hot_points [list $name {*}$point]
+  }
+  set anchors [spare_site_cells $spare_cluster_anchor]
+  if {![llength $anchors]} {
+    error "spare cluster: no cell matches $spare_cluster_anchor"
+  }
+  lassign [spare_median $anchors] cluster_x cluster_y
+
   # A group's flip-flop stands beside the nearest register on the free core
   # clock within the pull of its point, where the tree builder takes it into
   # a leaf that it builds anyway. Standing alone at the grid's points, the 44
@@ -617,8 +643,17 @@ proc insert_spares {clock_port report} {
   }
   set off_middle [expr {10 * $dbu}]
   set reach [expr {round($spare_flop_reach * $dbu) - $off_middle}]
+  # the flip-flops of the register file's cluster and of the capture writers'
+  # clusters, placed below, count towards the reach too
+  set fixed_flops [list [list $cluster_x $cluster_y]]
+  foreach hot $hot_points {
+    if {[dict exists $spare_hot_flops [lindex $hot 0]]} {
+      lappend fixed_flops [lrange $hot 1 2]
+    }
+  }
+  set added_flops {}
   while 1 {
-    set flops {}
+    set flops $fixed_flops
     foreach group $groups point $flop_points {
       if {[lindex $group 3]} {
         lappend flops $point
@@ -638,26 +673,22 @@ proc insert_spares {clock_port report} {
       }
     }
     lset groups [lindex $nearest 0] 3 1
+    lappend added_flops [lindex $nearest 0]
   }
 
-  # places of the hot spots' clusters and of the register file's cluster
-  set hot_points {}
-  foreach {name pattern} $spare_hot_spots {
-    set anchors [spare_site_cells $pattern]
-    if {![llength $anchors]} {
-      error "spare hot spot $name: no cell matches $pattern"
+  # a flip-flop added early that later ones made needless goes again
+  foreach index [lreverse $added_flops] {
+    lset groups $index 3 0
+    set flops $fixed_flops
+    foreach group $groups point $flop_points {
+      if {[lindex $group 3]} {
+        lappend flops $point
+      }
     }
-    set point [spare_free_point {*}[spare_median $anchors] $group_width 1 [expr {$pitch / 2}]]
-    if {$point eq ""} {
-      error "spare hot spot $name: no free row within half a pitch"
+    if {[lindex [spare_farthest $points $flops] 1] > $reach} {
+      lset groups $index 3 1
     }
-    lappend hot_points [list $name {*}$point]
   }
-  set anchors [spare_site_cells $spare_cluster_anchor]
-  if {![llength $anchors]} {
-    error "spare cluster: no cell matches $spare_cluster_anchor"
-  }
-  lassign [spare_median $anchors] cluster_x cluster_y
 
   # Buffers within reach of every logic cell. A cell straight below a site of
   # the bottom row, more than 100 um under it, has only that site's group
@@ -668,6 +699,14 @@ proc insert_spares {clock_port report} {
   set sources {}
   foreach group $groups {
     lappend sources [list {*}[lrange $group 1 2] $group_buffers]
+  }
+  # The hot spots' clusters, placed below, hold at least their own mix
+  # whatever else lies near, so those buffers count here too. Without them
+  # the placement of release 2.0 took two clusters more than release 1.6, one
+  # in a corner that the capture port 1 cluster serves, and 1,008 spare cells.
+  lassign $spare_hot_mix hot_kind hot_master hot_count
+  foreach hot $hot_points {
+    lappend sources [list {*}[lrange $hot 1 2] $hot_count]
   }
   set buffers {}
   while 1 {
@@ -695,7 +734,7 @@ proc insert_spares {clock_port report} {
     if {$free eq ""} {
       error "spare buffers: no free row near logic at [lmap value [lrange $worst 0 1] {expr {$value / double($dbu)}}]"
     }
-    lappend buffers [list {*}$free $buffer_count]
+    lappend buffers [list {*}$free [expr {min($buffer_count, $spare_buffer_minimum - [lindex $worst 2])}]]
   }
 
   set out [open $report w]
@@ -733,9 +772,9 @@ proc insert_spares {clock_port report} {
 
   set index 0
   foreach buffer $buffers {
-    lassign $buffer x y
+    lassign $buffer x y number
     set name [format b%02d $index]
-    add_spare_group $name $spare_buffer_mix $x $y 40 $clock_net
+    add_spare_group $name [list $buffer_kind $buffer_master $number] $x $y 40 $clock_net
     puts $out [format "%-6s %-20s %9.1f %9.1f" $name buffers [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     incr index
   }

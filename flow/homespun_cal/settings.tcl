@@ -140,9 +140,12 @@ set clock_lead_offset 40
 # there, which keeps the pin's slew within 0.2 ns at slow
 set clock_lead_repeat_length 300
 set clock_lead_repeater sg13g2_buf_8
-# the estimate memory's read-data registers are clocked one buffer later than
-# their leaves, for the read that its lead alone leaves within 0.1 ns
-set sram_read_delayed {u_estimate.u_mem.read_data*}
+# The read-data registers of the macros farthest from the clock root are
+# clocked one buffer later than their leaves, because no tap reaches the lead
+# that their reads need: the estimate memory kept +0.073 ns at a lead of
+# 0.959 ns (run 42c1), and capture banks 0 and 1 +0.097 ns at leads of 0.928
+# and 0.914 ns once the estimate memory's registers were delayed (run 42d).
+set sram_read_delayed {u_estimate.u_mem.read_data* u_capture.u_bank0.read_data* u_capture.u_bank1.read_data*}
 set sram_read_delay_cell sg13g2_buf_2
 # The slowest delay cell is among the trim cells, because a lead of reference
 # bank 5 stayed 0.11 ns over the window on the next slowest in run 36k.
@@ -236,6 +239,11 @@ set spare_hot_spots {
   regs u_regs.access_rdata*
 }
 set spare_hot_mix {buf4 sg13g2_buf_4 10}
+# The capture port 1 cluster stands 60 um below its writer's cells, inside
+# the 100 um that its own buffers must keep, so that it also serves the scan
+# inputs in the southwest corner; at the writer's median the placement of
+# release 2.0 took a buffer cluster of its own there.
+set spare_hot_shift {capture_port1 {0 -60}}
 set spare_hot_flops {capture_port0 2 capture_port1 2}
 set spare_hot_minimum {350.0 20 100.0 10}
 # the register file's own cluster by access_rdata, for the read-data terms
