@@ -674,7 +674,7 @@ def main():
                 return pins.get((assigned[name][0][0], "Q"))
         return f"{args.prefix}_" + re.sub(r"[^A-Za-z0-9]+", "_", net).strip("_")
 
-    def estimate(net):
+    def gather(net):
         # the driver, and the layout net that the change extends, if any
         extended = None
         if net in port_net:
@@ -693,16 +693,30 @@ def main():
             master, source, label = components[spare][0], point_of(cell), f"{cell} {spare}/{out_pin}"
             if KINDS[cells[cell][0]] == "dff":
                 extended = pins.get((spare, "Q"))
-        added = [(components[assigned[cell][0][0]][0], pin, point_of(cell))
+        # each load of the change's own wiring is keyed, so that the repair can hand any of them on
+        added = [(("cell", cell, pin), (components[assigned[cell][0][0]][0], pin, point_of(cell)))
                  for cell, pin in change_nets[net] if pin not in OUTPUTS]
-        added += [(components[inst][0], pin, location(inst)) for inst, pin in port_pins.get(net, [])]
-        added += [(components[inst][0], pin, location(inst)) for (inst, pin), branch in moved_existing if branch == net]
+        added += [(("port", inst, pin), (components[inst][0], pin, location(inst))) for inst, pin in port_pins.get(net, [])]
+        added += [(("moved", inst, pin), (components[inst][0], pin, location(inst)))
+                  for (inst, pin), branch in moved_existing if branch == net]
         kept = []
         if extended:
             gone = {item for item, branch in moved_existing}
             kept = [(components[inst][0], pin, location(inst)) for inst, pin in nets[extended]
                     if inst != "PIN" and pin not in OUTPUTS and (inst, pin) not in gone
                     and not (inst, pin) in port_pins.get(net, [])]
+        return {"net": net, "driver": label, "master": master, "out_pin": out_pin, "source": source,
+                "extended": extended, "added": added, "kept": kept}
+
+    def estimate(net):
+        found = gather(net)
+        if found is None:
+            return None
+        return judge_net(found, [load for key, load in found["added"]], found["kept"])
+
+    def judge_net(found, added, kept):
+        net, label, master, out_pin = found["net"], found["driver"], found["master"], found["out_pin"]
+        source, extended = found["source"], found["extended"]
         # new wire: a bounding box for a new net, and for an extended one each new pin's way
         # to the nearest pin already on it, on top of the routed wire
         if extended:
