@@ -755,26 +755,68 @@ def main():
     load_repeaters = {}
     load_notes = []
 
-    def move_to_branch(net, kind, spare, moved):
-        branch = split(net, moved, kind, spare)
+    def move_to_branch(net, spare, moved):
+        keys = {key for key, load in moved}
+        branch = split(net, [(key[1], key[2]) for key, load in moved if key[0] == "cell"], "buf4", spare)
         for item in list(port_pins.get(net, [])):
-            port_pins[net].remove(item)
-            moved_existing.append((item, branch))
+            if ("port",) + item in keys:
+                port_pins[net].remove(item)
+                moved_existing.append((item, branch))
         for index, (item, target) in enumerate(moved_existing):
-            if target == net:
+            if target == net and ("moved",) + item in keys:
                 moved_existing[index] = (item, branch)
         return branch
 
-    def free_buffer(point, nearer_than=None):
-        options = [spare for spare in spares.get("buf4", []) if spare[1] != args.cluster]
-        if nearer_than is not None:
-            options = [spare for spare in options if distance((spare[2], spare[3]), point) < nearer_than]
-        if not options:
+    def cut(found, first):
+        source = found["source"]
+        loads = found["added"]
+        if first:
+            moved = loads
+        else:
+            moved = sorted(loads, key=lambda item: (distance(item[1][2], source), item[0]))[len(loads) // 2:]
+        target = (sum(load[2][0] for key, load in moved) / len(moved), sum(load[2][1] for key, load in moved) / len(moved))
+        way = distance(source, target)
+        middle = ((source[0] + target[0]) / 2, (source[1] + target[1]) / 2)
+        moved_keys = {key for key, load in moved}
+        stay = [load for key, load in loads if key not in moved_keys]
+        fitting = []
+        shorter = []
+        for spare in spares.get("buf4", []):
+            if spare[1] == args.cluster:
+                continue
+            point = (spare[2], spare[3])
+            near, far = distance(source, point), distance(point, target)
+            if not first and (near >= way or far >= way or near + far - way > max(way / 4, args.reach / 8)):
+                continue
+            if near < way and far < way:
+                shorter.append(spare)
+            if not judge_net(found, stay + [("sg13g2_buf_4", "A", point)], found["kept"])["over"]:
+                fitting.append((near if first else far + near + far - way, spare[0], spare))
+        if fitting:
+            spare = min(fitting)[2]
+            near = distance(source, (spare[2], spare[3]))
+            if first:
+                where = "beside the driver" if near <= args.reach / 8 else f"{near:.0f} um from the driver"
+            else:
+                where = f"{near:.0f} um along the way to its far loads"
+        elif first:
+            options = [spare for spare in spares.get("buf4", []) if spare[1] != args.cluster]
+            if not options:
+                return None
+            spare = min(options, key=lambda spare: (distance((spare[2], spare[3]), source), spare[0]))
+            where = "beside the driver, whose segment to no spare fits"
+        elif shorter:
+            spare = min(shorter, key=lambda spare: (distance((spare[2], spare[3]), middle), spare[0]))
+            where = "by the middle of the way to its far loads, where no segment fits"
+        else:
             return None
-        return min(options, key=lambda spare: (distance((spare[2], spare[3]), point), spare[0]))
+        return spare, moved, where
 
-    # A weak driver gets a buf4 beside it that takes every load of the change, and a buffer
-    # over its limits hands its farther half to a buf4 by that half.
+    # A net over its limits is cut by a spare buf4 on the way from its driver to its loads, and
+    # each segment is checked and cut again until it fits. The first cut of a weak driver hands
+    # every load to the buf4 nearest the driver whose segment fits, and any other cut hands the
+    # farther half to the buf4 farthest along that fits. Where none fits, a buf4 beside a weak
+    # driver or by the middle of the way still shortens the segment that is over.
     waiting = sorted(net for net in change_nets if net not in low)
     checked = {}
     while waiting:
@@ -787,26 +829,16 @@ def main():
             continue
         own = []
         for _ in range(8):
-            loads = [(cell, pin) for cell, pin in change_nets[net] if pin not in OUTPUTS]
-            moved_pins = port_pins.get(net, []) + [item for item, target in moved_existing if target == net]
+            gathered = gather(net)
+            if not gathered["added"]:
+                break
             buffered = found["master"] == "sg13g2_buf_4" and net not in port_net
-            if not loads and (buffered or not moved_pins):
+            only_own = [key for key, load in gathered["added"]] == [("cell", cell, "A") for cell in own[-1:]]
+            chosen = cut(gathered, not buffered and not only_own)
+            if chosen is None:
                 break
-            if not buffered and [cell for cell, pin in loads] == own[-1:] and not moved_pins:
-                break
-            if not buffered:
-                spare = free_buffer(found["source"])
-                moved = loads
-                where = "beside the driver"
-            else:
-                ordered = sorted(loads, key=lambda item: distance(point_of(item[0]), found["source"]))
-                moved = ordered[len(ordered) // 2:]
-                centre = (sum(point_of(c)[0] for c, p in moved) / len(moved), sum(point_of(c)[1] for c, p in moved) / len(moved))
-                spare = free_buffer(centre, distance(centre, found["source"]))
-                where = "by its far loads"
-            if spare is None or not moved:
-                break
-            branch = move_to_branch(net, "buf4", spare, moved)
+            spare, moved, where = chosen
+            branch = move_to_branch(net, spare, moved)
             repeater = f"repeater_{repeaters - 1}"
             own.append(repeater)
             load_repeaters.setdefault(net, []).append(f"{repeater} {spare[0]}")
