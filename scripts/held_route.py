@@ -136,6 +136,19 @@ def special_wiring(wiring, widths, dbu, shapes=None, wider=None):
     return "\n      ".join(out)
 
 
+def placed_shape(shape, orient, size, inst):
+    """A pin shape of the cell's own frame in the frame of its placement."""
+    x1, y1, x2, y2 = shape
+    width, height = size
+    if orient in ("S", "FN"):
+        x1, x2 = width - x2, width - x1
+    if orient in ("S", "FS"):
+        y1, y2 = height - y2, height - y1
+    if orient not in ("N", "S", "FN", "FS"):
+        sys.exit(f"FAIL  {inst} is placed {orient}, which is not a row orientation")
+    return x1, y1, x2, y2
+
+
 def hold(args):
     text = open(args.def_file).read()
     dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -159,12 +172,8 @@ def hold(args):
             for inst, pin in re.findall(r"\( (\S+) (\S+) \)", statement.partition(" + ")[0]):
                 if inst in places and inst.startswith(args.open_cells) and (places[inst][0], pin) in outputs:
                     master, x, y, orient = places[inst]
-                    width, height = sizes[master]
-                    if orient not in ("N", "FS"):
-                        sys.exit(f"FAIL  {inst} is placed {orient}, which is not a row orientation")
-                    for x1, y1, x2, y2 in outputs[(master, pin)]:
-                        if orient == "FS":
-                            y1, y2 = height - y2, height - y1
+                    for shape in outputs[(master, pin)]:
+                        x1, y1, x2, y2 = placed_shape(shape, orient, sizes[master], inst)
                         boxes.append((x + x1 - reach, y + y1 - reach, x + x2 + reach, y + y2 + reach))
     boxes = sorted(set(boxes))
 
@@ -236,9 +245,8 @@ def blocked(args):
         for (cell, pin), shapes in outputs.items():
             if cell != master:
                 continue
-            for x1, y1, x2, y2 in shapes:
-                if orient == "FS":
-                    y1, y2 = sizes[master][1] - y2, sizes[master][1] - y1
+            for shape in shapes:
+                x1, y1, x2, y2 = placed_shape(shape, orient, sizes[master], name)
                 pins.setdefault(name, []).append((int(x) + x1 - reach, int(y) + y1 - reach,
                                                   int(x) + x2 + reach, int(y) + y2 + reach))
     found = set()
