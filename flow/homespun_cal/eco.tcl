@@ -720,10 +720,26 @@ foreach net [$db_block getNets] {
   }
 }
 
+# A base net that takes new loads is repaired too, with a tenth of its
+# capacitance limit in hand for the routed wires: in run 42c1 the flags took
+# pass_start to 0.31 pF against its limit of 0.30 pF once routed.
+foreach inst [$db_block getInsts] {
+  if {[dict exists $base_insts [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isInputSignal] && [$net isDoNotTouch] && [$net getSigType] eq "SIGNAL" &&
+        [from_port $net clk_core] == 0 && [from_port $net clk_reg] == 0} {
+      $net setDoNotTouch 0
+    }
+  }
+}
+
 # repair of the new nets alone, because the base is dont_touch; a resized
 # cell can come back as a new object, so the new cells are found again by name
 estimate_parasitics -placement
-repair_design
+repair_design -cap_margin 10
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_guard
 set new_insts {}
