@@ -116,7 +116,11 @@ set test_controls {scan_en test_mode}
 set clock_leaf_sinks 6
 set clock_leaf_slew 0.15
 set clock_leaf_buffers {sg13g2_buf_2 sg13g2_buf_4}
-set clock_trunk_buffers {sg13g2_buf_8 sg13g2_buf_16}
+# The trunk is of buf_16 alone: with buf_8 as well, the placement of
+# release 2.0 took insertion to 2.11 ns and 1,889 registers over 2.0 ns (run
+# 42f1), and a buf_16 at the root alone to 1.89 ns with four leads outside the
+# window and 163 cells of hold repair (run 42f4).
+set clock_trunk_buffers {sg13g2_buf_16}
 # The builder's skew bound is 0.12 ns, because the 0.3 ns target is timed
 # with the 5% late derate on extracted wires and the bound also steers the
 # latest branch. With the 52 spare flip-flops as sinks, a bound of 0.2 ns let
