@@ -16,128 +16,158 @@ Run 33 is the clip-status revision, rewired in metal on the rebuilt clip-handlin
 revision of the base with spare cells.
 The routed clock row of run 15 is the stage between route and finish, which
 routes only the nets that it changes.
+From run 41 on, the setup figures are timed at the core period of 6.666 ns
+of the 150 MHz grade, and the extracted row is the routed clock stage's
+timing on the extracted routes before its setup repair.
 
-===  ========  ============  ===============  ======  ========  ===  ==========  ================
-Run  Reached   Stage         WNS / TNS        Hold    Overflow  DRC  Area (um2)  Record
-===  ========  ============  ===============  ======  ========  ===  ==========  ================
-01   GDS       placement     +0.790 / 0       -0.284                 1,614,895
-01             global route  +0.318 / 0       -0.291  8
-01             clock tree    +0.227 / 0       +0.100
-01             final         +0.202 / 0       +0.057  0         0    1,642,169   `run 01 record`_
-02   GDS       placement     +0.876 / 0       -0.289                 1,615,693
-02             global route  +0.110 / 0       -0.288  0
-02             clock tree    +0.718 / 0       +0.100
-02             final         +0.593 / 0       +0.068  0         0    1,647,111   `run 02 record`_
-03   GDS       clock tree    +0.190 / 0       +0.100
-03             final         +0.425 / 0       +0.013  0         0    1,647,336   `run 03 record`_
-04   GDS       placement     +0.797 / 0       -0.291                 1,616,009
-04             global route  +0.155 / 0       -0.293  0
-04             clock tree    +0.490 / 0       +0.100
-04             final         +0.475 / 0       +0.050  0         0    1,652,005   `run 04 record`_
-06   routed    clock tree    +0.508 / 0       +0.100
-06             final         +0.303 / 0       +0.064  0         0    1,653,563   `run 06 record`_
-07   sign-off  sign-off      +0.508 / 0       +0.032  0         0    1,652,005   `run 07 record`_
-08   GDS       placement     +0.766 / 0       -0.294                 1,560,359
-08             clock tree    +0.560 / 0       +0.100
-08             final         +0.260 / 0       +0.074  0         0    1,592,797   `run 08 record`_
-09   sign-off  sign-off      +0.383 / 0       +0.062  0         0    1,592,797   `run 09 record`_
-10a  routed    clock tree    +0.523 / 0       +0.100
-10a            final         +0.807 / 0       +0.035            0                `run 10 record`_
-10a  sign-off  slack only    +0.808 / 0       +0.078
-10b  routed    placement     +0.815 / 0       -0.289
-10b            clock tree    +0.620 / 0       +0.100
-10b            final         +0.891 / 0       +0.073  2         0    1,605,863   `run 10 record`_
-10b  sign-off  slack only    +0.892 / 0       +0.073
-11   GDS       final         +0.544 / 0       +0.077  0         0    1,592,792   `run 11 record`_
-12   GDS       revision      +0.252 / 0       +0.052            0    1,595,902   `run 12 record`_
-14   GDS       clock tree    +0.620 / 0       +0.100
-14             final         +0.890 / 0       +0.075  0         0    1,605,863   `run 15 record`_
-15   GDS       routed clock                           1         0
-15             final         +0.890 / 0       +0.075  0         0    1,605,854   `run 15 record`_
-16   routed    final         +0.571 / 0       -0.072            0                `run 16 record`_
-17   GDS       routed clock                           0         0
-17             final         +0.890 / 0       +0.075  0         0    1,605,856   `run 16 record`_
-18   sign-off  base          +0.890 / 0       +0.076  0         0    1,605,856   `run 18 record`_
-18   sign-off  revision      +0.872 / 0       +0.078  0         0                `run 18 record`_
-19a  GDS       clock tree    +0.809 / 0       +0.100
-19a            final         +0.864 / 0       +0.057  0         0                `run 19 record`_
-19b  GDS       final         +0.948 / 0       +0.080  0         0                `run 19 record`_
-19c  GDS       placement     +0.991 / 0       -0.290                 1,564,389
-19c            clock tree    +0.809 / 0       +0.100                 1,596,283
-19c            final         +0.952 / 0       +0.080  0         0    1,602,677   `run 19 record`_
-20   sign-off  base          +0.952 / 0       +0.080  0         0    1,602,677   `run 20 record`_
-20   sign-off  revision      +0.952 / 0       +0.075  0         0                `run 20 record`_
-21   power     final                                                             `run 21 record`_
-22a  tree      clock tree    -0.142 / -0.142  +0.100                             `run 22 record`_
-22b  tree      clock tree    +0.106 / 0       +0.100                             `run 22 record`_
-22c  GDS       placement     +0.140 / 0       -0.282
-22c            clock tree    +0.074 / 0       +0.100
-22c            final         +0.369 / 0       +0.045  0         0    1,618,916   `run 22 record`_
-23   sign-off  base          +0.366 / 0       +0.045  0         0    1,618,916   `run 23 record`_
-23   sign-off  revision      +0.363 / 0       +0.047  0         0                `run 23 record`_
-25a  tree      placement     +0.881 / 0       -0.294                 1,565,618
-25a            clock tree    +0.231 / 0       +0.100                             `run 25 record`_
-25b  routed    clock tree    +0.780 / 0       +0.100
-25b            final         +0.713 / 0       +0.063            0    1,595,842   `run 25 record`_
-26a  routed    final         +0.971 / 0       +0.063            0                `run 26 record`_
-26b  GDS       placement     +0.881 / 0       -0.294                 1,565,618
-26b            clock tree    +0.780 / 0       +0.100                 1,588,118
-26b            final         +0.971 / 0       +0.120  0         0    1,600,017   `run 26 record`_
-27c  GDS       revision      +0.954 / 0       +0.116            0                `run 27 record`_
-28   sign-off  base          +0.971 / 0       +0.120  0         0    1,600,017   `run 28 record`_
-28   sign-off  revision      +0.954 / 0       +0.120  0         0                `run 28 record`_
-30   routed    final         +0.971 / 0       +0.101            0                `run 30 record`_
-31   GDS       final         +0.956 / 0       +0.100  0         0                `run 31 record`_
-32a  GDS       final         +0.830 / 0       +0.110  0         0                `run 32 record`_
-32b  GDS       final         +0.914 / 0       +0.120  0         0                `run 32 record`_
-32c  GDS       final         +1.000 / 0       +0.116  0         0                `run 32 record`_
-32d  GDS       final         +0.850 / 0       +0.097  0         0                `run 32 record`_
-32e  GDS       final         +0.968 / 0       +0.087  0         0                `run 32 record`_
-32f  GDS       final         +1.054 / 0       +0.099  0         0                `run 32 record`_
-32g  GDS       placement     +0.923 / 0       -0.295                 1,569,337
-32g            clock tree    +0.849 / 0       +0.100                 1,593,772
-32g            final         +0.850 / 0       +0.101  0         0    1,603,524   `run 32 record`_
-32g  GDS       revision      +0.855 / 0       +0.099            0                `run 32 record`_
-33   GDS       revision      -2.302 / -21.78  +0.111            0                `run 33 record`_
-33b  GDS       revision      +0.800 / 0       +0.099            0                `run 33 record`_
-34   sign-off  base          +0.850 / 0       +0.101  0         0    1,603,524   `run 34 record`_
-34   sign-off  revision      +0.855 / 0       +0.101  0         0                `run 34 record`_
-34   sign-off  clip status   +0.801 / 0       +0.101  0         0                `run 34 record`_
-35   proofs    function                                                          `run 35 record`_
-36a  routed    clock tree    +0.860 / 0       +0.100                             `run 36 record`_
-36b  GDS       final         +1.143 / 0       +0.100                             `run 36 record`_
-36c  GDS       final         +0.927 / 0       +0.102                             `run 36 record`_
-36d  GDS       final         +1.076 / 0       +0.101            599              `run 36 record`_
-36e  GDS       final         +0.834 / 0       +0.072                             `run 36 record`_
-36f  GDS       final         +0.982 / 0       +0.101                             `run 36 record`_
-36g  GDS       final         +0.964 / 0       +0.101            594              `run 36 record`_
-36h  GDS       final         +0.915 / 0       +0.100            0                `run 36 record`_
-36i  GDS       final         +0.955 / 0       +0.100                             `run 36 record`_
-36j  GDS       final         +0.996 / 0       +0.101                             `run 36 record`_
-36j  GDS       revision      -2.230 / -4.53   +0.077                             `run 36 record`_
-36k  GDS       final         +0.914 / 0       +0.101                             `run 36 record`_
-36k  GDS       revision      +0.939 / 0       +0.097                             `run 36 record`_
-36l  GDS       final         +1.054 / 0       +0.100                             `run 36 record`_
-36m  GDS       placement     +0.991 / 0       -0.295                 1,578,816
-36m            clock tree    +0.895 / 0       +0.100
-36m            final         +1.063 / 0       +0.100            0    1,610,707   `run 36 record`_
-36m  GDS       revision      +1.057 / 0       +0.097            0                `run 36 record`_
-36m  GDS       clip status   +1.049 / 0       +0.098            0                `run 36 record`_
-37   sign-off  base          +1.064 / 0       +0.100  0         0    1,610,707   `run 37 record`_
-37   sign-off  revision      +1.057 / 0       +0.096  0         0                `run 37 record`_
-37   sign-off  clip status   +1.050 / 0       +0.099  0         0                `run 37 record`_
-38a  GDS       final         +0.941 / 0       +0.101            0                `run 38 record`_
-38b  GDS       final         +1.068 / 0       +0.097            0                `run 38 record`_
-38c  GDS       final         +0.987 / 0       +0.101            0                `run 38 record`_
-38e  GDS       final         +1.017 / 0       +0.099            0                `run 38 record`_
-38f  GDS       clip status   +1.055 / 0       +0.096            0                `run 38 record`_
-39   GDS       final         +1.068 / 0       +0.097            0                `run 40 record`_
-39   GDS       revision      +1.068 / 0       +0.096            0                `run 40 record`_
-39   GDS       clip status   +1.061 / 0       +0.097            0                `run 40 record`_
-40   sign-off  base          +1.068 / 0       +0.097  0         0    1,615,385   `run 40 record`_
-40   sign-off  revision      +1.068 / 0       +0.096  0         0                `run 40 record`_
-40   sign-off  clip status   +1.062 / 0       +0.094  0         0                `run 40 record`_
-===  ========  ============  ===============  ======  ========  ===  ==========  ================
+====  ========  ============  ===============  ======  ========  ===  ==========  ================
+Run   Reached   Stage         WNS / TNS        Hold    Overflow  DRC  Area (um2)  Record
+====  ========  ============  ===============  ======  ========  ===  ==========  ================
+01    GDS       placement     +0.790 / 0       -0.284                 1,614,895
+01              global route  +0.318 / 0       -0.291  8
+01              clock tree    +0.227 / 0       +0.100
+01              final         +0.202 / 0       +0.057  0         0    1,642,169   `run 01 record`_
+02    GDS       placement     +0.876 / 0       -0.289                 1,615,693
+02              global route  +0.110 / 0       -0.288  0
+02              clock tree    +0.718 / 0       +0.100
+02              final         +0.593 / 0       +0.068  0         0    1,647,111   `run 02 record`_
+03    GDS       clock tree    +0.190 / 0       +0.100
+03              final         +0.425 / 0       +0.013  0         0    1,647,336   `run 03 record`_
+04    GDS       placement     +0.797 / 0       -0.291                 1,616,009
+04              global route  +0.155 / 0       -0.293  0
+04              clock tree    +0.490 / 0       +0.100
+04              final         +0.475 / 0       +0.050  0         0    1,652,005   `run 04 record`_
+06    routed    clock tree    +0.508 / 0       +0.100
+06              final         +0.303 / 0       +0.064  0         0    1,653,563   `run 06 record`_
+07    sign-off  sign-off      +0.508 / 0       +0.032  0         0    1,652,005   `run 07 record`_
+08    GDS       placement     +0.766 / 0       -0.294                 1,560,359
+08              clock tree    +0.560 / 0       +0.100
+08              final         +0.260 / 0       +0.074  0         0    1,592,797   `run 08 record`_
+09    sign-off  sign-off      +0.383 / 0       +0.062  0         0    1,592,797   `run 09 record`_
+10a   routed    clock tree    +0.523 / 0       +0.100
+10a             final         +0.807 / 0       +0.035            0                `run 10 record`_
+10a   sign-off  slack only    +0.808 / 0       +0.078
+10b   routed    placement     +0.815 / 0       -0.289
+10b             clock tree    +0.620 / 0       +0.100
+10b             final         +0.891 / 0       +0.073  2         0    1,605,863   `run 10 record`_
+10b   sign-off  slack only    +0.892 / 0       +0.073
+11    GDS       final         +0.544 / 0       +0.077  0         0    1,592,792   `run 11 record`_
+12    GDS       revision      +0.252 / 0       +0.052            0    1,595,902   `run 12 record`_
+14    GDS       clock tree    +0.620 / 0       +0.100
+14              final         +0.890 / 0       +0.075  0         0    1,605,863   `run 15 record`_
+15    GDS       routed clock                           1         0
+15              final         +0.890 / 0       +0.075  0         0    1,605,854   `run 15 record`_
+16    routed    final         +0.571 / 0       -0.072            0                `run 16 record`_
+17    GDS       routed clock                           0         0
+17              final         +0.890 / 0       +0.075  0         0    1,605,856   `run 16 record`_
+18    sign-off  base          +0.890 / 0       +0.076  0         0    1,605,856   `run 18 record`_
+18    sign-off  revision      +0.872 / 0       +0.078  0         0                `run 18 record`_
+19a   GDS       clock tree    +0.809 / 0       +0.100
+19a             final         +0.864 / 0       +0.057  0         0                `run 19 record`_
+19b   GDS       final         +0.948 / 0       +0.080  0         0                `run 19 record`_
+19c   GDS       placement     +0.991 / 0       -0.290                 1,564,389
+19c             clock tree    +0.809 / 0       +0.100                 1,596,283
+19c             final         +0.952 / 0       +0.080  0         0    1,602,677   `run 19 record`_
+20    sign-off  base          +0.952 / 0       +0.080  0         0    1,602,677   `run 20 record`_
+20    sign-off  revision      +0.952 / 0       +0.075  0         0                `run 20 record`_
+21    power     final                                                             `run 21 record`_
+22a   tree      clock tree    -0.142 / -0.142  +0.100                             `run 22 record`_
+22b   tree      clock tree    +0.106 / 0       +0.100                             `run 22 record`_
+22c   GDS       placement     +0.140 / 0       -0.282
+22c             clock tree    +0.074 / 0       +0.100
+22c             final         +0.369 / 0       +0.045  0         0    1,618,916   `run 22 record`_
+23    sign-off  base          +0.366 / 0       +0.045  0         0    1,618,916   `run 23 record`_
+23    sign-off  revision      +0.363 / 0       +0.047  0         0                `run 23 record`_
+25a   tree      placement     +0.881 / 0       -0.294                 1,565,618
+25a             clock tree    +0.231 / 0       +0.100                             `run 25 record`_
+25b   routed    clock tree    +0.780 / 0       +0.100
+25b             final         +0.713 / 0       +0.063            0    1,595,842   `run 25 record`_
+26a   routed    final         +0.971 / 0       +0.063            0                `run 26 record`_
+26b   GDS       placement     +0.881 / 0       -0.294                 1,565,618
+26b             clock tree    +0.780 / 0       +0.100                 1,588,118
+26b             final         +0.971 / 0       +0.120  0         0    1,600,017   `run 26 record`_
+27c   GDS       revision      +0.954 / 0       +0.116            0                `run 27 record`_
+28    sign-off  base          +0.971 / 0       +0.120  0         0    1,600,017   `run 28 record`_
+28    sign-off  revision      +0.954 / 0       +0.120  0         0                `run 28 record`_
+30    routed    final         +0.971 / 0       +0.101            0                `run 30 record`_
+31    GDS       final         +0.956 / 0       +0.100  0         0                `run 31 record`_
+32a   GDS       final         +0.830 / 0       +0.110  0         0                `run 32 record`_
+32b   GDS       final         +0.914 / 0       +0.120  0         0                `run 32 record`_
+32c   GDS       final         +1.000 / 0       +0.116  0         0                `run 32 record`_
+32d   GDS       final         +0.850 / 0       +0.097  0         0                `run 32 record`_
+32e   GDS       final         +0.968 / 0       +0.087  0         0                `run 32 record`_
+32f   GDS       final         +1.054 / 0       +0.099  0         0                `run 32 record`_
+32g   GDS       placement     +0.923 / 0       -0.295                 1,569,337
+32g             clock tree    +0.849 / 0       +0.100                 1,593,772
+32g             final         +0.850 / 0       +0.101  0         0    1,603,524   `run 32 record`_
+32g   GDS       revision      +0.855 / 0       +0.099            0                `run 32 record`_
+33    GDS       revision      -2.302 / -21.78  +0.111            0                `run 33 record`_
+33b   GDS       revision      +0.800 / 0       +0.099            0                `run 33 record`_
+34    sign-off  base          +0.850 / 0       +0.101  0         0    1,603,524   `run 34 record`_
+34    sign-off  revision      +0.855 / 0       +0.101  0         0                `run 34 record`_
+34    sign-off  clip status   +0.801 / 0       +0.101  0         0                `run 34 record`_
+35    proofs    function                                                          `run 35 record`_
+36a   routed    clock tree    +0.860 / 0       +0.100                             `run 36 record`_
+36b   GDS       final         +1.143 / 0       +0.100                             `run 36 record`_
+36c   GDS       final         +0.927 / 0       +0.102                             `run 36 record`_
+36d   GDS       final         +1.076 / 0       +0.101            599              `run 36 record`_
+36e   GDS       final         +0.834 / 0       +0.072                             `run 36 record`_
+36f   GDS       final         +0.982 / 0       +0.101                             `run 36 record`_
+36g   GDS       final         +0.964 / 0       +0.101            594              `run 36 record`_
+36h   GDS       final         +0.915 / 0       +0.100            0                `run 36 record`_
+36i   GDS       final         +0.955 / 0       +0.100                             `run 36 record`_
+36j   GDS       final         +0.996 / 0       +0.101                             `run 36 record`_
+36j   GDS       revision      -2.230 / -4.53   +0.077                             `run 36 record`_
+36k   GDS       final         +0.914 / 0       +0.101                             `run 36 record`_
+36k   GDS       revision      +0.939 / 0       +0.097                             `run 36 record`_
+36l   GDS       final         +1.054 / 0       +0.100                             `run 36 record`_
+36m   GDS       placement     +0.991 / 0       -0.295                 1,578,816
+36m             clock tree    +0.895 / 0       +0.100
+36m             final         +1.063 / 0       +0.100            0    1,610,707   `run 36 record`_
+36m   GDS       revision      +1.057 / 0       +0.097            0                `run 36 record`_
+36m   GDS       clip status   +1.049 / 0       +0.098            0                `run 36 record`_
+37    sign-off  base          +1.064 / 0       +0.100  0         0    1,610,707   `run 37 record`_
+37    sign-off  revision      +1.057 / 0       +0.096  0         0                `run 37 record`_
+37    sign-off  clip status   +1.050 / 0       +0.099  0         0                `run 37 record`_
+38a   GDS       final         +0.941 / 0       +0.101            0                `run 38 record`_
+38b   GDS       final         +1.068 / 0       +0.097            0                `run 38 record`_
+38c   GDS       final         +0.987 / 0       +0.101            0                `run 38 record`_
+38e   GDS       final         +1.017 / 0       +0.099            0                `run 38 record`_
+38f   GDS       clip status   +1.055 / 0       +0.096            0                `run 38 record`_
+39    GDS       final         +1.068 / 0       +0.097            0                `run 40 record`_
+39    GDS       revision      +1.068 / 0       +0.096            0                `run 40 record`_
+39    GDS       clip status   +1.061 / 0       +0.097            0                `run 40 record`_
+40    sign-off  base          +1.068 / 0       +0.097  0         0    1,615,385   `run 40 record`_
+40    sign-off  revision      +1.068 / 0       +0.096  0         0                `run 40 record`_
+40    sign-off  clip status   +1.062 / 0       +0.094  0         0                `run 40 record`_
+41    timing    base          -0.599 / -98.80  +0.097                             `run 41 record`_
+42a   GDS       placement     -0.677 / -218.3  -0.289                             `run 42 record`_
+42a             clock tree    -0.541 / -36.54  +0.100
+42a             extracted     -0.385
+42a             final         -0.126 / -0.350  +0.094                 1,644,894
+42c2  GDS       clock tree    -0.743 / -23.42  +0.100                             `run 42 record`_
+42c2            final         -0.010 / -0.061  +0.100                 1,619,318
+42c1  GDS       placement     -0.676 / -208.9  -0.287                             `run 42 record`_
+42c1            clock tree    -0.745 / -5.710  +0.100
+42c1            extracted     +0.073
+42c1            final         +0.073 / 0       +0.100                 1,619,928
+42d   GDS       extracted     +0.097                                              `run 42 record`_
+42d             final         +0.097 / 0       +0.100                 1,623,299
+42e   GDS       extracted     +0.167                                              `run 42 record`_
+42e             final         +0.168 / 0       +0.100                 1,622,094
+42f1  GDS       placement     -0.675 / -209.0  -0.287                             `run 42 record`_
+42f1            clock tree    -0.526 / -2.862  +0.100
+42f1            extracted     +0.097
+42f1            final         +0.097 / 0       +0.100                 1,625,928
+42f4  GDS       extracted     -0.150                                              `run 42 record`_
+42f4            final         -0.148 / -8.057  +0.100                 1,628,459
+42f3  GDS       placement     -0.675 / -209.0  -0.287                             `run 42 record`_
+42f3            clock tree    -0.491 / -2.698  +0.101
+42f3            extracted     +0.163
+42f3            final         +0.163 / 0       +0.101                 1,624,909
+42f3            revision      +0.165 / 0       +0.098
+42f3            clip status   +0.100 / 0       +0.084
+====  ========  ============  ===============  ======  ========  ===  ==========  ================
 
 Run 13 ran only the function checks, on the RTL of run 09 with a stronger testbench (`run 13 record`_).
 Run 21 ran no layout stage and measured the workload's power on the final base of run 19c (`run 21 record`_).
@@ -147,6 +177,7 @@ Run 35 ran no layout stage, only the base's function checks and proofs of two co
 Runs 32a to 32f are sub-runs that were judged and set aside; run 32g is the base of release 1.4, and its revision row is the clip-handling revision laid out on it by the change script. Run 33 is the clip-status revision, a metal-only change on a clip-handling revision of an earlier sub-run (run 32c), and run 33b the same change, mapped again, on the clip-handling revision of run 32g.
 Runs 36a to 36l are sub-runs that were judged and set aside; run 36m is the base of release 1.5, with the clip-handling revision laid out on it by the change script and the clip-status revision rewired on that in metal. The router's violations of runs 36a to 36c, 36e and 36f were not read, and those of runs 36d and 36g were found afterwards in their route reports. Run 36a stopped in the routed clock stage.
 Runs 38a to 38e route the tree stage of run 36m again, with the spare flip-flops' outputs closed and then with setup repaired on the extracted routes in four ways (run 38d equals run 38b). Run 38f is the clip-status revision with the mapping's load check, on the clip-handling revision of run 36m; its figures are the sign-off's electrical and slack checks alone.
+Run 41 timed the routed layouts of sign-off run 40 at 6.666 ns and ran no layout stage (`run 41 record`_). Runs 42a to 42f4 are the base laid out for 150 MHz, all but 42f3 judged and set aside; the revision rows of 42f3 are the clip-handling revision made by the change script and the clip-status revision rewired in metal on it (`run 42 record`_).
 Run 39 is a clean-clone ``make signoff`` of release 1.6's flow whose sign-off failed the rebuilt check on the hand-off views of run 36m; its layouts equal those of run 40 (run 40 record).
 Run 25b kept no overflow figure. Runs 26b and 27c were also timed by the sign-off's slack check alone, with the same setup figures and hold of +0.120 ns in both (run 26 and run 27 records).
 
@@ -185,4 +216,6 @@ Run 25b kept no overflow figure. Runs 26b and 27c were also timed by the sign-of
 .. _run 37 record: 37_signoff_release_1_5.rst
 .. _run 38 record: 38_flop_outputs_and_load_check.rst
 .. _run 40 record: 40_signoff_release_1_6.rst
+.. _run 41 record: 41_timing_at_150mhz.rst
+.. _run 42 record: 42_layouts_at_150mhz.rst
 .. _run 33 record: 33_clip_status_metal_change.rst
