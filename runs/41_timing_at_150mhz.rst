@@ -29,18 +29,18 @@ needs a change.
 
 Failing ends of the base at slow, by unit and cause:
 
-================  ===========  ====  ======  ======  ========================================================================  ==========
-Unit              Cause        Ends  WNS     TNS     Worst path                                                                Logic/wire
-================  ===========  ====  ======  ======  ========================================================================  ==========
-u_renorm          logic depth  52    -0.599  -14.00  ``scale[4]`` to ``scaled_q_low[30]``                                      6.36/0.24
-u_solver          logic depth  125   -0.567  -39.13  ``u_cordic.back_fold[1]`` to ``u_cordic.front_value[85]``                 6.10/0.53
-u_renorm          port budget  112   -0.344  -20.95  ``wgt_ready`` to ``skid_data[1][1]``                                      1.59/2.17
-correlator lanes  logic depth  50    -0.335  -5.33   ``first_pipe[7]`` to ``g_lane[0].u_lane.total_q[30]``                     6.13/0.18
-u_estimate        SRAM read    64    -0.158  -8.99   ``u_mem.u_sram`` to ``u_mem.read_data[9]``                                6.78/0.00
-u_capture         SRAM read    112   -0.093  -6.79   ``u_bank2.u_sram`` to ``u_bank2.read_data[7]``                            6.74/0.00
-u_renorm          SRAM read    32    -0.082  -2.30   ``u_nominal_mem.u_sram`` to ``u_nominal_mem.read_data[27]`` 6.80/0.00
-reference banks   SRAM read    36    -0.061  -1.32   ``g_bank[7].u_ref.u_sram`` to ``g_bank[7].u_ref.read_data[1]`` 6.66/0.00
-================  ===========  ====  ======  ======  ========================================================================  ==========
+================  ===========  ====  ======  ======  ==============================================================  ==========
+Unit              Cause        Ends  WNS     TNS     Worst path                                                      Logic/wire
+================  ===========  ====  ======  ======  ==============================================================  ==========
+u_renorm          logic depth  52    -0.599  -14.00  ``scale[4]`` to ``scaled_q_low[30]``                            6.36/0.24
+u_solver          logic depth  125   -0.567  -39.13  ``u_cordic.back_fold[1]`` to ``u_cordic.front_value[85]``       6.10/0.53
+u_renorm          port budget  112   -0.344  -20.95  ``wgt_ready`` to ``skid_data[1][1]``                            1.59/2.17
+correlator lanes  logic depth  50    -0.335  -5.33   ``first_pipe[7]`` to ``g_lane[0].u_lane.total_q[30]``           6.13/0.18
+u_estimate        SRAM read    64    -0.158  -8.99   ``u_mem.u_sram`` to ``u_mem.read_data[9]``                      6.78/0.00
+u_capture         SRAM read    112   -0.093  -6.79   ``u_bank2.u_sram`` to ``u_bank2.read_data[7]``                  6.74/0.00
+u_renorm          SRAM read    32    -0.082  -2.30   ``u_nominal_mem.u_sram`` to ``u_nominal_mem.read_data[27]``     6.80/0.00
+reference banks   SRAM read    36    -0.061  -1.32   ``g_bank[7].u_ref.u_sram`` to ``g_bank[7].u_ref.read_data[1]``  6.66/0.00
+================  ===========  ====  ======  ======  ==============================================================  ==========
 
 No group fails by wire or placement, at a clock gate enable or on reset
 recovery. The two revisions give the same groups within 0.01 ns on the
@@ -48,31 +48,30 @@ worst paths and within two ends in each group.
 
 The logic groups by register, worst first:
 
-========================================  ====  ======  ==============================
-Registers                                 Ends  WNS     Worst start
-========================================  ====  ======  ==============================
-``u_renorm.scaled_q_low``                 6     -0.599  ``scale[4]``
-``u_renorm.scaled_i_low``                 6     -0.570  ``product_i[0]``
-``u_solver.u_cordic.front_value``         56    -0.567  ``u_cordic.back_fold[1]``
-``u_solver.u_cordic.back_value``          50    -0.517  ``u_cordic.front_fold[1]``
-``u_solver.weighted_sum``                 5     -0.516  ``stage_subband[2]``
-``u_renorm.scaled_q_high``                7     -0.511  ``scale[13]``
-``u_renorm.scaled_i_high``                8     -0.509  ``product_i[0]``
-``u_renorm.high_q``, ``high_i``           13    -0.420  ``weight[20]``, ``factor[25]``
-``u_renorm.low_i``, ``low_q``             9     -0.379  ``weight[0]``
-``u_solver.word``                         5     -0.350  ``u_corr_mem.read_data[1]``
-lanes' ``total_q``                        12    -0.335  ``u_correlator.first_pipe[7]``
-``u_solver.phase``                        4     -0.244  ``u_cordic.back_value[4]``
-lanes' ``product_iq``, ``_qq``, ``_ii``,  22    -0.237  lanes' ``chip_lane``
-``_qi``
-``u_renorm.rounded_q``                    2     -0.198  ``scaled_q_low[16]``
-lanes' ``total_i``                        12    -0.188  ``u_correlator.first_pipe[7]``
-``u_solver.u_divider.quotient``           1     -0.185  ``fit_mean[1]``
-lanes' ``result_q``                       3     -0.136  ``u_correlator.first_pipe[7]``
-``u_solver.fit_delay``                    4     -0.130  ``weighted_sum[2]``
-lanes' ``term_q``                         1     -0.024  lanes' ``product_iq[1]``
-``u_renorm.product_q``                    1     -0.018  ``high_q[1]``
-========================================  ====  ======  ==============================
+=================================  ====  ======  ==============================
+Registers                          Ends  WNS     Worst start
+=================================  ====  ======  ==============================
+``u_renorm.scaled_q_low``          6     -0.599  ``scale[4]``
+``u_renorm.scaled_i_low``          6     -0.570  ``product_i[0]``
+``u_solver.u_cordic.front_value``  56    -0.567  ``u_cordic.back_fold[1]``
+``u_solver.u_cordic.back_value``   50    -0.517  ``u_cordic.front_fold[1]``
+``u_solver.weighted_sum``          5     -0.516  ``stage_subband[2]``
+``u_renorm.scaled_q_high``         7     -0.511  ``scale[13]``
+``u_renorm.scaled_i_high``         8     -0.509  ``product_i[0]``
+``u_renorm.high_q``, ``high_i``    13    -0.420  ``weight[20]``, ``factor[25]``
+``u_renorm.low_i``, ``low_q``      9     -0.379  ``weight[0]``
+``u_solver.word``                  5     -0.350  ``u_corr_mem.read_data[1]``
+lanes' ``total_q``                 12    -0.335  ``u_correlator.first_pipe[7]``
+``u_solver.phase``                 4     -0.244  ``u_cordic.back_value[4]``
+lanes' products (four)             22    -0.237  lanes' ``chip_lane``
+``u_renorm.rounded_q``             2     -0.198  ``scaled_q_low[16]``
+lanes' ``total_i``                 12    -0.188  ``u_correlator.first_pipe[7]``
+``u_solver.u_divider.quotient``    1     -0.185  ``fit_mean[1]``
+lanes' ``result_q``                3     -0.136  ``u_correlator.first_pipe[7]``
+``u_solver.fit_delay``             4     -0.130  ``weighted_sum[2]``
+lanes' ``term_q``                  1     -0.024  lanes' ``product_iq[1]``
+``u_renorm.product_q``             1     -0.018  ``high_q[1]``
+=================================  ====  ======  ==============================
 
 The port group is ``wgt_ready`` alone: the 64 skid entries, the 32 bits of
 ``wgt_data``, both skid pointers, the skid count, ``sent`` and the
