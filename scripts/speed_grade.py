@@ -2,7 +2,8 @@
 """Write the 150 MHz sign-off configurations and design descriptions from the 120 MHz ones.
 
 Each grade reads the same RTL, netlist, layout and constraints; only the core clock's
-period differs, set through the modes' CORE_PERIOD variable and the design description.
+period differs, set through the functional mode's CORE_PERIOD variable and the design
+description.
 With --check, the committed files are compared with what would be written.
 """
 import argparse
@@ -27,11 +28,12 @@ def configuration(revision, design):
     text = text.replace('include = "signoff/homespun_cal.limits.toml"',
                         'include = "signoff/homespun_cal_150.limits.toml"', 1)
     text = text.replace(f'design = "{design}"', f'design = "designs/{grade}.json"', 1)
-    modes = re.findall(r'(\[\[mode\]\]\nname = "\w+"\nsdc = \[[^\]]*\]\n)', text)
-    if len(modes) != 2 or "signoff/homespun_cal_150.limits.toml" not in text or f"designs/{grade}.json" not in text:
-        sys.exit(f"speed_grade: signoff/{revision}.toml does not have the expected include, design and two modes")
-    for mode in modes:
-        text = text.replace(mode, mode + f'vars = {{ CORE_PERIOD = "{PERIOD}" }}\n', 1)
+    # Scan shift runs at 25 MHz in both grades, so only the functional mode
+    # takes the faster core period.
+    modes = re.findall(r'(\[\[mode\]\]\nname = "func"\nsdc = \[[^\]]*\]\n)', text)
+    if len(modes) != 1 or "signoff/homespun_cal_150.limits.toml" not in text or f"designs/{grade}.json" not in text:
+        sys.exit(f"speed_grade: signoff/{revision}.toml does not have the expected include, design and func mode")
+    text = text.replace(modes[0], modes[0] + f'vars = {{ CORE_PERIOD = "{PERIOD}" }}\n', 1)
     return grade, header + text
 
 
