@@ -477,44 +477,6 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_guard {*
 if {[reroute_changed $before $out "hold repair"]} {
   set stage 5_1_clock
 }
-# A net that the router leaves with a violation is unwired and routed
-# again, up to three times: in run 43 two spare tie nets kept a Metal2
-# minimum-area violation into the final layout.
-proc violation_nets {report} {
-  set names {}
-  if {[file exists $report]} {
-    set in [open $report]
-    foreach {match name} [regexp -all -inline {net:(\S+)} [read $in]] {
-      lappend names $name
-    }
-    close $in
-  }
-  return [lsort -unique $names]
-}
-set violations [expr {$stage eq "5_route" ? "$reports/route_drc.rpt" : "$reports/routed_clock_drc.rpt"}]
-for {set round 1} {$round <= 3} {incr round} {
-  set names [violation_nets $violations]
-  if {![llength $names]} {
-    break
-  }
-  puts $out "router violations, round $round: [join $names]"
-  remove_fillers
-  global_route -start_incremental
-  foreach name $names {
-    set net [[ord::get_db_block] findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  filler_placement $fill_cells
-  global_route -end_incremental -verbose
-  detailed_route -output_drc $reports/routed_clock_drc.rpt -bottom_routing_layer Metal2 \
-    -top_routing_layer Metal5 -droute_end_iter $route_iterations
-  set violations $reports/routed_clock_drc.rpt
-  set stage 5_1_clock
-  write_stage 5_1_clock
-}
-puts $out "router violations left: [llength [violation_nets $violations]]"
 close $out
 if {$stage eq "5_route"} {
   write_stage 5_1_clock
