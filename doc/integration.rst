@@ -3,7 +3,7 @@ Homespun-CAL integration
 
 Homespun-CAL is delivered to the chip as a hard block, ``homespun_cal``, laid out flat in IHP SG13G2 with 15 of the kit's single-port SRAMs and 33,340 logic cells (42,987 cells as placed, with buffers, clock cells, tie cells and 1,000 spare cells). It runs ``clk_core`` at 120 MHz, or at 150 MHz in the 150 MHz grade, and the register port on ``clk_reg`` at 30 MHz, asynchronous to each other. Both grades are the same layout, signed off at both periods, and differ for the chip only in the period of ``clk_core``, the inside budgets that follow from it and the bound on the resets (Homespun-CAL implementation plan, Speed grade: 150 MHz). Its ports and their behaviour are given in the Homespun-CAL interface document. This document gives what the chip needs to place, supply, clock, time and test the block, for the base and for its two revisions, the clip-handling revision and the clip-status revision.
 
-The layout figures are those of release 1.6. They come from layout run 39, which built the base from a clean checkout, laid the clip-handling revision out on it, built the clip-status revision on that in metal alone, and wrote the hand-off views of all three. Two changes of run 38 reach the base. While it is routed, Metal2 is also closed over each spare flip-flop's output outside a band that its scan chain's via fills, so no clock wire crosses one, and the routed spare report finds 18 of the 18 flip-flops that the register file's cluster needs. The routed clock stage then repairs setup on the extracted routes to a margin of 1.1 ns, which added 784 buffers and resized 1,169 cells in layout run 39. The sign-off figures come from sign-off run 40, which rebuilt all three revisions from a clean checkout of release 1.6, byte for byte as in run 39 (final DEF and netlist), and signed them off. Each table names the run that made it.
+The layout figures are those of release 1.6. Release 2.0's layouts and sign-off figures, at both grades, are in the record of sign-off run 43 and are not repeated here, and the views in ``handoff/`` are those of release 2.0's layout (run 42f3). They come from layout run 39, which built the base from a clean checkout, laid the clip-handling revision out on it, built the clip-status revision on that in metal alone, and wrote the hand-off views of all three. Two changes of run 38 reach the base. While it is routed, Metal2 is also closed over each spare flip-flop's output outside a band that its scan chain's via fills, so no clock wire crosses one, and the routed spare report finds 18 of the 18 flip-flops that the register file's cluster needs. The routed clock stage then repairs setup on the extracted routes to a margin of 1.1 ns, which added 784 buffers and resized 1,169 cells in layout run 39. The sign-off figures come from sign-off run 40, which rebuilt all three revisions from a clean checkout of release 1.6, byte for byte as in run 39 (final DEF and netlist), and signed them off. Each table names the run that made it.
 
 Outline and keep-out
 --------------------
