@@ -12,12 +12,12 @@ Release 2.0 adds the 150 MHz grade: one RTL, one netlist and one layout for each
 
 **Release 2.0 is not signed off.** Every sign-off run of run 43 ends SIGNOFF FAIL. The timing, power, IR, clock, electrical, LVS and function checks passed on all six; the failures are:
 
-- `rtl`, all six: the skid buffer's two entries, written as an array with a gated clock each, read as a memory with two write clocks that the check could not map. Commit b3862ff writes them as two registers, and the sign-off's rtl check passed on a layout of that commit (run 44); that RTL has not been through a full sign-off.
+- `rtl`, all six: the skid buffer's two entries, written as an array with a gated clock each, read as a memory with two write clocks that the check could not map. Written as two registers (b3862ff), the RTL passed the sign-off's rtl check on a layout of it (run 44), but the new placement failed the spare report by 0.2 um of reach, so the change was taken out again (2554904) and the RTL is that of run 43.
 - `routing` and `drc`, all six: two Metal2 patches under the minimum area on spare tie nets (one on the clip-status revision). Routing them again, alone and with their neighbours, gave the same patches.
 - `antenna`, both revisions: nets of the clip-handling change over the Metal4 antenna ratio (272 and 247 against 200, and two more in the clip-handling revision).
 - `mutants`, base: 25 of 30, on its `tool:` pending row, as in release 1.6.
 
-The commits after 24d8b49 change the RTL (b3862ff, two skid registers), the 150 MHz configurations (7689a8c: scan shift keeps the 8.333 ns crossing bounds, since it runs at 25 MHz in both grades), documents, run records, `runs/signoff.csv` and `tb/pending`. They were not signed off in a clean run.
+The commits after 24d8b49 change the 150 MHz configurations (7689a8c: scan shift keeps the 8.333 ns crossing bounds, since it runs at 25 MHz in both grades), documents, run records, `runs/signoff.csv` and `tb/pending`; the RTL and flow changes made after it (b3862ff, 77e2d9d) were taken out again, so the RTL, flow and layout are those of run 43.
 
 Changes from release 1.6:
 
@@ -91,7 +91,7 @@ Closed in run 43, on all six configurations: timing at both grades but the items
 
 Open, with its figure in `tb/pending` where it is a sign-off item:
 
-- The sign-off's rtl check on the RTL of run 43 (fixed in b3862ff; rtl check passed in run 44 on that RTL alone).
+- The sign-off's rtl check on the skid array (two registers pass it, run 44, but moved the placement off the spare report's reach; taken out again).
 - Two Metal2 minimum-area patches on spare tie nets (routing and drc, all six); two attempts to route them again failed.
 - Antenna ratios of nets of the clip-handling change on Metal4 (both revisions); not yet repaired.
 - Register skew 0.312 ns (base) and 0.334 ns (clip handling) against 0.3 ns, from the read-data registers clocked late on purpose (project clock check; the sign-off's clock check passes).
