@@ -36,11 +36,15 @@ Failures
 
     read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2
 
-  Commit b3862ff writes the entries as two registers of their own. The same
+  Commit b3862ff wrote the entries as two registers of their own. The same
   reading then maps the RTL, and ``signoff run --only rtl`` on a layout of
-  b3862ff built from a clean build folder passed (run 44), with 442 of
-  16,358 compare points resting on 20,000 random cycles. That layout was not
-  signed off in full.
+  b3862ff built from an empty build folder passed (run 44), with 442 of
+  16,358 compare points resting on 20,000 random cycles. The new netlist
+  moved the placement, and its spare report failed: a logic cell lay
+  250.2 um from a spare ``nand2`` (reach 250 um) with 967 spare cells, and a
+  planning margin of 2, 3 or 5 um gave 1,001 or 1,018 cells against the
+  budget of 1,000. The change was taken out again (2554904), so the
+  release keeps the RTL of this run and its failing rtl check.
 
 ``routing`` and ``drc``
   Two Metal2 patches on spare tie nets lie under the minimum area, the same
