@@ -60,7 +60,7 @@ Setup at slow with 5% OCV and 250 ps, hold at fast with 50 ps; figures of sign-o
 | clip status | 0 added, moved or resized; frozen 7/7; equivalent; load check and bad case | | | 0, 0, 0; frozen 7 of 7; EQUIVALENT; bad case passes; routed comparison fails on 3 of 70 nets (2.03 times at worst) | sign-off, layout checks |
 | mutants | at least 26 of 30 on both revisions | 25 of 30 (tool row) | 26 of 30 | 26 of 30 | sign-off, mutants |
 | update cycles | at most 24,644 at three lanes | 23,924 (1,396 outside correlation) | 23,924 | 23,924 | testbench |
-| CI | at most 20 minutes | CI_TIME | | | `.ci/run` |
+| CI | at most 20 minutes | 6.0 minutes, 23 of 23 steps (clean clone of a718049, empty HOME) | | | `.ci/run` |
 
 The shift setup of the 150 MHz configurations in run 43 (+1.322, +1.322 and +0.688 ns) was timed with crossing bounds of 6.666 ns in shift too; 7689a8c keeps them at 8.333 ns, where the shift mode equals the 120 MHz grade's.
 
@@ -108,7 +108,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model's tests and the check that the 150 MHz configurations match their 120 MHz sources, the unit testbenches, the sign-off's function checks (lock, design, bench, coverage, mutants) of the base and of both revisions and the lock, design and bench checks of the 150 MHz base, the SRAM wrapper proofs and their bad case, the bad case of the whole-block gating proof, the flow through placement with its floorplan checks, the spare report and its two bad cases, the equivalence check, the early sign-off runs of both grades, the four-state reset check, the scan shift simulation, the SRAM pin register check and the SRAM hold assertion's bad case, and ends with a line `N passed, N failed`. CI_SENTENCE
+It runs the model's tests and the check that the 150 MHz configurations match their 120 MHz sources, the unit testbenches, the sign-off's function checks (lock, design, bench, coverage, mutants) of the base and of both revisions and the lock, design and bench checks of the 150 MHz base, the SRAM wrapper proofs and their bad case, the bad case of the whole-block gating proof, the flow through placement with its floorplan checks, the spare report and its two bad cases, the equivalence check, the early sign-off runs of both grades, the four-state reset check, the scan shift simulation, the SRAM pin register check and the SRAM hold assertion's bad case, and ends with a line `N passed, N failed`. It took 6.0 minutes (23 of 23 steps) on a clean clone of a718049 with an empty HOME, and 4.9 minutes on a clean clone of 24d8b49 beside the first attempt of sign-off run 43.
 
 `make signoff` builds the base to GDS and its hand-off views (with the SDC of both grades), runs the project's own layout checks (clock tree, GDS layers, floorplan, scan shift, reset states, SRAM pin registers, mutant stand-in proofs, SRAM wrapper proofs, the full proof of the final netlist), the spare report on the routed base and the whole sign-off at 120 and 150 MHz side by side, while it does the same for the clip-handling revision and then for the clip-status revision (whose own checks add the frozen comparison, the cluster check and the load check's bad case, and whose sign-off is followed by the table of load estimates against routed slews), then the revisions' equivalence checks and the power report by phase on all three final layouts (`make release-checks`), and fails if any fails; `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`. Run 43's second attempt on a clean clone took about two hours to its last sign-off run; its first attempt filled the disk, and a clean build with every sign-off folder needs some 25 GB. Other targets: `make synth`, `place`, `cts`, `route`, `gds` (each stage is redone when the content of its inputs changes), `make spare-report` (on the placed base, or `SPARE_DEF=` another DEF), `make spare-report-routed`, `make release-checks`, `make handoff` (the chip's views of a revision, `REVISION=homespun_cal_eco` or `homespun_cal_eco2`), `make handoff-signoff-compare`, `make equivalence`, `make final-equivalence`, `make mutant-proof`, `make wrapper-proof`, `make gating-proof`, `make power-report POWER_STAGE=6_final`, `make sim` and `make sim-four-state` (the testbench), `make unit`, `make picture`, the clip-handling revision's `make eco-rtl`, `eco-function`, `eco-layout`, `eco-equivalence`, `eco-signoff-checks` and `eco-signoff`, and the clip-status revision's `make eco2-rtl`, `eco2-sim`, `eco2-function`, `eco2-layout` (the metal-only change on the routed clip-handling revision), `eco2-equivalence`, `eco2-signoff-checks`, `eco2-checks-bad`, `eco2-map-bad` (the load check's bad case), `eco2-map-routed` (the load estimates beside the routed slews) and `eco2-signoff`.
 
