@@ -46,17 +46,41 @@ module cal_reg_bridge (
   logic request;
   logic ack_sync;
   logic take;
+  logic answer;
+  logic absorb;
+  logic again;
+  logic redo;
+  logic [1:0] answered;
+  logic core_in_reset;
+  logic core_in_reset_last;
 
   assign take = req_in & ~request & ~ack_sync & ~reg_ack;
+  assign answer = request & ack_sync & ~redo;
+  assign absorb = request & ack_sync & redo & ~core_in_reset;
 
-  // the request falls as soon as the acknowledge arrives, so a later core reset cannot repeat the access
+  // the register clock learns of a core reset two edges late, so an acknowledge given at the edge
+  // that sees it or at the two before may follow the reset; that access is sent to the core again
+  assign again = core_in_reset & ~core_in_reset_last & (answer | (|answered));
+
   always_ff @(posedge clk_reg or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       request <= 1'b0;
-    end else if (take) begin
-      request <= 1'b1;
-    end else if (ack_sync) begin
-      request <= 1'b0;
+      redo <= 1'b0;
+      answered <= '0;
+      core_in_reset_last <= 1'b0;
+    end else begin
+      answered <= {answered[0], answer};
+      core_in_reset_last <= core_in_reset;
+      if (take || again) begin
+        request <= 1'b1;
+      end else if (answer || absorb) begin
+        request <= 1'b0;
+      end
+      if (again) begin
+        redo <= 1'b1;
+      end else if (absorb) begin
+        redo <= 1'b0;
+      end
     end
   end
 
@@ -97,8 +121,31 @@ module cal_reg_bridge (
     .q(request_sync)
   );
 
+  // after a core reset no access starts until the register clock has seen that reset come and go,
+  // by when it has decided which access to send again
+  logic reset_echo;
+  logic echo_seen;
+  logic armed;
+
+  cal_sync u_reset_echo_sync (
+    .clk(clk_core),
+    .rst_n(core_rst_n),
+    .d(core_in_reset),
+    .q(reset_echo)
+  );
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      echo_seen <= 1'b0;
+      armed <= 1'b0;
+    end else begin
+      echo_seen <= echo_seen | reset_echo;
+      armed <= armed | (echo_seen & ~reset_echo);
+    end
+  end
+
   // an access left pending by a register reset completes before the next one starts, unacknowledged
-  assign start = request_sync & ~issued & ~pending;
+  assign start = request_sync & armed & ~issued & ~pending;
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -130,21 +177,9 @@ module cal_reg_bridge (
   end
 
   // acknowledge back to the register port
-  logic ack_rst_n;
-
-  // the core reset also clears the acknowledge synchronizer, through a reset synchronizer of its own,
-  // so that an acknowledge still crossing at a core reset never reaches reg_ack and the held request
-  // makes the core perform the access again
-  cal_reset_sync u_ack_reset (
-    .clk(clk_reg),
-    .rst_in_n(core_rst_n & reg_rst_n),
-    .test_mode(test_enable),
-    .rst_out_n(ack_rst_n)
-  );
-
   cal_sync u_ack_sync (
     .clk(clk_reg),
-    .rst_n(ack_rst_n),
+    .rst_n(reg_rst_n),
     .d(ack_level),
     .q(ack_sync)
   );
@@ -152,7 +187,7 @@ module cal_reg_bridge (
   always_ff @(posedge clk_reg or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       reg_ack <= 1'b0;
-    end else if (request && ack_sync) begin
+    end else if (answer) begin
       reg_ack <= 1'b1;
     end else if (!req_in && !ack_sync) begin
       reg_ack <= 1'b0;
@@ -160,10 +195,29 @@ module cal_reg_bridge (
   end
 
   always_ff @(posedge clk_reg) begin
-    if (request && ack_sync) begin
+    if (answer) begin
       reg_rdata <= held_rdata;
     end
   end
+
+  // core reset into the register clock
+  // the hold stretches a core reset of any length over two register edges, and the two-flop
+  // synchronizer behind it lets every register-clock load see it change at the same edge
+  logic core_hold_n;
+
+  cal_reset_sync u_core_reset_hold (
+    .clk(clk_reg),
+    .rst_in_n(core_rst_n & reg_rst_n),
+    .test_mode(test_enable),
+    .rst_out_n(core_hold_n)
+  );
+
+  cal_sync u_core_reset_sync (
+    .clk(clk_reg),
+    .rst_n(reg_rst_n),
+    .d(~core_hold_n),
+    .q(core_in_reset)
+  );
 
   // interrupt
   logic irq_sync;

@@ -305,9 +305,71 @@ module cal_reg_bridge_tb;
     end
   end
 
+  // acknowledge loads in their setup window
+  // a change of ack_sync less than SETUP_WINDOW before a clk_reg edge reaches request, reg_ack and
+  // reg_rdata over wires of their own, so each of them takes either the old or the new level;
+  // split_choice picks which one each takes
+  localparam realtime SETUP_WINDOW = 0.3;
+  realtime     ack_changed = -1.0;
+  logic        ack_level_now = 1'b0;
+  logic        ack_level_before = 1'b0;
+  logic [2:0]  split_choice = '0;
+  int          splits = 0;
+
+  function automatic logic next_request(logic acknowledge);
+    if (dut.req_in && !dut.request && !acknowledge && !dut.reg_ack) begin
+      return 1'b1;
+    end
+    return acknowledge ? 1'b0 : dut.request;
+  endfunction
+
+  function automatic logic next_ack(logic acknowledge);
+    if (dut.request && acknowledge) begin
+      return 1'b1;
+    end
+    return (!dut.req_in && !acknowledge) ? 1'b0 : dut.reg_ack;
+  endfunction
+
+  function automatic logic [31:0] next_rdata(logic acknowledge);
+    return (dut.request && acknowledge) ? dut.held_rdata : dut.reg_rdata;
+  endfunction
+
+  always @(dut.ack_sync) begin
+    ack_level_before = ack_level_now;
+    ack_level_now = dut.ack_sync;
+    ack_changed = $realtime;
+  end
+
+  always @(posedge clk_reg) begin
+    logic seen [3];
+    logic        request_next;
+    logic        ack_next;
+    logic [31:0] rdata_next;
+
+    if (reg_rst_n && ack_changed >= 0.0 && $realtime - ack_changed < SETUP_WINDOW) begin
+      for (int load = 0; load < 3; load++) begin
+        seen[load] = split_choice[load] ? ack_level_before : ack_level_now;
+      end
+      request_next = next_request(seen[0]);
+      ack_next = next_ack(seen[1]);
+      rdata_next = next_rdata(seen[2]);
+      splits++;
+      #0.05;
+      force dut.request = request_next;
+      force dut.reg_ack = ack_next;
+      force dut.reg_rdata = rdata_next;
+      #0.01;
+      release dut.request;
+      release dut.reg_ack;
+      release dut.reg_rdata;
+    end
+  end
+
   // sequence
   bit completed;
   realtime core_asserted;
+  realtime answered_time;
+  logic [31:0] token;
   int slow_delays[3] = '{1, 40, 150};
 
   initial begin
@@ -363,13 +425,48 @@ module cal_reg_bridge_tb;
           core_reset();
         end
       join
-      if (ack_rise > core_asserted && performed_time[last_token] < core_asserted) begin
+      // an access acknowledged after the reset may be performed again after its acknowledge, but
+      // before the next access
+      token = last_token;
+      answered_time = ack_rise;
+      checked_accesses(3);
+      if (answered_time > core_asserted && performed_time[token] < core_asserted) begin
         $error("core reset at offset %0d: acknowledged after the reset, but performed only before it", offset);
       end
-      if (ack_rise < core_asserted && performed_time[last_token] > core_asserted) begin
+      if (answered_time < core_asserted && performed_time[token] > core_asserted) begin
         $error("core reset at offset %0d: acknowledged before the reset, but performed again", offset);
       end
+    end
+
+    // core reset just before the edge at which the acknowledge is taken, with its loads split
+    for (int split = 0; split < 16; split++) begin
+      response_delay = split % 3;
+      split_choice = 3'(split);
+      fork
+        begin
+          request(1'(split / 8), 12'($urandom_range(0, 15)), 1'b1, completed);
+          if (!completed) begin
+            $error("split %0d: access lost across a core reset", split);
+          end
+        end
+        begin
+          do begin
+            @(negedge clk_reg);
+          end while (!(dut.request && dut.ack_sync));
+          #(REG_PERIOD / 2 - 0.2);
+          core_asserted = $realtime;
+          core_reset();
+        end
+      join
+      token = last_token;
+      answered_time = ack_rise;
       checked_accesses(3);
+      if (answered_time > core_asserted && performed_time[token] < core_asserted) begin
+        $error("split %0d: acknowledged after the reset, but performed only before it", split);
+      end
+      if (answered_time < core_asserted && performed_time[token] > core_asserted) begin
+        $error("split %0d: acknowledged before the reset, but performed again", split);
+      end
     end
 
     // both resets at every register cycle, released in either order
@@ -411,6 +508,7 @@ module cal_reg_bridge_tb;
 
     $display("cal_reg_bridge_tb: %0d accesses, %0d resets, acknowledge after %0d to %0d register cycles", accesses,
       resets, shortest, longest);
+    $display("cal_reg_bridge_tb: %0d acknowledge edges split by a change in the setup window", splits);
     $display("cal_reg_bridge_tb: PASS");
     $finish;
   end
