@@ -22,7 +22,8 @@ set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 set request_sync [get_pins -hierarchical *u_req_sync.stage1*/D]
 set acknowledge_sync [get_pins -hierarchical *u_ack_sync.stage1*/D]
 set interrupt_sync [get_pins -hierarchical *u_irq_sync.stage1*/D]
-set acknowledge_reset [get_pins -hierarchical *u_ack_reset.stage*/RESET_B]
+set core_reset_hold [get_pins -hierarchical *u_core_reset_hold.stage*/RESET_B]
+set reset_echo_sync [get_pins -hierarchical *u_reset_echo_sync.stage1*/D]
 set held_request [get_cells -hierarchical {*held_write* *held_addr* *held_wdata*}]
 set held_response [get_cells -hierarchical *held_rdata*]
 
@@ -38,10 +39,14 @@ set_false_path -hold -from $held_request -to [get_clocks clk_core]
 set_max_delay $::CORE_PERIOD -ignore_clock_latency -from [get_clocks clk_core] -to $acknowledge_sync
 set_false_path -hold -from [get_clocks clk_core] -to $acknowledge_sync
 
-# the synchronized core reset also clears the acknowledge synchronizer, through a reset
-# synchronizer in the register clock that resynchronizes the release
-set_max_delay $::CORE_PERIOD -ignore_clock_latency -from [get_clocks clk_core] -to $acknowledge_reset
-set_false_path -hold -from [get_clocks clk_core] -to $acknowledge_reset
+# the synchronized core reset clears a reset synchronizer in the register clock, which holds it
+# over two register edges and resynchronizes the release, and a two-flop synchronizer follows
+set_max_delay $::CORE_PERIOD -ignore_clock_latency -from [get_clocks clk_core] -to $core_reset_hold
+set_false_path -hold -from [get_clocks clk_core] -to $core_reset_hold
+
+# the register clock's view of the core reset returns through a two-flop synchronizer
+set_max_delay $::CORE_PERIOD -ignore_clock_latency -from [get_clocks clk_reg] -to $reset_echo_sync
+set_false_path -hold -from [get_clocks clk_reg] -to $reset_echo_sync
 
 # held read data is sampled two register cycles after the acknowledge is synchronized
 set_max_delay $::CORE_PERIOD -ignore_clock_latency -from $held_response -to [get_clocks clk_reg]

@@ -52,9 +52,9 @@ reason = "asserted asynchronously and released through its own two-flop synchron
 [[crossing]]
 scheme = "reset"
 from = ["u_core_reset.stage2"]
-to = ["u_bridge.u_ack_reset.*"]
+to = ["u_bridge.u_core_reset_hold.*"]
 modes = ["func"]
-reason = "a core reset also clears the acknowledge synchronizer, through a reset synchronizer of its own in clk_reg"
+reason = "a core reset reaches the register clock through a reset synchronizer of its own in clk_reg, which holds it over two clk_reg edges, and a two-flop synchronizer behind it"
 
 [[crossing]]
 scheme = "other"
@@ -67,6 +67,11 @@ reason = "test_mode bypasses the reset synchronizers so that scan controls every
 scheme = "synchroniser"
 from = ["u_bridge.request", "u_bridge.ack_level"]
 reason = "four-phase request and acknowledge levels, each held until the other side has answered"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.core_in_reset"]
+reason = "the register clock's view of a core reset, a level held for at least two clk_reg cycles, returned to the core so that no access starts before the register clock has decided which one to send again"
 
 [[crossing]]
 scheme = "synchroniser"
