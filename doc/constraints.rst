@@ -70,8 +70,9 @@ held fields          ``held_write``, ``held_addr``,             ``clk_core``
 acknowledge          ``clk_core``                               acknowledge synchronizer
 held read data       ``held_rdata``                             ``clk_reg``
 interrupt            ``clk_core``                               interrupt synchronizer
-acknowledge reset    ``clk_core``                               acknowledge reset
+core reset hold      ``clk_core``                               core reset hold
                                                                 synchronizer (clear pins)
+reset echo           ``clk_reg``                                reset echo synchronizer
 ===================  =========================================  ===========================
 
 Every bound is one core period of the grade, ``CORE_PERIOD``: 8.333 ns at 120 MHz and 6.666 ns at 150 MHz.
@@ -80,9 +81,9 @@ The held fields are launched at the same ``clk_reg`` edge as the request. The re
 
 The held read data and the acknowledge are launched at the same core edge. ``reg_rdata`` loads the held read data two ``clk_reg`` edges after the acknowledge's first stage has captured it, so the read data has at least 66.67 ns. One core period is far inside this. It is used so that a single figure covers every crossing and the crossing nets are built as short as core nets.
 
-The request, acknowledge and interrupt levels need no bound for correctness, since each is sampled only by a synchronizer. Their bound of one core period keeps the handshake latency within one core cycle of the figures that the Interface specification gives for ``reg_ack`` and ``reg_irq`` (section Register port).
+The request, acknowledge, interrupt and reset echo levels need no bound for correctness, since each is sampled only by a synchronizer. Their bound of one core period keeps the handshake latency within one core cycle of the figures that the Interface specification gives for ``reg_ack`` and ``reg_irq`` (section Register port).
 
-A core reset also clears the acknowledge synchronizer, so that an acknowledge still crossing when the core is reset never reaches ``reg_ack``. The synchronized core reset, combined with the register reset, clears a reset synchronizer of its own in ``clk_reg``, whose output clears the acknowledge synchronizer. Its assertion is asynchronous and its release is resampled in ``clk_reg``, so it is bounded like a raw reset, without a removal check.
+The synchronized core reset, combined with the register reset, clears a reset synchronizer of its own in ``clk_reg`` (the core reset hold), whose output feeds only a two-flop synchronizer in ``clk_reg``. Its assertion is asynchronous and its release is resampled in ``clk_reg``, so it is bounded like a raw reset, without a removal check. The synchronized level goes to the front end's registers as an ordinary ``clk_reg`` signal and back into ``clk_core`` through the reset echo synchronizer (Homespun-CAL implementation plan, section Clocks, resets and test).
 
 The same bounds apply in ``shift``. The scan flip-flops' setup checks on their functional data pins do not depend on the scan enable, so the crossing paths are still in the timer, and without the bounds they would be timed between two 40 ns clocks whose phase the tester does not fix. No scan chain crosses between the clocks.
 
@@ -115,20 +116,21 @@ Names the constraints rely on
 
 The crossing bounds name the bridge's registers. The synthesis view keeps ``u_bridge`` as a module, so a register in it is ``u_bridge/held_addr[0]``, while the flat layout calls it ``u_bridge.held_addr[0]``. The constraints therefore search at any depth with patterns that only these registers match. Renaming any of them leaves the crossing unbounded, and sign-off then fails the SDC on a name that matches nothing.
 
-===============================  =====================================================================
-pattern                          object
-===============================  =====================================================================
-``*u_req_sync.stage1*/D``        request synchronizer, first stage (``cal_sync``)
-``*u_ack_sync.stage1*/D``        acknowledge synchronizer, first stage
-``*u_irq_sync.stage1*/D``        interrupt synchronizer, first stage
-``*u_ack_reset.stage*/RESET_B``  clear pins of the acknowledge reset synchronizer (``cal_reset_sync``)
-``*held_write*``                 held direction
-``*held_addr*``                  held address (12 bits)
-``*held_wdata*``                 held write data (32 bits)
-``*held_rdata*``                 held read data (32 bits)
-===============================  =====================================================================
+=====================================  =====================================================================
+pattern                                object
+=====================================  =====================================================================
+``*u_req_sync.stage1*/D``              request synchronizer, first stage (``cal_sync``)
+``*u_ack_sync.stage1*/D``              acknowledge synchronizer, first stage
+``*u_irq_sync.stage1*/D``              interrupt synchronizer, first stage
+``*u_core_reset_hold.stage*/RESET_B``  clear pins of the core reset hold synchronizer (``cal_reset_sync``)
+``*u_reset_echo_sync.stage1*/D``       reset echo synchronizer, first stage
+``*held_write*``                       held direction
+``*held_addr*``                        held address (12 bits)
+``*held_wdata*``                       held write data (32 bits)
+``*held_rdata*``                       held read data (32 bits)
+=====================================  =====================================================================
 
-The sign-off configuration names the crossing sources by their register outputs: ``u_bridge.request``, ``u_bridge.ack_level``, ``u_regs.irq_level``, the four held registers, the reset synchronizers ``u_core_reset`` and ``u_reg_reset``, and the synchronized core reset ``u_core_reset.stage2``, which also clears ``u_bridge.u_ack_reset``.
+The sign-off configuration names the crossing sources by their register outputs: ``u_bridge.request``, ``u_bridge.ack_level``, ``u_bridge.core_in_reset``, ``u_regs.irq_level``, the four held registers, the reset synchronizers ``u_core_reset`` and ``u_reg_reset``, and the synchronized core reset ``u_core_reset.stage2``, which also clears ``u_bridge.u_core_reset_hold``.
 
 Note that the timer finds no common period for 8.333 ns (or 6.666 ns) and 33.333 ns and times a path between the clocks against an arbitrary pair of edges about 8 ns apart. A crossing path that the bounds miss would therefore pass timing unnoticed. Such a path has a new source register, which the sign-off crossing search reports as an unlisted crossing.
 

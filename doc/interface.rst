@@ -183,7 +183,7 @@ Resets
 Both resets are asserted asynchronously and released through a two-flop synchronizer in their own clock. Each must be held low for at least 4 cycles of its own clock (33.4 ns for ``rst_core_n`` at 120 MHz and 26.7 ns at 150 MHz, 133.4 ns for ``rst_reg_n``). No port accepts a transfer while the logic behind it is in reset.
 
 Core reset alone (``rst_core_n``)
-   Every pass ends without status. The capture input buffers are emptied, ``capN_tready`` and ``wgt_valid`` fall, and CTRL, TARGET, MIN_MAG, SMOOTH, STATUS and the counters return to their reset values. The estimate memory is then filled with the no-estimate value (I = Q = 0x80000000) in 512 cycles, and the correction memory with unity corrections (factor 16,384 + 0j, phase 0, delay 0) in 64 cycles. The next solve of every branch loads its fit without smoothing. The code and nominal-weight memories keep their contents, because their address, data and enable registers have no reset and change only on clock edges. A register access whose acknowledge has not reached the register port when the core reset is asserted is performed after the reset ends and then acknowledged. If the core had already performed it, it is performed a second time, which only matters for COMMAND.START: the pass that the first start began is ended by the reset, and the second start begins a new one. A start is accepted in the first cycle after the reset ends.
+   Every pass ends without status. The capture input buffers are emptied, ``capN_tready`` and ``wgt_valid`` fall, and CTRL, TARGET, MIN_MAG, SMOOTH, STATUS and the counters return to their reset values. The estimate memory is then filled with the no-estimate value (I = Q = 0x80000000) in 512 cycles, and the correction memory with unity corrections (factor 16,384 + 0j, phase 0, delay 0) in 64 cycles. The next solve of every branch loads its fit without smoothing. The code and nominal-weight memories keep their contents, because their address, data and enable registers have no reset and change only on clock edges. A register access whose acknowledge has not reached the register port when the core reset is asserted is performed after the reset ends, and one acknowledged before then is not performed again. The register clock sees a core reset two edges after it is asserted, so the acknowledge of an access that the core performed before the reset can still rise at the first or second rising edge of ``clk_reg`` after ``rst_core_n`` falls. Such an access is also performed after the reset, without a second acknowledge, and the next access is taken only when that has completed. A read acknowledged in this way returns the word read before the reset. An access that the core had already performed is therefore performed a second time, which only matters for COMMAND.START: the pass that the first start began is ended by the reset, and the second start begins a new one. After the reset ends, the core performs no register access until the register clock has seen the release, 4 to 5 ``clk_reg`` cycles after ``rst_core_n`` rises. A start is accepted in the first cycle after the reset ends.
 
 Register reset alone (``rst_reg_n``)
    ``reg_ack`` falls and ``reg_irq`` falls until the synchronizer has sampled the core's level again. The core keeps running. An access that had reached the core is completed there, so a write takes effect, but its acknowledge is not passed to ``reg_ack``. The register port takes a new request once the core has dropped that acknowledge, within the minimum reset length. The held address, data, direction and read-data registers have no reset and change only when a new access is taken.

@@ -250,6 +250,8 @@ Clocks, resets and test
 
 ``clk_core`` clocks every datapath register and every SRAM. ``clk_reg`` clocks only the register front end. The two clocks are asynchronous. The front end holds address, data and direction in registers without reset and raises a level request, which a two-flop synchronizer brings into ``clk_core``. The core performs the access, holds the read data in a register without reset, and raises a level acknowledge that returns the same way. ``reg_irq`` is a synchronized copy of a core status level. The synchronizers and the ``reg_ack`` and ``reg_irq`` output registers run on the ungated ``clk_reg``, and only the held registers are gated. Every crossing path is bounded by a maximum delay of one core period, with its hold check removed (Homespun-CAL constraints).
 
+A core reset reaches ``clk_reg`` through a reset synchronizer of its own, which stretches a reset of any length over two register edges, and a two-flop synchronizer behind it. Every ``clk_reg`` flip-flop therefore sees the core reset change at one edge, and none reads a level that a reset of the other clock clears between its edges. The acknowledge synchronizer is reset by ``rst_reg_n`` alone. An acknowledge taken at that edge or at one of the two before it may belong to an access that the core performed before the reset, so the front end sends such an access to the core again and absorbs its second acknowledge, and takes no new access until then. After its reset the core starts no access until the register clock's view of the reset has returned through a two-flop synchronizer and fallen, by which time the front end has decided what to send again.
+
 Each reset is asserted asynchronously and released through a two-flop synchronizer of its own clock. The minimum reset length of 4 cycles of the own clock lets every control register clear, lets every SRAM pin register load its reset-state request on at least one clock edge, and, for ``rst_reg_n``, lets the core see the request fall and drop an acknowledge that was high (three core cycles, well inside one register cycle). After ``rst_core_n`` the estimate memory is filled with the no-estimate value in 512 cycles and the correction memory with unity corrections in 64 cycles. The capture ports stay closed until the fill ends, which is why a start can be accepted in the first cycle after reset.
 
 Clock gates (``cal_clock_gate`` on the kit's ``sg13g2_slgcp_1``) sit at two levels. Each capture port, each lane, the CORDIC, the solver, the renormalizer and the register front end's held registers have a gate of the unit. Below those, every group of registers that holds its value for most of the workload has a gate whose enable is true whenever the group loads a value that is used. The SRAM pin registers load with each access and hold between accesses (SRAM pin gates), and the SRAM read data has a gate for each word of 16 bits. The test enable of every gate is ``scan_en`` or ``test_mode``. The block holds 64 gates:
