@@ -22,7 +22,7 @@ port             dir  width  clock     function
 ===============  ===  =====  ========  ======================================================================
 ``clk_core``     in   1                core clock, 120 MHz, or 150 MHz in the 150 MHz grade
 ``rst_core_n``   in   1      async     core reset, active low
-``clk_reg``      in   1                register clock, 30 MHz, asynchronous to ``clk_core``
+``clk_reg``      in   1                register clock, at most 30 MHz, asynchronous to ``clk_core``
 ``rst_reg_n``    in   1      async     register reset, active low
 ``capN_tdata``   in   32     clk_core  sample of port N (0 or 1), I in [31:16], Q in [15:0], two's complement
 ``capN_tvalid``  in   1      clk_core  AXI4-Stream valid
@@ -54,10 +54,10 @@ Each capture port is an AXI4-Stream sink. A beat transfers on a rising edge of `
 ``capN_tready`` is low while no pass is capturing. When a pass starts, the port's writer is armed and ``capN_tready`` rises in the next cycle. The writer takes beats from the port's two-entry input buffer in order, one in every cycle in which the buffer holds one:
 
 1. Until it is aligned, it discards every beat with ``capN_tuser`` low. The first beat with ``capN_tuser`` high aligns it and is stored as sample 0 of subband 0.
-2. It then stores beats 1 to 1,023 of the block in order. A stored beat whose ``capN_tuser`` is high, or whose ``capN_tlast`` differs from (sample index equal to 127), is a framing error.
+2. It then stores beats 1 to 1,023 of the block in order. A stored beat other than the aligning one whose ``capN_tuser`` is high, or any stored beat, the aligning one included, whose ``capN_tlast`` differs from (sample index equal to 127), is a framing error.
 3. After 1,024 stored beats the port is complete. ``capN_tready`` falls within two cycles, and beats accepted after the last stored one (at most two) stay in the input buffer in order. They are the first beats that the next pass considers. Both ports are complete 4 cycles after the later port's last beat is accepted, and correlation starts in the next cycle.
 
-A framing error on either port ends the pass (see Pass control). The beats up to and including the offending one are consumed, later beats already accepted stay in the input buffer, and the next pass realigns on ``capN_tuser``. An abort consumes at most the beat at the head of the buffer. A core reset empties the input buffers.
+A framing error on either port ends the pass (see Pass control). The beats up to and including the offending one are consumed, later beats already accepted stay in the input buffer, and the next pass realigns on ``capN_tuser``. An abort consumes at most the beat at the head of the buffer. The beat that an abort consumes is stored, but a framing error on it is not reported, and the pass ends with ABORTED. A core reset empties the input buffers.
 
 ``capN_tready`` is held low after a core reset until the estimate and correction memories have been filled (512 cycles), even when a start has been accepted.
 
@@ -76,7 +76,7 @@ The register port uses a four-phase handshake on ``clk_reg``:
 3. The requester lowers ``reg_req``.
 4. The block lowers ``reg_ack``. A new request may be raised in the cycle after ``reg_ack`` is seen low.
 
-``reg_ack`` rises no sooner than 4 and typically 6 to 8 ``clk_reg`` cycles after ``reg_req`` rises. An access to an address that the map does not list completes normally, reads zero and has no effect.
+Counted from the ``clk_reg`` edge after which ``reg_req`` is high to the edge after which ``reg_ack`` is high, the latency is at least 4 and at most 8 cycles. The exceptions are a read of the CORRECTION window during the post-reset fill, which waits for the fill, as does the next access if a register reset cuts that read off, and an access met by a core reset or raised in the first 4 ``clk_reg`` cycles after ``rst_core_n`` rises, which the core reset holds back until the core has come out of it. An access to an address that the map does not list completes normally, reads zero and has no effect.
 
 Register map
 ------------
@@ -95,7 +95,8 @@ address        name        access  function
 0x004          MIN_MAG     RW      minimum mean magnitude, 32 bits unsigned, reset 0
 0x005          SMOOTH      RW      [2:0] smoothing shift k, reset 0
 0x006          PASS_COUNT  R       [15:0] passes done since the core reset, wraps
-0x007          SKIP_COUNT  R       [6:0] branches whose correction was kept in the current or last pass
+0x007          SKIP_COUNT  R       [6:0] branches kept in the running pass so far, or in the last pass
+                                   once it has ended, cleared when a pass starts
 0x008          INFO        R       [3:0] LANES, [12:8] code groups per subband
 0x009          CLIP        R       clip flags of the last pass, clip-status revision only (see below)
 0x100 - 0x17F  CORRECTION  R       correction memory, two words per branch (window)
@@ -120,7 +121,8 @@ COMMAND
 ===  =====  ==========================================================================
 bit  name   function
 ===  =====  ==========================================================================
-0    START  starts a pass when none runs; ignored and sets ACCESS_ERROR while one runs
+0    START  starts a pass when none runs, ignored and sets ACCESS_ERROR while one runs
+            and in the cycle between DONE and a continuous restart
 1    ABORT  ends a running pass; no effect when none runs
 ===  =====  ==========================================================================
 
@@ -139,6 +141,8 @@ bit  name          access  function
 5    FILLING       R       the post-reset fill of the estimate and correction memories runs
 ===  ============  ======  ================================================================
 
+A write of 1 to a W1C bit in the cycle in which that bit is set leaves it set.
+
 ``reg_irq`` is high while (DONE and IRQ_DONE_EN) or (FRAME_ERROR and IRQ_ERROR_EN). It follows the core's level through a two-flop synchronizer in ``clk_reg``, so it rises within 3 ``clk_reg`` cycles of the status bit.
 
 CORRECTION window (read only). For branch b, word 0x100 + 2b holds the correction factor, I in [31:16] and Q in [15:0] (Q2.14, two's complement), and word 0x101 + 2b holds the smoothed phase offset in [31:16] (binary angle, 65,536 to a turn) and the smoothed delay in [15:0] (binary angle per subband, two's complement). Writes have no effect.
@@ -152,9 +156,9 @@ Windows and a running pass
 
 The windows are closed while a pass runs (STATUS.BUSY high). An access to a closed window completes with its normal handshake, reads zero, has no effect, and sets ACCESS_ERROR. CTRL, COMMAND, STATUS, TARGET, MIN_MAG, SMOOTH and the counters can be accessed at any time.
 
-The solver reads TARGET, MIN_MAG and SMOOTH for each branch as it solves it. A write to one of them during a pass therefore applies to the branches solved after it, and which branches of that pass see the new value is not specified. A write of CONTINUOUS during a pass decides whether that pass is followed by another. Clearing it during a pass gives exactly one more DONE.
+The solver reads TARGET, MIN_MAG and SMOOTH for each branch as it solves it. A write to one of them during a pass therefore applies to the branches solved after it, and which branches of that pass see the new value is not specified. A write of CONTINUOUS during a pass decides whether that pass is followed by another, and the restart follows the value that CONTINUOUS holds in the cycle after the last weight transfers. Clearing it during a pass gives exactly one more DONE.
 
-A read of the CORRECTION window during the post-reset fill is acknowledged after the fill has ended, and returns the filled value. Other accesses during the fill complete at once.
+A read of the CORRECTION window during the post-reset fill, while no pass runs, is acknowledged after the fill has ended and returns the filled value. Once a pass runs the window is closed, also during the fill. Other accesses during the fill complete at once.
 
 Pass control
 ------------
@@ -165,13 +169,13 @@ A pass is started by COMMAND.START, or by the end of a pass with CONTINUOUS set.
 2. Correlation. When both ports are complete, every subband of port 0 and then of port 1 is correlated against the 32 codes. Each estimate is written to the estimate memory.
 3. Solve. Each branch is solved once its eight estimates are written. Port 0 branches are solved while port 1 is correlated.
 4. Renormalization. When all 64 branches are solved, the 512 weights are sent on the weight port.
-5. Done. STATUS.BUSY falls and STATUS.DONE is set in the same cycle, and PASS_COUNT counts up.
+5. Done. Three cycles after the last weight transfers, STATUS.BUSY falls and STATUS.DONE is set, and PASS_COUNT counts up.
 
 A branch keeps its correction unchanged, and is counted in SKIP_COUNT, when any of its eight estimates holds the no-estimate value or its mean magnitude is below MIN_MAG or zero.
 
-A framing error ends the pass within a few cycles of the offending beat, before any estimate is written. STATUS.BUSY falls, FRAME_ERROR is set, and no estimate, correction or weight is written or sent. CONTINUOUS does not restart the block after a framing error.
+A framing error ends the pass before any estimate is written. STATUS.BUSY falls and FRAME_ERROR is set at most 8 cycles after the offending beat is accepted, or after the pass starts for a beat that an earlier pass left in the input buffer. No estimate, correction or weight is written or sent. CONTINUOUS does not restart the block after a framing error.
 
-An abort ends the pass as follows. Both ``capN_tready`` fall. Correlation stops, estimates already written stay, and the results of one code group already in the lanes may still be written. Corrections already written stay, and no further correction is written. A weight already offered on the weight port stays valid until it transfers, and the weights that would have followed it are not sent. The pass then ends, STATUS.BUSY falls and ABORTED is set. No DONE is set, and CONTINUOUS does not start another pass.
+An abort ends the pass as follows. Both ``capN_tready`` fall. Correlation stops, estimates already written stay, and the results of one code group already in the lanes may still be written. Corrections already written stay, and no further correction is written. A weight already offered on the weight port stays valid until it transfers, and the weights that would have followed it are not sent. The pass then ends. STATUS.BUSY falls and ABORTED is set at most 24 cycles after the abort arrives, or at most 8 cycles after the offered weight transfers if that is later. No DONE is set, and CONTINUOUS does not start another pass. This holds for the last weight too, so an abort that arrives while weight 511 is offered ends the pass with ABORTED once that weight transfers, and sets no DONE.
 
 When two events meet in one cycle, a framing error takes precedence over an abort, and the acceptance of the last weight (DONE) takes precedence over an abort. An abort that arrives while no pass runs has no effect, and this includes the one cycle between a DONE and the start of the next pass in continuous operation. Continuous operation is therefore stopped by clearing CONTINUOUS, and a pass that then still runs can be aborted.
 
@@ -180,16 +184,16 @@ Update time. From the rising edge on which the last capture sample of a pass is 
 Resets
 ------
 
-Both resets are asserted asynchronously and released through a two-flop synchronizer in their own clock. Each must be held low for at least 4 cycles of its own clock (33.4 ns for ``rst_core_n`` at 120 MHz and 26.7 ns at 150 MHz, 133.4 ns for ``rst_reg_n``). No port accepts a transfer while the logic behind it is in reset.
+Both resets are asserted asynchronously and released through a two-flop synchronizer in their own clock. Each must be held low for at least 4 cycles of its own clock (33.4 ns for ``rst_core_n`` at 120 MHz and 26.7 ns at 150 MHz, 133.4 ns for ``rst_reg_n`` at 30 MHz). No port accepts a transfer while the logic behind it is in reset.
 
 Core reset alone (``rst_core_n``)
    Every pass ends without status. The capture input buffers are emptied, ``capN_tready`` and ``wgt_valid`` fall, and CTRL, TARGET, MIN_MAG, SMOOTH, STATUS and the counters return to their reset values. The estimate memory is then filled with the no-estimate value (I = Q = 0x80000000) in 512 cycles, and the correction memory with unity corrections (factor 16,384 + 0j, phase 0, delay 0) in 64 cycles. The next solve of every branch loads its fit without smoothing. The code and nominal-weight memories keep their contents, because their address, data and enable registers have no reset and change only on clock edges. A register access whose acknowledge has not reached the register port when the core reset is asserted is performed after the reset ends and then acknowledged. If the core had already performed it, it is performed a second time, which only matters for COMMAND.START: the pass that the first start began is ended by the reset, and the second start begins a new one. A start is accepted in the first cycle after the reset ends.
 
 Register reset alone (``rst_reg_n``)
-   ``reg_ack`` falls and ``reg_irq`` falls until the synchronizer has sampled the core's level again. The core keeps running. An access that had reached the core is completed there, so a write takes effect, but its acknowledge is not passed to ``reg_ack``. The register port takes a new request once the core has dropped that acknowledge, within the minimum reset length. The held address, data, direction and read-data registers have no reset and change only when a new access is taken.
+   ``reg_ack`` falls, and ``reg_irq`` falls until the synchronizer has sampled the core's level again, at most 6 ``clk_reg`` cycles after ``rst_reg_n`` rises. The core keeps running. An access that had reached the core is completed there, so a write takes effect, but its acknowledge is not passed to ``reg_ack``. An access that no core reset holds back has reached the core once ``reg_req`` has been high at three rising edges of ``clk_reg``. An access met earlier may or may not take effect. The register port takes a new request once the core has dropped that acknowledge, within the minimum reset length. The held address, data, direction and read-data registers have no reset and change only when a new access is taken.
 
 Both resets together
-   The effects of both, in any order of release.
+   The effects of both, in any order of release. An access that a core reset holds back is dropped, neither performed nor acknowledged, if ``rst_reg_n`` is asserted while ``rst_core_n`` is still low. If ``rst_reg_n`` is asserted after ``rst_core_n`` has risen but before that access is acknowledged, the access may or may not take effect.
 
 Scan
 ----
