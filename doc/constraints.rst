@@ -130,7 +130,7 @@ pattern                                object
 ``*held_rdata*``                       held read data (32 bits)
 =====================================  =====================================================================
 
-The sign-off configuration names the crossing sources by their register outputs: ``u_bridge.request``, ``u_bridge.ack_level``, ``u_bridge.core_in_reset``, ``u_regs.irq_level``, the four held registers, the reset synchronizers ``u_core_reset`` and ``u_reg_reset``, and the synchronized core reset ``u_core_reset.stage2``, which also clears ``u_bridge.u_core_reset_hold``.
+The sign-off configuration names the crossing sources by their register outputs: ``u_bridge.request``, ``u_bridge.ack_level``, the output ``u_bridge.u_core_reset_sync.q`` of the synchronized view of the core reset, ``u_regs.irq_level``, the four held registers, the reset synchronizers ``u_core_reset`` and ``u_reg_reset``, and the synchronized core reset ``u_core_reset.stage2``, which also clears ``u_bridge.u_core_reset_hold``.
 
 Note that the timer finds no common period for 8.333 ns (or 6.666 ns) and 33.333 ns and times a path between the clocks against an arbitrary pair of edges about 8 ns apart. A crossing path that the bounds miss would therefore pass timing unnoticed. Such a path has a new source register, which the sign-off crossing search reports as an unlisted crossing.
 

@@ -70,7 +70,7 @@ reason = "four-phase request and acknowledge levels, each held until the other s
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bridge.core_in_reset"]
+from = ["u_bridge.u_core_reset_sync.q"]
 reason = "the register clock's view of a core reset, a level held for at least two clk_reg cycles, returned to the core so that no access starts before the register clock has decided which one to send again"
 
 [[crossing]]
