@@ -419,25 +419,126 @@ proc spare_uncovered {points sites offsets reach} {
   return $far
 }
 
-# The next group goes to the uncovered point that brings the most of the
-# others within reach of its point (every eighth is tried), rather than to
-# the farthest, which took more groups.
-proc spare_next_site {far reach} {
-  set best ""
-  set index 0
-  foreach candidate $far {
-    if {[incr index] % 2 && [llength $far] > 8} {
-      continue
+# The next group goes to the place that brings the most uncovered points
+# within reach. Places are tried on a lattice of the given step, which took
+# fewer groups than trying only the points themselves; each uncovered point
+# counts once for every lattice place within reach of it.
+proc spare_next_site {far reach step} {
+  set radius [expr {$reach / $step}]
+  array set weight {}
+  foreach point $far {
+    set key "[expr {[lindex $point 0] / $step}],[expr {[lindex $point 1] / $step}]"
+    if {[info exists weight($key)]} {
+      incr weight($key)
+    } else {
+      set weight($key) 1
     }
-    lassign $candidate x y
-    set count 0
-    foreach point $far {
-      if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= $reach} {
-        incr count
+  }
+  array set count {}
+  foreach key [array names weight] {
+    lassign [split $key ,] column row
+    set points $weight($key)
+    for {set dx [expr {-$radius}]} {$dx <= $radius} {incr dx} {
+      set span [expr {$radius - abs($dx)}]
+      for {set dy [expr {-$span}]} {$dy <= $span} {incr dy} {
+        set place "[expr {$column + $dx}],[expr {$row + $dy}]"
+        if {[info exists count($place)]} {
+          incr count($place) $points
+        } else {
+          set count($place) $points
+        }
       }
     }
-    if {$best eq "" || $count > [lindex $best 1]} {
-      set best [list $candidate $count]
+  }
+  set best ""
+  set best_count 0
+  foreach place [lsort [array names count]] {
+    if {$count($place) > $best_count} {
+      set best $place
+      set best_count $count($place)
+    }
+  }
+  lassign [split $best ,] column row
+  return [list [expr {$column * $step + $step / 2}] [expr {$row * $step + $step / 2}]]
+}
+
+# The middle of the places within reach of every point, or nothing where
+# there are none. Diamonds are boxes in the coordinates x + y and x - y.
+proc spare_cover_all {points reach} {
+  set sums [lmap point $points {expr {[lindex $point 0] + [lindex $point 1]}}]
+  set differences [lmap point $points {expr {[lindex $point 0] - [lindex $point 1]}}]
+  set sum_low [expr {[tcl::mathfunc::max {*}$sums] - $reach}]
+  set sum_high [expr {[tcl::mathfunc::min {*}$sums] + $reach}]
+  set difference_low [expr {[tcl::mathfunc::max {*}$differences] - $reach}]
+  set difference_high [expr {[tcl::mathfunc::min {*}$differences] + $reach}]
+  if {$sum_low > $sum_high || $difference_low > $difference_high} {
+    return ""
+  }
+  set sum [expr {($sum_low + $sum_high) / 2}]
+  set difference [expr {($difference_low + $difference_high) / 2}]
+  return [list [expr {($sum + $difference) / 2}] [expr {($sum - $difference) / 2}]]
+}
+
+# Each pair of added groups whose points one group can reach from a free
+# place is replaced by that group, until no pair is left to replace. The
+# greedy choice leaves a tail of groups that each reach a few points.
+proc spare_merge_pairs {groups points offsets reach group_width group_rows} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set merged 1
+  while {$merged} {
+    set merged 0
+    set added [lsearch -all -index 0 $groups added]
+    foreach first $added {
+      foreach second $added {
+        if {$second <= $first} {
+          continue
+        }
+        set others [lreplace [lreplace $groups $second $second] $first $first]
+        set sites [lmap group $others {lrange $group 1 2}]
+        set near {}
+        foreach point $points {
+          foreach index [list $first $second] {
+            lassign [lrange [lindex $groups $index] 1 2] x y
+            if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= $reach + 60 * $dbu} {
+              lappend near $point
+              break
+            }
+          }
+        }
+        set lost [spare_uncovered $near $sites $offsets $reach]
+        if {![llength $lost]} {
+          set groups $others
+          set merged 1
+          break
+        }
+        set place [spare_cover_all $lost [expr {$reach - 15 * $dbu}]]
+        if {$place eq ""} {
+          continue
+        }
+        set free [spare_free_point {*}$place $group_width $group_rows [expr {$reach / 2}]]
+        if {$free eq "" || [llength [spare_uncovered $lost [concat $sites [list $free]] $offsets $reach]]} {
+          continue
+        }
+        puts "spare groups: added groups at [lmap index [list $first $second] {lmap value [lrange [lindex $groups $index] 1 2] {expr {$value / $dbu}}}] replaced by one at [lmap value $free {expr {$value / $dbu}}]"
+        set groups [concat $others [list [list added {*}$free 0]]]
+        set merged 1
+        break
+      }
+      if {$merged} {
+        break
+      }
+    }
+  }
+  return $groups
+}
+
+proc spare_nearest {points place} {
+  lassign $place x y
+  set best ""
+  foreach point $points {
+    set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $point $distance]
     }
   }
   return [lindex $best 0]
@@ -568,12 +669,22 @@ proc insert_spares {clock_port report} {
     if {![llength $far]} {
       break
     }
-    set point [spare_next_site $far [expr {$reach - 15 * $dbu}]]
-    set free [spare_free_point {*}$point $group_width $group_rows [expr {$reach / 2}]]
-    if {$free eq ""} {
-      error "spare groups: no free rows within half a pitch of logic at [lmap value $point {expr {$value / double($dbu)}}]"
+    # a place whose free rows lie too far off to reach any of the points
+    # gives way to the uncovered point nearest it
+    set place [spare_next_site $far [expr {$reach - 15 * $dbu}] [expr {25 * $dbu}]]
+    set added ""
+    foreach point [list $place [spare_nearest $far $place]] {
+      set free [spare_free_point {*}$point $group_width $group_rows [expr {$reach / 2}]]
+      if {$free ne "" && [llength [spare_uncovered $far [list $free] $offsets $reach]] < [llength $far]} {
+        set added $free
+        break
+      }
     }
-    lappend groups [list added {*}$free 0]
+    puts "spare groups: [llength $far] points uncovered, group added at [lmap value $added {expr {$value / double($dbu)}}]"
+    if {$added eq ""} {
+      error "spare groups: no free rows that reach the logic near [lmap value $place {expr {$value / double($dbu)}}]"
+    }
+    lappend groups [list added {*}$added 0]
   }
 
   # a group added early that later ones made needless goes again
@@ -586,6 +697,9 @@ proc insert_spares {clock_port report} {
       set groups $others
     }
   }
+
+  # two added groups that one group elsewhere can stand in for give way to it
+  set groups [spare_merge_pairs $groups $points $offsets $reach $group_width $group_rows]
 
   # places of the hot spots' clusters and of the register file's cluster
   set hot_points {}
