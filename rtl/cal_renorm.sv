@@ -260,7 +260,8 @@ module cal_renorm (
   logic        arriving;
   logic [31:0] arriving_data;
   logic        load;
-  logic [31:0] skid_data [2];
+  logic [31:0] skid_first;
+  logic [31:0] skid_second;
   logic [1:0]  skid_count;
   logic        skid_write_pointer;
   logic        skid_read_pointer;
@@ -298,7 +299,7 @@ module cal_renorm (
   );
 
   always_ff @(posedge output_clk) begin
-    wgt_data <= skid_count != 2'd0 ? skid_data[skid_read_pointer] : arriving_data;
+    wgt_data <= skid_count == 2'd0 ? arriving_data : skid_read_pointer ? skid_second : skid_first;
     wgt_index <= sent;
   end
 
@@ -306,19 +307,30 @@ module cal_renorm (
   // also one that goes straight out, so that the write does not wait for wgt_ready.
   assign store = arriving && !flush;
 
-  for (genvar entry = 0; entry < 2; entry++) begin : g_skid
-    logic entry_clk;
+  // the two entries are registers of their own, not an array, since each has its own gated clock
+  logic first_clk;
+  logic second_clk;
 
-    cal_clock_gate u_gate (
-      .clk(clk),
-      .enable(store && skid_write_pointer == 1'(entry)),
-      .test_enable(test_enable),
-      .gated_clk(entry_clk)
-    );
+  cal_clock_gate u_first_gate (
+    .clk(clk),
+    .enable(store && !skid_write_pointer),
+    .test_enable(test_enable),
+    .gated_clk(first_clk)
+  );
 
-    always_ff @(posedge entry_clk) begin
-      skid_data[entry] <= arriving_data;
-    end
+  cal_clock_gate u_second_gate (
+    .clk(clk),
+    .enable(store && skid_write_pointer),
+    .test_enable(test_enable),
+    .gated_clk(second_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    skid_first <= arriving_data;
+  end
+
+  always_ff @(posedge second_clk) begin
+    skid_second <= arriving_data;
   end
 
   // weight index count
