@@ -419,47 +419,28 @@ proc spare_uncovered {points sites offsets reach} {
   return $far
 }
 
-# The next group goes to the place that brings the most uncovered points
-# within reach. Places are tried on a lattice of the given step, which took
-# fewer groups than trying only the points themselves; each uncovered point
-# counts once for every lattice place within reach of it.
-proc spare_next_site {far reach step} {
-  set radius [expr {$reach / $step}]
-  array set weight {}
-  foreach point $far {
-    set key "[expr {[lindex $point 0] / $step}],[expr {[lindex $point 1] / $step}]"
-    if {[info exists weight($key)]} {
-      incr weight($key)
-    } else {
-      set weight($key) 1
+# The next group goes to the uncovered point that brings the most of the
+# others within reach of its point (every eighth is tried), rather than to
+# the farthest, which took more groups.
+proc spare_next_site {far reach} {
+  set best ""
+  set index 0
+  foreach candidate $far {
+    if {[incr index] % 2 && [llength $far] > 8} {
+      continue
     }
-  }
-  array set count {}
-  foreach key [array names weight] {
-    lassign [split $key ,] column row
-    set points $weight($key)
-    for {set dx [expr {-$radius}]} {$dx <= $radius} {incr dx} {
-      set span [expr {$radius - abs($dx)}]
-      for {set dy [expr {-$span}]} {$dy <= $span} {incr dy} {
-        set place "[expr {$column + $dx}],[expr {$row + $dy}]"
-        if {[info exists count($place)]} {
-          incr count($place) $points
-        } else {
-          set count($place) $points
-        }
+    lassign $candidate x y
+    set count 0
+    foreach point $far {
+      if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= $reach} {
+        incr count
       }
     }
-  }
-  set best ""
-  set best_count 0
-  foreach place [lsort [array names count]] {
-    if {$count($place) > $best_count} {
-      set best $place
-      set best_count $count($place)
+    if {$best eq "" || $count > [lindex $best 1]} {
+      set best [list $candidate $count]
     }
   }
-  lassign [split $best ,] column row
-  return [list [expr {$column * $step + $step / 2}] [expr {$row * $step + $step / 2}]]
+  return [lindex $best 0]
 }
 
 # The middle of the places within reach of every point, or nothing where
@@ -530,18 +511,6 @@ proc spare_merge_pairs {groups points offsets reach group_width group_rows} {
     }
   }
   return $groups
-}
-
-proc spare_nearest {points place} {
-  lassign $place x y
-  set best ""
-  foreach point $points {
-    set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
-    if {$best eq "" || $distance < [lindex $best 1]} {
-      set best [list $point $distance]
-    }
-  }
-  return [lindex $best 0]
 }
 
 # The cell at the head of a reset net, up through buffers and inverters, or
@@ -669,22 +638,12 @@ proc insert_spares {clock_port report} {
     if {![llength $far]} {
       break
     }
-    # a place whose free rows lie too far off to reach any of the points
-    # gives way to the uncovered point nearest it
-    set place [spare_next_site $far [expr {$reach - 15 * $dbu}] [expr {25 * $dbu}]]
-    set added ""
-    foreach point [list $place [spare_nearest $far $place]] {
-      set free [spare_free_point {*}$point $group_width $group_rows [expr {$reach / 2}]]
-      if {$free ne "" && [llength [spare_uncovered $far [list $free] $offsets $reach]] < [llength $far]} {
-        set added $free
-        break
-      }
+    set point [spare_next_site $far [expr {$reach - 15 * $dbu}]]
+    set free [spare_free_point {*}$point $group_width $group_rows [expr {$reach / 2}]]
+    if {$free eq ""} {
+      error "spare groups: no free rows within half a pitch of logic at [lmap value $point {expr {$value / double($dbu)}}]"
     }
-    puts "spare groups: [llength $far] points uncovered, group added at [lmap value $added {expr {$value / double($dbu)}}]"
-    if {$added eq ""} {
-      error "spare groups: no free rows that reach the logic near [lmap value $place {expr {$value / double($dbu)}}]"
-    }
-    lappend groups [list added {*}$added 0]
+    lappend groups [list added {*}$free 0]
   }
 
   # a group added early that later ones made needless goes again
