@@ -238,10 +238,13 @@ proc raise_gates {registers max_fanout out} {
 }
 
 # Each pass measures the extracted routes and changes only what lies outside
-# the targets. A second pass takes what the reroute of the first pushed out.
+# the targets. Later passes take what the reroutes of the earlier ones pushed
+# out: in run 45 the third measurement still had a lead and the latest
+# registers 3 ps outside their targets, and no pass was left to change them.
 set out [open $reports/routed_clock.rpt w]
 set stage 5_route
-for {set pass 0} {$pass <= 2} {incr pass} {
+set last_pass 4
+for {set pass 0} {$pass <= $last_pass} {incr pass} {
   extract_routes $stage
   record $out "pass $pass"
   set leads {}
@@ -252,7 +255,7 @@ for {set pass 0} {$pass <= 2} {incr pass} {
     }
   }
   set late [late_registers $max_insertion]
-  if {$pass == 2 || (![llength $leads] && ![llength $late])} {
+  if {$pass == $last_pass || (![llength $leads] && ![llength $late])} {
     break
   }
 
