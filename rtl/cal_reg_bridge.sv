@@ -42,6 +42,12 @@ module cal_reg_bridge (
     wdata_in <= reg_wdata;
   end
 
+  // held access fields
+  logic        held_clk;
+  logic        held_write;
+  logic [11:0] held_addr;
+  logic [31:0] held_wdata;
+
   // request level
   logic request;
   logic ack_sync;
@@ -59,8 +65,9 @@ module cal_reg_bridge (
   assign absorb = request & ack_sync & redo & ~core_in_reset;
 
   // the register clock learns of a core reset two edges late, so an acknowledge given at the edge
-  // that sees it or at the two before may follow the reset; that access is sent to the core again
-  assign again = core_in_reset & ~core_in_reset_last & (answer | (|answered));
+  // that sees it or at the two before may follow the reset; a write so acknowledged is sent to the
+  // core again, while a read has already returned its word and is complete
+  assign again = core_in_reset & ~core_in_reset_last & held_write & (answer | (|answered));
 
   always_ff @(posedge clk_reg or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
@@ -84,12 +91,7 @@ module cal_reg_bridge (
     end
   end
 
-  // held access fields
-  logic        held_clk;
-  logic        held_write;
-  logic [11:0] held_addr;
-  logic [31:0] held_wdata;
-
+  // held fields load when an access is taken
   cal_clock_gate u_held_gate (
     .clk(clk_reg),
     .enable(take),

@@ -127,6 +127,7 @@ module cal_reg_bridge_tb;
 
   // requester
   logic [31:0] last_token;
+  logic        last_write;
   realtime     ack_rise = 0.0;
   int accesses = 0;
   int resets = 0;
@@ -164,6 +165,7 @@ module cal_reg_bridge_tb;
 
     token = new_token();
     last_token = token;
+    last_write = write;
     issued[{write, addr, token}] = 1'b1;
     completed = 1'b0;
 
@@ -365,11 +367,30 @@ module cal_reg_bridge_tb;
     end
   end
 
+  // an access acknowledged before a core reset is not performed again; a write acknowledged after
+  // it is performed after it; a read acknowledged after it is performed after it, or keeps the word
+  // read before it if its acknowledge rose at the first or second clk_reg edge after the reset
+  task automatic check_reset_rule(input string name, input logic [31:0] token, input logic write,
+                                  input realtime answered, input realtime asserted);
+    if (answered < asserted && performed_time[token] > asserted) begin
+      $error("%s: acknowledged before the reset, but performed again", name);
+    end
+    if (answered > asserted && performed_time[token] < asserted) begin
+      if (write) begin
+        $error("%s: write acknowledged after the reset, but performed only before it", name);
+      end else if (answered > asserted + 2.0 * REG_PERIOD) begin
+        $error("%s: read acknowledged %0.1f ns after the reset with the word from before it", name,
+               answered - asserted);
+      end
+    end
+  endtask
+
   // sequence
   bit completed;
   realtime core_asserted;
   realtime answered_time;
   logic [31:0] token;
+  logic write;
   int slow_delays[3] = '{1, 40, 150};
 
   initial begin
@@ -425,17 +446,13 @@ module cal_reg_bridge_tb;
           core_reset();
         end
       join
-      // an access acknowledged after the reset may be performed again after its acknowledge, but
+      // a write acknowledged after the reset may be performed again after its acknowledge, but
       // before the next access
       token = last_token;
+      write = last_write;
       answered_time = ack_rise;
       checked_accesses(3);
-      if (answered_time > core_asserted && performed_time[token] < core_asserted) begin
-        $error("core reset at offset %0d: acknowledged after the reset, but performed only before it", offset);
-      end
-      if (answered_time < core_asserted && performed_time[token] > core_asserted) begin
-        $error("core reset at offset %0d: acknowledged before the reset, but performed again", offset);
-      end
+      check_reset_rule($sformatf("core reset at offset %0d", offset), token, write, answered_time, core_asserted);
     end
 
     // core reset just before the edge at which the acknowledge is taken, with its loads split
@@ -459,14 +476,10 @@ module cal_reg_bridge_tb;
         end
       join
       token = last_token;
+      write = last_write;
       answered_time = ack_rise;
       checked_accesses(3);
-      if (answered_time > core_asserted && performed_time[token] < core_asserted) begin
-        $error("split %0d: acknowledged after the reset, but performed only before it", split);
-      end
-      if (answered_time < core_asserted && performed_time[token] > core_asserted) begin
-        $error("split %0d: acknowledged before the reset, but performed again", split);
-      end
+      check_reset_rule($sformatf("split %0d", split), token, write, answered_time, core_asserted);
     end
 
     // both resets at every register cycle, released in either order
