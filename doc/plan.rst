@@ -250,7 +250,7 @@ Clocks, resets and test
 
 ``clk_core`` clocks every datapath register and every SRAM. ``clk_reg`` clocks only the register front end. The two clocks are asynchronous. The front end holds address, data and direction in registers without reset and raises a level request, which a two-flop synchronizer brings into ``clk_core``. The core performs the access, holds the read data in a register without reset, and raises a level acknowledge that returns the same way. ``reg_irq`` is a synchronized copy of a core status level. The synchronizers and the ``reg_ack`` and ``reg_irq`` output registers run on the ungated ``clk_reg``, and only the held registers are gated. Every crossing path is bounded by a maximum delay of one core period, with its hold check removed (Homespun-CAL constraints).
 
-A core reset reaches ``clk_reg`` through a reset synchronizer of its own, which stretches a reset of any length over two register edges, and a two-flop synchronizer behind it. Every ``clk_reg`` flip-flop therefore sees the core reset change at one edge, and none reads a level that a reset of the other clock clears between its edges. The acknowledge synchronizer is reset by ``rst_reg_n`` alone. An acknowledge taken at that edge or at one of the two before it may belong to an access that the core performed before the reset, so the front end sends such an access to the core again and absorbs its second acknowledge, and takes no new access until then. After its reset the core starts no access until the register clock's view of the reset has returned through a two-flop synchronizer and fallen, by which time the front end has decided what to send again.
+A core reset reaches ``clk_reg`` through a reset synchronizer of its own, which stretches a reset of any length over two register edges, and a two-flop synchronizer behind it. The front end's flip-flops therefore see the core reset change at one edge, the third after ``rst_core_n`` falls, and apart from the first stages of the acknowledge and interrupt synchronizers none reads a level that a core reset clears between its edges. The acknowledge synchronizer is reset by ``rst_reg_n`` alone. An acknowledge taken at that third edge or at one of the two before it may belong to an access that the core performed before the reset. The front end sends such a write to the core again, absorbs its second acknowledge without loading the read data, and takes no new access until then. Such a read is complete, since its word has been returned. A write still to be sent again stays pending through further core resets, and a register reset drops it. After its reset the core starts no access until the register clock's view of the reset has risen and fallen, seen through a two-flop synchronizer, by which time the front end has decided what to send again. That view is also held by the register reset and rises once after any register reset ends, so the wait always ends.
 
 Each reset is asserted asynchronously and released through a two-flop synchronizer of its own clock. The minimum reset length of 4 cycles of the own clock lets every control register clear, lets every SRAM pin register load its reset-state request on at least one clock edge, and, for ``rst_reg_n``, lets the core see the request fall and drop an acknowledge that was high (three core cycles, well inside one register cycle). After ``rst_core_n`` the estimate memory is filled with the no-estimate value in 512 cycles and the correction memory with unity corrections in 64 cycles. The capture ports stay closed until the fill ends, which is why a start can be accepted in the first cycle after reset.
 
