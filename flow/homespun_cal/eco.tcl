@@ -386,8 +386,14 @@ foreach name $new_registers {
 set made [dict create]
 set new_insts {}
 proc new_name {name kind} {
-  regexp {^(.*)\.(_?)(\w+?)_?$} $name -> unit - number
-  return $unit.clip_$kind$number
+  if {[regexp {^(.*)\.(_?)(\w+?)_?$} $name -> unit - number]} {
+    return $unit.clip_$kind$number
+  }
+  # a net of the top level has no unit in front of its name
+  if {![regexp {^_?(\w+?)_?$} $name -> number]} {
+    error "no name for a copy of $name"
+  }
+  return clip_$kind$number
 }
 foreach name $new_registers {
   set scan_master [regsub {^sg13g2_} [lindex [dict get $cells $name] 0] sg13g2_s]
