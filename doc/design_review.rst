@@ -383,3 +383,53 @@ A review of the plan's speed grade section (implementation plan, Speed grade: 15
      - minor
      - The estimate takes the start's own detour through the channel of a row of SRAMs that the net crosses.
      - ``make eco2-map-routed`` fails where a net over 0.3 ns of routed slew came out more than 1.5 times its estimate. It fails on run 40's estimates (6 of 63 nets), passes on the new ones (0 of 63), and runs on the revision in run 43.
+
+Register port under a core reset
+--------------------------------
+
+A split acknowledge edge was found in the register front end of release 2.0 (Y1). Its fix brings the core reset into ``clk_reg`` through a synchronizer (implementation plan, Clocks, resets and test), and that paragraph of the plan was reviewed against the interface's register port and reset rules, edge by edge, with a core reset before, at and after the edge at which the acknowledge is taken, of minimum length at 150 MHz, repeated, and met by a register reset. Y2 to Y7 are the faults that the review showed. Pending accesses at a core reset, register resets alone, both resets in either order of release, an access in the first cycle after each reset, and the normal latency gave none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - Y1
+     - A core reset asserted just before the ``clk_reg`` edge at which ``request`` and ``ack_sync`` are both high clears the acknowledge synchronizer asynchronously inside the setup window of ``request``, ``reg_ack`` and ``reg_rdata``, which can resolve that edge differently. A write is then performed twice and its second acknowledge answers the next request, which is never performed, or a read is acknowledged with the previous word.
+     - serious
+     - The acknowledge synchronizer is reset by ``rst_reg_n`` alone, and the core reset reaches the front end through a reset synchronizer and a two-flop synchronizer, so every ``clk_reg`` load sees it at one edge. A write acknowledged at that edge or the two before is sent again, and the core starts no access after its reset until the front end has decided.
+     - unit testbench of the register bridge, split-edge runs (a core reset 0.2 ns before that edge, the three loads taking the old or new level in all eight combinations): 15 errors on the previous bridge, none on the new one
+   * - Y2
+     - The plan's wording let the repeat window be read as the view's own edge and the two before it, which would repeat a write acknowledged before the reset.
+     - serious as worded
+     - The plan counts the edges: the front end sees the reset at the third edge after ``rst_core_n`` falls, and the window is that edge and the two before it, so an acknowledge before the reset is never repeated.
+     - the unit testbench's rule check on 80 reset offsets and 16 split edges, and the locked testbench's reset sweep
+   * - Y3
+     - The view and the acknowledge pass through separate synchronizers, so a core reset that falls just before the first edge after it can be seen one edge early or late against the acknowledge.
+     - minor
+     - The interface gives that case both outcomes, for a reset falling less than one core period before the first edge, and the plan names the two synchronizer first stages as the only front-end flip-flops that read a level a core reset clears.
+     - none beyond the plan and interface text; zero-delay simulation cannot show a metastable sample
+   * - Y4
+     - A read sent again after a core reset reloads nothing at the port but delays the next access, and a CORRECTION read sent again waits for the fill of 512 core cycles, beyond every latency that the interface gives.
+     - serious
+     - Only writes are sent again. A read acknowledged in the window is complete with the word read before the reset, and the second acknowledge of a write is absorbed without loading ``reg_rdata``.
+     - unit testbench rule check, which lets such a read keep the word from before the reset only if acknowledged at the first or second edge
+   * - Y5
+     - A core wait that ends on a level of the view could end before the register clock has seen the reset, and one that waits for a rise could hang after both resets if the view never rose.
+     - serious as worded
+     - The core waits for the view to rise and then fall. The view is held by the register reset as well and rises once after any register reset ends, so the wait always ends.
+     - unit testbench, both resets at every register cycle released in either order, each followed by three checked accesses
+   * - Y6
+     - A second core reset, or a register reset, while a write waits to be performed again leaves its outcome unstated.
+     - minor
+     - The pending write stays pending through further core resets and is performed after the last, and a register reset drops it. Both are stated in the interface.
+     - none beyond the interface text
+   * - Y7
+     - An access raised a few cycles after ``rst_core_n`` rises waits for a pending write to be performed again and can exceed 8 cycles.
+     - minor
+     - The interface exempts accesses raised in the first 8 ``clk_reg`` cycles after ``rst_core_n`` rises from the bound.
+     - a short simulation of the bridge: up to 12 cycles for an access raised in the first cycle with a write pending, normal latency from the seventh cycle on (run 45 record)
