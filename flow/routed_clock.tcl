@@ -225,6 +225,14 @@ proc raise_gates {registers max_fanout out} {
       puts $out "gate [$gate getName]: no room above [$home getName]"
       continue
     }
+    # A net that a clock gate drives has only the gate's weak output: in run
+    # 45 a lane's result gate raised onto its lane gate's output made 358
+    # registers 0.63 ns later.
+    set above [driver_of $upper]
+    if {$above ne "" && [is_gate [$above getInst]]} {
+      puts $out "gate [$gate getName]: [$upper getName] above it is a clock gate's output"
+      continue
+    }
     if {[llength [$home getITerms]] <= 2} {
       puts $out "gate [$gate getName]: sole sink of [$home getName], which it would leave without load"
       continue
