@@ -692,7 +692,8 @@ foreach name $new_registers {
     lassign $candidate distance previous
     if {[clock_source [$previous findITerm CLK]] eq $chain_clock} {
       set next [next_scan_pin [[$previous findITerm Q] getNet]]
-      if {$next ne ""} {
+      # a spare flip-flop next in the chain is locked, so its scan input stays as it is
+      if {$next ne "" && ![[$next getInst] isDoNotTouch]} {
         break
       }
     }
