@@ -221,7 +221,8 @@ proc raise_gates {registers max_fanout out} {
     # a gate below another gate has no buffer input above it
     set input [expr {$driver eq "" ? "NULL" : [[$driver getInst] findITerm A]}]
     set upper [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
-    if {$upper eq "NULL" || [llength [$upper getITerms]] - 1 >= $max_fanout} {
+    set sole [expr {[llength [$home getITerms]] <= 2}]
+    if {$upper eq "NULL" || (!$sole && [llength [$upper getITerms]] - 1 >= $max_fanout)} {
       puts $out "gate [$gate getName]: no room above [$home getName]"
       continue
     }
@@ -233,8 +234,20 @@ proc raise_gates {registers max_fanout out} {
       puts $out "gate [$gate getName]: [$upper getName] above it is a clock gate's output"
       continue
     }
-    if {[llength [$home getITerms]] <= 2} {
-      puts $out "gate [$gate getName]: sole sink of [$home getName], which it would leave without load"
+    # A gate that is the only load of its buffer takes the buffer's place.
+    if {$sole} {
+      set buffer [$driver getInst]
+      if {[$buffer isDoNotTouch]} {
+        puts $out "gate [$gate getName]: sole load of [$buffer getName], which is locked"
+        continue
+      }
+      puts $out "gate [$gate getName]: in place of [$buffer getName] on [$upper getName]"
+      $clock_pin disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $home
+      $clock_pin connect $upper
+      lappend nets $upper
+      lappend ::raised_in_place $gate
       continue
     }
     $clock_pin disconnect
@@ -323,7 +336,9 @@ for {set pass 0} {$pass <= $last_pass} {incr pass} {
     }
   }
 
+  set raised_in_place {}
   lappend nets {*}[raise_gates $late $clock_max_fanout $out]
+  lappend cells {*}$raised_in_place
   if {![llength $nets]} {
     global_route -end_incremental
     break
