@@ -355,6 +355,11 @@ for {set pass 0} {$pass <= $last_pass} {incr pass} {
   global_route -end_incremental -verbose
   detailed_route -output_drc $reports/routed_clock_drc.rpt -bottom_routing_layer Metal2 \
     -top_routing_layer Metal5 -droute_end_iter $route_iterations
+  # a lead net routed again can break the antenna rule (run 45), so diodes go
+  # in as at the route stage
+  remove_fillers
+  repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
+  filler_placement $fill_cells
   check_antennas -report_file $reports/routed_clock_antennas.rpt
   set stage 5_1_clock
   write_stage $stage
@@ -424,6 +429,9 @@ proc reroute_changed {before out label} {
   global_route -end_incremental -verbose
   detailed_route -output_drc $::reports/routed_clock_drc.rpt -bottom_routing_layer Metal2 \
     -top_routing_layer Metal5 -droute_end_iter $::route_iterations
+  remove_fillers
+  repair_antennas sg13g2_antennanp -ratio_margin $::antenna_margin
+  filler_placement $::fill_cells
   check_antennas -report_file $::reports/routed_clock_antennas.rpt
   write_stage 5_1_clock
   return 1
