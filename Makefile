@@ -58,7 +58,7 @@ $(STAMPS)/routed_clock: $(RESULTS)/5_route.odb FORCE
 	$(call stamp,$< $(SDC_ALL) $(LAYOUT_SETUP) flow/routed_clock.tcl flow/clock.tcl flow/extract.tcl)
 
 $(STAMPS)/finish: $(RESULTS)/5_1_clock.odb FORCE
-	$(call stamp,$< $(SDC_ALL) $(LAYOUT_SETUP) flow/finish.tcl flow/extract.tcl flow/timing.tcl flow/spares.tcl)
+	$(call stamp,$< $(SDC_ALL) $(LAYOUT_SETUP) flow/finish.tcl flow/min_area.tcl flow/extract.tcl flow/timing.tcl flow/spares.tcl)
 
 synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_floorplan.odb

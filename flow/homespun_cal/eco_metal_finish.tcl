@@ -9,6 +9,8 @@ set db_block [ord::get_db_block]
 # the router's own rule check and the antenna check of the spliced wires
 detailed_route -check_only -output_drc $reports/eco2_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5
 check_antennas -report_file $reports/eco2_antennas.rpt
+source $env(FLOW_DIR)/min_area.tcl
+close_min_area $reports/eco2_final_drc.rpt
 
 write_stage 6_final
 write_verilog $results/6_final.v
