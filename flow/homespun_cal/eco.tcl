@@ -805,6 +805,9 @@ global_route -end_incremental
 
 detailed_route -output_drc $reports/eco_route_drc.rpt -bottom_routing_layer Metal2 \
   -top_routing_layer Metal5 -droute_end_iter $route_iterations
+# diodes where the router could not jump a layer, as at the base's route stage: flag nets of the
+# change broke the Metal4 antenna rule in run 43 and on the layout of bc1377e
+repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
 check_antennas -report_file $reports/eco_antennas.rpt
 
 foreach inst [$db_block getInsts] {
@@ -818,6 +821,9 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 puts "released [release_spare_outputs] spare outputs"
+
+source $env(FLOW_DIR)/min_area.tcl
+close_min_area $reports/eco_final_drc.rpt
 
 write_stage 6_final
 write_verilog $results/6_final.v
