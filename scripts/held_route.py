@@ -207,8 +207,12 @@ def hold(args):
                 extra = 2 * max(0, spacing - round(spacings.get(layer, 0) * dbu))
                 wider[layer] = extra + extra % 2
         wiring = special_wiring(rest, widths, dbu, shapes, wider) if rest else ""
-        # clock nets stay held whatever they cover, because the tree is frozen with its wires
-        if "+ USE CLOCK" not in head and blocks(shapes):
+        # clock nets stay held whatever they cover, because the tree is frozen with its wires, and
+        # so do nets on SRAM pins: routed again, a macro's enable net of run 45 ran into the
+        # macro's obstruction beside its pin
+        on_macro = any(places.get(inst, ("",))[0].startswith(args.macro_prefix)
+                       for inst, _ in re.findall(r"\( (\S+) (\S+) \)", head))
+        if "+ USE CLOCK" not in head and not on_macro and blocks(shapes):
             kept.append(head.rstrip())
             released.append(name.replace("\\", ""))
             continue
@@ -230,16 +234,20 @@ def hold(args):
 
 
 def blocked(args):
-    """Spares whose output pin's shapes lie under a clock net's wire on the access layers. The clock
-    tree is held whole, so no route can reach such a pin, and the mapping passes them over."""
+    """Spares whose output pin's shapes lie under the wire of a clock net or of a net on an SRAM pin
+    on the access layers. Such nets are held whole, so no route can reach such a pin, and the
+    mapping passes them over."""
     text = open(args.def_file).read()
     dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     widths = read_widths(args.lef)
     sizes, outputs = read_cells(args.cells, dbu)
     reach = round(args.pin_reach * dbu)
     pins = {}
+    macros = set()
     for name, master, x, y, orient in re.findall(r"^\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)",
                                                 section(text, "COMPONENTS").group(2), re.M):
+        if master.startswith(args.macro_prefix):
+            macros.add(name)
         if not name.startswith(args.open_cells):
             continue
         for (cell, pin), shapes in outputs.items():
@@ -252,7 +260,8 @@ def blocked(args):
     found = set()
     for statement in split_statements(section(text, "NETS").group(2)):
         head, _, rest = statement.partition("+ ROUTED")
-        if "+ USE CLOCK" not in head or not rest:
+        on_macro = any(inst in macros for inst, _ in re.findall(r"\( (\S+) (\S+) \)", head))
+        if ("+ USE CLOCK" not in head and not on_macro) or not rest:
             continue
         shapes = []
         special_wiring(rest, widths, dbu, shapes)
@@ -264,7 +273,7 @@ def blocked(args):
                     found.add(name)
     with open(args.out, "w") as out:
         out.write("".join(f"{name}\n" for name in sorted(found)))
-    print(f"{len(found)} of {len(pins)} spares have their output under a clock wire")
+    print(f"{len(found)} of {len(pins)} spares have their output under a clock wire or a wire on an SRAM pin")
 
 
 def splice(args):
@@ -313,6 +322,7 @@ def main():
     held.add_argument("--nets", required=True, help="the changed nets, one a line")
     held.add_argument("--cells", required=True, help="cell LEF, for the cells' sizes")
     held.add_argument("--released", required=True, help="gets the nets that give way, one a line")
+    held.add_argument("--macro-prefix", default="RM_IHPSG13_", help="masters whose pins keep their nets held")
     held.add_argument("--pin-reach", type=float, default=0.3, help="um around a new output pin where no wire is held")
     held.add_argument("--open-cells", default="spare_", help="name prefix of the cells whose pins are reached anew")
     held.add_argument("--access-layers", nargs="+", default=["Metal1", "Metal2"])
@@ -327,6 +337,7 @@ def main():
     shut.add_argument("--lef", required=True)
     shut.add_argument("--cells", required=True)
     shut.add_argument("--pin-reach", type=float, default=0.0)
+    shut.add_argument("--macro-prefix", default="RM_IHPSG13_", help="masters whose pins keep their nets held")
     shut.add_argument("--open-cells", default="spare_")
     shut.add_argument("--access-layers", nargs="+", default=["Metal1", "Metal2"])
     shut.add_argument("--out", required=True)
