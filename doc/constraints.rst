@@ -137,6 +137,6 @@ Note that the timer finds no common period for 8.333 ns (or 6.666 ns) and 33.333
 Verification
 ------------
 
-The constraints were read on the synthesized netlist and on the placed and routed layout in both modes. ``check_setup`` reports no unconstrained endpoint, no unclocked register and no loop. Every path between the clocks falls under one of the bounds (162 endpoints from ``clk_reg`` into ``clk_core`` and 36 back in ``func``), and each bound matches paths. The early sign-off run on the placed, scan-stitched layout passes its SDC, constraint and exception checks in both modes, and the crossing search on the routed layout finds no unlisted crossing.
+The constraints were read on the synthesized netlist and on the placed and routed layout in both modes. ``check_setup`` reports no unconstrained endpoint, no unclocked register and no loop. Every path between the clocks falls under one of the bounds (164 endpoints from ``clk_reg`` into ``clk_core`` and 36 back in ``func`` on the routed base of layout run 45j), and each bound matches paths. The early sign-off run on the placed, scan-stitched layout passes its SDC, constraint and exception checks in both modes, and the crossing search on the routed layout finds no unlisted crossing.
 
 On the routed layout at the slow corner, with the tree built and extracted parasitics, the longest crossing path runs from ``held_addr`` through the register read decoder into ``u_regs.access_rdata`` in 6.0 ns, 2.0 ns inside its bound. This was a single-corner reading of one early routing. Slack at every corner, clock latencies and the reference pins are judged by the full sign-off run only.
