@@ -270,7 +270,8 @@ def under_clock_wires(def_file, cell_lef, tech_lef, pin_reach):
     with tempfile.TemporaryDirectory() as folder:
         found = os.path.join(folder, "blocked.txt")
         args = argparse.Namespace(def_file=def_file, lef=tech_lef, cells=cell_lef, pin_reach=pin_reach,
-                                  open_cells="spare_", access_layers=["Metal1", "Metal2"], out=found)
+                                  open_cells="spare_", access_layers=["Metal1", "Metal2"],
+                                  macro_prefix="RM_IHPSG13_", out=found)
         try:
             with contextlib.redirect_stdout(io.StringIO()):
                 held_route.blocked(args)
