@@ -101,11 +101,15 @@ def connect_resets(text, where):
 
 def mask_read_data(text, where):
     text = replace_once(text, "      reg_rdata <= held_rdata;\n", "      answer_rdata <= held_rdata;\n", where)
-    return replace_once(
-        text, "  always_ff @(posedge clk_reg) begin\n    if (request && ack_sync) begin\n",
-        "  logic [31:0] answer_rdata;\n\n"
-        "  assign reg_rdata = answer_rdata & {32{reg_ack & ~held_write}};\n\n"
-        "  always_ff @(posedge clk_reg) begin\n    if (request && ack_sync) begin\n", where)
+    # the load is written as in release 1.2, or on the bridge's answer as now
+    for condition in ("request && ack_sync", "answer"):
+        head = f"  always_ff @(posedge clk_reg) begin\n    if ({condition}) begin\n"
+        if text.count(head) == 1:
+            return replace_once(
+                text, head,
+                "  logic [31:0] answer_rdata;\n\n"
+                "  assign reg_rdata = answer_rdata & {32{reg_ack & ~held_write}};\n\n" + head, where)
+    raise Mismatch(f"{where}: no single load of reg_rdata on 'request && ack_sync' or 'answer'")
 
 
 def main():
