@@ -6,11 +6,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
+source $env(FLOW_DIR)/spares.tcl
+puts "spare reach: [pull_into_reach] buffers pulled"
 detailed_placement
 check_placement -verbose
 
 # spares never move again
-source $env(FLOW_DIR)/spares.tcl
 set_spare_status LOCKED
 
 estimate_parasitics -placement

@@ -1134,3 +1134,86 @@ proc release_spare_outputs {} {
   }
   return $released
 }
+
+# A buffer that design repair puts on a long net farther than a spare's reach
+# from the nearest spare of some kind is pulled toward that spare, by what it
+# lacks and 5 um more, before detailed placement legalizes it. The plan sees
+# only the logic that stands before the repair: in run 45 a slew buffer alone
+# in the channel between the reference rows lay 4.7 um beyond the reach of
+# five kinds.
+proc pull_into_reach {} {
+  global spare_mix spare_flop_mix spare_group_reach spare_buffer_reach spare_flop_reach
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set slack [expr {5 * $dbu}]
+  spare_row_map
+  set kind_of [dict create]
+  foreach {kind master count} [concat $spare_mix $spare_flop_mix] {
+    dict set kind_of $master $kind
+  }
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match spare_* [$inst getName]] && [dict exists $kind_of $master]} {
+      set box [$inst getBBox]
+      dict lappend places [dict get $kind_of $master] \
+        [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  set pulled 0
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"
+        || ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set worst 0
+    dict for {kind sites} $places {
+      set reach [expr {round(($kind eq "buf4" ? $spare_buffer_reach : $kind eq "dff" ? $spare_flop_reach \
+        : $spare_group_reach) * $dbu) - $slack}]
+      set nearest ""
+      foreach site $sites {
+        set distance [expr {abs([lindex $site 0] - $x) + abs([lindex $site 1] - $y)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+          set nearest [list $distance {*}$site]
+        }
+      }
+      lassign $nearest distance site_x site_y
+      if {$distance - $reach > $worst} {
+        set worst [expr {$distance - $reach}]
+        set toward [list $site_x $site_y]
+      }
+    }
+    if {$worst > 0} {
+      # along x first or along y first, whichever ends in free rows
+      lassign $toward site_x site_y
+      set dx [expr {$site_x - $x}]
+      set dy [expr {$site_y - $y}]
+      set moves {}
+      set move_x [expr {min(abs($dx), $worst) * ($dx < 0 ? -1 : 1)}]
+      lappend moves [list $move_x [expr {min(abs($dy), $worst - abs($move_x)) * ($dy < 0 ? -1 : 1)}]]
+      set move_y [expr {min(abs($dy), $worst) * ($dy < 0 ? -1 : 1)}]
+      lappend moves [list [expr {min(abs($dx), $worst - abs($move_y)) * ($dx < 0 ? -1 : 1)}] $move_y]
+      set done 0
+      foreach move $moves {
+        lassign $move move_x move_y
+        if {[spare_box_free [expr {$x + $move_x}] [expr {$y + $move_y}] 0 1]} {
+          lassign [$inst getLocation] left bottom
+          $inst setLocation [expr {$left + $move_x}] [expr {$bottom + $move_y}]
+          puts [format "spare reach: %s pulled %.1f um toward a spare at %.1f %.1f" [$inst getName] \
+            [expr {$worst / double($dbu)}] [expr {$site_x / double($dbu)}] [expr {$site_y / double($dbu)}]]
+          incr pulled
+          set done 1
+          break
+        }
+      }
+      if {!$done} {
+        puts [format "spare reach: %s %.1f um short, with no free rows on the way" [$inst getName] \
+          [expr {$worst / double($dbu)}]]
+      }
+    }
+  }
+  return $pulled
+}
