@@ -28,6 +28,7 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_guard
 # second route redraws the detours across the reference rows on other nets
 # than those the repairs were timed on
 global_route -start_incremental
+puts "spare reach: [pull_into_reach] buffers pulled"
 detailed_placement
 global_route -end_incremental -verbose
 
