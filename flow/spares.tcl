@@ -1135,12 +1135,33 @@ proc release_spare_outputs {} {
   return $released
 }
 
+# how far beyond its reach, less the slack, the nearest spare of the worst
+# kind lies from a point
+proc spare_lacking {places x y slack dbu} {
+  global spare_group_reach spare_buffer_reach spare_flop_reach
+  set worst 0
+  dict for {kind sites} $places {
+    set reach [expr {round(($kind eq "buf4" ? $spare_buffer_reach : $kind eq "dff" ? $spare_flop_reach \
+      : $spare_group_reach) * $dbu) - $slack}]
+    set nearest ""
+    foreach site $sites {
+      set distance [expr {abs([lindex $site 0] - $x) + abs([lindex $site 1] - $y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    set worst [expr {max($worst, $nearest - $reach)}]
+  }
+  return $worst
+}
+
 # A buffer that design repair puts on a long net farther than a spare's reach
-# from the nearest spare of some kind is pulled toward that spare, by what it
-# lacks and 5 um more, before detailed placement legalizes it. The plan sees
-# only the logic that stands before the repair: in run 45 a slew buffer alone
-# in the channel between the reference rows lay 4.7 um beyond the reach of
-# five kinds.
+# from the nearest spare of some kind moves, before legalization, to the
+# nearest place in free rows within 40 um where every kind lies 5 um inside
+# its reach. The plan sees only the logic that stands before the repair: in
+# run 45 slew buffers alone in the channel between the reference rows lay up
+# to 4.7 um beyond the reach of five kinds, and a pull toward the worst kind
+# alone left one beyond the reach of another.
 proc pull_into_reach {} {
   global spare_mix spare_flop_mix spare_group_reach spare_buffer_reach spare_flop_reach
   set block [ord::get_db_block]
@@ -1169,51 +1190,36 @@ proc pull_into_reach {} {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set worst 0
-    dict for {kind sites} $places {
-      set reach [expr {round(($kind eq "buf4" ? $spare_buffer_reach : $kind eq "dff" ? $spare_flop_reach \
-        : $spare_group_reach) * $dbu) - $slack}]
-      set nearest ""
-      foreach site $sites {
-        set distance [expr {abs([lindex $site 0] - $x) + abs([lindex $site 1] - $y)}]
-        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-          set nearest [list $distance {*}$site]
+    if {[spare_lacking $places $x $y $slack $dbu] == 0} {
+      continue
+    }
+    # the nearest place in free rows, on a 2 um lattice within 40 um, that
+    # every kind reaches
+    set step [expr {2 * $dbu}]
+    set best ""
+    for {set dx -20} {$dx <= 20} {incr dx} {
+      for {set dy [expr {abs($dx) - 20}]} {$dy <= 20 - abs($dx)} {incr dy} {
+        set distance [expr {abs($dx) + abs($dy)}]
+        if {$best ne "" && $distance >= [lindex $best 0]} {
+          continue
+        }
+        set place_x [expr {$x + $dx * $step}]
+        set place_y [expr {$y + $dy * $step}]
+        if {[spare_box_free $place_x $place_y 0 1] && [spare_lacking $places $place_x $place_y $slack $dbu] == 0} {
+          set best [list $distance $place_x $place_y]
         }
       }
-      lassign $nearest distance site_x site_y
-      if {$distance - $reach > $worst} {
-        set worst [expr {$distance - $reach}]
-        set toward [list $site_x $site_y]
-      }
     }
-    if {$worst > 0} {
-      # along x first or along y first, whichever ends in free rows
-      lassign $toward site_x site_y
-      set dx [expr {$site_x - $x}]
-      set dy [expr {$site_y - $y}]
-      set moves {}
-      set move_x [expr {min(abs($dx), $worst) * ($dx < 0 ? -1 : 1)}]
-      lappend moves [list $move_x [expr {min(abs($dy), $worst - abs($move_x)) * ($dy < 0 ? -1 : 1)}]]
-      set move_y [expr {min(abs($dy), $worst) * ($dy < 0 ? -1 : 1)}]
-      lappend moves [list [expr {min(abs($dx), $worst - abs($move_y)) * ($dx < 0 ? -1 : 1)}] $move_y]
-      set done 0
-      foreach move $moves {
-        lassign $move move_x move_y
-        if {[spare_box_free [expr {$x + $move_x}] [expr {$y + $move_y}] 0 1]} {
-          lassign [$inst getLocation] left bottom
-          $inst setLocation [expr {$left + $move_x}] [expr {$bottom + $move_y}]
-          puts [format "spare reach: %s pulled %.1f um toward a spare at %.1f %.1f" [$inst getName] \
-            [expr {$worst / double($dbu)}] [expr {$site_x / double($dbu)}] [expr {$site_y / double($dbu)}]]
-          incr pulled
-          set done 1
-          break
-        }
-      }
-      if {!$done} {
-        puts [format "spare reach: %s %.1f um short, with no free rows on the way" [$inst getName] \
-          [expr {$worst / double($dbu)}]]
-      }
+    if {$best eq ""} {
+      puts "spare reach: [$inst getName] has no place within 40 um that every kind reaches"
+      continue
     }
+    lassign $best distance place_x place_y
+    lassign [$inst getLocation] left bottom
+    $inst setLocation [expr {$left + $place_x - $x}] [expr {$bottom + $place_y - $y}]
+    puts [format "spare reach: %s moved %.1f um to %.1f %.1f" [$inst getName] \
+      [expr {$distance * $step / double($dbu)}] [expr {$place_x / double($dbu)}] [expr {$place_y / double($dbu)}]]
+    incr pulled
   }
   return $pulled
 }
