@@ -1,5 +1,5 @@
 Run 45: the register bridge's core reset, and the layouts that followed
-======================================================================
+=======================================================================
 
 The register front end cleared its acknowledge synchronizer asynchronously
 from the core reset, through a reset synchronizer of its own in
@@ -97,6 +97,16 @@ run    inputs                               result
                                             antenna violations; clip handling setup +0.155 ns,
                                             hold +0.097 ns; clip status setup -0.082 ns
 45k    pass_start with a reach of 60 um     clip status setup -0.066 ns on the same path
+45l    b7126ad, repair buffers pulled       the placed spare report of the base (CI's) had failed on
+       toward the worst kind's spare        a slew buffer 250.7 to 254.7 um from five kinds; pulled
+                                            9.7 um, it passed, and the route stage's own buffer then
+                                            failed the routed report (mux2 at 254.0 um)
+45m    c4d70ce, to the nearest place that   placed and routed spare reports pass (996 cells, 50
+       every kind reaches                   groups, 48 flip-flops); setup +0.248 ns, hold +0.100 ns,
+                                            insertion 1.990 ns, skew 0.230 ns, leads 1.004 to
+                                            1.143 ns; clip handling +0.245 / +0.094 ns, clip status
+                                            +0.245 / +0.099 ns; 0 router and antenna violations on
+                                            all three; the layouts that run 46 rebuilt
 =====  ===================================  =================================================================
 
 The fixes, in the order the sub-runs called for them: the spare planner
@@ -108,7 +118,7 @@ wire on the net closes each minimum-area violation of the router after the
 last routing of all three layouts (flow/min_area.tcl); the clip-handling
 change script names copies of top-level nets, passes over a locked spare in
 the scan chain and puts in antenna diodes; the clip-status routing holds
-every net on an SRAM pin.
+every net on an SRAM pin; repair buffers move into the spares' reach.
 
 In 45j the clip-status revision's worst path ran from
 ``u_sequencer.pass_start``, whose output the mapping had wired straight to
@@ -120,7 +130,14 @@ to it (45k). That gained 16 ps: the output net is the clip-handling
 revision's, which already runs 1,338 um to the capture writer's flags, and
 the clip-handling revision keeps +0.155 ns on the same path. The metal-only
 change routes that net again for its one new load and leaves 1.001 ns from
-clock to output. The clip-status revision therefore misses the 150 MHz
-setup target on this path; it is listed as open.
+clock to output. On the layouts of 45m the path keeps +0.245 ns, the
+whole revision's worst.
+
+A planning margin of 5 um instead of 1 um left the slew buffer of 45l
+beyond reach too (255.5 um), since no logic stood in that channel when the
+plan was made. The detailed placement and route stages therefore move each
+buffer or inverter that lies beyond a spare kind's reach, before they
+legalize, to the nearest place in free rows within 40 um where every kind
+lies 5 um inside its reach (45m).
 
 Not run here: the sign-off itself, which run 46 made on a clean clone.
