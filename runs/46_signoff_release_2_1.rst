@@ -64,12 +64,18 @@ change used 149 spares and added, moved and resized no cell; it routed
 The project's checks: every layout check of the base and the clip-handling
 revision passed, with the placed and routed spare reports (996 cells, 50
 groups, 48 flip-flops). The clip-status revision's clock check failed on one
-lead::
+lead, and its routed estimate comparison on two nets (below)::
 
   FAIL func/slow: u_renorm.u_nominal_mem.u_sram clock pin 1.152 ns ahead of its 76 registers (0.95 to 1.15)
 
 The metal-only change cannot trim the tree; the same lead is 1.143 ns on
 the base, and the rerouted nets beside it moved it by 9 ps.
+
+``make signoff`` exited with 2, on those two checks of the clip-status
+revision. Its release checks passed: the revisions' equivalence checks
+(eco-equivalence and eco2-equivalence, EQUIVALENT) and the power reports by
+phase of all three final layouts, which were written but not read for this
+record.
 
 Against targets
 ---------------
