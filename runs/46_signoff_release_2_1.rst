@@ -95,6 +95,12 @@ Met that run 43 missed: the clip-status revision's setup at 150 MHz
 (+0.245 ns) and its shift setup (+2.755 ns against +2.5 ns), the register
 skew (0.230 ns on the base), DRC, antennas and the rtl check.
 
-Not run to its end here: ``signoff run --release`` on the four passing
-configurations, started in the same clone after the record run. Not run:
-the kit's density rules.
+``signoff run --release`` on the four passing configurations, in the same
+clone after the record run, each with its own output folder::
+
+  SIGNOFF PASS homespun_cal_eco: 32 passed
+  SIGNOFF PASS homespun_cal_eco_150: 32 passed
+  SIGNOFF PASS homespun_cal_eco2: 32 passed
+  SIGNOFF PASS homespun_cal_eco2_150: 32 passed
+
+Not run: the kit's density rules.

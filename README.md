@@ -15,6 +15,7 @@ Verdicts of run 46:
 - base, 120 and 150 MHz: SIGNOFF OPEN, 29 passed, open on its mutants `tool:` row alone (25 of 30, one more proved equivalent).
 - clip-handling revision, 120 and 150 MHz: SIGNOFF PASS, 31 passed.
 - clip-status revision, 120 and 150 MHz: SIGNOFF PASS, 31 passed.
+- `signoff run --release` in the clone of run 46 after its record run: SIGNOFF PASS (32 passed, the record included) on both revisions at both grades.
 
 The base's verdict is the one that its targets allow, and both revisions are signed off at both grades by the sign-off command. The project's own checks and targets leave the items under Status open, so **release 2.1 is not signed off as a whole**.
 
@@ -83,7 +84,6 @@ Open, with its figure in `tb/pending`:
 - The clip-status revision's clock check: the nominal memory's lead is 1.152 ns against 1.15 ns after the metal-only change rerouted nets beside it (`clip-status-lead`).
 - The clip-status mapping's routed comparison: 2 of 63 nets over 0.3 ns came out more than 1.5 times their estimate (`clip-status-estimates`).
 - Base mutants (`tool:` row) and the whole-block gating proof (undecided, and its reference bridge now differs by design), as in release 2.0.
-- `signoff run --release` on the four configurations that pass was started in the clone of run 46 after its record run and had not ended when this README was written, so no release verdict is claimed.
 
 Not run: the kit's density rules. `doc/integration.rst` gives the figures of release 1.6 (runs 39 and 40) where it states layout and sign-off figures, and was not brought up to run 46. The pin order within each edge group follows the new placement (`doc/integration_pins.rst`).
 
