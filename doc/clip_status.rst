@@ -88,7 +88,7 @@ reset                      effect
                            that had reached the core takes effect as the interface describes.
 =========================  ==============================================================================
 
-The first pass after a core reset uses the copy that it takes at its start. A start accepted in the first cycle after the reset, before any CTRL write, therefore runs with CLIP_WRITE at 0. CLIP reads 0 from the reset until the first pass ends. Accesses to CTRL and CLIP during the post-reset fill complete at once.
+The first pass after a core reset uses the copy that it takes at its start. A start accepted after the reset, before any CTRL write, therefore runs with CLIP_WRITE at 0. CLIP reads 0 from the reset until the first pass ends. Accesses to CTRL and CLIP during the post-reset fill complete at once.
 
 Differences from the other revisions
 ------------------------------------

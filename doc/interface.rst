@@ -187,13 +187,13 @@ Resets
 Both resets are asserted asynchronously and released through a two-flop synchronizer in their own clock. Each must be held low for at least 4 cycles of its own clock (33.4 ns for ``rst_core_n`` at 120 MHz and 26.7 ns at 150 MHz, 133.4 ns for ``rst_reg_n`` at 30 MHz). No port accepts a transfer while the logic behind it is in reset.
 
 Core reset alone (``rst_core_n``)
-   Every pass ends without status. The capture input buffers are emptied, ``capN_tready`` and ``wgt_valid`` fall, and CTRL, TARGET, MIN_MAG, SMOOTH, STATUS and the counters return to their reset values. The estimate memory is then filled with the no-estimate value (I = Q = 0x80000000) in 512 cycles, and the correction memory with unity corrections (factor 16,384 + 0j, phase 0, delay 0) in 64 cycles. The next solve of every branch loads its fit without smoothing. The code and nominal-weight memories keep their contents, because their address, data and enable registers have no reset and change only on clock edges. A register access whose acknowledge has not reached the register port when the core reset is asserted is performed after the reset ends, and one acknowledged before then is not performed again. The register clock sees a core reset two edges after it is asserted, so the acknowledge of an access that the core performed before the reset can still rise at the first or second rising edge of ``clk_reg`` after ``rst_core_n`` falls. A write acknowledged in this way is performed again after the reset, without a second acknowledge, and the next access is taken only when that has completed. A read acknowledged in this way returns the word read before the reset and is complete. Where ``rst_core_n`` falls less than one ``clk_core`` period before the first of these edges, an acknowledge at that edge may be taken as before or as after the reset. A write that the core had already performed is therefore performed a second time, which only matters for COMMAND.START: the pass that the first start began is ended by the reset, and the second start begins a new one. After the reset ends, the core performs no register access until the register clock has seen the release, 4 to 5 ``clk_reg`` cycles after ``rst_core_n`` rises. A write still to be performed again at a further core reset is performed after the last one. A start is accepted in the first cycle after the reset ends.
+   Every pass ends without status. The capture input buffers are emptied, ``capN_tready`` and ``wgt_valid`` fall, and CTRL, TARGET, MIN_MAG, SMOOTH, STATUS and the counters return to their reset values. The estimate memory is then filled with the no-estimate value (I = Q = 0x80000000) in 512 cycles, and the correction memory with unity corrections (factor 16,384 + 0j, phase 0, delay 0) in 64 cycles. The next solve of every branch loads its fit without smoothing. The code and nominal-weight memories keep their contents, because their address, data and enable registers have no reset and change only on clock edges. A register access whose acknowledge has not reached the register port when the core reset is asserted is performed after the reset ends, and one acknowledged before then is not performed again. The register clock sees a core reset two edges after it is asserted, so the acknowledge of an access that the core performed before the reset can still rise at the first or second rising edge of ``clk_reg`` after ``rst_core_n`` falls. A write acknowledged in this way is performed again after the reset, without a second acknowledge, and the next access is taken only when that has completed. A read acknowledged in this way returns the word read before the reset and is complete. Where ``rst_core_n`` falls less than one ``clk_core`` period before the first of these edges, an acknowledge at that edge may be taken as before or as after the reset. A write that the core had already performed is therefore performed a second time, which only matters for COMMAND.START: the pass that the first start began is ended by the reset, and the second start begins a new one. After the reset ends, the core performs no register access until the register clock has seen the release, 4 to 5 ``clk_reg`` cycles after ``rst_core_n`` rises. A write still to be performed again at a further core reset is performed after the last one. A start that the core performs after the reset is accepted, also during the fill.
 
 Register reset alone (``rst_reg_n``)
    ``reg_ack`` falls, and ``reg_irq`` falls until the synchronizer has sampled the core's level again, at most 6 ``clk_reg`` cycles after ``rst_reg_n`` rises. The core keeps running. An access that had reached the core is completed there, so a write takes effect, but its acknowledge is not passed to ``reg_ack``. An access that no core reset holds back has reached the core once ``reg_req`` has been high at three rising edges of ``clk_reg``. An access met earlier may or may not take effect. The register port takes a new request once the core has dropped that acknowledge, within the minimum reset length. The held address, data, direction and read-data registers have no reset and change only when a new access is taken.
 
 Both resets together
-   The effects of both, in any order of release. An access that a core reset holds back is dropped, neither performed nor acknowledged, if ``rst_reg_n`` is asserted while ``rst_core_n`` is still low. If ``rst_reg_n`` is asserted after ``rst_core_n`` has risen but before that access is acknowledged, the access may or may not take effect, and a write that a core reset left to be performed again is dropped if ``rst_reg_n`` is asserted before it has been.
+   The effects of both, in any order of release. An access that a core reset holds back is dropped, neither performed nor acknowledged, if ``rst_reg_n`` is asserted while ``rst_core_n`` is still low. If ``rst_reg_n`` is asserted after ``rst_core_n`` has risen but before that access is acknowledged, the access may or may not take effect, and a write that a core reset left to be performed again is dropped if ``rst_reg_n`` is asserted before it has been. A write to the code or nominal-weight memory that the core performed before the core reset keeps its effect.
 
 Scan
 ----

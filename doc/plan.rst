@@ -252,7 +252,7 @@ Clocks, resets and test
 
 A core reset reaches ``clk_reg`` through a reset synchronizer of its own, which stretches a reset of any length over two register edges, and a two-flop synchronizer behind it. The front end's flip-flops therefore see the core reset change at one edge, the third after ``rst_core_n`` falls, and apart from the first stages of the acknowledge and interrupt synchronizers none reads a level that a core reset clears between its edges. The acknowledge synchronizer is reset by ``rst_reg_n`` alone. An acknowledge taken at that third edge or at one of the two before it may belong to an access that the core performed before the reset. The front end sends such a write to the core again, absorbs its second acknowledge without loading the read data, and takes no new access until then. Such a read is complete, since its word has been returned. A write still to be sent again stays pending through further core resets, and a register reset drops it. After its reset the core starts no access until the register clock's view of the reset has risen and fallen, seen through a two-flop synchronizer, by which time the front end has decided what to send again. That view is also held by the register reset and rises once after any register reset ends, so the wait always ends.
 
-Each reset is asserted asynchronously and released through a two-flop synchronizer of its own clock. The minimum reset length of 4 cycles of the own clock lets every control register clear, lets every SRAM pin register load its reset-state request on at least one clock edge, and, for ``rst_reg_n``, lets the core see the request fall and drop an acknowledge that was high (three core cycles, well inside one register cycle). After ``rst_core_n`` the estimate memory is filled with the no-estimate value in 512 cycles and the correction memory with unity corrections in 64 cycles. The capture ports stay closed until the fill ends, which is why a start can be accepted in the first cycle after reset.
+Each reset is asserted asynchronously and released through a two-flop synchronizer of its own clock. The minimum reset length of 4 cycles of the own clock lets every control register clear, lets every SRAM pin register load its reset-state request on at least one clock edge, and, for ``rst_reg_n``, lets the core see the request fall and drop an acknowledge that was high (three core cycles, well inside one register cycle). After ``rst_core_n`` the estimate memory is filled with the no-estimate value in 512 cycles and the correction memory with unity corrections in 64 cycles. The capture ports stay closed until the fill ends, which is why a start is accepted as soon as the core performs it after the reset.
 
 Clock gates (``cal_clock_gate`` on the kit's ``sg13g2_slgcp_1``) sit at two levels. Each capture port, each lane, the CORDIC, the solver, the renormalizer and the register front end's held registers have a gate of the unit. Below those, every group of registers that holds its value for most of the workload has a gate whose enable is true whenever the group loads a value that is used. The SRAM pin registers load with each access and hold between accesses (SRAM pin gates), and the SRAM read data has a gate for each word of 16 bits. The test enable of every gate is ``scan_en`` or ``test_mode``. The block holds 64 gates:
 
