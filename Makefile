@@ -11,7 +11,7 @@ SDC_ALL := $(SDC_FUNC) $(SDC_SHIFT) $(wildcard constraints/common.sdc)
 SETTINGS := flow/$(BLOCK)/settings.tcl
 LAYOUT_SETUP := flow/setup.tcl flow/parasitics.tcl $(SETTINGS) tools/tools.mk
 
-.PHONY: revisions-signoff signoff-run signoff-run-150 speed-grade signoff-function-150 signoff-early-150 release-checks power-base power-eco power-eco2 wrapper-proof wrapper-proof-bad gating-reference model-test signoff-function sram-pins sram-pins-bad pin-table all synth floorplan place global-route cts route routed-clock finish gds signoff signoff-early picture ci ci-layout ci-flow equivalence check-floorplan check-floorplan-bad spare-report spare-report-routed spare-report-bad clean FORCE
+.PHONY: revisions-signoff signoff-run signoff-run-150 speed-grade signoff-function-150 signoff-early-150 release-checks power-bars power-base power-eco power-eco2 wrapper-proof wrapper-proof-bad gating-reference model-test signoff-function sram-pins sram-pins-bad pin-table all synth floorplan place global-route cts route routed-clock finish gds signoff signoff-early picture ci ci-layout ci-flow equivalence check-floorplan check-floorplan-bad spare-report spare-report-routed spare-report-bad clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -113,7 +113,15 @@ release-checks:
 	$(MAKE) eco-equivalence || status=1; \
 	$(MAKE) eco2-equivalence || status=1; \
 	$(MAKE) -j 3 power-base power-eco power-eco2 || status=1; \
+	$(MAKE) power-bars || status=1; \
 	exit $$status
+
+# workload power at 120 MHz and the typical corner, from each revision's
+# sign-off report, against release 2.0's bars
+power-bars:
+	python3 scripts/check_power.py --report $(BUILD)/signoff/$(BLOCK)/report.json $(BLOCK) 15.9 \
+	  --report $(BUILD)/so_eco/report.json $(BLOCK)_eco 16.0 \
+	  --report $(BUILD)/so_eco2/report.json $(BLOCK)_eco2 16.1
 
 power-base:
 	$(MAKE) power-report POWER_JOBS=2 POWER_RESULTS=$(RESULTS) POWER_DIR=$(BUILD)/power/base
