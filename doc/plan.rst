@@ -278,11 +278,11 @@ The renormalizer's weight port is built so that ``wgt_ready``, which arrives 4.2
 
 The select, write and read enable registers of each SRAM and ``read_done`` stay on the free clock. The clip-handling revision's change at the estimate memory's write and read enable registers reaches the read-data gates of that memory through ``read_done``, which takes the output of ``read_q``. ``test_mode`` also bypasses the reset synchronizers, so that scan controls every flip-flop. Scan is full, with 16 chains stitched by placement: 15 in ``clk_core`` and one in ``clk_reg``, so that no chain needs a lockup latch. No chain ends on a synchronizer's first stage. ``scan_out`` is the AND of ``test_mode`` and the chain tail, which is tied low in the RTL, so functional outputs match the RTL exactly.
 
-Clock tree targets, measured at the slow corner: insertion delay at most 2.0 ns, skew among registers at most 0.3 ns, SRAM clock pins 0.95 to 1.15 ns early against the registers around them with a slew of at most 0.2 ns (SRAM timing), and at most 8 sinks on every clock net (the kit's fanout limit). The clock leaves near the capture writer and the estimate write enable are built with at most 6 sinks, so that the clip-handling revision finds at least 16 free leaf slots within about 50 um of its flags.
+Clock tree targets, measured at the slow corner: insertion delay at most 2.0 ns, skew among registers at most 0.3 ns, SRAM clock pins 0.95 to 1.15 ns early against the registers around them with a slew of at most 0.2 ns (SRAM timing), and at most 8 sinks on every clock net (the kit's fanout limit). Every clock net is built one sink under that limit, so that the clip-handling revision finds at least 16 free leaf slots within about 50 um of its flags.
 
-The tree is built for a leaf slew of 0.15 ns at the registers, half the skew target. The tree builder takes 0.084 ns from the library, and its leaves then held three or four sinks on a ``sg13g2_buf_4`` or ``sg13g2_buf_8``. At 0.15 ns a ``sg13g2_buf_2`` drives a leaf of six sinks, and a flip-flop's clock-to-output grows by about 0.03 ns at the slow corner (``sg13g2_sdfrbpq_1``, from 0.097 to 0.174 ns of input slew). Leaves keep six sinks, because seven gave 1% less clock power and left too few free slots beside the estimate write enable. The trunk takes ``sg13g2_buf_8`` and ``sg13g2_buf_16`` so that the insertion delay stays inside its target, and every root a ``sg13g2_buf_8``, because behind a clock gate the root drives a handful of leaves. The tree builder's skew bound is 0.12 ns, well under the target, because the target is timed with the 5% late derate on extracted wires and the bound also holds back the latest branch. With the 52 spare flip-flops of release 1.4 as sinks, a bound of 0.2 ns let the insertion delay reach 2.12 ns on the extracted layout (run 32 record), and on the placement of run 36 the tree builder's own estimate was later at 0.05, 0.08 and 0.16 ns than at 0.12 ns. Each gate's subtree is its own, so a closed gate stops every tree cell below it. The free leaf slots for the clip-handling revision are counted on leaves of the free clock alone, since its flags and its write-enable register are on the free clock.
+The tree is built for a leaf slew of 0.15 ns at the registers, half the skew target. The tree builder takes 0.084 ns from the library, and its leaves then held three or four sinks on a ``sg13g2_buf_4`` or ``sg13g2_buf_8``. At 0.15 ns a ``sg13g2_buf_2`` drives a leaf of seven sinks, and a flip-flop's clock-to-output grows by about 0.03 ns at the slow corner (``sg13g2_sdfrbpq_1``, from 0.097 to 0.174 ns of input slew). The trunk takes ``sg13g2_buf_8`` where its load is light and ``sg13g2_buf_16`` elsewhere, and every root a ``sg13g2_buf_8``, because behind a clock gate the root drives a handful of leaves. A trunk of ``sg13g2_buf_16`` alone over leaves of six sinks took about 1 mW more clock power at 120 MHz on the placement of release 2.1, with the latest register 0.12 ns later (run 47 record). The tree of ``clk_core``'s registers hangs one ``sg13g2_buf_8`` below the clock's root, so that the lead taps of the SRAMs farthest from the root can take the root's own net (see below). The tree builder's skew bound is 0.12 ns, well under the target, because the target is timed with the 5% late derate on extracted wires and the bound also holds back the latest branch. With the 52 spare flip-flops of release 1.4 as sinks, a bound of 0.2 ns let the insertion delay reach 2.12 ns on the extracted layout (run 32 record), and on the placement of run 36 the tree builder's own estimate was later at 0.05, 0.08 and 0.16 ns than at 0.12 ns. Each gate's subtree is its own, so a closed gate stops every tree cell below it. The free leaf slots for the clip-handling revision are counted on leaves of the free clock alone, since its flags and its write-enable register are on the free clock.
 
-The SRAM clock leads are set when the tree is built and trimmed again on the first global routes. A macro clock pin that leaves its leaf for a net higher in the tree takes a strong cell (``sg13g2_buf_8``) there, which drives the long wire to the macro, and a trim cell at the pin. A later macro may also take an earlier one's strong cell, through a trim cell of its own, because the nets near the root have room for one more load each (run 36f left reference banks 5 to 7 and the nominal-weight memory 0.1 to 0.2 ns under the window without this). A strong cell more than 300 um from its macro's clock pin gets a repeater (``sg13g2_buf_8``) at the pin, which holds the pin's slew within 0.2 ns (run 42a, SRAM timing). Both steps then raise every tree buffer that drives such a cell to the strong cell, because the tree builder sized it for its own loads and a weak buffer high in the tree delays every register below it. Both also remove every tree cell that the moves left without a sink, and every cell above that this empties, so that no clock cell of the delivered tree drives nothing. After detailed routing the tree is extracted as for the final timing and measured against the targets at the slow corner. Only what lies outside is changed: a macro whose lead is outside the window has its strong and trim cells (or its strong cell alone, where the trim left no trim cell) resized in place to those whose lead on the extracted wires is nearest 0.05 ns inside the edge that it crossed (no further, because the lead also sets the macro's input hold), and registers over the insertion limit take their clock gate one level up the tree, unless the gate is the only sink of its leaf. The changed cells are legalized with every other cell locked, only the nets they touch are routed again, and the tree is measured once more.
+The SRAM clock leads are set when the tree is built and trimmed again on the first global routes. A macro clock pin that leaves its leaf for a net higher in the tree takes a strong cell (``sg13g2_buf_8``) there, which drives the long wire to the macro, and a trim cell at the pin. A later macro may also take an earlier one's strong cell, through a trim cell of its own, because the nets near the root have room for one more load each (run 36f left reference banks 5 to 7 and the nominal-weight memory 0.1 to 0.2 ns under the window without this). The root's own net lies one cell ahead of every register, which the estimate memory and capture banks 0 and 1, farthest from the root, need: with the registers on that net their leads came out 0.87 to 0.92 ns on the extracted routes (run 47k). A strong cell more than 300 um from its macro's clock pin gets a repeater (``sg13g2_buf_8``) at the pin, which holds the pin's slew within 0.2 ns (run 42a, SRAM timing). Both steps then raise every tree buffer that drives such a cell to the strong cell, because the tree builder sized it for its own loads and a weak buffer high in the tree delays every register below it. Both also remove every tree cell that the moves left without a sink, and every cell above that this empties, so that no clock cell of the delivered tree drives nothing. After detailed routing the tree is extracted as for the final timing and measured against the targets at the slow corner. Only what lies outside is changed: a macro whose lead is outside the window, or within 0.02 ns of its edge, has its strong and trim cells (or its strong cell alone, where the trim left no trim cell) resized in place to those whose lead on the extracted wires is nearest 0.07 ns inside the edge that it came near (no further, because the lead also sets the macro's input hold). The 0.02 ns hold the leads inside the window through the clip-status revision's change in metal, which moved a lead by 9 ps in run 46, and registers over the insertion limit take their clock gate one level up the tree, unless the gate is the only sink of its leaf. The changed cells are legalized with every other cell locked, only the nets they touch are routed again, and the tree is measured once more.
 
 Spare cells
 -----------

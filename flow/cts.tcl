@@ -22,6 +22,20 @@ estimate_parasitics -placement
 report_cts > $reports/cts.rpt
 
 source $env(FLOW_DIR)/clock.tcl
+
+# the registers' tree one cell below the root, whose net the lead taps take
+set block [ord::get_db_block]
+set root [[lindex [[[$block findBTerm $register_tree_clock] getNet] getITerms] 0] getInst]
+set loads {}
+foreach iterm [[[$root findITerm X] getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+}
+lassign [$root getLocation] x y
+set dbu [$block getDbUnitsPerMicron]
+insert_buffer -buffer_cell $register_tree_root -load_pins $loads -location [list [expr {$x / double($dbu)}] \
+  [expr {$y / double($dbu)}]] -buffer_name clkbuf_registers_$register_tree_clock -net_name clknet_registers_$register_tree_clock
 lead_sram_clocks $sram_clock_lead $sram_clock_window $clock_max_fanout $clock_lead_driver \
   $clock_lead_offset $clock_lead_buffers $reports/sram_clock_lead.rpt
 delay_read_registers $sram_read_delayed $sram_read_delay_cell $reports/sram_read_delay.rpt

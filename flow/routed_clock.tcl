@@ -7,9 +7,14 @@ source $env(FLOW_DIR)/clock.tcl
 # targets of the plan, at the slow corner
 set max_insertion 2.0
 lassign $sram_clock_window lead_low lead_high
+# Leads are held 0.02 ns inside the window, because the clip-status change
+# routes nets again beside them, and in run 46 it moved one by 9 ps.
+set lead_guard 0.02
+set lead_low [expr {$lead_low + $lead_guard}]
+set lead_high [expr {$lead_high - $lead_guard}]
 set tap_drivers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
-# A lead outside the window is brought 0.05 ns inside its nearer edge and no
+# A lead outside those bounds is brought 0.05 ns inside the nearer one and no
 # further, because the lead also sets the macro's input hold. Aimed at the
 # middle, the estimate memory of run 14 lost 0.056 ns of data hold at fast.
 set lead_margin 0.05

@@ -108,19 +108,22 @@ set test_controls {scan_en test_mode}
 # Leaves aim at a slew of 0.15 ns at the registers, half the skew target,
 # against the 0.084 ns that the tree builder takes from the library. That
 # adds about 0.03 ns to a flop's clock-to-output at the slow corner and lets
-# a buf_2 drive a leaf of six sinks. Six sinks keep room for the clip flags
-# beside the capture writer and the estimate write enable; seven gave 1% less
-# clock power on the same placement. The trunk takes the strong cells, so
-# that insertion stays within its target, and every root, which behind a
-# clock gate drives a handful of leaves, a buf_8.
-set clock_leaf_sinks 6
+# a buf_2 drive a leaf of seven sinks. The tree is built one load under the
+# fanout limit, so every leaf keeps a slot for the clip flags. Every root,
+# which behind a clock gate drives a handful of leaves, is a buf_8.
+set clock_leaf_sinks 7
 set clock_leaf_slew 0.15
 set clock_leaf_buffers {sg13g2_buf_2 sg13g2_buf_4}
-# The trunk is of buf_16 alone: with buf_8 as well, the placement of
-# release 2.0 took insertion to 2.11 ns and 1,889 registers over 2.0 ns (run
-# 42f1), and a buf_16 at the root alone to 1.89 ns with four leads outside the
-# window and 163 cells of hold repair (run 42f4).
-set clock_trunk_buffers {sg13g2_buf_16}
+# The trunk takes a buf_8 where its load is light and a buf_16 elsewhere. On
+# the placement of release 2.1 a trunk of buf_16 alone over leaves of six
+# sinks put 220 buf_16 in the tree, 65 of them on the free-running clock, and
+# took 0.2 mW more clock power at 120 MHz than on the placement of release
+# 2.0. This tree has 27 buf_16 and 252 buf_8, about 1 mW less clock power by
+# the estimate, and a latest register 0.12 ns earlier (run 47). The mix
+# follows the placement: on that of release 2.0 the same settings put the
+# latest register at 2.06 ns (run 47j), and buf_8 in a tree of six-sink
+# leaves at 2.11 ns (run 42f1).
+set clock_trunk_buffers {sg13g2_buf_8 sg13g2_buf_16}
 # The builder's skew bound is 0.12 ns, because the 0.3 ns target is timed
 # with the 5% late derate on extracted wires and the bound also steers the
 # latest branch. With the 52 spare flip-flops as sinks, a bound of 0.2 ns let
@@ -130,6 +133,12 @@ set clock_max_skew 0.12
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_root_buffer sg13g2_buf_8
 set clock_max_fanout 8
+# The registers' tree hangs one root cell below the clock's root, so that the
+# lead taps of the farthest macros can take the root's own net. With the
+# registers on that net, the estimate memory reached a lead of 0.87 ns and
+# capture banks 0 and 1 0.90 and 0.92 ns on the extracted routes (run 47k).
+set register_tree_clock clk_core
+set register_tree_root sg13g2_buf_8
 # SRAM clock pins lead the registers at their pins, which gains read setup and
 # the macros' large input hold at the cost of input setup. At 6.666 ns the
 # estimate memory's read-data register needs 6.81 + 0.33 + 0.25 - 6.666 = 0.72 ns
