@@ -110,7 +110,7 @@ Implementation
 
 ``cal_regs`` holds CLIP_WRITE beside the other CTRL fields, its copy, loaded by ``pass_start``, and the 16 CLIP flip-flops, loaded from ``clip_flags`` by ``done_pulse``, ``error_pulse`` or ``aborted_pulse``. It decodes 0x009 and adds CTRL[3] and CLIP to the register read data. The copy goes to ``cal_estimate``, where it gates ``write_clipped`` so that a pass with the copy at 1 writes every lane result. ``homespun_cal`` takes ``clip_flags`` from the capture writer to the register file as well as to the estimate memory. The change is 18 flip-flops, their load multiplexers, the decode of 0x009, 17 AND-OR terms into the read data and the gate on ``write_clipped``, about 60 cells. All flip-flops are on ``clk_core``.
 
-The layout is the routed clip-handling revision with spare cells rewired in metal. No cell is added, moved or resized, so the base layers, the fill and the clock tree stay as they are, and the new flip-flops are spare flip-flops that the base tree already drives. The flag nets run from the capture writer on the west side to the register file's spare cluster in the south strip. Spare buffers drive them where the electrical limits need it. The mapping judges each new or extended net by its load, from the slow Liberty and the start's extracted wire, and keeps it within 0.65 of the slew and capacitance limits. A net's wire is estimated from its pins' box and the start's own detour: by pin count for a net that crosses no row of SRAMs, and for one whose box spans a row by the upper quartile of the start's nets through the channel of that row nearest the box's middle, because the changed nets are routed last, round wires that stay. A net over its limits takes a spare ``buf_4`` on its way from the driver to its far loads, where the first segment still fits, and each segment is judged again. After the revision's sign-off, the estimates are set beside the routed slews, and the comparison fails where a net over 0.3 ns routed came out more than 1.5 times its estimate in slew or length. A hold miss on a new short path takes a spare delay cell, and an antenna miss that a layer change cannot clear takes a spare diode. The decode of 0x009 joins the register read path, which sets the worst setup in the shift mode.
+The layout is the routed clip-handling revision with spare cells rewired in metal. No cell is added, moved or resized, so the base layers, the fill and the clock tree stay as they are, and the new flip-flops are spare flip-flops that the base tree already drives. The flag nets run from the capture writer on the west side to the register file's spare cluster in the south strip. Spare buffers drive them where the electrical limits need it. The mapping judges each new or extended net by its load, from the slow Liberty and the start's extracted wire, and keeps it within 0.65 of the slew and capacitance limits. A net's wire is estimated from its pins' box and the start's own detour: by pin count for a net that crosses no row of SRAMs, and for one whose box spans a row by the upper quartile of the start's nets through the channel of that row nearest the box's middle, because the changed nets are routed last, round wires that stay. A net over its limits takes a spare ``buf_4`` on its way from the driver to its far loads, where the first segment still fits, and each segment is judged again. After the revision's sign-off, the estimates are set beside the routed slews, and the comparison fails where a net over 0.3 ns routed came out more than 1.5 times its estimate in slew or length. The changed nets are routed with every other net's wires held in place, and a clock wire held with the spacing of the clock trunk's rule on Metal3 to Metal5, so that no new wire runs beside a clock leaf at the least spacing and loads it. A hold miss on a new short path takes a spare delay cell, and an antenna miss that a layer change cannot clear takes a spare diode. The decode of 0x009 joins the register read path, which sets the worst setup in the shift mode.
 
 Testbench
 ---------

@@ -186,6 +186,14 @@ def hold(args):
                     return True
         return False
 
+    # the rule of the clock trunk, which the leaves lack
+    trunk_rule = {}
+    for statement in split_statements(nets.group(2)):
+        rule = re.search(r"\+ NONDEFAULTRULE (\S+)", statement)
+        if "+ USE CLOCK" in statement and rule and rule.group(1) in rules:
+            trunk_rule = rules[rule.group(1)]
+            break
+
     kept = []
     held = []
     released = []
@@ -200,12 +208,17 @@ def hold(args):
         # sides, because the router keeps only the least spacing to a special wire. Routed
         # beside the clock trunks at that spacing, the change added a third to the root net's
         # capacitance and 0.09 ns to the insertion at the slow corner.
+        # Clock nets without a rule are held as wide as the trunk's rule above the access
+        # layers: the change of run 46 ran wires beside the leaves at the least spacing, which
+        # added up to 24 fF to a leaf and moved an SRAM clock lead by 9 ps.
         wider = {}
         rule = re.search(r"\+ NONDEFAULTRULE (\S+)", head)
-        if rule and rule.group(1) in rules:
-            for layer, spacing in rules[rule.group(1)].items():
-                extra = 2 * max(0, spacing - round(spacings.get(layer, 0) * dbu))
-                wider[layer] = extra + extra % 2
+        spacing_rule = rules[rule.group(1)] if rule and rule.group(1) in rules else {}
+        if not spacing_rule and "+ USE CLOCK" in head:
+            spacing_rule = {layer: spacing for layer, spacing in trunk_rule.items() if layer not in args.access_layers}
+        for layer, spacing in spacing_rule.items():
+            extra = 2 * max(0, spacing - round(spacings.get(layer, 0) * dbu))
+            wider[layer] = extra + extra % 2
         wiring = special_wiring(rest, widths, dbu, shapes, wider) if rest else ""
         # clock nets stay held whatever they cover, because the tree is frozen with its wires, and
         # so do nets on SRAM pins: routed again, a macro's enable net of run 45 ran into the
