@@ -78,6 +78,9 @@ def trace_clocks(cells):
                 registers[name] = {"gate": gate, "clock": clock}
             elif master.startswith("RM_") and pin == "A_CLK":
                 registers[name] = {"gate": gate, "clock": clock}
+            # the router's antenna diodes on clock wires, with no clock pin
+            elif master.startswith("sg13g2_antenna") and pin == "A":
+                continue
             elif pin in ("X", "Y", "GCLK"):
                 continue
             else:
