@@ -196,6 +196,9 @@ Run   Reached   Stage         WNS / TNS        Hold    Overflow  DRC  Area (um2)
 47l             final         +0.206 / 0       +0.100            0    1,621,162
 47l             revision      +0.205 / 0       +0.097            0
 47l             clip status   +0.115 / 0       +0.095            0
+48    sign-off  base          +0.206 / 0       +0.100            0                `run 48 record`_
+48    sign-off  revision      +0.206 / 0       +0.100            0                `run 48 record`_
+48    sign-off  clip status   +0.115 / 0       +0.099            0                `run 48 record`_
 ====  ========  ============  ===============  ======  ========  ===  ==========  ================
 
 Run 13 ran only the function checks, on the RTL of run 09 with a stronger testbench (`run 13 record`_).
@@ -208,7 +211,7 @@ Runs 36a to 36l are sub-runs that were judged and set aside; run 36m is the base
 Runs 38a to 38e route the tree stage of run 36m again, with the spare flip-flops' outputs closed and then with setup repaired on the extracted routes in four ways (run 38d equals run 38b). Run 38f is the clip-status revision with the mapping's load check, on the clip-handling revision of run 36m; its figures are the sign-off's electrical and slack checks alone.
 Run 41 timed the routed layouts of sign-off run 40 at 6.666 ns and ran no layout stage (`run 41 record`_). Runs 42a to 42f4 are the base laid out for 150 MHz, all but 42f3 judged and set aside; the revision rows of 42f3 are the clip-handling revision made by the change script and the clip-status revision rewired in metal on it (`run 42 record`_).
 Run 43 is the clean-clone sign-off of release 2.0 at both grades; its rows give the 150 MHz figures, and its DRC column the sign-off's count. Run 44 is a layout of b3862ff from an empty build folder, on which only the sign-off's rtl check was run (`run 43 record`_).
-Runs 45a to 45m are layouts of the base and both revisions after the register bridge's fix, each from synthesis; the rows give those that decided something, their DRC column the router's count after the minimum-area wires from 45j on, and 45m is the layout that sign-off run 46 rebuilt (`run 45 record`_). Run 46 is the clean-clone sign-off of release 2.1 at both grades; its rows give the 150 MHz figures and its DRC column the sign-off's count (`run 46 record`_). Runs 47k and 47l lay out the base and both revisions with the clock tree of release 2.2 on the placement of run 45m, which they share, and 47l is the layout that sign-off run 48 rebuilt (`run 47 record`_).
+Runs 45a to 45m are layouts of the base and both revisions after the register bridge's fix, each from synthesis; the rows give those that decided something, their DRC column the router's count after the minimum-area wires from 45j on, and 45m is the layout that sign-off run 46 rebuilt (`run 45 record`_). Run 46 is the clean-clone sign-off of release 2.1 at both grades; its rows give the 150 MHz figures and its DRC column the sign-off's count (`run 46 record`_). Runs 47k and 47l lay out the base and both revisions with the clock tree of release 2.2 on the placement of run 45m, which they share, and 47l is the layout that sign-off run 48 rebuilt (`run 47 record`_). Run 48 is the clean-clone sign-off of release 2.2 at both grades, with the 150 MHz figures in its rows (`run 48 record`_).
 Run 39 is a clean-clone ``make signoff`` of release 1.6's flow whose sign-off failed the rebuilt check on the hand-off views of run 36m; its layouts equal those of run 40 (run 40 record).
 Run 25b kept no overflow figure. Runs 26b and 27c were also timed by the sign-off's slack check alone, with the same setup figures and hold of +0.120 ns in both (run 26 and run 27 records).
 
@@ -253,4 +256,5 @@ Run 25b kept no overflow figure. Runs 26b and 27c were also timed by the sign-of
 .. _run 45 record: 45_register_bridge_reset.rst
 .. _run 46 record: 46_signoff_release_2_1.rst
 .. _run 47 record: 47_clock_power.rst
+.. _run 48 record: 48_signoff_release_2_2.rst
 .. _run 33 record: 33_clip_status_metal_change.rst
