@@ -23,6 +23,7 @@ Changes from release 2.1:
 
 - Clock tree: the trunk takes `sg13g2_buf_8` where its load is light and `sg13g2_buf_16` elsewhere, leaves hold up to seven sinks, and the tree of `clk_core`'s registers hangs one `sg13g2_buf_8` below the clock's root, so that the lead taps of the farthest SRAMs take the root's own net (run 47 record). The clock group at 120 MHz falls from 5.09 to 4.19 mW on the base.
 - The routed clock stage holds every SRAM lead 0.02 ns inside the window, and the clip-status routing holds each clock leaf with the trunk's spacing, so that the metal-only change no longer loads the leaves (423 fF on 208 clock nets in run 46).
+- `doc/integration.rst` states once that the hand-off views come from layout run 47l and gives that layout's figures and those of sign-off run 48. The interface now says that a start written after a core reset is accepted once the core performs it, also during the fill, and that a code or nominal-weight write that the core performed before a core reset keeps its effect under both resets.
 - `make power-bars`, run by `make release-checks`, fails where a revision's 120 MHz workload power in its sign-off report is over its bar. It failed all three revisions on the reports of run 46 and passes all three in run 48.
 
 ## Targets and results
